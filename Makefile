@@ -102,8 +102,9 @@ $(PB)/placed.odb: $(PB)/placed.sha256
 # ----------------------------------------------------------------------------
 # Clock tree, routing and finishing
 # ----------------------------------------------------------------------------
-.PHONY: partition-cts partition-route partition-final
+.PHONY: partition-cts partition-groute partition-route partition-final
 partition-cts:   $(PB)/cts.odb
+partition-groute: $(PB)/global_route.odb
 partition-route: $(PB)/routed.odb
 partition-final: $(PB)/final.odb
 
@@ -114,17 +115,24 @@ $(PB)/cts.odb: $(PB)/cts.sha256
 	$(PARTITION_STAGE) $(OPENROAD) flow/partition/cts.tcl > $(PB)/cts.log 2>&1
 	grep -A3 -E "^(worst slack|tns)" $(PB)/cts.log | tail -6
 
-$(PB)/routed.sha256: $(PB)/cts.odb FORCE
+$(PB)/global_route.sha256: $(PB)/cts.odb FORCE
 	$(call digest,$< flow/partition/route.tcl $(PARTITION_COMMON),$(PARTITION_VT) $(PARTITION_DONT_USE))
 
-$(PB)/routed.odb: $(PB)/routed.sha256
+$(PB)/global_route.odb $(PB)/route.guide &: $(PB)/global_route.sha256
 	$(PARTITION_STAGE) $(OPENROAD) flow/partition/route.tcl > $(PB)/route.log 2>&1
-	grep -E "^(worst slack|tns)|violations" $(PB)/route.log | tail -8
+	grep -A3 -E "^(worst slack|tns)|^route:" $(PB)/route.log | tail -12
+
+$(PB)/routed.sha256: $(PB)/global_route.odb FORCE
+	$(call digest,$< $(PB)/route.guide flow/partition/droute.tcl $(PARTITION_COMMON),$(PARTITION_VT) $(PARTITION_DONT_USE))
+
+$(PB)/routed.odb: $(PB)/routed.sha256
+	$(PARTITION_STAGE) $(OPENROAD) flow/partition/droute.tcl > $(PB)/droute.log 2>&1
+	grep -E "^(worst slack|tns)|violations" $(PB)/droute.log | tail -8
 
 $(PB)/final.sha256: $(PB)/routed.odb FORCE
 	$(call digest,$< flow/partition/finish.tcl $(PARTITION_COMMON),$(PARTITION_VT))
 
-$(PB)/final.odb $(PB)/final.def $(PB)/final.gds &: $(PB)/final.sha256
+$(PB)/final.odb $(PB)/final.def $(PB)/final.gds $(PB)/final.v $(PB)/final.spef &: $(PB)/final.sha256
 	$(PARTITION_STAGE) $(OPENROAD) flow/partition/finish.tcl > $(PB)/finish.log 2>&1
 
 # ----------------------------------------------------------------------------

@@ -24,6 +24,16 @@ check_placement -verbose
 save_stage final
 
 # ----------------------------------------------------------------------------
+# Netlist and parasitics
+# ----------------------------------------------------------------------------
+# For the scan flush and flat timing at the engine. The kit has one
+# extraction corner, so one SPEF serves both.
+write_verilog $build_dir/final.v
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+
+# ----------------------------------------------------------------------------
 # DEF
 # ----------------------------------------------------------------------------
 # The monitor keep-out stays in the database and in the abstract. The DEF

@@ -5,7 +5,11 @@
 source [file join [file dirname [info script]] .. common kit.tcl]
 
 set macros  {fakeram_256x128 fakeram7_128x64}
-set density 0.60
+# At 0.60 the logic packed into clusters beside the SRAM columns and left
+# rows between the north ends of the columns empty; the detailed router then
+# did not converge there (runs/partition_route.rst), and the early IR study
+# found the drop within the partition's share only with the cells spread.
+set density 0.50
 open_stage scan $macros $project_root/flow/partition/partition_func.sdc
 file mkdir $build_dir/reports
 
@@ -16,7 +20,7 @@ file mkdir $build_dir/reports
 # pass places against it.
 global_placement -skip_io -density $density
 place_pin_block
-global_placement -timing_driven -density $density
+global_placement -timing_driven -routability_driven -density $density
 save_stage global_place
 
 # ----------------------------------------------------------------------------

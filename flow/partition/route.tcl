@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl : partition global route, repair and detailed route
+# route.tcl : partition global route and repair on its parasitics
 # ============================================================================
 
 source [file join [file dirname [info script]] .. common kit.tcl]
@@ -25,9 +25,12 @@ set_routing_layers -signal M2-M6 -clock M2-M6
 
 # The SRAM columns block M1 to M4, so west-east nets cross them on M6 or run
 # under them. With the platform's 25% reserve on M5 and M6 the router took
-# long detours round the columns (557 mm of wire, -524 ps). M5 and M6 keep
-# no reserve, and M2 to M4 keep 15%.
-set_global_routing_layer_adjustment M2-M4 0.15
+# long detours round the columns (557 mm of wire, -524 ps), so M5 and M6
+# keep no reserve. With 15% on M2 to M4 the detailed router was left with
+# 10,333 violations after three passes, nearly all on M2 to M4 beside the
+# M2-to-M5 via stacks of the 2.7 um straps: M2 and M3 keep 30% and M4 20%.
+set_global_routing_layer_adjustment M2-M3 0.30
+set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M5-M6 0.0
 
 # ----------------------------------------------------------------------------
@@ -72,31 +75,3 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 write_guides $build_dir/route.guide
 save_stage global_route
 
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
-detailed_route \
-  -output_drc $build_dir/reports/route_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
-check_antennas -report_file $build_dir/reports/route_antennas.log
-save_stage routed
-
-# ----------------------------------------------------------------------------
-# Reports on extracted parasitics
-# ----------------------------------------------------------------------------
-# The database is saved first, because extraction drops the router's patches.
-# The SPEF is read for each corner on its own, so that the fast corner's hold
-# is not timed with the slow corner's wires.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/routed.spef
-read_spef -corner slow $build_dir/routed.spef
-read_spef -corner fast $build_dir/routed.spef
-report_stage "detailed route, extracted"
-report_clock_skew
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
-  -fields {fanout capacitance slew} -format full_clock_expanded > $build_dir/reports/routed_setup.rpt
-report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 \
-  -format full_clock_expanded > $build_dir/reports/routed_hold.rpt

@@ -33,9 +33,44 @@ if {$stage ni {floorplan pdn scan global_place scan_stitch placed}} {
   set ::clock_tree_built 1
 }
 read_sdc $project_root/flow/partition/partition_func.sdc
-estimate_parasitics -placement
+
+# Routed stages are extracted, earlier ones estimated
+if {$stage in {routed final}} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name rse_partition_$corner $build_dir/rse_partition_$corner.lib
+
+# The abstract blocks every layer the partition uses, M1 to M6. The keep-out
+# is added as an M7 obstruction afterwards, because an M7 obstruction in the
+# database would make the abstract block M7 over the whole partition.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/rse_partition.lef
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set boxes [$block getBlockages]
+  if {[llength $boxes] != 1} {
+    error "views: expected the keep-out as the only placement blockage, found [llength $boxes]"
+  }
+  set box [[lindex $boxes 0] getBBox]
+  set keepout [format "%.3f %.3f %.3f %.3f" \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+
+  set lef_file $build_dir/rse_partition.lef
+  write_abstract_lef -bloat_occupied_layers $lef_file.raw
+  set stream [open $lef_file.raw]
+  set text [read $stream]
+  close $stream
+  set count [regsub {(\n\s*OBS\s*\n)} $text "\\1    LAYER M7 ;\n      RECT $keepout ;\n" text]
+  if {$count != 1} {
+    error "views: no OBS section in the abstract"
+  }
+  set stream [open $lef_file w]
+  puts -nonewline $stream $text
+  close $stream
+  file delete $lef_file.raw
+  puts "views: keep-out on M7 at $keepout"
 }
