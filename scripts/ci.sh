@@ -44,8 +44,8 @@ step validate            make --no-print-directory validate
 # ----------------------------------------------------------------------------
 # Function, both levels
 # ----------------------------------------------------------------------------
-signoff_step partition_function signoff/partition.toml --only lock,design,bench -j "$THREADS" --out "$OUT/signoff_partition_function"
-signoff_step engine_function    signoff/engine.toml    --only lock,design,bench -j "$THREADS" --out "$OUT/signoff_engine_function"
+signoff_step partition_function signoff/partition.toml --only lock,design,bench,coverage -j "$THREADS" --out "$OUT/signoff_partition_function"
+signoff_step engine_function    signoff/engine.toml    --only lock,design,bench,coverage -j "$THREADS" --out "$OUT/signoff_engine_function"
 
 # ----------------------------------------------------------------------------
 # Partition flow to placement, early sign-off and floorplan check
