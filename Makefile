@@ -174,6 +174,7 @@ partition-views: $(PB)/rse_partition_slow.lib $(PB)/rse_partition_typical.lib $(
 # Engine
 # ============================================================================
 include flow/engine/engine.mk
+include scripts/checks.mk
 
 .PHONY: engine-validate
 engine-validate:

@@ -30,6 +30,16 @@ expect() {
   fi
 }
 
+# The log of a case must also name what the case was built to show.
+# reason NAME TEXT
+reason() {
+  local name=$1 text=$2
+  if ! grep -q -- "$text" "$out/$name.log"; then
+    failed=$((failed + 1))
+    printf "WRONG %-26s failed without '%s'\n" "$name" "$text"
+  fi
+}
+
 # ----------------------------------------------------------------------------
 # SLVT share
 # ----------------------------------------------------------------------------
@@ -61,6 +71,37 @@ expect fail scan_bad_enable scripts/scan_flush.sh -o $out/scan_bad_enable scan_c
 # ----------------------------------------------------------------------------
 expect fail slew_missing env CLOCK_SLEW_ODB=$out/no_such.odb CLOCK_SLEW_SDC=$out/no_such.sdc CLOCK_SLEW_LIMIT=150 \
   CLOCK_SLEW_CORNERS=slow openroad -no_init -no_splash -exit scripts/clock_slew.tcl
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+# A top with two copies of a small gated block, each level with its own SPEF.
+flat=(env FLAT_ENGINE_TOP=flat_top FLAT_PARTITION_TOP=flat_block FLAT_VT=RVT FLAT_MODE=func
+      FLAT_ENGINE_NETLIST=$cases/flat_top.v FLAT_PARTITION_NETLIST=$cases/flat_block.v
+      FLAT_ENGINE_SPEF=$cases/flat_top.spef FLAT_PARTITION_SPEF=$cases/flat_block.spef
+      FLAT_SDC=$cases/flat_func.sdc)
+flat_sta=(sta -no_init -no_splash -exit -threads 1 scripts/flat_timing.tcl)
+grep -v data_out $cases/flat_func.sdc > "$out/flat_no_output_delay.sdc"
+
+expect pass flat_good_slow     "${flat[@]}" FLAT_CORNER=slow "${flat_sta[@]}"
+expect pass flat_good_fast     "${flat[@]}" FLAT_CORNER=fast "${flat_sta[@]}"
+expect pass flat_good_shift    "${flat[@]}" FLAT_CORNER=fast FLAT_MODE=scan_shift FLAT_SDC=$cases/flat_scan_shift.sdc "${flat_sta[@]}"
+reason      flat_good_shift    "SE held at 0 on 2 clock gates"
+# Read as func, the shift constraints keep SE at 1 and the gated flops lose their clock.
+expect fail flat_gate_held     "${flat[@]}" FLAT_CORNER=fast FLAT_SDC=$cases/flat_scan_shift.sdc "${flat_sta[@]}"
+reason      flat_gate_held     "2 register clock pins get no core_clk edge"
+expect fail flat_heavy_net     "${flat[@]}" FLAT_CORNER=slow FLAT_PARTITION_SPEF=$cases/flat_block_heavy.spef "${flat_sta[@]}"
+reason      flat_heavy_net     "FAIL setup slack"
+expect fail flat_copy_no_spef  "${flat[@]}" FLAT_CORNER=fast FLAT_PARTITION_SPEF=u_block0=$cases/flat_block.spef "${flat_sta[@]}"
+reason      flat_copy_no_spef  "u_block1/u_first/QN"
+expect fail flat_wrong_spef    "${flat[@]}" FLAT_CORNER=fast FLAT_ENGINE_SPEF=$cases/flat_block.spef "${flat_sta[@]}"
+reason      flat_wrong_spef    "does not match the netlist"
+expect fail flat_missing_spef  "${flat[@]}" FLAT_CORNER=slow FLAT_ENGINE_SPEF=$out/no_such.spef "${flat_sta[@]}"
+reason      flat_missing_spef  "cannot read $out/no_such.spef"
+expect fail flat_unlinked      "${flat[@]}" FLAT_CORNER=slow FLAT_VT=LVT "${flat_sta[@]}"
+reason      flat_unlinked      "have no cell view"
+expect fail flat_unconstrained "${flat[@]}" FLAT_CORNER=slow FLAT_SDC=$out/flat_no_output_delay.sdc "${flat_sta[@]}"
+reason      flat_unconstrained "unconstrained endpoint"
 
 # ----------------------------------------------------------------------------
 # Four-state simulation
