@@ -43,11 +43,13 @@ module rse_datapath
   input  logic [PARTS-1:0][RSP_W-1:0]     rsp_data
 );
 
-  localparam int OP_W       = REQ_W - TICK_W;
-  localparam int IDX_W      = HASH_W - 2;
-  localparam int DESC_OP_W  = TAG_W + 8 + IDX_W + KEY_W;
-  localparam int EVENT_OP_W = 1 + 6 + IDX_W + KEY_W;
-  localparam int EVENT      = LANES;
+  localparam int OP_W         = REQ_W - TICK_W;
+  localparam int IDX_W        = HASH_W - 2;
+  localparam int DESC_OP_W    = TAG_W + 8 + IDX_W + KEY_W;
+  localparam int EVENT_OP_W   = 1 + 6 + IDX_W + KEY_W;
+  localparam int EVENT        = LANES;
+  localparam int LANE_WINDOW  = 7;
+  localparam int EVENT_WINDOW = 1;
 
   logic [TICK_W-1:0]                  tick_in;
   logic                               tick_changed;
@@ -60,7 +62,8 @@ module rse_datapath
   logic [PARTS-1:0][LANES:0]          link_offer_valid;
   logic [PARTS-1:0][LANES:0][OP_W-1:0] link_offer_op;
   logic [PARTS-1:0][LANES:0]          link_grant;
-  logic [LANES:0]                     window_empty;
+  logic [LANES:0][1:0]                window_empty;
+  logic [LANES:0]                     lane_idle;
   logic [PARTS-1:0]                   link_idle;
 
   // --------------------------------------------------------------------------
@@ -88,64 +91,72 @@ module rse_datapath
   // --------------------------------------------------------------------------
   // Descriptor lanes
   // --------------------------------------------------------------------------
+  // Partition p is served from the window half at its pair site, site W
+  // (half 0) for partitions 0 and 2 and site E (half 1) for 1 and 3.
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic                              accept;
-    logic                              window_space;
-    logic                              rob_space;
-    logic [TAG_W-1:0]                  alloc_tag;
     logic                              e0_valid;
     logic [TAG_W-1:0]                  e0_tag;
     logic [15:0]                       e0_context;
-    logic                              e2_valid;
-    logic [KEY_W-1:0]                  e2_key;
-    logic [HASH_W-1:0]                 e2_hash;
-    logic [7:0]                        e2_cost;
-    logic [TAG_W-1:0]                  e2_tag;
-    logic [PARTS-1:0][DESC_OP_W-1:0]   window_op;
+    logic                              e1_valid;
+    logic [KEY_W-1:0]                  e1_key;
+    logic [HASH_W-1:0]                 e1_hash;
+    logic [7:0]                        e1_cost;
+    logic [TAG_W-1:0]                  e1_tag;
+    logic [1:0][1:0]                   window_released;
+    logic                              result_released;
 
-    rse_desc_ingress u_ingress (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .enable     (enable),
-      .clearing   (clearing),
-      .seed       (seed),
-      .desc_valid (desc_valid[l]),
-      .desc_ready (desc_ready[l]),
-      .desc_data  (desc_data[l]),
-      .space      (window_space & rob_space),
-      .alloc_tag  (alloc_tag),
-      .accept     (accept),
-      .accepted   (desc_accepted[l]),
-      .e0_valid   (e0_valid),
-      .e0_tag     (e0_tag),
-      .e0_context (e0_context),
-      .e2_valid   (e2_valid),
-      .e2_key     (e2_key),
-      .e2_hash    (e2_hash),
-      .e2_cost    (e2_cost),
-      .e2_tag     (e2_tag)
+    rse_desc_ingress #(
+      .WINDOW_DEPTH (LANE_WINDOW)
+    ) u_ingress (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .enable          (enable),
+      .clearing        (clearing),
+      .seed            (seed),
+      .desc_valid      (desc_valid[l]),
+      .desc_ready      (desc_ready[l]),
+      .desc_data       (desc_data[l]),
+      .window_released (window_released),
+      .result_released (result_released),
+      .accepted        (desc_accepted[l]),
+      .idle            (lane_idle[l]),
+      .e0_valid        (e0_valid),
+      .e0_tag          (e0_tag),
+      .e0_context      (e0_context),
+      .e1_valid        (e1_valid),
+      .e1_key          (e1_key),
+      .e1_hash         (e1_hash),
+      .e1_cost         (e1_cost),
+      .e1_tag          (e1_tag)
     );
 
-    rse_lane_window #(
-      .DEPTH (8),
-      .WIDTH (DESC_OP_W)
-    ) u_window (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .scan_en     (scan_en),
-      .load        (accept),
-      .in_valid    (e2_valid),
-      .in_part     (e2_hash[1:0]),
-      .in_data     ({e2_tag, e2_cost, e2_hash[HASH_W-1:2], e2_key}),
-      .offer_valid (offer_valid[l]),
-      .offer_data  (window_op),
-      .grant       (lane_grant[l]),
-      .space       (window_space),
-      .empty       (window_empty[l])
-    );
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic [1:0]                  half_offer_valid;
+      logic [1:0][DESC_OP_W-1:0]   half_offer_data;
+      logic [1:0]                  half_grant;
 
-    for (genvar p = 0; p < PARTS; p++) begin : g_op
-      assign offer_op[l][p] = {1'b0, OP_LOOKUP, 3'(l), window_op[p]};
+      rse_lane_window #(
+        .DEPTH (LANE_WINDOW),
+        .WIDTH (DESC_OP_W)
+      ) u_window (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_en     (scan_en),
+        .in_valid    (e1_valid & (e1_hash[0] == 1'(h))),
+        .in_part     (e1_hash[1]),
+        .in_data     ({e1_tag, e1_cost, e1_hash[HASH_W-1:2], e1_key}),
+        .offer_valid (half_offer_valid),
+        .offer_data  (half_offer_data),
+        .grant       (half_grant),
+        .released    (window_released[h]),
+        .empty       (window_empty[l][h])
+      );
+
+      for (genvar q = 0; q < 2; q++) begin : g_part
+        assign offer_valid[l][2 * q + h] = half_offer_valid[q];
+        assign offer_op[l][2 * q + h]    = {1'b0, OP_LOOKUP, 3'(l), half_offer_data[q]};
+        assign half_grant[q]             = lane_grant[l][2 * q + h];
+      end
     end
 
     rse_reorder_buffer #(
@@ -154,9 +165,6 @@ module rse_datapath
       .clk           (clk),
       .rst_n         (rst_n),
       .scan_en       (scan_en),
-      .accept        (accept),
-      .alloc_tag     (alloc_tag),
-      .space         (rob_space),
       .context_valid (e0_valid),
       .context_tag   (e0_tag),
       .context_data  (e0_context),
@@ -164,73 +172,81 @@ module rse_datapath
       .rsp_data      (rsp_data_q),
       .res_valid     (res_valid[l]),
       .res_ready     (res_ready[l]),
-      .res_data      (res_data[l])
+      .res_data      (res_data[l]),
+      .released      (result_released)
     );
   end
 
   // --------------------------------------------------------------------------
   // Event lane
   // --------------------------------------------------------------------------
-  logic                               event_load;
-  logic                               event_space;
-  logic                               event_e2_valid;
-  logic [KEY_W-1:0]                   event_e2_key;
-  logic [HASH_W-1:0]                  event_e2_hash;
-  logic                               event_e2_violation;
-  logic [5:0]                         event_e2_amount;
-  logic [PARTS-1:0][EVENT_OP_W-1:0]   event_window_op;
+  logic                               event_e1_valid;
+  logic [KEY_W-1:0]                   event_e1_key;
+  logic [HASH_W-1:0]                  event_e1_hash;
+  logic                               event_e1_violation;
+  logic [5:0]                         event_e1_amount;
+  logic [1:0][1:0]                    event_window_released;
 
-  rse_event_ingress u_event_ingress (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .enable       (enable),
-    .clearing     (clearing),
-    .seed         (seed),
-    .evt_valid    (evt_valid),
-    .evt_ready    (evt_ready),
-    .evt_data     (evt_data),
-    .space        (event_space),
-    .load         (event_load),
-    .accepted     (evt_accepted),
-    .e2_valid     (event_e2_valid),
-    .e2_key       (event_e2_key),
-    .e2_hash      (event_e2_hash),
-    .e2_violation (event_e2_violation),
-    .e2_amount    (event_e2_amount)
-  );
-
-  rse_lane_window #(
-    .DEPTH (4),
-    .WIDTH (EVENT_OP_W)
-  ) u_event_window (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .load        (event_load),
-    .in_valid    (event_e2_valid),
-    .in_part     (event_e2_hash[1:0]),
-    .in_data     ({event_e2_violation, event_e2_amount, event_e2_hash[HASH_W-1:2], event_e2_key}),
-    .offer_valid (offer_valid[EVENT]),
-    .offer_data  (event_window_op),
-    .grant       (lane_grant[EVENT]),
-    .space       (event_space),
-    .empty       (window_empty[EVENT])
+  rse_event_ingress #(
+    .WINDOW_DEPTH (EVENT_WINDOW)
+  ) u_event_ingress (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .enable          (enable),
+    .clearing        (clearing),
+    .seed            (seed),
+    .evt_valid       (evt_valid),
+    .evt_ready       (evt_ready),
+    .evt_data        (evt_data),
+    .window_released (event_window_released),
+    .accepted        (evt_accepted),
+    .idle            (lane_idle[EVENT]),
+    .e1_valid        (event_e1_valid),
+    .e1_key          (event_e1_key),
+    .e1_hash         (event_e1_hash),
+    .e1_violation    (event_e1_violation),
+    .e1_amount       (event_e1_amount)
   );
 
   // Event kinds 0 and 1 map to PASS and VIOL
-  for (genvar p = 0; p < PARTS; p++) begin : g_event_op
-    logic       violation;
-    logic [5:0] amount;
+  for (genvar h = 0; h < 2; h++) begin : g_event_half
+    logic [1:0]                  half_offer_valid;
+    logic [1:0][EVENT_OP_W-1:0]  half_offer_data;
+    logic [1:0]                  half_grant;
 
-    assign violation = event_window_op[p][EVENT_OP_W-1];
-    assign amount    = event_window_op[p][EVENT_OP_W-2 -: 6];
+    rse_lane_window #(
+      .DEPTH (EVENT_WINDOW),
+      .WIDTH (EVENT_OP_W)
+    ) u_window (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .in_valid    (event_e1_valid & (event_e1_hash[0] == 1'(h))),
+      .in_part     (event_e1_hash[1]),
+      .in_data     ({event_e1_violation, event_e1_amount, event_e1_hash[HASH_W-1:2], event_e1_key}),
+      .offer_valid (half_offer_valid),
+      .offer_data  (half_offer_data),
+      .grant       (half_grant),
+      .released    (event_window_released[h]),
+      .empty       (window_empty[EVENT][h])
+    );
 
-    assign offer_op[EVENT][p] = {1'b0,
-                                 violation ? OP_VIOL : OP_PASS,
-                                 3'(EVENT),
-                                 {TAG_W{1'b0}},
-                                 {2'b00, amount},
-                                 event_window_op[p][IDX_W+KEY_W-1:0]};
+    for (genvar q = 0; q < 2; q++) begin : g_part
+      logic       violation;
+      logic [5:0] amount;
+
+      assign violation = half_offer_data[q][EVENT_OP_W-1];
+      assign amount    = half_offer_data[q][EVENT_OP_W-2 -: 6];
+
+      assign offer_valid[EVENT][2 * q + h] = half_offer_valid[q];
+      assign offer_op[EVENT][2 * q + h]    = {1'b0,
+                                              violation ? OP_VIOL : OP_PASS,
+                                              3'(EVENT),
+                                              {TAG_W{1'b0}},
+                                              {2'b00, amount},
+                                              half_offer_data[q][IDX_W+KEY_W-1:0]};
+      assign half_grant[q]                 = lane_grant[EVENT][2 * q + h];
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -279,7 +295,7 @@ module rse_datapath
     if (!rst_n) begin
       dp_idle <= 1'b0;
     end else begin
-      dp_idle <= (&window_empty) & (&link_idle);
+      dp_idle <= (&window_empty) & (&lane_idle) & (&link_idle);
     end
   end
 

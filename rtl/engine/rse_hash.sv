@@ -1,13 +1,16 @@
 // ============================================================================
-// rse_hash.sv : two-stage keyed source hash
+// rse_hash.sv : keyed source hash, one or two stages
 // ============================================================================
 
 module rse_hash
   import rse_pkg::*;
-(
+#(
+  parameter int STAGES = 2
+) (
   input  logic               clk,
   input  logic [KEY_W-1:0]   key,
   input  logic [KEY_W-1:0]   seed,
+  output logic               site,
   output logic [HASH_W-1:0]  hash
 );
 
@@ -16,7 +19,7 @@ module rse_hash
   logic [KEY_W-1:0]  chi_q;
   logic [HASH_W-1:0] parity;
 
-  // Stage 1, seeded chi step
+  // Seeded chi step
   assign mixed = key ^ seed;
 
   always_comb begin
@@ -25,11 +28,15 @@ module rse_hash
     end
   end
 
-  always_ff @(posedge clk) begin
-    chi_q <= chi;
+  if (STAGES == 2) begin : g_split
+    always_ff @(posedge clk) begin
+      chi_q <= chi;
+    end
+  end else begin : g_whole
+    assign chi_q = chi;
   end
 
-  // Stage 2, masked parity
+  // Masked parity
   for (genvar j = 0; j < HASH_W; j++) begin : g_parity
     localparam logic [KEY_W-1:0] MASK = hash_mask(j);
     assign parity[j] = ^(chi_q & MASK);
@@ -38,5 +45,8 @@ module rse_hash
   always_ff @(posedge clk) begin
     hash <= parity;
   end
+
+  // Pair site of the partition, ahead of the output register
+  assign site = parity[0];
 
 endmodule

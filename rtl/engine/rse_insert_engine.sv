@@ -167,12 +167,15 @@ module rse_insert_engine
   // --------------------------------------------------------------------------
   logic [HASH_W-1:0] hash;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   rse_hash u_hash (
     .clk  (clk),
     .key  ({entry_key_high, entry_key_low}),
     .seed (seed),
+    .site (),
     .hash (hash)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // The hash is valid two cycles after the last change of the key
   always_ff @(posedge clk) begin

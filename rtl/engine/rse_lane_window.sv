@@ -1,88 +1,78 @@
 // ============================================================================
-// rse_lane_window.sv : per-lane issue window, age ordered
+// rse_lane_window.sv : lane issue window half at a pair site
 // ============================================================================
 
 module rse_lane_window
   import rse_pkg::*;
 #(
-  parameter int DEPTH = 8,
+  parameter int DEPTH = 7,
   parameter int WIDTH = 173
 ) (
-  input  logic                          clk,
-  input  logic                          rst_n,
-  input  logic                          scan_en,
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
 
-  input  logic                          load,
-  input  logic                          in_valid,
-  input  logic [1:0]                    in_part,
-  input  logic [WIDTH-1:0]              in_data,
+  input  logic                      in_valid,
+  input  logic                      in_part,
+  input  logic [WIDTH-1:0]          in_data,
 
-  output logic [PARTS-1:0]              offer_valid,
-  output logic [PARTS-1:0][WIDTH-1:0]   offer_data,
-  input  logic [PARTS-1:0]              grant,
+  output logic [1:0]                offer_valid,
+  output logic [1:0][WIDTH-1:0]     offer_data,
+  input  logic [1:0]                grant,
 
-  output logic                          space,
-  output logic                          empty
+  output logic [1:0]                released,
+  output logic                      empty
 );
 
-  localparam int COUNT_W = $clog2(DEPTH + PARTS + 1);
-  localparam int PAIRS   = DEPTH * (DEPTH - 1) / 2;
+  // Each partition of the half offers from its own head register, and the
+  // other ops wait in a shared pool. The pool is never full when an op
+  // arrives, because it holds ops of a partition only while that
+  // partition's head is full. Heads and entries hold their data inverted,
+  // so the flops' inverting outputs feed the multiplexers without an
+  // inverter on every bit.
+  localparam int ENTRIES = DEPTH - 1;
+  localparam int SLOTS   = (ENTRIES > 0) ? ENTRIES : 1;
+  localparam int PAIRS   = (ENTRIES > 1) ? ENTRIES * (ENTRIES - 1) / 2 : 1;
 
   // Bit pair(i, j), i < j, is set while entry i is older than entry j
   function automatic int pair(input int i, input int j);
-    return i * DEPTH - i * (i + 1) / 2 + j - i - 1;
+    return i * ENTRIES - i * (i + 1) / 2 + j - i - 1;
   endfunction
 
-  logic [DEPTH-1:0]                 valid;
+  logic [1:0]                       head_valid;
+  logic [1:0][WIDTH-1:0]            head_data;
+
+  logic [SLOTS-1:0]                 valid;
   logic [PAIRS-1:0]                 age;
-  logic [COUNT_W-1:0]               reserved;
-  logic [DEPTH-1:0][WIDTH-1:0]      entry_data;
-  logic [DEPTH-1:0][PARTS-1:0]      entry_part;
+  logic [SLOTS-1:0][WIDTH-1:0]      entry_data;
+  logic [SLOTS-1:0]                 entry_part;
 
-  logic [DEPTH-1:0]                 free_slot;
-  logic [DEPTH-1:0]                 write_slot;
-  logic [PARTS-1:0][DEPTH-1:0]      match;
-  logic [PARTS-1:0][DEPTH-1:0]      oldest;
-  logic [PARTS-1:0]                 held;
-  logic [PARTS-1:0]                 in_offer;
-  logic [DEPTH-1:0]                 taken;
-  logic                             in_taken;
-  logic [2:0]                       grant_count;
-  logic [2:0]                       granted;
-  logic [COUNT_W-1:0]               reserved_next;
+  logic [SLOTS-1:0]                 write_slot;
+  logic [1:0][SLOTS-1:0]            match;
+  logic [1:0][SLOTS-1:0]            oldest;
+  logic [1:0]                       next_valid;
+  logic [1:0][WIDTH-1:0]            next_data;
+  logic [1:0]                       head_free;
+  logic [1:0]                       arrival;
+  logic [1:0]                       bypass;
+  logic [SLOTS-1:0]                 taken;
 
   // --------------------------------------------------------------------------
-  // Slot for the op leaving E2
-  // --------------------------------------------------------------------------
-  // The reserved count covers the op in E2, so a free slot always exists
-  // when in_valid is high.
-  always_comb begin
-    free_slot = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      if (!valid[i] && free_slot == '0) begin
-        free_slot[i] = 1'b1;
-      end
-    end
-  end
-
-  assign write_slot = free_slot & {DEPTH{in_valid}};
-
-  // --------------------------------------------------------------------------
-  // Oldest entry for each partition
+  // Oldest pool entry for each partition
   // --------------------------------------------------------------------------
   always_comb begin
     logic blocked;
 
-    for (int p = 0; p < PARTS; p++) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        match[p][i] = valid[i] & entry_part[i][p];
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        match[p][i] = valid[i] & (entry_part[i] == 1'(p));
       end
     end
 
-    for (int p = 0; p < PARTS; p++) begin
-      for (int i = 0; i < DEPTH; i++) begin
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < SLOTS; i++) begin
         blocked = 1'b0;
-        for (int j = 0; j < DEPTH; j++) begin
+        for (int j = 0; j < SLOTS; j++) begin
           if (j < i) begin
             blocked = blocked | (match[p][j] & age[pair(j, i)]);
           end else if (j > i) begin
@@ -91,62 +81,92 @@ module rse_lane_window
         end
         oldest[p][i] = match[p][i] & ~blocked;
       end
-      held[p] = |match[p];
-    end
-  end
-
-  // The op in E2 is offered directly when nothing older waits for its
-  // partition, which saves it a cycle in the window.
-  always_comb begin
-    for (int p = 0; p < PARTS; p++) begin
-      in_offer[p]    = in_valid & (in_part == 2'(p)) & ~held[p];
-      offer_valid[p] = held[p] | in_offer[p];
+      next_valid[p] = |match[p];
     end
   end
 
   always_comb begin
-    for (int p = 0; p < PARTS; p++) begin
-      offer_data[p] = {WIDTH{in_offer[p]}} & in_data;
-      for (int i = 0; i < DEPTH; i++) begin
-        offer_data[p] = offer_data[p] | ({WIDTH{oldest[p][i]}} & entry_data[i]);
+    for (int p = 0; p < 2; p++) begin
+      next_data[p] = '0;
+      for (int i = 0; i < SLOTS; i++) begin
+        next_data[p] = next_data[p] | ({WIDTH{oldest[p][i]}} & entry_data[i]);
       end
     end
   end
 
   // --------------------------------------------------------------------------
-  // Grants
+  // Head registers
   // --------------------------------------------------------------------------
+  // A free head takes the oldest pool entry of its partition, or else the
+  // arriving op. Only the head valid bits and load enables wait on the grant.
   always_comb begin
-    taken    = '0;
-    in_taken = 1'b0;
-    for (int p = 0; p < PARTS; p++) begin
-      taken    = taken | ({DEPTH{grant[p]}} & oldest[p]);
-      in_taken = in_taken | (grant[p] & in_offer[p]);
+    for (int p = 0; p < 2; p++) begin
+      head_free[p] = ~head_valid[p] | grant[p];
+      arrival[p]   = in_valid & (in_part == 1'(p));
+      bypass[p]    = arrival[p] & head_free[p] & ~next_valid[p];
     end
   end
 
-  always_comb begin
-    grant_count = '0;
-    for (int p = 0; p < PARTS; p++) begin
-      grant_count = grant_count + 3'(grant[p]);
+  assign taken = ({SLOTS{head_free[0]}} & oldest[0]) | ({SLOTS{head_free[1]}} & oldest[1]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        if (head_free[p]) begin
+          head_valid[p] <= next_valid[p] | arrival[p];
+        end
+      end
     end
   end
 
+  for (genvar p = 0; p < 2; p++) begin : g_head
+    logic               gated_clk;
+    logic [WIDTH-1:0]   data_n;
+
+    rse_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (head_free[p]),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      data_n <= ~(next_valid[p] ? next_data[p] : in_data);
+    end
+
+    assign head_data[p] = ~data_n;
+  end
+
+  assign offer_valid = head_valid;
+  assign offer_data  = head_data;
+
   // --------------------------------------------------------------------------
-  // Valid bits, age order and reserved count
+  // Pool valid bits, age order and returned slots
   // --------------------------------------------------------------------------
+  // Every arriving op is written into the first free entry, which keeps the
+  // grant off the clock-gate enables. An op that went straight to its head
+  // leaves the entry invalid.
+  always_comb begin
+    write_slot = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (!valid[i] && write_slot == '0) begin
+        write_slot[i] = in_valid;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid    <= '0;
       age      <= '0;
-      reserved <= '0;
-      granted  <= '0;
+      released <= '0;
     end else begin
-      valid    <= (valid & ~taken) | (write_slot & {DEPTH{~in_taken}});
-      reserved <= reserved_next;
-      granted  <= grant_count;
-      for (int i = 0; i < DEPTH; i++) begin
-        for (int j = i + 1; j < DEPTH; j++) begin
+      valid    <= (valid & ~taken) | (write_slot & {SLOTS{~(|bypass)}});
+      released <= 2'(grant[0]) + 2'(grant[1]);
+      for (int i = 0; i < ENTRIES; i++) begin
+        for (int j = i + 1; j < ENTRIES; j++) begin
           if (write_slot[j]) begin
             age[pair(i, j)] <= 1'b1;
           end else if (write_slot[i]) begin
@@ -157,21 +177,23 @@ module rse_lane_window
     end
   end
 
-  // The reserved count covers the window and the ops in E0..E2, which
-  // cannot stall. Grants are taken off one cycle late to keep them off the
-  // counter path, so the register holds the true count plus last cycle's
-  // grants, and reserved_next is the true count plus this cycle's load.
-  assign reserved_next = reserved + COUNT_W'(load) - COUNT_W'(granted);
-  assign space         = (reserved_next <= COUNT_W'(DEPTH - 1)) | (|grant);
-  assign empty         = (reserved == COUNT_W'(granted));
+  // The flag is registered for the idle tree across the die. The arriving
+  // op is counted, so the flag shows no gap while an op passes from the lane.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      empty <= 1'b1;
+    end else begin
+      empty <= ~in_valid & ~(|head_valid) & ~(|valid);
+    end
+  end
 
   // --------------------------------------------------------------------------
-  // Entries
+  // Pool entries
   // --------------------------------------------------------------------------
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic               gated_clk;
-    logic [WIDTH-1:0]   data;
-    logic [PARTS-1:0]   part;
+    logic [WIDTH-1:0]   data_n;
+    logic               part;
 
     rse_clock_gate u_gate (
       .clk       (clk),
@@ -181,12 +203,18 @@ module rse_lane_window
     );
 
     always_ff @(posedge gated_clk) begin
-      data <= in_data;
-      part <= PARTS'(1) << in_part;
+      data_n <= ~in_data;
+      part   <= in_part;
     end
 
-    assign entry_data[i] = data;
+    assign entry_data[i] = ~data_n;
     assign entry_part[i] = part;
+  end
+
+  // A window of depth 1 is its head registers alone
+  if (ENTRIES == 0) begin : g_no_entry
+    assign entry_data = '0;
+    assign entry_part = '0;
   end
 
 endmodule

@@ -11,10 +11,6 @@ module rse_reorder_buffer
   input  logic                          rst_n,
   input  logic                          scan_en,
 
-  input  logic                          accept,
-  output logic [TAG_W-1:0]              alloc_tag,
-  output logic                          space,
-
   input  logic                          context_valid,
   input  logic [TAG_W-1:0]              context_tag,
   input  logic [15:0]                   context_data,
@@ -24,14 +20,14 @@ module rse_reorder_buffer
 
   output logic                          res_valid,
   input  logic                          res_ready,
-  output logic [RES_W-1:0]              res_data
+  output logic [RES_W-1:0]              res_data,
+  output logic                          released
 );
 
   localparam int ENTRIES = 1 << TAG_W;
   localparam int FIELD_W = RES_W - 16;
 
   logic [ENTRIES-1:0]               head;
-  logic [TAG_W:0]                   count;
   logic [ENTRIES-1:0]               done;
   logic [ENTRIES-1:0][15:0]         entry_context;
   logic [ENTRIES-1:0][FIELD_W-1:0]  entry_result;
@@ -44,8 +40,6 @@ module rse_reorder_buffer
   logic                             head_done;
   logic                             release_head;
   logic [RES_W-1:0]                 head_data;
-  logic                             released;
-  logic [TAG_W:0]                   count_next;
 
   // --------------------------------------------------------------------------
   // Result fields from each partition response
@@ -127,26 +121,19 @@ module rse_reorder_buffer
     end
   end
 
-  // Releases are taken off the count one cycle late because res_ready
-  // arrives late. count_next is the true occupancy plus this cycle's
-  // acceptance.
-  assign count_next = count + (TAG_W + 1)'(accept) - (TAG_W + 1)'(released);
-
+  // The lane counts free tags itself and hears of each release a cycle
+  // later through released.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      alloc_tag <= '0;
       head      <= ENTRIES'(1);
-      count     <= '0;
       released  <= 1'b0;
       done      <= '0;
       res_valid <= 1'b0;
     end else begin
-      alloc_tag <= alloc_tag + TAG_W'(accept);
       done      <= (done & ~(head & {ENTRIES{release_head}})) | result_write;
       if (release_head) begin
         head <= {head[ENTRIES-2:0], head[ENTRIES-1]};
       end
-      count     <= count_next;
       released  <= release_head;
       if (release_head) begin
         res_valid <= 1'b1;
@@ -161,8 +148,5 @@ module rse_reorder_buffer
       res_data <= head_data;
     end
   end
-
-  // A full buffer stops the lane
-  assign space = (count_next <= (TAG_W + 1)'(ENTRIES - 1)) | release_head;
 
 endmodule
