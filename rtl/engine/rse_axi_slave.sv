@@ -5,6 +5,7 @@
 module rse_axi_slave (
   input  logic        axi_clk,
   input  logic        axi_rst_n_sync,
+  input  logic        pin_rst_n,
 
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
@@ -180,12 +181,12 @@ module rse_axi_slave (
   // Handshake rules
   // --------------------------------------------------------------------------
   request_held : assert property (
-    @(posedge axi_clk) disable iff (!axi_rst_n_sync)
+    @(posedge axi_clk) disable iff (!axi_rst_n_sync || !pin_rst_n)
     !$past(axi_rst_n_sync && cdc_req && !cdc_ack) || (cdc_req && cdc_write == $past(cdc_write) && cdc_addr == $past(cdc_addr) && cdc_wdata == $past(cdc_wdata))
   );
 
   request_after_ack_low : assert property (
-    @(posedge axi_clk) disable iff (!axi_rst_n_sync)
+    @(posedge axi_clk) disable iff (!axi_rst_n_sync || !pin_rst_n)
     !$past(axi_rst_n_sync && !cdc_req && cdc_ack) || !cdc_req
   );
 

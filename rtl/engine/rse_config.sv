@@ -7,6 +7,7 @@ module rse_config
 (
   input  logic             clk,
   input  logic             core_rst_n,
+  input  logic             pin_rst_n,
 
   input  logic             cdc_req,
   input  logic             cdc_write,
@@ -410,12 +411,12 @@ module rse_config
   // Handshake rules
   // --------------------------------------------------------------------------
   request_stable : assert property (
-    @(posedge clk) disable iff (!core_rst_n)
+    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n)
     !(request_seen && $past(request_seen)) || (request_write == $past(request_write) && request_addr == $past(request_addr) && request_data == $past(request_data))
   );
 
   guard_covers_idle_lag : assert property (
-    @(posedge clk) disable iff (!core_rst_n)
+    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n)
     !(holding && guard == 5'd1) || !dp_idle
   );
 

@@ -78,6 +78,9 @@ module rse_engine
   // ==========================================================================
   // Reset synchronisers
   // ==========================================================================
+  // The reset pins also go to the assertions, which must wait for the pin as
+  // well as the synchroniser, because the synchroniser can come up released
+  // and show the state from before any reset.
   logic core_rst_n;
   logic axi_rst_n_sync;
 
@@ -173,6 +176,7 @@ module rse_engine
   rse_axi_slave u_axi_slave (
     .axi_clk        (axi_clk),
     .axi_rst_n_sync (axi_rst_n_sync),
+    .pin_rst_n      (axi_rst_n),
     .s_axi_awvalid  (s_axi_awvalid),
     .s_axi_awready  (s_axi_awready),
     .s_axi_awaddr   (s_axi_awaddr),
@@ -202,6 +206,7 @@ module rse_engine
   rse_config u_config (
     .clk           (clk),
     .core_rst_n    (core_rst_n),
+    .pin_rst_n     (rst_n),
     .cdc_req       (cdc_req),
     .cdc_write     (cdc_write),
     .cdc_addr      (cdc_addr),
@@ -271,6 +276,7 @@ module rse_engine
   rse_insert_engine u_insert_engine (
     .clk            (clk),
     .core_rst_n     (core_rst_n),
+    .pin_rst_n      (rst_n),
     .scan_en        (scan_en),
     .clearing       (clearing),
     .clear_start    (clear_start),

@@ -7,6 +7,7 @@ module rse_insert_engine
 (
   input  logic                         clk,
   input  logic                         core_rst_n,
+  input  logic                         pin_rst_n,
   input  logic                         scan_en,
 
   input  logic                         clearing,
@@ -51,6 +52,7 @@ module rse_insert_engine
   rse_insert_queue u_queue (
     .clk               (clk),
     .core_rst_n        (core_rst_n),
+    .pin_rst_n         (pin_rst_n),
     .clear_start       (clear_start),
     .ins_valid         (ins_valid),
     .ins_ready         (ins_ready),
@@ -419,32 +421,32 @@ module rse_insert_engine
   // Sequencing rules
   // --------------------------------------------------------------------------
   beat_only_when_ready : assert property (
-    @(posedge clk) disable iff (!core_rst_n)
+    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n)
     (mnt_beat_valid & mnt_hold & mnt_ready_q) == mnt_beat_valid
   );
 
   victim_from_op_partition : assert property (
-    @(posedge clk) disable iff (!core_rst_n)
+    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n)
     !victim_beat_valid || (victim_beat_part == op_part && (state == STATE_RESPONSE || state == STATE_END))
   );
 
   victim_after_insert_b : assert property (
-    @(posedge clk) disable iff (!core_rst_n)
+    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n)
     !(state == STATE_END && victim_done) || victim_expected
   );
 
   response_only_to_op : assert property (
-    @(posedge clk) disable iff (!core_rst_n)
+    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n)
     !rsp_seen || state == STATE_RESPONSE
   );
 
   chain_stays_in_partition : assert property (
-    @(posedge clk) disable iff (!core_rst_n)
+    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n)
     !(state == STATE_HASH && hash_wait == 2'd0 && exclude_valid) || hash[1:0] == op_part
   );
 
   no_chain_from_age : assert property (
-    @(posedge clk) disable iff (!core_rst_n)
+    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n)
     !(state == STATE_END && op_age) || !victim_expected
   );
 

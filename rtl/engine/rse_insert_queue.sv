@@ -7,6 +7,7 @@ module rse_insert_queue
 (
   input  logic                  clk,
   input  logic                  core_rst_n,
+  input  logic                  pin_rst_n,
   input  logic                  clear_start,
 
   input  logic [PARTS-1:0]      ins_valid,
@@ -231,28 +232,28 @@ module rse_insert_queue
   // --------------------------------------------------------------------------
   for (genvar p = 0; p < PARTS; p++) begin : g_rules
     miss_beat_granted : assert property (
-      @(posedge clk) disable iff (!core_rst_n)
+      @(posedge clk) disable iff (!core_rst_n || !pin_rst_n)
       !(take[p] && !ins_victim[p]) || miss_open[p]
     );
 
     victim_flag_held : assert property (
-      @(posedge clk) disable iff (!core_rst_n)
+      @(posedge clk) disable iff (!core_rst_n || !pin_rst_n)
       !(take[p] && beat_count[p] != 2'd0 && beat_valid[p]) || ins_victim[p] == beat_victim[p]
     );
   end
 
   one_miss_transfer : assert property (
-    @(posedge clk) disable iff (!core_rst_n)
+    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n)
     (miss_beat & (miss_beat - 4'd1)) == 4'd0
   );
 
   pop_when_filled : assert property (
-    @(posedge clk) disable iff (!core_rst_n)
+    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n)
     !pop || !queue_empty
   );
 
   no_overflow : assert property (
-    @(posedge clk) disable iff (!core_rst_n)
+    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n)
     used <= ENTRIES && filled <= used
   );
 
