@@ -1,5 +1,5 @@
 # ============================================================================
-# engine.mk : engine synthesis, floorplan, grid and placement
+# engine.mk : engine build stages, synthesis to GDS
 # ============================================================================
 # Included from the top Makefile, whose digest, OPENROAD, FLOW_HOME, THREADS,
 # FORCE and partition variables it uses.
@@ -16,19 +16,22 @@ PARTITION_LEF      ?= $(PARTITION_BUILD)/rse_partition.lef
 PARTITION_LIB_SLOW ?= $(PARTITION_BUILD)/rse_partition_slow.lib
 PARTITION_LIB_FAST ?= $(PARTITION_BUILD)/rse_partition_fast.lib
 PARTITION_VIEWS     = $(PARTITION_LEF) $(PARTITION_LIB_SLOW) $(PARTITION_LIB_FAST)
+PARTITION_GDS      ?= $(PARTITION_BUILD)/final.gds
 
 ENGINE_STAGE = STAGE_BUILD=$(ENGINE_BUILD) ASAP7_USE_VT="$(ENGINE_VT)" \
                DONT_USE_CELLS="$(ENGINE_DONT_USE)" \
                PARTITION_LEF=$(PARTITION_LEF) \
                PARTITION_LIB_SLOW=$(PARTITION_LIB_SLOW) \
-               PARTITION_LIB_FAST=$(PARTITION_LIB_FAST)
+               PARTITION_LIB_FAST=$(PARTITION_LIB_FAST) \
+               PARTITION_GDS=$(PARTITION_GDS)
 
 EB := $(ENGINE_BUILD)
 
-.PHONY: engine-synth engine-floorplan engine-pdn engine-global-place engine-place engine-early
+.PHONY: engine-synth engine-floorplan engine-pdn engine-scan engine-global-place engine-place engine-early
 engine-synth:        $(EB)/synth.v
 engine-floorplan:    $(EB)/floorplan.odb
 engine-pdn:          $(EB)/pdn.odb
+engine-scan:         $(EB)/scan.odb
 engine-global-place: $(EB)/global_place.odb
 engine-place:        $(EB)/placed.odb
 
@@ -71,13 +74,24 @@ $(EB)/pdn.odb: $(EB)/pdn.sha256
 	grep "^pdn:" $(EB)/pdn.log
 
 # ----------------------------------------------------------------------------
-# Placement and repair
+# Scan swap
 # ----------------------------------------------------------------------------
-$(EB)/global_place.sha256: $(EB)/pdn.odb FORCE
-	$(call digest,$< flow/engine/place.tcl $(PARTITION_VIEWS) $(ENGINE_COMMON),$(ENGINE_VT) $(ENGINE_DONT_USE))
+$(EB)/scan.sha256: $(EB)/pdn.odb FORCE
+	$(call digest,$< flow/engine/scan_swap.tcl flow/common/kit.tcl,$(ENGINE_VT))
+
+$(EB)/scan.odb: $(EB)/scan.sha256
+	$(ENGINE_STAGE) $(OPENROAD) flow/engine/scan_swap.tcl > $(EB)/scan.log 2>&1
+	grep "^scan_swap:" $(EB)/scan.log
+
+# ----------------------------------------------------------------------------
+# Placement, scan stitching and repair
+# ----------------------------------------------------------------------------
+$(EB)/global_place.sha256: $(EB)/scan.odb FORCE
+	$(call digest,$< flow/engine/place.tcl flow/engine/scan_stitch.tcl $(PARTITION_VIEWS) $(ENGINE_COMMON),$(ENGINE_VT) $(ENGINE_DONT_USE))
 
 $(EB)/global_place.odb: $(EB)/global_place.sha256
 	$(ENGINE_STAGE) $(OPENROAD) flow/engine/place.tcl > $(EB)/place.log 2>&1
+	grep "^scan_stitch:" $(EB)/place.log
 
 $(EB)/placed.sha256: $(EB)/global_place.odb FORCE
 	$(call digest,$< flow/engine/repair.tcl $(PARTITION_VIEWS) $(ENGINE_COMMON),$(ENGINE_VT) $(ENGINE_DONT_USE))
@@ -86,6 +100,48 @@ $(EB)/placed.odb: $(EB)/placed.sha256
 	$(ENGINE_STAGE) $(OPENROAD) flow/engine/repair.tcl > $(EB)/repair.log 2>&1
 	grep -A3 -E "^(worst slack|tns)" $(EB)/repair.log | head -12
 
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ----------------------------------------------------------------------------
+ENGINE_CLOCKS = flow/engine/clocks.tcl $(PARTITION_VIEWS) $(ENGINE_COMMON)
+
+.PHONY: engine-cts engine-groute engine-route engine-final
+engine-cts:    $(EB)/cts.odb
+engine-groute: $(EB)/global_route.odb
+engine-route:  $(EB)/routed.odb
+engine-final:  $(EB)/final.odb
+
+$(EB)/cts.sha256: $(EB)/placed.odb FORCE
+	$(call digest,$< flow/engine/cts.tcl $(ENGINE_CLOCKS),$(ENGINE_VT) $(ENGINE_DONT_USE))
+
+$(EB)/cts.odb: $(EB)/cts.sha256
+	$(ENGINE_STAGE) $(OPENROAD) flow/engine/cts.tcl > $(EB)/cts.log 2>&1
+	grep -E "^(cts|clocks):" $(EB)/cts.log | tail -16
+	grep -A3 -E "^(worst slack|tns)" $(EB)/cts.log | tail -6
+
+$(EB)/global_route.sha256: $(EB)/cts.odb FORCE
+	$(call digest,$< flow/engine/route.tcl $(ENGINE_CLOCKS),$(ENGINE_VT) $(ENGINE_DONT_USE))
+
+$(EB)/global_route.odb $(EB)/route.guide &: $(EB)/global_route.sha256
+	$(ENGINE_STAGE) $(OPENROAD) flow/engine/route.tcl > $(EB)/route.log 2>&1
+	grep -A3 -E "^(worst slack|tns)|^route:" $(EB)/route.log | tail -12
+
+$(EB)/routed.sha256: $(EB)/global_route.odb FORCE
+	$(call digest,$< $(EB)/route.guide flow/engine/droute.tcl $(ENGINE_CLOCKS),$(ENGINE_VT) $(ENGINE_DONT_USE))
+
+$(EB)/routed.odb: $(EB)/routed.sha256
+	$(ENGINE_STAGE) $(OPENROAD) flow/engine/droute.tcl > $(EB)/droute.log 2>&1
+	grep -E "^(worst slack|tns)|violations" $(EB)/droute.log | tail -8
+
+$(EB)/final.sha256: $(EB)/routed.odb $(PARTITION_GDS) FORCE
+	$(call digest,$< $(PARTITION_GDS) flow/engine/finish.tcl $(PARTITION_VIEWS) $(ENGINE_COMMON),$(ENGINE_VT))
+
+$(EB)/final.odb $(EB)/final.def $(EB)/final.gds $(EB)/final.v $(EB)/final.spef &: $(EB)/final.sha256
+	$(ENGINE_STAGE) $(OPENROAD) flow/engine/finish.tcl > $(EB)/finish.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Picture and early sign-off
+# ----------------------------------------------------------------------------
 # KLayout draws the standard cells, which OpenROAD's picture leaves out at
 # the scale of the whole die.
 .PHONY: engine-image
@@ -95,8 +151,5 @@ engine-image: $(EB)/placed.odb
 	  -rd LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(abspath $(PARTITION_LEF))" \
 	  -r scripts/layout_picture.py >> $(EB)/image.log 2>&1
 
-# ----------------------------------------------------------------------------
-# Early sign-off
-# ----------------------------------------------------------------------------
 engine-early: $(EB)/placed.odb
 	signoff run signoff/engine.toml --early $< --out build/signoff_early_engine
