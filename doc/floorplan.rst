@@ -103,38 +103,44 @@ Instance         Position        Orient      Lower-left corner (um)
 2.2 Units
 ---------
 
-The arrangement below is the one whose cuts fit (section 3), and the RTL does
-not have it yet. The RTL has one issue window per lane, hashes all four lanes
-the same way, and carries the maintenance, insert and seed buses at full
-width, and the placed engine of the run records follows the RTL as it is. The
-window split, the south-channel hashing of lanes 2 and 3 and the narrow buses
-are open RTL changes.
-
 The engine's units follow the data flow. Each pair site is the part of the
 centre channel between the pin blocks of one north and one south partition
 (around x = 74 um for site W and x = 232 um for site E), so the partition links
-cross the channel straight and never run along it.
+cross the channel straight and never run along it. Every lane has a window
+half at each pair site, and the half's head registers offer to the links
+beside them.
 
 ======================== ===============================================================
 Place                    Units
 ======================== ===============================================================
-north channel, west half lane 0 and 1 pins, input registers and hashers, site W halves of their windows
-north channel, east half lane 2 and 3 pins and input registers, site E halves of the lane 0 and 1 windows
+north channel, west half lane 0 and 1 pins, input registers, credit counts and hashers
+north channel, east half lane 2 and 3 pins, input registers and credit counts
 west channel, centre     AXI slave, configuration, counters, tick register, reset synchronisers
-site W                   request registers, arbiters, credit counts and response registers of partitions 0 and 2, site W half of the event window
+site W                   window halves of all five lanes, request registers, arbiters, credit counts and response registers of partitions 0 and 2
 site E                   the same for partitions 1 and 3
-east channel, centre     event pins, input register, hasher and site E half of the event window
+east channel, centre     event pins, input register, credit counts and hasher
 vertical channel, north  insert queue regfiles, insert and aging engine
-south channel, west half site W halves of the lane 2 and 3 windows, lane 0 and 1 reorder buffers and result pins
-south channel, east half lane 2 and 3 hashers, site E halves of their windows, lane 2 and 3 reorder buffers and result pins
+south channel, west half lane 0 and 1 reorder buffers and result pins
+south channel, east half lane 2 and 3 hashers, reorder buffers and result pins
 ======================== ===============================================================
 
 Lanes 2 and 3 are registered under their north pins and carried on M7 over
 ``u_partition1`` and ``u_partition3`` to the south channel, where they are
 hashed. The M7 run is about 320 um and is buffered in the centre channel.
-Window halves send their offers on M7 over the partition between them and
-their pair site. The vertical channel's south arm holds only repeaters and
-clock buffers.
+Each hasher sends its ops on M7 over the partition between it and each pair
+site. The vertical channel's south arm holds only repeaters and clock
+buffers.
+
+The RTL has the window split but not yet the rest of this arrangement. It
+hashes all four lanes the same way, straight from their input registers, so
+the south-channel hashing of lanes 2 and 3 is an open RTL change. It also
+carries the maintenance, insert and seed buses at full width, and the narrow
+buses of section 3.3 are open RTL changes as well. The lanes' hashers already
+keep their own seed registers, but these load from the full 128-bit seed. The
+placed engine of the run records follows the RTL as it is. With the window
+split its worst setup slack at SS went from -119.0 ps to -4.65 ps, and its
+total from -1,381 ps to -27 ps (Muscari-RSE Engine Placement Run, second
+placement).
 
 2.3 Pins
 --------
@@ -194,9 +200,8 @@ signals included.
 Bus                                 Bits   Content
 =================================== ====== ==============================================================
 lane, registered descriptor          163   data 152, valid, tag 5, window and tag returns 5
-lane, hashed op to a window half     178   key 128, cost 8, hash 34, tag 5, valid, two grant returns
-window half to its pair site         350   two offers of key 128, cost 8, idx 32, tag 5, valid, grant
-event, hashed op to a window half    173   key 128, amount 6, kind 2, hash 34, valid, two grant returns
+lane, hashed op to a window half     177   key 128, cost 8, idx 32, partition, tag 5, valid, returned slots 2
+event, hashed op to a window half    171   key 128, amount 6, kind, idx 32, partition, valid, returned slots 2
 partition link, per partition        328   req 196 + valid + credit, mnt 2, rsp 28 + valid, ins 64 + 3, cfg 21, clock, reset, scan 9
 maintenance beats, per pair site      73   data 64, beat code 3, partition, strobe, ``mnt_valid`` and ``mnt_ready`` of two partitions
 insert entries, per pair site         69   data 64, valid, victim, partition, two ``ins_ready``
@@ -268,15 +273,15 @@ Every cut of the adopted arrangement is listed below. No cut uses more than
      - Tracks
      - Use
    * - north channel, centre
-     - lane 0 and 1 ops to their site E halves (2 x 178)
-     - 356
+     - lane 0 and 1 ops to their site E halves (2 x 177)
+     - 354
      - 762
      - 47%
    * - south channel, centre
-     - lane 2 and 3 ops to their site W halves (2 x 178), site W responses to
+     - lane 2 and 3 ops to their site W halves (2 x 177), site W responses to
        the lane 2 and 3 reorder buffers (48), site E responses to the lane 0
        and 1 reorder buffers (48)
-     - 452
+     - 450
      - 762
      - 59%
    * - centre channel, west mouth to site W
@@ -286,8 +291,8 @@ Every cut of the adopted arrangement is listed below. No cut uses more than
      - 17%
    * - centre channel, either side of the crossing
      - beats 73, inserts 69, insert responses 24, word bus 21, ``cfg_`` 21,
-       tick 16, control 8, scan 17, counters 14, event op 173
-     - 436
+       tick 16, control 8, scan 17, counters 14, event op 171
+     - 434
      - 762
      - 57%
    * - vertical channel, foot of the north arm
@@ -313,29 +318,29 @@ Every cut of the adopted arrangement is listed below. No cut uses more than
      - 3,034
      - 11%
    * - over ``u_partition0``
-     - lane 0 and 1 site W halves (2 x 350), contexts 46, word bus 21,
+     - lane 0 and 1 ops to site W (2 x 177), contexts 46, word bus 21,
        control 4
-     - 771
+     - 425
      - 2,043
-     - 38%
+     - 21%
    * - over ``u_partition1``
-     - lane 0 and 1 site E halves (2 x 350), lanes 2 and 3 registered (2 x
+     - lane 0 and 1 ops to site E (2 x 177), lanes 2 and 3 registered (2 x
        163), word bus 21, control 4
-     - 1,051
+     - 705
      - 2,043
-     - 51%
+     - 35%
    * - over ``u_partition2``
-     - lane 2 and 3 site W halves (2 x 350), site W responses 48, scan 33,
+     - lane 2 and 3 ops to site W (2 x 177), site W responses 48, scan 33,
        word bus 21, contexts 46
-     - 848
+     - 502
      - 2,043
-     - 42%
+     - 25%
    * - over ``u_partition3``
-     - lane 2 and 3 site E halves (2 x 350), lanes 2 and 3 registered (2 x
+     - lane 2 and 3 ops to site E (2 x 177), lanes 2 and 3 registered (2 x
        163), site E responses 48, word bus 21
-     - 1,095
+     - 749
      - 2,043
-     - 54%
+     - 37%
 
 The pin block row counts the vertical tracks of M3, M5 and M7 across the 47 um
 block. The south channel centre is the tightest cut, so no further bus may be

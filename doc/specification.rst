@@ -24,23 +24,24 @@ The engine is signed off as two levels. The partition is hardened once and
 placed four times as a macro. The partition index is also the shard index, so
 a source whose hash gives ``p`` lives in ``u_partition<p>``.
 
-The two levels are listed below with their cell estimates and the counts from
-the first ORFS synthesis.
+The two levels are listed below with their cell estimates and their
+synthesised counts. The partition's count is from its first ORFS synthesis and
+the engine's from its second placement (Muscari-RSE Engine Placement Run).
 
 ========= ================= ==================================== =========== ============ ============================================
 Level     Module            Instances                            Estimate    Synthesised  SRAMs
 ========= ================= ==================================== =========== ============ ============================================
-engine    ``rse_engine``    top                                  16,000      about 87,000 3 ``fakeregfile_128x64``
+engine    ``rse_engine``    top                                  16,000      about 78,000 3 ``fakeregfile_128x64``
 partition ``rse_partition`` ``u_partition0`` .. ``u_partition3`` 22,000 each about 39,000  4 ``fakeram_256x128``, 8 ``fakeram7_128x64``
 ========= ================= ==================================== =========== ============ ============================================
 
 The whole engine is budgeted at about 104,000 cells and 51 SRAMs. As
-synthesised it holds about 240,000 cells. The partition is above its estimate
+synthesised it holds about 234,000 cells. The partition is above its estimate
 because ``FB_DEPTH`` (section 8.3) is 24, the depth at which the workload
-reaches 3.6 descriptors per cycle. The engine's own logic is about four times its
-estimate, mostly in the issue windows, whose crossbar takes any of about 41
-waiting ops to any of four 180-bit request ports, and in the reorder buffers.
-The engine's size is an open item.
+reaches 3.6 descriptors per cycle. The engine's own logic is about five times its
+estimate. Most of it is in the issue windows, which store about 5,200 bits of
+waiting ops, and in the reorder buffers, which store 4,096 bits of results and
+contexts. The engine's size is an open item.
 
 1.2 Main sizes
 --------------
@@ -57,7 +58,7 @@ Score word                     64 bits
 Insert queue                   128 entries of 192 bits
 Forwarding buffer              ``FB_DEPTH`` entries, 24 (8 to 24 allowed)
 Request credits per partition  C0 = 5, never more than ``FB_DEPTH``
-Issue window                   8 ops per descriptor lane, 4 for events
+Issue window                   7 ops per window half, 1 for events
 Reorder buffer                 32 entries per descriptor lane
 Miss filter                    last 8 queued keys per partition
 ============================== ========================================
@@ -194,14 +195,16 @@ other bank is written.
 4 Hash
 ======
 
-The hash is keyed with the committed 128-bit seed (reset value 0) and runs in
-two register stages. It is used by the four descriptor lanes, the event lane
-and the insert engine, all with the same function.
+The hash is keyed with the committed 128-bit seed (reset value 0). The four
+descriptor lanes, the event lane and the insert engine use the same function.
+Each lane computes it in one stage, from its E0 key register to its E1 hash
+register, with its own registered copy of the seed. The insert engine's hasher
+also registers ``y`` and takes two cycles.
 
 ::
 
     x    = key ^ seed                                          128 bits
-    y[i] = x[i] ^ (~x[(i+1) mod 128] & x[(i+2) mod 128])       i = 0..127, registered
+    y[i] = x[i] ^ (~x[(i+1) mod 128] & x[(i+2) mod 128])       i = 0..127
     h[j] = XOR over i of (y[i] & M[j][i])                      j = 0..33, registered
     M[j][i] = bit 12 of ((i + 1) * (2j + 1) * 40503), 32-bit unsigned product
     p      = h[1:0]
@@ -504,43 +507,62 @@ engine sends CLEAR only to idle partitions and sets its own credit counts to
 
 A descriptor passes the stages below. The event lane is the same without a
 reorder buffer. Stage numbers count clock edges from acceptance, for an op
-that is granted as soon as it leaves E2.
+that is granted as soon as it reaches its head register.
 
 ======= ==========================================================================
 Stage   Work
 ======= ==========================================================================
-E0      input register, loaded when ``descN_valid`` and ``descN_ready`` are high, reorder tag allocated
-E1      hash stage 1, context written to the lane's reorder buffer at the tag
-E2      hash stage 2, giving ``p`` and ``idx``, offer to the partition's arbiter
-E3      request register at the pair site, tick stamped, or issue window write when not granted
+E0      input register, loaded when ``descN_valid`` and ``descN_ready`` are high, reorder tag taken from the lane's counter
+E1      hash register, giving ``p`` and ``idx``, context written to the lane's reorder buffer at the tag
+E2      head register of the op's partition in the window half at its pair site, or a pool entry when that head is taken
+E3      request register at the pair site, tick stamped
 P0..P6  partition, 8 cycles port to port
 E12     response register
 E13     reorder buffer write at (lane, tag)
 E14     in-order release, output register driving ``resN_valid`` and ``resN_data``
 ======= ==========================================================================
 
-Each cycle that an op waits in the window adds one to the stages after E2.
-``descN_ready`` is a register. It is high only when the lane's window has a
-free entry and its reorder buffer a free tag for every op in E0..E2 and one
-more, and while the engine is enabled and not clearing. It follows ENABLE and
-clearing one cycle late. Lanes 0 and 1 are hashed in the north channel, lanes
-2 and 3 in the south channel (floorplan document, section 2.2).
+Each cycle that an op waits at its head register or in the pool adds one to
+the stages after E2.
+
+``descN_ready`` is a register. Each lane keeps its own counts of free slots in
+its two window halves and of free reorder tags. An accepted op takes a slot in
+both halves and a tag as it enters E0. Bit 0 of ``p`` is formed in E0, before
+the hash register, and the slot in the other half is given back through a
+register during E1. A half returns each granted op's slot through two
+registers, one in the half and one in the lane, and the reorder buffer returns
+each released tag the same way. ``descN_ready`` is high when both halves have
+a free slot and a tag is free, counting the op accepted in the same cycle,
+and while the engine is enabled and not clearing. The counts are registered,
+so ``descN_valid`` only selects between two ready values formed in advance.
+``descN_ready`` follows ENABLE and clearing one cycle late. The floorplan
+hashes lanes 0 and 1 in the north channel and lanes 2 and 3 in the south
+channel (floorplan document, section 2.2). The RTL does not provide for the
+south-channel hashing yet and treats all four lanes alike.
 
 7.2 Issue windows
 -----------------
 
-Each descriptor lane holds up to eight hashed ops in one window, and the event
-lane up to four. Any entry may hold an op for any partition, and the window
-keeps its entries in age order. For each partition a lane offers its oldest
-op for that partition, so a lane whose oldest op waits for a busy partition
-still issues to the others. Grants at different partitions can take several
-ops of one lane in one cycle. Ops of one lane to one partition, and so every
-op of one source on one lane, keep their order.
+Each lane has two window halves, one at each pair site. Site W serves
+partitions 0 and 2, and site E serves partitions 1 and 3. A half holds a head
+register for each of its two partitions and a pool shared by both. A
+descriptor lane's half takes up to seven ops in two heads and a pool of six
+entries. The event lane's halves have heads only and take one op each.
 
-The op leaving E2 is offered to its partition's arbiter at once when no older
-op of its lane waits for that partition, and enters the window only when it
-is not granted. The window's count of used entries includes the ops in E0 to
-E2, which cannot stall.
+A head register drives its partition's arbiter directly, so grant, request
+multiplexer and dequeue stay local to the pair site. A head that is empty or
+granted in the current cycle is loaded from the oldest pool op of its
+partition, or else from the op arriving from E1. An arriving op that finds no
+free head, or an older op of its partition in the pool, waits in the pool,
+which keeps its entries in age order. A lane whose ops wait for a busy
+partition therefore still issues to the others, and grants at different
+partitions can take several ops of one lane in one cycle. Ops of one lane to
+one partition, and so every op of one source on one lane, keep their order.
+
+The pool cannot be full when an op arrives. It holds ops of a partition only
+while that partition's head is taken, and the lane's slot count covers the
+ops in E0 and E1. An accepted event needs a free slot in both of its lane's
+halves, so one event waits at a time.
 
 7.3 Arbitration
 ---------------
@@ -574,8 +596,8 @@ credit and lowered by each normal op sent.
 Responses are registered once in the engine (E12). A LOOKUP response from a
 descriptor lane is written into that lane's reorder buffer at its tag, with
 status 1 exactly when mstat is 1. Each lane releases results in tag order
-when ``resN_ready`` allows, and frees the tag as the result leaves. A lane
-whose reorder buffer has no free tag stops accepting, so no result is lost
+when ``resN_ready`` allows, and the buffer reports each release to the lane's
+tag count through a register. A lane with no free tag stops accepting, so no result is lost
 while ``resN_ready`` is low. Responses to events, inserts and aging update the
 counters and the insert engine only.
 
@@ -644,10 +666,13 @@ ENABLE and the committed seed are used by the engine directly.
 A table clear follows reset and each seed commit, and STATUS.CLEARING is high
 throughout. A commit raises it at once. The configuration unit then waits
 until the datapath and the insert engine have been idle for four cycles in a
-row, which lets the insert queue empty first. It then sends CLEAR on
-``cfg_``, pulses ``clear_start`` and loads the seed, all in one cycle. The
-pulse zeroes the credit counts, empties the insert queue and restarts the
-aging timer. After a 16-cycle guard, clearing ends when the datapath and the
+row, which lets the insert queue empty first. The datapath is idle when every
+lane's E0 and E1 stages, every window half and every partition link hold
+nothing. The halves' empty flags are registered and count the op arriving
+from E1, so an op passing from a lane to its window leaves no gap in the test.
+The configuration unit then sends CLEAR on ``cfg_``, pulses ``clear_start``
+and loads the seed, all in one cycle. The pulse zeroes the credit counts,
+empties the insert queue and restarts the aging timer. After a 16-cycle guard, clearing ends when the datapath and the
 insert engine are idle again, which requires every partition to have returned
 its C0 credits.
 
@@ -670,7 +695,8 @@ budget below counts the clock edge that loads each stage's register, with edge
 Step                        Edge   Cycles
 =========================== ====== ==========
 E0 input register           0      0
-E1, E2 hash                 2      2
+E1 hash register            1      1
+E2 head register            2      1
 E3 request register         3      1
 P0 to P6, partition         11     8
 E12 response register       12     1
@@ -679,8 +705,11 @@ E14 output register         14     1
 Total                              14 of 16
 =========================== ====== ==========
 
-An op that cannot be granted straight from E2 spends at least one cycle in
-the window, which gives 15 cycles.
+Each cycle that an op waits at its head register or in the pool adds one. The
+testbench's ``+verbose`` output prints the edge of every ACCEPT and RESULT,
+and RESULT is the edge that takes the result, one after ``resN_valid`` rises.
+It shows 15 edges between the two for each of the 8,276 descriptors of the
+``decay`` run, which is 14 cycles to ``resN_valid``.
 
 8.2 Request credits
 -------------------
@@ -735,25 +764,50 @@ Descriptors     3.12  3.48  3.62  3.69  3.77
 =============== ===== ===== ===== ===== =====
 
 Eight is the smallest window above 3.6 with margin. Six clears 3.6 by only
-0.02.
+0.02. The split window gives each half seven ops, 14 per lane. As with the
+whole window, the counts include the lane's ops in E0 and E1, and a granted
+op's slot comes back two cycles late, so fewer than 14 ops wait. A half needs a head for each of its two
+partitions, so that both offer from a register at the link, and a pool of six,
+so that one partition can hold all seven ops of its half. The pool then has a
+free entry for every arriving op (section 7.2).
+
+The event lane holds one op per half. It then has one event waiting at a
+time, which keeps its forced grants few (section 8.6). With these windows the
+testbench measured the following descriptors per cycle.
+
+=============== ============== ====================
+Run             Seeds          Descriptors
+=============== ============== ====================
+workload        0 to 8         3.641 to 3.724
+random          0 to 8         3.31 to 3.42
+=============== ============== ====================
+
+The random run still misses the 3.6 goal (section 9).
 
 8.5 Reorder buffer
 ------------------
 
-A tag is held from E0 until the result leaves, 15 cycles without contention
-when the op waits one cycle in its window. At one descriptor per cycle a lane
-therefore needs 15 tags for the pipeline and up to 8 more for ops waiting in
-its window, 23 in all. Thirty-two, the next power of two, leaves room for an
-event-lane or maintenance delay at a partition without stopping the lane.
+A lane's tag is in use from E0 until the released tag reaches the lane's
+count, two cycles after the result leaves. While results are taken, the
+window halves hold at most 14 of the lane's ops (E0 and E1 included), and E3
+to E14 hold 12 more, so with the two-cycle return at most 28 tags are in use.
+Thirty-two, the next power of two, therefore stop a lane only when
+``resN_ready`` holds its results back, and an event-lane or maintenance delay
+at a partition stops the lane through its window halves first.
 
 8.6 Throughput budget
 ---------------------
 
-Four partitions give 4.0 ops per cycle. The event lane takes up to one slot in
-16 (3.75 remain). Aging takes about 15 slots per partition every 1,024 cycles
-(1.5%, 3.69). Tick bubbles take two slots per tick change (0.2% at one tick
-per 1,000 cycles, 3.68). Forwarding-buffer stalls must stay under about 2%,
-which leaves 3.61.
+Four partitions give 4.0 ops per cycle. An event that waits at a partition is
+granted ahead of the descriptor lanes in its 16th cycle of offering, so the
+event lane gets at least one slot in 16 there. It holds one op at a time
+(section 7.2), and after a grant it offers its next op six cycles later at the
+earliest, so it takes at most one slot in 21 from the descriptor lanes of the
+whole engine (3.95 remain). Aging takes about 15 slots per partition every
+1,024 cycles (1.5%, 3.89). Tick bubbles take two slots per tick change (0.2%
+at one tick per 1,000 cycles, 3.88). Forwarding-buffer stalls must stay under
+about 2%, which leaves 3.81. The measured 3.64 to 3.72 (section 8.4) lies
+below this budget, and the difference has not been broken down.
 
 8.7 Aging sweep and tick wrap
 -----------------------------
