@@ -102,10 +102,11 @@ $(PB)/placed.odb: $(PB)/placed.sha256
 # ----------------------------------------------------------------------------
 # Clock tree, routing and finishing
 # ----------------------------------------------------------------------------
-.PHONY: partition-cts partition-groute partition-route partition-final
+.PHONY: partition-cts partition-groute partition-route partition-eco partition-final
 partition-cts:   $(PB)/cts.odb
 partition-groute: $(PB)/global_route.odb
 partition-route: $(PB)/routed.odb
+partition-eco:   $(PB)/eco.odb
 partition-final: $(PB)/final.odb
 
 $(PB)/cts.sha256: $(PB)/placed.odb FORCE
@@ -125,11 +126,18 @@ $(PB)/global_route.odb $(PB)/route.guide &: $(PB)/global_route.sha256
 $(PB)/routed.sha256: $(PB)/global_route.odb FORCE
 	$(call digest,$< $(PB)/route.guide flow/partition/droute.tcl $(PARTITION_COMMON),$(PARTITION_VT) $(PARTITION_DONT_USE))
 
-$(PB)/routed.odb: $(PB)/routed.sha256
+$(PB)/routed.odb $(PB)/routed.spef &: $(PB)/routed.sha256
 	$(PARTITION_STAGE) $(OPENROAD) flow/partition/droute.tcl > $(PB)/droute.log 2>&1
 	grep -E "^(worst slack|tns)|violations" $(PB)/droute.log | tail -8
 
-$(PB)/final.sha256: $(PB)/routed.odb FORCE
+$(PB)/eco.sha256: $(PB)/routed.odb FORCE
+	$(call digest,$< $(PB)/routed.spef flow/partition/eco.tcl $(PARTITION_COMMON),$(PARTITION_VT) $(PARTITION_DONT_USE))
+
+$(PB)/eco.odb: $(PB)/eco.sha256
+	$(PARTITION_STAGE) $(OPENROAD) flow/partition/eco.tcl > $(PB)/eco.log 2>&1
+	grep -A3 -E "^eco:" $(PB)/eco.log | tail -12
+
+$(PB)/final.sha256: $(PB)/eco.odb FORCE
 	$(call digest,$< flow/partition/finish.tcl $(PARTITION_COMMON),$(PARTITION_VT))
 
 $(PB)/final.odb $(PB)/final.def $(PB)/final.gds $(PB)/final.v $(PB)/final.spef &: $(PB)/final.sha256
@@ -196,5 +204,32 @@ lock:
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Both levels from the RTL to GDS, the sign-off command on each, then the
+# project's own checks. The engine is built on the partition's final views.
+# Every step runs, and the target fails at the end if any step failed.
+.PHONY: signoff signoff-partition signoff-engine signoff-checks
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-partition || status=1; \
+	$(MAKE) --no-print-directory signoff-engine || status=1; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	exit $$status
+
+signoff-partition: $(PB)/final.odb $(PB)/final.gds
+	signoff run signoff/partition.toml -j $(THREADS) 2>&1 | tee build/signoff_partition.log
+	! grep -q "^SIGNOFF \(FAIL\|ERROR\)" build/signoff_partition.log
+
+signoff-engine:
+	$(MAKE) --no-print-directory PARTITION_VIEW_STAGE=final partition-views
+	$(MAKE) --no-print-directory PARTITION_VIEW_STAGE=final engine-final
+	signoff run signoff/engine.toml -j $(THREADS) 2>&1 | tee build/signoff_engine.log
+	! grep -q "^SIGNOFF \(FAIL\|ERROR\)" build/signoff_engine.log
+
+signoff-checks:
+	THREADS=$(THREADS) bash scripts/signoff_checks.sh
 
 FORCE:

@@ -164,3 +164,52 @@ budget in ``scan_shift`` only:
    FAIL  sdc          19 of 21 items passed, 79 s
            fail input_delay/func: scan_in[10], scan_in[11], scan_in[12] and 29 more: no [[timing.port]] gives input_ns
            fail output_delay/func: scan_out[10], scan_out[11], scan_out[12] and 13 more: no [[timing.port]] gives output_ns
+
+6 Second placement, windows split by pair site
+==============================================
+
+The worst paths of section 4 were removed in the RTL. Each lane now keeps
+registered credit counts for its two window halves and its reorder tags, so
+``descN_ready`` no longer waits on the reorder buffer's occupancy. The issue
+window is split into one half per pair site, and each partition offers from
+a head register beside its link, so the grant, request mux and dequeue are
+local to the pair site. The hash is one stage, fed from a seed copy in the
+lane. The event lane holds one op in each half.
+
+The engine was synthesised and placed again with the flow of the day, which
+now swaps and stitches the engine's own scan flops, and with the partition's
+abstract as it stood (163.08 um square), so the comparison with run C is not
+exact. Runs 1 and 2 were intermediate RTL versions, and two more were stopped
+during placement when the next version was ready.
+
+The figures of each placement are given below, with slack at SS.
+
+=========  ===============================================  =======  ========  ========  =========
+Run        RTL                                              Cells    WNS ps    TNS ps    Failing
+=========  ===============================================  =======  ========  ========  =========
+C          windows of eight entries per lane                87,315   -119.0    -1,381    51
+1          windows split by pair site                       73,037   -269.1    -49,510   599
+2          seed copy in the lane, arrival register at site  75,463   -85.6     -7,073    226
+5          head registers at the links (committed)          78,367   -4.65     -27.2     12
+=========  ===============================================  =======  ========  ========  =========
+
+Cells are the synthesised count. In run 1 the one-stage hash was fed straight
+from the seed register in the configuration unit (-269 ps), and in run 2 the
+window's offer, grant and dequeue still crossed about 200 um twice, because
+the placer kept the window control beside the lane. Run 5 left these paths:
+
+.. code-block:: text
+
+   -4.65  g_lane[3].g_half[0].u_window/offer_valid[0] -> g_link[0].u_link/req_data[80]
+   -0.80  g_lane[3].g_half[1].u_window/offer_valid[1] -> g_link[3].u_link/req_data[77]
+   -0.07  g_lane[1].u_ingress/e0_key[39] -> g_lane[1] window_given[1]
+
+In the testbench the change lifted the workload figure from 3.53..3.64 to
+3.641..3.724 descriptors per cycle over seeds 0 to 8, mostly because the
+event lane takes fewer forced grants (about 30 to 49 per partition in 4,000
+cycles, down from about 100 to 167). The random-source figure moved from
+3.27..3.39 to 3.31..3.42, still short of 3.6. Latency is 14 cycles from the
+accepting edge to ``resN_valid``, as before.
+
+Hold after run 5 is -2.5 ps at FF, unrepaired, and 66 slew violations remain
+after ``repair_timing``. No clock tree or route was run on this placement.

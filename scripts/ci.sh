@@ -66,6 +66,12 @@ signoff_step engine_early signoff/engine.toml --early build/engine/synth.v --out
 # ----------------------------------------------------------------------------
 step selftest            bash scripts/selftest.sh
 
+# ----------------------------------------------------------------------------
+# Mutants, both levels
+# ----------------------------------------------------------------------------
+signoff_step partition_mutants signoff/partition.toml --only mutants -j "$THREADS" --out "$OUT/signoff_partition_mutants"
+signoff_step engine_mutants    signoff/engine.toml    --only mutants -j "$THREADS" --out "$OUT/signoff_engine_mutants"
+
 echo
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -72,3 +72,16 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops become scan flops after the floorplan and are stitched into four chains after global placement; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["req_data[195]"]
+reason = "bit 195 of the request is a spare that the engine drives low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_data[15]"]
+reason = "no partition register is wider than 15 bits, and the engine zero-extends every value on cfg_data"

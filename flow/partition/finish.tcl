@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] .. common kit.tcl]
 
 set macros {fakeram_256x128 fakeram7_128x64}
 set ::clock_tree_built 1
-open_stage routed $macros $project_root/flow/partition/partition_func.sdc
+open_stage eco $macros $project_root/flow/partition/partition_func.sdc
 
 # ----------------------------------------------------------------------------
 # Filler and supplies
@@ -23,15 +23,6 @@ global_connect
 check_placement -verbose
 save_stage final
 
-# ----------------------------------------------------------------------------
-# Netlist and parasitics
-# ----------------------------------------------------------------------------
-# For the scan flush and flat timing at the engine. The kit has one
-# extraction corner, so one SPEF serves both.
-write_verilog $build_dir/final.v
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
 
 # ----------------------------------------------------------------------------
 # DEF
@@ -81,3 +72,14 @@ exec klayout -zz \
   -rd layer_map= \
   -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 puts "saved $build_dir/final.gds"
+
+# ----------------------------------------------------------------------------
+# Netlist and parasitics
+# ----------------------------------------------------------------------------
+# For the scan flush and flat timing at the engine. The kit has one
+# extraction corner, so one SPEF serves both. Extraction drops the router's
+# patches, so it comes after the DEF and GDS are written.
+write_verilog $build_dir/final.v
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef

@@ -1,0 +1,114 @@
+# ============================================================================
+# eco.tcl : partition timing repair on the routed database
+# ============================================================================
+
+source [file join [file dirname [info script]] .. common kit.tcl]
+
+set macros {fakeram_256x128 fakeram7_128x64}
+set ::clock_tree_built 1
+open_stage routed $macros $project_root/flow/partition/partition_func.sdc
+file mkdir $build_dir/reports
+set_routing_layers -signal M2-M6 -clock M2-M6
+set_global_routing_layer_adjustment M2-M3 0.30
+set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M5-M6 0.0
+
+proc report_stage {title} {
+  puts "eco: $title"
+  report_worst_slack -max
+  report_tns
+  report_worst_slack -min
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics of the routed database
+# ----------------------------------------------------------------------------
+# The SPEF written at detailed route is read rather than extracted here,
+# because extraction drops the router's patches from the database in memory.
+read_spef -corner slow $build_dir/routed.spef
+read_spef -corner fast $build_dir/routed.spef
+report_stage "routed"
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Every cell is recorded first, so that only new, resized or moved cells are
+# legalised and only their nets are routed again.
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]
+      || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] ne "FIRM"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# Nets of every new, resized or moved cell lose their wires
+set nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set moved [expr {![dict exists $before $name]
+    || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]}]
+  if {!$moved} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $changed] new or resized cells, [dict size $nets] nets to route again"
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+detailed_route \
+  -output_drc $build_dir/reports/eco_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+check_antennas -report_file $build_dir/reports/eco_antennas.log
+save_stage eco
+
+# ----------------------------------------------------------------------------
+# Reports on extracted parasitics
+# ----------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco.spef
+read_spef -corner slow $build_dir/eco.spef
+read_spef -corner fast $build_dir/eco.spef
+report_stage "after repair, extracted"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout capacitance slew} -format full_clock_expanded > $build_dir/reports/eco_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 \
+  -format full_clock_expanded > $build_dir/reports/eco_hold.rpt
