@@ -118,19 +118,114 @@ The next attempt should restore a larger reserve on M2 and M3 while M5 and
 M6 keep none, and judge it at global route for both wire length and the
 number of guides on M2 and M3.
 
-5 Sign-off
+5 Second pass: spread placement and higher reserve
+==================================================
+
+The detailed router's markers of the first pass lay beside the M2-to-M5 via
+stacks that the 2.7 um straps set in every row, in the clusters of logic that
+the placement had packed against the SRAM columns (the rows between the north
+ends of the columns stayed empty). The second pass changed two settings:
+
+* global placement density 0.60 to 0.50, routability-driven, so the logic
+  fills those rows;
+* global-route reserve 30% on M2 and M3 and 20% on M4 (was 15%), M5 and M6
+  still at none.
+
+The stages were rerun from placement with ``make partition-groute`` and
+``make partition-route`` (8 threads). Global route ended without overflow at
+529 mm of wire (502 mm before). Detailed routing converged:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 19669.
+   [INFO DRT-0199]   Number of violations = 5196.
+   [INFO DRT-0199]   Number of violations = 4152.
+   ...
+   [INFO DRT-0199]   Number of violations = 44.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 12:50:37, elapsed time = 02:07:59, memory = 18514.82 (MB), peak = 21544.46 (MB)
+
+It took 13 iterations (the last four on stubborn tiles) and 2 h 8 min, with
+448 mm of wire and 570,554 vias.
+
+The figures of each stage of the second pass follow. Slack is at SS for
+setup and FF for hold, both corners in one session, estimated before
+detailed routing and extracted (OpenRCX) after it.
+
+========================  ========  =========  ========  ========  ========  ============
+Stage                     WNS ps    TNS ps     Hold ps   Overflow  DRC       Area um2
+========================  ========  =========  ========  ========  ========  ============
+Placed (ideal clock)      +0.03     0          -13.9     n/a       n/a       14,399 (56%)
+Clock tree                -0.35     -0.59      -44.0     n/a       n/a       15,037 (58%)
+Global route, repaired    -4.19     -13.34     +9.54     0         n/a       15,164 (59%)
+Detailed route            -52.01    -1,803.6   +2.29     0         0         15,164 (59%)
+ECO on the routed SPEF    -60.10    -1,469.6   -5.22     0         0         n/a
+========================  ========  =========  ========  ========  ========  ============
+
+Hold repair after the tree stopped short of its margin (RSZ-0064, 227
+buffers) and was completed at global route.
+
+Setup lost 48 ps between the global route and the extracted detailed route.
+The worst path runs from ``u_maint_ctrl/victim_way[0]``, whose gated clock
+arrives 90 ps after the mean, through two high-fanout buffers (fanout 60
+and 105, 227 ps of slew) into ``u_miss_unit/ins_data``. Sign-off also found
+114 pins over the 320 ps slew limit at SS, all on such nets.
+
+``flow/partition/eco.tcl`` then repaired design rules, setup and hold on the
+routed SPEF, legalised only the 254 new or resized cells and routed their
+578 nets again (the router took five iterations to reach no violation). The
+slew misses were cleared, but the extracted result was worse: the new worst
+path runs from ``p0_data[128]`` through the forwarding buffer's lookup to a
+score SRAM's ``wd_in`` (-60.1 ps), where a buffer cloned by the repair sits
+on a rerouted net (194 ps in one stage), and hold fell to -5.2 ps. The repair
+saw the changed nets only through estimates (EST-0027), so the ECO needs a
+second round on its own extracted SPEF, which was not run.
+
+6 Sign-off
 ==========
 
-The full sign-off was not run, because ``final.odb`` and ``final.gds`` do
-not exist.
+``signoff run signoff/partition.toml --record`` was run on the final database
+and GDS built from the ECO database (fill, DEF and GDS written before
+extraction). It ended in SIGNOFF FAIL with 23 checks passed:
 
-6 Not run
+.. code-block:: text
+
+   FAIL  slack        33 of 36 items passed
+           fail setup/func/SS: -0.060103 ns (at least 0), p0_data[128]$_DFF_P_/QN to g_way[0].u_way.g_bank[0].u_score_sram/u_macro/wd_in[12]; 144 of 11736 endpoints miss, by 1.47 ns in all
+           fail hold/func/FF: -0.005223 ns (at least 0), p1_key[79]$_DFF_P_/QN to u_fwd_buffer/g_entry[21].data_q[56]$_DFF_P_/SI; 1 of 11736 endpoints miss
+   FAIL  clocks       7 of 10 items passed
+           fail port_skew/func/SS/core_clk: 0.063779 ns (at most 0.05), p2_word[31]$_DFF_P_/CLK at 0.3933, mean 0.3296; 2 of 326 port registers over
+           fail slew/func/TT: 75.704 ps (at most 60), u_fwd_buffer/lookup_match[3][5]$_DFF_P_/CLK; 8 of 5284 pins over
+   FAIL  rtl          5 of 6 items passed
+           fail registers: 11 of 5314 registers' next states differ from the RTL: carry_kind[0][0], carry_kind[0][1], carry_kind[0][2], carry_lane[0][0], carry_lane[0][1] and 6 more
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  power        3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+
+The sign-off setup and hold slack equal the flow's own extracted figures
+after the ECO to the picosecond. Power on the workload run is 74.2 mW at TT,
+62.8 mW of it in the SRAMs, and the static drop is 0.35% on VDD and 0.28% on
+VSS against the partition's 1.4%. The DRC deck ran on 58 of the die's 289
+windows, as the command draws them. The mutant check ran while the
+testbench was being changed, so its figure (24 of 30) is not kept here; the
+mutant figures in signoff/pending come from runs on a fixed testbench. The
+misses are listed in signoff/pending with their figures.
+
+An earlier full run on the database before the ECO found 59,232 router
+patches missing from the GDS (LVS gds/wires, and 15,567 V1 enclosure
+markers in DRC), because ``finish.tcl`` had extracted parasitics before
+writing the DEF, and extraction drops the patches. The DEF and GDS are now
+written first. That run also stopped every gate-level run on an engine
+assertion that judged the state before reset (fixed in the engine RTL), and
+found the two unread spare inputs, now listed under ``[[allow]]``.
+
+7 Not run
 =========
 
-Filler, the final database, DEF and GDS (``make partition-final``), the
-views from the final database, the layout picture of the routed partition
-and the sign-off were not run. ``flow/partition/finish.tcl`` was exercised
-once on a scratch copy of the global-route database: it placed 323,878
-fillers, wrote the database and DEF, and streamed a GDS with the two SRAM
-cells left empty (``GDS_ALLOW_EMPTY``) and no orphan cells. No extracted
-timing exists at any stage.
+A second ECO round on the ECO's own extracted parasitics, fixes for the two
+late port registers and the overloaded clock leaf, and the partition's views
+from the final database were not run. The engine has not been built on the
+routed partition.

@@ -19,7 +19,26 @@ detailed route. Run 7 stopped after three detailed-routing passes.
 6    f49f8d3    partition  global route    -3.5       -7.6       +6.1       0         n/a     15,067      partition_route.rst
 7    f49f8d3    partition  detailed route  n/a        n/a        n/a        0         10,333  15,067      partition_route.rst
 8    f49f8d3    engine     placed          -119.0     -1381.1    -9.0       n/a       n/a     13,307      engine_placement.rst
+9    94c3b9c    partition  placed          +0.03      0          -13.9      n/a       n/a     14,399      partition_route.rst
+10   94c3b9c    partition  clock tree      -0.35      -0.59      -44.0      n/a       n/a     15,037      partition_route.rst
+11   94c3b9c    partition  global route    -4.19      -13.3      +9.5       0         n/a     15,164      partition_route.rst
+12   94c3b9c    partition  detailed route  -52.0      -1803.6    +2.3       0         0       15,164      partition_route.rst
+13   90aa57b    partition  routed ECO      -60.1      -1469.6    -5.2       0         0       n/a         partition_route.rst
+14   90aa57b    partition  sign-off        -60.1      -1470      -5.2       0         0       n/a         partition_route.rst
+15   c300e9a    engine     placed          -4.65      -27.2      -2.5       n/a       n/a     n/a         engine_placement.rst
+16   5a39c02    engine     global route    -263.2     -89,600    -214.3     stopped   n/a     n/a         runs.rst (below)
 ===  =========  =========  ==============  =========  =========  =========  ========  ======  ==========  ===========================
 
 Run 4 stopped in global placement (GPL-0301, 116% utilisation of the channel
 rows), so only its synthesised logic area is given.
+
+Runs 9 to 14 are the second pass through the partition's back end, with a
+lower placement density and a higher routing reserve; run 14 is the full
+``signoff run`` on the final database of run 13. Run 15 is the engine placed
+from the RTL with split issue windows, on the partition's abstract. Run 16
+took the engine of the previous RTL (run 8's netlist) with scan stitched
+(three core_clk chains of 5,672 flops and one axi_clk chain of 146) through
+the new clock-tree stage with its repair skipped; its figures are from after
+the tree and before repair. Its global route still had overflow after 30
+extra iterations and was stopped, so the engine stages after the clock tree
+have not run to completion.

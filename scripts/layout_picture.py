@@ -1,7 +1,8 @@
 # ============================================================================
 # layout_picture.py : PNG of a placed or routed DEF, KLayout batch
 # ============================================================================
-# klayout -zz -rd DEF=design.def -rd OUT=picture.png [-rd LEFS="a.lef b.lef"] -r scripts/layout_picture.py
+# klayout -zz -rd DEF=design.def -rd OUT=picture.png [-rd LEFS="a.lef b.lef"] [-rd DEPTH=1] -r scripts/layout_picture.py
+# DEPTH=1 draws the routing and the cell outlines without the cells' own shapes.
 import os
 
 import pya
@@ -16,7 +17,11 @@ cfg.lef_files = [flow + f for f in ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_
 cfg.macro_resolution_mode = 1
 view = pya.LayoutView()
 view.load_layout(defp, opt, True)
-view.max_hier()
+depth = globals().get("DEPTH", "")
+if depth:
+    view.max_hier_levels = int(depth)
+else:
+    view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.zoom_fit()
 view.save_image(out, 700, 700)
