@@ -1564,6 +1564,156 @@ module rse_tb;
       end
     endtask
 
+    // ==========================================================================
+    // Partition 0 corners: ways 2 and 3, row 0, a full forwarding buffer
+    // ==========================================================================
+    function automatic int add_at(int row0, int row1, int row2, int row3);
+      return model.add_source(model.solve_key(hash_target(0, row0, row1, row2, row3), '1), 0);
+    endfunction
+
+    function automatic int free_odd_row(int way);
+      int row;
+      do begin
+        row = 2 * rng_below(128) + 1;
+      end while (model.slot[0][way][row] != -1);
+      return row;
+    endfunction
+
+    task automatic stream(input int sid, input int count);
+      for (int k = 0; k < count; k++) begin
+        queue_lookup(0, sid, 16);
+      end
+      wait_drained(20000);
+      cycles(40);
+    endtask
+
+    // Sources are inserted one by one so that each lands in the way its
+    // rows leave free: way 2 and way 3 hold row 0 and odd rows.
+    task automatic run_deep_ways();
+      int first;
+      int second;
+      int way2_zero;
+      int way3_zero;
+      int way2_odd;
+      int way3_odd;
+      int way3_other;
+      int chain [$];
+      int fill [$];
+      int one [$];
+      int row0;
+      int sid;
+
+      if (model.slot[0][2][0] != -1 || model.slot[0][3][0] != -1 || model.slot[0][2][5] != -1) begin
+        fail("deep ways: partition 0 rows already taken");
+        return;
+      end
+      row0 = free_odd_row(0);
+      first      = add_at(row0, free_odd_row(1), 9, 11);
+      second     = add_at(row0, free_odd_row(1), 13, 15);
+      way2_zero  = add_at(row0, model.sources[second].row[1], 0, 17);
+      way3_zero  = add_at(row0, model.sources[second].row[1], 0, 0);
+      way2_odd   = add_at(row0, model.sources[second].row[1], 5, 19);
+      way3_odd   = add_at(row0, model.sources[second].row[1], 0, 21);
+      way3_other = add_at(row0, model.sources[second].row[1], 5, 23);
+      chain = '{first, second, way2_zero, way3_zero, way2_odd, way3_odd, way3_other};
+      foreach (chain[i]) begin
+        one = '{chain[i]};
+        warm_up(one, 15);
+        wait_idle(20000);
+      end
+
+      // Known scores in row 0 of ways 2 and 3
+      for (int k = 0; k < 3; k++) begin
+        queue_expect(0, way2_zero, 200, 1, 0);
+        queue_expect(0, way3_zero, 200, 1, 0);
+      end
+      wait_drained(20000);
+      cycles(40);
+
+      // Back-to-back ops on one odd row hold its entry in the buffer, so
+      // the other bank of the way may take a drain and the row-0 words
+      // must stay as they are.
+      stream(way3_odd, 120);
+      stream(way2_odd, 120);
+      stream(way3_other, 120);
+      wait_idle(20000);
+      foreach (chain[i]) begin
+        queue_expect(0, chain[i], 3, 1, 0);
+      end
+      wait_drained(20000);
+      wait_idle(20000);
+
+      // Sources with odd rows in every way keep the whole buffer from
+      // draining while they stream, so the credit guard must stop the
+      // engine before the buffer overflows. Most of them sit in ways 2 and
+      // 3 behind the chain above, so that these ways hold several entries.
+      for (int i = 0; i < 32; i++) begin
+        int way;
+        int row;
+        way = (i % 4 == 0) ? 0 : (i % 4 == 1) ? 2 : 3;
+        row = free_odd_row(way);
+        case (way)
+          0:       sid = add_at(row, free_odd_row(1), free_odd_row(2), free_odd_row(3));
+          2:       sid = add_at(model.sources[first].row[0], model.sources[second].row[1], row, free_odd_row(3));
+          default: sid = add_at(model.sources[first].row[0], model.sources[second].row[1], 5, row);
+        endcase
+        fill.push_back(sid);
+        model.slot[0][way][row] = sid;
+      end
+      foreach (fill[i]) begin
+        int way;
+        way = (i % 4 == 0) ? 0 : (i % 4 == 1) ? 2 : 3;
+        model.slot[0][way][model.sources[fill[i]].row[way]] = -1;
+      end
+      warm_up(fill, 15);
+      wait_idle(20000);
+
+      // The odd rows of ways 1 to 3 join each pass at a different place,
+      // so that their entries take different slots of the buffer. Ops are
+      // repeated a few places later, when their entries are searched in
+      // the buffer.
+      for (int pass = 0; pass < 12; pass++) begin
+        int list [$];
+        int order [$];
+        list = fill;
+        list.insert(2 + 3 * pass, way3_other);
+        list.insert(2 + 3 * pass, way2_odd);
+        list.insert(2 + 3 * pass, way3_odd);
+        list.insert(2 + 3 * pass, second);
+        foreach (list[i]) begin
+          order.push_back(list[i]);
+          if (i >= 6) begin
+            order.push_back(list[i - 6]);
+          end
+          if (i >= 11) begin
+            order.push_back(list[i - 11]);
+          end
+          if (i >= 5 && (list[i - 5] == way2_odd || list[i - 5] == way3_odd || list[i - 5] == way3_other)) begin
+            order.push_back(list[i - 5]);
+          end
+        end
+        foreach (order[i]) begin
+          queue_expect(i % 4, order[i], 1 + rng_below(60), 1, 0);
+        end
+        wait_drained(20000);
+      end
+      wait_idle(20000);
+      foreach (fill[i]) begin
+        queue_expect(i % 4, fill[i], 1 + rng_below(60), 1, 0);
+      end
+      foreach (chain[i]) begin
+        queue_expect(i % 4, chain[i], 3, 1, 0);
+      end
+      wait_drained(20000);
+      wait_idle(20000);
+
+      // An insert after the fill needs the buffer empty again
+      sid = add_at(free_odd_row(0), free_odd_row(1), free_odd_row(2), free_odd_row(3));
+      one = '{sid};
+      warm_up(one, 15);
+      wait_idle(20000);
+    endtask
+
     // R1, R3 and two lanes on one source
     task automatic run_same_source();
       int     sids [$];
@@ -1574,6 +1724,7 @@ module rse_tb;
       bring_up(1);
       reg_write(ADDR_HALF_LIFE, 32'd2);
       reg_write(ADDR_RATE_SHIFT, 32'd1);
+      reg_write(ADDR_NEW_CLASS, 32'd5);
       target = model.add_source(rng_key(), 0);
       partner = model.add_source(rng_key(), 1);
       sids.push_back(target);
@@ -1641,6 +1792,9 @@ module rse_tb;
       queue_expect(2, target, 3, 1, 0);
       wait_drained(20000);
       check_counters("same source");
+
+      run_deep_ways();
+      check_counters("deep ways");
     endtask
 
     // R4, R5, C1, C2, C5
@@ -2285,6 +2439,35 @@ module rse_tb;
       $display("FIGURE decay_ratio_1024_ticks %0.4f", ratio);
       if (ratio < 0.47 || ratio > 0.55) begin
         fail($sformatf("decay: mean s0 kept %0.4f of its value after one half-life", ratio));
+      end
+
+      // Elapsed times with a large fraction r, so that every interpolation
+      // step of the factor table changes the result
+      for (int t = 0; t < 160; t++) begin
+        set_tick(tick_value + 32 * rng_below(4) + 17 + rng_below(15));
+        step();
+        foreach (sids[i]) begin
+          queue_expect(0, sids[i], 60, 1, 0);
+        end
+        cycles(15);
+      end
+      wait_drained(20000);
+
+      // Half-lives with bit 1 clear
+      for (int k = 0; k < 2; k++) begin
+        // Another setting is written after the half-life, because the
+        // partition's copy must hold it while other fields change.
+        reg_write(ADDR_HALF_LIFE, k == 0 ? 32'd4 : 32'd1);
+        reg_write(ADDR_RATE_SHIFT, 32'd0);
+        for (int t = 0; t < 12; t++) begin
+          set_tick(tick_value + 1 + rng_below(3));
+          step();
+          foreach (sids[i]) begin
+            queue_expect(0, sids[i], 60, 1, 0);
+          end
+          cycles(15);
+        end
+        wait_drained(20000);
       end
       wait_idle(20000);
       check_counters("decay");
