@@ -46,7 +46,7 @@ so far, with the commit and the run that made it. Runs are listed in
 | Throughput, uniform random sources | >= 3.6 | 3.311 at the default seed (3.31 to 3.42 over seeds) | `c300e9a`, `+test=random` |
 | Decay of a score looked up every tick | 50% after one half-life | 50.9% after 1,024 ticks at half-life 1,024 | `64ea7c3`, `+test=decay` |
 | Line and branch coverage | 90% each | engine bench 99.1% lines, 98.1% branches | `c300e9a`, `signoff run --only coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 60% and 90%; engine 63% and 80% | `c300e9a`, `signoff run --only mutants` |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 87% (26 of 30) and 95% (19 of 20); engine 70% (21 of 30) and 80% (16 of 20) | `ef0b3b5`, `signoff run --only mutants` |
 | Partition size | 22,000 cells planned, 44,000 limit | 38,587 synthesised (FB_DEPTH 24), 48,600 routed | `213a615`, run 14 |
 | Engine size | 32,000 cells planned, 48,000 at synthesis | 78,367 synthesised | `c300e9a`, runs/engine_placement.rst |
 | SRAMs | 51 | 51 (48 in the partitions, 3 in the engine) | `213a615` |
@@ -73,7 +73,11 @@ so far, with the commit and the run that made it. Runs are listed in
   RTL. Make signoff therefore fails at the engine.
 - The uniform random run gives 3.31 to 3.42 descriptors per cycle against
   3.6, and the engine is at 78,367 cells against 48,000.
-- The mutant draws catch 18 and 19 of 30 at the two levels, against 26.
+- The engine's mutant draw catches 21 of 30 (26 needed). Of the partition's
+  four survivors, one (bit 5 of the
+  fourth score's scaling) cannot be seen at the engine's ports, and one
+  needs 21 forwarding-buffer entries at once, which the credit guard is
+  thought to prevent but has not been proved to.
 - The engine's own cells are 38.7% SLVT at synthesis.
 - The synthesised partition names the four used entries of the
   ``carry_kind`` and ``carry_lane`` arrays as entry 0, so the sign-off
