@@ -73,11 +73,11 @@ so far, with the commit and the run that made it. Runs are listed in
   RTL. Make signoff therefore fails at the engine.
 - The uniform random run gives 3.31 to 3.42 descriptors per cycle against
   3.6, and the engine is at 78,367 cells against 48,000.
-- The engine's mutant draw catches 21 of 30 (26 needed). Of the partition's
-  four survivors, one (bit 5 of the
-  fourth score's scaling) cannot be seen at the engine's ports, and one
-  needs 21 forwarding-buffer entries at once, which the credit guard is
-  thought to prevent but has not been proved to.
+- The engine's mutant draw catches 21 of 30 (26 needed). Of the
+  partition's four survivors, one (bit 5 of the fourth score's scaling)
+  cannot be seen at the engine's ports, and one needs 21 forwarding-buffer
+  entries at once, which the credit guard is thought to prevent but has not
+  been proved to.
 - The engine's own cells are 38.7% SLVT at synthesis.
 - The synthesised partition names the four used entries of the
   ``carry_kind`` and ``carry_lane`` arrays as entry 0, so the sign-off
