@@ -361,11 +361,13 @@ module rse_partition
   // P3 to P6: op fields
   // ==========================================================================
   logic [6:3]       carry_valid;
-  logic [2:0]       carry_kind [7];
-  logic [KEY_W-1:0] p3_key;
-  logic [KEY_W-1:0] carry_key  [4:6];
-  logic [TAG_W-1:0] carry_tag  [7];
-  logic [2:0]       carry_lane [7];
+  // Packed over the stages that exist, so that synthesis keeps the RTL's
+  // register names (unpacked arrays came out renumbered from entry 0).
+  logic [6:3][2:0]       carry_kind;
+  logic [KEY_W-1:0]      p3_key;
+  logic [6:4][KEY_W-1:0] carry_key;
+  logic [6:3][TAG_W-1:0] carry_tag;
+  logic [6:3][2:0]       carry_lane;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
