@@ -53,7 +53,8 @@
       "+test=decay",
       "+test=reset_core",
       "+test=reset_axi",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=corners"
     ]
   },
   "spec": "doc/specification.rst",

@@ -243,6 +243,7 @@ module rse_tb;
   bit           hits_known;
   bit           aged_possible;
   longint       results_lane [4];
+  longint       status_lane [4];
   longint       accepted_lane [5];
 
   // Throughput window
@@ -672,6 +673,7 @@ module rse_tb;
     end
     if (status == 1) begin
       cnt_status++;
+      status_lane[lane]++;
     end
     s = model.sources[op.sid];
     if (verbose) begin
@@ -1088,6 +1090,133 @@ module rse_tb;
     ok = axi_ok;
     axi_start = 0;
     wait (!axi_finished);
+  endtask
+
+  // ==========================================================================
+  // AXI4-Lite port monitor
+  // ==========================================================================
+  // The slave holds one read and one write outstanding, answers only what
+  // it took and keeps a response stable until it is taken. The block reads
+  // the values that the rising edge takes, before the slave's registers
+  // update.
+  int          axi_reads_open = 0;
+  int          axi_aw_taken = 0;
+  int          axi_w_taken = 0;
+  int          axi_writes_open = 0;
+  bit          axi_r_waiting = 0;
+  bit          axi_b_waiting = 0;
+  logic [31:0] axi_r_waiting_data = '0;
+
+  always @(posedge axi_clk) begin
+    bit ar_edge;
+    bit r_edge;
+    bit aw_edge;
+    bit w_edge;
+    bit b_edge;
+    if (!axi_rst_n) begin
+      axi_reads_open = 0;
+      axi_aw_taken = 0;
+      axi_w_taken = 0;
+      axi_writes_open = 0;
+      axi_r_waiting = 0;
+      axi_b_waiting = 0;
+    end else begin
+      ar_edge = s_axi_arvalid && s_axi_arready;
+      r_edge  = s_axi_rvalid && s_axi_rready;
+      aw_edge = s_axi_awvalid && s_axi_awready;
+      w_edge  = s_axi_wvalid && s_axi_wready;
+      b_edge  = s_axi_bvalid && s_axi_bready;
+
+      // Responses
+      if (axi_r_waiting && (!s_axi_rvalid || s_axi_rdata != axi_r_waiting_data)) begin
+        fail("AXI read data withdrawn or changed before it was taken");
+      end
+      if (axi_b_waiting && !s_axi_bvalid) begin
+        fail("AXI write response withdrawn before it was taken");
+      end
+      if (s_axi_rvalid && axi_reads_open == 0) begin
+        fail("AXI read data offered with no read outstanding");
+      end
+      if (s_axi_bvalid && axi_writes_open == 0) begin
+        fail("AXI write response offered with no write outstanding");
+      end
+      axi_r_waiting = s_axi_rvalid && !s_axi_rready;
+      axi_r_waiting_data = s_axi_rdata;
+      axi_b_waiting = s_axi_bvalid && !s_axi_bready;
+
+      // Requests
+      axi_reads_open += int'(ar_edge) - int'(r_edge);
+      if (aw_edge) begin
+        axi_aw_taken++;
+      end
+      if (w_edge) begin
+        axi_w_taken++;
+      end
+      if (axi_aw_taken > 0 && axi_w_taken > 0) begin
+        axi_aw_taken--;
+        axi_w_taken--;
+        axi_writes_open++;
+      end
+      if (b_edge) begin
+        axi_writes_open--;
+      end
+      if (axi_reads_open > 1) begin
+        fail("AXI slave took a second read with one outstanding");
+      end
+      if (axi_writes_open + axi_aw_taken > 1 || axi_writes_open + axi_w_taken > 1) begin
+        fail("AXI slave took a second write with one outstanding");
+      end
+    end
+  end
+
+  // A read whose data is held back for a while, with a second read offered
+  // behind it. The second must wait until the first has been taken.
+  task automatic axi_read_pair(input logic [11:0] first_addr, input logic [11:0] second_addr, input int hold,
+                               output logic [31:0] first_data, output logic [31:0] second_data);
+    bit seen;
+    int waited;
+    first_data = '0;
+    second_data = '0;
+    s_axi_rready = 1'b0;
+    s_axi_araddr = first_addr;
+    s_axi_arvalid = 1'b1;
+    waited = 0;
+    seen = 0;
+    while (!seen && waited < AXI_TIMEOUT) begin
+      seen = s_axi_arready;
+      axi_step();
+      waited++;
+    end
+    s_axi_araddr = second_addr;
+    while (!s_axi_rvalid && waited < AXI_TIMEOUT) begin
+      axi_step();
+      waited++;
+    end
+    first_data = s_axi_rdata;
+    repeat (hold) begin
+      axi_step();
+    end
+    s_axi_rready = 1'b1;
+    axi_step();
+    s_axi_rready = 1'b0;
+    seen = 0;
+    while (!seen && waited < AXI_TIMEOUT) begin
+      seen = s_axi_arready;
+      axi_step();
+      waited++;
+    end
+    s_axi_arvalid = 1'b0;
+    while (!s_axi_rvalid && waited < AXI_TIMEOUT) begin
+      axi_step();
+      waited++;
+    end
+    second_data = s_axi_rdata;
+    s_axi_rready = 1'b1;
+    axi_step();
+    s_axi_rready = 1'b0;
+    if (waited >= AXI_TIMEOUT) begin
+      fail($sformatf("overlapping AXI reads of %03h and %03h not answered", first_addr, second_addr));
+    end
   endtask
 
   // ==========================================================================
@@ -1565,17 +1694,19 @@ module rse_tb;
     endtask
 
     // ==========================================================================
-    // Partition 0 corners: ways 2 and 3, row 0, a full forwarding buffer
+    // Partition corners: ways 2 and 3, row 0, a full forwarding buffer
     // ==========================================================================
+    int corner_part = 0;
+
     function automatic int add_at(int row0, int row1, int row2, int row3);
-      return model.add_source(model.solve_key(hash_target(0, row0, row1, row2, row3), '1), 0);
+      return model.add_source(model.solve_key(hash_target(corner_part, row0, row1, row2, row3), '1), 0);
     endfunction
 
     function automatic int free_odd_row(int way);
       int row;
       do begin
         row = 2 * rng_below(128) + 1;
-      end while (model.slot[0][way][row] != -1);
+      end while (model.slot[corner_part][way][row] != -1);
       return row;
     endfunction
 
@@ -1603,8 +1734,9 @@ module rse_tb;
       int row0;
       int sid;
 
-      if (model.slot[0][2][0] != -1 || model.slot[0][3][0] != -1 || model.slot[0][2][5] != -1) begin
-        fail("deep ways: partition 0 rows already taken");
+      if (model.slot[corner_part][2][0] != -1 || model.slot[corner_part][3][0] != -1
+          || model.slot[corner_part][2][5] != -1) begin
+        fail($sformatf("deep ways: partition %0d rows already taken", corner_part));
         return;
       end
       row0 = free_odd_row(0);
@@ -1658,12 +1790,12 @@ module rse_tb;
           default: sid = add_at(model.sources[first].row[0], model.sources[second].row[1], 5, row);
         endcase
         fill.push_back(sid);
-        model.slot[0][way][row] = sid;
+        model.slot[corner_part][way][row] = sid;
       end
       foreach (fill[i]) begin
         int way;
         way = (i % 4 == 0) ? 0 : (i % 4 == 1) ? 2 : 3;
-        model.slot[0][way][model.sources[fill[i]].row[way]] = -1;
+        model.slot[corner_part][way][model.sources[fill[i]].row[way]] = -1;
       end
       warm_up(fill, 15);
       wait_idle(20000);
@@ -2404,8 +2536,9 @@ module rse_tb;
       bring_up(1);
       reg_write(ADDR_RATE_SHIFT, 32'd0);
       reg_write(ADDR_AGE_INTERVAL, 32'd0);
+      // Two sources in each partition
       for (int i = 0; i < 8; i++) begin
-        sids.push_back(model.add_source(rng_key(), 0));
+        sids.push_back(add_in_part(i / 2, 0));
       end
       warm_up(sids, 1);
       wait_idle(20000);
@@ -2691,6 +2824,430 @@ module rse_tb;
       check_counters("after both resets");
     endtask
 
+    // ==========================================================================
+    // Corners in every partition
+    // ==========================================================================
+    function automatic int add_in_part(int part, int lane);
+      int sid;
+      do begin
+        sid = model.add_source(rng_key(), lane);
+      end while (model.sources[sid].part != part);
+      return sid;
+    endfunction
+
+    task automatic fresh_table();
+      reg_write(ADDR_CTRL, 32'h0);
+      commit_seed(rng_key());
+      reg_write(ADDR_CTRL, 32'h1);
+      for (int l = 0; l < 5; l++) begin
+        lists.all_clear(l);
+      end
+    endtask
+
+    // Reads whose data waits to be taken, and reads beside writes
+    task automatic axi_overlap();
+      logic [31:0] first;
+      logic [31:0] second;
+      logic [31:0] value;
+      logic [31:0] data;
+      logic [31:0] previous;
+      bit          write_ok;
+      bit          read_ok;
+      int          written;
+      int          read;
+
+      for (int k = 0; k < 3; k++) begin
+        axi_read_pair(ADDR_HALF_LIFE, ADDR_TICK, 8 + 8 * k, first, second);
+        if (first != 32'(current_cfg().hl) || second != 32'(16'(tick_value))) begin
+          fail($sformatf("overlapping reads: HALF_LIFE %0d and TICK %0d, expected %0d and %0d", first, second,
+                         current_cfg().hl, 16'(tick_value)));
+        end
+      end
+
+      // A write and a read together, or the read one cycle later, so that
+      // each of them finds the other waiting in turn
+      for (int k = 0; k < 8; k++) begin
+        written = k % 4;
+        read = (k < 6) ? (k + 1) % 4 : written;
+        value = rng_next();
+        previous = seed_shadow[32 * read +: 32];
+        fork
+          axi_write_body(ADDR_SEED0 + 12'(4 * written), value, 4'hF, write_ok);
+          begin
+            repeat (k % 2) begin
+              axi_step();
+            end
+            axi_read_body(ADDR_SEED0 + 12'(4 * read), data, read_ok);
+          end
+        join
+        if (!write_ok || !read_ok) begin
+          fail($sformatf("write of SEED%0d beside a read of SEED%0d not completed", written, read));
+        end else if (data != previous && !(read == written && data == value)) begin
+          fail($sformatf("read of SEED%0d beside a write of SEED%0d: %08h, expected %08h", read, written, data,
+                         previous));
+        end
+        seed_shadow[32 * written +: 32] = value;
+        reg_expect(ADDR_SEED0 + 12'(4 * written), value, "write beside a read");
+      end
+    endtask
+
+    // The event lane keeps a share of a partition that every descriptor lane
+    // floods. It is granted by its 16th cycle of offering, so the next event
+    // is taken a few cycles after that.
+    localparam int EVENT_GAP_LIMIT = 40;
+
+    task automatic event_share();
+      int     sids [$];
+      longint last;
+      longint count;
+      longint gap;
+      longint widest;
+
+      fresh_table();
+      for (int p = 0; p < 4; p++) begin
+        for (int l = 0; l < 5; l++) begin
+          for (int i = 0; i < ((l == EVENT_LANE) ? 2 : 3); i++) begin
+            sids.push_back(add_in_part(p, l));
+          end
+        end
+      end
+      warm_up(sids, 3);
+      wait_idle(20000);
+
+      for (int p = 0; p < 4; p++) begin
+        for (int l = 0; l < 5; l++) begin
+          lists.all_clear(l);
+        end
+        foreach (sids[i]) begin
+          if (model.sources[sids[i]].part == p) begin
+            lists.all_add(model.sources[sids[i]].owner, sids[i]);
+          end
+        end
+        start_traffic(GEN_RANDOM, 1);
+        last = cycle;
+        count = accepted_lane[EVENT_LANE];
+        widest = 0;
+        for (int c = 0; c < 400; c++) begin
+          step();
+          gap = cycle - last;
+          widest = (gap > widest) ? gap : widest;
+          if (accepted_lane[EVENT_LANE] != count) begin
+            last = cycle;
+            count = accepted_lane[EVENT_LANE];
+          end
+        end
+        quiet(20000);
+        $display("CORNERS partition %0d: events taken at most %0d cycles apart under a descriptor flood", p, widest);
+        if (widest > EVENT_GAP_LIMIT) begin
+          fail($sformatf("partition %0d: no event taken for %0d cycles while the lanes flood it", p, widest));
+        end
+      end
+      check_pools();
+      wait_idle(20000);
+    endtask
+
+    // Nine new sources in turn in each partition, so that every slot of the
+    // miss filter holds one. Each floods alone and is queued once.
+    task automatic filter_slots();
+      int          flooder [4];
+      longint      queued_before [4];
+      logic [31:0] earlier;
+      logic [31:0] after;
+
+      fresh_table();
+      for (int round = 0; round < 9; round++) begin
+        reg_read(ADDR_MISS_QUEUED, earlier);
+        for (int l = 0; l < 4; l++) begin
+          flooder[l] = add_in_part(l, l);
+          queued_before[l] = status_lane[l];
+          gen_mode[l] = GEN_FIXED;
+          gen_source[l] = flooder[l];
+          gen_pct[l] = 100;
+          gen_gap[l] = 0;
+          gen_cost[l] = 4;
+        end
+        cycles(150);
+        quiet(20000);
+        reg_read(ADDR_MISS_QUEUED, after);
+        if (after - earlier != 32'd4) begin
+          fail($sformatf("filter slot %0d: MISS_QUEUED rose by %0d for four new sources", round % 8,
+                         after - earlier));
+        end
+        for (int l = 0; l < 4; l++) begin
+          if (status_lane[l] - queued_before[l] != 1) begin
+            fail($sformatf("filter slot %0d of partition %0d: a new source flooding alone was queued %0d times",
+                           round % 8, l, status_lane[l] - queued_before[l]));
+          end
+          queue_expect(l, flooder[l], 1, 1, 0);
+        end
+        wait_drained(20000);
+      end
+    endtask
+
+    // One entry at row 2 of each partition ages out with the third AGE op
+    // of the sweep, under each partition's own copy of AGE_LIMIT.
+    task automatic age_rows();
+      int          sids [$];
+      logic [31:0] aged_before;
+      logic [31:0] data;
+
+      fresh_table();
+      reg_write(ADDR_AGE_LIMIT, 32'd32);
+      for (int p = 0; p < 4; p++) begin
+        sids.push_back(add_placed(p, 2, p));
+      end
+      warm_up(sids, 3);
+      wait_idle(20000);
+      reg_read(ADDR_AGED_COUNT, aged_before);
+      set_tick(tick_value + 40);
+      reg_write(ADDR_AGE_INTERVAL, 32'd4);
+      data = aged_before;
+      for (int wait_round = 0; wait_round < 40 && data < aged_before + 4; wait_round++) begin
+        cycles(100);
+        reg_read(ADDR_AGED_COUNT, data);
+      end
+      reg_write(ADDR_AGE_INTERVAL, 32'd0);
+      wait_idle(20000);
+      reg_expect(ADDR_AGED_COUNT, aged_before + 32'd4, "one aged entry in each partition");
+      foreach (sids[i]) begin
+        int p;
+        p = model.sources[sids[i]].part;
+        model.sources[sids[i]].state = ABSENT;
+        for (int w = 0; w < 4; w++) begin
+          if (model.slot[p][w][model.sources[sids[i]].row[w]] == sids[i]) begin
+            model.slot[p][w][model.sources[sids[i]].row[w]] = -1;
+          end
+        end
+        queue_expect(i, sids[i], 5, 0, 1);
+      end
+      wait_drained(20000);
+      wait_idle(20000);
+      foreach (sids[i]) begin
+        queue_expect(i, sids[i], 5, 1, 0);
+      end
+      wait_drained(20000);
+      wait_idle(20000);
+      reg_write(ADDR_AGE_LIMIT, 32'd4096);
+    endtask
+
+    // Five keys on the same rows of one partition: the fifth evicts, and
+    // every victim finds its ways full until the kick limit drops one.
+    task automatic kick_chain(input int part);
+      int          colliding [$];
+      int          sids [$];
+      logic [33:0] target;
+      logic [31:0] drops_before;
+      logic [31:0] inserts_before;
+      longint      model_drops;
+      longint      model_inserts;
+      bit          free;
+
+      free = 0;
+      while (!free) begin
+        target = hash_target(part, rng_below(256), rng_below(256), rng_below(256), rng_below(256));
+        free = 1;
+        for (int w = 0; w < 4; w++) begin
+          if (model.slot[part][w][target[2 + 8 * w +: 8]] >= 0) begin
+            free = 0;
+          end
+        end
+      end
+      for (int i = 0; i < 5; i++) begin
+        colliding.push_back(model.add_source(model.solve_key(target, '1), 0));
+      end
+      for (int i = 0; i < 4; i++) begin
+        sids.push_back(colliding[i]);
+      end
+      warm_up(sids, 3);
+      wait_idle(20000);
+      reg_read(ADDR_KICK_DROPS, drops_before);
+      reg_read(ADDR_INSERT_COUNT, inserts_before);
+      model_drops = model.kick_drops;
+      model_inserts = model.insert_count;
+      queue_expect(0, colliding[4], 1, 0, 1);
+      wait_drained(20000);
+      wait_idle(20000);
+      if (model.kick_drops - model_drops != 1) begin
+        fail($sformatf("kick chain in partition %0d: model dropped %0d victims, expected 1", part,
+                       model.kick_drops - model_drops));
+      end
+      reg_expect(ADDR_KICK_DROPS, drops_before + 32'(model.kick_drops - model_drops),
+                 $sformatf("kick chain in partition %0d KICK_DROPS", part));
+      reg_expect(ADDR_INSERT_COUNT, inserts_before + 32'(model.insert_count - model_inserts),
+                 $sformatf("kick chain in partition %0d INSERT_COUNT", part));
+      foreach (colliding[i]) begin
+        queue_expect(0, colliding[i], 1, (model.sources[colliding[i]].state == PRESENT) ? 1 : 0, -1);
+      end
+      wait_drained(20000);
+      wait_idle(20000);
+    endtask
+
+    // Lanes 1 to 3 stream sources on odd rows of way 0, which keeps their
+    // entries from draining. After a tick step every stored word of these
+    // rows is aged, and only the buffer holds the newest. A new key on the
+    // row of a source updated just before it must then go to way 1.
+    task automatic held_insert(input int part, input int trials);
+      int          stuck [$];
+      int          taken [$];
+      int          fresh [$];
+      int          row;
+      int          held;
+      int          rows [4];
+      logic [33:0] target;
+      bit          used;
+
+      for (int i = 0; i < 20; i++) begin
+        do begin
+          row = 2 * rng_below(128) + 1;
+          used = (model.slot[part][0][row] != -1);
+          foreach (taken[j]) begin
+            used |= (taken[j] == row);
+          end
+        end while (used);
+        taken.push_back(row);
+        stuck.push_back(add_placed(part, row, 1 + i % 3));
+      end
+      warm_up(stuck, 3);
+      wait_idle(20000);
+      reg_write(ADDR_AGE_LIMIT, 32'd8);
+
+      for (int l = 1; l < 4; l++) begin
+        gen_mode[l] = GEN_RANDOM;
+        gen_pct[l] = 100;
+        gen_gap[l] = 0;
+        gen_cost[l] = 4;
+      end
+      for (int t = 0; t < trials; t++) begin
+        held = stuck[t];
+        for (int l = 1; l < 4; l++) begin
+          lists.all_clear(l);
+          foreach (stuck[i]) begin
+            if (i != t) begin
+              lists.all_add(l, stuck[i]);
+            end
+          end
+        end
+        set_tick(tick_value + 10);
+        cycles(60);
+        rows[0] = model.sources[held].row[0];
+        for (int w = 1; w < 4; w++) begin
+          do begin
+            rows[w] = rng_below(256);
+          end while (model.slot[part][w][rows[w]] != -1);
+        end
+        target = hash_target(part, rows[0], rows[1], rows[2], rows[3]);
+        fresh.push_back(model.add_source(model.solve_key(target, '1), 0));
+        queue_lookup(0, held, 2);
+        queue_expect(0, fresh[t], 2, 0, 1);
+        cycles(90);
+      end
+      quiet(20000);
+      foreach (fresh[t]) begin
+        if (model.sources[fresh[t]].state == PRESENT && model.sources[fresh[t]].ways[0] == 0) begin
+          fail("model placed the new source over a buffered entry");
+        end
+        queue_expect(0, stuck[t], 1, 1, 0);
+        queue_expect(0, fresh[t], 1, 1, 0);
+      end
+      wait_drained(20000);
+      wait_idle(20000);
+      reg_write(ADDR_AGE_LIMIT, 32'd4096);
+    endtask
+
+    // Four sources in each way of every partition. Each lies on rows that
+    // the ways before it hold, so that ops one to four apart in a partition
+    // meet the same way at other rows.
+    task automatic way_mix();
+      int          level [4][$];
+      int          all [$];
+      int          rows [4];
+      logic [33:0] target;
+      bit          taken [4][4][256];
+
+      fresh_table();
+      for (int p = 0; p < 4; p++) begin
+        for (int w = 0; w < 4; w++) begin
+          for (int r = 0; r < 256; r++) begin
+            taken[p][w][r] = 0;
+          end
+        end
+        for (int k = 0; k < 4; k++) begin
+          for (int w = 0; w < 4; w++) begin
+            do begin
+              rows[w] = rng_below(256);
+            end while (taken[p][w][rows[w]] || model.slot[p][w][rows[w]] != -1);
+            taken[p][w][rows[w]] = 1;
+          end
+          for (int w = 0; w < 4; w++) begin
+            int index [4];
+            for (int v = 0; v < 4; v++) begin
+              index[v] = (v <= w) ? rows[v] : rng_below(256);
+            end
+            target = hash_target(p, index[0], index[1], index[2], index[3]);
+            level[w].push_back(model.add_source(model.solve_key(target, '1), k));
+          end
+        end
+      end
+      for (int w = 0; w < 4; w++) begin
+        warm_up(level[w], 3);
+        wait_idle(20000);
+        foreach (level[w][i]) begin
+          all.push_back(level[w][i]);
+          if (model.sources[level[w][i]].state == PRESENT && model.sources[level[w][i]].ways[0] != w) begin
+            fail($sformatf("way mix: model placed a source in way %0d, expected %0d",
+                           model.sources[level[w][i]].ways[0], w));
+          end
+        end
+      end
+
+      // Each lane keeps to its own sources, so that their order is known
+      for (int l = 0; l < 4; l++) begin
+        lists.all_clear(l);
+      end
+      foreach (all[i]) begin
+        lists.all_add(model.sources[all[i]].owner, all[i]);
+      end
+      tick_period = 97;
+      start_traffic(GEN_RANDOM, 0);
+      cycles(500);
+      quiet(20000);
+      tick_period = 0;
+      foreach (all[i]) begin
+        queue_expect(model.sources[all[i]].owner, all[i], 1, 1, 0);
+      end
+      wait_drained(20000);
+      wait_idle(20000);
+    endtask
+
+    task automatic run_corners();
+      bring_up(1);
+      reg_write(ADDR_AGE_INTERVAL, 32'd0);
+      axi_overlap();
+      event_share();
+      check_counters("event share");
+      filter_slots();
+      check_counters("filter slots");
+      age_rows();
+      for (int p = 0; p < 4; p++) begin
+        kick_chain(p);
+      end
+      check_counters("kick chains");
+      way_mix();
+      check_counters("way mix");
+      for (int p = 0; p < 4; p++) begin
+        fresh_table();
+        held_insert(p, 10);
+      end
+      check_counters("held inserts");
+      for (int p = 1; p < 4; p++) begin
+        fresh_table();
+        corner_part = p;
+        run_deep_ways();
+        check_counters($sformatf("deep ways in partition %0d", p));
+      end
+      corner_part = 0;
+    endtask
+
   endclass
 
   // ==========================================================================
@@ -2732,6 +3289,7 @@ module rse_tb;
       res_hold[l] = 0;
       stall[l] = 0;
       results_lane[l] = 0;
+      status_lane[l] = 0;
     end
     core_reset_flush();
     set_tick(0);
@@ -2749,6 +3307,7 @@ module rse_tb;
       "reset_core":     begin cycle_limit = 40000;  tests.run_reset_core();    end
       "reset_axi":      begin cycle_limit = 40000;  tests.run_reset_axi();     end
       "reset_both":     begin cycle_limit = 40000;  tests.run_reset_both();    end
+      "corners":        begin cycle_limit = 120000; tests.run_corners();       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(20);
