@@ -102,11 +102,12 @@ $(PB)/placed.odb: $(PB)/placed.sha256
 # ----------------------------------------------------------------------------
 # Clock tree, routing and finishing
 # ----------------------------------------------------------------------------
-.PHONY: partition-cts partition-groute partition-route partition-eco partition-final
+.PHONY: partition-cts partition-groute partition-route partition-eco partition-eco2 partition-final
 partition-cts:   $(PB)/cts.odb
 partition-groute: $(PB)/global_route.odb
 partition-route: $(PB)/routed.odb
 partition-eco:   $(PB)/eco.odb
+partition-eco2:  $(PB)/eco2.odb
 partition-final: $(PB)/final.odb
 
 $(PB)/cts.sha256: $(PB)/placed.odb FORCE
@@ -137,7 +138,16 @@ $(PB)/eco.odb: $(PB)/eco.sha256
 	$(PARTITION_STAGE) $(OPENROAD) flow/partition/eco.tcl > $(PB)/eco.log 2>&1
 	grep -A3 -E "^eco:" $(PB)/eco.log | tail -12
 
-$(PB)/final.sha256: $(PB)/eco.odb FORCE
+# The second round reads the first round's SPEF and the synthesised
+# netlist, whose register names it keeps.
+$(PB)/eco2.sha256: $(PB)/eco.odb $(PB)/synth.v FORCE
+	$(call digest,$< $(PB)/eco.spef $(PB)/synth.v flow/partition/eco2.tcl $(PARTITION_COMMON),$(PARTITION_VT) $(PARTITION_DONT_USE))
+
+$(PB)/eco2.odb: $(PB)/eco2.sha256
+	$(PARTITION_STAGE) $(OPENROAD) flow/partition/eco2.tcl > $(PB)/eco2.log 2>&1
+	grep -A3 -E "^eco2?:" $(PB)/eco2.log | tail -12
+
+$(PB)/final.sha256: $(PB)/eco2.odb FORCE
 	$(call digest,$< flow/partition/finish.tcl $(PARTITION_COMMON),$(PARTITION_VT))
 
 $(PB)/final.odb $(PB)/final.def $(PB)/final.gds $(PB)/final.v $(PB)/final.spef &: $(PB)/final.sha256

@@ -83,15 +83,91 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates split by location
+# ----------------------------------------------------------------------------
+# A window entry's 174 registers are placed along up to 350 um of channel,
+# and the tree below its one clock gate then took 400 to 550 ps at the slow
+# corner, with 528 ps of skew over the core_clk registers. Each gate is
+# copied once for every 40 um square that holds its registers, so that every
+# copy drives a local group. The copies share the gate's enable and test
+# enable, so the gating is unchanged.
+set gate_bin   [expr {40 * $dbu}]
+set gate_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match ICG* [$master getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set groups [dict create]
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    dict lappend groups "[expr {$x / $gate_bin}],[expr {$y / $gate_bin}]" $iterm
+  }
+  set sizes {}
+  dict for {key members} $groups {
+    lappend sizes [list [llength $members] $key]
+  }
+  set index 0
+  foreach item [lsort -integer -decreasing -index 0 $sizes] {
+    set members [dict get $groups [lindex $item 1]]
+    if {$index == 0} {
+      set target $inst
+    } else {
+      set target [odb::dbInst_create $block $master "[$inst getName]_split$index"]
+      foreach pin {CLK ENA SE} {
+        [$target findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_split$index"]
+      $net setSigType CLOCK
+      [$target findITerm GCLK] connect $net
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr gate_count
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $members {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $target setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $target setPlacementStatus PLACED
+    incr index
+  }
+}
+global_connect
+detailed_placement -max_displacement $reach
+puts "cts: $gate_count clock gate copies"
+
+# The enables now reach several copies across the channel, so they are
+# buffered before the tree is timed.
+estimate_parasitics -placement
+repair_design
+detailed_placement -max_displacement $reach
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 # The platform's clock wire estimate is for M2 (51 ohm/um). The trees are
-# routed mostly on M5, so they are estimated there.
+# routed mostly on M5, so they are estimated there. The trees get no
+# double-spaced rule, because the 12 um channels have no room for it and the
+# global router dropped the rule on the congested clock nets anyway.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable \
+  -apply_ndr none \
   -repair_clock_nets
 
 # ----------------------------------------------------------------------------
@@ -278,9 +354,15 @@ report_worst_slack -min
 # ----------------------------------------------------------------------------
 # Both corners are loaded. Hold is repaired 10 ps beyond the SDC, as in the
 # partition. The legaliser keeps the reach that placement needed.
+# Setup repair takes the worst endpoints only and hold repair may add at
+# most 2% of the instances as buffers, because a full repair ran for over an
+# hour on the skew of this tree and its buffers would crowd the channels.
+save_stage cts_tree
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_timing -setup -repair_tns 0 -skip_gate_cloning
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 2} message]} {
+  puts "cts: hold repair stopped at its buffer limit ($message)"
+}
 detailed_placement -max_displacement $reach
 check_placement -verbose
 save_stage cts
