@@ -222,10 +222,58 @@ written first. That run also stopped every gate-level run on an engine
 assertion that judged the state before reset (fixed in the engine RTL), and
 found the two unread spare inputs, now listed under ``[[allow]]``.
 
-7 Not run
+7 Second ECO round
+==================
+
+The worst path after the first round ran through a buffer that the round's
+``repair_timing`` had cloned onto a rerouted net. The clone saw its new pin
+with no wire, and on the extracted database its stage took about 194 ps (83
+ps of wire and 111 ps of cell on a 100 um net with 14 loads). The second
+round (``eco2.tcl``, run 22) therefore sizes and swaps threshold voltage
+only. On the first round's extracted parasitics that gave:
+
+.. code-block:: text
+
+   [INFO RSZ-0051] Resized 553 instances: 130 up, 0 up match, 0 down, 423 VT
+   eco2: after sizing
+   worst slack max 10.05
+   tns max 0.00
+
+The round also steps the overloaded clock leaf from BUFx8 to BUFx16f (worst
+sink 54.6 ps at TT, estimated), moves the two late port registers one
+buffer up their gated tree (about 21 ps from the mean, estimated) and puts
+a BUFx2 ahead of the one hold miss. The figures above are estimates before
+routing. The detailed route of the round rerouted every net, as the first
+round's did, and had 18,279 violations after its first pass at 5 threads. It was stopped in its second pass, because at that rate it
+would have ended after the time left for this session, and it competed for
+memory with the engine's routing. The round has therefore not produced a
+database.
+
+Of the 553 changes, 423 are threshold swaps, which keep the cell's outline
+and pins and need no new wire. A round of swaps alone on the routed
+database has not been tried.
+
+8 Register names
+================
+
+The RTL now declares the op-field carry registers as packed arrays, and its
+synthesis names them by one index (``carry_kind[5]``). The routed database
+was built from the earlier synthesis, which named them ``carry_kind[0][5]``.
+The register-name step of ``eco2.tcl`` was run alone on the first round's
+database (run 23), followed by ``finish.tcl``:
+
+.. code-block:: text
+
+   eco2: 428 carry registers and 417 nets renamed (carry_key carry_kind carry_lane carry_tag)
+
+The step checks that every new name is a register of the new synthesis with
+the same bit count. The logic and wiring are those of run 13, so this
+database is not the one that ``make`` would build from the current RTL,
+which would run the whole flow on the new synthesis.
+
+9 Not run
 =========
 
-A second ECO round on the ECO's own extracted parasitics, fixes for the two
-late port registers and the overloaded clock leaf, and the partition's views
-from the final database were not run. The engine has not been built on the
-routed partition.
+The full second ECO round, the partition's views from the renamed final
+database and a clean rebuild of the partition from the current RTL were not
+run.

@@ -27,6 +27,15 @@ detailed route. Run 7 stopped after three detailed-routing passes.
 14   90aa57b    partition  sign-off        -60.1      -1470      -5.2       0         0       n/a         partition_route.rst
 15   c300e9a    engine     placed          -4.65      -27.2      -2.5       n/a       n/a     n/a         engine_placement.rst
 16   5a39c02    engine     global route    -263.2     -89,600    -214.3     stopped   n/a     n/a         runs.rst (below)
+17   e31ad86    engine     placed          -18.5      -94.9      -0.35      n/a       n/a     122,853     engine_route.rst
+18   e31ad86    engine     clock tree      -454.1     -84,222    -512.5     n/a       n/a     n/a         engine_route.rst
+19   e31ad86    engine     clock tree      -1415.4    -359,325   -232.5     n/a       n/a     n/a         engine_route.rst
+20   e31ad86    engine     clock tree      -496.7     -119,350   -236.6     n/a       n/a     n/a         engine_route.rst
+21   9b33312    engine     clock tree      -340.2     -62,858    -183.7     n/a       n/a     124,926     engine_route.rst
+22   9b33312    partition  routed ECO 2    stopped    n/a        n/a        n/a       18,279  n/a         partition_route.rst
+23   9b33312    partition  final, renamed  -60.1      -1470      -5.2       0         0       n/a         partition_route.rst
+24   9b33312    partition  sign-off        -60.1      -1470      -5.2       0         0       n/a         partition_route.rst
+25   9b33312    engine     global route    -789.9     -858,721   -339.7     809,930   n/a     n/a         engine_route.rst
 ===  =========  =========  ==============  =========  =========  =========  ========  ======  ==========  ===========================
 
 Run 4 stopped in global placement (GPL-0301, 116% utilisation of the channel
@@ -42,3 +51,14 @@ the new clock-tree stage with its repair skipped; its figures are from after
 the tree and before repair. Its global route still had overflow after 30
 extra iterations and was stopped, so the engine stages after the clock tree
 have not run to completion.
+
+Runs 17 to 25 are the engine on the RTL with packed carry arrays, built on
+the partition's views from its final database (run 13). Runs 18 to 20 were
+made with earlier states of the clock-tree stage (one gate per enable, then
+copies without buffered enables, then copies whose hold repair stopped at
+its buffer limit); their figures are from after the tree and before repair,
+and run 21's are after repair. Run 22 is the second partition ECO round,
+stopped in detailed routing, whose count is after the router's first pass.
+Run 23 is run 13's database with the carry registers renamed, and run 24 is
+the full ``signoff run`` on it (SIGNOFF OPEN). Run 25's figures are from
+after the global route and before its repair.

@@ -1,6 +1,6 @@
 name,figure,value
 partition,bench_cycles,9100
-partition,bench_decay_ratio_1024_ticks,0.5092
+partition,bench_decay_ratio_1024_ticks,0.51
 partition,bench_descriptors_per_cycle,3.671
 partition,bench_descriptors_per_cycle_random,3.311
 partition,cell_area_um2,6580.87
@@ -12,6 +12,6 @@ partition,hold_slack_ns,-0.005223
 partition,period_ns,1
 partition,power_mw,74.1972
 partition,setup_slack_ns,-0.060103
-partition,synth_cells,38575
+partition,synth_cells,39238
 partition,timed_endpoints,23674
 partition,wire_length_um,447856
