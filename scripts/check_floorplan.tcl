@@ -3,8 +3,13 @@
 # ============================================================================
 # Usage: CHECK_ODB=build/partition/placed.odb openroad -no_init -exit scripts/check_floorplan.tcl
 # The floorplan database beside it gives the utilisation at floorplan.
+# CHECK_DEF takes a DEF on the kit's technology LEF in place of a database.
 
-set odb_path       $::env(CHECK_ODB)
+if {[info exists ::env(CHECK_DEF)]} {
+  set odb_path $::env(CHECK_DEF)
+} else {
+  set odb_path $::env(CHECK_ODB)
+}
 set floorplan_path [file join [file dirname $odb_path] floorplan.odb]
 set failures       0
 
@@ -27,6 +32,22 @@ proc layer_number {name} {
     return 0
   }
   return $number
+}
+
+# The shapes of a routed net as {box layer is_via}
+proc wire_shapes {wire} {
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  set path  [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      lappend shapes [list [$shape getBox] [[$piece cget -layer] getName] [$shape isVia]]
+    }
+  }
+  return $shapes
 }
 
 # ----------------------------------------------------------------------------
@@ -59,7 +80,12 @@ if {![file exists $floorplan_path]} {
 # ----------------------------------------------------------------------------
 # Database under check
 # ----------------------------------------------------------------------------
-read_db $odb_path
+if {[info exists ::env(CHECK_DEF)]} {
+  read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+  read_def $odb_path
+} else {
+  read_db $odb_path
+}
 set block [ord::get_db_block]
 set tech  [$block getTech]
 set dbu   [$block getDbUnitsPerMicron]
@@ -105,13 +131,12 @@ foreach net [$block getNets] {
     }
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      set box [odb::Rect]
-      $shape getBox $box
-      if {[overlaps $box $left $bottom $right $top]} {
-        incr wires
-      }
+  if {$wire eq "NULL"} {
+    continue
+  }
+  foreach shape [wire_shapes $wire] {
+    if {[overlaps [lindex $shape 0] $left $bottom $right $top]} {
+      incr wires
     }
   }
 }
@@ -226,8 +251,9 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [layer_number [[$shape getTechLayer] getName]] > 6} {
+    foreach shape [wire_shapes $wire] {
+      lassign $shape box layer via
+      if {!$via && [layer_number $layer] > 6} {
         lappend high [$net getName]
       }
     }

@@ -67,6 +67,14 @@ expect fail scan_bad        scripts/scan_flush.sh -o $out/scan_bad scan_case 2 $
 expect fail scan_bad_enable scripts/scan_flush.sh -o $out/scan_bad_enable scan_case 2 $cases/scan_bad_enable.v
 
 # ----------------------------------------------------------------------------
+# Floorplan and keep-out
+# ----------------------------------------------------------------------------
+# One M2 wire crosses the keep-out of an otherwise empty partition outline.
+expect fail keepout_wire env CHECK_DEF=$cases/keepout_wire.def FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}" \
+  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+reason      keepout_wire "keep-out holds 1 signal wire shapes"
+
+# ----------------------------------------------------------------------------
 # Clock tree slew
 # ----------------------------------------------------------------------------
 expect fail slew_missing env CLOCK_SLEW_ODB=$out/no_such.odb CLOCK_SLEW_SDC=$out/no_such.sdc CLOCK_SLEW_LIMIT=150 \
