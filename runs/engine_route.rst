@@ -162,4 +162,6 @@ and logic that keeps wide buses north-south, where M7 is free.
 
 The engine's detailed route, GDS and sign-off run were not made. The global
 route stage's ``repair_design`` on the overflowing routes ran single-threaded
-for more than half an hour; its figures are not given here.
+for over an hour and left 102,285 instances at WNS -964.5 ps, TNS -656.4 ns
+and hold -413.9 ps, with slew misses remaining. Those figures rest on the
+overflowing routes and are given only as the stage's output.

@@ -243,15 +243,44 @@ The round also steps the overloaded clock leaf from BUFx8 to BUFx16f (worst
 sink 54.6 ps at TT, estimated), moves the two late port registers one
 buffer up their gated tree (about 21 ps from the mean, estimated) and puts
 a BUFx2 ahead of the one hold miss. The figures above are estimates before
-routing. The detailed route of the round rerouted every net, as the first
-round's did, and had 18,279 violations after its first pass at 5 threads. It was stopped in its second pass, because at that rate it
-would have ended after the time left for this session, and it competed for
-memory with the engine's routing. The round has therefore not produced a
-database.
+routing. The detailed route of the round reroutes every net, as the first
+round's did. Its first run (run 22, 5 threads) had 18,279 violations after
+its first pass and was stopped so that the engine's routing could have the
+machine. The round was then run again on 12 threads (run 26), and its
+detailed route converged to 0 violations in 1 h 14 min (peak 25.5 GB).
+On its own extracted parasitics:
+
+.. code-block:: text
+
+   eco2: after repair, extracted
+   worst slack max -17.88
+   tns max -153.62
+   worst slack min 1.32
+   eco2: after repair, extracted clock-pin slew at TT: worst 69.0 ps, 2 pins over 60 ps, lookup_match registers 45.2 ps
+   eco2: after repair, extracted port-register skew at SS: 31.7 ps at u_maint_ctrl/block_miss$_SDFFE_PN0P_/CLK (mean 329.8 ps), 0 over 50 ps
+
+The figures of the two rounds are compared below, from the flow's own
+extraction.
+
+==========================  ===============  ===============
+Figure                      First round      Second round
+==========================  ===============  ===============
+Setup WNS at SS             -60.1 ps         -17.9 ps
+Setup TNS at SS             -1.47 ns         -0.15 ns
+Hold WNS at FF              -5.2 ps          +1.3 ps
+Clock-pin slew at TT        75.7 ps, 8 pins  69.0 ps, 2 pins
+Port-register skew at SS    63.8 ps          31.7 ps
+Routing violations          0                0
+==========================  ===============  ===============
+
+Setup lost 28 ps between the estimate on the first round's parasitics
+(+10.1 ps) and the extraction after rerouting, because every net was routed
+again. The two clock pins over 60 ps are not among the eight ``lookup_match``
+pins.
 
 Of the 553 changes, 423 are threshold swaps, which keep the cell's outline
-and pins and need no new wire. A round of swaps alone on the routed
-database has not been tried.
+and pins and need no new wire. A round of swaps alone, which would keep the
+wiring, has not been tried.
 
 8 Register names
 ================
@@ -271,9 +300,46 @@ the same bit count. The logic and wiring are those of run 13, so this
 database is not the one that ``make`` would build from the current RTL,
 which would run the whole flow on the new synthesis.
 
-9 Not run
-=========
+9 Sign-off after both rounds
+============================
 
-The full second ECO round, the partition's views from the renamed final
-database and a clean rebuild of the partition from the current RTL were not
-run.
+``signoff run signoff/partition.toml --record`` was run on the renamed
+database of run 23 (run 24) and on the final database of the second round
+(run 27). Both end in SIGNOFF OPEN with 25 checks passing, the RTL register
+match among them, and with slack and clocks open on their pending rows:
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed
+           fail setup/func/SS: -0.017883 ns (at least 0), p0_data[193]$_DFF_P_/QN to g_way[2].u_way.g_bank[1].u_score_sram/u_macro/wd_in[5]; 28 of 11736 endpoints miss, by 0.1536 ns in all
+   OPEN  clocks       8 of 10 items passed
+           fail slew/func/TT: 68.968 ps (at most 60), p2_word[6]$_DFF_P_/CLK; 2 of 5284 pins over
+   PASS  rtl          7 of 7 items passed
+   SIGNOFF OPEN partition (not signed off): 25 passed; open: slack, clocks
+
+The figures of the two runs are compared below.
+
+==========================  ================  ================
+Figure                      Run 24            Run 27
+==========================  ================  ================
+Setup WNS at SS             -60.1 ps          -17.9 ps
+Failing setup endpoints     144               28
+Hold WNS at FF              -5.2 ps           +1.3 ps
+Port-register skew at SS    63.8 ps           passes (31.7 ps)
+Clock-pin slew at TT        75.7 ps, 8 pins   69.0 ps, 2 pins
+Power, workload, TT         74.2 mW           74.2 mW
+IR drop, VDD and VSS        0.37%, 0.28%      0.38%, 0.28%
+==========================  ================  ================
+
+The worst clock pin of run 27 is ``p2_word[6]``, one of the two port
+registers that the round moved one buffer up their gated tree to cut their
+skew, so that move traded the skew miss for a slew miss. The flow's hold of
++1.3 ps at FF equals the sign-off figure, with no margin left. The SLVT
+share of the routed partition rose from 20.2% to 21.0% with the threshold
+swaps (``scripts/slvt_share.py``).
+
+10 Not run
+==========
+
+The partition's views from the final database of the second round and a
+clean rebuild of the partition from the current RTL were not run.

@@ -36,6 +36,8 @@ detailed route. Run 7 stopped after three detailed-routing passes.
 23   9b33312    partition  final, renamed  -60.1      -1470      -5.2       0         0       n/a         partition_route.rst
 24   9b33312    partition  sign-off        -60.1      -1470      -5.2       0         0       n/a         partition_route.rst
 25   9b33312    engine     global route    -789.9     -858,721   -339.7     809,930   n/a     n/a         engine_route.rst
+26   9b33312    partition  routed ECO 2    -17.9      -153.6     +1.3       0         0       n/a         partition_route.rst
+27   9b33312    partition  sign-off        -17.9      -154       +1.3       0         0       n/a         partition_route.rst
 ===  =========  =========  ==============  =========  =========  =========  ========  ======  ==========  ===========================
 
 Run 4 stopped in global placement (GPL-0301, 116% utilisation of the channel
@@ -58,7 +60,9 @@ made with earlier states of the clock-tree stage (one gate per enable, then
 copies without buffered enables, then copies whose hold repair stopped at
 its buffer limit); their figures are from after the tree and before repair,
 and run 21's are after repair. Run 22 is the second partition ECO round,
-stopped in detailed routing, whose count is after the router's first pass.
+stopped in detailed routing, whose count is after the router's first pass;
+run 26 is the same round run to the end on 12 threads.
 Run 23 is run 13's database with the carry registers renamed, and run 24 is
 the full ``signoff run`` on it (SIGNOFF OPEN). Run 25's figures are from
-after the global route and before its repair.
+after the global route and before its repair. Run 27 is the full ``signoff
+run`` on the final database of run 26 (SIGNOFF OPEN).

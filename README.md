@@ -22,10 +22,11 @@ the south edge.
 The design is **not signed off**. Both levels are synthesised at full size
 with all 51 SRAMs. The partition is placed, clock-tree built, routed with no
 routing violation, filled and streamed to GDS, and the sign-off command has
-judged it in full (run 24): SIGNOFF OPEN, with 25 checks passing (among them
-routing, LVS, DRC, the RTL match, the gate-level runs, power, IR drop and
-mutants) and two open, slack and clocks, whose misses stand in
-[signoff/pending](signoff/pending) with their figures. The engine is placed
+judged it in full after a second routed ECO round (run 27): SIGNOFF OPEN,
+with 25 checks passing (among them routing, LVS, DRC, the RTL match, hold,
+the gate-level runs, power, IR drop and mutants) and two open, setup
+(-17.9 ps at SS) and clock-pin slew (69.0 ps at two pins at TT), which stand
+in [signoff/pending](signoff/pending) with their figures. The engine is placed
 and its clock tree is built, but its global route overflows, because its
 east-west wiring does not fit the three 12 um horizontal channels at its
 present size. It has no routed database, GDS or sign-off run, so `make
@@ -38,9 +39,9 @@ so far, with the commit and the run that made it. Runs are listed in
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Core clock at SS, partition, routed | 1.0 GHz, WNS >= 0 | -60.1 ps, 144 of 11,736 endpoints, TNS -1.47 ns (sign-off) | `9b33312`, runs/runs.rst run 24 |
-| Hold at FF, partition, routed | >= 0 | -5.2 ps on one scan path (sign-off) | `9b33312`, run 24 |
-| Partition clocks | port registers within 50 ps of the mean at SS, clock slew 60 ps at TT | 63.8 ps at two of 326 port registers, 75.7 ps at eight clock pins (sign-off) | `9b33312`, run 24 |
+| Core clock at SS, partition, routed | 1.0 GHz, WNS >= 0 | -17.9 ps, 28 of 11,736 endpoints, TNS -0.15 ns (sign-off) | `9b33312`, runs/runs.rst run 27 |
+| Hold at FF, partition, routed | >= 0 | +1.3 ps (sign-off) | `9b33312`, run 27 |
+| Partition clocks | port registers within 50 ps of the mean at SS, clock slew 60 ps at TT | port registers pass (31.7 ps); 69.0 ps of slew at two clock pins (sign-off) | `9b33312`, run 27 |
 | Core clock at SS, partition, global route | 1.0 GHz | -4.2 ps, hold +9.5 ps | `94c3b9c`, run 11 |
 | Core clock at SS, engine placed | 1.0 GHz, WNS >= -50 ps at placement | -18.5 ps, TNS -94.9 ps, on the partition's final views | `e31ad86`, run 17 |
 | Engine clock tree | setup and hold met after the tree | core_clk registers 607 to 886 ps at SS, partitions 5 to 6 ps from their mean; setup -340.2 ps and hold -183.7 ps after limited repair | `9b33312`, run 21 |
@@ -50,12 +51,12 @@ so far, with the commit and the run that made it. Runs are listed in
 | Decay of a score looked up every tick | 50% after one half-life | 50.9% after 1,024 ticks at half-life 1,024 | `64ea7c3`, `+test=decay` |
 | Line and branch coverage | 90% each | engine bench 99.1% lines, 98.2% branches; partition 98.2% and 96.2% | `bde6329`, `signoff run --only coverage` |
 | Mutants caught | 85% of 30, 70% of 20 in control | partition 90% (27 of 30) and 95% (19 of 20); engine 86.7% (26 of 30) and 100% (20 of 20) | `bde6329`, `signoff run --only mutants` |
-| Partition size | 22,000 cells planned, 44,000 limit | 39,238 synthesised from the current RTL (FB_DEPTH 24); 35,859 in the routed database without buffers and ties | `e31ad86`, run 24 |
+| Partition size | 22,000 cells planned, 44,000 limit | 39,238 synthesised from the current RTL (FB_DEPTH 24); 35,859 in the routed database without buffers and ties | `e31ad86`, run 27 |
 | Engine size | 32,000 cells planned, 48,000 at synthesis | 78,367 synthesised | `c300e9a`, runs/engine_placement.rst |
 | SRAMs | 51 | 51 (48 in the partitions, 3 in the engine) | `213a615` |
-| SLVT share | <= 28% of cells | partition 20.2% routed; engine's own cells 38.7% synthesised | `90aa57b`, `scripts/slvt_share.py` |
-| Partition power, workload | (none) | 74.2 mW at TT | `9b33312`, run 24 |
-| Static IR drop, partition | 1.4% | 0.37% VDD, 0.28% VSS at the workload's power (sign-off) | `9b33312`, run 24 |
+| SLVT share | <= 28% of cells | partition 21.0% routed; engine's own cells 38.7% synthesised | `9b33312`, run 26, `scripts/slvt_share.py` |
+| Partition power, workload | (none) | 74.2 mW at TT, 62.8 mW of it in the SRAMs | `9b33312`, run 27 |
+| Static IR drop, partition | 1.4% | 0.38% VDD, 0.28% VSS at the workload's power (sign-off) | `9b33312`, run 27 |
 | Static IR drop, whole | 3% (2% at clock cells) at 1.25 times the virus load | early study only: 1.93% engine grid against its 1.0% share | `55d52fd`, runs/early_ir_study.rst |
 | Monitor keep-out | no cell, route or strap below M8 | empty in the placed partition | `94c3b9c`, `make partition-check` |
 | Channels | at most 12 um | 11.9 to 12.0 um, six channels | `f49f8d3`, runs/engine_placement.rst |
@@ -75,18 +76,19 @@ so far, with the commit and the run that made it. Runs are listed in
   branches that cross a partition can only place buffers in the channels.
   Setup is -340.2 ps and hold -183.7 ps after a repair that was limited in
   effort and buffers (run 21).
-- Partition timing after routing: setup -60.1 ps and one hold miss of
-  -5.2 ps (run 24). A second ECO round (`eco2.tcl`) sized and swapped
-  threshold voltage only and reached +10.1 ps of setup on the first round's
-  extracted parasitics, but its detailed route reroutes every net, as the
-  first round's did.
-- Partition clock tree: at SS two port registers arrive 64 ps from the mean
-  (50 ps allowed), and eight clock pins see 75.7 ps of slew at TT (60 ps
-  allowed). The second round moves the two registers and upsizes the leaf.
+- Partition setup after the second routed ECO round: -17.9 ps at 28
+  endpoints (run 27). The round sized and swapped threshold voltage only
+  and reached +10.1 ps on the first round's parasitics, but its detailed
+  route reroutes every net, as the first round's did, and setup lost 28 ps
+  there. Hold passes with 1.3 ps to spare.
+- Partition clock slew: two clock pins see 69.0 ps at TT (60 ps allowed).
+  The worst is a port register that the round moved one buffer up its gated
+  tree to cut its skew, so the skew miss became a slew miss.
 - The routed partition was built from the synthesis before the carry
-  registers became packed arrays; its 428 carry registers were renamed to
-  the new synthesis names (run 23). A rebuild from the current RTL has not
-  been run.
+  registers became packed arrays; both ECO rounds rename its 428 carry
+  registers to the new synthesis names. A rebuild from the current RTL has
+  not been run, and the partition's views from this final database have
+  not been written.
 - The uniform random run gives 3.31 to 3.42 descriptors per cycle against
   3.6.
 - Four of the engine's 30 drawn mutants survive, each with no effect at the
