@@ -165,3 +165,10 @@ route stage's ``repair_design`` on the overflowing routes ran single-threaded
 for over an hour and left 102,285 instances at WNS -964.5 ps, TNS -656.4 ns
 and hold -413.9 ps, with slew misses remaining. Those figures rest on the
 overflowing routes and are given only as the stage's output.
+
+The partition's views were written again from the final database of its
+second ECO round (partition run 26), one corner per session. Its clock
+insertion midpoint fell from 193.5 to 178.2 ps at SS and from 109.2 to 101.0
+ps at FF, so the engine's tree, balanced to the earlier views, must be
+balanced again to these.
+

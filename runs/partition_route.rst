@@ -341,5 +341,7 @@ swaps (``scripts/slvt_share.py``).
 10 Not run
 ==========
 
-The partition's views from the final database of the second round and a
-clean rebuild of the partition from the current RTL were not run.
+A clean rebuild of the partition from the current RTL was not run. The
+partition's views were written from the final database of the second round
+(one corner per session) after its sign-off run, but the engine has not yet
+been built on them.

@@ -87,8 +87,8 @@ so far, with the commit and the run that made it. Runs are listed in
 - The routed partition was built from the synthesis before the carry
   registers became packed arrays; both ECO rounds rename its 428 carry
   registers to the new synthesis names. A rebuild from the current RTL has
-  not been run, and the partition's views from this final database have
-  not been written.
+  not been run. The views from this final database give a clock insertion
+  15 ps shorter at SS than the views that the engine was built on.
 - The uniform random run gives 3.31 to 3.42 descriptors per cycle against
   3.6.
 - Four of the engine's 30 drawn mutants survive, each with no effect at the
