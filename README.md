@@ -58,7 +58,7 @@ so far, with the commit and the run that made it. Runs are listed in
 | Partition power, workload | (none) | 74.2 mW at TT, 62.8 mW of it in the SRAMs | `9b33312`, run 27 |
 | Static IR drop, partition | 1.4% | 0.38% VDD, 0.28% VSS at the workload's power (sign-off) | `9b33312`, run 27 |
 | Static IR drop, whole | 3% (2% at clock cells) at 1.25 times the virus load | early study only: 1.93% engine grid against its 1.0% share | `55d52fd`, runs/early_ir_study.rst |
-| Monitor keep-out | no cell, route or strap below M8 | empty in the placed partition | `94c3b9c`, `make partition-check` |
+| Monitor keep-out | no cell, route or strap below M8 | no cell, strap or signal wire in the routed final partition | `fdb6c53`, `scripts/check_floorplan.tcl` on run 26's final database |
 | Channels | at most 12 um | 11.9 to 12.0 um, six channels | `f49f8d3`, runs/engine_placement.rst |
 | Protocol models | no error | both pass (1.4 M and 3.1 M states) | `351ecfa`, `make model` |
 
