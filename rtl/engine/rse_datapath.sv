@@ -1,5 +1,5 @@
 // ============================================================================
-// rse_datapath.sv : lanes, windows, partition links and reorder buffers
+// rse_datapath.sv : lanes, partition links and reorder buffers
 // ============================================================================
 
 module rse_datapath
@@ -45,10 +45,8 @@ module rse_datapath
 
   localparam int OP_W         = REQ_W - TICK_W;
   localparam int IDX_W        = HASH_W - 2;
-  localparam int DESC_OP_W    = TAG_W + 8 + IDX_W + KEY_W;
   localparam int EVENT_OP_W   = 1 + 6 + IDX_W + KEY_W;
   localparam int EVENT        = LANES;
-  localparam int LANE_WINDOW  = 7;
   localparam int EVENT_WINDOW = 1;
 
   logic [TICK_W-1:0]                  tick_in;
@@ -62,7 +60,7 @@ module rse_datapath
   logic [PARTS-1:0][LANES:0]          link_offer_valid;
   logic [PARTS-1:0][LANES:0][OP_W-1:0] link_offer_op;
   logic [PARTS-1:0][LANES:0]          link_grant;
-  logic [LANES:0][1:0]                window_empty;
+  logic [1:0]                         window_empty;
   logic [LANES:0]                     lane_idle;
   logic [PARTS-1:0]                   link_idle;
 
@@ -91,8 +89,9 @@ module rse_datapath
   // --------------------------------------------------------------------------
   // Descriptor lanes
   // --------------------------------------------------------------------------
-  // Partition p is served from the window half at its pair site, site W
-  // (half 0) for partitions 0 and 2 and site E (half 1) for 1 and 3.
+  // The op in E1 offers to its partition p = hash[1:0] and holds the lane
+  // until granted (head-of-line order). Every partition answers after the
+  // same number of cycles, so each lane's results come back in issue order.
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic                              e0_valid;
     logic [TAG_W-1:0]                  e0_tag;
@@ -102,12 +101,9 @@ module rse_datapath
     logic [HASH_W-1:0]                 e1_hash;
     logic [7:0]                        e1_cost;
     logic [TAG_W-1:0]                  e1_tag;
-    logic [1:0][1:0]                   window_released;
     logic                              result_released;
 
-    rse_desc_ingress #(
-      .WINDOW_DEPTH (LANE_WINDOW)
-    ) u_ingress (
+    rse_desc_ingress u_ingress (
       .clk             (clk),
       .rst_n           (rst_n),
       .enable          (enable),
@@ -116,7 +112,7 @@ module rse_datapath
       .desc_valid      (desc_valid[l]),
       .desc_ready      (desc_ready[l]),
       .desc_data       (desc_data[l]),
-      .window_released (window_released),
+      .grant           (|lane_grant[l]),
       .result_released (result_released),
       .accepted        (desc_accepted[l]),
       .idle            (lane_idle[l]),
@@ -130,33 +126,9 @@ module rse_datapath
       .e1_tag          (e1_tag)
     );
 
-    for (genvar h = 0; h < 2; h++) begin : g_half
-      logic [1:0]                  half_offer_valid;
-      logic [1:0][DESC_OP_W-1:0]   half_offer_data;
-      logic [1:0]                  half_grant;
-
-      rse_lane_window #(
-        .DEPTH (LANE_WINDOW),
-        .WIDTH (DESC_OP_W)
-      ) u_window (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .scan_en     (scan_en),
-        .in_valid    (e1_valid & (e1_hash[0] == 1'(h))),
-        .in_part     (e1_hash[1]),
-        .in_data     ({e1_tag, e1_cost, e1_hash[HASH_W-1:2], e1_key}),
-        .offer_valid (half_offer_valid),
-        .offer_data  (half_offer_data),
-        .grant       (half_grant),
-        .released    (window_released[h]),
-        .empty       (window_empty[l][h])
-      );
-
-      for (genvar q = 0; q < 2; q++) begin : g_part
-        assign offer_valid[l][2 * q + h] = half_offer_valid[q];
-        assign offer_op[l][2 * q + h]    = {1'b0, OP_LOOKUP, 3'(l), half_offer_data[q]};
-        assign half_grant[q]             = lane_grant[l][2 * q + h];
-      end
+    for (genvar p = 0; p < PARTS; p++) begin : g_part
+      assign offer_valid[l][p] = e1_valid & (e1_hash[1:0] == 2'(p));
+      assign offer_op[l][p]    = {1'b0, OP_LOOKUP, 3'(l), e1_tag, e1_cost, e1_hash[HASH_W-1:2], e1_key};
     end
 
     rse_reorder_buffer #(
@@ -228,7 +200,7 @@ module rse_datapath
       .offer_data  (half_offer_data),
       .grant       (half_grant),
       .released    (event_window_released[h]),
-      .empty       (window_empty[EVENT][h])
+      .empty       (window_empty[h])
     );
 
     for (genvar q = 0; q < 2; q++) begin : g_part
