@@ -45,8 +45,10 @@ module rse_datapath
 
   localparam int OP_W         = REQ_W - TICK_W;
   localparam int IDX_W        = HASH_W - 2;
+  localparam int DESC_OP_W    = TAG_W + 8 + IDX_W + KEY_W;
   localparam int EVENT_OP_W   = 1 + 6 + IDX_W + KEY_W;
   localparam int EVENT        = LANES;
+  localparam int LANE_WINDOW  = 2;
   localparam int EVENT_WINDOW = 1;
 
   logic [TICK_W-1:0]                  tick_in;
@@ -61,6 +63,7 @@ module rse_datapath
   logic [PARTS-1:0][LANES:0][OP_W-1:0] link_offer_op;
   logic [PARTS-1:0][LANES:0]          link_grant;
   logic [1:0]                         window_empty;
+  logic [LANES-1:0][1:0]              lane_window_empty;
   logic [LANES:0]                     lane_idle;
   logic [PARTS-1:0]                   link_idle;
 
@@ -102,6 +105,7 @@ module rse_datapath
     logic [7:0]                        e1_cost;
     logic [TAG_W-1:0]                  e1_tag;
     logic                              result_released;
+    logic [1:0][1:0]                   head_free;
 
     rse_desc_ingress u_ingress (
       .clk             (clk),
@@ -112,7 +116,7 @@ module rse_datapath
       .desc_valid      (desc_valid[l]),
       .desc_ready      (desc_ready[l]),
       .desc_data       (desc_data[l]),
-      .grant           (|lane_grant[l]),
+      .grant           (head_free[e1_hash[0]][e1_hash[1]]),
       .result_released (result_released),
       .accepted        (desc_accepted[l]),
       .idle            (lane_idle[l]),
@@ -126,9 +130,35 @@ module rse_datapath
       .e1_tag          (e1_tag)
     );
 
-    for (genvar p = 0; p < PARTS; p++) begin : g_part
-      assign offer_valid[l][p] = e1_valid & (e1_hash[1:0] == 2'(p));
-      assign offer_op[l][p]    = {1'b0, OP_LOOKUP, 3'(l), e1_tag, e1_cost, e1_hash[HASH_W-1:2], e1_key};
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic [1:0]                  half_offer_valid;
+      logic [1:0][DESC_OP_W-1:0]   half_offer_data;
+      logic [1:0]                  half_grant;
+      logic [1:0]                  half_released;
+
+      rse_lane_window #(
+        .DEPTH (LANE_WINDOW),
+        .WIDTH (DESC_OP_W)
+      ) u_window (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_en     (scan_en),
+        .in_valid    (e1_valid & (e1_hash[0] == 1'(h)) & head_free[h][e1_hash[1]]),
+        .in_part     (e1_hash[1]),
+        .in_data     ({e1_tag, e1_cost, e1_hash[HASH_W-1:2], e1_key}),
+        .offer_valid (half_offer_valid),
+        .offer_data  (half_offer_data),
+        .grant       (half_grant),
+        .released    (half_released),
+        .room        (head_free[h]),
+        .empty       (lane_window_empty[l][h])
+      );
+
+      for (genvar q = 0; q < 2; q++) begin : g_part
+        assign offer_valid[l][2 * q + h] = half_offer_valid[q];
+        assign offer_op[l][2 * q + h]    = {1'b0, OP_LOOKUP, 3'(l), half_offer_data[q]};
+        assign half_grant[q]             = lane_grant[l][2 * q + h];
+      end
     end
 
     rse_reorder_buffer #(
@@ -267,7 +297,7 @@ module rse_datapath
     if (!rst_n) begin
       dp_idle <= 1'b0;
     end else begin
-      dp_idle <= (&window_empty) & (&lane_idle) & (&link_idle);
+      dp_idle <= (&window_empty) & (&lane_window_empty) & (&lane_idle) & (&link_idle);
     end
   end
 

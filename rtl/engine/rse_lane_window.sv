@@ -21,6 +21,7 @@ module rse_lane_window
   input  logic [1:0]                grant,
 
   output logic [1:0]                released,
+  output logic [1:0]                room,
   output logic                      empty
 );
 
@@ -104,6 +105,14 @@ module rse_lane_window
       head_free[p] = ~head_valid[p] | grant[p];
       arrival[p]   = in_valid & (in_part == 1'(p));
       bypass[p]    = arrival[p] & head_free[p] & ~next_valid[p];
+    end
+  end
+
+  // An op of partition p can arrive in this cycle when it goes straight to
+  // its head or finds a free pool entry
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      room[p] = (head_free[p] & ~next_valid[p]) | ((ENTRIES > 0) & ~(&valid));
     end
   end
 

@@ -34,10 +34,8 @@ module rse_reorder_buffer
 
   logic [PARTS-1:0]                 mine;
   logic [PARTS-1:0][FIELD_W-1:0]    result;
-  logic                             any_mine;
-  logic [TAG_W-1:0]                 mine_tag;
-  logic [FIELD_W-1:0]               mine_result;
   logic [ENTRIES-1:0]               result_write;
+  logic [ENTRIES-1:0][FIELD_W-1:0]  result_data;
   logic [ENTRIES-1:0]               context_write;
   logic                             head_done;
   logic                             release_head;
@@ -58,22 +56,17 @@ module rse_reorder_buffer
     end
   end
 
-  // A lane issues in order and every partition answers after the same
-  // number of cycles, so at most one response a cycle is the lane's.
-  always_comb begin
-    any_mine    = 1'b0;
-    mine_tag    = '0;
-    mine_result = '0;
-    for (int p = 0; p < PARTS; p++) begin
-      any_mine    = any_mine | mine[p];
-      mine_tag    = mine_tag | ({TAG_W{mine[p]}} & rsp_data[p][RSP_TAG_LSB +: TAG_W]);
-      mine_result = mine_result | ({FIELD_W{mine[p]}} & result[p]);
-    end
-  end
-
+  // Each tag is live in at most one partition, so the writes never collide
   always_comb begin
     for (int t = 0; t < ENTRIES; t++) begin
-      result_write[t]  = any_mine & (mine_tag == TAG_W'(t));
+      result_write[t] = 1'b0;
+      result_data[t]  = '0;
+      for (int p = 0; p < PARTS; p++) begin
+        if (mine[p] && rsp_data[p][RSP_TAG_LSB +: TAG_W] == TAG_W'(t)) begin
+          result_write[t] = 1'b1;
+          result_data[t]  = result_data[t] | result[p];
+        end
+      end
       context_write[t] = context_valid & (context_tag == TAG_W'(t));
     end
   end
@@ -106,7 +99,7 @@ module rse_reorder_buffer
     end
 
     always_ff @(posedge result_clk) begin
-      result_q <= mine_result;
+      result_q <= result_data[t];
     end
 
     assign entry_context[t] = context_q;
@@ -155,13 +148,5 @@ module rse_reorder_buffer
       res_data <= head_data;
     end
   end
-
-  // --------------------------------------------------------------------------
-  // Response order
-  // --------------------------------------------------------------------------
-  one_response_a_cycle : assert property (
-    @(posedge clk) disable iff (!rst_n)
-    $onehot0(mine)
-  );
 
 endmodule
