@@ -9,6 +9,7 @@ module rse_desc_ingress
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               enable,
   input  logic               clearing,
   input  logic [KEY_W-1:0]   seed,
@@ -45,8 +46,14 @@ module rse_desc_ingress
   logic [TAG_W-1:0]           alloc_tag;
   logic [KEY_W-1:0]           e0_key;
   logic [7:0]                 e0_cost;
-  logic                       e0_site;
   logic [KEY_W-1:0]           seed_q;
+  logic                       skid_load;
+  logic                       skid_clk;
+  logic                       e0_clk;
+  logic                       e1_clk;
+  logic                       e1_fresh;
+  logic [HASH_W-1:0]          hash_fresh;
+  logic [HASH_W-1:0]          hash_held;
 
   logic [TAG_CNT-1:0]         tag_free;
   logic                       tag_returned;
@@ -120,41 +127,79 @@ module rse_desc_ingress
   // The hasher works from its own copy of the seed, which keeps the
   // configuration unit off the E0 paths. The seed changes only at a clear,
   // while the lane is stopped.
+  assign skid_load = accept & ~(e1_move & ~skid_valid);
   assign e0_source = skid_valid ? skid_data : desc_data;
+
+  rse_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (skid_load),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  rse_clock_gate u_e0_gate (
+    .clk       (clk),
+    .enable    (e0_load),
+    .scan_en   (scan_en),
+    .gated_clk (e0_clk)
+  );
 
   always_ff @(posedge clk) begin
     seed_q <= seed;
-    if (accept && !(e1_move && !skid_valid)) begin
-      skid_data <= desc_data;
-    end
-    if (e0_load) begin
-      e0_key     <= e0_source[DESC_KEY_LSB +: KEY_W];
-      e0_context <= e0_source[DESC_CTX_LSB +: 16];
-      e0_cost    <= e0_source[DESC_COST_LSB +: 8];
-      e0_tag     <= alloc_tag;
-    end
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= desc_data;
+  end
+
+  always_ff @(posedge e0_clk) begin
+    e0_key     <= e0_source[DESC_KEY_LSB +: KEY_W];
+    e0_context <= e0_source[DESC_CTX_LSB +: 16];
+    e0_cost    <= e0_source[DESC_COST_LSB +: 8];
+    e0_tag     <= alloc_tag;
   end
 
   // --------------------------------------------------------------------------
   // E1 hash
   // --------------------------------------------------------------------------
+  // The hasher's own output register loads every cycle, so it holds the hash
+  // of E1's op only in the cycle after E1 is loaded. A copy holds it while
+  // the op waits.
   rse_hash #(
     .STAGES (1)
   ) u_hash (
-    .clk    (clk),
-    .enable (e1_move),
-    .key    (e0_key),
-    .seed   (seed_q),
-    .site   (e0_site),
-    .hash   (e1_hash)
+    .clk  (clk),
+    .key  (e0_key),
+    .seed (seed_q),
+    .site (),
+    .hash (hash_fresh)
   );
 
   always_ff @(posedge clk) begin
-    if (e1_move) begin
-      e1_key  <= e0_key;
-      e1_cost <= e0_cost;
-      e1_tag  <= e0_tag;
+    if (!rst_n) begin
+      e1_fresh <= 1'b0;
+    end else begin
+      e1_fresh <= e1_move;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    hash_held <= e1_hash;
+  end
+
+  assign e1_hash = e1_fresh ? hash_fresh : hash_held;
+
+  rse_clock_gate u_e1_gate (
+    .clk       (clk),
+    .enable    (e1_move),
+    .scan_en   (scan_en),
+    .gated_clk (e1_clk)
+  );
+
+  always_ff @(posedge e1_clk) begin
+    e1_key  <= e0_key;
+    e1_cost <= e0_cost;
+    e1_tag  <= e0_tag;
   end
 
 endmodule

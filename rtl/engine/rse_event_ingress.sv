@@ -123,12 +123,11 @@ module rse_event_ingress
   rse_hash #(
     .STAGES (1)
   ) u_hash (
-    .clk    (clk),
-    .enable (1'b1),
-    .key    (e0_key),
-    .seed   (seed_q),
-    .site   (e0_site),
-    .hash   (e1_hash)
+    .clk  (clk),
+    .key  (e0_key),
+    .seed (seed_q),
+    .site (e0_site),
+    .hash (e1_hash)
   );
 
   always_ff @(posedge clk) begin

@@ -8,7 +8,6 @@ module rse_hash
   parameter int STAGES = 2
 ) (
   input  logic               clk,
-  input  logic               enable,
   input  logic [KEY_W-1:0]   key,
   input  logic [KEY_W-1:0]   seed,
   output logic               site,
@@ -44,9 +43,7 @@ module rse_hash
   end
 
   always_ff @(posedge clk) begin
-    if (enable) begin
-      hash <= parity;
-    end
+    hash <= parity;
   end
 
   // Pair site of the partition, ahead of the output register

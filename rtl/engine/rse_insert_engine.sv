@@ -171,12 +171,11 @@ module rse_insert_engine
 
   /* verilator lint_off PINCONNECTEMPTY */
   rse_hash u_hash (
-    .clk    (clk),
-    .enable (1'b1),
-    .key    ({entry_key_high, entry_key_low}),
-    .seed   (seed),
-    .site   (),
-    .hash   (hash)
+    .clk  (clk),
+    .key  ({entry_key_high, entry_key_low}),
+    .seed (seed),
+    .site (),
+    .hash (hash)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
