@@ -206,11 +206,13 @@ variant named with a model is one of its broken variants, which must fail.
        conflict-free draw hides the loss.
      - serious
      - Each lane has an issue window half at each pair site, with a head
-       register for each of its two partitions and a pool of six ops, and a
-       32-entry reorder buffer per lane restores result order. The windows
-       and reorder buffers bring the engine to about five times its cell
-       estimate (78,367 cells against 16,000), and the engine's size and the
-       random-traffic figure (3.31 to 3.42 against 3.6) are open items.
+       register for each of its two partitions and a pool of two ops, and a
+       32-entry reorder buffer per lane restores result order. A half tells
+       its lane in the same cycle whether it has room, so it holds only ops
+       that wait (specification, section 8.4). The windows and reorder buffers
+       bring the engine to about four times its cell estimate (67,086 cells
+       against 16,000), and the engine's size and the random-traffic figure
+       are open items.
      - ``random`` (FIGURE ``descriptors_per_cycle_random``), ``workload``
        (FIGURE ``descriptors_per_cycle``, at least 3.6)
    * - S4

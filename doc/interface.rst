@@ -180,8 +180,10 @@ input.
 
 A lane accepts descriptors only while CTRL.ENABLE is 1 and no table clear is
 running, and ``descN_ready`` and ``evt_ready`` follow both one cycle late.
-``descN_ready`` is also low while either half of the lane's issue window or
-its reorder buffer has no room for one more descriptor. The event lane holds
+``descN_ready`` is also low while the lane's reorder buffer has no free tag,
+from the cycle after a descriptor is accepted while the lane waits for room
+in its issue window until that wait ends, and in the two cycles after each
+change of ``tick_count`` has passed its two input registers. The event lane holds
 one event at a time, so ``evt_ready`` falls after each accepted event. It
 rises again two cycles after that event's ``req_valid`` at its partition, or
 two cycles after the accepting edge for a reserved kind, which is dropped.
@@ -191,7 +193,8 @@ Results of descriptors already accepted are delivered after ENABLE
 falls. Each lane returns its results in the order it accepted the
 descriptors. Without contention and with ``resN_ready`` high, ``resN_valid``
 rises 14 cycles after the edge that accepts the descriptor, within the 16
-allowed. Each cycle that the descriptor waits in its issue window adds one.
+allowed. Each cycle that the descriptor waits in the lane or in its issue
+window adds one.
 
 ``tick_count`` must increment by one at most once every 16 ``clk`` cycles.
 

@@ -26,20 +26,20 @@ a source whose hash gives ``p`` lives in ``u_partition<p>``.
 
 The two levels are listed below with their cell estimates and their
 synthesised counts. The partition's count is from its first ORFS synthesis and
-the engine's from its second placement (Muscari-RSE Engine Placement Run).
+the engine's from its synthesis with windows of four ops a half (section 8.4).
 
 ========= ================= ==================================== =========== ============ ============================================
 Level     Module            Instances                            Estimate    Synthesised  SRAMs
 ========= ================= ==================================== =========== ============ ============================================
-engine    ``rse_engine``    top                                  16,000      about 78,000 3 ``fakeregfile_128x64``
+engine    ``rse_engine``    top                                  16,000      about 67,000 3 ``fakeregfile_128x64``
 partition ``rse_partition`` ``u_partition0`` .. ``u_partition3`` 22,000 each about 39,000  4 ``fakeram_256x128``, 8 ``fakeram7_128x64``
 ========= ================= ==================================== =========== ============ ============================================
 
 The whole engine is budgeted at about 104,000 cells and 51 SRAMs. As
-synthesised it holds about 234,000 cells. The partition is above its estimate
+synthesised it holds about 223,000 cells. The partition is above its estimate
 because ``FB_DEPTH`` (section 8.3) is 24, the depth at which the workload
-reaches 3.6 descriptors per cycle. The engine's own logic is about five times its
-estimate. Most of it is in the issue windows, which store about 5,200 bits of
+reaches 3.6 descriptors per cycle. The engine's own logic is about four times its
+estimate. Most of it is in the issue windows, which store about 6,200 bits of
 waiting ops, and in the reorder buffers, which store 4,096 bits of results and
 contexts. The engine's size is an open item.
 
@@ -58,7 +58,7 @@ Score word                     64 bits
 Insert queue                   128 entries of 192 bits
 Forwarding buffer              ``FB_DEPTH`` entries, 24 (8 to 24 allowed)
 Request credits per partition  C0 = 5, never more than ``FB_DEPTH``
-Issue window                   7 ops per window half, 1 for events
+Issue window                   4 ops per window half, 1 for events
 Reorder buffer                 32 entries per descriptor lane
 Miss filter                    last 8 queued keys per partition
 ============================== ========================================
@@ -512,7 +512,7 @@ that is granted as soon as it reaches its head register.
 ======= ==========================================================================
 Stage   Work
 ======= ==========================================================================
-E0      input register, loaded when ``descN_valid`` and ``descN_ready`` are high, reorder tag taken from the lane's counter
+E0      input register, loaded from the port or the skid register, reorder tag taken from the lane's counter
 E1      hash register, giving ``p`` and ``idx``, context written to the lane's reorder buffer at the tag
 E2      head register of the op's partition in the window half at its pair site, or a pool entry when that head is taken
 E3      request register at the pair site, tick stamped
@@ -522,20 +522,23 @@ E13     reorder buffer write at (lane, tag)
 E14     in-order release, output register driving ``resN_valid`` and ``resN_data``
 ======= ==========================================================================
 
-Each cycle that an op waits at its head register or in the pool adds one to
-the stages after E2.
+Each cycle that an op waits in E1, at its head register or in the pool adds
+one to the stages after E1.
 
-``descN_ready`` is a register. Each lane keeps its own counts of free slots in
-its two window halves and of free reorder tags. An accepted op takes a slot in
-both halves and a tag as it enters E0. Bit 0 of ``p`` is formed in E0, before
-the hash register, and the slot in the other half is given back through a
-register during E1. A half returns each granted op's slot through two
-registers, one in the half and one in the lane, and the reorder buffer returns
-each released tag the same way. ``descN_ready`` is high when both halves have
-a free slot and a tag is free, counting the op accepted in the same cycle,
-and while the engine is enabled and not clearing. The counts are registered,
-so ``descN_valid`` only selects between two ready values formed in advance.
-``descN_ready`` follows ENABLE and clearing one cycle late. The floorplan
+The op in E1 moves to its window half in the cycle in which the half has room
+for it (section 7.2). Until then E1 and E0 hold, and a descriptor accepted in
+the meantime is kept in the lane's skid register. E0 is loaded only while E1
+takes its op, from the skid register when that holds a descriptor and else
+from the port. The hasher's output register is reloaded every cycle, so a copy
+of the hash holds E1's value while its op waits.
+
+``descN_ready`` is a register. It is high when the skid register will be empty
+at the next edge and a reorder tag is free, counting the op accepted in the
+same cycle, while the engine is enabled and not clearing, and outside the two
+cycles of a tick bubble (section 7.4). A tag is taken
+as a descriptor is accepted and comes back two cycles after its result leaves,
+through a register in the reorder buffer and one in the lane. ``descN_ready``
+follows ENABLE and clearing one cycle late. The floorplan
 hashes lanes 0 and 1 in the north channel and lanes 2 and 3 in the south
 channel (floorplan document, section 2.2). The RTL does not provide for the
 south-channel hashing yet and treats all four lanes alike.
@@ -546,7 +549,7 @@ south-channel hashing yet and treats all four lanes alike.
 Each lane has two window halves, one at each pair site. Site W serves
 partitions 0 and 2, and site E serves partitions 1 and 3. A half holds a head
 register for each of its two partitions and a pool shared by both. A
-descriptor lane's half takes up to seven ops in two heads and a pool of six
+descriptor lane's half takes up to four ops in two heads and a pool of two
 entries. The event lane's halves have heads only and take one op each.
 
 A head register drives its partition's arbiter directly, so grant, request
@@ -559,10 +562,13 @@ partition therefore still issues to the others, and grants at different
 partitions can take several ops of one lane in one cycle. Ops of one lane to
 one partition, and so every op of one source on one lane, keep their order.
 
-The pool cannot be full when an op arrives. It holds ops of a partition only
-while that partition's head is taken, and the lane's slot count covers the
-ops in E0 and E1. An accepted event needs a free slot in both of its lane's
-halves, so one event waits at a time.
+A half has room for an op of partition ``q`` when that partition's head is
+empty or granted in the current cycle and no op of ``q`` waits in the pool, or
+when the pool has a free entry. The room signal is formed at the pair site
+from the grants of the current cycle and reaches the lane in the same cycle,
+so an op never waits for a slot to be counted back. The event lane keeps slot
+counts instead, and an accepted event needs a free slot in both of its halves,
+so one event waits at a time.
 
 7.3 Arbitration
 ---------------
@@ -581,6 +587,10 @@ registered tick (TICK). In the cycle the registered tick changes and in the
 next, no normal op is granted to any partition. Every op is stamped with the
 registered tick as it is loaded into the request register, and an exclusive
 op carries the registered tick of the cycle in which its first beat is built.
+The descriptor lanes accept nothing in the two bubble cycles. Ops accepted
+then would wait behind the bubble, and a lane flooded from one source would
+keep that backlog until the next tick change, where its ops would take 17
+cycles to their class.
 
 7.5 Request registers and credits
 ---------------------------------
@@ -670,6 +680,7 @@ row, which lets the insert queue empty first. The datapath is idle when every
 lane's E0 and E1 stages, every window half and every partition link hold
 nothing. The halves' empty flags are registered and count the op arriving
 from E1, so an op passing from a lane to its window leaves no gap in the test.
+A lane's skid register counts as part of its E0 stage here.
 The configuration unit then sends CLEAR on ``cfg_``, pulses ``clear_start``
 and loads the seed, all in one cycle. The pulse zeroes the credit counts,
 empties the insert queue and restarts the aging timer. After a 16-cycle guard, clearing ends when the datapath and the
@@ -763,37 +774,51 @@ Window entries  2     4     6     8     12
 Descriptors     3.12  3.48  3.62  3.69  3.77
 =============== ===== ===== ===== ===== =====
 
-Eight is the smallest window above 3.6 with margin. Six clears 3.6 by only
-0.02. The split window gives each half seven ops, 14 per lane. As with the
-whole window, the counts include the lane's ops in E0 and E1, and a granted
-op's slot comes back two cycles late, so fewer than 14 ops wait. A half needs a head for each of its two
-partitions, so that both offer from a register at the link, and a pool of six,
-so that one partition can hold all seven ops of its half. The pool then has a
-free entry for every arriving op (section 7.2).
+The split window needs a head for each of the half's two partitions, so that
+both offer from a register at the link. The size of its pool then depends on
+how the lane learns that a half has room. With slot counts, as the event lane
+keeps them, a slot is taken at E0 and comes back two cycles after its grant,
+so a half must also cover the lane's ops in E0 and E1 and the return. With the
+room signal of section 7.2 it covers only the ops that wait. The testbench
+measured the following descriptors per cycle at its default seed.
+
+====================================  =====  ========  ======
+Lane to window                        Ops    Workload  Random
+====================================  =====  ========  ======
+none, E1 offers to the arbiter        1      3.093     2.471
+slot counts                           3      2.001     2.008
+slot counts                           4      2.767     2.579
+slot counts                           5      3.390     3.024
+slot counts                           7      3.671     3.311
+room signal, heads only               2      3.472     2.940
+room signal, one pool entry           3      3.590     3.132
+room signal, two pool entries         4      3.727     3.389
+room signal, three pool entries       5      3.704     3.438
+====================================  =====  ========  ======
+
+Ops counts one half. Four ops a half with the room signal reach the figures
+of seven with slot counts, and the windows then take about 1,950 cells a
+half instead of 3,660. The room signal runs from the arbiters at the pair
+site to the lane's E0 and E1 enables in one cycle, across one partition on
+M7.
 
 The event lane holds one op per half. It then has one event waiting at a
-time, which keeps its forced grants few (section 8.6). With these windows the
-testbench measured the following descriptors per cycle.
-
-=============== ============== ====================
-Run             Seeds          Descriptors
-=============== ============== ====================
-workload        0 to 8         3.641 to 3.724
-random          0 to 8         3.31 to 3.42
-=============== ============== ====================
+time, which keeps its forced grants few (section 8.6).
 
 The random run still misses the 3.6 goal (section 9).
 
 8.5 Reorder buffer
 ------------------
 
-A lane's tag is in use from E0 until the released tag reaches the lane's
-count, two cycles after the result leaves. While results are taken, the
-window halves hold at most 14 of the lane's ops (E0 and E1 included), and E3
-to E14 hold 12 more, so with the two-cycle return at most 28 tags are in use.
-Thirty-two, the next power of two, therefore stop a lane only when
-``resN_ready`` holds its results back, and an event-lane or maintenance delay
-at a partition stops the lane through its window halves first.
+A lane's tag is in use from acceptance until the released tag reaches the
+lane's count, two cycles after the result leaves. Without waits a tag lives
+16 cycles, so a lane that accepts every cycle holds 16 tags. Every cycle that
+the lane's oldest op waits adds one, because younger ops of other partitions
+finish but are released only after it. Thirty-two tags therefore keep a lane
+moving through a wait of up to 16 cycles, and a longer wait, such as an
+exclusive op at the oldest op's partition, stops the lane on tags. The
+workload run gave 3.470 descriptors per cycle with 16 tags, 3.664 with 20,
+3.679 with 24 and 3.727 with 32.
 
 8.6 Throughput budget
 ---------------------
@@ -866,6 +891,14 @@ The random run is the same except that each lane draws its sources uniformly
 and independently from all inserted sources. It prints
 ``FIGURE descriptors_per_cycle_random``. The 3.6 goal applies to it as well,
 but the run does not fail on the figure.
+
+The latency run, which also opens the same_source run, floods one partition
+back to back from a single source on lane 0 and then on lane 3, each alone
+and then beside a second lane flooding another partition, with the tick
+advancing every 16 cycles and aging off, because an AGE op holds its
+partition and is contention. It fails when any
+descriptor takes more than 16 cycles to ``resN_valid``, counted as in section
+8.1, and prints ``FIGURE latency_worst_cycles``.
 
 10 Physical design
 ==================

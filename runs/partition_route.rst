@@ -338,7 +338,67 @@ skew, so that move traded the skew miss for a slew miss. The flow's hold of
 share of the routed partition rose from 20.2% to 21.0% with the threshold
 swaps (``scripts/slvt_share.py``).
 
-10 Not run
+10 Third round, threshold swaps only
+===================================
+
+The second round's detailed route rerouted every net and lost 28 ps of
+setup. The third round (``flow/partition/eco3.tcl``, ``make partition-eco3``)
+therefore changes no footprint and no connection. The flavours of an ASAP7
+cell share one outline and pin shapes, so a threshold swap keeps every routed
+wire valid and the second round's parasitics still apply. The round first
+takes a clock driver one threshold lower where that alone brings its clock
+pins under the 60 ps slew limit at TT. It then takes every cell on the paths
+within 3 ps of a setup miss one threshold lower, and takes a swap back if a
+hold path through the cell falls under 1 ps.
+
+.. code-block:: text
+
+   eco3: eco2 clock-pin slew at TT 69.0 ps, 2 pins over 60 ps, SLVT 21.02% of 48601 cells
+   eco3: p2_word[31]$_DFF_P_/CLK 60.0 to 58.5 ps at TT, BUFx12f_ASAP7_75t_L -> BUFx12f_ASAP7_75t_SL
+   eco3: pass 1, 28 endpoints under 3.0 ps, 98 swaps, 0 taken back for hold
+   eco3: after setup swaps
+   worst slack max 4.12
+   tns max 0.00
+   worst slack min 2.44
+   eco3: after setup swaps clock-pin slew at TT 67.5 ps, 1 pins over 60 ps, SLVT 21.08% of 48601 cells
+
+``finish.tcl`` then filled and streamed the round's database, and the views
+were written again from it, one corner per session. The sign-off run on it
+(run 28) passed setup and hold:
+
+.. code-block:: text
+
+   FAIL  slack        36 of 37 items passed
+           fail pending/setup/func/SS: nothing fails under the pending row partition:slack:setup/func/SS: remove the row
+   OPEN  clocks       8 of 10 items passed
+           fail slew/func/TT: 67.521 ps (at most 60), p2_word[6]$_DFF_P_/CLK; 1 of 5284 pins over
+   SIGNOFF FAIL partition (not signed off): 25 passed; failed: slack; open: clocks
+
+The slack check failed only because the setup row in ``signoff/pending`` no
+longer matched a miss, and the row was removed. The figures are compared
+below.
+
+==========================  ================  ================
+Figure                      Run 27            Run 28
+==========================  ================  ================
+Setup WNS at SS             -17.9 ps          +4.1 ps
+Failing setup endpoints     28                0
+Hold WNS at FF              +1.3 ps           +2.4 ps
+Clock-pin slew at TT        69.0 ps, 2 pins   67.5 ps, 1 pin
+Power, workload, TT         74.2 mW           74.1 mW
+SLVT share                  21.02%            21.08%
+==========================  ================  ================
+
+Both slow clock pins, ``p2_word[6]`` and ``p2_word[31]``, hang on
+``clknet_2_0_0_u_words_gate.gated_clk``, a level-two net of the word
+registers' gated tree that runs 60 um west from its ``BUFx12f`` driver to
+eleven leaf buffers and these two registers, which the second round moved
+onto it. The driver's swap to SLVT brought ``p2_word[31]`` under the limit.
+``p2_word[6]`` is at the net's far west end, 47 um from the driver, and the
+driver is already the largest buffer of its outline, so the remaining fix is
+a second driver for the net's west loads, which needs a routed ECO.
+
+11 Not run
 ==========
 
 A clean rebuild of the partition from the current RTL was not run. The

@@ -251,6 +251,14 @@ module rse_tb;
   longint       measure_cycles = 0;
   longint       measure_desc = 0;
 
+  // Class latency
+  localparam int LATENCY_BOUND = 16;
+  bit           latency_check = 0;
+  int           latency_worst = 0;
+  longint       latency_over = 0;
+  longint       latency_hist [4][64];
+  longint       latency_phase [4][16];
+
   // Key bits toggled between consecutive transfers of a lane
   localparam int VIRUS_MIN_TOGGLES = 126;
   logic [127:0] last_key [5];
@@ -603,6 +611,45 @@ module rse_tb;
   endfunction
 
   // ==========================================================================
+  // Class latency
+  // ==========================================================================
+  // Counted as in the Muscari-RSE Specification, section 8.1: "edge 0 the
+  // one that accepts the descriptor", and "RESULT is the edge that takes the
+  // result, one after resN_valid rises" (14 cycles without contention). With
+  // resN_ready held high a result is taken at the first edge that shows it,
+  // so the latency is RESULT minus ACCEPT minus one. The phase is the
+  // accepting edge's place in a 16-cycle tick period.
+  function automatic void check_latency(int lane, op_t op);
+    int latency;
+    int phase;
+    latency = int'(cycle - op.accept) - 1;
+    phase = int'(op.accept % 16);
+    latency_hist[lane][(latency < 63) ? latency : 63]++;
+    latency_phase[lane][phase]++;
+    if (latency > latency_worst) begin
+      latency_worst = latency;
+    end
+    if (latency > LATENCY_BOUND) begin
+      latency_over++;
+      if (latency_over == 1) begin
+        fail($sformatf("lane %0d op %0d accepted at edge %0d (tick phase %0d): resN_valid after %0d cycles, bound %0d",
+                       lane, op.tag, op.accept, phase, latency, LATENCY_BOUND));
+      end
+    end
+  endfunction
+
+  function automatic void latency_clear();
+    for (int l = 0; l < 4; l++) begin
+      foreach (latency_hist[l][k]) begin
+        latency_hist[l][k] = 0;
+      end
+      for (int phase = 0; phase < 16; phase++) begin
+        latency_phase[l][phase] = 0;
+      end
+    end
+  endfunction
+
+  // ==========================================================================
   // Result check
   // ==========================================================================
   function automatic bit class_allowed(int cls, cfg_t cfgs [$]);
@@ -685,6 +732,9 @@ module rse_tb;
     if (data[15:0] != 16'(op.tag)) begin
       fail($sformatf("%s: context %04h, expected %04h (lost or reordered result)", where, data[15:0], 16'(op.tag)));
       return;
+    end
+    if (latency_check) begin
+      check_latency(lane, op);
     end
 
     tick_candidates(op.accept - 1, cycle - 10, ticks);
@@ -1846,7 +1896,101 @@ module rse_tb;
       wait_idle(20000);
     endtask
 
-    // R1, R3 and two lanes on one source
+    // ==========================================================================
+    // Class latency under a one-source flood
+    // ==========================================================================
+    task automatic latency_report(input string what, input int lane);
+      string histogram;
+      int    phases;
+      longint count;
+      histogram = "";
+      count = 0;
+      foreach (latency_hist[lane][k]) begin
+        if (latency_hist[lane][k] > 0) begin
+          histogram = {histogram, $sformatf(" %0d:%0d", k, latency_hist[lane][k])};
+          count += latency_hist[lane][k];
+        end
+      end
+      phases = 0;
+      for (int phase = 0; phase < 16; phase++) begin
+        if (latency_phase[lane][phase] > 0) begin
+          phases++;
+        end
+      end
+      $display("LATENCY %s lane %0d: %0d descriptors, %0d of 16 tick phases, cycles:count%s", what, lane, count,
+               phases, histogram);
+      if (count == 0) begin
+        fail($sformatf("latency %s: lane %0d delivered nothing", what, lane));
+      end
+    endtask
+
+    // The lane floods its own source back to back, and the partner lane,
+    // when one is given, floods another partition beside it. The tick
+    // advances every 16 cycles, the fastest allowed, so that tick changes
+    // meet the flood's ops at every stage.
+    task automatic latency_flood(input int lane, input int partner, input int sources [4]);
+      string what;
+      what = (partner < 0) ? "alone" : $sformatf("beside lane %0d", partner);
+      latency_clear();
+      latency_check = 1;
+      tick_period = 16;
+      foreach (sources[l]) begin
+        if (l == lane || l == partner) begin
+          gen_mode[l] = GEN_FIXED;
+          gen_source[l] = sources[l];
+          gen_pct[l] = 100;
+          gen_gap[l] = 0;
+          gen_cost[l] = 3;
+        end
+      end
+      cycles(2400);
+      stop_traffic();
+      wait_drained(20000);
+      latency_check = 0;
+      tick_period = 0;
+      latency_report(what, lane);
+      if (partner >= 0) begin
+        latency_report(what, partner);
+      end
+      wait_idle(20000);
+    endtask
+
+    // Lanes 0 and 1 flood partitions 0 and 2 at site W, lanes 3 and 2
+    // partitions 3 and 1 at site E
+    task automatic latency_runs();
+      int sources [4];
+      int sids [$];
+      int part [4] = '{0, 2, 1, 3};
+      for (int l = 0; l < 4; l++) begin
+        sources[l] = add_in_part(part[l], l);
+        sids.push_back(sources[l]);
+      end
+      warm_up(sids, 3);
+      wait_idle(20000);
+
+      // AGE ops are exclusive at their partition, which is contention
+      reg_write(ADDR_AGE_INTERVAL, 32'd0);
+      latency_worst = 0;
+      latency_over = 0;
+      latency_flood(0, -1, sources);
+      latency_flood(3, -1, sources);
+      latency_flood(0, 1, sources);
+      latency_flood(3, 2, sources);
+      reg_write(ADDR_AGE_INTERVAL, 32'd1024);
+      check_counters("latency");
+      $display("FIGURE latency_worst_cycles %0d", latency_worst);
+      if (latency_over > 0) begin
+        fail($sformatf("latency: %0d descriptors over %0d cycles", latency_over, LATENCY_BOUND));
+      end
+    endtask
+
+    task automatic run_latency();
+      bring_up(1);
+      latency_runs();
+    endtask
+
+    // Class latency at the default settings, R1, R3 and two lanes on one
+    // source
     task automatic run_same_source();
       int     sids [$];
       int     target;
@@ -1854,6 +1998,8 @@ module rse_tb;
       int     sid;
 
       bring_up(1);
+      latency_runs();
+
       reg_write(ADDR_HALF_LIFE, 32'd2);
       reg_write(ADDR_RATE_SHIFT, 32'd1);
       reg_write(ADDR_NEW_CLASS, 32'd5);
@@ -3304,6 +3450,7 @@ module rse_tb;
       "backpressure":   begin cycle_limit = 40000;  tests.run_backpressure();  end
       "registers":      begin cycle_limit = 40000;  tests.run_registers();     end
       "decay":          begin cycle_limit = 40000;  tests.run_decay();         end
+      "latency":        begin cycle_limit = 40000;  tests.run_latency();       end
       "reset_core":     begin cycle_limit = 40000;  tests.run_reset_core();    end
       "reset_axi":      begin cycle_limit = 40000;  tests.run_reset_axi();     end
       "reset_both":     begin cycle_limit = 40000;  tests.run_reset_both();    end

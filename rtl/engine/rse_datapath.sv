@@ -55,6 +55,7 @@ module rse_datapath
   logic                               tick_changed;
   logic                               tick_changed_d;
   logic                               bubble;
+  logic                               bubble_ahead;
 
   logic [LANES:0][PARTS-1:0]          offer_valid;
   logic [LANES:0][PARTS-1:0][OP_W-1:0] offer_op;
@@ -89,6 +90,11 @@ module rse_datapath
 
   assign bubble = tick_changed | tick_changed_d;
 
+  // The lanes take no descriptor in the two bubble cycles. Ops accepted then
+  // would wait behind the bubble, and a one-source flood would carry that
+  // backlog to the next tick change and miss the 16-cycle class latency.
+  assign bubble_ahead = (tick_in != tick_q) | tick_changed;
+
   // --------------------------------------------------------------------------
   // Descriptor lanes
   // --------------------------------------------------------------------------
@@ -113,6 +119,7 @@ module rse_datapath
       .scan_en         (scan_en),
       .enable          (enable),
       .clearing        (clearing),
+      .pause           (bubble_ahead),
       .seed            (seed),
       .desc_valid      (desc_valid[l]),
       .desc_ready      (desc_ready[l]),

@@ -12,6 +12,7 @@ module rse_desc_ingress
   input  logic               scan_en,
   input  logic               enable,
   input  logic               clearing,
+  input  logic               pause,
   input  logic [KEY_W-1:0]   seed,
 
   input  logic               desc_valid,
@@ -114,7 +115,7 @@ module rse_desc_ingress
       tag_returned <= 1'b0;
       alloc_tag    <= '0;
     end else begin
-      desc_ready   <= enable & ~clearing & ~skid_valid_next & tag_room;
+      desc_ready   <= enable & ~clearing & ~pause & ~skid_valid_next & tag_room;
       tag_free     <= tag_avail;
       tag_returned <= result_released;
       alloc_tag    <= alloc_tag + TAG_W'(e0_load);

@@ -154,9 +154,8 @@ module rse_lane_window
   // --------------------------------------------------------------------------
   // Pool valid bits, age order and returned slots
   // --------------------------------------------------------------------------
-  // Every arriving op is written into the first free entry, which keeps the
-  // grant off the clock-gate enables. An op that went straight to its head
-  // leaves the entry invalid.
+  // Every arriving op is written into the first free entry. An op that went
+  // straight to its head leaves the entry invalid.
   always_comb begin
     write_slot = '0;
     for (int i = 0; i < ENTRIES; i++) begin
