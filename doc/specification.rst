@@ -800,7 +800,9 @@ Ops counts one half. Four ops a half with the room signal reach the figures
 of seven with slot counts, and the windows then take about 1,950 cells a
 half instead of 3,660. The room signal runs from the arbiters at the pair
 site to the lane's E0 and E1 enables in one cycle, across one partition on
-M7.
+M7. With the tick pause of section 7.4 added, four ops a half gave 3.660 to
+3.747 descriptors per cycle on the workload and 3.315 to 3.410 on random
+sources over seeds 0 to 8.
 
 The event lane holds one op per half. It then has one event waiting at a
 time, which keeps its forced grants few (section 8.6).
@@ -831,7 +833,7 @@ earliest, so it takes at most one slot in 21 from the descriptor lanes of the
 whole engine (3.95 remain). Aging takes about 15 slots per partition every
 1,024 cycles (1.5%, 3.89). Tick bubbles take two slots per tick change (0.2%
 at one tick per 1,000 cycles, 3.88). Forwarding-buffer stalls must stay under
-about 2%, which leaves 3.81. The measured 3.64 to 3.72 (section 8.4) lies
+about 2%, which leaves 3.81. The measured 3.66 to 3.75 (section 8.4) lies
 below this budget, and the difference has not been broken down.
 
 8.7 Aging sweep and tick wrap
