@@ -116,7 +116,7 @@ Place                    Units
 north channel, west half lane 0 and 1 pins, input registers, credit counts and hashers
 north channel, east half lane 2 and 3 pins, input registers and credit counts
 west channel, centre     AXI slave, configuration, counters, tick register, reset synchronisers
-site W                   window halves of all five lanes, request registers, arbiters, credit counts and response registers of partitions 0 and 2
+site W                   window halves of all five lanes, request registers, arbiters, credit counts, response registers, beat assembly register and insert transfer unit of partitions 0 and 2
 site E                   the same for partitions 1 and 3
 east channel, centre     event pins, input register, credit counts and hasher
 vertical channel, north  insert queue regfiles, insert and aging engine
@@ -131,16 +131,13 @@ Each hasher sends its ops on M7 over the partition between it and each pair
 site. The vertical channel's south arm holds only repeaters and clock
 buffers.
 
-The RTL has the window split but not yet the rest of this arrangement. It
-hashes all four lanes the same way, straight from their input registers, so
-the south-channel hashing of lanes 2 and 3 is an open RTL change. It also
-carries the maintenance, insert and seed buses at full width, and the narrow
-buses of section 3.3 are open RTL changes as well. The lanes' hashers already
-keep their own seed registers, but these load from the full 128-bit seed. The
-placed engine of the run records follows the RTL as it is. With the window
-split its worst setup slack at SS went from -119.0 ps to -4.65 ps, and its
-total from -1,381 ps to -27 ps (Muscari-RSE Engine Placement Run, second
-placement).
+The RTL has the window split and the narrow buses of section 3.3, but not
+yet the south-channel hashing of lanes 2 and 3. It hashes all four lanes the
+same way, straight from their input registers, so that hashing is an open RTL
+change. The placed engine of the run records was built before the narrow
+buses. With the window split its worst setup slack at SS went from -119.0 ps
+to -4.65 ps, and its total from -1,381 ps to -27 ps (Muscari-RSE Engine
+Placement Run, second placement).
 
 2.3 Pins
 --------
@@ -203,8 +200,8 @@ lane, registered descriptor          163   data 152, valid, tag 5, window and ta
 lane, hashed op to a window half     177   key 128, cost 8, idx 32, partition, tag 5, valid, returned slots 2
 event, hashed op to a window half    171   key 128, amount 6, kind, idx 32, partition, valid, returned slots 2
 partition link, per partition        328   req 196 + valid + credit, mnt 2, rsp 28 + valid, ins 64 + 3, cfg 21, clock, reset, scan 9
-maintenance beats, per pair site      73   data 64, beat code 3, partition, strobe, ``mnt_valid`` and ``mnt_ready`` of two partitions
-insert entries, per pair site         69   data 64, valid, victim, partition, two ``ins_ready``
+maintenance beats, per pair site      75   data 64, beat code 3, partition, strobe, ``mnt_valid``, ``mnt_ready`` and hold of two partitions
+insert entries, per pair site         69   data 64, valid, victim, partition, miss request, miss grant
 responses to the insert engine        24   per pair site, kind, mstat, class and count of two partitions
 responses to reorder buffers          48   per pair site, class, score, hit, status, tag, lane, valid of two partitions
 responses to counters                 14   per pair site
@@ -290,15 +287,15 @@ Every cut of the adopted arrangement is listed below. No cut uses more than
      - 762
      - 17%
    * - centre channel, either side of the crossing
-     - beats 73, inserts 69, insert responses 24, word bus 21, ``cfg_`` 21,
+     - beats 75, inserts 69, insert responses 24, word bus 21, ``cfg_`` 21,
        tick 16, control 8, scan 17, counters 14, event op 171
-     - 434
+     - 436
      - 762
      - 57%
    * - vertical channel, foot of the north arm
-     - beats 2 x 73, inserts 2 x 69, insert responses 2 x 24, word bus 21,
+     - beats 2 x 75, inserts 2 x 69, insert responses 2 x 24, word bus 21,
        control 8
-     - 361
+     - 365
      - 769
      - 47%
    * - west channel, level with the centre channel

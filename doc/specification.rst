@@ -580,7 +580,8 @@ partition, no exclusive op pending or active there, and no tick bubble.
 registered tick (TICK). In the cycle the registered tick changes and in the
 next, no normal op is granted to any partition. Every op is stamped with the
 registered tick as it is loaded into the request register, and an exclusive
-op carries the registered tick of the cycle in which its first beat is built.
+op carries the registered tick of the cycle in which the insert engine sees
+``mnt_ready`` (section 7.8).
 
 7.5 Request registers and credits
 ---------------------------------
@@ -605,25 +606,91 @@ counters and the insert engine only.
 ----------------
 
 The queue holds 128 entries of 192 bits in the three ``fakeregfile_128x64``,
-one per beat (key low, key high, word). It is written beat by beat from the
-partitions' ``ins_`` ports and read whole at its head. One miss transfer is
-open at a time, taken from the partitions round robin, and it opens only when
-a queue entry can be reserved for it. The three beats of an open transfer are
-always accepted. The engine drops nothing from the queue, and a miss is lost
+one per beat (key low, key high, word). It is read whole at its head. The
+``ins_`` ports of the two partitions at a pair site share one 64-bit insert
+bus to the queue, so each site carries one transfer, miss or victim, at a
+time. The site keeps the ``ins_ready`` registers of its two partitions and
+sends every beat it takes on the insert bus one cycle later. The queue counts
+each site's beats, registers them once more and writes the regfiles or the
+victim register from that register. The insert bus of one site carries the
+signals below.
+
+================ ====== =========== ==============================================
+Signal           Bits   To          Meaning
+================ ====== =========== ==============================================
+``site_valid``   1      queue       one beat, in transfer order
+``site_victim``  1      queue       the beat belongs to a victim
+``site_part``    1      queue       partition at the site, 0 for the lower index
+``site_data``    64     queue       beat data, as on ``ins_data``
+``miss_request`` 1      queue       a miss waits at the site
+``miss_grant``   1      site        one miss transfer may open
+================ ====== =========== ==============================================
+
+One miss transfer is open at a time over both sites. A site with a miss
+waiting raises its request, and the queue grants the sites round robin, only
+when it can reserve a queue entry. The transfer counts as open from the grant
+until its third beat arrives at the queue, and its three beats are always
+accepted. When both partitions of a site have a miss waiting, the site opens
+them round robin. The engine drops nothing from the queue, and a miss is lost
 only at the partition when its miss register is busy. A seed commit waits
 until the queue is empty (section 7.9), so only a core reset discards queued
 entries.
+
+A victim and a miss at one site are ordered as follows. A victim is opened
+before any miss of the site, also before a miss that the queue has already
+granted. That grant is kept, and its miss opens once the victim's third beat
+has been taken. A transfer that is open is never interrupted, so a victim
+waits at most for the remaining beats of one miss transfer of the other
+partition. A partition's own miss and victim never meet at the site, because
+the partition offers its victim only after its own transfer has ended.
 
 7.8 Insert and aging engine
 ---------------------------
 
 The insert engine runs one exclusive op at a time for all partitions, with its
 own hasher (two cycles). It raises ``mnt_valid`` for the op's partition and
-holds every normal op to that partition from the same cycle. After it sees
-``mnt_ready`` it sends INSERT_A and INSERT_B in consecutive cycles, or one
-AGE beat, and drops ``mnt_valid`` with the last beat. INSERT_B repeats the
-idx, tick, tag and lane of INSERT_A and carries the word in key[63:0]. The
-AGE beat carries its row in all four idx bytes.
+holds every normal op to that partition from the same cycle. It sends the
+op's request beats to the partition's pair site as 64-bit sub-beats, one per
+cycle, on the site's maintenance beat bus. The site keeps the key and the
+fields in its assembly register. A sub-beat that completes a request beat is
+loaded, together with the assembly register, into the partition's request
+register in the next cycle, in the same way as a normal op is loaded from a
+window. The beat bus of one site carries the signals below.
+
+===================== ====== ==================================================
+Signal                Bits   Meaning
+===================== ====== ==================================================
+``mnt_beat_valid``    1      strobe, one sub-beat
+``mnt_beat_code``     3      beat code, below
+``mnt_beat_part``     1      partition at the site, 0 for the lower index
+``mnt_beat_data``     64     sub-beat data
+===================== ====== ==================================================
+
+The beat codes are listed below. The fields are request bits [191:128] (idx,
+tick, amount, tag and lane) of the interface document, section 3.2. The code
+of a sub-beat that completes a request beat is that beat's kind.
+
+====== ============ ===================== ================================================================
+Code   Sub-beat     Data                  Request beat sent
+====== ============ ===================== ================================================================
+1      KEY_LOW      key[63:0], 0 for AGE  none, kept in the assembly register
+2      KEY_HIGH     key[127:64]           none, kept in the assembly register
+3      INSERT_A     fields                INSERT_A with the kept key, fields kept for INSERT_B
+4      INSERT_B     word                  INSERT_B with the word in key[63:0], key[127:64] 0, kept fields
+5      AGE          fields                AGE with the kept key low (0) and key[127:64] 0
+====== ============ ===================== ================================================================
+
+An INSERT is sent as KEY_LOW, KEY_HIGH, INSERT_A and INSERT_B, and an AGE as
+KEY_LOW and AGE. The key sub-beats go out while the partition drains, in the
+first cycles after ``mnt_valid`` rises, and the partition needs at least
+three cycles to raise ``mnt_ready``, so they always arrive first. INSERT_A
+or AGE is built in the cycle the engine sees ``mnt_ready``, with the
+registered tick of that cycle, and INSERT_B follows in the next cycle.
+INSERT_A and INSERT_B therefore reach the partition in consecutive cycles,
+and INSERT_B repeats the idx, tick, tag and lane of INSERT_A. The AGE beat
+carries its row in all four idx bytes. From ``mnt_ready`` at the port,
+INSERT_A or AGE reaches the partition's request register in three cycles,
+and ``mnt_valid`` falls as the last request beat reaches it.
 
 An op ends only when the engine has seen its response, the three victim beats
 when the response reports a victim, and ``mnt_ready`` low. Only then does the
@@ -652,7 +719,9 @@ partitions whenever four AGE ops take longer than one interval. An
 AGE op waits behind the op or kick chain in progress and goes ahead of the
 next queued miss. An AGE op still pending when the next interval ends is not
 doubled. No AGE op starts while the table is cleared, and the timer starts
-again when the clear is sent.
+again when the clear is sent. The insert engine keeps its own copies of
+``AGE_INTERVAL`` and ``MAX_KICKS``, loaded from the engine word bus (section
+7.9).
 
 7.9 Configuration broadcast and clear
 -------------------------------------
@@ -660,8 +729,25 @@ again when the clear is sent.
 A register write is applied in the core domain, and one cycle later a write to
 a register with a partition copy (0x020 to 0x030, 0x038 and 0x040 to 0x058)
 is sent to all four partitions on the ``cfg_`` bus, zero-extended. Writes go
-out one per cycle in the order written. ``AGE_INTERVAL``, ``MAX_KICKS``,
-ENABLE and the committed seed are used by the engine directly.
+out one per cycle in the order written. ENABLE goes to the lanes directly.
+
+The committed seed, ``AGE_INTERVAL`` and ``MAX_KICKS`` reach the units that
+use them on the engine word bus, a registered bus of the same form as
+``cfg_`` (valid, address 4 bits, data 16 bits). Each of the six hashers (four
+descriptor lanes, the event lane and the insert engine) keeps its own copy of
+the seed, and the insert engine keeps its own ``AGE_INTERVAL`` and
+``MAX_KICKS``. Every copy resets to its register's reset value. A write of
+``AGE_INTERVAL`` or ``MAX_KICKS`` is sent one cycle after the core applies
+it and is used from the cycle after that. The word bus addresses are listed
+below.
+
+========= ============================================
+Address   Content
+========= ============================================
+0..7      seed word k, seed[16k+15:16k]
+8         ``AGE_INTERVAL``
+9         ``MAX_KICKS``, zero-extended
+========= ============================================
 
 A table clear follows reset and each seed commit, and STATUS.CLEARING is high
 throughout. A commit raises it at once. The configuration unit then waits
@@ -671,13 +757,31 @@ lane's E0 and E1 stages, every window half and every partition link hold
 nothing. The halves' empty flags are registered and count the op arriving
 from E1, so an op passing from a lane to its window leaves no gap in the test.
 The configuration unit then sends CLEAR on ``cfg_``, pulses ``clear_start``
-and loads the seed, all in one cycle. The pulse zeroes the credit counts,
-empties the insert queue and restarts the aging timer. After a 16-cycle guard, clearing ends when the datapath and the
-insert engine are idle again, which requires every partition to have returned
-its C0 credits.
+and sends seed word 0 on the word bus, all in one cycle, and seed words 1 to
+7 in the next seven cycles. The words are taken from the seed shadow, which
+no write can change while clearing. The pulse zeroes the credit counts,
+empties the insert queue and restarts the aging timer. After a 16-cycle
+guard, clearing ends when the datapath and the insert engine are idle again,
+which requires every partition to have returned its C0 credits.
+
+Every seed copy is complete before it can be used. Counting the edge that
+puts CLEAR and seed word 0 on their buses as edge 0, word k is on the word
+bus from edge k and in every copy from edge k + 1, so the copies hold the new
+seed from edge 8. The guard keeps clearing high until edge 17 at least, and
+``descN_ready`` and ``evt_ready`` follow it one cycle late, so the first op
+is accepted at edge 19 and hashed at edge 20 at the earliest. The partitions
+return their credits about 134 cycles after CLEAR, which puts the true
+margin far higher. The insert engine is idle from before CLEAR and starts no
+op until clearing ends, because the queue is empty, no AGE op starts and no
+partition can offer a miss before a lookup reaches it. Each copy asserts that
+no op is hashed while a seed word is on the word bus (an op in E0 for a
+lane, any op in progress for the insert engine), and the configuration unit
+asserts that the last seed word leaves with more than eight cycles of the
+guard left.
 
 After a core reset, clearing starts high, and no CLEAR is sent because every
-partition clears itself. Clearing ends after the same guard and idle test.
+partition clears itself. The seed copies reset to 0 with the shadow, so no
+seed word is sent either. Clearing ends after the same guard and idle test.
 While clearing, no AXI request is taken, no lane accepts, queued inserts keep
 running and no AGE op starts.
 
@@ -778,11 +882,15 @@ testbench measured the following descriptors per cycle.
 =============== ============== ====================
 Run             Seeds          Descriptors
 =============== ============== ====================
-workload        0 to 8         3.641 to 3.724
-random          0 to 8         3.31 to 3.42
+workload        0 to 8         3.595 to 3.703
+random          0 to 8         3.29 to 3.36
 =============== ============== ====================
 
-The random run still misses the 3.6 goal (section 9).
+The random run still misses the 3.6 goal (section 9), and so does the
+workload run at seed 4 (3.595). The testbench's default seed gives 3.682.
+The window of 4,000 cycles holds three or four rounds of AGE ops, each of
+which stalls most lanes while its partition drains, and the figure moves by
+about 0.05 between the two cases.
 
 8.5 Reorder buffer
 ------------------
@@ -806,7 +914,7 @@ earliest, so it takes at most one slot in 21 from the descriptor lanes of the
 whole engine (3.95 remain). Aging takes about 15 slots per partition every
 1,024 cycles (1.5%, 3.89). Tick bubbles take two slots per tick change (0.2%
 at one tick per 1,000 cycles, 3.88). Forwarding-buffer stalls must stay under
-about 2%, which leaves 3.81. The measured 3.64 to 3.72 (section 8.4) lies
+about 2%, which leaves 3.81. The measured 3.60 to 3.70 (section 8.4) lies
 below this budget, and the difference has not been broken down.
 
 8.7 Aging sweep and tick wrap

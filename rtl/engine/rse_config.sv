@@ -20,9 +20,10 @@ module rse_config
   output logic             enable,
   output logic             clearing,
   output logic             clear_start,
-  output logic [127:0]     seed,
-  output logic [15:0]      age_interval,
-  output logic [2:0]       max_kicks,
+
+  output logic             word_bus_valid,
+  output logic [3:0]       word_bus_addr,
+  output logic [15:0]      word_bus_data,
 
   output logic             cfg_valid,
   output logic [3:0]       cfg_addr,
@@ -55,6 +56,10 @@ module rse_config
   localparam logic [11:0] ADDR_MAX_KICKS    = 12'h03C;
   localparam logic [11:0] ADDR_THRESHOLD0   = 12'h040;
   localparam logic [11:0] ADDR_COUNTER0     = 12'h100;
+
+  // Word bus addresses above the eight seed words
+  localparam logic [3:0] WORD_AGE_INTERVAL = 4'd8;
+  localparam logic [3:0] WORD_MAX_KICKS    = 4'd9;
 
   // Counter index, at ADDR_COUNTER0 + 4 * index
   localparam int COUNTERS      = 13;
@@ -119,6 +124,8 @@ module rse_config
   // --------------------------------------------------------------------------
   logic [31:0] seed_shadow [4];
   logic [3:0]  half_life;
+  logic [15:0] age_interval;
+  logic [2:0]  max_kicks;
   logic [10:0] raise;
   logic [10:0] penalty;
   logic [2:0]  rate_shift;
@@ -173,12 +180,62 @@ module rse_config
     end
   end
 
-  // Committed seed, loaded with the CLEAR that follows COMMIT
+  // --------------------------------------------------------------------------
+  // Engine word bus
+  // --------------------------------------------------------------------------
+  // The committed seed goes out as eight words from the shadow, starting with
+  // the CLEAR that follows COMMIT. Writes wait while clearing, so the shadow
+  // holds still until the last word has left.
+  logic        seed_sending;
+  logic [2:0]  seed_index;
+  logic        seed_word;
+  logic [31:0] seed_pair;
+  logic        word_next_valid;
+  logic [3:0]  word_next_addr;
+  logic [15:0] word_next_data;
+
+  assign seed_word = clear_send | seed_sending;
+  assign seed_pair = seed_shadow[seed_index[2:1]];
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      seed <= '0;
-    end else if (clear_send) begin
-      seed <= {seed_shadow[3], seed_shadow[2], seed_shadow[1], seed_shadow[0]};
+      seed_sending <= 1'b0;
+      seed_index   <= 3'd0;
+    end else if (seed_word) begin
+      seed_sending <= (seed_index != 3'd7);
+      seed_index   <= seed_index + 3'd1;
+    end
+  end
+
+  always_comb begin
+    word_next_valid = 1'b1;
+    word_next_addr  = {1'b0, seed_index};
+    word_next_data  = seed_index[0] ? seed_pair[31:16] : seed_pair[15:0];
+    if (!seed_word) begin
+      if (write_apply && word_addr == ADDR_AGE_INTERVAL) begin
+        word_next_addr = WORD_AGE_INTERVAL;
+        word_next_data = request_data[15:0];
+      end else if (write_apply && word_addr == ADDR_MAX_KICKS) begin
+        word_next_addr = WORD_MAX_KICKS;
+        word_next_data = 16'(request_data[2:0]);
+      end else begin
+        word_next_valid = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      word_bus_valid <= 1'b0;
+    end else begin
+      word_bus_valid <= word_next_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_next_valid) begin
+      word_bus_addr <= word_next_addr;
+      word_bus_data <= word_next_data;
     end
   end
 
@@ -413,6 +470,16 @@ module rse_config
   request_stable : assert property (
     @(posedge clk) disable iff (!core_rst_n || !pin_rst_n)
     !(request_seen && $past(request_seen)) || (request_write == $past(request_write) && request_addr == $past(request_addr) && request_data == $past(request_data))
+  );
+
+  seed_words_alone : assert property (
+    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n)
+    !(seed_sending && (write_apply || !holding))
+  );
+
+  seed_sent_in_guard : assert property (
+    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n)
+    !seed_sending || guard > 5'd8
   );
 
   guard_covers_idle_lag : assert property (

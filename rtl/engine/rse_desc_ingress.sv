@@ -9,10 +9,14 @@ module rse_desc_ingress
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               pin_rst_n,
   input  logic               scan_en,
   input  logic               enable,
   input  logic               clearing,
-  input  logic [KEY_W-1:0]   seed,
+
+  input  logic               word_bus_valid,
+  input  logic [3:0]         word_bus_addr,
+  input  logic [15:0]        word_bus_data,
 
   input  logic               desc_valid,
   output logic               desc_ready,
@@ -124,9 +128,6 @@ module rse_desc_ingress
   // --------------------------------------------------------------------------
   // Skid and E0 input registers
   // --------------------------------------------------------------------------
-  // The hasher works from its own copy of the seed, which keeps the
-  // configuration unit off the E0 paths. The seed changes only at a clear,
-  // while the lane is stopped.
   assign skid_load = accept & ~(e1_move & ~skid_valid);
   assign e0_source = skid_valid ? skid_data : desc_data;
 
@@ -144,10 +145,6 @@ module rse_desc_ingress
     .gated_clk (e0_clk)
   );
 
-  always_ff @(posedge clk) begin
-    seed_q <= seed;
-  end
-
   always_ff @(posedge skid_clk) begin
     skid_data <= desc_data;
   end
@@ -158,6 +155,22 @@ module rse_desc_ingress
     e0_cost    <= e0_source[DESC_COST_LSB +: 8];
     e0_tag     <= alloc_tag;
   end
+
+  // --------------------------------------------------------------------------
+  // Seed copy
+  // --------------------------------------------------------------------------
+  // The seed changes only at a clear, while the lane is stopped
+  rse_seed_copy u_seed (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .pin_rst_n  (pin_rst_n),
+    .scan_en    (scan_en),
+    .word_valid (word_bus_valid),
+    .word_addr  (word_bus_addr),
+    .word_data  (word_bus_data),
+    .hashing    (e0_valid),
+    .seed       (seed_q)
+  );
 
   // --------------------------------------------------------------------------
   // E1 hash

@@ -110,9 +110,9 @@ module rse_engine
   logic                               enable;
   logic                               clearing;
   logic                               clear_start;
-  logic [KEY_W-1:0]                   seed;
-  logic [15:0]                        age_interval;
-  logic [2:0]                         max_kicks;
+  logic                               word_bus_valid;
+  logic [3:0]                         word_bus_addr;
+  logic [15:0]                        word_bus_data;
   logic                               cfg_valid;
   logic [CFG_ADDR_W-1:0]              cfg_addr;
   logic [CFG_DATA_W-1:0]              cfg_data;
@@ -132,8 +132,18 @@ module rse_engine
   logic [LANES-1:0][RES_W-1:0]        res_data;
 
   logic [PARTS-1:0]                   mnt_hold;
+  logic [1:0]                         site_beat_valid;
+  logic [1:0][2:0]                    site_beat_code;
+  logic [1:0]                         site_beat_part;
+  logic [1:0][INS_W-1:0]              site_beat_data;
   logic [PARTS-1:0]                   mnt_beat_valid;
   logic [PARTS-1:0][REQ_W-1:0]        mnt_beat_data;
+  logic [1:0]                         site_valid;
+  logic [1:0]                         site_victim;
+  logic [1:0]                         site_part;
+  logic [1:0][INS_W-1:0]              site_data;
+  logic [1:0]                         miss_request;
+  logic [1:0]                         miss_grant;
   logic [PARTS-1:0]                   rsp_valid_q;
   logic [PARTS-1:0][RSP_W-1:0]        rsp_data_q;
 
@@ -216,10 +226,10 @@ module rse_engine
     .core_busy     (core_busy),
     .enable        (enable),
     .clearing      (clearing),
-    .clear_start   (clear_start),
-    .seed          (seed),
-    .age_interval  (age_interval),
-    .max_kicks     (max_kicks),
+    .clear_start    (clear_start),
+    .word_bus_valid (word_bus_valid),
+    .word_bus_addr  (word_bus_addr),
+    .word_bus_data  (word_bus_data),
     .cfg_valid     (cfg_valid),
     .cfg_addr      (cfg_addr),
     .cfg_data      (cfg_data),
@@ -239,11 +249,14 @@ module rse_engine
   rse_datapath u_datapath (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .pin_rst_n      (rst_n),
     .scan_en        (scan_en),
     .enable         (enable),
     .clearing       (clearing),
     .clear_start    (clear_start),
-    .seed           (seed),
+    .word_bus_valid (word_bus_valid),
+    .word_bus_addr  (word_bus_addr),
+    .word_bus_data  (word_bus_data),
     .tick_count     (tick_count),
     .tick_q         (tick_q),
     .desc_valid     (desc_valid),
@@ -280,24 +293,69 @@ module rse_engine
     .scan_en        (scan_en),
     .clearing       (clearing),
     .clear_start    (clear_start),
-    .seed           (seed),
-    .age_interval   (age_interval),
-    .max_kicks      (max_kicks),
+    .word_bus_valid (word_bus_valid),
+    .word_bus_addr  (word_bus_addr),
+    .word_bus_data  (word_bus_data),
     .tick_q         (tick_q),
     .rsp_valid_q    (rsp_valid_q),
     .rsp_data_q     (rsp_data_q),
-    .ins_valid      (ins_valid),
-    .ins_ready      (ins_ready),
-    .ins_victim     (ins_victim),
-    .ins_data       (ins_data),
+    .site_valid     (site_valid),
+    .site_victim    (site_victim),
+    .site_part      (site_part),
+    .site_data      (site_data),
+    .miss_request   (miss_request),
+    .miss_grant     (miss_grant),
     .mnt_valid      (mnt_valid),
     .mnt_ready      (mnt_ready),
     .mnt_hold       (mnt_hold),
-    .mnt_beat_valid (mnt_beat_valid),
-    .mnt_beat_data  (mnt_beat_data),
+    .mnt_beat_valid (site_beat_valid),
+    .mnt_beat_code  (site_beat_code),
+    .mnt_beat_part  (site_beat_part),
+    .mnt_beat_data  (site_beat_data),
     .kick_drop      (kick_drop),
     .ie_idle        (ie_idle)
   );
+
+  // ==========================================================================
+  // Pair sites
+  // ==========================================================================
+  // Site W serves partitions 0 and 2, and site E partitions 1 and 3. Each
+  // assembles the exclusive request beats of its partitions and carries
+  // their insert transfers one at a time.
+  for (genvar s = 0; s < 2; s++) begin : g_site
+    logic [1:0] request_valid;
+
+    rse_beat_assembly u_beat_assembly (
+      .clk           (clk),
+      .scan_en       (scan_en),
+      .beat_valid    (site_beat_valid[s]),
+      .beat_code     (site_beat_code[s]),
+      .beat_part     (site_beat_part[s]),
+      .beat_data     (site_beat_data[s]),
+      .request_valid (request_valid),
+      .request_data  (mnt_beat_data[s])
+    );
+
+    assign mnt_beat_valid[s]     = request_valid[0];
+    assign mnt_beat_valid[s + 2] = request_valid[1];
+    assign mnt_beat_data[s + 2]  = mnt_beat_data[s];
+
+    rse_insert_site u_insert_site (
+      .clk          (clk),
+      .rst_n        (core_rst_n),
+      .pin_rst_n    (rst_n),
+      .ins_valid    ({ins_valid[s + 2], ins_valid[s]}),
+      .ins_ready    ({ins_ready[s + 2], ins_ready[s]}),
+      .ins_victim   ({ins_victim[s + 2], ins_victim[s]}),
+      .ins_data     ({ins_data[s + 2], ins_data[s]}),
+      .site_valid   (site_valid[s]),
+      .site_victim  (site_victim[s]),
+      .site_part    (site_part[s]),
+      .site_data    (site_data[s]),
+      .miss_request (miss_request[s]),
+      .miss_grant   (miss_grant[s])
+    );
+  end
 
   // ==========================================================================
   // Partitions

@@ -9,9 +9,14 @@ module rse_event_ingress
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               pin_rst_n,
+  input  logic               scan_en,
   input  logic               enable,
   input  logic               clearing,
-  input  logic [KEY_W-1:0]   seed,
+
+  input  logic               word_bus_valid,
+  input  logic [3:0]         word_bus_addr,
+  input  logic [15:0]        word_bus_data,
 
   input  logic               evt_valid,
   output logic               evt_ready,
@@ -105,13 +110,25 @@ module rse_event_ingress
   assign idle = ~e0_valid & ~e1_valid;
 
   // --------------------------------------------------------------------------
+  // Seed copy
+  // --------------------------------------------------------------------------
+  // The seed changes only at a clear, while the lane is stopped
+  rse_seed_copy u_seed (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .pin_rst_n  (pin_rst_n),
+    .scan_en    (scan_en),
+    .word_valid (word_bus_valid),
+    .word_addr  (word_bus_addr),
+    .word_data  (word_bus_data),
+    .hashing    (e0_valid),
+    .seed       (seed_q)
+  );
+
+  // --------------------------------------------------------------------------
   // E0 input register
   // --------------------------------------------------------------------------
-  // The hasher works from its own copy of the seed, which keeps the
-  // configuration unit off the E0 paths. The seed changes only at a clear,
-  // while the lane is stopped.
   always_ff @(posedge clk) begin
-    seed_q       <= seed;
     e0_key       <= evt_data[EVT_KEY_LSB +: KEY_W];
     e0_violation <= evt_data[EVT_KIND_LSB];
     e0_amount    <= evt_data[EVT_AMOUNT_LSB +: 6];

@@ -12,24 +12,28 @@ module rse_insert_engine
 
   input  logic                         clearing,
   input  logic                         clear_start,
-  input  logic [KEY_W-1:0]             seed,
-  input  logic [15:0]                  age_interval,
-  input  logic [2:0]                   max_kicks,
+  input  logic                         word_bus_valid,
+  input  logic [3:0]                   word_bus_addr,
+  input  logic [15:0]                  word_bus_data,
   input  logic [TICK_W-1:0]            tick_q,
 
   input  logic [PARTS-1:0]             rsp_valid_q,
   input  logic [PARTS-1:0][RSP_W-1:0]  rsp_data_q,
 
-  input  logic [PARTS-1:0]             ins_valid,
-  output logic [PARTS-1:0]             ins_ready,
-  input  logic [PARTS-1:0]             ins_victim,
-  input  logic [PARTS-1:0][INS_W-1:0]  ins_data,
+  input  logic [1:0]                   site_valid,
+  input  logic [1:0]                   site_victim,
+  input  logic [1:0]                   site_part,
+  input  logic [1:0][INS_W-1:0]        site_data,
+  input  logic [1:0]                   miss_request,
+  output logic [1:0]                   miss_grant,
 
   output logic [PARTS-1:0]             mnt_valid,
   input  logic [PARTS-1:0]             mnt_ready,
   output logic [PARTS-1:0]             mnt_hold,
-  output logic [PARTS-1:0]             mnt_beat_valid,
-  output logic [PARTS-1:0][REQ_W-1:0]  mnt_beat_data,
+  output logic [1:0]                   mnt_beat_valid,
+  output logic [1:0][2:0]              mnt_beat_code,
+  output logic [1:0]                   mnt_beat_part,
+  output logic [1:0][INS_W-1:0]        mnt_beat_data,
 
   output logic                         kick_drop,
   output logic                         ie_idle
@@ -54,10 +58,12 @@ module rse_insert_engine
     .core_rst_n        (core_rst_n),
     .pin_rst_n         (pin_rst_n),
     .clear_start       (clear_start),
-    .ins_valid         (ins_valid),
-    .ins_ready         (ins_ready),
-    .ins_victim        (ins_victim),
-    .ins_data          (ins_data),
+    .site_valid        (site_valid),
+    .site_victim       (site_victim),
+    .site_part         (site_part),
+    .site_data         (site_data),
+    .miss_request      (miss_request),
+    .miss_grant        (miss_grant),
     .pop               (pop),
     .queue_empty       (queue_empty),
     .head_key_low      (head_key_low),
@@ -69,6 +75,29 @@ module rse_insert_engine
     .victim_beat_data  (victim_beat_data),
     .queue_idle        (queue_idle)
   );
+
+  // --------------------------------------------------------------------------
+  // Copies from the word bus
+  // --------------------------------------------------------------------------
+  localparam logic [3:0] WORD_AGE_INTERVAL = 4'd8;
+  localparam logic [3:0] WORD_MAX_KICKS    = 4'd9;
+
+  logic [15:0] age_interval;
+  logic [2:0]  max_kicks;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      age_interval <= DEFAULT_AGE_INTERVAL;
+      max_kicks    <= DEFAULT_MAX_KICKS;
+    end else if (word_bus_valid) begin
+      if (word_bus_addr == WORD_AGE_INTERVAL) begin
+        age_interval <= word_bus_data;
+      end
+      if (word_bus_addr == WORD_MAX_KICKS) begin
+        max_kicks <= word_bus_data[2:0];
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Aging timer
@@ -96,8 +125,7 @@ module rse_insert_engine
     STATE_READ,
     STATE_HASH,
     STATE_GRANT,
-    STATE_BEAT_B,
-    STATE_LAST,
+    STATE_BEATS,
     STATE_RESPONSE,
     STATE_END
   } state_t;
@@ -112,6 +140,7 @@ module rse_insert_engine
   logic             victim_expected;
   logic             victim_done;
   logic [1:0]       hash_wait;
+  logic [2:0]       beat_step;
   logic [PARTS-1:0] mnt_ready_q;
 
   always_ff @(posedge clk) begin
@@ -168,12 +197,27 @@ module rse_insert_engine
   // Sixth hasher
   // --------------------------------------------------------------------------
   logic [HASH_W-1:0] hash;
+  logic [KEY_W-1:0]  seed_q;
+
+  // No op runs while the seed changes, because a clear waits for the insert
+  // engine to be idle and no op can start before the clear ends.
+  rse_seed_copy u_seed (
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .pin_rst_n  (pin_rst_n),
+    .scan_en    (scan_en),
+    .word_valid (word_bus_valid),
+    .word_addr  (word_bus_addr),
+    .word_data  (word_bus_data),
+    .hashing    (state != STATE_IDLE),
+    .seed       (seed_q)
+  );
 
   /* verilator lint_off PINCONNECTEMPTY */
   rse_hash u_hash (
     .clk  (clk),
     .key  ({entry_key_high, entry_key_low}),
-    .seed (seed),
+    .seed (seed_q),
     .site (),
     .hash (hash)
   );
@@ -201,7 +245,6 @@ module rse_insert_engine
   logic             chain_end;
   logic             kick_limit;
   logic [PARTS-1:0] hash_part;
-  logic [PARTS-1:0] op_part_hot;
 
   // AGE ops are served in rotation from the partition after the one aged
   // last, which is lowest index first while each interval's four ops finish
@@ -230,7 +273,6 @@ module rse_insert_engine
   assign pop         = (state == STATE_IDLE) & ~age_start & ~queue_empty;
   assign age_taken   = age_start ? PARTS'(1) << age_part : '0;
   assign hash_part   = PARTS'(1) << hash[1:0];
-  assign op_part_hot = PARTS'(1) << op_part;
 
   // Response of the partition under the op, told apart from late normal
   // responses by its kind
@@ -254,6 +296,18 @@ module rse_insert_engine
   // --------------------------------------------------------------------------
   // Op sequencer
   // --------------------------------------------------------------------------
+  // An INSERT leaves as four sub-beats (key low, key high, INSERT_A with the
+  // fields, INSERT_B with the word) and an AGE as two (a zero key low, AGE
+  // with the fields). The key sub-beats go out while the partition drains,
+  // and the rest once mnt_ready is seen, one cycle apart.
+  logic       beat_issue;
+  logic [2:0] beat_first;
+  logic [2:0] beat_last;
+
+  assign beat_first = op_age ? 3'd1 : 3'd2;
+  assign beat_last  = op_age ? 3'd1 : 3'd3;
+  assign beat_issue = ((state == STATE_GRANT) & ((beat_step < beat_first) | mnt_ready_q[op_part])) | ((state == STATE_BEATS) & (beat_step <= beat_last));
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       state           <= STATE_IDLE;
@@ -263,9 +317,9 @@ module rse_insert_engine
       exclude_valid   <= 1'b0;
       victim_expected <= 1'b0;
       victim_done     <= 1'b0;
+      beat_step       <= 3'd0;
       mnt_valid       <= '0;
       mnt_hold        <= '0;
-      mnt_beat_valid  <= '0;
       kick_drop       <= 1'b0;
     end else begin
       kick_drop <= 1'b0;
@@ -304,28 +358,26 @@ module rse_insert_engine
         end
 
         STATE_GRANT : begin
-          if (mnt_ready_q[op_part]) begin
-            mnt_beat_valid  <= op_part_hot;
+          if (beat_step < beat_first) begin
+            beat_step <= beat_step + 3'd1;
+          end else if (mnt_ready_q[op_part]) begin
+            beat_step       <= beat_step + 3'd1;
             victim_expected <= 1'b0;
             victim_done     <= 1'b0;
-            if (op_age) begin
-              state <= STATE_LAST;
-            end else begin
-              state <= STATE_BEAT_B;
-            end
+            state           <= STATE_BEATS;
           end
         end
 
-        STATE_BEAT_B : begin
-          state <= STATE_LAST;
-        end
-
-        // mnt_valid falls as the last beat reaches the partition port, one
-        // cycle after it leaves here through the request register.
-        STATE_LAST : begin
-          mnt_valid      <= '0;
-          mnt_beat_valid <= '0;
-          state          <= STATE_RESPONSE;
+        // mnt_valid falls as the last request beat reaches the partition
+        // port, two cycles after its sub-beat is issued here, because the
+        // site's beat register and the request register lie between.
+        STATE_BEATS : begin
+          beat_step <= beat_step + 3'd1;
+          if (beat_step == beat_last + 3'd1) begin
+            beat_step <= 3'd0;
+            mnt_valid <= '0;
+            state     <= STATE_RESPONSE;
+          end
         end
 
         STATE_RESPONSE : begin
@@ -352,18 +404,28 @@ module rse_insert_engine
             end
           end
         end
+
+        default : begin
+          state <= STATE_IDLE;
+        end
       endcase
     end
   end
 
   // --------------------------------------------------------------------------
-  // Op fields
+  // Sub-beats
   // --------------------------------------------------------------------------
-  logic [REQ_W-1:0] beat_data;
-  logic [REQ_W-1:0] insert_a;
-  logic [REQ_W-1:0] insert_b;
-  logic [REQ_W-1:0] age_beat;
-  logic [31:0]      op_idx;
+  // The fields are request bits [191:128], built with the registered tick
+  // of the cycle in which mnt_ready is seen. The code of the sub-beat that
+  // completes a request beat is that beat's kind.
+  localparam logic [2:0] BEAT_KEY_LOW  = 3'd1;
+  localparam logic [2:0] BEAT_KEY_HIGH = 3'd2;
+  localparam int         FIELD_LSB     = REQ_IDX_LSB;
+
+  logic [31:0] op_idx;
+  logic [63:0] fields;
+  logic [2:0]  beat_code;
+  logic [63:0] beat_data;
 
   always_ff @(posedge clk) begin
     if (state == STATE_IDLE) begin
@@ -375,35 +437,70 @@ module rse_insert_engine
   end
 
   always_comb begin
-    insert_a = '0;
-    insert_a[REQ_KEY_LSB +: KEY_W]    = {entry_key_high, entry_key_low};
-    insert_a[REQ_IDX_LSB +: 32]       = op_idx;
-    insert_a[REQ_TICK_LSB +: TICK_W]  = tick_q;
-    insert_a[REQ_TAG_LSB +: TAG_W]    = TAG_W'(op_kick);
-    insert_a[REQ_LANE_LSB +: 3]       = {exclude_valid, exclude_valid ? exclude_way : 2'd0};
-    insert_a[REQ_KIND_LSB +: 3]       = OP_INSERT_A;
-
-    insert_b = insert_a;
-    insert_b[REQ_KEY_LSB +: KEY_W]    = {64'd0, entry_word};
-    insert_b[REQ_KIND_LSB +: 3]       = OP_INSERT_B;
-
-    age_beat = '0;
-    age_beat[REQ_IDX_LSB +: 32]       = {4{op_row}};
-    age_beat[REQ_TICK_LSB +: TICK_W]  = tick_q;
-    age_beat[REQ_KIND_LSB +: 3]       = OP_AGE;
-  end
-
-  // One beat register feeds the request registers of all four partitions
-  always_ff @(posedge clk) begin
-    if (state == STATE_GRANT) begin
-      beat_data <= op_age ? age_beat : insert_a;
-    end else if (state == STATE_BEAT_B) begin
-      beat_data <= insert_b;
+    fields = '0;
+    fields[REQ_IDX_LSB-FIELD_LSB +: 32]      = op_age ? {4{op_row}} : op_idx;
+    fields[REQ_TICK_LSB-FIELD_LSB +: TICK_W] = tick_q;
+    if (!op_age) begin
+      fields[REQ_TAG_LSB-FIELD_LSB +: TAG_W] = TAG_W'(op_kick);
+      fields[REQ_LANE_LSB-FIELD_LSB +: 3]    = {exclude_valid, exclude_valid ? exclude_way : 2'd0};
     end
   end
 
-  for (genvar p = 0; p < PARTS; p++) begin : g_beat_data
-    assign mnt_beat_data[p] = beat_data;
+  always_comb begin
+    case (beat_step[1:0])
+      2'd0 : begin
+        beat_code = BEAT_KEY_LOW;
+        beat_data = op_age ? 64'd0 : entry_key_low;
+      end
+      2'd1 : begin
+        beat_code = op_age ? OP_AGE : BEAT_KEY_HIGH;
+        beat_data = op_age ? fields : entry_key_high;
+      end
+      2'd2 : begin
+        beat_code = OP_INSERT_A;
+        beat_data = fields;
+      end
+      default : begin
+        beat_code = OP_INSERT_B;
+        beat_data = entry_word;
+      end
+    endcase
+  end
+
+  // One sub-beat register per pair site, loaded only for its own site
+  for (genvar s = 0; s < 2; s++) begin : g_site_beat
+    logic        site_load;
+    logic        site_clk;
+    logic [2:0]  site_beat_code;
+    logic        site_beat_part;
+    logic [63:0] site_beat_data;
+
+    assign site_load = beat_issue & (op_part[0] == 1'(s));
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        mnt_beat_valid[s] <= 1'b0;
+      end else begin
+        mnt_beat_valid[s] <= site_load;
+      end
+    end
+
+    rse_clock_gate u_beat_gate (
+      .clk       (clk),
+      .enable    (site_load),
+      .scan_en   (scan_en),
+      .gated_clk (site_clk)
+    );
+
+    always_ff @(posedge site_clk) begin
+      site_beat_code <= beat_code;
+      site_beat_part <= op_part[1];
+      site_beat_data <= beat_data;
+    end
+
+    assign mnt_beat_code[s] = site_beat_code;
+    assign mnt_beat_part[s] = site_beat_part;
+    assign mnt_beat_data[s] = site_beat_data;
   end
 
   // --------------------------------------------------------------------------
@@ -420,9 +517,14 @@ module rse_insert_engine
   // --------------------------------------------------------------------------
   // Sequencing rules
   // --------------------------------------------------------------------------
-  beat_only_when_ready : assert property (
+  beat_only_when_held : assert property (
     @(posedge clk) disable iff (!core_rst_n || !pin_rst_n)
-    (mnt_beat_valid & mnt_hold & mnt_ready_q) == mnt_beat_valid
+    mnt_beat_valid == '0 || (mnt_hold[op_part] && mnt_beat_valid == 2'(1 << op_part[0]) && mnt_beat_part[op_part[0]] == op_part[1])
+  );
+
+  request_beat_only_when_ready : assert property (
+    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n)
+    mnt_beat_valid == '0 || mnt_beat_code[op_part[0]] < OP_INSERT_A || mnt_ready_q[op_part]
   );
 
   victim_from_op_partition : assert property (

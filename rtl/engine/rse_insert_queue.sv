@@ -1,5 +1,5 @@
 // ============================================================================
-// rse_insert_queue.sv : miss entry queue and partition insert links
+// rse_insert_queue.sv : miss entry queue and pair site insert buses
 // ============================================================================
 
 module rse_insert_queue
@@ -10,10 +10,12 @@ module rse_insert_queue
   input  logic                  pin_rst_n,
   input  logic                  clear_start,
 
-  input  logic [PARTS-1:0]      ins_valid,
-  output logic [PARTS-1:0]      ins_ready,
-  input  logic [PARTS-1:0]      ins_victim,
-  input  logic [PARTS-1:0][63:0] ins_data,
+  input  logic [1:0]            site_valid,
+  input  logic [1:0]            site_victim,
+  input  logic [1:0]            site_part,
+  input  logic [1:0][63:0]      site_data,
+  input  logic [1:0]            miss_request,
+  output logic [1:0]            miss_grant,
 
   input  logic                  pop,
   output logic                  queue_empty,
@@ -32,75 +34,43 @@ module rse_insert_queue
   localparam logic [7:0] ENTRIES = 8'd128;
 
   // --------------------------------------------------------------------------
-  // Link handshake
+  // Miss grants
   // --------------------------------------------------------------------------
-  logic [PARTS-1:0]      take;
-  logic [PARTS-1:0]      last_beat;
-  logic [PARTS-1:0][1:0] beat_count;
-  logic [PARTS-1:0]      miss_open;
-  logic [PARTS-1:0]      victim_open;
-  logic [PARTS-1:0]      miss_waiting;
-  logic [PARTS-1:0]      victim_waiting;
-  logic [PARTS-1:0]      miss_open_next;
-  logic [PARTS-1:0]      victim_open_next;
-  logic [PARTS-1:0]      grant;
-  logic [1:0]            grant_pointer;
-  logic [7:0]            used;
+  // One miss transfer is open at a time over both pair sites. A grant
+  // reserves a queue entry, and the transfer counts as open from the grant
+  // until its third beat arrives. Sites are served round robin.
+  logic [1:0] grant;
+  logic       grant_pointer;
+  logic       miss_busy;
+  logic       miss_done;
+  logic [7:0] used;
+  logic       commit;
+  logic [1:0] beat_count [2];
 
-  assign take = ins_valid & ins_ready;
-
-  for (genvar p = 0; p < PARTS; p++) begin : g_last
-    assign last_beat[p] = take[p] & (beat_count[p] == 2'd2);
-  end
-
-  // Round robin among partitions offering a miss entry. One miss transfer is
-  // open at a time, and it starts only with a queue entry reserved for it.
   always_comb begin
     grant = '0;
-    for (int offset = 0; offset < PARTS; offset++) begin
-      logic [1:0] part;
-      part = grant_pointer + 2'(offset);
-      if (miss_waiting[part] && grant == '0) begin
-        grant[part] = 1'b1;
-      end
+    if (miss_request[grant_pointer]) begin
+      grant[grant_pointer] = 1'b1;
+    end else if (miss_request[~grant_pointer]) begin
+      grant[~grant_pointer] = 1'b1;
     end
-    if (miss_open != '0 || used == ENTRIES) begin
+    if (miss_busy || used == ENTRIES) begin
       grant = '0;
     end
   end
 
-  // ins_ready is a register, so its next value falls in the cycle the third
-  // beat is taken. A victim transfer is opened only once the partition
-  // presents one.
-  assign miss_open_next   = grant | (miss_open & ~(last_beat & ~ins_victim));
-  assign victim_open_next = victim_waiting | (victim_open & ~(last_beat & ins_victim));
-
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      beat_count     <= '0;
-      miss_open      <= '0;
-      victim_open    <= '0;
-      miss_waiting   <= '0;
-      victim_waiting <= '0;
-      ins_ready      <= '0;
-      grant_pointer  <= 2'd0;
+      miss_grant    <= '0;
+      miss_busy     <= 1'b0;
+      grant_pointer <= 1'b0;
     end else begin
-      for (int p = 0; p < PARTS; p++) begin
-        if (last_beat[p]) begin
-          beat_count[p] <= 2'd0;
-        end else if (take[p]) begin
-          beat_count[p] <= beat_count[p] + 2'd1;
-        end
-      end
-      miss_open      <= miss_open_next;
-      victim_open    <= victim_open_next;
-      miss_waiting   <= ins_valid & ~ins_victim & ~take;
-      victim_waiting <= ins_valid & ins_victim & ~take;
-      ins_ready      <= miss_open_next | victim_open_next;
-      for (int p = 0; p < PARTS; p++) begin
-        if (grant[p]) begin
-          grant_pointer <= 2'(p + 1);
-        end
+      miss_grant <= grant;
+      if (grant != '0) begin
+        miss_busy     <= 1'b1;
+        grant_pointer <= grant[0];
+      end else if (miss_done) begin
+        miss_busy <= 1'b0;
       end
     end
   end
@@ -108,37 +78,61 @@ module rse_insert_queue
   // --------------------------------------------------------------------------
   // Beat registers
   // --------------------------------------------------------------------------
-  logic [PARTS-1:0]       beat_valid;
-  logic [PARTS-1:0]       beat_victim;
-  logic [PARTS-1:0][1:0]  beat_index;
-  logic [PARTS-1:0][63:0] beat_data;
+  // A site carries one transfer at a time, so the beats of each site are
+  // counted here in arrival order.
+  logic [1:0]       beat_valid;
+  logic [1:0]       beat_victim;
+  logic [1:0]       beat_part;
+  logic [1:0][1:0]  beat_index;
+  logic [1:0][63:0] beat_data;
 
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      beat_valid <= '0;
-    end else begin
-      beat_valid <= take;
+  // A miss's third beat on its site bus ends the transfer. The partition has
+  // dropped ins_valid by then, so the next request from that site is for a
+  // new miss.
+  always_comb begin
+    miss_done = 1'b0;
+    for (int s = 0; s < 2; s++) begin
+      if (site_valid[s] && !site_victim[s] && beat_count[s] == 2'd2) begin
+        miss_done = 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    beat_victim <= ins_victim;
-    beat_index  <= beat_count;
-    beat_data   <= ins_data;
+    if (!core_rst_n) begin
+      beat_valid    <= '0;
+      beat_count[0] <= 2'd0;
+      beat_count[1] <= 2'd0;
+    end else begin
+      beat_valid <= site_valid;
+      for (int s = 0; s < 2; s++) begin
+        if (site_valid[s]) begin
+          beat_count[s] <= (beat_count[s] == 2'd2) ? 2'd0 : beat_count[s] + 2'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_victim <= site_victim;
+    beat_part   <= site_part;
+    beat_index  <= {beat_count[1], beat_count[0]};
+    beat_data   <= site_data;
   end
 
   // --------------------------------------------------------------------------
   // Beat steering
   // --------------------------------------------------------------------------
-  logic [PARTS-1:0] miss_beat;
-  logic [PARTS-1:0] victim_beat;
-  logic             write_valid;
-  logic [1:0]       write_index;
-  logic [63:0]      write_data;
+  logic [1:0]  miss_beat;
+  logic [1:0]  victim_beat;
+  logic        write_valid;
+  logic [1:0]  write_index;
+  logic [63:0] write_data;
 
   assign miss_beat   = beat_valid & ~beat_victim;
   assign victim_beat = beat_valid & beat_victim;
 
+  // Site W serves partitions 0 and 2 and site E partitions 1 and 3
   always_comb begin
     write_valid       = 1'b0;
     write_index       = 2'd0;
@@ -147,17 +141,17 @@ module rse_insert_queue
     victim_beat_part  = 2'd0;
     victim_beat_index = 2'd0;
     victim_beat_data  = '0;
-    for (int p = 0; p < PARTS; p++) begin
-      if (miss_beat[p]) begin
+    for (int s = 0; s < 2; s++) begin
+      if (miss_beat[s]) begin
         write_valid = 1'b1;
-        write_index = write_index | beat_index[p];
-        write_data  = write_data | beat_data[p];
+        write_index = write_index | beat_index[s];
+        write_data  = write_data | beat_data[s];
       end
-      if (victim_beat[p]) begin
+      if (victim_beat[s]) begin
         victim_beat_valid = 1'b1;
-        victim_beat_part  = victim_beat_part | 2'(p);
-        victim_beat_index = victim_beat_index | beat_index[p];
-        victim_beat_data  = victim_beat_data | beat_data[p];
+        victim_beat_part  = victim_beat_part | {beat_part[s], 1'(s)};
+        victim_beat_index = victim_beat_index | beat_index[s];
+        victim_beat_data  = victim_beat_data | beat_data[s];
       end
     end
   end
@@ -168,7 +162,6 @@ module rse_insert_queue
   logic [6:0] write_pointer;
   logic [6:0] read_pointer;
   logic [7:0] filled;
-  logic       commit;
 
   assign commit = write_valid & (write_index == 2'd2);
 
@@ -225,26 +218,24 @@ module rse_insert_queue
   end
 
   assign queue_empty = (filled == 8'd0);
-  assign queue_idle  = (used == 8'd0) & (miss_open == '0) & (victim_open == '0) & (miss_waiting == '0) & (victim_waiting == '0) & (beat_valid == '0);
+  assign queue_idle  = (used == 8'd0) & ~miss_busy & (miss_request == '0) & (miss_grant == '0) & (site_valid == '0) & (beat_valid == '0);
 
   // --------------------------------------------------------------------------
   // Link rules
   // --------------------------------------------------------------------------
-  for (genvar p = 0; p < PARTS; p++) begin : g_rules
-    miss_beat_granted : assert property (
-      @(posedge clk) disable iff (!core_rst_n || !pin_rst_n)
-      !(take[p] && !ins_victim[p]) || miss_open[p]
-    );
-
-    victim_flag_held : assert property (
-      @(posedge clk) disable iff (!core_rst_n || !pin_rst_n)
-      !(take[p] && beat_count[p] != 2'd0 && beat_valid[p]) || ins_victim[p] == beat_victim[p]
-    );
-  end
+  miss_beat_granted : assert property (
+    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n)
+    (site_valid & ~site_victim) == '0 || miss_busy
+  );
 
   one_miss_transfer : assert property (
     @(posedge clk) disable iff (!core_rst_n || !pin_rst_n)
-    (miss_beat & (miss_beat - 4'd1)) == 4'd0
+    miss_beat != 2'b11
+  );
+
+  one_victim_transfer : assert property (
+    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n)
+    victim_beat != 2'b11
   );
 
   pop_when_filled : assert property (
