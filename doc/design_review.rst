@@ -10,6 +10,8 @@ the requirements, and each names the testbench run, model or flow check that
 covers its fix. Testbench runs are named by their ``+test=`` argument. The
 models are ``model/rse_messages.m`` and ``model/rse_pipeline.m``, and a
 variant named with a model is one of its broken variants, which must fail.
+Rows W1 and W2 came from the same kind of review of the issue windows that
+signal room in the same cycle (specification, section 8.4).
 
 .. list-table::
    :header-rows: 1
@@ -210,7 +212,7 @@ variant named with a model is one of its broken variants, which must fail.
        32-entry reorder buffer per lane restores result order. A half tells
        its lane in the same cycle whether it has room, so it holds only ops
        that wait (specification, section 8.4). The windows and reorder buffers
-       bring the engine to about four times its cell estimate (67,086 cells
+       bring the engine to about four times its cell estimate (68,049 cells
        against 16,000), and the engine's size and the random-traffic figure
        are open items.
      - ``random`` (FIGURE ``descriptors_per_cycle_random``), ``workload``
@@ -246,3 +248,21 @@ variant named with a model is one of its broken variants, which must fail.
        Every cut is recomputed in the floorplan document.
      - engine global route with no overflow, cut table of the floorplan
        document, placement density map
+   * - W1
+     - With issue windows that signal room in the same cycle, a lane flooded
+       from one source kept one op of backlog after each tick bubble, so the
+       next tick change put its ops at 17 cycles to their class.
+     - moderate
+     - The descriptor lanes accept nothing in the two bubble cycles
+       (specification, section 7.4).
+     - ``same_source`` (its opening phase floods one partition from one lane,
+       alone and beside a second lane, with a tick change every 16 cycles and
+       aging off, and fails on any result over 16 cycles)
+   * - W2
+     - The reorder-buffer size counted only ops in the lane and the pipes,
+       but a finished result waits behind an older op of another partition,
+       so a 20-cycle hold at one partition puts all 32 tags in use.
+     - minor
+     - The size is derived from the tag lifetime (specification, section
+       8.5). A longer hold stops the lane on tags, which is safe.
+     - ``workload`` with 16, 20, 24 and 32 tags (3.470 to 3.727)

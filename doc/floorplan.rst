@@ -197,7 +197,7 @@ signals included.
 Bus                                 Bits   Content
 =================================== ====== ==============================================================
 lane, registered descriptor          163   data 152, valid, tag 5, window and tag returns 5
-lane, hashed op to a window half     177   key 128, cost 8, idx 32, partition, tag 5, valid, returned slots 2
+lane, hashed op to a window half     177   key 128, cost 8, idx 32, partition, tag 5, valid, room of the two partitions 2
 event, hashed op to a window half    171   key 128, amount 6, kind, idx 32, partition, valid, returned slots 2
 partition link, per partition        328   req 196 + valid + credit, mnt 2, rsp 28 + valid, ins 64 + 3, cfg 21, clock, reset, scan 9
 maintenance beats, per pair site      75   data 64, beat code 3, partition, strobe, ``mnt_valid``, ``mnt_ready`` and hold of two partitions

@@ -31,12 +31,12 @@ the engine's from its synthesis with windows of four ops a half (section 8.4).
 ========= ================= ==================================== =========== ============ ============================================
 Level     Module            Instances                            Estimate    Synthesised  SRAMs
 ========= ================= ==================================== =========== ============ ============================================
-engine    ``rse_engine``    top                                  16,000      about 67,000 3 ``fakeregfile_128x64``
+engine    ``rse_engine``    top                                  16,000      about 68,000 3 ``fakeregfile_128x64``
 partition ``rse_partition`` ``u_partition0`` .. ``u_partition3`` 22,000 each about 39,000  4 ``fakeram_256x128``, 8 ``fakeram7_128x64``
 ========= ================= ==================================== =========== ============ ============================================
 
 The whole engine is budgeted at about 104,000 cells and 51 SRAMs. As
-synthesised it holds about 223,000 cells. The partition is above its estimate
+synthesised it holds about 224,000 cells. The partition is above its estimate
 because ``FB_DEPTH`` (section 8.3) is 24, the depth at which the workload
 reaches 3.6 descriptors per cycle. The engine's own logic is about four times its
 estimate. Most of it is in the issue windows, which store about 6,200 bits of
@@ -587,7 +587,9 @@ registered tick (TICK). In the cycle the registered tick changes and in the
 next, no normal op is granted to any partition. Every op is stamped with the
 registered tick as it is loaded into the request register, and an exclusive
 op carries the registered tick of the cycle in which the insert engine sees
-``mnt_ready`` (section 7.8). The descriptor lanes accept nothing in the two
+``mnt_ready`` (section 7.8). Each partition link keeps its own copy of the
+registered tick and of the bubble beside its arbiter. The descriptor lanes
+accept nothing in the two
 bubble cycles. Ops accepted then would wait behind the bubble, and a lane
 flooded from one source would keep that backlog until the next tick change,
 where its ops would take 17 cycles to their class.
@@ -903,18 +905,30 @@ Ops counts one half. Four ops a half with the room signal reach the figures
 of seven with slot counts, and the windows then take about 1,950 cells a
 half instead of 3,660. The room signal runs from the arbiters at the pair
 site to the lane's E0 and E1 enables in one cycle, across one partition on
-M7. With the tick pause of section 7.4 added, four ops a half gave 3.660 to
-3.747 descriptors per cycle on the workload and 3.315 to 3.410 on random
-sources over seeds 0 to 8.
+M7.
 
 The event lane holds one op per half. It then has one event waiting at a
 time, which keeps its forced grants few (section 8.6).
 
+With the tick pause of section 7.4 and the narrow buses of sections 7.7 to
+7.9, the testbench measured the following descriptors per cycle. Its default
+seed is seed 1.
+
+=============== ============== ====================
+Run             Seeds          Descriptors
+=============== ============== ====================
+workload        0 to 8         3.596 to 3.697
+random          0 to 8         3.276 to 3.359
+=============== ============== ====================
+
 The random run still misses the 3.6 goal (section 9), and so does the
-workload run at seed 4 (3.595). The testbench's default seed gives 3.682.
-The window of 4,000 cycles holds three or four rounds of AGE ops, each of
-which stalls most lanes while its partition drains, and the figure moves by
-about 0.05 between the two cases.
+workload run at seed 0 (3.596). The window of 4,000 cycles holds three or four
+rounds of AGE ops, each of which stalls most lanes while its partition
+drains, because the lanes' window halves fill with ops for the held
+partition. The figure moves by about 0.05 between the two cases. The narrow
+buses make each miss transfer one cycle longer, which lengthens the warm-up
+and moves the window, and the same seeds gave 3.660 to 3.747 and 3.315 to
+3.410 without them.
 
 8.5 Reorder buffer
 ------------------
@@ -940,7 +954,7 @@ earliest, so it takes at most one slot in 21 from the descriptor lanes of the
 whole engine (3.95 remain). Aging takes about 15 slots per partition every
 1,024 cycles (1.5%, 3.89). Tick bubbles take two slots per tick change (0.2%
 at one tick per 1,000 cycles, 3.88). Forwarding-buffer stalls must stay under
-about 2%, which leaves 3.81. The measured 3.66 to 3.75 (section 8.4) lies
+about 2%, which leaves 3.81. The measured 3.60 to 3.70 (section 8.4) lies
 below this budget, and the difference has not been broken down.
 
 8.7 Aging sweep and tick wrap

@@ -157,7 +157,132 @@ lie in the RTL and the floorplan: fewer and narrower east-west buses across
 the centre channel (the window halves at the pair sites and their offers),
 and logic that keeps wide buses north-south, where M7 is free.
 
-4 Not run
+4 Smaller issue windows
+=======================
+
+The global route of run 25 showed that the channels cannot carry the engine's
+wiring at 78,367 cells. The issue windows were the largest part (8 halves of
+3,664 cells) and the reorder buffers the next (4 of 3,918). A half held seven
+ops because the lane counted slots: a slot was taken at E0 and came back two
+cycles after its grant, so the half also covered the ops in E0 and E1 and the
+return. The windows were rebuilt so that a half tells its lane in the same
+cycle whether it has room, and the lane holds its op in E1 until then, with a
+skid register behind the registered ``descN_ready``. The testbench measured
+the arrangements below at its default seed (specification, section 8.4).
+
+====================================  =====  ========  ======
+Lane to window                        Ops    Workload  Random
+====================================  =====  ========  ======
+none, E1 offers to the arbiter        1      3.093     2.471
+slot counts                           3      2.001     2.008
+slot counts                           5      3.390     3.024
+slot counts (before)                  7      3.671     3.311
+room signal, heads only               2      3.472     2.940
+room signal, one pool entry           3      3.590     3.132
+room signal, two pool entries         4      3.727     3.389
+====================================  =====  ========  ======
+
+Plain head-of-line order without windows, which would also drop the reorder
+buffers, gave 3.093 on the workload, so the windows stay. Four ops a half
+with the room signal reach the figures of seven with slot counts. A review of
+the change found a lane flooded from one source taking 17 cycles to its class
+at a tick change, and the lanes now take no descriptor in the two bubble
+cycles. A new testbench phase (in ``same_source``) checks the 16-cycle bound
+on every result of such floods, and it fails on the design without the pause.
+The synthesised engine changed as follows.
+
+======================  ===============  ===============
+Figure                  Before           Room signal
+======================  ===============  ===============
+Synthesised cells       78,367           67,091
+Registers               22,003           17,003
+Cell area, synthesis    13,800 um2       11,455 um2
+Window half             3,664 cells      1,952 cells
+Workload, seeds 0-8     3.641 to 3.724   3.660 to 3.747
+Random, seeds 0-8       3.31 to 3.42     3.315 to 3.410
+======================  ===============  ===============
+
+5 Global route trial
+====================
+
+The new RTL was placed on the partition's views of its third ECO round (run
+29), with setup at +0.12 ps and hold at +0.11 ps at placement. Most of the
+cells left the west and east channels, while the north and centre channels,
+where the lanes and the pair sites are, stay about 70% full:
+
+.. code-block:: text
+
+   channel        rows_um2    cells_um2      use
+   north            4126.0       2989.7    72.5%
+   centre           3948.6       2704.7    68.5%
+   south            4126.0       2606.6    63.2%
+   west             3876.1       1276.7    32.9%
+   vertical         2559.6       1678.5    65.6%
+   east             3876.1       1511.7    39.0%
+
+A global route of this placement with the clock nets left out (run 30, five
+extra iterations, the stage's layer adjustments) still overflowed on every
+layer from M2 to M7:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              602304        523440           86.91%             6 /  2 / 202290
+   M3              833068        660409           79.27%             3 /  8 / 199422
+   M4              712749        464686           65.20%             7 /  1 / 102990
+   M5              896139        334796           37.36%             2 /  7 / 41720
+   M6              588519        284129           48.28%             6 /  1 / 42765
+   M7              603887         99167           16.42%             1 /  4 / 3309
+   Total          4236666       2366627           55.86%            25 / 23 / 592496
+
+Run 25 routed the clock tree and its repair buffers as well, so the two are
+not strictly comparable, but demand fell by 29% and the overflow by 27%, and
+the overflow is still spread along the north, centre and south channels and
+over the partitions beside them. Channels that are
+70% full of cells leave too few M2 and M3 tracks for their own pins, and the
+east-west buses then have nowhere to go. The channels must hold far fewer
+cells, about the engine's planned 32,000, before the engine can route. At the
+cell counts of section 4 that means dropping the windows and reorder buffers,
+which costs the workload figure (3.093), or more channel area than the three
+horizontal and one vertical channel of the plan, which costs die area. Neither
+was done in this pass. No clock tree or detailed route was run on this
+placement.
+
+6 Narrow buses
+==============
+
+The floorplan document plans a 21-bit word bus for the seed, one 64-bit
+maintenance beat bus per pair site and one insert bus per site, where the RTL
+had carried a 128-bit seed to every hasher, a 196-bit request beat to every
+partition link and four 64-bit ``ins_`` buses to the queue. These buses are
+now in the RTL (specification, sections 7.7 to 7.9), for 958 more cells
+(68,049). The same placement and global-route trial as in section 5 gave the
+following (runs 31 and 32).
+
+======================  ===============  ===============
+Figure                  Run 29 and 30    Run 31 and 32
+======================  ===============  ===============
+Synthesised cells       67,091           68,049
+Setup WNS, placed       +0.12 ps         -206.6 ps
+Hold WNS, placed        +0.11 ps         -3.40 ps
+North channel use       72.5%            69.7%
+Centre channel use      68.5%            68.5%
+Global route demand     2,366,627        2,224,717
+Overflow                592,496          492,633
+M2 usage                86.9%            81.4%
+======================  ===============  ===============
+
+The buses took 17% off the overflow. The worst setup path of run 31 runs from
+the tick-bubble register in the datapath through buffers across the die to
+the arbiter of partition 1 at site E, then through that half's room signal
+back to lane 1's tag counter in the north channel (1,148 ps against 941 ps).
+The bubble should be registered at each pair site, which keeps the room path
+to one crossing of a partition. Between runs 25 and 30 the overflow fell by about 19,000 gcells for every
+1,000 synthesised cells removed. At that rate it would reach zero near 36,000
+cells, close to the planned 32,000. This extrapolates from two runs that
+differ in their clock nets, so it is an estimate only.
+
+7 Not run
 =========
 
 The engine's detailed route, GDS and sign-off run were not made. The global

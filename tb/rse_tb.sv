@@ -2664,10 +2664,53 @@ module rse_tb;
       check_pools();
       wait_idle(20000);
       check_events();
+      idle_sweep();
       set_tick(16'h4321);
       cycles(4);
       reg_expect(ADDR_TICK, 32'h4321, "TICK");
       check_counters("registers");
+    endtask
+
+    // One lookup is offered at each cycle offset from a STATUS read in turn.
+    // From its accepting edge to the edge that takes its response off the
+    // partition port (E12), the op is held in its lane, a window half or the
+    // partition for 12 cycles, so IDLE must read 0 at 12 offsets at least.
+    // Aging is off so that no AGE op holds IDLE low.
+    localparam int IDLE_SPAN = 12;
+
+    task automatic idle_sweep();
+      int          sid;
+      int          busy;
+      string       trace;
+      logic [31:0] data;
+
+      sid = lists.all_get(0, 0);
+      reg_write(ADDR_AGE_INTERVAL, 32'd0);
+      busy = 0;
+      trace = "";
+      for (int offset = 0; offset < 48; offset++) begin
+        cycles(40);
+        axi_step();
+        fork
+          begin
+            cycles(24);
+            reg_read(ADDR_STATUS, data);
+          end
+          begin
+            cycles(offset);
+            queue_lookup(0, sid, 1);
+          end
+        join
+        wait_drained(2000);
+        busy += int'(!data[1]);
+        trace = {trace, data[1] ? "1" : "0"};
+      end
+      $display("REGISTERS STATUS.IDLE by lookup offset: %s (%0d low)", trace, busy);
+      if (busy < IDLE_SPAN) begin
+        fail($sformatf("STATUS.IDLE read 0 at %0d offsets from a lone lookup, expected %0d at least", busy,
+                       IDLE_SPAN));
+      end
+      reg_write(ADDR_AGE_INTERVAL, 32'd1024);
     endtask
 
     // C4
@@ -3178,9 +3221,13 @@ module rse_tb;
 
     // Five keys on the same rows of one partition: the fifth evicts, and
     // every victim finds its ways full until the kick limit drops one.
-    task automatic kick_chain(input int part);
+    // With beside set, lane 1 streams new sources into the other partition
+    // of the pair site meanwhile, so that victims reach the site's insert
+    // bus while a miss transfer there is open or granted.
+    task automatic kick_chain(input int part, input bit beside);
       int          colliding [$];
       int          sids [$];
+      int          stream [$];
       logic [33:0] target;
       logic [31:0] drops_before;
       logic [31:0] inserts_before;
@@ -3210,6 +3257,13 @@ module rse_tb;
       reg_read(ADDR_INSERT_COUNT, inserts_before);
       model_drops = model.kick_drops;
       model_inserts = model.insert_count;
+      if (beside) begin
+        for (int i = 0; i < 320; i++) begin
+          stream.push_back(add_in_part(part ^ 2, 1));
+          queue_lookup(1, stream[i], 1);
+        end
+        cycles(40);
+      end
       queue_expect(0, colliding[4], 1, 0, 1);
       wait_drained(20000);
       wait_idle(20000);
@@ -3223,6 +3277,11 @@ module rse_tb;
                  $sformatf("kick chain in partition %0d INSERT_COUNT", part));
       foreach (colliding[i]) begin
         queue_expect(0, colliding[i], 1, (model.sources[colliding[i]].state == PRESENT) ? 1 : 0, -1);
+      end
+      foreach (stream[i]) begin
+        if (model.sources[stream[i]].state == PRESENT) begin
+          queue_expect(1, stream[i], 1, 1, 0);
+        end
       end
       wait_drained(20000);
       wait_idle(20000);
@@ -3375,9 +3434,13 @@ module rse_tb;
       check_counters("filter slots");
       age_rows();
       for (int p = 0; p < 4; p++) begin
-        kick_chain(p);
+        kick_chain(p, 0);
       end
       check_counters("kick chains");
+      for (int p = 0; p < 4; p++) begin
+        kick_chain(p, 1);
+      end
+      check_counters("kick chains beside misses");
       way_mix();
       check_counters("way mix");
       for (int p = 0; p < 4; p++) begin

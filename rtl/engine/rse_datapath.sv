@@ -1,5 +1,5 @@
 // ============================================================================
-// rse_datapath.sv : lanes, partition links and reorder buffers
+// rse_datapath.sv : lanes, windows, partition links and reorder buffers
 // ============================================================================
 
 module rse_datapath
@@ -56,8 +56,6 @@ module rse_datapath
 
   logic [TICK_W-1:0]                  tick_in;
   logic                               tick_changed;
-  logic                               tick_changed_d;
-  logic                               bubble;
   logic                               bubble_ahead;
 
   logic [LANES:0][PARTS-1:0]          offer_valid;
@@ -72,38 +70,34 @@ module rse_datapath
   logic [PARTS-1:0]                   link_idle;
 
   // --------------------------------------------------------------------------
-  // Tick register and bubble
+  // Tick register and lane pause
   // --------------------------------------------------------------------------
-  // tick_q stamps every op. When it changes, no normal op is granted in
-  // that cycle or the next, so ops one and two cycles apart inside a
-  // partition always carry the same tick.
+  // tick_q goes to the insert engine, and each partition link keeps its own
+  // copy of it and of the bubble. The lanes take no descriptor in the two
+  // bubble cycles. Ops accepted then would wait behind the bubble, and a
+  // one-source flood would carry that backlog to the next tick change and
+  // miss the 16-cycle class latency.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tick_in        <= '0;
-      tick_q         <= '0;
-      tick_changed   <= 1'b0;
-      tick_changed_d <= 1'b0;
+      tick_in      <= '0;
+      tick_q       <= '0;
+      tick_changed <= 1'b0;
     end else begin
-      tick_in        <= tick_count;
-      tick_q         <= tick_in;
-      tick_changed   <= (tick_in != tick_q);
-      tick_changed_d <= tick_changed;
+      tick_in      <= tick_count;
+      tick_q       <= tick_in;
+      tick_changed <= (tick_in != tick_q);
     end
   end
 
-  assign bubble = tick_changed | tick_changed_d;
-
-  // The lanes take no descriptor in the two bubble cycles. Ops accepted then
-  // would wait behind the bubble, and a one-source flood would carry that
-  // backlog to the next tick change and miss the 16-cycle class latency.
   assign bubble_ahead = (tick_in != tick_q) | tick_changed;
 
   // --------------------------------------------------------------------------
   // Descriptor lanes
   // --------------------------------------------------------------------------
-  // The op in E1 offers to its partition p = hash[1:0] and holds the lane
-  // until granted (head-of-line order). Every partition answers after the
-  // same number of cycles, so each lane's results come back in issue order.
+  // Partition p is served from the window half at its pair site, site W
+  // (half 0) for partitions 0 and 2 and site E (half 1) for 1 and 3. The op
+  // in E1 moves into its half in a cycle in which the half has room for its
+  // partition, and holds the lane until then.
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic                              e0_valid;
     logic [TAG_W-1:0]                  e0_tag;
@@ -291,8 +285,7 @@ module rse_datapath
       .offer_valid (link_offer_valid[p]),
       .offer_data  (link_offer_op[p]),
       .grant       (link_grant[p]),
-      .tick        (tick_q),
-      .bubble      (bubble),
+      .tick_in     (tick_in),
       .hold        (mnt_hold[p]),
       .clear_start (clear_start),
       .beat_valid  (mnt_beat_valid[p]),

@@ -14,8 +14,7 @@ module rse_partition_link
   input  logic [LANES:0][OP_W-1:0]      offer_data,
   output logic [LANES:0]                grant,
 
-  input  logic [TICK_W-1:0]             tick,
-  input  logic                          bubble,
+  input  logic [TICK_W-1:0]             tick_in,
   input  logic                          hold,
   input  logic                          clear_start,
   input  logic                          beat_valid,
@@ -35,6 +34,10 @@ module rse_partition_link
   localparam int EVENT    = LANES;
   localparam int CREDIT_W = $clog2(CREDITS + 2);
 
+  logic [TICK_W-1:0]    tick;
+  logic                 tick_changed;
+  logic                 tick_changed_d;
+  logic                 bubble;
   logic [1:0]           last;
   logic [3:0]           event_wait;
   logic [CREDIT_W-1:0]  credits;
@@ -49,6 +52,27 @@ module rse_partition_link
   logic                 sent_q;
   logic                 answered;
   logic [OP_W-1:0]      op;
+
+  // --------------------------------------------------------------------------
+  // Tick register and bubble
+  // --------------------------------------------------------------------------
+  // Each link keeps its own copy beside its arbiter, so the bubble does not
+  // cross the die ahead of the grant and the room signal. When the tick
+  // changes, no normal op is granted in that cycle or the next, so ops one
+  // and two cycles apart inside a partition always carry the same tick.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tick           <= '0;
+      tick_changed   <= 1'b0;
+      tick_changed_d <= 1'b0;
+    end else begin
+      tick           <= tick_in;
+      tick_changed   <= (tick_in != tick);
+      tick_changed_d <= tick_changed;
+    end
+  end
+
+  assign bubble = tick_changed | tick_changed_d;
 
   // --------------------------------------------------------------------------
   // Arbitration
