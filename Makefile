@@ -102,13 +102,14 @@ $(PB)/placed.odb: $(PB)/placed.sha256
 # ----------------------------------------------------------------------------
 # Clock tree, routing and finishing
 # ----------------------------------------------------------------------------
-.PHONY: partition-cts partition-groute partition-route partition-eco partition-eco2 partition-eco3 partition-final
+.PHONY: partition-cts partition-groute partition-route partition-eco partition-eco2 partition-eco3 partition-eco4 partition-final
 partition-cts:   $(PB)/cts.odb
 partition-groute: $(PB)/global_route.odb
 partition-route: $(PB)/routed.odb
 partition-eco:   $(PB)/eco.odb
 partition-eco2:  $(PB)/eco2.odb
 partition-eco3:  $(PB)/eco3.odb
+partition-eco4:  $(PB)/eco4.odb
 partition-final: $(PB)/final.odb
 
 $(PB)/cts.sha256: $(PB)/placed.odb FORCE
@@ -152,11 +153,19 @@ $(PB)/eco2.odb: $(PB)/eco2.sha256
 $(PB)/eco3.sha256: $(PB)/eco2.odb FORCE
 	$(call digest,$< $(PB)/eco2.spef flow/partition/eco3.tcl $(PARTITION_COMMON),$(PARTITION_VT) $(PARTITION_DONT_USE))
 
-$(PB)/eco3.odb: $(PB)/eco3.sha256
+$(PB)/eco3.odb $(PB)/eco3.spef &: $(PB)/eco3.sha256
 	$(PARTITION_STAGE) $(OPENROAD) flow/partition/eco3.tcl > $(PB)/eco3.log 2>&1
 	grep -A3 -E "^eco3:" $(PB)/eco3.log | tail -12
 
-$(PB)/final.sha256: $(PB)/eco3.odb FORCE
+# The fourth round gives a long clock net a second driver, and routes it
+$(PB)/eco4.sha256: $(PB)/eco3.odb FORCE
+	$(call digest,$< $(PB)/eco3.spef flow/partition/eco4.tcl $(PARTITION_COMMON),$(PARTITION_VT) $(PARTITION_DONT_USE))
+
+$(PB)/eco4.odb $(PB)/eco4.spef &: $(PB)/eco4.sha256
+	$(PARTITION_STAGE) $(OPENROAD) flow/partition/eco4.tcl > $(PB)/eco4.log 2>&1
+	grep -A3 -E "^eco4:" $(PB)/eco4.log | tail -8
+
+$(PB)/final.sha256: $(PB)/eco4.odb FORCE
 	$(call digest,$< flow/partition/finish.tcl $(PARTITION_COMMON),$(PARTITION_VT))
 
 $(PB)/final.odb $(PB)/final.def $(PB)/final.gds $(PB)/final.v $(PB)/final.spef &: $(PB)/final.sha256
