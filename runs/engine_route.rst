@@ -276,8 +276,14 @@ The buses took 17% off the overflow. The worst setup path of run 31 runs from
 the tick-bubble register in the datapath through buffers across the die to
 the arbiter of partition 1 at site E, then through that half's room signal
 back to lane 1's tag counter in the north channel (1,148 ps against 941 ps).
-The bubble should be registered at each pair site, which keeps the room path
-to one crossing of a partition. Between runs 25 and 30 the overflow fell by about 19,000 gcells for every
+Each partition link now keeps its own tick and bubble registers
+(``c063350``). That RTL placed in the same way (run 33) gave -333.2 ps, TNS
+-3.5 ns and hold +0.21 ps. Its worst path starts at the insert engine's hold
+flag for partition 2 in the vertical channel, passes that partition's
+arbiter at site W and the lane 2 half's room signal, and ends at lane 2's tag
+counter (1,275 ps against 941 ps), so the room signal itself is the long
+path. It should be registered, with one more pool entry in each half to take
+the op already on its way. Between runs 25 and 30 the overflow fell by about 19,000 gcells for every
 1,000 synthesised cells removed. At that rate it would reach zero near 36,000
 cells, close to the planned 32,000. This extrapolates from two runs that
 differ in their clock nets, so it is an estimate only.

@@ -398,10 +398,62 @@ onto it. The driver's swap to SLVT brought ``p2_word[31]`` under the limit.
 driver is already the largest buffer of its outline, so the remaining fix is
 a second driver for the net's west loads, which needs a routed ECO.
 
-11 Not run
+11 Fourth round, a second clock driver
+=====================================
+
+The fourth round (``flow/partition/eco4.tcl``, ``make partition-eco4``) finds
+the clock pin with the slowest edge at TT, takes the net that it hangs on,
+and moves that net's loads more than 10 um west of the driver to a second
+driver of the same cell, placed at their centre and fed from the first
+driver's input net. Only the new buffer is legalised, the three nets lose
+their wires, and the router runs on the rest as it stands.
+
+.. code-block:: text
+
+   eco4: clknet_2_0_0_u_words_gate.gated_clk driven by clkbuf_2_0_0_u_words_gate.gated_clk (BUFx12f_ASAP7_75t_SL), 67.5 ps at p2_word[6]$_DFF_P_/CLK, 7 loads to the west
+   eco4: eco4_clkbuf_2_0_0_u_words_gate.gated_clk_west at 34398 35100
+   eco4: after the second driver, extracted
+   worst slack max 3.62
+   tns max 0.00
+   worst slack min 2.27
+   eco4: after the second driver, extracted clock-pin slew at TT 48.9 ps, 0 pins over 60 ps
+
+The detailed route again worked over the whole partition, as in the earlier
+rounds, and took 1 h 36 min on 4 threads. Its first pass left 176 violations,
+and its sixth pass ended with none (run 34).
+
+``finish.tcl`` filled and streamed the round's database, and the full
+sign-off run on it (run 35) passed every check:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   SIGNOFF PASS partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The figures of the last two rounds' sign-off runs are compared below.
+
+==========================  ================  ================
+Figure                      Run 28            Run 35
+==========================  ================  ================
+Setup WNS at SS             +4.1 ps           +3.6 ps
+Hold WNS at FF              +2.4 ps           +2.3 ps
+Clock-pin slew at TT        67.5 ps, 1 pin    48.9 ps, none over
+Port-register skew at SS    31.6 ps           31.7 ps
+Power, workload, TT         74.1 mW           73.9 mW
+IR drop                     0.376%            0.375%
+==========================  ================  ================
+
+The floorplan check (``scripts/check_floorplan.tcl``) also passed on run 35's
+final database. The testbench of run 35 ran on the engine RTL of the same
+commit, with the lane pause and the narrow buses.
+
+12 Not run
 ==========
 
 A clean rebuild of the partition from the current RTL was not run. The
-partition's views were written from the final database of the second round
-(one corner per session) after its sign-off run, but the engine has not yet
-been built on them.
+engine was placed on the views written from run 28's database; the views of
+run 35's database were written afterwards, one corner per session.

@@ -38,6 +38,14 @@ detailed route. Run 7 stopped after three detailed-routing passes.
 25   9b33312    engine     global route    -789.9     -858,721   -339.7     809,930   n/a     n/a         engine_route.rst
 26   9b33312    partition  routed ECO 2    -17.9      -153.6     +1.3       0         0       n/a         partition_route.rst
 27   9b33312    partition  sign-off        -17.9      -154       +1.3       0         0       n/a         partition_route.rst
+28   a99ce39    partition  sign-off        +4.1       0          +2.4       0         0       n/a         partition_route.rst
+29   a99ce39    engine     placed          +0.12      0          +0.11      n/a       n/a     119,921     engine_route.rst
+30   a99ce39    engine     global route    n/a        n/a        n/a        592,496   n/a     n/a         engine_route.rst
+31   075675d    engine     placed          -206.6     -3,800     -3.40      n/a       n/a     120,154     engine_route.rst
+32   075675d    engine     global route    n/a        n/a        n/a        492,633   n/a     n/a         engine_route.rst
+33   c063350    engine     placed          -333.2     -3,542     +0.21      n/a       n/a     120,441     engine_route.rst
+34   0fea6cb   partition  routed ECO 4    +3.62      0          +2.27      0         0       n/a         partition_route.rst
+35   0fea6cb   partition  sign-off        +3.6       0          +2.3       0         0       n/a         partition_route.rst
 ===  =========  =========  ==============  =========  =========  =========  ========  ======  ==========  ===========================
 
 Run 4 stopped in global placement (GPL-0301, 116% utilisation of the channel
@@ -66,3 +74,17 @@ Run 23 is run 13's database with the carry registers renamed, and run 24 is
 the full ``signoff run`` on it (SIGNOFF OPEN). Run 25's figures are from
 after the global route and before its repair. Run 27 is the full ``signoff
 run`` on the final database of run 26 (SIGNOFF OPEN).
+
+Run 28 is the full ``signoff run`` on the partition after its third ECO
+round (threshold swaps only); its verdict was FAIL only because the setup
+row in ``signoff/pending`` no longer matched a miss, and its testbench ran on
+the engine RTL of ``3f8272d``, without the lane pause. Runs 29 to 32 are the
+engine on RTL whose window halves signal room in the same cycle, without
+(29, 30) and with (31, 32) the narrow buses, placed on the partition's views
+from run 28's database. Runs 30 and 32 are global-route trials of those
+placements with the clock nets left out and five extra iterations, made to
+judge the RTL, not stages of the flow.
+Run 33 is the engine with a tick and bubble register at each partition link.
+Run 34 is the fourth partition ECO round, which gives the word registers'
+long clock net a second driver, and run 35 the full ``signoff run`` on its
+final database (SIGNOFF PASS).
