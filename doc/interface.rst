@@ -524,8 +524,8 @@ Writes to registers with a partition copy (0x020 to 0x030, 0x038 and 0x040 to
 0x058) reach the partitions in the order they were written, one cycle after
 the core applies them. A write takes effect for ops granted after it reaches
 the partitions. Ops already in flight may use the old or the new value.
-AGE_INTERVAL and MAX_KICKS take effect in the engine when the core applies
-them. A smaller AGE_INTERVAL written while an interval runs ends that interval
+AGE_INTERVAL and MAX_KICKS take effect in the engine two cycles after the
+core applies them. A smaller AGE_INTERVAL written while an interval runs ends that interval
 at once when the count has already passed the new value.
 
 9 Ordering and contention

@@ -291,15 +291,14 @@ differ in their clock nets, so it is an estimate only.
 7 Not run
 =========
 
-The engine's detailed route, GDS and sign-off run were not made. The global
-route stage's ``repair_design`` on the overflowing routes ran single-threaded
-for over an hour and left 102,285 instances at WNS -964.5 ps, TNS -656.4 ns
-and hold -413.9 ps, with slew misses remaining. Those figures rest on the
-overflowing routes and are given only as the stage's output.
+The engine's clock tree on the new RTL, its detailed route, GDS and sign-off
+run were not made. The global route stage's ``repair_design`` of run 25 ran
+single-threaded for over an hour on the overflowing routes and left 102,285
+instances at WNS -964.5 ps, TNS -656.4 ns and hold -413.9 ps, with slew
+misses remaining. Those figures rest on the overflowing routes and are given
+only as the stage's output.
 
-The partition's views were written again from the final database of its
-second ECO round (partition run 26), one corner per session. Its clock
-insertion midpoint fell from 193.5 to 178.2 ps at SS and from 109.2 to 101.0
-ps at FF, so the engine's tree, balanced to the earlier views, must be
-balanced again to these.
-
+Runs 29 to 33 were placed on the partition's views from its third ECO round
+(run 28). The views were written again from the final database of the fourth
+round (run 35), one corner per session, and the engine has not been built on
+them.
