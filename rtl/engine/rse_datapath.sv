@@ -51,7 +51,7 @@ module rse_datapath
   localparam int DESC_OP_W    = TAG_W + 8 + IDX_W + KEY_W;
   localparam int EVENT_OP_W   = 1 + 6 + IDX_W + KEY_W;
   localparam int EVENT        = LANES;
-  localparam int LANE_WINDOW  = 4;
+  localparam int LANE_WINDOW  = 3;
   localparam int EVENT_WINDOW = 1;
 
   logic [TICK_W-1:0]                  tick_in;

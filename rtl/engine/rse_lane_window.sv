@@ -57,7 +57,6 @@ module rse_lane_window
   logic [1:0]                       arrival;
   logic [1:0]                       bypass;
   logic [SLOTS-1:0]                 taken;
-  logic [SLOTS-1:0]                 valid_next;
 
   // --------------------------------------------------------------------------
   // Oldest pool entry for each partition
@@ -109,6 +108,13 @@ module rse_lane_window
     end
   end
 
+  // An op of partition p can arrive in this cycle when it goes straight to
+  // its head or finds a free pool entry
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      room[p] = (head_free[p] & ~next_valid[p]) | ((ENTRIES > 0) & ~(&valid));
+    end
+  end
 
   assign taken = ({SLOTS{head_free[0]}} & oldest[0]) | ({SLOTS{head_free[1]}} & oldest[1]);
 
@@ -159,15 +165,13 @@ module rse_lane_window
     end
   end
 
-  assign valid_next = (valid & ~taken) | (write_slot & {SLOTS{~(|bypass)}});
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid    <= '0;
       age      <= '0;
       released <= '0;
     end else begin
-      valid    <= valid_next;
+      valid    <= (valid & ~taken) | (write_slot & {SLOTS{~(|bypass)}});
       released <= 2'(grant[0]) + 2'(grant[1]);
       for (int i = 0; i < ENTRIES; i++) begin
         for (int j = i + 1; j < ENTRIES; j++) begin
@@ -189,25 +193,6 @@ module rse_lane_window
     end else begin
       empty <= ~in_valid & ~(|head_valid) & ~(|valid);
     end
-  end
-
-  // The room flag is a register, so no grant of the current cycle reaches the
-  // lane across the die. It promises a free pool entry at the next edge
-  // whatever the grants, which costs the half one entry of reach.
-  if (ENTRIES > 0) begin : g_room
-    logic room_q;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        room_q <= 1'b1;
-      end else begin
-        room_q <= ~(&valid_next);
-      end
-    end
-
-    assign room = {2{room_q}};
-  end else begin : g_no_room
-    assign room = '0;
   end
 
   // --------------------------------------------------------------------------
