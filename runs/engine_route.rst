@@ -288,7 +288,35 @@ the op already on its way. Between runs 25 and 30 the overflow fell by about 19,
 cells, close to the planned 32,000. This extrapolates from two runs that
 differ in their clock nets, so it is an estimate only.
 
-7 Not run
+7 Registered room flag, a trial
+===============================
+
+A half's room flag was made a register (``8d201f5``) that promises a free
+pool entry at the next edge whatever the grants, so no grant of the current
+cycle reaches a lane, and each half got a third pool entry to make up the
+cycle. Placed as in run 33 (run 36):
+
+======================  ===============  ===============
+Figure                  Run 33           Run 36
+======================  ===============  ===============
+Synthesised cells       68,049           74,244
+Window half             1,952 cells      2,367 cells
+Setup WNS, placed       -333.2 ps        -97.8 ps
+Setup TNS, placed       -3.5 ns          -0.42 ns
+Workload, seeds 0-8     3.596 to 3.697   3.575 to 3.727
+Random, seeds 0-8       3.276 to 3.359   3.334 to 3.428
+======================  ===============  ===============
+
+With two pool entries and the registered flag the default seed gave 3.618
+and 3.240. The worst path of run 36 no longer crosses the die. It runs inside
+lane 2's ingress, from the register that selects the fresh or the held hash,
+through the choice of the half's room flag, to the lane's tag counter, over
+long wires between the lane's own cells (1,045 ps against 941 ps). The trial
+cost 6,195 cells and took the workload's lowest seed below 3.6, so it was
+reverted (``ff00d53``). A registered site bit in E1 and a tag taken at
+acceptance would shorten that path without the extra pool entry.
+
+8 Not run
 =========
 
 The engine's clock tree on the new RTL, its detailed route, GDS and sign-off
@@ -298,7 +326,7 @@ instances at WNS -964.5 ps, TNS -656.4 ns and hold -413.9 ps, with slew
 misses remaining. Those figures rest on the overflowing routes and are given
 only as the stage's output.
 
-Runs 29 to 33 were placed on the partition's views from its third ECO round
+Runs 29 to 36 were placed on the partition's views from its third ECO round
 (run 28). The views were written again from the final database of the fourth
 round (run 35), one corner per session, and the engine has not been built on
 them.

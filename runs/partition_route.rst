@@ -339,7 +339,7 @@ share of the routed partition rose from 20.2% to 21.0% with the threshold
 swaps (``scripts/slvt_share.py``).
 
 10 Third round, threshold swaps only
-===================================
+====================================
 
 The second round's detailed route rerouted every net and lost 28 ps of
 setup. The third round (``flow/partition/eco3.tcl``, ``make partition-eco3``)
@@ -399,7 +399,7 @@ driver is already the largest buffer of its outline, so the remaining fix is
 a second driver for the net's west loads, which needs a routed ECO.
 
 11 Fourth round, a second clock driver
-=====================================
+======================================
 
 The fourth round (``flow/partition/eco4.tcl``, ``make partition-eco4``) finds
 the clock pin with the slowest edge at TT, takes the net that it hangs on,

@@ -44,8 +44,9 @@ detailed route. Run 7 stopped after three detailed-routing passes.
 31   075675d    engine     placed          -206.6     -3,800     -3.40      n/a       n/a     120,154     engine_route.rst
 32   075675d    engine     global route    n/a        n/a        n/a        492,633   n/a     n/a         engine_route.rst
 33   c063350    engine     placed          -333.2     -3,542     +0.21      n/a       n/a     120,441     engine_route.rst
-34   0fea6cb   partition  routed ECO 4    +3.62      0          +2.27      0         0       n/a         partition_route.rst
-35   0fea6cb   partition  sign-off        +3.6       0          +2.3       0         0       n/a         partition_route.rst
+34   0fea6cb    partition  routed ECO 4    +3.62      0          +2.27      0         0       n/a         partition_route.rst
+35   0fea6cb    partition  sign-off        +3.6       0          +2.3       0         0       n/a         partition_route.rst
+36   8d201f5    engine     placed          -97.8      -416       -3.01      n/a       n/a     121,106     engine_route.rst
 ===  =========  =========  ==============  =========  =========  =========  ========  ======  ==========  ===========================
 
 Run 4 stopped in global placement (GPL-0301, 116% utilisation of the channel
@@ -88,3 +89,5 @@ Run 33 is the engine with a tick and bubble register at each partition link.
 Run 34 is the fourth partition ECO round, which gives the word registers'
 long clock net a second driver, and run 35 the full ``signoff run`` on its
 final database (SIGNOFF PASS).
+Run 36 is a trial of a registered room flag with a third pool entry in each
+window half, reverted in the next commit.

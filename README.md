@@ -84,8 +84,10 @@ so far, with the commit and the run that made it. Runs are listed in
   across a partition, and the worst placed paths go through it (-206.6 ps in
   run 31, from the tick-bubble register; -333.2 ps in run 33, after each
   link got its own bubble register, from the insert engine's hold flag).
-  The room signal must be registered, with one more pool entry in each half
-  to take the op that is already on its way.
+  A registered room flag with a third pool entry per half (run 36, reverted)
+  brought it to -97.8 ps for 6,195 more cells and a workload seed at 3.575;
+  its worst path then runs inside a lane, from the held-hash select to the
+  tag counter.
 - The workload run gives 3.596 at seed 0 (3.651 at the default seed), below
   the 3.6 goal. AGE ops stall most lanes while their partition drains,
   because the window halves fill with ops for the held partition. The
