@@ -90,8 +90,13 @@ foreach pin [all_registers -clock_pins] {
     set slowest $pin
   }
 }
+# With no clock pin over the limit the round has nothing to do, and the
+# database and its parasitics pass through unchanged.
 if {$worst <= 60e-12} {
-  error "eco4: no clock pin over 60 ps at TT"
+  puts "eco4: no clock pin over 60 ps at TT (worst [ps $worst] ps), database unchanged"
+  save_stage eco4
+  file copy -force $build_dir/eco3.spef $build_dir/eco4.spef
+  exit
 }
 set net [[sta::sta_to_db_pin $slowest] getNet]
 set driver ""
