@@ -5,6 +5,10 @@
 include = "signoff/engine.limits.toml"
 design  = "designs/engine.json"
 
+# The engine holds four partitions and about 90,000 of its own instances,
+# so every tool gets four times its usual time.
+patience = 4
+
 [files]
 synth = "build/engine/synth.v"
 odb   = "build/engine/final.odb"

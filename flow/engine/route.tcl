@@ -63,13 +63,18 @@ puts "route: $overflow congested gcells in $congestion"
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 # Slew and capacitance only. Timing is left to the clock-tree stage's
-# repair, because parasitics from an overflowing global route mislead it.
-set reach {90 90}
-repair_design
-global_route -start_incremental
-detailed_placement -max_displacement $reach
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $build_dir/reports/congestion_design.rpt
+# repair. Over an overflowing route the repair is skipped, because its
+# parasitics mislead it and it ran single-threaded for over an hour there.
+if {$overflow == 0} {
+  set reach {90 90}
+  repair_design
+  global_route -start_incremental
+  detailed_placement -max_displacement $reach
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $build_dir/reports/congestion_design.rpt
+} else {
+  puts "route: repair skipped over $overflow congested gcells"
+}
 
 # ----------------------------------------------------------------------------
 # Antennas
