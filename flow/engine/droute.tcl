@@ -29,12 +29,13 @@ proc report_stage {title} {
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-# Two passes only, because the global route leaves overflow in the channels
-# and the router cannot clear the shorts there. The database is then dirty
-# but complete, so the later stages and sign-off can run on it.
+# One pass only, because the global route leaves overflow in the channels
+# and the router cannot clear the shorts there (its first pass takes about
+# 90 minutes on 8 threads). The database is then dirty but complete, so the
+# later stages and sign-off can run on it.
 detailed_route \
   -output_drc $build_dir/reports/route_drc.rpt \
-  -droute_end_iter 2 \
+  -droute_end_iter 1 \
   -verbose 1
 check_antennas -report_file $build_dir/reports/route_antennas.log
 save_stage routed
