@@ -29,10 +29,10 @@ proc report_stage {title} {
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-# One pass only, because the global route leaves overflow in the channels
-# and the router cannot clear the shorts there (its first pass takes about
-# 90 minutes on 8 threads). The database is then dirty but complete, so the
-# later stages and sign-off can run on it.
+# Two passes only (iterations 0 and 1), because the global route leaves
+# overflow in the channels and the router cannot clear the shorts there. Its
+# first pass takes about 110 minutes on 8 threads. The database is then dirty
+# but complete, so the later stages and sign-off can run on it.
 detailed_route \
   -output_drc $build_dir/reports/route_drc.rpt \
   -droute_end_iter 1 \
