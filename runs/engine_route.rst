@@ -316,17 +316,115 @@ cost 6,195 cells and took the workload's lowest seed below 3.6, so it was
 reverted (``ff00d53``). A registered site bit in E1 and a tag taken at
 acceptance would shorten that path without the extra pool entry.
 
-8 Not run
-=========
+8 First pass to GDS
+===================
 
-The engine's clock tree on the new RTL, its detailed route, GDS and sign-off
-run were not made. The global route stage's ``repair_design`` of run 25 ran
-single-threaded for over an hour on the overflowing routes and left 102,285
-instances at WNS -964.5 ps, TNS -656.4 ns and hold -413.9 ps, with slew
-misses remaining. Those figures rest on the overflowing routes and are given
-only as the stage's output.
+The engine of ``c063350``'s RTL, unchanged since, was taken through every
+stage on the partition's views written from run 35's final database (runs
+37 to 41), however dirty, to reach a sign-off verdict. The figures at each
+stage are given below. Slack before the detailed route rests on estimated or
+global-route parasitics.
 
-Runs 29 to 36 were placed on the partition's views from its third ECO round
-(run 28). The views were written again from the final database of the fourth
-round (run 35), one corner per session, and the engine has not been built on
-them.
+======================  ===========  ===============  =================
+Figure                  Placed (37)  Clock tree (38)  Global route (39)
+======================  ===========  ===============  =================
+Setup WNS at SS         -337.8 ps    -394.0 ps        -1,163.1 ps
+Setup TNS at SS         -4.9 ns      -23.3 ns         -676.6 ns
+Hold WNS at FF          +0.20 ps     -154.9 ps        -363.7 ps
+core_clk registers, SS  ideal        592 to 795 ps    693 to 1,117 ps
+Overflow                n/a          n/a              575,209
+Instances               n/a          91,086           91,086
+======================  ===========  ===============  =================
+
+The placed channels are 72.5% (north), 69.1% (centre), 61.8% (south),
+64.2% (vertical), 40.8% (west) and 46.1% (east) full of cells. The clock
+tree holds 609 clock-gate copies, and 13 and 27 delay buffers bring the
+partitions' registers to within 7.6 ps of the core_clk mean and axi_clk to
+within 8.2 ps of it. Its hold repair stopped at its buffer limit
+(RSZ-0060). The worst setup paths after the tree are the room signal again,
+from a window half's offer register in lane 0 to the E1 clock-gate enable of
+lane 2 (-394.0 ps), and from the insert engine's hold flag for partition 2 to
+lane 1's E0 gate (-323.2 ps). The worst hold paths (-145.5 ps) end at
+window heads and reorder entries whose gated clocks arrive late against
+their launch registers.
+
+The global route overflows on every layer (M2 91.4%, M3 83.8% and M4 73.8%
+used):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              598642        547103           91.39%             8 /  2 / 202651
+   M3              833068        698038           83.79%             2 /  6 / 154222
+   M4              712755        526193           73.83%             8 /  1 / 127767
+   Total          4233014       2650482           62.61%            27 / 20 / 575209
+
+The congestion report lists at most 20,000 gcells, which the stage's own
+line gives as its count. The slew and capacitance repair on global-route
+parasitics was first started as before. It had reported no progress on its
+84,860 nets when it was stopped, and in run 25 it had taken over an hour on
+one thread, so it is now skipped over an overflowing route (``5b3c135``). The clock nets detour
+around the congestion, which spreads the core_clk registers to 1,117 ps.
+
+The detailed route (run 41, ``145de26``) made two passes of the router on 8
+threads, 1 h 42 min and 58 min, with a peak of 19.1 GB:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 2640061.
+   [INFO DRT-0199]   Number of violations = 611006.
+   [INFO DRT-0267] cpu time = 20:37:48, elapsed time = 02:40:09, memory = 17798.14 (MB), peak = 19077.59 (MB)
+
+On parasitics extracted from that database the setup WNS was -1,021.1 ps
+(TNS -466.9 ns) and the hold WNS -346.7 ps, with the core_clk registers at
+688 to 1,069 ps at SS and the partitions' registers 54 to 61 ps early
+against their mean. The router's report lists at most 10,000 markers of
+each kind, and those it lists are shorts, metal and end-of-line spacing,
+cut spacing and cut shorts, most on V6, M6 and M2 to M4.
+
+The database of run 41 was lost. Its script was edited while the stage ran,
+to correct a comment on the number of passes. The interpreter read the rest
+of the script from the shifted offset, so the stage failed on its last line
+after it had saved the database, and make deleted the database as the
+failed target. The detailed route was started again on the same inputs.
+
+9 Sign-off on the globally routed database
+==========================================
+
+So that the sign-off command could judge the engine in this pass, the
+finish stage (``flow/engine/finish.tcl``) was run on the globally routed
+database of run 39, in a build folder of its own, and ``signoff run
+signoff/engine.toml -j 6`` judged its database, GDS and netlist (run 42,
+``78a1003``). Extraction found no wire, so no SPEF was written. The
+checks that follow came out as below.
+
+======================  ========  =============================================
+Check                   Result    Figure or cause
+======================  ========  =============================================
+lock, design, bench     PASS      16 of 16 testbench runs
+coverage                PASS
+mutants                 PASS      3 survivors, as before
+equiv                   PASS      final netlist against the synthesised one
+placement, grid         PASS
+macros                  PASS
+size                    OPEN      65,016 cells against 48,000
+structure               FAIL      AXI response outputs constant, ``prot`` unread
+crossings               FAIL      the scan-shift reset entry matches nothing
+rtl                     FAIL      294 of 17,411 registers differ from the RTL
+gatesim                 FAIL      0 of 24, partition assertion from seeds 2, 3
+routing, lvs            FAIL      83,442 of 83,470 signal nets open
+timing, power, ir       ERROR     extraction found no routed net
+======================  ========  =============================================
+
+The structure check's constant outputs (``s_axi_bresp``, ``s_axi_rresp``)
+and unread inputs (``s_axi_awprot``, ``s_axi_arprot``) are those of the
+interface document, section on the AXI4-Lite slave, and go under
+``[[allow]]`` with that reason. The crossing entry for the resets in scan
+shift matches nothing because the command does not search that mode, so it
+is removed. The gate-level runs stop at the first clock edge (1 ns) in the
+partition's assertions (``normal_outside_exclusive``, ``buffer_unique``),
+which these runs judge as RTL. From a random or all-ones start the
+assertions are evaluated on register values that no reset has yet set, and
+all 12 runs pass from seed 1 on both netlists. The RTL check's differing
+registers (``u_config.cdc_rdata`` among them) and its 382 RTL registers
+without a partner have not been diagnosed.

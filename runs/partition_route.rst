@@ -451,9 +451,40 @@ The floorplan check (``scripts/check_floorplan.tcl``) also passed on run 35's
 final database. The testbench of run 35 ran on the engine RTL of the same
 commit, with the lane pause and the narrow buses.
 
-12 Not run
-==========
+12 Rebuild from the current RTL
+===============================
 
-A clean rebuild of the partition from the current RTL was not run. The
-engine was placed on the views written from run 28's database; the views of
-run 35's database were written afterwards, one corner per session.
+The partition was built again from a clean checkout of ``680db75`` with
+``make THREADS=4 partition-final`` in a build folder of its own (run 40),
+so that its database comes from the current RTL and not from renamed
+registers. It was stopped in the first ECO round to free memory for the
+engine's detailed route, so its figures end at the detailed route.
+
+==========================  ================
+Figure                      Run 40
+==========================  ================
+Synthesised cells           39,250
+Setup WNS, placed           +0.01 ps
+Setup WNS, global route     -13.3 ps
+Hold WNS, global route      -0.97 ps
+Overflow                    0
+Routing violations          0
+Setup WNS, routed           -43.3 ps
+Setup TNS, routed           -2.3 ns
+Hold WNS, routed            -10.9 ps
+Cell and macro area         15,224 um2
+==========================  ================
+
+Slack after the detailed route is on parasitics extracted from the routed
+database. The detailed route took 2 h 31 min on 4 threads. The ECO rounds,
+the final stage and a sign-off run on this database were not run, so the
+signed-off partition is still that of run 35. The fourth ECO round now
+passes the database through unchanged when no clock pin is over 60 ps at TT
+(``e6acce5``), because a clean build need not have the long clock net that
+it splits.
+
+13 Views
+========
+
+The engine runs 37 to 39, 41 and 42 were built on the views written from
+run 35's final database, one corner per session.

@@ -8,46 +8,52 @@ hold, with ideal clocks before the clock tree. Area is the standard-cell and
 macro area in the database. Overflow and DRC counts need a global and a
 detailed route. Run 7 stopped after three detailed-routing passes.
 
-===  =========  =========  ==============  =========  =========  =========  ========  ======  ==========  ===========================
-#    Commit     Level      Stage reached   WNS ps     TNS ps     Hold ps    Overflow  DRC     Area um2    Record
-===  =========  =========  ==============  =========  =========  =========  ========  ======  ==========  ===========================
-1    27080ac    partition  placed          -43.5      -164.6     -7.4       n/a       n/a     13,704      partition_first_pass.rst
-2    b937637    partition  placed          +0.23      0          -4.4       n/a       n/a     13,759      partition_first_pass.rst
-3    213a615    partition  placed          -0.03      -0.03      -9.7       n/a       n/a     14,434      partition_first_pass.rst
-4    55d52fd    engine     floorplan       n/a        n/a        n/a        n/a       n/a     13,363      early_ir_study.rst
-5    f49f8d3    partition  clock tree      -1.0       -1.4       +8.7       n/a       n/a     14,983      partition_route.rst
-6    f49f8d3    partition  global route    -3.5       -7.6       +6.1       0         n/a     15,067      partition_route.rst
-7    f49f8d3    partition  detailed route  n/a        n/a        n/a        0         10,333  15,067      partition_route.rst
-8    f49f8d3    engine     placed          -119.0     -1381.1    -9.0       n/a       n/a     13,307      engine_placement.rst
-9    94c3b9c    partition  placed          +0.03      0          -13.9      n/a       n/a     14,399      partition_route.rst
-10   94c3b9c    partition  clock tree      -0.35      -0.59      -44.0      n/a       n/a     15,037      partition_route.rst
-11   94c3b9c    partition  global route    -4.19      -13.3      +9.5       0         n/a     15,164      partition_route.rst
-12   94c3b9c    partition  detailed route  -52.0      -1803.6    +2.3       0         0       15,164      partition_route.rst
-13   90aa57b    partition  routed ECO      -60.1      -1469.6    -5.2       0         0       n/a         partition_route.rst
-14   90aa57b    partition  sign-off        -60.1      -1470      -5.2       0         0       n/a         partition_route.rst
-15   c300e9a    engine     placed          -4.65      -27.2      -2.5       n/a       n/a     n/a         engine_placement.rst
-16   5a39c02    engine     global route    -263.2     -89,600    -214.3     stopped   n/a     n/a         runs.rst (below)
-17   e31ad86    engine     placed          -18.5      -94.9      -0.35      n/a       n/a     122,853     engine_route.rst
-18   e31ad86    engine     clock tree      -454.1     -84,222    -512.5     n/a       n/a     n/a         engine_route.rst
-19   e31ad86    engine     clock tree      -1415.4    -359,325   -232.5     n/a       n/a     n/a         engine_route.rst
-20   e31ad86    engine     clock tree      -496.7     -119,350   -236.6     n/a       n/a     n/a         engine_route.rst
-21   9b33312    engine     clock tree      -340.2     -62,858    -183.7     n/a       n/a     124,926     engine_route.rst
-22   9b33312    partition  routed ECO 2    stopped    n/a        n/a        n/a       18,279  n/a         partition_route.rst
-23   9b33312    partition  final, renamed  -60.1      -1470      -5.2       0         0       n/a         partition_route.rst
-24   9b33312    partition  sign-off        -60.1      -1470      -5.2       0         0       n/a         partition_route.rst
-25   9b33312    engine     global route    -789.9     -858,721   -339.7     809,930   n/a     n/a         engine_route.rst
-26   9b33312    partition  routed ECO 2    -17.9      -153.6     +1.3       0         0       n/a         partition_route.rst
-27   9b33312    partition  sign-off        -17.9      -154       +1.3       0         0       n/a         partition_route.rst
-28   a99ce39    partition  sign-off        +4.1       0          +2.4       0         0       n/a         partition_route.rst
-29   a99ce39    engine     placed          +0.12      0          +0.11      n/a       n/a     119,921     engine_route.rst
-30   a99ce39    engine     global route    n/a        n/a        n/a        592,496   n/a     n/a         engine_route.rst
-31   075675d    engine     placed          -206.6     -3,800     -3.40      n/a       n/a     120,154     engine_route.rst
-32   075675d    engine     global route    n/a        n/a        n/a        492,633   n/a     n/a         engine_route.rst
-33   c063350    engine     placed          -333.2     -3,542     +0.21      n/a       n/a     120,441     engine_route.rst
-34   0fea6cb    partition  routed ECO 4    +3.62      0          +2.27      0         0       n/a         partition_route.rst
-35   0fea6cb    partition  sign-off        +3.6       0          +2.3       0         0       n/a         partition_route.rst
-36   8d201f5    engine     placed          -97.8      -416       -3.01      n/a       n/a     121,106     engine_route.rst
-===  =========  =========  ==============  =========  =========  =========  ========  ======  ==========  ===========================
+===  =========  =========  ==============  =========  =========  =========  =========  ========  ==========  ===========================
+#    Commit     Level      Stage reached   WNS ps     TNS ps     Hold ps    Overflow   DRC       Area um2    Record
+===  =========  =========  ==============  =========  =========  =========  =========  ========  ==========  ===========================
+1    27080ac    partition  placed          -43.5      -164.6     -7.4       n/a        n/a       13,704      partition_first_pass.rst
+2    b937637    partition  placed          +0.23      0          -4.4       n/a        n/a       13,759      partition_first_pass.rst
+3    213a615    partition  placed          -0.03      -0.03      -9.7       n/a        n/a       14,434      partition_first_pass.rst
+4    55d52fd    engine     floorplan       n/a        n/a        n/a        n/a        n/a       13,363      early_ir_study.rst
+5    f49f8d3    partition  clock tree      -1.0       -1.4       +8.7       n/a        n/a       14,983      partition_route.rst
+6    f49f8d3    partition  global route    -3.5       -7.6       +6.1       0          n/a       15,067      partition_route.rst
+7    f49f8d3    partition  detailed route  n/a        n/a        n/a        0          10,333    15,067      partition_route.rst
+8    f49f8d3    engine     placed          -119.0     -1381.1    -9.0       n/a        n/a       13,307      engine_placement.rst
+9    94c3b9c    partition  placed          +0.03      0          -13.9      n/a        n/a       14,399      partition_route.rst
+10   94c3b9c    partition  clock tree      -0.35      -0.59      -44.0      n/a        n/a       15,037      partition_route.rst
+11   94c3b9c    partition  global route    -4.19      -13.3      +9.5       0          n/a       15,164      partition_route.rst
+12   94c3b9c    partition  detailed route  -52.0      -1803.6    +2.3       0          0         15,164      partition_route.rst
+13   90aa57b    partition  routed ECO      -60.1      -1469.6    -5.2       0          0         n/a         partition_route.rst
+14   90aa57b    partition  sign-off        -60.1      -1470      -5.2       0          0         n/a         partition_route.rst
+15   c300e9a    engine     placed          -4.65      -27.2      -2.5       n/a        n/a       n/a         engine_placement.rst
+16   5a39c02    engine     global route    -263.2     -89,600    -214.3     stopped    n/a       n/a         runs.rst (below)
+17   e31ad86    engine     placed          -18.5      -94.9      -0.35      n/a        n/a       122,853     engine_route.rst
+18   e31ad86    engine     clock tree      -454.1     -84,222    -512.5     n/a        n/a       n/a         engine_route.rst
+19   e31ad86    engine     clock tree      -1415.4    -359,325   -232.5     n/a        n/a       n/a         engine_route.rst
+20   e31ad86    engine     clock tree      -496.7     -119,350   -236.6     n/a        n/a       n/a         engine_route.rst
+21   9b33312    engine     clock tree      -340.2     -62,858    -183.7     n/a        n/a       124,926     engine_route.rst
+22   9b33312    partition  routed ECO 2    stopped    n/a        n/a        n/a        18,279    n/a         partition_route.rst
+23   9b33312    partition  final, renamed  -60.1      -1470      -5.2       0          0         n/a         partition_route.rst
+24   9b33312    partition  sign-off        -60.1      -1470      -5.2       0          0         n/a         partition_route.rst
+25   9b33312    engine     global route    -789.9     -858,721   -339.7     809,930    n/a       n/a         engine_route.rst
+26   9b33312    partition  routed ECO 2    -17.9      -153.6     +1.3       0          0         n/a         partition_route.rst
+27   9b33312    partition  sign-off        -17.9      -154       +1.3       0          0         n/a         partition_route.rst
+28   a99ce39    partition  sign-off        +4.1       0          +2.4       0          0         n/a         partition_route.rst
+29   a99ce39    engine     placed          +0.12      0          +0.11      n/a        n/a       119,921     engine_route.rst
+30   a99ce39    engine     global route    n/a        n/a        n/a        592,496    n/a       n/a         engine_route.rst
+31   075675d    engine     placed          -206.6     -3,800     -3.40      n/a        n/a       120,154     engine_route.rst
+32   075675d    engine     global route    n/a        n/a        n/a        492,633    n/a       n/a         engine_route.rst
+33   c063350    engine     placed          -333.2     -3,542     +0.21      n/a        n/a       120,441     engine_route.rst
+34   0fea6cb    partition  routed ECO 4    +3.62      0          +2.27      0          0         n/a         partition_route.rst
+35   0fea6cb    partition  sign-off        +3.6       0          +2.3       0          0         n/a         partition_route.rst
+36   8d201f5    engine     placed          -97.8      -416       -3.01      n/a        n/a       121,106     engine_route.rst
+37   e6acce5    engine     placed          -337.8     -4,915     +0.20      n/a        n/a       120,437     engine_route.rst
+38   e6acce5    engine     clock tree      -394.0     -23,333    -154.9     n/a        n/a       122,007     engine_route.rst
+39   5b3c135    engine     global route    -1,163.1   -676,601   -363.7     575,209    n/a       122,007     engine_route.rst
+40   680db75    partition  detailed route  -43.3      -2,345     -10.9      0          0         15,224      partition_route.rst
+41   145de26    engine     detailed route  -1,021.1   -466,936   -346.7     575,209    611,006   122,007     engine_route.rst
+42   78a1003    engine     sign-off        n/a        n/a        n/a        575,209    n/a       n/a         engine_route.rst
+===  =========  =========  ==============  =========  =========  =========  =========  ========  ==========  ===========================
 
 Run 4 stopped in global placement (GPL-0301, 116% utilisation of the channel
 rows), so only its synthesised logic area is given.
@@ -91,3 +97,11 @@ long clock net a second driver, and run 35 the full ``signoff run`` on its
 final database (SIGNOFF PASS).
 Run 36 is a trial of a registered room flag with a third pool entry in each
 window half, reverted in the next commit.
+Runs 37 to 39, 41 and 42 are the engine's first pass through every stage,
+on the RTL of ``c063350`` and the partition's views from run 35's final
+database. Run 39's slack is on global-route parasitics of an overflowing
+route, and its overflow includes the clock nets. Run 40 is the partition
+built again from a clean checkout of the current RTL, stopped in its first
+ECO round. Run 41's database was lost after its reports were written, and
+run 42 is the full ``signoff run`` on the globally routed database of run
+39, filled and streamed to GDS (SIGNOFF FAIL).

@@ -25,13 +25,16 @@ routing violation, filled and streamed to GDS, and after four ECO rounds on
 its routed database the sign-off command passes it (run 35): SIGNOFF PASS
 for the partition, with setup +3.6 ps at SS, hold +2.3 ps at FF and the
 worst clock pin at 48.9 ps at TT. That database comes from an earlier
-synthesis with renamed registers and from scripted ECO rounds, not from a
-clean `make` run. The engine cannot route at its present size: with smaller
-issue windows and the narrow buses of the floorplan document it synthesises
-to 68,049 cells, and a global route of its placement still overflows (run
-32). It has no routed database, GDS or sign-off run, so `make signoff`
-fails at the engine. The RTL is not frozen, because the engine must shrink
-to about half before it can route.
+synthesis with renamed registers and from scripted ECO rounds. A clean
+rebuild from the current RTL routes with no violation at -43.3 ps before its
+ECO rounds (run 40), which have not been run on it. The engine, at 65,016
+cells by the sign-off command's count against 48,000, has been taken through
+every stage once, however dirty: its global route overflows by 575,209
+gcells (run 39), and two detailed-routing passes left 611,006 violations
+(run 41, whose database was then lost). The sign-off command has judged the
+engine once, on its globally routed database streamed to GDS (run 42), so
+every check that needs wires failed there. The RTL is not frozen, because
+the engine must shrink before it can route.
 
 The table gives each target of the specification against the figure measured
 so far, with the commit and the run that made it. Runs are listed in
@@ -43,9 +46,10 @@ so far, with the commit and the run that made it. Runs are listed in
 | Hold at FF, partition, routed | >= 0 | +2.3 ps (sign-off) | `0fea6cb`, run 35 |
 | Partition clocks | port registers within 50 ps of the mean at SS, clock slew 60 ps at TT | port registers 31.7 ps; clock-pin slew 48.9 ps at worst (sign-off) | `0fea6cb`, run 35 |
 | Core clock at SS, partition, global route | 1.0 GHz | -4.2 ps, hold +9.5 ps | `94c3b9c`, run 11 |
-| Core clock at SS, engine placed | 1.0 GHz, WNS >= -50 ps at placement | -333.2 ps, TNS -3.5 ns, hold +0.21 ps; the worst paths run through the windows' same-cycle room signal (+0.12 ps in run 29, before the narrow buses) | `c063350`, run 33 |
-| Engine clock tree | setup and hold met after the tree | core_clk registers 607 to 886 ps at SS, partitions 5 to 6 ps from their mean; setup -340.2 ps and hold -183.7 ps after limited repair (earlier RTL) | `9b33312`, run 21 |
-| Engine global route | no overflow | 492,633 gcell overflow on M2 to M7 (M2 81%, M3 75% used), clock nets left out | `075675d`, run 32 |
+| Core clock at SS, engine placed | 1.0 GHz, WNS >= -50 ps at placement | -337.8 ps, TNS -4.9 ns, hold +0.20 ps on the views of run 35; the worst paths run through the windows' same-cycle room signal (+0.12 ps in run 29, before the narrow buses) | `e6acce5`, run 37 |
+| Engine clock tree | setup and hold met after the tree | core_clk registers 592 to 795 ps at SS, partitions within 7.6 ps of their mean; setup -394.0 ps, hold -154.9 ps after repair stopped at its buffer limit | `e6acce5`, run 38 |
+| Engine global route | no overflow | 575,209 gcell overflow on M2 to M7 with the clock nets (M2 91%, M3 84% used) | `5b3c135`, run 39 |
+| Engine detailed route | no violation | 611,006 violations after two passes of the router, which cannot clear the overflow (database lost, route running again) | `145de26`, run 41 |
 | Throughput, power virus | >= 3.6 descriptors per cycle | 3.651 at the default seed; 3.596 to 3.697 over seeds 0 to 8 | `c063350`, `+test=workload` |
 | Throughput, uniform random sources | >= 3.6 | 3.289 at the default seed; 3.276 to 3.359 over seeds | `c063350`, `+test=random` |
 | Class latency, one-source flood | <= 16 cycles | 16 cycles worst over four floods with a tick change every 16 cycles | `c063350`, `+test=same_source` |
@@ -53,7 +57,7 @@ so far, with the commit and the run that made it. Runs are listed in
 | Line and branch coverage | 90% each | engine bench 99.0% lines, 98.2% branches; partition 98.2% and 96.2% | `c063350` (engine, `signoff run --only coverage`), `0fea6cb` (partition, run 35) |
 | Mutants caught | 85% of 30, 70% of 20 in control | partition 90% (27 of 30) and 95% (19 of 20); engine 93.3% (28 of 30) and 95% (19 of 20), its three survivors argued equivalent (two by induction runs that are not in the repository) | `c063350`, `signoff run --only mutants` |
 | Partition size | 22,000 cells planned, 44,000 limit | 39,238 synthesised from the current RTL (FB_DEPTH 24); 35,859 in the routed database without buffers and ties | `0fea6cb`, run 35 |
-| Engine size | 32,000 cells planned, 48,000 at synthesis | 68,049 synthesised (78,367 before the windows signalled room) | `075675d`, runs/engine_route.rst section 6 |
+| Engine size | 32,000 cells planned, 48,000 at synthesis | 65,016 by the sign-off count, buffers and ties aside (70,912 in the synthesis report) | `e6acce5`, run 42 |
 | SRAMs | 51 | 51 (48 in the partitions, 3 in the engine) | `213a615` |
 | SLVT share | <= 28% of cells | partition 21.1% routed (third ECO round); engine's own cells 34.5% synthesised | `a99ce39`, run 28 (partition), `075675d` (engine), `scripts/slvt_share.py` |
 | Partition power, workload | (none) | 73.9 mW at TT, 62.8 mW of it in the SRAMs | `0fea6cb`, run 35 |
@@ -65,21 +69,35 @@ so far, with the commit and the run that made it. Runs are listed in
 
 ## Open items
 
-- Engine routing: the engine cannot route at its present size. With the
-  issue windows that signal room in the same cycle and the narrow buses of
-  the floorplan document, it synthesises to 68,049 cells (from 78,367), and a
-  global route of its placement still overflows by 492,633 gcells (run 32,
-  from 809,930 in run 25). The north, centre and south channels are 61% to
-  70% full of cells and leave too few M2 and M3 tracks. Between runs 25 and
-  30 the overflow fell by about 19,000 gcells for every 1,000 cells removed,
-  which points to about 36,000 cells. The windows and reorder buffers hold
-  about 31,000 cells, and without them the workload run gives 3.093
-  descriptors per cycle (runs/engine_route.rst, sections 4 to 6). The engine
-  has no clock tree on this RTL, no detailed route, GDS or sign-off run, and
-  `make signoff` fails there.
-- Engine size: 68,049 synthesised cells against 48,000 (1.5 times the 32,000
-  planned).
-- Engine timing at placement: the windows' room signal runs from the
+- Engine routing: the engine cannot route at its present size. Its global
+  route overflows by 575,209 gcells with the clock nets (run 39, M2 91% and
+  M3 84% used), and two detailed-routing passes left 611,006 violations
+  (run 41). The north, centre and south channels are 62% to 73% full of
+  cells. Between runs 25 and 30 the overflow fell by about 19,000 gcells for
+  every 1,000 cells removed, which points to about 36,000 cells. The windows
+  and reorder buffers hold about 31,000 cells, and without them the workload
+  run gives 3.093 descriptors per cycle (runs/engine_route.rst, sections 4
+  to 8).
+- Engine database: run 41's detailed-routed database was lost (its script
+  was edited while it ran, the stage failed after saving and make deleted
+  the target), so run 42 judged the globally routed database. The detailed
+  route was started again on the same inputs. `make signoff` has not been
+  run from a clean checkout.
+- Engine sign-off (run 42, SIGNOFF FAIL on the globally routed database):
+  every check that needs extracted wires (parasitics, slack, clocks,
+  electrical, sdc, constrained, exceptions, corners, power, ir) could not
+  run, and routing and lvs find every net open. Gate-level simulation fails
+  from seeds 2 and 3 and from all ones on the partition's
+  `normal_outside_exclusive` assertion. The RTL check finds 294 of 17,411
+  registers whose next states differ from the RTL, with 382 RTL registers
+  unpartnered, which has not been diagnosed. The structure and crossing
+  checks failed on entries missing from or left over in the configuration
+  (section 9 of runs/engine_route.rst).
+- Engine size: 65,016 cells by the sign-off command's count against 48,000
+  (1.5 times the 32,000 planned), run 42.
+- Engine timing: after the clock tree, setup is -394.0 ps and hold -154.9
+  ps (run 38), and the core_clk registers spread over 592 to 795 ps at SS.
+  The windows' room signal runs from the
   arbiters at a pair site to the lane's E0 and E1 enables in one cycle,
   across a partition, and the worst placed paths go through it (-206.6 ps in
   run 31, from the tick-bubble register; -333.2 ps in run 33, after each
@@ -94,9 +112,10 @@ so far, with the commit and the run that made it. Runs are listed in
   uniform random run gives 3.276 to 3.359.
 - The routed partition was built from the synthesis before the carry
   registers became packed arrays; the second ECO round renames its 428 carry
-  registers to the new synthesis names. A rebuild from the current RTL has
-  not been run, so `make` would build a different partition from the one
-  signed off here.
+  registers to the new synthesis names. A rebuild from the current RTL (run
+  40) reached the detailed route with no violation at -43.3 ps and was
+  stopped before its ECO rounds, so `make` would build a different partition
+  from the one signed off here.
 - Seven mutants survive: three in the engine, argued equivalent (two by
   `yosys sat -tempinduct` runs that are not part of this repository, one by
   argument and a simulation monitor), and four in the partition.
