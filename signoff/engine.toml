@@ -79,13 +79,9 @@ from   = ["rst_n", "axi_rst_n"]
 modes  = ["func"]
 reason = "both resets are asynchronous at the pins and each is sampled by a two-stage synchroniser in its own clock domain"
 
-# In scan shift the synchroniser stages are ordinary scan cells on the chains,
-# and the tester holds both resets inactive.
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "axi_rst_n"]
-modes  = ["scan_shift"]
-reason = "the synchroniser flops shift as chain stages and the reset pins are held by the tester"
+# In scan shift the synchroniser stages are ordinary scan cells on the
+# chains and the tester holds both resets inactive. The command does not
+# search that mode, so it takes no entry.
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -95,3 +91,16 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops become scan flops after the floorplan and are stitched after global placement; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every AXI4-Lite access is answered OKAY, as the interface document states"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awprot", "s_axi_arprot"]
+reason = "the slave ignores the protection attributes, as the interface document states"
