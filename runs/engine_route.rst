@@ -428,3 +428,11 @@ assertions are evaluated on register values that no reset has yet set, and
 all 12 runs pass from seed 1 on both netlists. The RTL check's differing
 registers (``u_config.cdc_rdata`` among them) and its 382 RTL registers
 without a partner have not been diagnosed.
+
+With those two changes to ``signoff/engine.toml``, ``signoff run
+signoff/engine.toml --only structure,crossings`` on the same netlist passed
+both checks (run 43). The other misses of run 42 are rows of
+``signoff/pending``, and the check lines of run 42 are kept in
+``runs/excerpts/engine_signoff_run42.txt``. The DRC deck ran on 274 of the
+die's 1,369 windows of a GDS without routed wires, so its pass says little
+about the engine's layout.

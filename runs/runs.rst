@@ -53,6 +53,7 @@ detailed route. Run 7 stopped after three detailed-routing passes.
 40   680db75    partition  detailed route  -43.3      -2,345     -10.9      0          0         15,224      partition_route.rst
 41   145de26    engine     detailed route  -1,021.1   -466,936   -346.7     575,209    611,006   122,007     engine_route.rst
 42   78a1003    engine     sign-off        n/a        n/a        n/a        575,209    n/a       n/a         engine_route.rst
+43   fbf8e03    engine     sign-off        n/a        n/a        n/a        n/a        n/a       n/a         engine_route.rst
 ===  =========  =========  ==============  =========  =========  =========  =========  ========  ==========  ===========================
 
 Run 4 stopped in global placement (GPL-0301, 116% utilisation of the channel
@@ -104,4 +105,6 @@ route, and its overflow includes the clock nets. Run 40 is the partition
 built again from a clean checkout of the current RTL, stopped in its first
 ECO round. Run 41's database was lost after its reports were written, and
 run 42 is the full ``signoff run`` on the globally routed database of run
-39, filled and streamed to GDS (SIGNOFF FAIL).
+39, filled and streamed to GDS (SIGNOFF FAIL). Run 43 is ``signoff run
+--only structure,crossings`` on the same netlist after the configuration's
+fixes.

@@ -91,8 +91,8 @@ so far, with the commit and the run that made it. Runs are listed in
   `normal_outside_exclusive` assertion. The RTL check finds 294 of 17,411
   registers whose next states differ from the RTL, with 382 RTL registers
   unpartnered, which has not been diagnosed. The structure and crossing
-  checks failed on entries missing from or left over in the configuration
-  (section 9 of runs/engine_route.rst).
+  checks failed on entries missing from or left over in the configuration,
+  and pass with them mended (run 43; runs/engine_route.rst, section 9).
 - Engine size: 65,016 cells by the sign-off command's count against 48,000
   (1.5 times the 32,000 planned), run 42.
 - Engine timing: after the clock tree, setup is -394.0 ps and hold -154.9
