@@ -127,6 +127,12 @@ so far, with the commit and the run that made it. Runs are listed in
   which judge the partition as RTL.
 - The four-state check runs Icarus on the design as elaborated by Yosys,
   because Icarus cannot elaborate several of the RTL's constructs directly.
+- The floorplan check (`scripts/check_floorplan.tcl`) knows only the
+  partition's targets. Run on the engine by `scripts/signoff_checks.sh`, it
+  applies them (53% utilisation, a keep-out a third of the way into the die,
+  pins on the south edge, 12 SRAMs) and fails, so the engine's channel
+  widths, keep-out obstructions, pin sides and routing layers have no own
+  check on a database yet.
 - The clock-slew script is not part of `make signoff`, because the SDCs
   set no clock-path slew limit.
 - The RTL is not frozen.
