@@ -425,9 +425,16 @@ is removed. The gate-level runs stop at the first clock edge (1 ns) in the
 partition's assertions (``normal_outside_exclusive``, ``buffer_unique``),
 which these runs judge as RTL. From a random or all-ones start the
 assertions are evaluated on register values that no reset has yet set, and
-all 12 runs pass from seed 1 on both netlists. The RTL check's differing
-registers (``u_config.cdc_rdata`` among them) and its 382 RTL registers
-without a partner have not been diagnosed.
+all 12 runs pass from seed 1 on both netlists. The RTL check's 382 RTL registers without a partner are
+the configuration counters ``counter[2]`` to ``counter[12]`` and the second
+site's ``beat_count[1]`` in the insert queue, both unpacked arrays in the
+RTL. Synthesis stores them as two flat arrays (``counter[0][0..255]`` and
+``counter[1][0..159]`` in the final netlist, and ``beat_count[0][0..3]``),
+so their names no longer match the RTL's. The differing registers
+(``u_config.cdc_rdata``, the insert queue's entry registers, write pointer
+and regfile write enables) are those fed by the unpartnered ones. The
+partition's carry registers had the same problem and became packed arrays
+(section 8 of the partition's routing record).
 
 With those two changes to ``signoff/engine.toml``, ``signoff run
 signoff/engine.toml --only structure,crossings`` on the same netlist passed

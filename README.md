@@ -89,8 +89,10 @@ so far, with the commit and the run that made it. Runs are listed in
   run, and routing and lvs find every net open. Gate-level simulation fails
   from seeds 2 and 3 and from all ones on the partition's
   `normal_outside_exclusive` assertion. The RTL check finds 294 of 17,411
-  registers whose next states differ from the RTL, with 382 RTL registers
-  unpartnered, which has not been diagnosed. The structure and crossing
+  registers whose next states differ from the RTL. They are fed by the
+  configuration counters and the insert queue's beat counters, unpacked
+  arrays whose bits synthesis renames, so the check cannot partner them
+  (382 RTL registers); those arrays must become packed arrays. The structure and crossing
   checks failed on entries missing from or left over in the configuration,
   and pass with them mended (run 43; runs/engine_route.rst, section 9).
 - Engine size: 65,016 cells by the sign-off command's count against 48,000
