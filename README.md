@@ -59,7 +59,7 @@ so far, with the commit and the run that made it. Runs are listed in
 | Partition size | 22,000 cells planned, 44,000 limit | 39,238 synthesised from the current RTL (FB_DEPTH 24); 35,859 in the routed database without buffers and ties | `0fea6cb`, run 35 |
 | Engine size | 32,000 cells planned, 48,000 at synthesis | 65,016 by the sign-off count, buffers and ties aside (70,912 in the synthesis report) | `e6acce5`, run 42 |
 | SRAMs | 51 | 51 (48 in the partitions, 3 in the engine) | `213a615` |
-| SLVT share | <= 28% of cells | partition 21.1% routed (third ECO round); engine's own cells 34.5% synthesised | `a99ce39`, run 28 (partition), `075675d` (engine), `scripts/slvt_share.py` |
+| SLVT share | <= 28% of cells | final netlists: engine 24.92% of 83,399 cells, partition 21.09%, whole 22.24%; the engine's synthesised netlist is 32.57%, and its clock-tree and hold buffers are LVT | `e6acce5`, runs 35 and 42, `scripts/slvt_share.py` |
 | Partition power, workload | (none) | 73.9 mW at TT, 62.8 mW of it in the SRAMs | `0fea6cb`, run 35 |
 | Static IR drop, partition | 1.4% | 0.37% on the worse rail at the workload's power (sign-off) | `0fea6cb`, run 35 |
 | Static IR drop, whole | 3% (2% at clock cells) at 1.25 times the virus load | early study only: 1.93% engine grid against its 1.0% share | `55d52fd`, runs/early_ir_study.rst |
@@ -121,7 +121,9 @@ so far, with the commit and the run that made it. Runs are listed in
 - Seven mutants survive: three in the engine, argued equivalent (two by
   `yosys sat -tempinduct` runs that are not part of this repository, one by
   argument and a simulation monitor), and four in the partition.
-- The engine's own cells are 34.5% SLVT at synthesis (28% allowed).
+- The engine's synthesised netlist is 32.57% SLVT (28% allowed); its final
+  netlist of run 42 is 24.92%, because the clock tree and hold repair add
+  LVT buffers.
 - Lanes 2 and 3 are not yet hashed in the south channel, as the floorplan
   document plans.
 - The engine's assertions use the reset pins, and the partition's
