@@ -1,9 +1,11 @@
 # ============================================================================
-# check_floorplan.tcl : partition floorplan and scan targets on a database
+# check_floorplan.tcl : floorplan and scan targets of either level
 # ============================================================================
 # Usage: CHECK_ODB=build/partition/placed.odb openroad -no_init -exit scripts/check_floorplan.tcl
 # The floorplan database beside it gives the utilisation at floorplan.
 # CHECK_DEF takes a DEF on the kit's technology LEF in place of a database.
+# A design whose top is rse_engine is held to the engine's targets by
+# check_engine_floorplan.tcl instead.
 
 if {[info exists ::env(CHECK_DEF)]} {
   set odb_path $::env(CHECK_DEF)
@@ -34,7 +36,12 @@ proc layer_number {name} {
   return $number
 }
 
-# The shapes of a routed net as {box layer is_via}
+# The lowest and highest metal of a via
+proc via_metals {via} {
+  list [layer_number [[$via getBottomLayer] getName]] [layer_number [[$via getTopLayer] getName]]
+}
+
+# The shapes of a routed net as {box layer is_via lowest_metal highest_metal}
 proc wire_shapes {wire} {
   set shapes {}
   set paths [odb::dbWirePathItr]
@@ -43,11 +50,127 @@ proc wire_shapes {wire} {
   $paths begin $wire
   while {[$paths getNextPath $path]} {
     while {[$paths getNextShape $piece]} {
-      set shape [$piece cget -shape]
-      lappend shapes [list [$shape getBox] [[$piece cget -layer] getName] [$shape isVia]]
+      set shape  [$piece cget -shape]
+      set layer  [[$piece cget -layer] getName]
+      set metals [list [layer_number $layer] [layer_number $layer]]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set metals [via_metals $via]
+      }
+      lappend shapes [list [$shape getBox] $layer [$shape isVia] {*}$metals]
     }
   }
   return $shapes
+}
+
+# Follow scan_in[k] through SI and QN to scan_out[k]. Repair may have put
+# buffers on any of these nets, so each step searches the buffer tree below a
+# net for the scan inputs, block scan pins and ports that it reaches.
+proc reached {net} {
+  set scan_inputs  {}
+  set block_inputs {}
+  set ports        {}
+  foreach bterm [$net getBTerms] {
+    lappend ports [$bterm getName]
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend scan_inputs $inst
+    } elseif {[[$inst getMaster] isBlock] && [string match {scan_in\[*} [[$iterm getMTerm] getName]]} {
+      lappend block_inputs $iterm
+    } elseif {[string match BUF* $master] || [string match HB* $master]} {
+      set below [[$inst findITerm Y] getNet]
+      if {$below ne "NULL"} {
+        lassign [reached $below] more_inputs more_ports more_blocks
+        lappend scan_inputs {*}$more_inputs
+        lappend ports {*}$more_ports
+        lappend block_inputs {*}$more_blocks
+      }
+    }
+  }
+  list $scan_inputs $ports $block_inputs
+}
+
+# A chain that enters a hardened block's scan_in[j] goes on from its
+# scan_out[j]. Gives {flops ended fault block_pins_entered}.
+proc trace_chain {block k} {
+  set length  0
+  set ended   0
+  set broken  ""
+  set entered {}
+  set limit   [llength [$block getInsts]]
+  set port    [$block findBTerm "scan_in\[$k\]"]
+  if {$port eq "NULL"} {
+    return [list 0 0 "no port scan_in\[$k\]" {}]
+  }
+  set net [$port getNet]
+  while {$net ne "NULL"} {
+    lassign [reached $net] scan_inputs ports block_inputs
+    if {"scan_out\[$k\]" in $ports} {
+      set ended 1
+    }
+    set next [concat $scan_inputs $block_inputs]
+    if {[llength $next] > 1} {
+      set broken "a QN that feeds [llength $next] scan inputs"
+    }
+    if {$ended || [llength $next] != 1} {
+      break
+    }
+    if {[llength $scan_inputs]} {
+      incr length
+      set net [[[lindex $scan_inputs 0] findITerm QN] getNet]
+    } else {
+      set pin  [lindex $block_inputs 0]
+      set name [[$pin getMTerm] getName]
+      lappend entered "[[$pin getInst] getName]/$name"
+      set out [[$pin getInst] findITerm [string map {scan_in scan_out} $name]]
+      set net [expr {$out eq "NULL" ? "NULL" : [$out getNet]}]
+    }
+    if {$length + [llength $entered] > $limit} {
+      set broken "a loop"
+      break
+    }
+  }
+  if {$broken ne ""} {
+    set ended 0
+  }
+  list $length $ended $broken $entered
+}
+
+proc verdict {} {
+  global failures
+  if {$failures} {
+    puts "FLOORPLAN CHECK FAIL ($failures)"
+    exit 1
+  }
+  puts "FLOORPLAN CHECK PASS"
+  exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Database under check
+# ----------------------------------------------------------------------------
+if {[info exists ::env(CHECK_DEF)]} {
+  read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+  read_def $odb_path
+} else {
+  read_db $odb_path
+}
+set block [ord::get_db_block]
+set tech  [$block getTech]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+
+if {[$block getName] eq "rse_engine"} {
+  source [file join [file dirname [info script]] check_engine_floorplan.tcl]
 }
 
 # ----------------------------------------------------------------------------
@@ -77,19 +200,6 @@ if {![file exists $floorplan_path]} {
   }
 }
 
-# ----------------------------------------------------------------------------
-# Database under check
-# ----------------------------------------------------------------------------
-if {[info exists ::env(CHECK_DEF)]} {
-  read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
-  read_def $odb_path
-} else {
-  read_db $odb_path
-}
-set block [ord::get_db_block]
-set tech  [$block getTech]
-set dbu   [$block getDbUnitsPerMicron]
-set die   [$block getDieArea]
 puts [format "checking %s, die %.2f x %.2f um" $odb_path \
   [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
 
@@ -268,35 +378,6 @@ if {[llength $high]} {
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
-# Follow scan_in[k] through SI and QN to scan_out[k]. Repair may have put
-# buffers on any of these nets, so each step searches the buffer tree below a
-# net for the scan inputs and ports that it reaches.
-proc reached {net} {
-  set scan_inputs {}
-  set ports {}
-  foreach bterm [$net getBTerms] {
-    lappend ports [$bterm getName]
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst   [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-      lappend scan_inputs $inst
-    } elseif {[string match BUF* $master] || [string match HB* $master]} {
-      set below [[$inst findITerm Y] getNet]
-      if {$below ne "NULL"} {
-        lassign [reached $below] more_inputs more_ports
-        lappend scan_inputs {*}$more_inputs
-        lappend ports {*}$more_ports
-      }
-    }
-  }
-  list $scan_inputs $ports
-}
-
 set scan_flops 0
 set stitched   0
 foreach inst [$block getInsts] {
@@ -316,31 +397,7 @@ if {$scan_flops == 0} {
 } else {
   set on_chains 0
   for {set k 0} {$k < 4} {incr k} {
-    set net    [[$block findBTerm "scan_in\[$k\]"] getNet]
-    set length 0
-    set ended  0
-    set broken ""
-    while {$net ne "NULL"} {
-      lassign [reached $net] scan_inputs ports
-      if {"scan_out\[$k\]" in $ports} {
-        set ended 1
-      }
-      if {[llength $scan_inputs] > 1} {
-        set broken "a QN that feeds [llength $scan_inputs] scan inputs"
-      }
-      if {$ended || [llength $scan_inputs] != 1} {
-        break
-      }
-      incr length
-      if {$length > [llength [$block getInsts]]} {
-        set broken "a loop"
-        break
-      }
-      set net [[[lindex $scan_inputs 0] findITerm QN] getNet]
-    }
-    if {$broken ne ""} {
-      set ended 0
-    }
+    lassign [trace_chain $block $k] length ended broken
     if {!$ended} {
       fail "scan chain $k from scan_in\[$k\] does not reach scan_out\[$k\] ($length flops traced) $broken"
     } else {
@@ -358,9 +415,4 @@ if {$scan_flops == 0} {
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
-if {$failures} {
-  puts "FLOORPLAN CHECK FAIL ($failures)"
-  exit 1
-}
-puts "FLOORPLAN CHECK PASS"
-exit 0
+verdict

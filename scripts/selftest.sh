@@ -74,6 +74,11 @@ expect fail keepout_wire env CHECK_DEF=$cases/keepout_wire.def FLOW_HOME="${FLOW
   openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 reason      keepout_wire "keep-out holds 1 signal wire shapes"
 
+# An engine outline whose event valid pin stands on the west edge.
+expect fail engine_pin_side env CHECK_DEF=$cases/engine_pin_side.def FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}" \
+  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+reason      engine_pin_side "evt_valid on the west edge, east expected"
+
 # ----------------------------------------------------------------------------
 # Clock tree slew
 # ----------------------------------------------------------------------------

@@ -64,7 +64,7 @@ so far, with the commit and the run that made it. Runs are listed in
 | Static IR drop, partition | 1.4% | 0.37% on the worse rail at the workload's power (sign-off) | `0fea6cb`, run 35 |
 | Static IR drop, whole | 3% (2% at clock cells) at 1.25 times the virus load | early study only: 1.93% engine grid against its 1.0% share | `55d52fd`, runs/early_ir_study.rst |
 | Monitor keep-out | no cell, route or strap below M8 | no cell, strap or signal wire in the routed final partition | `0fea6cb`, `scripts/check_floorplan.tcl` on run 35's final database |
-| Channels | at most 12 um | 11.9 to 12.0 um, six channels | `f49f8d3`, runs/engine_placement.rst |
+| Channels | at most 12 um | east-west channels 11.880 um; the six north-south segments 12.024 um, over the limit by a rounding in the floorplan script (own floorplan check on the placed engine) | `e6acce5`, run 37 |
 | Protocol models | no error | both pass (1.4 M and 3.1 M states) | `351ecfa`, `make model` |
 
 ## Open items
@@ -131,12 +131,14 @@ so far, with the commit and the run that made it. Runs are listed in
   which judge the partition as RTL.
 - The four-state check runs Icarus on the design as elaborated by Yosys,
   because Icarus cannot elaborate several of the RTL's constructs directly.
-- The floorplan check (`scripts/check_floorplan.tcl`) knows only the
-  partition's targets. Run on the engine by `scripts/signoff_checks.sh`, it
-  applies them (53% utilisation, a keep-out a third of the way into the die,
-  pins on the south edge, 12 SRAMs) and fails, so the engine's channel
-  widths, keep-out obstructions, pin sides and routing layers have no own
-  check on a database yet.
+- The floorplan check holds an engine database to the engine's targets
+  (`scripts/check_engine_floorplan.tcl`, chosen by the top's name). On the
+  placed and the globally routed engine it fails only on the six north-south
+  channel segments, which measure 12.024 um against the specification's
+  12 um. `flow/engine/floorplan.tcl` rounds each partition's span up by one
+  site more than it needs, because 163.08 / 0.054 evaluates just above 3020,
+  and `place_macro` then moves each partition a further 0.018 or 0.036 um
+  east.
 - The clock-slew script is not part of `make signoff`, because the SDCs
   set no clock-path slew limit.
 - The RTL is not frozen.
