@@ -443,3 +443,25 @@ both checks (run 43). The other misses of run 42 are rows of
 ``runs/excerpts/engine_signoff_run42.txt``. The DRC deck ran on 274 of the
 die's 1,369 windows of a GDS without routed wires, so its pass says little
 about the engine's layout.
+
+The project's own checks (``scripts/signoff_checks.sh engine``) ran on the
+same final netlist and database, with the partition's final netlist of run
+35 (floorplan check before its engine mode existed):
+
+.. code-block:: text
+
+   FAIL  engine_floorplan       FLOORPLAN CHECK FAIL (13)
+   PASS  engine_scan            SCAN PASS: 20 chains, 38585 flops, pattern seen at every scan_out after exactly its chain length
+   PASS  engine_slvt            SLVT PASS: 22.24% of 277807 cells over the whole, worst level rse_engine 24.92% (limit 28%)
+   PASS  fourstate              FOURSTATE PASS: 34 control outputs known in each of 600 cycles after reset (860 descriptors, 787 results)
+   FAIL  ir_sum                 IR FAIL: cannot read build/signoff/engine/ir/VDD.voltage.csv: No such file or directory
+   FAIL  flat_timing            FLAT TIMING FAIL: cannot read build/engine/final.spef
+
+The floorplan check then applied the partition's targets to the engine. Its
+engine mode (``14042c0``) fails on the placed database of run 37 only on the
+six north-south channel segments, which are 12.024 um wide against 12 um:
+``flow/engine/floorplan.tcl`` rounds each partition's span up to
+``ceil(163.08 / 0.054)`` sites, which evaluates one site high, and
+``place_macro`` moves the partitions a little further east. The east-west
+channels are 11.880 um. The IR sum and flat timing cannot run without the
+engine's IR figures and SPEF.

@@ -83,6 +83,10 @@ so far, with the commit and the run that made it. Runs are listed in
   the target), so run 42 judged the globally routed database. The detailed
   route was started again on the same inputs. `make signoff` has not been
   run from a clean checkout.
+- Own checks on run 42's engine: the scan flush passes through all 20
+  chains (38,585 flops), the SLVT share and the four-state check pass, and
+  the IR sum and flat timing fail for want of the engine's IR figures and
+  SPEF.
 - Engine sign-off (run 42, SIGNOFF FAIL on the globally routed database):
   every check that needs extracted wires (parasitics, slack, clocks,
   electrical, sdc, constrained, exceptions, corners, power, ir) could not
