@@ -465,3 +465,53 @@ six north-south channel segments, which are 12.024 um wide against 12 um:
 ``place_macro`` moves the partitions a little further east. The east-west
 channels are 11.880 um. The IR sum and flat timing cannot run without the
 engine's IR figures and SPEF.
+
+10 Sign-off on the detailed-routed database
+===========================================
+
+The detailed route of run 41 was repeated on the same inputs (run 44) and
+gave the same figures to the last digit: 611,006 violations after two
+passes (2 h 23 min on 8 threads, peak 19.3 GB), setup WNS -1,021.07 ps,
+TNS -466.9 ns and hold WNS -346.67 ps on extracted parasitics. The finish
+stage filled the database, streamed the GDS and wrote the final netlist and
+SPEF. Its own static IR estimate, with the bumps as sources and the flow's
+default activity, gives 45.1 mV (6.44%) of worst drop on VDD and 34.0 mV
+(4.86%) on VSS, against 2.5 mV and 3.0 mV on average. That estimate is not
+the sign-off figure and was not analysed further.
+
+``signoff run signoff/engine.toml --record -j 6`` then judged the final
+database (run 45, ``26d9dec``). After 14 minutes the kernel's out-of-memory
+killer stopped the command's own process at 20.4 GB, while the partition's
+clean rebuild ran its first ECO round beside it (19 GB). The checks that
+ended before that are given below, and their lines are kept in
+``runs/excerpts/engine_signoff_run45.txt``.
+
+======================  ========  =============================================
+Check                   Result    Figure or cause
+======================  ========  =============================================
+lock, design, bench     PASS      16 of 16 testbench runs
+structure, crossings    PASS      with run 43's configuration
+coverage, equiv         PASS
+placement, grid         PASS
+macros                  PASS
+parasitics              PASS      only the pending row failed, now removed
+corners, power          PASS      only the pending rows failed, now removed
+size                    OPEN      65,016 cells against 48,000
+gatesim                 OPEN      0 of 24, partition assertion from seeds 2, 3
+electrical              OPEN      3,275 pins over the slew limit at SS
+slack                   OPEN      -1.021 ns setup at SS, -0.347 ns hold at FF
+rtl                     OPEN      294 registers, as in run 42
+======================  ========  =============================================
+
+The remaining checks were started again with ``--only`` and an output
+folder of their own, at three jobs. The rtl check finished with the same
+294 differing registers and three regfile write enables as in run 42. The
+routing and LVS checks then drove the free memory under 2.5 GB, and a
+watch script stopped the command. Clocks, sdc, constrained, exceptions,
+routing, lvs, levels, goals, ir, drc and record have therefore not been
+judged on this database. They need the machine's memory to themselves.
+
+The worst setup path runs from the insert engine's beat code register to
+link 1's request register, and the slew misses sit on the links' request
+multiplexers, whose nets detour round the congestion. The hold misses end
+at window heads behind late gated clocks, as after the clock tree.

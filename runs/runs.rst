@@ -54,6 +54,8 @@ detailed route. Run 7 stopped after three detailed-routing passes.
 41   145de26    engine     detailed route  -1,021.1   -466,936   -346.7     575,209    611,006   122,007     engine_route.rst
 42   78a1003    engine     sign-off        n/a        n/a        n/a        575,209    n/a       n/a         engine_route.rst
 43   fbf8e03    engine     sign-off        n/a        n/a        n/a        n/a        n/a       n/a         engine_route.rst
+44   78a1003    engine     detailed route  -1,021.1   -466,936   -346.7     575,209    611,006   122,007     engine_route.rst
+45   26d9dec    engine     sign-off        -1,021.1   -468,500   -346.7     n/a        n/a       n/a         engine_route.rst
 ===  =========  =========  ==============  =========  =========  =========  =========  ========  ==========  ===========================
 
 Run 4 stopped in global placement (GPL-0301, 116% utilisation of the channel
@@ -107,4 +109,6 @@ ECO round. Run 41's database was lost after its reports were written, and
 run 42 is the full ``signoff run`` on the globally routed database of run
 39, filled and streamed to GDS (SIGNOFF FAIL). Run 43 is ``signoff run
 --only structure,crossings`` on the same netlist after the configuration's
-fixes.
+fixes. Run 44 is run 41's detailed route repeated on the same inputs, with
+the same figures, and run 45 the ``signoff run`` on its final database,
+stopped for memory before its last checks.

@@ -49,7 +49,7 @@ so far, with the commit and the run that made it. Runs are listed in
 | Core clock at SS, engine placed | 1.0 GHz, WNS >= -50 ps at placement | -337.8 ps, TNS -4.9 ns, hold +0.20 ps on the views of run 35; the worst paths run through the windows' same-cycle room signal (+0.12 ps in run 29, before the narrow buses) | `e6acce5`, run 37 |
 | Engine clock tree | setup and hold met after the tree | core_clk registers 592 to 795 ps at SS, partitions within 7.6 ps of their mean; setup -394.0 ps, hold -154.9 ps after repair stopped at its buffer limit | `e6acce5`, run 38 |
 | Engine global route | no overflow | 575,209 gcell overflow on M2 to M7 with the clock nets (M2 91%, M3 84% used) | `5b3c135`, run 39 |
-| Engine detailed route | no violation | 611,006 violations after two passes of the router, which cannot clear the overflow (database lost, route running again) | `145de26`, run 41 |
+| Engine detailed route | no violation | 611,006 violations after two passes of the router, which cannot clear the overflow; run 44 repeated run 41 with the same figures | `145de26`, run 41; `78a1003`, run 44 |
 | Throughput, power virus | >= 3.6 descriptors per cycle | 3.651 at the default seed; 3.596 to 3.697 over seeds 0 to 8 | `c063350`, `+test=workload` |
 | Throughput, uniform random sources | >= 3.6 | 3.289 at the default seed; 3.276 to 3.359 over seeds | `c063350`, `+test=random` |
 | Class latency, one-source flood | <= 16 cycles | 16 cycles worst over four floods with a tick change every 16 cycles | `c063350`, `+test=same_source` |
