@@ -91,10 +91,33 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/congest
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-detailed_route \
-  -output_drc $build_dir/reports/eco_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
+# A pin left without access point stops the router. Its net loses its wire
+# and the router runs again, at most three times.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc $build_dir/reports/eco_drc.rpt \
+      -droute_end_iter 64 \
+      -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  if {$attempt == 3 || ![llength $pins]} {
+    error $message
+  }
+  foreach {-> name} $pins {
+    set iterm [$block findITerm [string map {\\ {}} $name]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+      error "eco: no wire to remove at $name"
+    }
+    odb::dbWire_destroy [[$iterm getNet] getWire]
+    puts "eco: [[$iterm getNet] getName] loses its wire for $name"
+  }
+}
 check_antennas -report_file $build_dir/reports/eco_antennas.log
 save_stage eco
 
