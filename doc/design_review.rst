@@ -209,12 +209,12 @@ signal room in the same cycle (specification, section 8.4).
      - serious
      - Each lane has an issue window half at each pair site, with a head
        register for each of its two partitions and a pool of two ops, and a
-       32-entry reorder buffer per lane restores result order. A half tells
+       24-entry reorder buffer per lane restores result order. A half tells
        its lane in the same cycle whether it has room, so it holds only ops
        that wait (specification, section 8.4). The windows and reorder buffers
-       bring the engine to about four times its cell estimate (68,049 cells
-       against 16,000), and the engine's size and the random-traffic figure
-       are open items.
+       bring the engine to nearly four times its cell estimate (about 60,000
+       cells against 16,000), and the engine's size and the random-traffic
+       figure are open items.
      - ``random`` (FIGURE ``descriptors_per_cycle_random``), ``workload``
        (FIGURE ``descriptors_per_cycle``, at least 3.6)
    * - S4
@@ -261,8 +261,9 @@ signal room in the same cycle (specification, section 8.4).
    * - W2
      - The reorder-buffer size counted only ops in the lane and the pipes,
        but a finished result waits behind an older op of another partition,
-       so a 20-cycle hold at one partition puts all 32 tags in use.
+       so a long hold at one partition puts every tag in use.
      - minor
-     - The size is derived from the tag lifetime (specification, section
-       8.5). A longer hold stops the lane on tags, which is safe.
+     - The size is derived from the tag lifetime, and 24 tags cover a wait of
+       8 cycles (specification, section 8.5). A longer hold stops the lane on
+       tags, which is safe.
      - ``workload`` with 16, 20, 24 and 32 tags (3.470 to 3.727)

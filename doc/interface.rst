@@ -601,5 +601,5 @@ testbench must accept each.
      - Accepted, counted in EVENT_COUNT and discarded. It reaches no
        partition.
    * - ``resN_ready`` held low
-     - Lane N stops accepting when its 32 reorder tags are in use. No result
+     - Lane N stops accepting when its 24 reorder tags are in use. No result
        is lost or reordered.

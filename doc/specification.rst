@@ -26,22 +26,23 @@ a source whose hash gives ``p`` lives in ``u_partition<p>``.
 
 The two levels are listed below with their cell estimates and their
 synthesised counts. The partition's count is from its first ORFS synthesis and
-the engine's from its synthesis with windows of four ops a half (section 8.4).
+the engine's from its synthesis with windows of four ops a half and 24 reorder
+tags (sections 8.4 and 8.5).
 
 ========= ================= ==================================== =========== ============ ============================================
 Level     Module            Instances                            Estimate    Synthesised  SRAMs
 ========= ================= ==================================== =========== ============ ============================================
-engine    ``rse_engine``    top                                  16,000      about 68,000 3 ``fakeregfile_128x64``
+engine    ``rse_engine``    top                                  16,000      about 60,000 3 ``fakeregfile_128x64``
 partition ``rse_partition`` ``u_partition0`` .. ``u_partition3`` 22,000 each about 39,000  4 ``fakeram_256x128``, 8 ``fakeram7_128x64``
 ========= ================= ==================================== =========== ============ ============================================
 
 The whole engine is budgeted at about 104,000 cells and 51 SRAMs. As
-synthesised it holds about 224,000 cells. The partition is above its estimate
+synthesised it holds about 216,000 cells. The partition is above its estimate
 because ``FB_DEPTH`` (section 8.3) is 24, the depth at which the workload
-reaches 3.6 descriptors per cycle. The engine's own logic is about four times its
-estimate. Most of it is in the issue windows, which store about 6,200 bits of
-waiting ops, and in the reorder buffers, which store 4,096 bits of results and
-contexts. The engine's size is an open item.
+reaches 3.6 descriptors per cycle. The engine's own logic is nearly four times
+its estimate. Its largest parts are the issue windows, which store about 5,900
+bits of waiting ops, and the reorder buffers, which store 3,072 bits of results
+and contexts. The engine's size is an open item.
 
 1.2 Main sizes
 --------------
@@ -59,7 +60,7 @@ Insert queue                   128 entries of 192 bits
 Forwarding buffer              ``FB_DEPTH`` entries, 24 (8 to 24 allowed)
 Request credits per partition  C0 = 5, never more than ``FB_DEPTH``
 Issue window                   4 ops per window half, 1 for events
-Reorder buffer                 32 entries per descriptor lane
+Reorder buffer                 24 entries per descriptor lane
 Miss filter                    last 8 queued keys per partition
 ============================== ========================================
 
@@ -197,9 +198,10 @@ other bank is written.
 
 The hash is keyed with the committed 128-bit seed (reset value 0). The four
 descriptor lanes, the event lane and the insert engine use the same function.
-Each lane computes it in one stage, from its E0 key register to its E1 hash
-register, with its own registered copy of the seed. The insert engine's hasher
-also registers ``y`` and takes two cycles.
+Every hasher computes it in one stage and has its own registered copy of the
+seed. A lane's hasher runs from its E0 key register to its E1 hash register,
+and the insert engine's from the key of its entry register (a queue entry or
+a victim) to its own hash register.
 
 ::
 
@@ -529,8 +531,9 @@ The op in E1 moves to its window half in the cycle in which the half has room
 for it (section 7.2). Until then E1 and E0 hold, and a descriptor accepted in
 the meantime is kept in the lane's skid register. E0 is loaded only while E1
 takes its op, from the skid register when that holds a descriptor and else
-from the port. The hasher's output register is reloaded every cycle, so a copy
-of the hash holds E1's value while its op waits.
+from the port. The hasher's output register is E1's hash register. It is
+loaded on E1's gated clock together with the key, cost and tag, so it holds
+the hash while the op waits.
 
 ``descN_ready`` is a register. It is high when the skid register will be empty
 at the next edge and a reorder tag is free, counting the op accepted in the
@@ -547,10 +550,18 @@ south-channel hashing yet and treats all four lanes alike.
 -----------------
 
 Each lane has two window halves, one at each pair site. Site W serves
-partitions 0 and 2, and site E serves partitions 1 and 3. A half holds a head
-register for each of its two partitions and a pool shared by both. A
-descriptor lane's half takes up to four ops in two heads and a pool of two
-entries. The event lane's halves have heads only and take one op each.
+partitions 0 and 2, and site E serves partitions 1 and 3. A descriptor lane's
+half holds a head register for each of its two partitions and a pool of two
+entries shared by both, so it takes up to four ops. The event lane's half is
+one register with a partition bit and takes one op. The registers of one half
+are listed below.
+
+=============== =================== ===============================================================================================
+Half            Module              Registers
+=============== =================== ===============================================================================================
+descriptor lane ``rse_lane_window`` 2 heads and 2 pool entries of 173 bits (tag, cost, ``idx``, key), valid, partition and age bits
+event lane      ``rse_event_head``  1 register of 167 bits (violation, amount, ``idx``, key), valid and partition bits
+=============== =================== ===============================================================================================
 
 A head register drives its partition's arbiter directly, so grant, request
 multiplexer and dequeue stay local to the pair site. A head that is empty or
@@ -567,8 +578,9 @@ empty or granted in the current cycle and no op of ``q`` waits in the pool, or
 when the pool has a free entry. The room signal is formed at the pair site
 from the grants of the current cycle and reaches the lane in the same cycle,
 so an op never waits for a slot to be counted back. The event lane keeps slot
-counts instead, and an accepted event needs a free slot in both of its halves,
-so one event waits at a time.
+counts instead, one slot in each half. An accepted event needs a free slot in
+both halves, so one event waits at a time and one register serves both
+partitions of a half.
 
 7.3 Arbitration
 ---------------
@@ -659,8 +671,9 @@ the partition offers its victim only after its own transfer has ended.
 ---------------------------
 
 The insert engine runs one exclusive op at a time for all partitions, with its
-own hasher (two cycles). It raises ``mnt_valid`` for the op's partition and
-holds every normal op to that partition from the same cycle. It sends the
+own one-stage hasher, and it takes the hash two cycles after its entry
+register is loaded. It raises ``mnt_valid`` for the op's partition and holds
+every normal op to that partition from the same cycle. It sends the
 op's request beats to the partition's pair site as 64-bit sub-beats, one per
 cycle, on the site's maintenance beat bus. The site keeps the key and the
 fields in its assembly register. A sub-beat that completes a request beat is
@@ -902,33 +915,32 @@ room signal, three pool entries       5      3.704     3.438
 ====================================  =====  ========  ======
 
 Ops counts one half. Four ops a half with the room signal reach the figures
-of seven with slot counts, and the windows then take about 1,950 cells a
-half instead of 3,660. The room signal runs from the arbiters at the pair
-site to the lane's E0 and E1 enables in one cycle, across one partition on
-M7.
+of seven with slot counts, at about half the cells of the seven-op windows.
+The room signal runs from the arbiters at the pair site to the lane's E0 and
+E1 enables in one cycle, across one partition on M7.
 
 The event lane holds one op per half. It then has one event waiting at a
 time, which keeps its forced grants few (section 8.6).
 
-With the tick pause of section 7.4 and the narrow buses of sections 7.7 to
-7.9, the testbench measured the following descriptors per cycle. Its default
-seed is seed 1.
+With the tick pause of section 7.4, the narrow buses of sections 7.7 to 7.9
+and 24 reorder tags (section 8.5), the testbench measured the following
+descriptors per cycle. Its default seed is seed 1.
 
-=============== ============== ====================
-Run             Seeds          Descriptors
-=============== ============== ====================
-workload        0 to 8         3.596 to 3.697
-random          0 to 8         3.276 to 3.359
-=============== ============== ====================
+=============== ============== ==================== ========
+Run             Seeds          Descriptors          Seed 1
+=============== ============== ==================== ========
+workload        0 to 8         3.588 to 3.696       3.667
+random          0 to 8         3.265 to 3.364       3.292
+=============== ============== ==================== ========
 
 The random run still misses the 3.6 goal (section 9), and so does the
-workload run at seed 0 (3.596). The window of 4,000 cycles holds three or four
-rounds of AGE ops, each of which stalls most lanes while its partition
-drains, because the lanes' window halves fill with ops for the held
-partition. The figure moves by about 0.05 between the two cases. The narrow
-buses make each miss transfer one cycle longer, which lengthens the warm-up
-and moves the window, and the same seeds gave 3.660 to 3.747 and 3.315 to
-3.410 without them.
+workload run at one of the nine seeds (3.588). The window of 4,000 cycles
+holds three or four rounds of AGE ops, each of which stalls most lanes while
+its partition drains, because the lanes' window halves fill with ops for the
+held partition. The figure moves by about 0.05 between the two cases. The
+narrow buses make each miss transfer one cycle longer, which lengthens the
+warm-up and moves the window. With 32 reorder tags and without the narrow
+buses, the same seeds gave 3.660 to 3.747 and 3.315 to 3.410.
 
 8.5 Reorder buffer
 ------------------
@@ -937,11 +949,17 @@ A lane's tag is in use from acceptance until the released tag reaches the
 lane's count, two cycles after the result leaves. Without waits a tag lives
 16 cycles, so a lane that accepts every cycle holds 16 tags. Every cycle that
 the lane's oldest op waits adds one, because younger ops of other partitions
-finish but are released only after it. Thirty-two tags therefore keep a lane
-moving through a wait of up to 16 cycles, and a longer wait, such as an
-exclusive op at the oldest op's partition, stops the lane on tags. The
-workload run gave 3.470 descriptors per cycle with 16 tags, 3.664 with 20,
-3.679 with 24 and 3.727 with 32.
+finish but are released only after it. Twenty-four tags therefore keep a
+lane moving through a wait of up to 8 cycles, and a longer wait, such as an
+exclusive op at the oldest op's partition, stops the lane on tags. A lane
+takes its tags in turn from 0 to 23, in the 5-bit tag field of the request.
+
+Before the narrow buses of sections 7.7 to 7.9, the workload run gave 3.470
+descriptors per cycle at its default seed with 16 tags, 3.664 with 20, 3.679
+with 24 and 3.727 with 32. With the narrow buses, 32 tags gave 3.596 to 3.697
+on the workload run over seeds 0 to 8 and 3.276 to 3.359 on the random run.
+These lie within 0.011 of the figures for 24 tags in section 8.4, well inside
+the spread between seeds, so the lanes use 24 tags.
 
 8.6 Throughput budget
 ---------------------
@@ -954,7 +972,7 @@ earliest, so it takes at most one slot in 21 from the descriptor lanes of the
 whole engine (3.95 remain). Aging takes about 15 slots per partition every
 1,024 cycles (1.5%, 3.89). Tick bubbles take two slots per tick change (0.2%
 at one tick per 1,000 cycles, 3.88). Forwarding-buffer stalls must stay under
-about 2%, which leaves 3.81. The measured 3.60 to 3.70 (section 8.4) lies
+about 2%, which leaves 3.81. The measured 3.59 to 3.70 (section 8.4) lies
 below this budget, and the difference has not been broken down.
 
 8.7 Aging sweep and tick wrap

@@ -360,7 +360,7 @@ module rse_config
   // --------------------------------------------------------------------------
   // Counter increments
   // --------------------------------------------------------------------------
-  logic [4:0] increment [COUNTERS];
+  logic [COUNTERS-1:0][4:0] increment;
   logic [4:0] increment_next [COUNTERS];
 
   always_comb begin
@@ -402,7 +402,8 @@ module rse_config
   // --------------------------------------------------------------------------
   // Counters
   // --------------------------------------------------------------------------
-  logic [31:0] counter [COUNTERS];
+  // Packed, so that synthesis keeps the registers' names (counter[k][b])
+  logic [COUNTERS-1:0][31:0] counter;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin

@@ -53,6 +53,7 @@ module rse_datapath
   localparam int EVENT        = LANES;
   localparam int LANE_WINDOW  = 3;
   localparam int EVENT_WINDOW = 1;
+  localparam int LANE_TAGS    = 24;
 
   logic [TICK_W-1:0]                  tick_in;
   logic                               tick_changed;
@@ -110,7 +111,9 @@ module rse_datapath
     logic                              result_released;
     logic [1:0][1:0]                   head_free;
 
-    rse_desc_ingress u_ingress (
+    rse_desc_ingress #(
+      .TAGS (LANE_TAGS)
+    ) u_ingress (
       .clk             (clk),
       .rst_n           (rst_n),
       .pin_rst_n       (pin_rst_n),
@@ -170,7 +173,8 @@ module rse_datapath
     end
 
     rse_reorder_buffer #(
-      .LANE (3'(l))
+      .LANE    (3'(l)),
+      .ENTRIES (LANE_TAGS)
     ) u_reorder (
       .clk           (clk),
       .rst_n         (rst_n),
@@ -225,13 +229,14 @@ module rse_datapath
   // Event kinds 0 and 1 map to PASS and VIOL
   for (genvar h = 0; h < 2; h++) begin : g_event_half
     logic [1:0]                  half_offer_valid;
-    logic [1:0][EVENT_OP_W-1:0]  half_offer_data;
+    logic [EVENT_OP_W-1:0]       half_offer_data;
     logic [1:0]                  half_grant;
+    logic                        violation;
+    logic [5:0]                  amount;
 
-    rse_lane_window #(
-      .DEPTH (EVENT_WINDOW),
+    rse_event_head #(
       .WIDTH (EVENT_OP_W)
-    ) u_window (
+    ) u_head (
       .clk         (clk),
       .rst_n       (rst_n),
       .scan_en     (scan_en),
@@ -245,20 +250,17 @@ module rse_datapath
       .empty       (window_empty[h])
     );
 
+    assign violation = half_offer_data[EVENT_OP_W-1];
+    assign amount    = half_offer_data[EVENT_OP_W-2 -: 6];
+
     for (genvar q = 0; q < 2; q++) begin : g_part
-      logic       violation;
-      logic [5:0] amount;
-
-      assign violation = half_offer_data[q][EVENT_OP_W-1];
-      assign amount    = half_offer_data[q][EVENT_OP_W-2 -: 6];
-
       assign offer_valid[EVENT][2 * q + h] = half_offer_valid[q];
       assign offer_op[EVENT][2 * q + h]    = {1'b0,
                                               violation ? OP_VIOL : OP_PASS,
                                               3'(EVENT),
                                               {TAG_W{1'b0}},
                                               {2'b00, amount},
-                                              half_offer_data[q][IDX_W+KEY_W-1:0]};
+                                              half_offer_data[IDX_W+KEY_W-1:0]};
       assign half_grant[q]                 = lane_grant[EVENT][2 * q + h];
     end
   end

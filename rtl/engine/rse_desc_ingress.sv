@@ -56,9 +56,9 @@ module rse_desc_ingress
   logic                       skid_clk;
   logic                       e0_clk;
   logic                       e1_clk;
-  logic                       e1_fresh;
-  logic [HASH_W-1:0]          hash_fresh;
-  logic [HASH_W-1:0]          hash_held;
+  logic [KEY_W-1:0]           e1_key_n;
+  logic [7:0]                 e1_cost_n;
+  logic [TAG_W-1:0]           e1_tag_n;
 
   logic [TAG_CNT-1:0]         tag_free;
   logic                       tag_returned;
@@ -122,7 +122,9 @@ module rse_desc_ingress
       desc_ready   <= enable & ~clearing & ~pause & ~skid_valid_next & tag_room;
       tag_free     <= tag_avail;
       tag_returned <= result_released;
-      alloc_tag    <= alloc_tag + TAG_W'(e0_load);
+      if (e0_load) begin
+        alloc_tag <= (alloc_tag == TAG_W'(TAGS - 1)) ? '0 : alloc_tag + TAG_W'(1);
+      end
     end
   end
 
@@ -176,33 +178,8 @@ module rse_desc_ingress
   // --------------------------------------------------------------------------
   // E1 hash
   // --------------------------------------------------------------------------
-  // The hasher's own output register loads every cycle, so it holds the hash
-  // of E1's op only in the cycle after E1 is loaded. A copy holds it while
-  // the op waits.
-  rse_hash #(
-    .STAGES (1)
-  ) u_hash (
-    .clk  (clk),
-    .key  (e0_key),
-    .seed (seed_q),
-    .site (),
-    .hash (hash_fresh)
-  );
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      e1_fresh <= 1'b0;
-    end else begin
-      e1_fresh <= e1_move;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    hash_held <= e1_hash;
-  end
-
-  assign e1_hash = e1_fresh ? hash_fresh : hash_held;
-
+  // The hasher's output register is the hash half of E1 and runs on E1's
+  // gated clock, so it holds the hash while the op waits.
   rse_clock_gate u_e1_gate (
     .clk       (clk),
     .enable    (e1_move),
@@ -210,10 +187,26 @@ module rse_desc_ingress
     .gated_clk (e1_clk)
   );
 
+  rse_hash #(
+    .STAGES (1)
+  ) u_hash (
+    .clk   (e1_clk),
+    .key_n (~e0_key),
+    .seed  (seed_q),
+    .site  (),
+    .hash  (e1_hash)
+  );
+
+  // E1 holds its fields inverted, so the flops' inverting outputs drive the
+  // ports without an inverter on every bit.
   always_ff @(posedge e1_clk) begin
-    e1_key  <= e0_key;
-    e1_cost <= e0_cost;
-    e1_tag  <= e0_tag;
+    e1_key_n  <= ~e0_key;
+    e1_cost_n <= ~e0_cost;
+    e1_tag_n  <= ~e0_tag;
   end
+
+  assign e1_key  = ~e1_key_n;
+  assign e1_cost = ~e1_cost_n;
+  assign e1_tag  = ~e1_tag_n;
 
 endmodule

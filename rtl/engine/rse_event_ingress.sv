@@ -140,17 +140,27 @@ module rse_event_ingress
   rse_hash #(
     .STAGES (1)
   ) u_hash (
-    .clk  (clk),
-    .key  (e0_key),
-    .seed (seed_q),
-    .site (e0_site),
-    .hash (e1_hash)
+    .clk   (clk),
+    .key_n (~e0_key),
+    .seed  (seed_q),
+    .site  (e0_site),
+    .hash  (e1_hash)
   );
 
+  // E1 holds its fields inverted, so the flops' inverting outputs drive the
+  // ports without an inverter on every bit.
+  logic [KEY_W-1:0] e1_key_n;
+  logic             e1_violation_n;
+  logic [5:0]       e1_amount_n;
+
   always_ff @(posedge clk) begin
-    e1_key       <= e0_key;
-    e1_violation <= e0_violation;
-    e1_amount    <= e0_amount;
+    e1_key_n       <= ~e0_key;
+    e1_violation_n <= ~e0_violation;
+    e1_amount_n    <= ~e0_amount;
   end
+
+  assign e1_key       = ~e1_key_n;
+  assign e1_violation = ~e1_violation_n;
+  assign e1_amount    = ~e1_amount_n;
 
 endmodule

@@ -214,12 +214,16 @@ module rse_insert_engine
   );
 
   /* verilator lint_off PINCONNECTEMPTY */
-  rse_hash u_hash (
-    .clk  (clk),
-    .key  ({entry_key_high, entry_key_low}),
-    .seed (seed_q),
-    .site (),
-    .hash (hash)
+  // One hash stage is enough, and the op still waits the two cycles below,
+  // so the insert engine's timing is unchanged.
+  rse_hash #(
+    .STAGES (1)
+  ) u_hash (
+    .clk   (clk),
+    .key_n (~{entry_key_high, entry_key_low}),
+    .seed  (seed_q),
+    .site  (),
+    .hash  (hash)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 

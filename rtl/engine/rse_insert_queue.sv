@@ -45,7 +45,8 @@ module rse_insert_queue
   logic       miss_done;
   logic [7:0] used;
   logic       commit;
-  logic [1:0] beat_count [2];
+  // Packed, so that synthesis keeps the registers' names (beat_count[s][b])
+  logic [1:0][1:0] beat_count;
 
   always_comb begin
     grant = '0;

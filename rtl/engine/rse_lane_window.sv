@@ -28,9 +28,10 @@ module rse_lane_window
   // Each partition of the half offers from its own head register, and the
   // other ops wait in a shared pool. The pool is never full when an op
   // arrives, because it holds ops of a partition only while that
-  // partition's head is full. Heads and entries hold their data inverted,
-  // so the flops' inverting outputs feed the multiplexers without an
-  // inverter on every bit.
+  // partition's head is full. Heads hold their data inverted, so the flops'
+  // inverting outputs drive the offer without an inverter on every bit.
+  // Pool entries hold it as it arrives, because an inverted entry needs an
+  // inverter at its input instead.
   localparam int ENTRIES = DEPTH - 1;
   localparam int SLOTS   = (ENTRIES > 0) ? ENTRIES : 1;
   localparam int PAIRS   = (ENTRIES > 1) ? ENTRIES * (ENTRIES - 1) / 2 : 1;
@@ -200,7 +201,7 @@ module rse_lane_window
   // --------------------------------------------------------------------------
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic               gated_clk;
-    logic [WIDTH-1:0]   data_n;
+    logic [WIDTH-1:0]   data;
     logic               part;
 
     rse_clock_gate u_gate (
@@ -211,11 +212,11 @@ module rse_lane_window
     );
 
     always_ff @(posedge gated_clk) begin
-      data_n <= ~in_data;
-      part   <= in_part;
+      data <= in_data;
+      part <= in_part;
     end
 
-    assign entry_data[i] = ~data_n;
+    assign entry_data[i] = data;
     assign entry_part[i] = part;
   end
 

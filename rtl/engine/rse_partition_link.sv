@@ -124,10 +124,15 @@ module rse_partition_link
   // --------------------------------------------------------------------------
   // Request register (partition port)
   // --------------------------------------------------------------------------
+  // The data multiplexer follows the pick alone, so the credit and hold
+  // terms reach only the valid bit.
   always_comb begin
     op = '0;
-    for (int l = 0; l <= LANES; l++) begin
-      op = op | ({OP_W{grant[l]}} & offer_data[l]);
+    for (int l = 0; l < LANES; l++) begin
+      op = op | ({OP_W{lane_pick[l]}} & offer_data[l]);
+    end
+    if (event_first) begin
+      op = offer_data[EVENT];
     end
   end
 

@@ -1,11 +1,12 @@
 // ============================================================================
-// rse_reorder_buffer.sv : per-lane result reorder buffer, 32 entries
+// rse_reorder_buffer.sv : per-lane result reorder buffer
 // ============================================================================
 
 module rse_reorder_buffer
   import rse_pkg::*;
 #(
-  parameter logic [2:0] LANE = 3'd0
+  parameter logic [2:0] LANE    = 3'd0,
+  parameter int         ENTRIES = 1 << TAG_W
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -24,7 +25,6 @@ module rse_reorder_buffer
   output logic                          released
 );
 
-  localparam int ENTRIES = 1 << TAG_W;
   localparam int FIELD_W = RES_W - 16;
 
   logic [ENTRIES-1:0]               head;
@@ -143,10 +143,16 @@ module rse_reorder_buffer
     end
   end
 
+  // The output register holds its data inverted, so the flops' inverting
+  // outputs drive the port without an inverter on every bit.
+  logic [RES_W-1:0] res_data_n;
+
   always_ff @(posedge clk) begin
     if (release_head) begin
-      res_data <= head_data;
+      res_data_n <= ~head_data;
     end
   end
+
+  assign res_data = ~res_data_n;
 
 endmodule

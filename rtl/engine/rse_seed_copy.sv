@@ -30,10 +30,12 @@ module rse_seed_copy
   // on every bit of the copy.
   assign word_source = word_data & {16{rst_n}};
 
+  // Each word is held inverted, so the flops' inverting outputs drive the
+  // hasher without an inverter on every bit.
   for (genvar k = 0; k < WORDS; k++) begin : g_word
     logic        word_load;
     logic        word_clk;
-    logic [15:0] word;
+    logic [15:0] word_n;
 
     assign word_load = ~rst_n | (word_valid & (word_addr == 4'(k)));
 
@@ -45,10 +47,10 @@ module rse_seed_copy
     );
 
     always_ff @(posedge word_clk) begin
-      word <= word_source;
+      word_n <= ~word_source;
     end
 
-    assign seed[16 * k +: 16] = word;
+    assign seed[16 * k +: 16] = ~word_n;
   end
 
   // --------------------------------------------------------------------------

@@ -1,0 +1,71 @@
+// ============================================================================
+// rse_event_head.sv : event lane head register at a pair site
+// ============================================================================
+
+module rse_event_head
+  import rse_pkg::*;
+#(
+  parameter int WIDTH = 167
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+
+  input  logic                      in_valid,
+  input  logic                      in_part,
+  input  logic [WIDTH-1:0]          in_data,
+
+  output logic [1:0]                offer_valid,
+  output logic [WIDTH-1:0]          offer_data,
+  input  logic [1:0]                grant,
+
+  output logic [1:0]                released,
+  output logic                      empty
+);
+
+  // The lane's slot count lets one event into the half at a time, so one
+  // register serves both partitions of the site.
+  logic head_valid;
+  logic head_part;
+  logic gated_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      head_part  <= 1'b0;
+      released   <= '0;
+      empty      <= 1'b1;
+    end else begin
+      if (in_valid) begin
+        head_valid <= 1'b1;
+        head_part  <= in_part;
+      end else if (|grant) begin
+        head_valid <= 1'b0;
+      end
+      released <= 2'(grant[0]) + 2'(grant[1]);
+      empty    <= ~in_valid & ~head_valid;
+    end
+  end
+
+  assign offer_valid = {head_valid & head_part, head_valid & ~head_part};
+
+  rse_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (in_valid),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    offer_data <= in_data;
+  end
+
+  // --------------------------------------------------------------------------
+  // Slot rule
+  // --------------------------------------------------------------------------
+  one_event_per_half : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(in_valid && head_valid && !(|grant))
+  );
+
+endmodule
