@@ -62,9 +62,24 @@ set channel_x     [expr {$site_width * floor($channel_limit / $site_width)}]
 set margin        1.08
 
 # Partition corners sit on the site and row grid, so their spans round up.
-set span_x    [expr {$site_width * ceil($partition_width / $site_width)}]
-set span_y    [expr {$row_height * ceil($partition_height / $row_height)}]
-set core_w    [expr {2 * $span_x + 3 * $channel_x}]
+# Quotients are rounded to 1e-6 first, because 163.08 / 0.054 comes out as
+# 3020.0000000000005 and a plain ceil gives one site too many.
+proc whole_up {length pitch} {
+  return [expr {$pitch * ceil(round($length / $pitch * 1e6) / 1e6)}]
+}
+proc whole_down {length pitch} {
+  return [expr {$pitch * floor(round($length / $pitch * 1e6) / 1e6)}]
+}
+set span_x    [whole_up $partition_width  $site_width]
+set span_y    [whole_up $partition_height $row_height]
+
+# place_macro moves a partition east onto the 0.048 um M5 track grid, so
+# that its pins land on track. The west edges are taken down to that grid
+# here, and the core ends within 12 um of the east pair.
+set track_x   0.048
+set west_x    [whole_down [expr {$margin + $channel_x}] $track_x]
+set east_x    [whole_down [expr {$west_x + $span_x + $channel_x}] $track_x]
+set core_w    [whole_down [expr {$east_x + $span_x + $channel_limit - $margin}] $site_width]
 set core_h    [expr {2 * $span_y + 3 * $channel_y}]
 set die_w     [expr {$core_w + 2 * $margin}]
 set die_h     [expr {$core_h + 2 * $margin}]
@@ -80,8 +95,6 @@ puts [format "floorplan: partition %.3f x %.3f um, die %.3f x %.3f um, channels 
 
 # The north pair stands in R0 and the south pair in MX, so every pin block
 # on a partition's south edge faces the centre channel.
-set west_x    [expr {$margin + $channel_x}]
-set east_x    [expr {$margin + 2 * $channel_x + $span_x}]
 set south_y   [expr {$margin + $channel_y}]
 set north_y   [expr {$margin + 2 * $channel_y + $span_y}]
 set placement [dict create \
@@ -138,7 +151,7 @@ set regfile_master [[lindex $regfiles 0] getMaster]
 set regfile_width  [microns [$regfile_master getWidth]]
 set regfile_height [microns [$regfile_master getHeight]]
 set regfile_gap    4.05
-set regfile_x      [expr {$site_width * round(($west_x + $span_x + ($channel_x - $regfile_width) / 2) / $site_width)}]
+set regfile_x      [expr {$site_width * round(($west_x + $span_x + ($east_x - $west_x - $span_x - $regfile_width) / 2) / $site_width)}]
 set regfile_y      [expr {$north_y + 2 * $row_height}]
 
 foreach inst $regfiles {
