@@ -64,6 +64,14 @@ Reorder buffer                 24 entries per descriptor lane
 Miss filter                    last 8 queued keys per partition
 ============================== ========================================
 
+1.3 RTL freeze
+--------------
+
+The RTL is frozen at commit ``ab484d1``, which holds the engine's size set
+and the partition as it has stood since ``0fea6cb``. A later change to
+``rtl/`` must name its reason in its commit message: a sign-off report, a
+review finding or a failing test.
+
 2 Clocks, resets and modes
 ==========================
 

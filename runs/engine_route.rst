@@ -515,3 +515,102 @@ The worst setup path runs from the insert engine's beat code register to
 link 1's request register, and the slew misses sit on the links' request
 multiplexers, whose nets detour round the congestion. The hold misses end
 at window heads behind late gated clocks, as after the clock tree.
+
+11 Size set and the second pass
+===============================
+
+Two sets of engine RTL changes were measured against the size limit, both
+with the full testbench passing. The smaller one keeps one issue pool of
+three ops in each lane, beside E1, and puts four head registers at the pair
+sites. It synthesised to 52,304 cells, but its bus select waits for the heads'
+free flags, which follow the grants of the same cycle. The placed path then
+runs from the insert engine's hold flag through link 3's grant, the head's
+free flag and lane 0's pool select to a head register, across the north
+partition twice (run 46, never committed):
+
+.. code-block:: text
+
+   Startpoint: u_insert_engine/mnt_hold[3]$_SDFFE_PN0P_
+   Endpoint: u_datapath/g_lane[0].g_half[1].u_heads/g_head[0].data_n[70]$_DFF_P_
+     2   17.81   34.58  186.37  295.52 v u_datapath/g_link[3].u_link/place11729/Y (BUFx12f_ASAP7_75t_SL)
+     4   13.43   25.14  102.77  649.28 ^ u_datapath/g_lane[0].u_pool/place10367/Y (BUFx12f_ASAP7_75t_SL)
+     4   11.00   33.95  168.07 1408.94 v place9258/Y (BUFx6f_ASAP7_75t_L)
+                               -472.03   slack (VIOLATED)
+
+Its clock tree began at -716.1 ps and TNS -1,168 ns before repair (run 47),
+and it was stopped there. The set that was kept (``ab484d1``) leaves the
+window halves as they were and takes only the changes that move no cycle,
+with 24 reorder tags: inverted storage where a flop drives a port, E1's hash
+register on E1's gated clock, link data selected by the pick alone, shared
+XOR terms in the hash, one register per event half and a one-stage insert
+hasher. The configuration counters and the insert queue's beat counts became
+packed arrays for the RTL check. Selecting the link data by the pick took the
+credit and hold terms out of 180 data bits, and the room path no longer
+binds at placement (run 48):
+
+======================  ============  ============  ===============
+Figure                  Before (37)   Pool (46)     Kept set (48)
+======================  ============  ============  ===============
+Synthesis cells         70,905        52,304        60,212
+Sign-off count          65,016        47,723        55,112
+Placed WNS at SS        -337.8 ps     -472.0 ps     -17.7 ps
+Placed TNS at SS        -4.9 ns       -960.7 ns     -0.03 ns
+North channel use       72.5%         63.3%         68.4%
+Centre channel use      69.1%         70.1%         67.8%
+South channel use       61.8%         49.4%         52.4%
+======================  ============  ============  ===============
+
+The testbench passes 16 of 16 runs with the kept set, coverage passes and
+the mutant run catches its quota (``signoff run --only`` with output
+folders of their own). Over seeds 0 to 8 the workload run gives 3.588 to
+3.696 (3.667 at the default seed) and fails at seed 4 on its 3.6 goal, and
+the random run gives 3.265 to 3.364. The floorplan now keeps every channel
+at most 12 um (``ad5e159``, 11.880 to 11.976 um by the floorplan check).
+
+The kept set was taken on through the clock tree (run 50) and the global
+route (run 51) on the partition's run-35 views:
+
+======================  ===============  =================
+Figure                  Clock tree (50)  Global route (51)
+======================  ===============  =================
+Setup WNS at SS         -383.0 ps        -754.3 ps
+Setup TNS at SS         -43.3 ns         -581.2 ns
+Hold WNS at FF          -203.1 ps        -450.8 ps
+Overflow                n/a              505,462
+======================  ===============  =================
+
+The tree stops hold repair at its buffer limit (RSZ-0060) again, and the
+core_clk registers spread over 533 to 773 ps at SS. Setup after the tree is
+bound by clock-gate enables: the E0 and E1 gates of the lanes sit near the
+root, so their enables lose the tree's latency (``desc2_valid`` to lane 2's
+E0 gate, -383.0 ps). The global route still overflows on M2 to M6:
+
+.. code-block:: text
+
+   M2              606800        462031           76.14%             8 /  2 / 157402
+   M3              830158        642067           77.34%             2 /  8 / 164606
+   M4              709476        445986           62.86%             8 /  2 / 89991
+   Total          4229870       2316084           54.76%            28 / 25 / 505462
+
+Taking 10,700 cells out removed only 12% of the overflow, far less than
+the 19,000 gcells per 1,000 cells seen between runs 25 and 30. Over the
+partitions only M7 is free, and it runs north-south, so all east-west
+traffic (the lanes' 173-bit broadcasts to both sites and the links'
+requests) must pass through the 12 um channels on M2, M4 and M6, which is
+where the overflow sits. The size of the logic is therefore not the main
+cause. A routable engine needs fewer east-west wires (for example lanes
+hashed and windowed at their own site, as the floorplan document plans for
+lanes 2 and 3) rather than fewer cells.
+
+The mutant check on the kept set catches 28 of 30 mutants and 20 of 20 in
+control logic. The two survivors are argued equivalent here, and no
+induction run was made for them:
+
+- ``rse_event_ingress.sv`` line 67, bit 2 of ``window_avail[h]`` stuck at
+  0. Each half's count starts at ``WINDOW_DEPTH`` (1) after reset, and a
+  slot is only given back after it was taken, so the count never exceeds 1
+  and bit 2 is never set.
+- ``rse_age_timer.sv`` line 23, ``age_interval != 0`` stuck at 1. With an
+  interval of 0 the mutant ends an interval when the count reaches 0xFFFF.
+  The count is held at 0 while the interval is 0, and otherwise stops at
+  ``age_interval - 1``, at most 0xFFFE, so it never reaches 0xFFFF.

@@ -56,6 +56,12 @@ detailed route. Run 7 stopped after three detailed-routing passes.
 43   fbf8e03    engine     sign-off        n/a        n/a        n/a        n/a        n/a       n/a         engine_route.rst
 44   78a1003    engine     detailed route  -1,021.1   -466,936   -346.7     575,209    611,006   122,007     engine_route.rst
 45   26d9dec    engine     sign-off        -1,021.1   -468,500   -346.7     n/a        n/a       n/a         engine_route.rst
+46   n/a        engine     placed          -472.0     -960,678   -7.65      n/a        n/a       117,787     engine_route.rst
+47   n/a        engine     clock tree      stopped    n/a        n/a        n/a        n/a       n/a         engine_route.rst
+48   ab484d1    engine     placed          -17.7      -27.1      +0.02      n/a        n/a       118,684     engine_route.rst
+49   2b45b94    partition  routed ECO      stopped    n/a        n/a        n/a        n/a       n/a         partition_route.rst
+50   ab484d1    engine     clock tree      -383.0     -43,335    -203.1     n/a        n/a       120,075     engine_route.rst
+51   ab484d1    engine     global route    -754.3     -581,197   -450.8     505,462    n/a       120,075     engine_route.rst
 ===  =========  =========  ==============  =========  =========  =========  =========  ========  ==========  ===========================
 
 Run 4 stopped in global placement (GPL-0301, 116% utilisation of the channel
@@ -111,4 +117,8 @@ run 42 is the full ``signoff run`` on the globally routed database of run
 --only structure,crossings`` on the same netlist after the configuration's
 fixes. Run 44 is run 41's detailed route repeated on the same inputs, with
 the same figures, and run 45 the ``signoff run`` on its final database,
-stopped for memory before its last checks.
+stopped for memory before its last checks. Runs 46 and 47 are the engine
+with one issue pool a lane and head registers at the sites, an RTL that was
+measured and never committed. Run 49 is the partition's clean rebuild in its
+first ECO round, which stopped on a pin without access point (DRT-1231) and
+was started again with the round's retry.

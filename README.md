@@ -20,21 +20,26 @@ the south edge.
 ## Status
 
 The design is **not signed off**. Both levels are synthesised at full size
-with all 51 SRAMs. The partition is placed, clock-tree built, routed with no
+with all 51 SRAMs, and the RTL is frozen at `ab484d1` (specification,
+section 1.3). The partition is placed, clock-tree built, routed with no
 routing violation, filled and streamed to GDS, and after four ECO rounds on
 its routed database the sign-off command passes it (run 35): SIGNOFF PASS
 for the partition, with setup +3.6 ps at SS, hold +2.3 ps at FF and the
 worst clock pin at 48.9 ps at TT. That database comes from an earlier
 synthesis with renamed registers and from scripted ECO rounds. A clean
 rebuild from the current RTL routes with no violation at -43.3 ps before its
-ECO rounds (run 40), which have not been run on it. The engine, at 65,016
-cells by the sign-off command's count against 48,000, has been taken through
-every stage once, however dirty: its global route overflows by 575,209
-gcells (run 39), and two detailed-routing passes left 611,006 violations
-(run 41, whose database was then lost). The sign-off command has judged the
-engine once, on its globally routed database streamed to GDS (run 42), so
-every check that needs wires failed there. The RTL is not frozen, because
-the engine must shrink before it can route.
+ECO rounds (run 40), and its rounds are running again after the first one
+stopped on a pin without access point (run 49).
+
+The engine was cut from 65,016 to 55,112 cells by the sign-off count
+(48,000 allowed) with its cycle behaviour kept, apart from 24 reorder tags
+in place of 32 (`ab484d1`, run 48). It places at -17.7 ps, but its clock
+tree costs about 370 ps at the lanes' clock-gate enables (run 50), and its
+global route still overflows by 505,462 gcells (run 51), because every
+east-west wire must pass the 12 um channels on M2, M4 and M6. The sign-off
+command has judged the engine's earlier RTL on its detailed-routed database
+(run 45, stopped for memory before its last checks). The engine is not
+routable in its present architecture.
 
 The table gives each target of the specification against the figure measured
 so far, with the commit and the run that made it. Runs are listed in
@@ -46,88 +51,89 @@ so far, with the commit and the run that made it. Runs are listed in
 | Hold at FF, partition, routed | >= 0 | +2.3 ps (sign-off) | `0fea6cb`, run 35 |
 | Partition clocks | port registers within 50 ps of the mean at SS, clock slew 60 ps at TT | port registers 31.7 ps; clock-pin slew 48.9 ps at worst (sign-off) | `0fea6cb`, run 35 |
 | Core clock at SS, partition, global route | 1.0 GHz | -4.2 ps, hold +9.5 ps | `94c3b9c`, run 11 |
-| Core clock at SS, engine placed | 1.0 GHz, WNS >= -50 ps at placement | -337.8 ps, TNS -4.9 ns, hold +0.20 ps on the views of run 35; the worst paths run through the windows' same-cycle room signal (+0.12 ps in run 29, before the narrow buses) | `e6acce5`, run 37 |
-| Engine clock tree | setup and hold met after the tree | core_clk registers 592 to 795 ps at SS, partitions within 7.6 ps of their mean; setup -394.0 ps, hold -154.9 ps after repair stopped at its buffer limit | `e6acce5`, run 38 |
-| Engine global route | no overflow | 575,209 gcell overflow on M2 to M7 with the clock nets (M2 91%, M3 84% used) | `5b3c135`, run 39 |
+| Core clock at SS, engine placed | 1.0 GHz, WNS >= -50 ps at placement | -17.7 ps, TNS -27.1 ps, hold +0.02 ps on the views of run 35, from `desc2_valid` to lane 2's `desc_ready` (-337.8 ps before the size set, run 37) | `ab484d1`, run 48 |
+| Engine clock tree | setup and hold met after the tree | core_clk registers 533 to 773 ps at SS, partitions within 46 ps of their mean; setup -383.0 ps at the lanes' clock-gate enables, hold -203.1 ps after repair stopped at its buffer limit | `ab484d1`, run 50 |
+| Engine global route | no overflow | 505,462 gcell overflow with the clock nets (M2 76%, M3 77% used); 575,209 before the size set (run 39) | `ab484d1`, run 51 |
 | Engine detailed route | no violation | 611,006 violations after two passes of the router, which cannot clear the overflow; run 44 repeated run 41 with the same figures | `145de26`, run 41; `78a1003`, run 44 |
-| Throughput, power virus | >= 3.6 descriptors per cycle | 3.651 at the default seed; 3.596 to 3.697 over seeds 0 to 8 | `c063350`, `+test=workload` |
-| Throughput, uniform random sources | >= 3.6 | 3.289 at the default seed; 3.276 to 3.359 over seeds | `c063350`, `+test=random` |
-| Class latency, one-source flood | <= 16 cycles | 16 cycles worst over four floods with a tick change every 16 cycles | `c063350`, `+test=same_source` |
-| Decay of a score looked up every tick | 50% after one half-life | 50.9% after 1,024 ticks at half-life 1,024 | `64ea7c3`, `+test=decay` |
-| Line and branch coverage | 90% each | engine bench 99.0% lines, 98.2% branches; partition 98.2% and 96.2% | `c063350` (engine, `signoff run --only coverage`), `0fea6cb` (partition, run 35) |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 90% (27 of 30) and 95% (19 of 20); engine 93.3% (28 of 30) and 95% (19 of 20), its three survivors argued equivalent (two by induction runs that are not in the repository) | `c063350`, `signoff run --only mutants` |
+| Throughput, power virus | >= 3.6 descriptors per cycle | 3.667 at the default seed; 3.588 to 3.696 over seeds 0 to 8, seed 4 below the goal | `ab484d1`, `+test=workload` |
+| Throughput, uniform random sources | >= 3.6 | 3.292 at the default seed; 3.265 to 3.364 over seeds 0 to 8 | `ab484d1`, `+test=random` |
+| Class latency, one-source flood | <= 16 cycles | 16 cycles worst over four floods with a tick change every 16 cycles | `ab484d1`, `+test=same_source` |
+| Decay of a score looked up every tick | 50% after one half-life | 51.0% after 1,024 ticks at half-life 1,024 | `ab484d1`, `+test=decay` |
+| Line and branch coverage | 90% each | engine bench 99.0% lines (1,422 of 1,436), 98.3% branches; partition 98.2% and 96.2% | `ab484d1` (engine, `signoff run --only coverage`), `0fea6cb` (partition, run 35) |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 90% (27 of 30) and 95% (19 of 20); engine 93.3% (28 of 30) and 100% (20 of 20, one more proved equivalent by the command), its two survivors argued equivalent (runs/engine_route.rst, section 11) | `ab484d1`, `signoff run --only mutants` |
 | Partition size | 22,000 cells planned, 44,000 limit | 39,238 synthesised from the current RTL (FB_DEPTH 24); 35,859 in the routed database without buffers and ties | `0fea6cb`, run 35 |
-| Engine size | 32,000 cells planned, 48,000 at synthesis | 65,016 by the sign-off count, buffers and ties aside (70,912 in the synthesis report) | `e6acce5`, run 42 |
+| Engine size | 32,000 cells planned, 48,000 at synthesis | 55,112 by the sign-off count, buffers and ties aside (60,212 in the synthesis report); 65,016 before the size set | `ab484d1`, `signoff run --only size` |
 | SRAMs | 51 | 51 (48 in the partitions, 3 in the engine) | `213a615` |
 | SLVT share | <= 28% of cells | final netlists: engine 24.92% of 83,399 cells, partition 21.09%, whole 22.24%; the engine's synthesised netlist is 32.57%, and its clock-tree and hold buffers are LVT | `e6acce5`, runs 35 and 42, `scripts/slvt_share.py` |
 | Partition power, workload | (none) | 73.9 mW at TT, 62.8 mW of it in the SRAMs | `0fea6cb`, run 35 |
 | Static IR drop, partition | 1.4% | 0.37% on the worse rail at the workload's power (sign-off) | `0fea6cb`, run 35 |
 | Static IR drop, whole | 3% (2% at clock cells) at 1.25 times the virus load | early study only: 1.93% engine grid against its 1.0% share | `55d52fd`, runs/early_ir_study.rst |
 | Monitor keep-out | no cell, route or strap below M8 | no cell, strap or signal wire in the routed final partition | `0fea6cb`, `scripts/check_floorplan.tcl` on run 35's final database |
-| Channels | at most 12 um | east-west channels 11.880 um; the six north-south segments 12.024 um, over the limit by a rounding in the floorplan script (own floorplan check on the placed engine) | `e6acce5`, run 37 |
+| Channels | at most 12 um | 11.880 to 11.976 um (own floorplan check on the placed engine) | `ad5e159`, run 48 |
 | Protocol models | no error | both pass (1.4 M and 3.1 M states) | `351ecfa`, `make model` |
 
 ## Open items
 
-- Engine routing: the engine cannot route at its present size. Its global
-  route overflows by 575,209 gcells with the clock nets (run 39, M2 91% and
-  M3 84% used), and two detailed-routing passes left 611,006 violations
-  (run 41). The north, centre and south channels are 62% to 73% full of
-  cells. Between runs 25 and 30 the overflow fell by about 19,000 gcells for
-  every 1,000 cells removed, which points to about 36,000 cells. The windows
-  and reorder buffers hold about 31,000 cells, and without them the workload
-  run gives 3.093 descriptors per cycle (runs/engine_route.rst, sections 4
-  to 8).
-- Engine database: run 41's detailed-routed database was lost (its script
-  was edited while it ran, the stage failed after saving and make deleted
-  the target), so run 42 judged the globally routed database. The detailed
-  route was started again on the same inputs. `make signoff` has not been
-  run from a clean checkout.
+- Engine routing: the global route overflows by 505,462 gcells after the
+  size set (run 51), against 575,209 before it (run 39), and two
+  detailed-routing passes on the earlier RTL left 611,006 violations (runs
+  41 and 44). Taking 10,700 cells out removed only 12% of the overflow. Over
+  the partitions only M7 is free, and it runs north-south, so every
+  east-west wire (the lanes' 173-bit broadcasts to both pair sites and the
+  links' requests) must pass the 12 um channels on M2, M4 and M6. A
+  routable engine needs fewer east-west wires, for example lanes hashed and
+  windowed at their own site as the floorplan document plans for lanes 2
+  and 3 (runs/engine_route.rst, sections 8 to 11).
+- Engine size: 55,112 cells by the sign-off command's count against 48,000
+  (`ab484d1`). A set with one issue pool a lane reached 47,723 but placed
+  at -472.0 ps, because its bus select waits for the heads' free flags in
+  the same cycle (run 46, not committed).
+- Engine timing: the placed engine is at -17.7 ps (run 48), but after the
+  clock tree setup is -383.0 ps and hold -203.1 ps (run 50). The lanes' E0
+  and E1 clock gates sit near the root, so their enables lose the tree's
+  latency, and hold repair stops at its buffer limit (RSZ-0060). The
+  core_clk registers spread over 533 to 773 ps at SS.
+- Engine sign-off: run 45 judged the detailed-routed database of the
+  earlier RTL and was stopped by the kernel's out-of-memory killer after 14
+  checks, beside the partition's clean rebuild. Parasitics, corners and
+  power passed there; setup is -1.021 ns and hold -0.347 ns on its
+  extracted routes, with 3,275 pins over the slew limit. A second part
+  (`--only`) finished the RTL check (294 registers still differ there,
+  before the packed arrays) and was stopped for memory in routing and LVS.
+  Clocks, sdc, constrained, exceptions, routing, lvs, levels, goals, ir, drc
+  and record have not been judged on a detailed-routed engine, and the
+  command has not judged the size set's engine at all.
 - Own checks on run 42's engine: the scan flush passes through all 20
   chains (38,585 flops), the SLVT share and the four-state check pass, and
   the IR sum and flat timing fail for want of the engine's IR figures and
   SPEF.
-- Engine sign-off (run 42, SIGNOFF FAIL on the globally routed database):
-  every check that needs extracted wires (parasitics, slack, clocks,
-  electrical, sdc, constrained, exceptions, corners, power, ir) could not
-  run, and routing and lvs find every net open. Gate-level simulation fails
-  from seeds 2 and 3 and from all ones on the partition's
-  `normal_outside_exclusive` assertion. The RTL check finds 294 of 17,411
-  registers whose next states differ from the RTL. They are fed by the
-  configuration counters and the insert queue's beat counters, unpacked
-  arrays whose bits synthesis renames, so the check cannot partner them
-  (382 RTL registers); those arrays must become packed arrays. The structure and crossing
-  checks failed on entries missing from or left over in the configuration,
-  and pass with them mended (run 43; runs/engine_route.rst, section 9).
-- Engine size: 65,016 cells by the sign-off command's count against 48,000
-  (1.5 times the 32,000 planned), run 42.
-- Engine timing: after the clock tree, setup is -394.0 ps and hold -154.9
-  ps (run 38), and the core_clk registers spread over 592 to 795 ps at SS.
-  The windows' room signal runs from the
-  arbiters at a pair site to the lane's E0 and E1 enables in one cycle,
-  across a partition, and the worst placed paths go through it (-206.6 ps in
-  run 31, from the tick-bubble register; -333.2 ps in run 33, after each
-  link got its own bubble register, from the insert engine's hold flag).
-  A registered room flag with a third pool entry per half (run 36, reverted)
-  brought it to -97.8 ps for 6,195 more cells and a workload seed at 3.575;
-  its worst path then runs inside a lane, from the held-hash select to the
-  tag counter.
-- The workload run gives 3.596 at seed 0 (3.651 at the default seed), below
-  the 3.6 goal. AGE ops stall most lanes while their partition drains,
-  because the window halves fill with ops for the held partition. The
-  uniform random run gives 3.276 to 3.359.
+- Gate-level simulation of the engine fails from seeds 2 and 3 and from all
+  ones on the partition's `normal_outside_exclusive` assertion, which is
+  evaluated on register values that no reset has yet set (all 12 runs pass
+  from seed 1).
+- The workload run gives 3.588 at seed 4 (3.667 at the default seed),
+  below the 3.6 goal, and the uniform random run 3.265 to 3.364. AGE ops
+  stall most lanes while their partition drains, because the window halves
+  fill with ops for the held partition.
 - The routed partition was built from the synthesis before the carry
-  registers became packed arrays; the second ECO round renames its 428 carry
-  registers to the new synthesis names. A rebuild from the current RTL (run
-  40) reached the detailed route with no violation at -43.3 ps and was
-  stopped before its ECO rounds, so `make` would build a different partition
-  from the one signed off here.
-- Seven mutants survive: three in the engine, argued equivalent (two by
-  `yosys sat -tempinduct` runs that are not part of this repository, one by
-  argument and a simulation monitor), and four in the partition.
-- The engine's synthesised netlist is 32.57% SLVT (28% allowed); its final
-  netlist of run 42 is 24.92%, because the clock tree and hold repair add
-  LVT buffers.
+  registers became packed arrays; the second ECO round renames its 428
+  carry registers to the new synthesis names. A rebuild from the current
+  RTL (run 40) reached the detailed route with no violation at -43.3 ps,
+  and its ECO rounds are running; until they end, `make` builds a partition
+  that has not been signed off. `make signoff` has not been run from a
+  clean checkout.
+- Two engine mutants survive, argued equivalent without a proof run, and
+  four in the partition.
+- The engine's synthesised netlist of run 42 was 32.57% SLVT (28% allowed);
+  its final netlist was 24.92%, because the clock tree and hold repair add
+  LVT buffers. The size set's netlists have not been measured.
+- `rse_hash` keeps a two-stage option that no instance uses. Removing it
+  changed the synthesised netlist through ABC's choices, so it stays until
+  the engine is synthesised again.
+- With the link data selected by the pick alone, each link's request
+  register loads the picked op's data in cycles without a grant. The
+  partition ignores it, because P0 is loaded by `req_valid`, but the
+  register toggles.
 - Lanes 2 and 3 are not yet hashed in the south channel, as the floorplan
   document plans.
 - The engine's assertions use the reset pins, and the partition's
@@ -135,17 +141,8 @@ so far, with the commit and the run that made it. Runs are listed in
   which judge the partition as RTL.
 - The four-state check runs Icarus on the design as elaborated by Yosys,
   because Icarus cannot elaborate several of the RTL's constructs directly.
-- The floorplan check holds an engine database to the engine's targets
-  (`scripts/check_engine_floorplan.tcl`, chosen by the top's name). On the
-  placed and the globally routed engine it fails only on the six north-south
-  channel segments, which measure 12.024 um against the specification's
-  12 um. `flow/engine/floorplan.tcl` rounds each partition's span up by one
-  site more than it needs, because 163.08 / 0.054 evaluates just above 3020,
-  and `place_macro` then moves each partition a further 0.018 or 0.036 um
-  east.
 - The clock-slew script is not part of `make signoff`, because the SDCs
   set no clock-path slew limit.
-- The RTL is not frozen.
 
 ## Tools
 
