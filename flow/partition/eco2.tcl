@@ -526,13 +526,37 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt == 3 || ![llength $pins]} {
     error $message
   }
+  # The pin's own net is usually one of those already unrouted, so every
+  # net of the cells within 1 um of it loses its wire.
   foreach {-> name} $pins {
     set iterm [$block findITerm $name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
-      error "eco2: no wire to remove at $name"
+    if {$iterm eq "NULL"} {
+      error "eco2: no pin $name"
     }
-    odb::dbWire_destroy [[$iterm getNet] getWire]
-    puts "eco2: [[$iterm getNet] getName] loses its wire for $name"
+    set box [[$iterm getInst] getBBox]
+    set margin [$block getDbUnitsPerMicron]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    set cleared 0
+    foreach inst [$block getInsts] {
+      set other [$inst getBBox]
+      if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} {
+        continue
+      }
+      foreach other_iterm [$inst getITerms] {
+        set net [$other_iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
+      }
+    }
+    if {$cleared == 0} {
+      error "eco2: no wire to remove near $name"
+    }
+    puts "eco2: $cleared nets near $name lose their wires"
   }
 }
 check_antennas -report_file $build_dir/reports/eco2_antennas.log
