@@ -614,3 +614,16 @@ induction run was made for them:
   interval of 0 the mutant ends an interval when the count reaches 0xFFFF.
   The count is held at 0 while the interval is 0, and otherwise stops at
   ``age_interval - 1``, at most 0xFFFE, so it never reaches 0xFFFF.
+
+The engine's gate-level runs stop at the first clock edge from seeds 2 and 3
+and from all ones, on the partition's ``normal_outside_exclusive``
+assertion, because at the top the command simulates the partition as its
+RTL, and the partition's reset arrives through the engine's synchroniser two
+edges after a random start. As a trial, a copy of ``signoff/engine.toml``
+gave the partition a model made from its final netlist (run 35's, written
+by ``write_verilog`` without filler and tap cells) and the SRAM models, and
+``signoff run --only gatesim`` on run 44's netlists then passed all 24 runs.
+That configuration was not kept: the command also runs the bench, design
+and mutant checks on the model, which CI cannot build, and its levels help
+asks for the block to be simulated as its RTL at the top. The row stays in
+``signoff/pending``.

@@ -874,7 +874,7 @@ module rse_tb;
 
     // A lane holds at most its reorder depth plus the output register
     for (int l = 0; l < 4; l++) begin
-      if (lists.inflight_size(l) > 33) begin
+      if (lists.inflight_size(l) > 25) begin
         fail($sformatf("lane %0d: %0d results outstanding", l, lists.inflight_size(l)));
       end
     end
@@ -2465,6 +2465,71 @@ module rse_tb;
       check_counters("single flood");
     endtask
 
+    // Each lane in turn floods an idle engine with its results blocked.
+    // Only the result moving to the output register frees a tag, and that
+    // happens early in the flood, so descN_ready falls once and stays low,
+    // and every descriptor up to then is taken back to back. Aging is off,
+    // because an AGE op would make the lane wait and fill its skid register.
+    task automatic tag_limit(input int sids [$]);
+      longint accepted_start;
+      longint first;
+      longint last;
+      longint taken;
+      bit     ready_seen;
+      bit     fell;
+      int     rises;
+
+      reg_write(ADDR_AGE_INTERVAL, 32'd0);
+      wait_idle(20000);
+      for (int l = 0; l < 4; l++) begin
+        res_mode[l] = READY_LOW;
+        for (int k = 0; k < 48; k++) begin
+          queue_lookup(l, sids[k % sids.size()], 1 + rng_below(3));
+        end
+
+        accepted_start = accepted_lane[l];
+        taken = 0;
+        first = -1;
+        last = -1;
+        ready_seen = 1'b1;
+        fell = 1'b0;
+        rises = 0;
+        for (int c = 0; c < 300; c++) begin
+          step();
+          if (accepted_lane[l] != accepted_start + taken) begin
+            last = cycle;
+            if (first < 0) begin
+              first = cycle;
+            end
+          end
+          taken = accepted_lane[l] - accepted_start;
+          if (!desc_ready[l] && ready_seen) begin
+            fell = 1'b1;
+          end
+          if (desc_ready[l] && !ready_seen && fell) begin
+            rises++;
+          end
+          ready_seen = desc_ready[l];
+        end
+
+        $display("BACKPRESSURE lane %0d took %0d descriptors with its results blocked", l, taken);
+        if (rises > 0) begin
+          fail($sformatf("R8: desc%0d_ready rose %0d times with no result released", l, rises));
+        end
+        if (taken == 0 || taken > 25) begin
+          fail($sformatf("R8: lane %0d took %0d descriptors with its results blocked", l, taken));
+        end else if (last - first + 1 != taken) begin
+          fail($sformatf("R8: lane %0d took %0d descriptors over %0d cycles before its tags ran out", l, taken,
+                         last - first + 1));
+        end
+
+        res_mode[l] = READY_HIGH;
+        wait_drained(20000);
+        wait_idle(20000);
+      end
+      reg_write(ADDR_AGE_INTERVAL, 32'd1024);
+    endtask
+
     // R8
     task automatic run_backpressure();
       int     sids [$];
@@ -2474,6 +2539,7 @@ module rse_tb;
       all_pool_sources(sids);
       warm_up(sids, 3);
       wait_idle(20000);
+      tag_limit(sids);
       tick_period = 200;
       start_traffic(GEN_RANDOM, 1);
       cycles(100);
@@ -3173,31 +3239,45 @@ module rse_tb;
       end
     endtask
 
-    // One entry at row 2 of each partition ages out with the third AGE op
-    // of the sweep, under each partition's own copy of AGE_LIMIT.
+    // Two entries in each partition, at rows 0 and 2, stay while younger
+    // than AGE_LIMIT and age out early in the sweep once older. The limit
+    // has bit 9 set, and row 0 is the first row of a sweep.
     task automatic age_rows();
       int          sids [$];
       logic [31:0] aged_before;
       logic [31:0] data;
 
+      // Younger than the limit
       fresh_table();
-      reg_write(ADDR_AGE_LIMIT, 32'd32);
-      for (int p = 0; p < 4; p++) begin
-        sids.push_back(add_placed(p, 2, p));
-      end
-      warm_up(sids, 3);
-      wait_idle(20000);
+      reg_write(ADDR_AGE_LIMIT, 32'd544);
+      place_age_rows(sids);
       reg_read(ADDR_AGED_COUNT, aged_before);
       set_tick(tick_value + 40);
       reg_write(ADDR_AGE_INTERVAL, 32'd4);
+      cycles(800);
+      reg_write(ADDR_AGE_INTERVAL, 32'd0);
+      wait_idle(20000);
+      reg_expect(ADDR_AGED_COUNT, aged_before, "no entry younger than AGE_LIMIT aged");
+      foreach (sids[i]) begin
+        queue_expect(i % 4, sids[i], 5, 1, 0);
+      end
+      wait_drained(20000);
+      wait_idle(20000);
+
+      // Older than the limit, from a new sweep
+      fresh_table();
+      place_age_rows(sids);
+      reg_read(ADDR_AGED_COUNT, aged_before);
+      set_tick(tick_value + 600);
+      reg_write(ADDR_AGE_INTERVAL, 32'd4);
       data = aged_before;
-      for (int wait_round = 0; wait_round < 40 && data < aged_before + 4; wait_round++) begin
+      for (int wait_round = 0; wait_round < 40 && data < aged_before + 8; wait_round++) begin
         cycles(100);
         reg_read(ADDR_AGED_COUNT, data);
       end
       reg_write(ADDR_AGE_INTERVAL, 32'd0);
       wait_idle(20000);
-      reg_expect(ADDR_AGED_COUNT, aged_before + 32'd4, "one aged entry in each partition");
+      reg_expect(ADDR_AGED_COUNT, aged_before + 32'd8, "two aged entries in each partition");
       foreach (sids[i]) begin
         int p;
         p = model.sources[sids[i]].part;
@@ -3207,16 +3287,32 @@ module rse_tb;
             model.slot[p][w][model.sources[sids[i]].row[w]] = -1;
           end
         end
-        queue_expect(i, sids[i], 5, 0, 1);
       end
-      wait_drained(20000);
-      wait_idle(20000);
+
+      // One miss a partition at a time, because the miss register holds one
+      for (int row = 0; row < 2; row++) begin
+        for (int p = 0; p < 4; p++) begin
+          queue_expect(p, sids[2 * p + row], 5, 0, 1);
+        end
+        wait_drained(20000);
+        wait_idle(20000);
+      end
       foreach (sids[i]) begin
-        queue_expect(i, sids[i], 5, 1, 0);
+        queue_expect(i % 4, sids[i], 5, 1, 0);
       end
       wait_drained(20000);
       wait_idle(20000);
       reg_write(ADDR_AGE_LIMIT, 32'd4096);
+    endtask
+
+    task automatic place_age_rows(ref int sids [$]);
+      sids.delete();
+      for (int p = 0; p < 4; p++) begin
+        sids.push_back(add_placed(p, 0, p));
+        sids.push_back(add_placed(p, 2, p));
+      end
+      warm_up(sids, 3);
+      wait_idle(20000);
     endtask
 
     // Five keys on the same rows of one partition: the fifth evicts, and
@@ -3445,7 +3541,7 @@ module rse_tb;
       check_counters("way mix");
       for (int p = 0; p < 4; p++) begin
         fresh_table();
-        held_insert(p, 10);
+        held_insert(p, 20);
       end
       check_counters("held inserts");
       for (int p = 1; p < 4; p++) begin
