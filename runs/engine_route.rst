@@ -627,3 +627,39 @@ That configuration was not kept: the command also runs the bench, design
 and mutant checks on the model, which CI cannot build, and its levels help
 asks for the block to be simulated as its RTL at the top. The row stays in
 ``signoff/pending``.
+
+12 Detailed route of the size set
+=================================
+
+The kept set's global route (run 51) went on to the detailed route on 8
+threads (run 52, ``ad5e159``). Two passes took 1 h 53 min with a peak of
+18.0 GB and left 486,101 violations, against 611,006 before the size set:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 2096555.
+   [INFO DRT-0199]   Number of violations = 486101.
+   worst slack max -924.10
+   tns max -846360.38
+   worst slack min -608.48
+
+The finish stage then stopped on the grid's connectivity check before its
+IR estimate (run 53):
+
+.. code-block:: text
+
+   [WARNING PSM-0039] Unconnected instance u_insert_engine/u_queue/hold22284/VDD at location (187.299um, 222.750um).
+   [ERROR PSM-0069] Check connectivity failed on VDD.
+
+The 171 cells that it lists (57 on VDD, 114 on VSS) all stand in the first
+row above each of the three regfiles, at x 170 to 190 um. The placement
+halo round the regfiles is 0.54 um, so that row takes cells, but the
+regfiles' grid has a halo of 1.0 um, so the channel's M5 straps stop
+above that row and its rails reach no strap. The earlier floorplan had the
+east partitions 0.048 um further east, and an M5 strap at x 187.8 um then
+crossed the end of those rails. ``flow/engine/pdn.tcl`` should give the
+regfiles' grid the placement's halo, or the rows next to them a placement
+blockage. That change reruns every stage from the grid, so it was not made
+in this pass. The finish stage now reports a failed connectivity check in
+its IR estimate and still hands its database to the sign-off command
+(``e025203``), which judges the grid itself.

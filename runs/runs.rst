@@ -62,6 +62,8 @@ detailed route. Run 7 stopped after three detailed-routing passes.
 49   2b45b94    partition  routed ECO      stopped    n/a        n/a        n/a        n/a       n/a         partition_route.rst
 50   ab484d1    engine     clock tree      -383.0     -43,335    -203.1     n/a        n/a       120,075     engine_route.rst
 51   ab484d1    engine     global route    -754.3     -581,197   -450.8     505,462    n/a       120,075     engine_route.rst
+52   ad5e159    engine     detailed route  -924.1     -846,360   -608.5     505,462    486,101   120,075     engine_route.rst
+53   e025203    engine     final           n/a        n/a        n/a        n/a        486,101   n/a         engine_route.rst
 ===  =========  =========  ==============  =========  =========  =========  =========  ========  ==========  ===========================
 
 Run 4 stopped in global placement (GPL-0301, 116% utilisation of the channel
