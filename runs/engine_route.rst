@@ -663,3 +663,47 @@ blockage. That change reruns every stage from the grid, so it was not made
 in this pass. The finish stage now reports a failed connectivity check in
 its IR estimate and still hands its database to the sign-off command
 (``e025203``), which judges the grid itself.
+
+13 Sign-off on the size set's final database
+============================================
+
+``signoff run signoff/engine.toml --only`` with every check but routing,
+lvs, drc and the mutants ran on run 53's final database on 4 threads (run
+54, ``e025203``), beside the partition's clean rebuild. The machine was
+replaced before the run ended, and its report folder, its log and every
+database of runs 48 to 53 went with it. The figures below are the ones that
+the run printed before then; the checks clocks, sdc, constrained,
+exceptions, levels and goals had not printed a result, so run 54 gives none
+for them.
+
+==============  ======  =========================================================
+Check           Result  Figure printed by run 54
+==============  ======  =========================================================
+size            OPEN    55,112 cells against 48,000 (listed)
+grid            FAIL    VDD 63 and VSS 129 cell pins cut off from the grid
+rtl             FAIL    every register matched the RTL; FAIL only because the
+                        listed ``engine:rtl`` row no longer matched a miss
+gatesim         OPEN    0 of 24 runs pass; from seed 1 too, the partition's
+                        assertion ``normal_outside_exclusive`` stops the run at
+                        2,000 ps, before the reset has set the registers it reads
+ir              OPEN    VDD and VSS "not in one piece"
+electrical      OPEN    2,664 pins over the slew limit at SS, worst 1.741 ns
+slack           OPEN    setup at SS -0.9241 ns (3,533 of 33,512 endpoints), from
+                        ``u_insert_engine`` ``mnt_hold[3]`` to lane 1's skid
+                        clock-gate enable; output_setup -0.4401 ns; hold at SS
+                        -0.60848 ns (4,523 endpoints); setup at TT -0.654 ns
+==============  ======  =========================================================
+
+The checks placement, structure, design, equiv, crossings, coverage, bench,
+power, macros, parasitics and corners passed.
+
+The grid's cut-off pins are the cells of section 12 in the first row above
+each regfile. ``f4bb6d6`` gives the regfiles' grid a halo of 0.50 um, inside
+the placement halo of 0.54 um, so that those rows keep their rails. The
+project's own floorplan check on the same database failed on signal wire
+shapes in all four monitor keep-outs (11, 73, 6 and 2 shapes on M1 to M7):
+the keep-outs lie inside the partitions, whose abstract blocks M1 to M6
+there and whose engine obstruction blocks M7, so these are wires that the
+router left across obstructions among its 486,101 violations, not a missing
+blockage. They stay as a miss of the keep-out target while the engine's
+route overflows.

@@ -64,6 +64,7 @@ detailed route. Run 7 stopped after three detailed-routing passes.
 51   ab484d1    engine     global route    -754.3     -581,197   -450.8     505,462    n/a       120,075     engine_route.rst
 52   ad5e159    engine     detailed route  -924.1     -846,360   -608.5     505,462    486,101   120,075     engine_route.rst
 53   e025203    engine     final           n/a        n/a        n/a        n/a        486,101   n/a         engine_route.rst
+54   e025203    engine     sign-off part   -924.1     n/a        -608.5     n/a        n/a       n/a         engine_route.rst
 ===  =========  =========  ==============  =========  =========  =========  =========  ========  ==========  ===========================
 
 Run 4 stopped in global placement (GPL-0301, 116% utilisation of the channel
@@ -124,3 +125,7 @@ with one issue pool a lane and head registers at the sites, an RTL that was
 measured and never committed. Run 49 is the partition's clean rebuild in its
 first ECO round, which stopped on a pin without access point (DRT-1231) and
 was started again with the round's retry.
+Run 54 is ``signoff run --only`` on run 53's final database without the
+routing, lvs, drc and mutants checks; its hold figure is at SS, the worst
+that it printed, and it was cut off with the machine before six of its
+checks reported.
