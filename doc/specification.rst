@@ -72,6 +72,20 @@ and the partition as it has stood since ``0fea6cb``. A later change to
 ``rtl/`` must name its reason in its commit message: a sign-off report, a
 review finding or a failing test.
 
+Changes after the freeze:
+
+=========  ==============================================================
+Change     Reason
+=========  ==============================================================
+gatesim    The partition's assertions start once their reset has been low
+           for four cycles. In the engine's gate-level runs, which start
+           every register at random and judge the partition as RTL, the
+           first three cycles of the partition's registered reset are
+           left over from before any reset, and ``normal_outside_exclusive``
+           stopped every run at 2 ns (sign-off gatesim, 0 of 24 runs). The
+           counters feed only the assertions, so the netlists are unchanged.
+=========  ==============================================================
+
 2 Clocks, resets and modes
 ==========================
 
