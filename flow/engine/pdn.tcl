@@ -53,13 +53,14 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
 # Insert queue regfiles
 # ----------------------------------------------------------------------------
 # Their rails run east-west on M4, so M5 straps cross each one. The grid's
-# halo (0.50 um) lies inside the placement halo of floorplan.tcl (0.54 um,
-# two rows): with a wider one, as the 1.0 um before, the core rails of the
-# rows between the two halos were cut at the regfile and the cells placed
-# there were left off the grid. It is not 0.54 itself, so that the rail on
-# the halo's row edge, half of whose width lies inside 0.54, is kept whole.
+# halo (0.27 um, one row) lies inside the placement halo of floorplan.tcl
+# (0.54 um), because every rail of a row that takes cells must stay whole
+# and meet a core strap with a via. With 1.0 um the rails of the rows
+# between the two halos were cut and 171 cells left off the grid; with
+# 0.50 um the core straps stopped 12 nm past the last rail below a regfile
+# and gave it no via. At 0.27 um the grid check passes on the grid stage.
 define_pdn_grid -name regfile -voltage_domains CORE -macro -cells fakeregfile_128x64 \
-  -halo {0.50 0.50 0.50 0.50} -orient {R0 R180 MX MY}
+  -halo {0.27 0.27 0.27 0.27} -orient {R0 R180 MX MY}
 add_pdn_stripe -grid regfile -layer M5 -width 0.120 -spacing 0.072 -pitch 1.35 -offset 0.5
 add_pdn_connect -grid regfile -layers {M4 M5}
 add_pdn_connect -grid regfile -layers {M5 M6} -cut_pitch {0.078 0.078}
