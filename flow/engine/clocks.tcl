@@ -25,6 +25,31 @@ proc partition_insertion {lib} {
   expr {$sum / 4.0}
 }
 
+# The capacitance of the partition's clk pin in a view, in fF. A view
+# written before the partition's clock tree gives that pin the load of every
+# sink (1,248 fF on the placed partition), and the engine's tree built on
+# four such pins came out 7.8 ns deep, because its partition feed then drives
+# 5 pF. The engine's clock tree stops on a view whose pin is over 50 fF.
+proc partition_clock_capacitance {lib} {
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  set start [string first {pin("clk")} $text]
+  if {$start < 0 || ![regexp -start $start {capacitance : ([-0-9.eE]+)} $text -> value]} {
+    error "clocks: $lib has no capacitance on clk"
+  }
+  return $value
+}
+
+proc require_built_partition_views {libs} {
+  foreach lib $libs {
+    set capacitance [partition_clock_capacitance $lib]
+    if {$capacitance > 50.0} {
+      error [format "clocks: %s gives the partition's clk pin %.1f fF, a view from before the partition's clock tree; write the views from its clock tree or later (PARTITION_VIEW_STAGE)" $lib $capacitance]
+    }
+  }
+}
+
 # Register arrivals of each clock (mean at both corners, spread at the slow
 # one), and each partition's clk pin with its own insertion added, in ps.
 # The offset is from the mean core_clk register at the slow corner.

@@ -254,6 +254,7 @@ global_connect
 # estimated before the measure, because the new nets have none until then
 # and a stack of unlegalised buffers reads about 50 ps short.
 set delay_cell BUFx2_ASAP7_75t_L
+require_built_partition_views [list $::env(PARTITION_LIB_SLOW) $::env(PARTITION_LIB_FAST)]
 set insertion  [partition_insertion $::env(PARTITION_LIB_SLOW)]
 
 # Read after mean_clock_arrival, which brings the arrivals up to date.
