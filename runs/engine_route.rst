@@ -707,3 +707,63 @@ there and whose engine obstruction blocks M7, so these are wires that the
 router left across obstructions among its 486,101 violations, not a missing
 blockage. They stay as a miss of the keep-out target while the engine's
 route overflows.
+
+14 Grid halo, gate-level starts and views before the partition's tree
+=====================================================================
+
+The machine was replaced between sessions, so the partition was built
+again from a clean checkout with ``make THREADS=8 signoff-partition`` (run
+55, ``f4bb6d6``), and the engine was built beside it in a build folder of
+its own on 6 threads (run 56, ``f4bb6d6``), on views written from its own
+copy of the partition at the placed stage, the Makefile's default.
+
+Grid. ``f4bb6d6`` gave the regfiles' grid a halo of 0.50 um. The sign-off
+command's grid check, run through a copy of the configuration whose
+``files.odb`` names the grid-stage database, still found one rail cut off
+with 0.50 um:
+
+.. code-block:: text
+
+   FAIL  grid         6 of 7 items passed, 230 s
+         fail connected/VSS: 4 pins and shapes are cut off: PHY_EDGE_ROW_835_2_Left_21/VSS,
+         PHY_EDGE_ROW_835_2_Right_10/VSS, M1 (177.768um, 226.791um) - (188.622um, 226.809um), ...
+
+That rail is the top of the last row below ``u_key_low`` (bottom edge at
+227.376 um). The core M5 straps between the regfiles end at 226.821 um, 12
+nm past the rail, and carry no via to it. With a halo of 0.27 um (one row)
+the same check on a grid-stage database built from that change passes 7 of
+7 (``97b88ae``). On run 56's placed database, with 0.50 um, the check found
+10 cells of that row cut off (PSM-0039 at y 226.800 um), against 171 cells
+with 1.0 um in run 53.
+
+Gate-level starts. With the partition's assertions started after four
+cycles of their reset (``acea630``), ``signoff run --only gatesim`` through a
+copy of the configuration whose ``files.odb`` names run 56's floorplan
+database (so both netlists are the synthesised one) passed 24 of 24 runs,
+where run 54 passed none. The final netlist of the engine has not been
+simulated with that RTL. The partition's mutants (27 of 30, 19 of 20, the
+same four survivors) and coverage passed unchanged on the new RTL.
+
+Views before the tree. Run 56 placed at -93.1 ps (TNS -5,979.7 ps, hold
+-92.6 ps), but its clock tree came out 7.8 ns deep:
+
+.. code-block:: text
+
+   cts: 314 delay buffers, partition registers minus core_clk -3.7 ps
+   cts: 398 delay buffers, core_clk minus axi_clk -8.9 ps
+   clocks: core_clk               7787.7   4235.4   7713.5   7904.5      0.0
+   clocks: u_partition0 pin       6536.9   6603.8
+   worst slack max -2343.72
+   worst slack min -2979.36
+   cts: hold repair stopped at its buffer limit (RSZ-0060)
+
+A view written before the partition's tree gives its clk pin the load of
+every sink (1,248.4 fF at SS and 1,406.8 fF at FF), so the one feed buffer
+of the four partitions drives 5 pF, their pins arrive several nanoseconds
+late, and the delay-buffer rounds pad the register tree to match. The
+partition's views written from its clock-tree database give the pin 19.5
+fF. ``59fe5c4`` stops the engine's tree stage on a view whose clk pin is
+over 50 fF; the check fails on run 56's views and passes on the clock-tree
+view. Run 56 was stopped in its global route, since its tree is not one
+that the flow would keep and its detailed route could not end in time for
+a sign-off run in this session.

@@ -65,6 +65,8 @@ detailed route. Run 7 stopped after three detailed-routing passes.
 52   ad5e159    engine     detailed route  -924.1     -846,360   -608.5     505,462    486,101   120,075     engine_route.rst
 53   e025203    engine     final           n/a        n/a        n/a        n/a        486,101   n/a         engine_route.rst
 54   e025203    engine     sign-off part   -924.1     n/a        -608.5     n/a        n/a       n/a         engine_route.rst
+56   f4bb6d6    engine     placed          -93.1      -5,980     -92.6      n/a        n/a       n/a         engine_route.rst
+56   f4bb6d6    engine     clock tree      -2,341.6   -2351605   -2,979.4   n/a        n/a       n/a         engine_route.rst
 ===  =========  =========  ==============  =========  =========  =========  =========  ========  ==========  ===========================
 
 Run 4 stopped in global placement (GPL-0301, 116% utilisation of the channel
@@ -129,3 +131,8 @@ Run 54 is ``signoff run --only`` on run 53's final database without the
 routing, lvs, drc and mutants checks; its hold figure is at SS, the worst
 that it printed, and it was cut off with the machine before six of its
 checks reported.
+Run 55 is the partition built again from a clean checkout after the
+machine was replaced (``make THREADS=8 signoff-partition``). Run 56 is the
+engine on views of its own copy of the partition at the placed stage; its
+clock tree is 7.8 ns deep for want of the partition's tree, and it was
+stopped in its global route.
