@@ -767,3 +767,47 @@ over 50 fF; the check fails on run 56's views and passes on the clock-tree
 view. Run 56 was stopped in its global route, since its tree is not one
 that the flow would keep and its detailed route could not end in time for
 a sign-off run in this session.
+
+15 The current flow on the partition's clock-tree views
+======================================================
+
+The engine was built again from ``59fe5c4`` through global route on 6
+threads (run 57), with the regfiles' grid halo at 0.27 um and on views
+written from the clock-tree database of run 55's partition, one corner per
+session (``make engine-groute`` with ``PARTITION_LEF``,
+``PARTITION_LIB_SLOW`` and ``PARTITION_LIB_FAST`` set to them). The views'
+clk pin is 19.5 fF at FF. These views come before the partition's routing
+and ECO rounds, so the engine's figures are not final ones.
+
+==========================  ================  ================
+Figure                      Run 57            Runs 48 to 51
+==========================  ================  ================
+Setup WNS, placed           -193.0 ps         -17.7 ps
+Setup WNS, clock tree       -316.2 ps         -383.0 ps
+Setup TNS, clock tree       -23,019 ps        -43,335 ps
+Hold WNS, clock tree        -188.6 ps         -203.1 ps
+core_clk registers at SS    586 to 812 ps     533 to 773 ps
+Setup WNS, global route     -944.2 ps         -754.3 ps
+Hold WNS, global route      -346.4 ps         -450.8 ps
+Global-route overflow       494,688           505,462
+==========================  ================  ================
+
+The tree is sane again on the clock-tree views: the partitions' registers
+stand 41 to 43 ps after the mean core_clk register, and hold repair again
+stopped at its buffer limit (RSZ-0060). The global route still overflows
+on every layer from M2 to M7 (M2 74.8% and M3 77.3% used), as in run 51,
+so the run was not taken to the detailed route. ``runs/engine_placed.png``
+is run 57's placement: the four partitions, the channels filled with the
+engine's cells and the three regfiles in the north arm of the vertical
+channel.
+
+.. code-block:: text
+
+   [INFO GRT-0096] Final congestion report:
+   M2              613934        459434           74.83%             8 /  2 / 152292
+   M3              842111        650905           77.29%             2 /  8 / 165038
+   Total          4255479       2327568           54.70%            30 / 26 / 494688
+   route: global route, repaired
+   worst slack max -944.18
+   tns max -928710.75
+   worst slack min -346.43

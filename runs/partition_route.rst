@@ -488,3 +488,34 @@ it splits.
 
 The engine runs 37 to 39, 41 and 42 were built on the views written from
 run 35's final database, one corner per session.
+
+14 Rebuild on a new machine
+===========================
+
+The machine was replaced between sessions and every build went with it,
+run 49's ECO rounds among them. ``make THREADS=8 signoff-partition`` rebuilt
+the partition from a clean checkout of ``f4bb6d6`` (run 55), whose partition
+RTL and flow equal those of run 49.
+
+==========================  ================  ================
+Figure                      Run 55            Run 40
+==========================  ================  ================
+Synthesised cells           39,250            39,250
+Setup WNS, placed           +0.01 ps          +0.01 ps
+Hold WNS, placed            -11.6 ps          n/a
+Setup WNS, clock tree       -15.0 ps          n/a
+Hold WNS, clock tree        -39.0 ps          n/a
+Setup WNS, global route     -13.3 ps          -13.3 ps
+Hold WNS, global route      -1.0 ps           -0.97 ps
+Global-route overflow       0                 0
+Cell and macro area         15,224 um2        15,224 um2
+==========================  ================  ================
+
+The figures repeat run 40's, as a rebuild at a fixed thread count should.
+The detailed route (64 passes allowed) left 20,004 violations after its
+first pass, 116 after its sixth and 9 from its seventh on, each later pass
+taking over ten minutes on the same stubborn tiles, as in run 12. The ECO
+rounds, the final stage and the sign-off run had not started when the
+session's work was landed, so this section gives no figure after the global
+route. The views of the engine's run 57 were written from this run's
+clock-tree database.

@@ -65,8 +65,14 @@ detailed route. Run 7 stopped after three detailed-routing passes.
 52   ad5e159    engine     detailed route  -924.1     -846,360   -608.5     505,462    486,101   120,075     engine_route.rst
 53   e025203    engine     final           n/a        n/a        n/a        n/a        486,101   n/a         engine_route.rst
 54   e025203    engine     sign-off part   -924.1     n/a        -608.5     n/a        n/a       n/a         engine_route.rst
+55   f4bb6d6    partition  placed          +0.01      0          -11.6      n/a        n/a       n/a         partition_route.rst
+55   f4bb6d6    partition  clock tree      -15.0      -17.9      -39.0      n/a        n/a       n/a         partition_route.rst
+55   f4bb6d6    partition  global route    -13.3      -31.4      -1.0       0          n/a       15,224      partition_route.rst
 56   f4bb6d6    engine     placed          -93.1      -5,980     -92.6      n/a        n/a       n/a         engine_route.rst
 56   f4bb6d6    engine     clock tree      -2,341.6   -2351605   -2,979.4   n/a        n/a       n/a         engine_route.rst
+57   59fe5c4    engine     placed          -193.0     -194.5     -1.0       n/a        n/a       n/a         engine_route.rst
+57   59fe5c4    engine     clock tree      -316.2     -23,019    -188.6     n/a        n/a       n/a         engine_route.rst
+57   59fe5c4    engine     global route    -944.2     -928,711   -346.4     494,688    n/a       121,607     engine_route.rst
 ===  =========  =========  ==============  =========  =========  =========  =========  ========  ==========  ===========================
 
 Run 4 stopped in global placement (GPL-0301, 116% utilisation of the channel
@@ -136,3 +142,5 @@ machine was replaced (``make THREADS=8 signoff-partition``). Run 56 is the
 engine on views of its own copy of the partition at the placed stage; its
 clock tree is 7.8 ns deep for want of the partition's tree, and it was
 stopped in its global route.
+Run 57 is the engine from ``59fe5c4`` on views written from run 55's
+clock-tree database, through its global route.

@@ -17,29 +17,38 @@ four way groups of SRAMs, one west of the monitor keep-out (the hatched
 square) and three east of it, the logic between them and the pin block on
 the south edge.
 
+![Placed engine](runs/engine_placed.png)
+
+The placed engine (run 57, 366.39 by 366.12 um): the four partitions, the
+channels between them full of the engine's cells, and the three regfiles
+in the north arm of the vertical channel.
+
 ## Status
 
 The design is **not signed off**. Both levels are synthesised at full size
 with all 51 SRAMs, and the RTL is frozen at `ab484d1` (specification,
-section 1.3). The partition is placed, clock-tree built, routed with no
-routing violation, filled and streamed to GDS, and after four ECO rounds on
-its routed database the sign-off command passes it (run 35): SIGNOFF PASS
-for the partition, with setup +3.6 ps at SS, hold +2.3 ps at FF and the
-worst clock pin at 48.9 ps at TT. That database comes from an earlier
-synthesis with renamed registers and from scripted ECO rounds. A clean
-rebuild from the current RTL routes with no violation at -43.3 ps before its
-ECO rounds (run 40), and its rounds are running again after the first one
-stopped on a pin without access point (run 49).
+section 1.3), with one later change to the partition's assertions for the
+engine's gate-level runs (`acea630`). The partition is placed, clock-tree
+built, routed with no routing violation, filled and streamed to GDS, and
+after four ECO rounds on its routed database the sign-off command passes it
+(run 35): SIGNOFF PASS for the partition, with setup +3.6 ps at SS, hold
++2.3 ps at FF and the worst clock pin at 48.9 ps at TT. That database comes
+from an earlier synthesis with renamed registers and from scripted ECO
+rounds. The partition is being built again from a clean checkout with
+`make signoff-partition` (run 55), whose state is given in the table.
 
 The engine was cut from 65,016 to 55,112 cells by the sign-off count
 (48,000 allowed) with its cycle behaviour kept, apart from 24 reorder tags
 in place of 32 (`ab484d1`, run 48). It places at -17.7 ps, but its clock
-tree costs about 370 ps at the lanes' clock-gate enables (run 50), and its
-global route still overflows by 505,462 gcells (run 51), because every
-east-west wire must pass the 12 um channels on M2, M4 and M6. The sign-off
-command has judged the engine's earlier RTL on its detailed-routed database
-(run 45, stopped for memory before its last checks). The engine is not
-routable in its present architecture.
+tree costs about 370 ps at the lanes' clock-gate enables (run 50), its
+global route overflows by 505,462 gcells (run 51) and its detailed route
+ends with 486,101 violations (run 52), because every east-west wire must
+pass the 12 um channels on M2, M4 and M6. The sign-off command judged that
+routed database in part (run 54): grid, gatesim, slack, electrical and ir
+failed, and six checks had not reported when the machine was replaced. The
+grid and gatesim misses have fixes that pass their checks on early
+databases (`97b88ae`, `acea630`); no engine database with them has been
+routed. The engine is not routable in its present architecture.
 
 The table gives each target of the specification against the figure measured
 so far, with the commit and the run that made it. Runs are listed in
@@ -51,16 +60,18 @@ so far, with the commit and the run that made it. Runs are listed in
 | Hold at FF, partition, routed | >= 0 | +2.3 ps (sign-off) | `0fea6cb`, run 35 |
 | Partition clocks | port registers within 50 ps of the mean at SS, clock slew 60 ps at TT | port registers 31.7 ps; clock-pin slew 48.9 ps at worst (sign-off) | `0fea6cb`, run 35 |
 | Core clock at SS, partition, global route | 1.0 GHz | -4.2 ps, hold +9.5 ps | `94c3b9c`, run 11 |
-| Core clock at SS, engine placed | 1.0 GHz, WNS >= -50 ps at placement | -17.7 ps, TNS -27.1 ps, hold +0.02 ps on the views of run 35, from `desc2_valid` to lane 2's `desc_ready` (-337.8 ps before the size set, run 37) | `ab484d1`, run 48 |
-| Engine clock tree | setup and hold met after the tree | core_clk registers 533 to 773 ps at SS, partitions within 46 ps of their mean; setup -383.0 ps at the lanes' clock-gate enables, hold -203.1 ps after repair stopped at its buffer limit | `ab484d1`, run 50 |
-| Engine global route | no overflow | 505,462 gcell overflow with the clock nets (M2 76%, M3 77% used); 575,209 before the size set (run 39) | `ab484d1`, run 51 |
-| Engine detailed route | no violation | 611,006 violations after two passes of the router, which cannot clear the overflow; run 44 repeated run 41 with the same figures | `145de26`, run 41; `78a1003`, run 44 |
+| Partition from a clean checkout | SIGNOFF PASS | placed +0.01 ps (hold -11.6 ps), clock tree -15.0 ps (hold -39.0 ps), global route -13.3 ps (hold -1.0 ps); the detailed route was at 9 violations in its seventh pass, and the ECO rounds, the final stage and the sign-off run had not started | `f4bb6d6`, run 55 |
+| Core clock at SS, engine placed | 1.0 GHz, WNS >= -50 ps at placement | -17.7 ps, TNS -27.1 ps, hold +0.02 ps on the views of run 35, from `desc2_valid` to lane 2's `desc_ready` (-337.8 ps before the size set, run 37); -193.0 ps on the clock-tree views of the clean partition rebuild | `ab484d1`, run 48; `59fe5c4`, run 57 |
+| Engine clock tree | setup and hold met after the tree | core_clk registers 586 to 812 ps at SS, partitions' registers 41 to 43 ps after their mean; setup -316.2 ps, hold -188.6 ps after repair stopped at its buffer limit (run 57); run 50: 533 to 773 ps, -383.0 ps at the lanes' clock-gate enables, hold -203.1 ps | `59fe5c4`, run 57; `ab484d1`, run 50 |
+| Engine global route | no overflow | 494,688 gcell overflow with the clock nets (M2 74.8%, M3 77.3% used), setup -944.2 ps (run 57); 505,462 in run 51, 575,209 before the size set (run 39) | `59fe5c4`, run 57; `ab484d1`, run 51 |
+| Engine detailed route | no violation | 486,101 violations after two passes of the router, which cannot clear the overflow (611,006 before the size set, runs 41 and 44) | `ad5e159`, run 52 |
+| Core clock at SS, engine routed | 1.0 GHz, WNS >= 0 | -924.1 ps (3,533 of 33,512 endpoints), hold -608.5 ps, 2,664 pins over the slew limit, on the routed database with 486,101 violations (sign-off, in part) | `e025203`, run 54 |
 | Throughput, power virus | >= 3.6 descriptors per cycle | 3.667 at the default seed; 3.588 to 3.696 over seeds 0 to 8, seed 4 below the goal | `ab484d1`, `+test=workload` |
 | Throughput, uniform random sources | >= 3.6 | 3.292 at the default seed; 3.265 to 3.364 over seeds 0 to 8 | `ab484d1`, `+test=random` |
 | Class latency, one-source flood | <= 16 cycles | 16 cycles worst over four floods with a tick change every 16 cycles | `ab484d1`, `+test=same_source` |
 | Decay of a score looked up every tick | 50% after one half-life | 51.0% after 1,024 ticks at half-life 1,024 | `ab484d1`, `+test=decay` |
 | Line and branch coverage | 90% each | engine bench 99.0% lines (1,422 of 1,436), 98.3% branches; partition 98.2% and 96.2% | `ab484d1` (engine, `signoff run --only coverage`), `0fea6cb` (partition, run 35) |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 90% (27 of 30) and 95% (19 of 20); engine 93.3% (28 of 30) and 100% (20 of 20, one more proved equivalent by the command), its two survivors argued equivalent (runs/engine_route.rst, section 11) | `ab484d1`, `signoff run --only mutants` |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 90% (27 of 30) and 95% (19 of 20); engine 93.3% (28 of 30) and 100% (20 of 20, one more proved equivalent by the command), its two survivors argued equivalent (runs/engine_route.rst, section 11); a second draw (`--seed 2`) 86.7% (26 of 30) and 85% (17 of 20) | `ab484d1`, `signoff run --only mutants`; partition again at `acea630` with the same figures |
 | Partition size | 22,000 cells planned, 44,000 limit | 39,238 synthesised from the current RTL (FB_DEPTH 24); 35,859 in the routed database without buffers and ties | `0fea6cb`, run 35 |
 | Engine size | 32,000 cells planned, 48,000 at synthesis | 55,112 by the sign-off count, buffers and ties aside (60,212 in the synthesis report); 65,016 before the size set | `ab484d1`, `signoff run --only size` |
 | SRAMs | 51 | 51 (48 in the partitions, 3 in the engine) | `213a615` |
@@ -68,7 +79,7 @@ so far, with the commit and the run that made it. Runs are listed in
 | Partition power, workload | (none) | 73.9 mW at TT, 62.8 mW of it in the SRAMs | `0fea6cb`, run 35 |
 | Static IR drop, partition | 1.4% | 0.37% on the worse rail at the workload's power (sign-off) | `0fea6cb`, run 35 |
 | Static IR drop, whole | 3% (2% at clock cells) at 1.25 times the virus load | early study only: 1.93% engine grid against its 1.0% share | `55d52fd`, runs/early_ir_study.rst |
-| Monitor keep-out | no cell, route or strap below M8 | no cell, strap or signal wire in the routed final partition | `0fea6cb`, `scripts/check_floorplan.tcl` on run 35's final database |
+| Monitor keep-out | no cell, route or strap below M8 | no cell, strap or signal wire in the routed final partition; in the engine's routed database 11, 73, 6 and 2 signal wire shapes on M1 to M7 in the four keep-outs, among the router's violations | `0fea6cb`, `scripts/check_floorplan.tcl` on run 35's final database; `e025203`, `scripts/check_engine_floorplan.tcl` on run 53's |
 | Channels | at most 12 um | 11.880 to 11.976 um (own floorplan check on the placed engine) | `ad5e159`, run 48 |
 | Protocol models | no error | both pass (1.4 M and 3.1 M states) | `351ecfa`, `make model` |
 
@@ -76,8 +87,8 @@ so far, with the commit and the run that made it. Runs are listed in
 
 - Engine routing: the global route overflows by 505,462 gcells after the
   size set (run 51), against 575,209 before it (run 39), and two
-  detailed-routing passes on the earlier RTL left 611,006 violations (runs
-  41 and 44). Taking 10,700 cells out removed only 12% of the overflow. Over
+  detailed-routing passes left 486,101 violations (run 52; 611,006 on the
+  earlier RTL, runs 41 and 44). Taking 10,700 cells out removed only 12% of the overflow. Over
   the partitions only M7 is free, and it runs north-south, so every
   east-west wire (the lanes' 173-bit broadcasts to both pair sites and the
   links' requests) must pass the 12 um channels on M2, M4 and M6. A
@@ -93,37 +104,49 @@ so far, with the commit and the run that made it. Runs are listed in
   and E1 clock gates sit near the root, so their enables lose the tree's
   latency, and hold repair stops at its buffer limit (RSZ-0060). The
   core_clk registers spread over 533 to 773 ps at SS.
-- Engine sign-off: run 45 judged the detailed-routed database of the
-  earlier RTL and was stopped by the kernel's out-of-memory killer after 14
-  checks, beside the partition's clean rebuild. Parasitics, corners and
-  power passed there; setup is -1.021 ns and hold -0.347 ns on its
-  extracted routes, with 3,275 pins over the slew limit. A second part
-  (`--only`) finished the RTL check (294 registers still differ there,
-  before the packed arrays) and was stopped for memory in routing and LVS.
-  Clocks, sdc, constrained, exceptions, routing, lvs, levels, goals, ir, drc
-  and record have not been judged on a detailed-routed engine, and the
-  command has not judged the size set's engine at all.
-- Own checks on run 42's engine: the scan flush passes through all 20
-  chains (38,585 flops), the SLVT share and the four-state check pass, and
-  the IR sum and flat timing fail for want of the engine's IR figures and
-  SPEF.
-- Gate-level simulation of the engine fails from seeds 2 and 3 and from all
-  ones on the partition's `normal_outside_exclusive` assertion, which is
-  evaluated on register values that no reset has yet set (all 12 runs pass
-  from seed 1).
+- Engine sign-off: run 54 judged the size set's routed database with every
+  check but routing, lvs, drc and the mutants. Size, grid, gatesim, ir,
+  electrical and slack failed (all listed in `signoff/pending`), eleven
+  checks passed, and clocks, sdc, constrained, exceptions, levels and goals
+  had not reported when the machine was replaced; its reports were lost
+  with it. Routing, lvs, drc, levels, goals and record have never been
+  judged on a routed engine.
+- Engine grid: with the regfiles' grid halo at 1.0 um, 171 cells in the
+  first row above each regfile had no rail (run 53), and at 0.50 um one
+  rail below a regfile had no via (run 56). At 0.27 um (`97b88ae`) the
+  sign-off grid check passes on the grid-stage database, through a copy of
+  the configuration; no placed or routed engine has been built with it.
+- Engine gate-level runs: the partition's assertions, judged as RTL in the
+  engine's runs, read registers that no reset had set, and stopped all 24
+  runs (run 54). With the assertions started after four cycles of their
+  reset (`acea630`), 24 of 24 pass on the synthesised netlist through a copy
+  of the configuration; the final netlist has not been simulated with it.
+- Engine clock tree on early views: the partition's views written before
+  its clock tree give its clk pin 1,248 fF, and the engine's tree built on
+  them was 7.8 ns deep (run 56). The tree stage now stops on such a view;
+  `make engine-place` still uses the placed views.
+- Own checks on the size set's routed database (run 53): the engine
+  floorplan check fails on signal wires in the keep-outs; the others had
+  not finished when the machine was replaced. On run 42's engine the scan
+  flush passed through all 20 chains (38,585 flops), the SLVT share and the
+  four-state check passed, and the IR sum and flat timing failed for want
+  of the engine's IR figures and SPEF.
 - The workload run gives 3.588 at seed 4 (3.667 at the default seed),
   below the 3.6 goal, and the uniform random run 3.265 to 3.364. AGE ops
   stall most lanes while their partition drains, because the window halves
   fill with ops for the held partition.
-- The routed partition was built from the synthesis before the carry
-  registers became packed arrays; the second ECO round renames its 428
-  carry registers to the new synthesis names. A rebuild from the current
-  RTL (run 40) reached the detailed route with no violation at -43.3 ps,
-  and its ECO rounds are running; until they end, `make` builds a partition
-  that has not been signed off. `make signoff` has not been run from a
-  clean checkout.
+- The signed-off partition database (run 35) was built from the synthesis
+  before the carry registers became packed arrays; its second ECO round
+  renames its 428 carry registers to the new synthesis names. The clean
+  rebuild of run 55 is given in the table. `make signoff` has not been run
+  from a clean checkout to its end, because the engine cannot be routed.
 - Two engine mutants survive, argued equivalent without a proof run, and
-  four in the partition.
+  four in the partition. A second draw of the engine's mutants (`--seed 2`)
+  left seven: a bank-address bit of `rse_way_store`, the way register of
+  forwarding-buffer entry 22, a pointer reset in `rse_insert_site`, a
+  decision of `rse_maint_ctrl`, `victim_expected` and the inverted
+  `clearing` in `rse_insert_engine`, and the partition's `pipeline_empty`.
+  No test has been written for them.
 - The engine's synthesised netlist of run 42 was 32.57% SLVT (28% allowed);
   its final netlist was 24.92%, because the clock tree and hold repair add
   LVT buffers. The size set's netlists have not been measured.
@@ -136,9 +159,9 @@ so far, with the commit and the run that made it. Runs are listed in
   register toggles.
 - Lanes 2 and 3 are not yet hashed in the south channel, as the floorplan
   document plans.
-- The engine's assertions use the reset pins, and the partition's
-  assertions fail from an all-ones start in the engine's gate-level runs,
-  which judge the partition as RTL.
+- The engine's assertions use the reset pins; the partition has no reset
+  pin of its own beyond the engine's synchronised reset, so its assertions
+  count four cycles of that reset before they start.
 - The four-state check runs Icarus on the design as elaborated by Yosys,
   because Icarus cannot elaborate several of the RTL's constructs directly.
 - The clock-slew script is not part of `make signoff`, because the SDCs
@@ -172,7 +195,7 @@ levels, and ends with a line
 | `make partition-views` | the partition's abstract and one timing view a corner |
 | `make partition-cts`, `partition-groute`, `partition-route`, `partition-eco` to `partition-eco4`, `partition-final` | clock tree, global route with repair, detailed route, the four ECO rounds on the routed database, and fill, DEF, GDS, netlist and SPEF |
 | `make engine-place` | the engine's synthesis, floorplan, grid, scan swap, placement and stitching, in `build/engine/` |
-| `make engine-cts`, `engine-groute`, `engine-route`, `engine-final` | the engine's clock tree, routing and finishing on the partition's views (`PARTITION_VIEW_STAGE=final` for the routed ones) |
+| `make engine-cts`, `engine-groute`, `engine-route`, `engine-final` | the engine's clock tree, routing and finishing on the partition's views; the tree stage needs views written from the partition's clock tree or later (`PARTITION_VIEW_STAGE=cts`, or `final` for the routed ones) |
 | `make signoff` | both levels to GDS, `signoff run` on each, then `scripts/signoff_checks.sh` (floorplan, scan flush, SLVT share, four-state, IR sum, flat timing) |
 | `make flat-timing`, `make coverage` | flat timing over both levels in sta; the sign-off command's coverage check |
 | `make partition-early`, `make engine-early` | `signoff run --early` on each level |
