@@ -85,11 +85,11 @@ so far, with the commit and the run that made it. Runs are listed in
 
 ## Open items
 
-- Engine routing: the global route overflows by 505,462 gcells after the
-  size set (run 51), against 575,209 before it (run 39), and two
-  detailed-routing passes left 486,101 violations (run 52; 611,006 on the
-  earlier RTL, runs 41 and 44). Taking 10,700 cells out removed only 12% of the overflow. Over
-  the partitions only M7 is free, and it runs north-south, so every
+- Engine routing: the global route overflows by 494,688 gcells on the
+  current flow (run 57) and by 505,462 in run 51, against 575,209 before
+  the size set (run 39), and two detailed-routing passes left 486,101
+  violations (run 52; 611,006 on the earlier RTL, runs 41 and 44). Taking
+  10,700 cells out removed only 12% of the overflow. Over the partitions only M7 is free, and it runs north-south, so every
   east-west wire (the lanes' 173-bit broadcasts to both pair sites and the
   links' requests) must pass the 12 um channels on M2, M4 and M6. A
   routable engine needs fewer east-west wires, for example lanes hashed and
@@ -99,8 +99,10 @@ so far, with the commit and the run that made it. Runs are listed in
   (`ab484d1`). A set with one issue pool a lane reached 47,723 but placed
   at -472.0 ps, because its bus select waits for the heads' free flags in
   the same cycle (run 46, not committed).
-- Engine timing: the placed engine is at -17.7 ps (run 48), but after the
-  clock tree setup is -383.0 ps and hold -203.1 ps (run 50). The lanes' E0
+- Engine timing: the placed engine is at -17.7 ps on run 35's views (run
+  48) and -193.0 ps on the clock-tree views of run 55 (run 57). After the
+  tree setup is -316.2 ps and hold -188.6 ps (run 57; -383.0 ps and
+  -203.1 ps in run 50). The lanes' E0
   and E1 clock gates sit near the root, so their enables lose the tree's
   latency, and hold repair stops at its buffer limit (RSZ-0060). The
   core_clk registers spread over 533 to 773 ps at SS.
@@ -149,7 +151,10 @@ so far, with the commit and the run that made it. Runs are listed in
   No test has been written for them.
 - The engine's synthesised netlist of run 42 was 32.57% SLVT (28% allowed);
   its final netlist was 24.92%, because the clock tree and hold repair add
-  LVT buffers. The size set's netlists have not been measured.
+  LVT buffers. The size set's synthesised netlists are over the limit:
+  engine 39.94% and partition 30.27% (whole 32.95%, `scripts/slvt_share.py`
+  on the netlists of runs 57 and 55); no final netlist of the size set has
+  been measured.
 - `rse_hash` keeps a two-stage option that no instance uses. Removing it
   changed the synthesised netlist through ABC's choices, so it stays until
   the engine is synthesised again.
