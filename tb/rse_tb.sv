@@ -3520,6 +3520,249 @@ module rse_tb;
       wait_idle(20000);
     endtask
 
+    // Four keys share every row index, one for each way, at rows 0 and 1
+    // and at the rows that differ from them in one bit of the bank address.
+    // Each group fills its four ways exactly, so two of these rows that meet
+    // at one bank word leave a way taken too many and drop a victim.
+    task automatic address_rows();
+      int          level [4][$];
+      int          all [$];
+      int          rows [$];
+      logic [33:0] target;
+
+      rows = '{0, 1};
+      for (int bit_index = 1; bit_index < 8; bit_index++) begin
+        rows.push_back(1 << bit_index);
+        rows.push_back((1 << bit_index) + 1);
+      end
+      fresh_table();
+      for (int p = 0; p < 4; p++) begin
+        foreach (rows[k]) begin
+          target = hash_target(p, rows[k], rows[k], rows[k], rows[k]);
+          for (int w = 0; w < 4; w++) begin
+            level[w].push_back(model.add_source(model.solve_key(target, '1), k % 4));
+          end
+        end
+      end
+      for (int w = 0; w < 4; w++) begin
+        warm_up(level[w], 3);
+        wait_idle(20000);
+        foreach (level[w][i]) begin
+          all.push_back(level[w][i]);
+        end
+      end
+      foreach (all[i]) begin
+        queue_expect(model.sources[all[i]].owner, all[i], 1 + rng_below(8), 1, 0);
+      end
+      wait_drained(20000);
+      wait_idle(20000);
+    endtask
+
+    // Each insert evicts way 1, because its way 0 row ends in binary 01,
+    // and the source held there is looked up from the same lane a few
+    // cycles after the miss that queues the insert. At one of the gaps the
+    // lookup reaches the partition together with mnt_valid. It must be
+    // answered before the insert reads the row, so the victim keeps its
+    // update wherever it lands.
+    localparam int VICTIM_GAP_FIRST = 20;
+    localparam int VICTIM_GAP_LAST  = 32;
+
+    task automatic victim_in_flight();
+      int          level [4][$];
+      int          fresh [$];
+      int          index [4];
+      int          rows [4];
+      bit          taken [4][4][256];
+      logic [33:0] target;
+
+      fresh_table();
+      for (int p = 0; p < 4; p++) begin
+        for (int w = 0; w < 4; w++) begin
+          for (int r = 0; r < 256; r++) begin
+            taken[p][w][r] = 0;
+          end
+        end
+        for (int gap = VICTIM_GAP_FIRST; gap <= VICTIM_GAP_LAST; gap++) begin
+          // Holders of ways 0 to 3, and a fifth key on all their rows
+          for (int w = 0; w < 4; w++) begin
+            do begin
+              index[w] = (w == 0) ? 4 * rng_below(64) + 1 : rng_below(256);
+            end while (taken[p][w][index[w]]);
+            taken[p][w][index[w]] = 1;
+          end
+          for (int w = 0; w < 4; w++) begin
+            for (int v = 0; v < 4; v++) begin
+              if (v <= w) begin
+                rows[v] = index[v];
+              end else begin
+                do begin
+                  rows[v] = rng_below(256);
+                end while (taken[p][v][rows[v]]);
+                taken[p][v][rows[v]] = 1;
+              end
+            end
+            target = hash_target(p, rows[0], rows[1], rows[2], rows[3]);
+            level[w].push_back(model.add_source(model.solve_key(target, '1), 0));
+          end
+          target = hash_target(p, index[0], index[1], index[2], index[3]);
+          fresh.push_back(model.add_source(model.solve_key(target, '1), 0));
+        end
+      end
+      for (int w = 0; w < 4; w++) begin
+        warm_up(level[w], 3);
+        wait_idle(20000);
+      end
+
+      // One insert at each gap
+      foreach (fresh[i]) begin
+        queue_expect(0, fresh[i], 1, 0, 1);
+        cycles(VICTIM_GAP_FIRST + i % (VICTIM_GAP_LAST - VICTIM_GAP_FIRST + 1));
+        queue_lookup(0, level[1][i], 16);
+        wait_drained(20000);
+        wait_idle(20000);
+      end
+
+      // Every source once more
+      for (int w = 0; w < 4; w++) begin
+        foreach (level[w][i]) begin
+          queue_expect(i % 4, level[w][i], 1 + rng_below(8), 1, 0);
+        end
+      end
+      foreach (fresh[i]) begin
+        queue_expect(i % 4, fresh[i], 1 + rng_below(8), 1, 0);
+      end
+      wait_drained(20000);
+      wait_idle(20000);
+    endtask
+
+    // AGE ops fall due while a kick chain holds the insert engine, and a
+    // seed commit follows before the chain ends. The pending ops must not
+    // start in the clear, although row 0 of every partition holds an aged
+    // entry, so AGED_COUNT stays as it was before the commit. MAX_KICKS is
+    // raised to 7 so that the chain outlasts the register writes.
+    task automatic age_in_clear();
+      int          aged [$];
+      int          colliding [$];
+      int          sids [$];
+      int          part;
+      logic [33:0] target;
+      logic [31:0] aged_before;
+      bit          free;
+
+      fresh_table();
+      reg_write(ADDR_MAX_KICKS, 32'd7);
+      reg_write(ADDR_AGE_LIMIT, 32'd8);
+      for (int p = 0; p < 4; p++) begin
+        aged.push_back(add_placed(p, 0, p));
+      end
+      warm_up(aged, 3);
+      wait_idle(20000);
+
+      // Chain keys on rows away from row 0, fresh after the tick step
+      part = rng_below(4);
+      free = 0;
+      while (!free) begin
+        target = hash_target(part, 1 + rng_below(255), 1 + rng_below(255), 1 + rng_below(255),
+                             1 + rng_below(255));
+        free = 1;
+        for (int w = 0; w < 4; w++) begin
+          if (model.slot[part][w][target[2 + 8 * w +: 8]] >= 0) begin
+            free = 0;
+          end
+        end
+      end
+      for (int i = 0; i < 5; i++) begin
+        colliding.push_back(model.add_source(model.solve_key(target, '1), 0));
+      end
+      set_tick(tick_value + 20);
+      for (int i = 0; i < 4; i++) begin
+        sids.push_back(colliding[i]);
+      end
+      warm_up(sids, 3);
+      wait_idle(20000);
+      reg_read(ADDR_AGED_COUNT, aged_before);
+
+      // Commit while the chain runs
+      queue_expect(0, colliding[4], 1, 0, 1);
+      wait_drained(20000);
+      reg_write(ADDR_CTRL, 32'h0);
+      reg_write(ADDR_AGE_INTERVAL, 32'd1);
+      reg_write(ADDR_CTRL, 32'h2);
+      reg_write(ADDR_AGE_INTERVAL, 32'd0);
+      wait_idle(20000);
+      reg_expect(ADDR_AGED_COUNT, aged_before, "AGE ops pending at a seed commit");
+      reg_write(ADDR_MAX_KICKS, 32'd4);
+      reg_write(ADDR_AGE_LIMIT, 32'd4096);
+      reg_write(ADDR_CTRL, 32'h1);
+    endtask
+
+    // Round robin at a pair site: after a miss of partition 3, the site
+    // opens a miss of partition 1 first when both wait, and a victim of
+    // partition 3 in between takes no turn. Partition 1's miss register is
+    // then free first, so of two streams of new sources started together
+    // on lanes 1 and 3, partition 1 queues one first.
+    task automatic miss_turns();
+      int          colliding [$];
+      int          sids [$];
+      int          lower [$];
+      int          upper [$];
+      int          first_lower;
+      int          first_upper;
+      logic [33:0] target;
+      bit          free;
+
+      fresh_table();
+
+      // Last miss and a kick chain in partition 3
+      free = 0;
+      while (!free) begin
+        target = hash_target(3, rng_below(256), rng_below(256), rng_below(256), rng_below(256));
+        free = 1;
+        for (int w = 0; w < 4; w++) begin
+          if (model.slot[3][w][target[2 + 8 * w +: 8]] >= 0) begin
+            free = 0;
+          end
+        end
+      end
+      for (int i = 0; i < 5; i++) begin
+        colliding.push_back(model.add_source(model.solve_key(target, '1), 0));
+      end
+      for (int i = 0; i < 4; i++) begin
+        sids.push_back(colliding[i]);
+      end
+      warm_up(sids, 3);
+      wait_idle(20000);
+      queue_expect(0, colliding[4], 1, 0, 1);
+      wait_drained(20000);
+      wait_idle(20000);
+
+      // Two streams of new sources
+      for (int i = 0; i < 24; i++) begin
+        lower.push_back(add_in_part(1, 1));
+        upper.push_back(add_in_part(3, 3));
+      end
+      foreach (lower[i]) begin
+        queue_expect(1, lower[i], 1, 0, -1);
+        queue_expect(3, upper[i], 1, 0, -1);
+      end
+      wait_drained(20000);
+      wait_idle(20000);
+      first_lower = -1;
+      first_upper = -1;
+      for (int i = lower.size() - 1; i >= 1; i--) begin
+        if (model.sources[lower[i]].state != ABSENT) begin
+          first_lower = i;
+        end
+        if (model.sources[upper[i]].state != ABSENT) begin
+          first_upper = i;
+        end
+      end
+      if (first_lower < 0 || first_upper < 0 || first_lower >= first_upper) begin
+        fail($sformatf("miss turns: second queued miss at place %0d in partition 1 and %0d in partition 3",
+                       first_lower, first_upper));
+      end
+    endtask
+
     task automatic run_corners();
       bring_up(1);
       reg_write(ADDR_AGE_INTERVAL, 32'd0);
@@ -3539,6 +3782,13 @@ module rse_tb;
       check_counters("kick chains beside misses");
       way_mix();
       check_counters("way mix");
+      address_rows();
+      check_counters("address rows");
+      victim_in_flight();
+      check_counters("victims in flight");
+      age_in_clear();
+      miss_turns();
+      check_counters("miss turns");
       for (int p = 0; p < 4; p++) begin
         fresh_table();
         held_insert(p, 20);
