@@ -144,11 +144,17 @@ so far, with the commit and the run that made it. Runs are listed in
   from a clean checkout to its end, because the engine cannot be routed.
 - Two engine mutants survive, argued equivalent without a proof run, and
   four in the partition. A second draw of the engine's mutants (`--seed 2`)
-  left seven: a bank-address bit of `rse_way_store`, the way register of
-  forwarding-buffer entry 22, a pointer reset in `rse_insert_site`, a
-  decision of `rse_maint_ctrl`, `victim_expected` and the inverted
-  `clearing` in `rse_insert_engine`, and the partition's `pipeline_empty`.
-  No test has been written for them.
+  left seven. Four checks in the corners run now catch four of them (a
+  bank-address bit of `rse_way_store`, a pointer reset in
+  `rse_insert_site`, the partition's `pipeline_empty` and the inverted
+  `clearing` in `rse_insert_engine`, each seen to fail its mutant's run).
+  Three are argued, without a proof run, to change no output: the way
+  register of forwarding-buffer entry 22 (the credit guard keeps the buffer
+  at about 20 entries or fewer, and a probe of the corners run and of
+  floods at 25% to 100% load saw at most 19), a `state == READY` term in
+  `rse_maint_ctrl`'s decision (INSERT_A and AGE reach P2 only in READY),
+  and `victim_expected` in `rse_insert_engine`'s chain end (the victim is
+  done by three cycles after its beat, before `mnt_ready` can fall).
 - The engine's synthesised netlist of run 42 was 32.57% SLVT (28% allowed);
   its final netlist was 24.92%, because the clock tree and hold repair add
   LVT buffers. The size set's synthesised netlists are over the limit:
