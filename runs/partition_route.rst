@@ -508,14 +508,28 @@ Hold WNS, clock tree        -39.0 ps          n/a
 Setup WNS, global route     -13.3 ps          -13.3 ps
 Hold WNS, global route      -1.0 ps           -0.97 ps
 Global-route overflow       0                 0
+Routing violations          0                 0
+Setup WNS, routed           -43.3 ps          -43.3 ps
+Setup TNS, routed           -2.3 ns           -2.3 ns
+Hold WNS, routed            -10.9 ps          -10.9 ps
 Cell and macro area         15,224 um2        15,224 um2
 ==========================  ================  ================
 
-The figures repeat run 40's, as a rebuild at a fixed thread count should.
-The detailed route (64 passes allowed) left 20,004 violations after its
-first pass, 116 after its sixth and 9 from its seventh on, each later pass
-taking over ten minutes on the same stubborn tiles, as in run 12. The ECO
-rounds, the final stage and the sign-off run had not started when the
-session's work was landed, so this section gives no figure after the global
-route. The views of the engine's run 57 were written from this run's
-clock-tree database.
+The figures repeat run 40's, as a rebuild of the same inputs should. The
+detailed route left 20,004 violations after its first pass, 116 after its
+sixth and 9 from its seventh, and ended with none after 3 h 11 min on 8
+threads (peak 20.7 GB), most of it on the same stubborn tiles as in run 12:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 21:51:35, elapsed time = 03:10:48, memory = 17597.11 (MB), peak = 20743.59 (MB)
+   route: detailed route, extracted
+   worst slack max -43.28
+   tns max -2344.97
+   worst slack min -10.85
+
+The first ECO round was running when the session's work was landed, so
+this section gives no figure after the detailed route, and the clean
+rebuild has no final database or sign-off verdict yet. The views of the
+engine's run 57 were written from this run's clock-tree database.

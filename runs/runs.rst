@@ -68,6 +68,7 @@ detailed route. Run 7 stopped after three detailed-routing passes.
 55   f4bb6d6    partition  placed          +0.01      0          -11.6      n/a        n/a       n/a         partition_route.rst
 55   f4bb6d6    partition  clock tree      -15.0      -17.9      -39.0      n/a        n/a       n/a         partition_route.rst
 55   f4bb6d6    partition  global route    -13.3      -31.4      -1.0       0          n/a       15,224      partition_route.rst
+55   f4bb6d6    partition  detailed route  -43.3      -2,345     -10.9      0          0         15,224      partition_route.rst
 56   f4bb6d6    engine     placed          -93.1      -5,980     -92.6      n/a        n/a       n/a         engine_route.rst
 56   f4bb6d6    engine     clock tree      -2,341.6   -2351605   -2,979.4   n/a        n/a       n/a         engine_route.rst
 57   59fe5c4    engine     placed          -193.0     -194.5     -1.0       n/a        n/a       n/a         engine_route.rst

@@ -60,7 +60,7 @@ so far, with the commit and the run that made it. Runs are listed in
 | Hold at FF, partition, routed | >= 0 | +2.3 ps (sign-off) | `0fea6cb`, run 35 |
 | Partition clocks | port registers within 50 ps of the mean at SS, clock slew 60 ps at TT | port registers 31.7 ps; clock-pin slew 48.9 ps at worst (sign-off) | `0fea6cb`, run 35 |
 | Core clock at SS, partition, global route | 1.0 GHz | -4.2 ps, hold +9.5 ps | `94c3b9c`, run 11 |
-| Partition from a clean checkout | SIGNOFF PASS | placed +0.01 ps (hold -11.6 ps), clock tree -15.0 ps (hold -39.0 ps), global route -13.3 ps (hold -1.0 ps); the detailed route was at 9 violations in its seventh pass, and the ECO rounds, the final stage and the sign-off run had not started | `f4bb6d6`, run 55 |
+| Partition from a clean checkout | SIGNOFF PASS | placed +0.01 ps (hold -11.6 ps), clock tree -15.0 ps (hold -39.0 ps), global route -13.3 ps (hold -1.0 ps), detailed route with no violation at -43.3 ps (hold -10.9 ps); the ECO rounds were running, and no final database or sign-off verdict came from it | `f4bb6d6`, run 55 |
 | Core clock at SS, engine placed | 1.0 GHz, WNS >= -50 ps at placement | -17.7 ps, TNS -27.1 ps, hold +0.02 ps on the views of run 35, from `desc2_valid` to lane 2's `desc_ready` (-337.8 ps before the size set, run 37); -193.0 ps on the clock-tree views of the clean partition rebuild | `ab484d1`, run 48; `59fe5c4`, run 57 |
 | Engine clock tree | setup and hold met after the tree | core_clk registers 586 to 812 ps at SS, partitions' registers 41 to 43 ps after their mean; setup -316.2 ps, hold -188.6 ps after repair stopped at its buffer limit (run 57); run 50: 533 to 773 ps, -383.0 ps at the lanes' clock-gate enables, hold -203.1 ps | `59fe5c4`, run 57; `ab484d1`, run 50 |
 | Engine global route | no overflow | 494,688 gcell overflow with the clock nets (M2 74.8%, M3 77.3% used), setup -944.2 ps (run 57); 505,462 in run 51, 575,209 before the size set (run 39) | `59fe5c4`, run 57; `ab484d1`, run 51 |
@@ -71,7 +71,7 @@ so far, with the commit and the run that made it. Runs are listed in
 | Class latency, one-source flood | <= 16 cycles | 16 cycles worst over four floods with a tick change every 16 cycles | `ab484d1`, `+test=same_source` |
 | Decay of a score looked up every tick | 50% after one half-life | 51.0% after 1,024 ticks at half-life 1,024 | `ab484d1`, `+test=decay` |
 | Line and branch coverage | 90% each | engine bench 99.0% lines (1,422 of 1,436), 98.3% branches; partition 98.2% and 96.2% | `ab484d1` (engine, `signoff run --only coverage`), `0fea6cb` (partition, run 35) |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 90% (27 of 30) and 95% (19 of 20); engine 93.3% (28 of 30) and 100% (20 of 20, one more proved equivalent by the command), its two survivors argued equivalent (runs/engine_route.rst, section 11); a second draw (`--seed 2`) 86.7% (26 of 30) and 85% (17 of 20) | `ab484d1`, `signoff run --only mutants`; partition again at `acea630` with the same figures |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 90% (27 of 30) and 95% (19 of 20); engine 93.3% (28 of 30) and 100% (20 of 20, one more proved equivalent by the command), its two survivors argued equivalent (runs/engine_route.rst, section 11); a second draw (`--seed 2`) 93.3% (28 of 30) and 95% (19 of 20) with the corners run's new checks, 86.7% and 85% before them | `ab484d1`, `signoff run --only mutants`; partition again at `acea630` with the same figures; `--seed 2` at `2af07ad` |
 | Partition size | 22,000 cells planned, 44,000 limit | 39,238 synthesised from the current RTL (FB_DEPTH 24); 35,859 in the routed database without buffers and ties | `0fea6cb`, run 35 |
 | Engine size | 32,000 cells planned, 48,000 at synthesis | 55,112 by the sign-off count, buffers and ties aside (60,212 in the synthesis report); 65,016 before the size set | `ab484d1`, `signoff run --only size` |
 | SRAMs | 51 | 51 (48 in the partitions, 3 in the engine) | `213a615` |
@@ -144,7 +144,8 @@ so far, with the commit and the run that made it. Runs are listed in
   from a clean checkout to its end, because the engine cannot be routed.
 - Two engine mutants survive, argued equivalent without a proof run, and
   four in the partition. A second draw of the engine's mutants (`--seed 2`)
-  left seven. Four checks in the corners run now catch four of them (a
+  left seven. Four checks in the corners run now catch four of them
+  (`signoff run --only mutants --seed 2` at `2af07ad`: 28 of 30, 19 of 20) (a
   bank-address bit of `rse_way_store`, a pointer reset in
   `rse_insert_site`, the partition's `pipeline_empty` and the inverted
   `clearing` in `rse_insert_engine`, each seen to fail its mutant's run).
