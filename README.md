@@ -200,6 +200,8 @@ placement with its floorplan check, the early sign-off run at both levels,
 the self-test of the project's own checks and the mutant check at both
 levels, and ends with a line
 `ci: N passed, N failed`.
+On a fresh clone of `2af07ad`, with an empty HOME and `THREADS=6`,
+`.ci/run` ended with `ci: 13 passed, 0 failed` after about 55 minutes.
 
 | Target | Result |
 |---|---|
