@@ -529,7 +529,17 @@ threads (peak 20.7 GB), most of it on the same stubborn tiles as in run 12:
    tns max -2344.97
    worst slack min -10.85
 
-The first ECO round was running when the session's work was landed, so
-this section gives no figure after the detailed route, and the clean
-rebuild has no final database or sign-off verdict yet. The views of the
+The first ECO round added or resized 411 cells and routed 837 nets again.
+Its detailed route stopped on a pin without access point after its second
+pass (572 violations), as in run 49, and the round's retry cleared the
+wires of the nets near that pin:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_miss_unit/g_filter\[6\].key_q\[66\]$_DFF_P_/SI does not have access point
+   eco: 78 nets near u_miss_unit/g_filter\[6\].key_q\[66\]$_DFF_P_/SI lose their wires
+
+The retry was still routing when the session's work was landed, so this
+section gives no figure after the detailed route, and the clean rebuild has
+no final database or sign-off verdict yet. The views of the
 engine's run 57 were written from this run's clock-tree database.
