@@ -543,3 +543,47 @@ The retry was still routing when the session's work was landed, so this
 section gives no figure after the detailed route, and the clean rebuild has
 no final database or sign-off verdict yet. The views of the
 engine's run 57 were written from this run's clock-tree database.
+
+15 Rebuild at the current RTL
+=============================
+
+The machine was replaced again between sessions, with every build. The
+partition was built from a clean checkout of ``7685b21`` with ``make
+THREADS=8 signoff-partition`` (run 58). Its synthesised netlist is no
+longer run 55's, because ``acea630`` changed the partition's assertion
+start, and the synthesis report gives 38,855 cells.
+
+==========================  ================  ================
+Figure                      Run 58            Run 55
+==========================  ================  ================
+Setup WNS, placed           -0.15 ps          +0.01 ps
+Hold WNS, placed            -13.4 ps          -11.6 ps
+Setup WNS, clock tree       -2.6 ps           -15.0 ps
+Hold WNS, clock tree        -27.0 ps          -39.0 ps
+Setup WNS, global route     -0.91 ps          -13.3 ps
+Hold WNS, global route      +0.07 ps          -1.0 ps
+Global-route overflow       0                 0
+Routing violations          0                 0
+Setup WNS, routed           -44.4 ps          -43.3 ps
+Setup TNS, routed           -3.7 ns           -2.3 ns
+Hold WNS, routed            +0.61 ps          -10.9 ps
+Detailed route, 8 threads   1 h 38 min        3 h 11 min
+==========================  ================  ================
+
+The detailed route went from 18,516 violations after its first pass to 196
+after its fourth and 19 after its sixth, and the stubborn-tiles pass cleared
+them:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 10:27:00, elapsed time = 01:37:49, memory = 17666.96 (MB), peak = 21047.23 (MB)
+   worst slack max -44.37
+   tns max -3725.98
+   worst slack min 0.61
+
+As in runs 40 and 55, setup is about 43 ps worse on extracted parasitics
+than on the global route's estimate. The worst path runs from the P0 data
+register through the forwarding buffer's match logic to a score bank's
+write data (1,293 ps arrival against 1,249 ps required), and the ECO rounds
+that follow are there to repair such paths.

@@ -74,6 +74,13 @@ detailed route. Run 7 stopped after three detailed-routing passes.
 57   59fe5c4    engine     placed          -193.0     -194.5     -1.0       n/a        n/a       n/a         engine_route.rst
 57   59fe5c4    engine     clock tree      -316.2     -23,019    -188.6     n/a        n/a       n/a         engine_route.rst
 57   59fe5c4    engine     global route    -944.2     -928,711   -346.4     494,688    n/a       121,607     engine_route.rst
+58   7685b21    partition  placed          -0.15      -0.15      -13.4      n/a        n/a       14,479      partition_route.rst
+58   7685b21    partition  clock tree      -2.6       -4.4       -27.0      n/a        n/a       15,081      partition_route.rst
+58   7685b21    partition  global route    -0.91      -1.9       +0.07      0          n/a       15,168      partition_route.rst
+58   7685b21    partition  detailed route  -44.4      -3,726     +0.61      0          0         15,168      partition_route.rst
+59   7685b21    engine     placed          -207.1     -207.1     +0.03      n/a        n/a       118,693     engine_route.rst
+59   7685b21    engine     clock tree      -322.2     -20,297    -197.9     n/a        n/a       120,069     engine_route.rst
+59   7685b21    engine     global route    -1,009.7   -1154060   -456.2     488,764    n/a       120,069     engine_route.rst
 ===  =========  =========  ==============  =========  =========  =========  =========  ========  ==========  ===========================
 
 Run 4 stopped in global placement (GPL-0301, 116% utilisation of the channel
@@ -145,3 +152,8 @@ clock tree is 7.8 ns deep for want of the partition's tree, and it was
 stopped in its global route.
 Run 57 is the engine from ``59fe5c4`` on views written from run 55's
 clock-tree database, through its global route.
+Run 58 is the partition built again from a clean checkout of ``7685b21``
+on a new machine (``make THREADS=8 signoff-partition``), whose synthesised
+netlist differs from run 55's by the assertions' reset count of
+``acea630``. Run 59 is the engine of ``7685b21`` on views written from run
+58's clock-tree database, one corner per session.

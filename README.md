@@ -34,8 +34,10 @@ after four ECO rounds on its routed database the sign-off command passes it
 (run 35): SIGNOFF PASS for the partition, with setup +3.6 ps at SS, hold
 +2.3 ps at FF and the worst clock pin at 48.9 ps at TT. That database comes
 from an earlier synthesis with renamed registers and from scripted ECO
-rounds. The partition is being built again from a clean checkout with
-`make signoff-partition` (run 55), whose state is given in the table.
+rounds. The partition is being built again from a clean checkout of
+`7685b21` with `make signoff-partition` (run 58, on a new machine after
+run 55's builds were lost with the old one), whose state is given in the
+table.
 
 The engine was cut from 65,016 to 55,112 cells by the sign-off count
 (48,000 allowed) with its cycle behaviour kept, apart from 24 reorder tags
@@ -60,7 +62,7 @@ so far, with the commit and the run that made it. Runs are listed in
 | Hold at FF, partition, routed | >= 0 | +2.3 ps (sign-off) | `0fea6cb`, run 35 |
 | Partition clocks | port registers within 50 ps of the mean at SS, clock slew 60 ps at TT | port registers 31.7 ps; clock-pin slew 48.9 ps at worst (sign-off) | `0fea6cb`, run 35 |
 | Core clock at SS, partition, global route | 1.0 GHz | -4.2 ps, hold +9.5 ps | `94c3b9c`, run 11 |
-| Partition from a clean checkout | SIGNOFF PASS | placed +0.01 ps (hold -11.6 ps), clock tree -15.0 ps (hold -39.0 ps), global route -13.3 ps (hold -1.0 ps), detailed route with no violation at -43.3 ps (hold -10.9 ps); the ECO rounds were running, and no final database or sign-off verdict came from it | `f4bb6d6`, run 55 |
+| Partition from a clean checkout | SIGNOFF PASS | placed -0.15 ps (hold -13.4 ps), clock tree -2.6 ps (hold -27.0 ps), global route -0.91 ps (hold +0.07 ps), detailed route with no violation at -44.4 ps (hold +0.61 ps); the ECO rounds are running, and no final database or sign-off verdict has come from it yet | `7685b21`, run 58 |
 | Core clock at SS, engine placed | 1.0 GHz, WNS >= -50 ps at placement | -17.7 ps, TNS -27.1 ps, hold +0.02 ps on the views of run 35, from `desc2_valid` to lane 2's `desc_ready` (-337.8 ps before the size set, run 37); -193.0 ps on the clock-tree views of the clean partition rebuild | `ab484d1`, run 48; `59fe5c4`, run 57 |
 | Engine clock tree | setup and hold met after the tree | core_clk registers 586 to 812 ps at SS, partitions' registers 41 to 43 ps after their mean; setup -316.2 ps, hold -188.6 ps after repair stopped at its buffer limit (run 57); run 50: 533 to 773 ps, -383.0 ps at the lanes' clock-gate enables, hold -203.1 ps | `59fe5c4`, run 57; `ab484d1`, run 50 |
 | Engine global route | no overflow | 494,688 gcell overflow with the clock nets (M2 74.8%, M3 77.3% used), setup -944.2 ps (run 57); 505,462 in run 51, 575,209 before the size set (run 39) | `59fe5c4`, run 57; `ab484d1`, run 51 |
