@@ -233,6 +233,11 @@ lock:
 ci:
 	bash scripts/ci.sh
 
+# Equivalence checks of the mutants that the testbench leaves, outside CI
+.PHONY: formal
+formal:
+	bash formal/run.sh
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------

@@ -1,0 +1,108 @@
+// ============================================================================
+// partition_link.svh : engine side of the partition port, as assumptions
+// ============================================================================
+
+  // --------------------------------------------------------------------------
+  // Request decode
+  // --------------------------------------------------------------------------
+  wire [2:0] request_kind = req_data[194:192];
+  wire       normal_op    = req_valid && request_kind <= 3'd2;
+  wire       insert_a     = req_valid && request_kind == 3'd3;
+  wire       insert_b     = req_valid && request_kind == 3'd4;
+  wire       age_op       = req_valid && request_kind == 3'd5;
+
+  always @* assume(!scan_en);
+  always @* assume(!req_valid || request_kind <= 3'd5);
+
+  // --------------------------------------------------------------------------
+  // Core reset at least eight cycles long
+  // --------------------------------------------------------------------------
+  reg [3:0] reset_length = 4'd0;
+  reg       reset_before = 1'b0;
+
+  always @(posedge clk) begin
+    reset_before <= rst_n;
+    if (rst_n) begin
+      reset_length <= 4'd0;
+    end else if (reset_length != 4'd8) begin
+      reset_length <= reset_length + 4'd1;
+    end
+  end
+
+  always @* if (reset_length != 4'd0 && reset_length != 4'd8) assume(!rst_n);
+  always @* if (!reset_before) assume(!req_valid);
+
+  // --------------------------------------------------------------------------
+  // Credits, counted as the link counts them
+  // --------------------------------------------------------------------------
+  // A normal op at the port was sent by the link one cycle earlier, with a
+  // credit held or arriving in that cycle. The miter takes send as a free
+  // input, high where the link grants a normal op.
+  reg       send_q = 1'b0;
+  reg       credit_in = 1'b0;
+  reg [2:0] credits = 3'd0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      send_q    <= 1'b0;
+      credit_in <= 1'b0;
+      credits   <= 3'd0;
+    end else begin
+      send_q    <= send;
+      credit_in <= gold_req_credit;
+      if (gold_probe_clear_start) begin
+        credits <= 3'd0;
+      end else if (credit_in && !send) begin
+        credits <= credits + 3'd1;
+      end else if (!credit_in && send) begin
+        credits <= credits - 3'd1;
+      end
+    end
+  end
+
+  always @* if (send) assume(credits != 3'd0 || credit_in);
+  always @* if (!rst_n) assume(!send);
+  always @* assume(normal_op == send_q);
+
+  // --------------------------------------------------------------------------
+  // Exclusive op handshake
+  // --------------------------------------------------------------------------
+  localparam [1:0] OPEN = 2'd0, ASKED = 2'd1, SECOND = 2'd2, CLOSING = 2'd3;
+
+  reg [1:0] phase = OPEN;
+  reg       ready_before = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      phase        <= OPEN;
+      ready_before <= 1'b0;
+    end else begin
+      ready_before <= gold_mnt_ready;
+      case (phase)
+        OPEN:    if (mnt_valid) phase <= ASKED;
+        ASKED:   if (insert_a) phase <= SECOND;
+                 else if (age_op) phase <= CLOSING;
+        SECOND:  phase <= CLOSING;
+        CLOSING: if (!gold_mnt_ready && !ready_before) phase <= OPEN;
+      endcase
+    end
+  end
+
+  // The engine raises mnt_valid only between ops, holds it until the last
+  // beat, and sends no normal op from the cycle after it rises.
+  always @* if (!rst_n || !reset_before) assume(!mnt_valid);
+  always @* if (phase == ASKED && !insert_a && !age_op) assume(mnt_valid);
+  always @* if (phase == SECOND || phase == CLOSING) assume(!mnt_valid || insert_b);
+  always @* if (phase == CLOSING) assume(!mnt_valid);
+  always @* if (phase != OPEN || mnt_valid) assume(!send);
+
+  // Beats come only after mnt_ready was seen, INSERT_B in the cycle after
+  // INSERT_A, and nothing else
+  always @* if (insert_a || age_op) assume(phase == ASKED && ready_before);
+  always @* assume(insert_b == (phase == SECOND));
+  always @* if (phase == CLOSING) assume(!insert_a && !age_op);
+
+  // A clear is written only while the link is idle with all its credits
+  wire clear_write = cfg_valid && cfg_addr == 4'd15;
+
+  always @* if (clear_write) assume(phase == OPEN && !mnt_valid && credits == 3'd5 && !credit_in && !send && !send_q);

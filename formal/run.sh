@@ -1,0 +1,276 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh : mutant equivalence proofs and the known-bad check
+# ============================================================================
+set -euo pipefail
+
+ROOT=$(cd "$(dirname "$0")/.." && pwd)
+WORK=${FORMAL_WORK:-$ROOT/build/formal}
+LANES=${FORMAL_LANES:-2}
+MITER="python3 $ROOT/formal/miter.py"
+TRACE="python3 $ROOT/formal/trace.py"
+ENV=$ROOT/formal/env
+MUTANTS=$ROOT/formal/mutants
+
+for tool in yosys sby yosys-abc yices-smt2 python3 patch timeout; do
+  if ! command -v "$tool" > /dev/null; then
+    echo "formal: $tool is not installed"
+    exit 1
+  fi
+done
+
+rm -rf "$WORK"
+mkdir -p "$WORK"
+START=$(date +%s)
+
+# ----------------------------------------------------------------------------
+# One proof step
+# ----------------------------------------------------------------------------
+# step NAME MODE SECONDS DEPTH [miter.py arguments]
+# MODE is prove (abc pdr), induct (smtbmc yices) or search (abc bmc3).
+# Prints PASS, FAIL, TIMEOUT or ERROR, and leaves NAME.log and NAME.trace.
+step() {
+  local name=$1 mode=$2 seconds=$3 depth=$4
+  shift 4
+  local folder=$WORK/$name
+  local begin
+  begin=$(date +%s)
+
+  if ! $MITER --work "$folder" "$@" > "$WORK/$name.log" 2>&1; then
+    echo "ERROR"
+    return
+  fi
+
+  local engine options
+  case $mode in
+    prove)  options="mode prove";             engine="abc pdr" ;;
+    induct) options="mode prove\ndepth $depth"; engine="smtbmc yices" ;;
+    search) options="mode bmc\ndepth $depth";   engine="abc bmc3" ;;
+  esac
+  printf "[options]\n%b\n\n[engines]\n%s\n\n[script]\nread_rtlil miter.il\nprep -top miter\n\n[files]\nmiter.il\n" \
+    "$options" "$engine" > "$folder/check.sby"
+
+  local code=0
+  (cd "$folder" && timeout "$seconds" sby -j 1 -f check.sby >> "$WORK/$name.log" 2>&1) || code=$?
+  local status
+  status=$(cat "$folder/check/status" 2> /dev/null | cut -d' ' -f1 || true)
+  echo "$name $mode $(( $(date +%s) - begin )) s status ${status:-none} exit $code" >> "$WORK/steps.txt"
+
+  if [[ $code -eq 124 ]]; then
+    echo "TIMEOUT"
+  elif [[ $status == PASS ]]; then
+    echo "PASS"
+  elif [[ $status == FAIL ]]; then
+    local vcd
+    vcd=$(ls "$folder"/check/engine_0/trace*.vcd 2> /dev/null | head -n 1 || true)
+    if [[ -n $vcd ]]; then
+      $TRACE "$vcd" --reset-cycles "$TRACE_RESET" --show "$TRACE_SHOW" > "$WORK/$name.trace" 2>&1 || true
+    fi
+    echo "FAIL"
+  else
+    echo "ERROR"
+  fi
+}
+
+# Verdict line of one mutant, kept under its number
+record() {
+  local key=$1 label=$2 verdict=$3 reason=$4
+  printf "%-46s %-15s %s\n" "$label" "$verdict" "$reason" > "$WORK/verdict.$key"
+}
+
+elapsed() {
+  echo "$(( $(date +%s) - $1 )) s"
+}
+
+PARTITION_PORT="--reset rst_n --free send --probe clear_start=clear_start --env $ENV/partition_link.svh"
+
+# ============================================================================
+# Mutants
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# 1 and 7: forwarding buffer entries 20 and 22
+# ----------------------------------------------------------------------------
+buffer_entries() {
+  local begin result
+  begin=$(date +%s)
+  result=$(TRACE_RESET=8 TRACE_SHOW="" step buffer_depth prove 900 0 --top rse_partition $PARTITION_PORT \
+    --probe entry_valid=u_fwd_buffer.entry_valid --env "$ENV/buffer_depth.svh")
+  local reason
+  case $result in
+    PASS) reason="entry 20 never filled under the port rules, which are not proved on the engine; miter not run" ;;
+    FAIL) reason="entry 20 is filled under the port rules (trace in buffer_depth.log); miter not run" ;;
+    *)    reason="buffer depth invariant $result under the port rules; miter not run" ;;
+  esac
+  record 1 "1 fwd_buffer g_entry[22].way_q[1] inverted" UNDECIDED "$reason, $(elapsed "$begin")"
+  record 7 "7 fwd_buffer entry_drained[20] set stuck 0" UNDECIDED "$reason, $(elapsed "$begin")"
+}
+
+# ----------------------------------------------------------------------------
+# 2: maint_ctrl decide without state == READY
+# ----------------------------------------------------------------------------
+maint_decide() {
+  local begin invariant miter probes
+  begin=$(date +%s)
+  probes="--probe p2_valid=p2_valid --probe p2_kind=p2_kind --probe maint_state=u_maint_ctrl.state --probe victim_pending=u_miss_unit.victim_pending"
+  invariant=$(TRACE_RESET=8 TRACE_SHOW="" step maint_invariant prove 600 0 --top rse_partition $PARTITION_PORT $probes \
+    --env "$ENV/maint_decide.svh" --zero-start)
+  miter=$(TRACE_RESET=8 TRACE_SHOW="" step maint_miter induct 600 2 --top rse_partition $PARTITION_PORT $probes \
+    --patch "$MUTANTS/maint_ready_term.patch" --env "$ENV/maint_decide.svh" --env "$ENV/maint_operands.svh" \
+    --zero-start --strengthen --loose 'u_maint_ctrl\.op_=operands_used')
+  record 2 "2 maint_ctrl state == READY stuck 1" UNDECIDED \
+    "invariant $invariant, miter $miter, port rules not proved on the engine, $(elapsed "$begin")"
+}
+
+# ----------------------------------------------------------------------------
+# 3: insert_engine chain end without victim_expected
+# ----------------------------------------------------------------------------
+victim_expected() {
+  local begin result
+  begin=$(date +%s)
+  result=$(TRACE_RESET=8 TRACE_SHOW="core_rst_n,mnt_ready,rsp_valid_q,victim_beat_valid" step victim_unit search 300 30 \
+    --top rse_insert_engine --level engine --reset core_rst_n --reset pin_rst_n --zero-start \
+    --patch "$MUTANTS/victim_expected.patch")
+  record 3 "3 insert_engine victim_expected stuck 0" UNDECIDED \
+    "unit search $result with mnt_ready free; partition timing not modelled, $(elapsed "$begin")"
+}
+
+# ----------------------------------------------------------------------------
+# 4: event_ingress window count bit 2
+# ----------------------------------------------------------------------------
+window_bit() {
+  local begin miter grant
+  begin=$(date +%s)
+  miter=$(TRACE_RESET=8 TRACE_SHOW="" step window_miter prove 1200 0 --top rse_event_window --level engine \
+    --extra "$ROOT/formal/harness/rse_event_window.sv" --reset rst_n \
+    --patch "$MUTANTS/window_free_bit2.patch" --env "$ENV/event_grant.svh")
+  grant=$(TRACE_RESET=8 TRACE_SHOW="" step link_grant prove 300 0 --top rse_partition_link --level engine \
+    --reset rst_n --env "$ENV/link_grant.svh")
+  if [[ $miter == PASS && $grant == PASS ]]; then
+    record 4 "4 event_ingress window_avail[0] bit 2 stuck 0" PROVED "ingress and heads, grant rule proved on the link, $(elapsed "$begin")"
+  else
+    record 4 "4 event_ingress window_avail[0] bit 2 stuck 0" UNDECIDED "miter $miter, grant rule $grant, $(elapsed "$begin")"
+  fi
+}
+
+# ----------------------------------------------------------------------------
+# 5: age_timer interval of zero
+# ----------------------------------------------------------------------------
+age_interval() {
+  local begin result
+  begin=$(date +%s)
+  result=$(TRACE_RESET=8 TRACE_SHOW="" step age_interval prove 300 0 --top rse_age_timer --level engine \
+    --reset core_rst_n --patch "$MUTANTS/age_interval.patch")
+  if [[ $result == PASS ]]; then
+    record 5 "5 age_timer age_interval != 0 stuck 1" PROVED "unit alone, all inputs free, $(elapsed "$begin")"
+  else
+    record 5 "5 age_timer age_interval != 0 stuck 1" UNDECIDED "unit $result, $(elapsed "$begin")"
+  fi
+}
+
+# ----------------------------------------------------------------------------
+# 6: score_scale of score 3, bit 5
+# ----------------------------------------------------------------------------
+score_bit() {
+  local begin result
+  begin=$(date +%s)
+  result=$(TRACE_RESET=8 TRACE_SHOW="reset_n,p2_normal,p2_kind,p2_hit" step score_pipe search 300 20 \
+    --top rse_score_pipe --reset reset_n --zero-start --patch "$MUTANTS/score3_bit5.patch" \
+    --env "$ENV/score_pipe.svh")
+  if [[ $result == FAIL ]]; then
+    record 6 "6 score_scale g_scale[3] sum[31] inverted" COUNTEREXAMPLE "score pipe, see score_pipe.trace, $(elapsed "$begin")"
+  else
+    record 6 "6 score_scale g_scale[3] sum[31] inverted" UNDECIDED "search $result, $(elapsed "$begin")"
+  fi
+}
+
+# ----------------------------------------------------------------------------
+# 8: miss_unit filter entry 7 clock enable
+# ----------------------------------------------------------------------------
+filter_enable() {
+  local begin result
+  begin=$(date +%s)
+  result=$(TRACE_RESET=0 TRACE_SHOW="reset_n,miss_request,compare_key,remove_request,ins_ready" step miss_unit search 300 12 \
+    --top rse_miss_unit --reset reset_n --zero-start --warm 40 \
+    --stimulus "$ROOT/formal/stimulus/filter_seven_misses.json" \
+    --patch "$MUTANTS/filter7_enable.patch" --env "$ENV/miss_unit.svh")
+  if [[ $result == FAIL ]]; then
+    record 8 "8 miss_unit g_filter[7].u_gate.enable inverted" COUNTEREXAMPLE "miss unit after seven queued misses, see miss_unit.trace, $(elapsed "$begin")"
+  else
+    record 8 "8 miss_unit g_filter[7].u_gate.enable inverted" UNDECIDED "search $result, $(elapsed "$begin")"
+  fi
+}
+
+# ----------------------------------------------------------------------------
+# 9: partition remove request without carry_valid[6]
+# ----------------------------------------------------------------------------
+remove_request() {
+  local begin search invariant datapath beats miter probes
+  begin=$(date +%s)
+  search=$(TRACE_RESET=0 TRACE_SHOW="req_valid,req_data[194:192],send,mnt_valid,ins_ready" step remove_valid search 900 40 \
+    --top rse_partition $PARTITION_PORT --zero-start --warm 150 \
+    --patch "$MUTANTS/remove_valid.patch" --observe "rsp_data[16:15]" --observe rsp_valid)
+
+  # The engine's side: stray kinds only around reset, proved on the links and the insert engine
+  probes="--probe reset_n=reset_n --probe carry_kind=carry_kind --probe carry_valid=carry_valid"
+  invariant=$(TRACE_RESET=8 TRACE_SHOW="" step stage6_invariant prove 600 0 --top rse_partition --reset rst_n $probes \
+    --env "$ENV/request_kind.svh" --zero-start)
+  datapath=$(TRACE_RESET=8 TRACE_SHOW="" step datapath_kind prove 900 0 --top rse_datapath --level engine \
+    --reset rst_n --env "$ENV/datapath_kind.svh")
+  beats=$(TRACE_RESET=8 TRACE_SHOW="" step beat_reset prove 600 0 --top rse_insert_engine --level engine \
+    --reset core_rst_n --reset pin_rst_n --env "$ENV/beat_reset.svh")
+  miter=$(TRACE_RESET=8 TRACE_SHOW="" step stage6_miter induct 600 2 --top rse_partition --reset rst_n $probes \
+    --patch "$MUTANTS/remove_valid.patch" --env "$ENV/request_kind.svh" --zero-start --strengthen)
+
+  local engine="engine rules: stage 6 invariant $invariant, links $datapath, beats $beats, miter $miter"
+  if [[ $search == FAIL ]]; then
+    record 9 "9 partition carry_valid[6] stuck 1" COUNTEREXAMPLE \
+      "partition port, INSERT_A kind without req_valid, see remove_valid.trace; $engine, $(elapsed "$begin")"
+  elif [[ $invariant == PASS && $datapath == PASS && $beats == PASS && $miter == PASS ]]; then
+    record 9 "9 partition carry_valid[6] stuck 1" PROVED "partition with the link rules proved on the engine, $(elapsed "$begin")"
+  else
+    record 9 "9 partition carry_valid[6] stuck 1" UNDECIDED "search $search; $engine, $(elapsed "$begin")"
+  fi
+}
+
+# ----------------------------------------------------------------------------
+# Known bad: the age interval ends one cycle early
+# ----------------------------------------------------------------------------
+known_bad() {
+  local begin result
+  begin=$(date +%s)
+  result=$(TRACE_RESET=8 TRACE_SHOW="core_rst_n,age_interval" step known_bad prove 300 0 --top rse_age_timer --level engine \
+    --reset core_rst_n --patch "$ROOT/tests/cases/formal_bad_mutant.patch")
+  if [[ $result == FAIL ]]; then
+    record bad "bad age_timer interval one cycle short" COUNTEREXAMPLE "as required, $(elapsed "$begin")"
+  else
+    record bad "bad age_timer interval one cycle short" "$result" "a counterexample was required, $(elapsed "$begin")"
+  fi
+}
+
+# ============================================================================
+# Run, two lanes
+# ============================================================================
+for block in known_bad age_interval score_bit filter_enable remove_request window_bit maint_decide \
+             victim_expected buffer_entries; do
+  while [[ $(jobs -rp | wc -l) -ge $LANES ]]; do
+    wait -n || true
+  done
+  "$block" &
+done
+wait
+
+echo "Mutant                                           Result          Scope and reason"
+cat "$WORK"/verdict.[0-9]* | sort -n
+cat "$WORK"/verdict.bad
+echo "Wall time $(elapsed "$START"), work folder $WORK"
+
+failed=0
+proved=$(cat "$WORK"/verdict.[0-9]* | grep -c " PROVED " || true)
+if [[ $proved -ne 9 ]]; then
+  failed=1
+fi
+if ! grep -q " COUNTEREXAMPLE " "$WORK/verdict.bad"; then
+  failed=1
+fi
+exit $failed

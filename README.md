@@ -144,20 +144,28 @@ so far, with the commit and the run that made it. Runs are listed in
   renames its 428 carry registers to the new synthesis names. The clean
   rebuild of run 55 is given in the table. `make signoff` has not been run
   from a clean checkout to its end, because the engine cannot be routed.
-- Two engine mutants survive, argued equivalent without a proof run, and
-  four in the partition. A second draw of the engine's mutants (`--seed 2`)
-  left seven. Four checks in the corners run now catch four of them
-  (`signoff run --only mutants --seed 2` at `2af07ad`: 28 of 30, 19 of 20) (a
-  bank-address bit of `rse_way_store`, a pointer reset in
-  `rse_insert_site`, the partition's `pipeline_empty` and the inverted
-  `clearing` in `rse_insert_engine`, each seen to fail its mutant's run).
-  Three are argued, without a proof run, to change no output: the way
-  register of forwarding-buffer entry 22 (the credit guard keeps the buffer
-  at about 20 entries or fewer, and a probe of the corners run and of
-  floods at 25% to 100% load saw at most 19), a `state == READY` term in
-  `rse_maint_ctrl`'s decision (INSERT_A and AGE reach P2 only in READY),
-  and `victim_expected` in `rse_insert_engine`'s chain end (the victim is
-  done by three cycles after its beat, before `mnt_ready` can fall).
+- Two engine mutants survive, and four in the partition. A second draw of
+  the engine's mutants (`--seed 2`) left seven. Four checks in the corners
+  run now catch four of them (`signoff run --only mutants --seed 2` at
+  `2af07ad`: 28 of 30, 19 of 20) (a bank-address bit of `rse_way_store`, a
+  pointer reset in `rse_insert_site`, the partition's `pipeline_empty` and
+  the inverted `clearing` in `rse_insert_engine`, each seen to fail its
+  mutant's run). `make formal` checks the nine that remain against the
+  original RTL in a miter (formal/README.md) and fails, because only two
+  are proved equivalent: the engine's two (`age_interval != 0` in
+  `rse_age_timer` and a bit of the event window's free count). Two of the
+  partition's change its behaviour: the inverted bit 5 of the decayed hit
+  score s3, which reaches a port only in a victim's score word, and filter
+  entry 7's inverted enable in `rse_miss_unit`, which reports a filtered
+  miss as dropped; the testbench has no check that catches either yet. The
+  partition's `carry_valid[6]` stuck at 1 changes its port behaviour only
+  when `req_data` carries INSERT_A while `req_valid` is low, which the
+  engine's links never drive outside the first cycle of a reset (proved on
+  `rse_datapath`); its equivalence inside the engine is undecided. Four
+  are undecided, each with its reason in formal/README.md: the way
+  register of forwarding-buffer entry 22 and entry 20's drained flag (both
+  need the buffer to stay below 21 entries), the `state == READY` term in
+  `rse_maint_ctrl` and `victim_expected` in `rse_insert_engine`.
 - The engine's synthesised netlist of run 42 was 32.57% SLVT (28% allowed);
   its final netlist was 24.92%, because the clock tree and hold repair add
   LVT buffers. The size set's synthesised netlists are over the limit:
@@ -193,6 +201,7 @@ The project needs these installed tools, and copies none of their files.
 | Icarus Verilog 13 | four-state check and scan flush |
 | KLayout | layout pictures |
 | rumur (Debian package) | `make model`, outside CI |
+| SBY with ABC and Yices (yices-smt2) | `make formal`, outside CI |
 
 ## Use
 
