@@ -418,6 +418,10 @@ package rse_ref_pkg;
     int          last_queued_lane [4];
     longint      last_queued_result [4];
 
+    // Miss filter of each partition, oldest entry replaced first
+    int          filter_sid [4][8];
+    int          filter_next [4];
+
     function new();
       seed = 128'd0;
       insert_count = 0;
@@ -440,6 +444,7 @@ package rse_ref_pkg;
         last_queued_result[p] = -1;
       end
       pending.delete();
+      filter_clear();
       foreach (sources[i]) begin
         sources[i].state = ABSENT;
         sources[i].ways.delete();
@@ -582,6 +587,45 @@ package rse_ref_pkg;
       end
     endfunction
 
+    // ------------------------------------------------------------------------
+    // Miss filter
+    // ------------------------------------------------------------------------
+    function void filter_clear();
+      for (int p = 0; p < 4; p++) begin
+        for (int j = 0; j < 8; j++) begin
+          filter_sid[p][j] = -1;
+        end
+        filter_next[p] = 0;
+      end
+    endfunction
+
+    function void filter_queue(int p, int sid);
+      filter_sid[p][filter_next[p]] = sid;
+      filter_next[p] = (filter_next[p] + 1) % 8;
+    endfunction
+
+    function bit filter_holds(int p, int sid);
+      for (int j = 0; j < 8; j++) begin
+        if (filter_sid[p][j] == sid) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // The partition removes a key as its INSERT_A passes. The model does it
+    // once the insert is known to have run, which no miss of that key can
+    // observe earlier because the key hits from the insert on.
+    function void filter_remove(int sid);
+      for (int p = 0; p < 4; p++) begin
+        for (int j = 0; j < 8; j++) begin
+          if (filter_sid[p][j] == sid) begin
+            filter_sid[p][j] = -1;
+          end
+        end
+      end
+    endfunction
+
     // With every odd bit of key ^ seed set, the chi step maps each even bit
     // to itself and to its odd neighbour, so the hash is affine in the 64 even
     // bits and a key with a chosen hash is found by solving over them.
@@ -668,7 +712,10 @@ package rse_ref_pkg;
       pending.delete();
       foreach (sources[i]) begin
         case (sources[i].state)
-          PENDING: sources[i].state = PRESENT;
+          PENDING: begin
+            sources[i].state = PRESENT;
+            filter_remove(i);
+          end
           LEAVING: begin
             sources[i].state = ABSENT;
             sources[i].ways.delete();
@@ -700,12 +747,14 @@ package rse_ref_pkg;
         if (sources[pending[i]].part == p) begin
           if (sources[pending[i]].state == PENDING) begin
             sources[pending[i]].state = PRESENT;
+            filter_remove(pending[i]);
           end
           pending.delete(i);
         end
       end
       if (sources[sid].state == PENDING) begin
         sources[sid].state = PRESENT;
+        filter_remove(sid);
       end
     endfunction
   endclass

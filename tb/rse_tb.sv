@@ -240,6 +240,8 @@ module rse_tb;
   longint       cnt_results;
   longint       cnt_hits;
   longint       cnt_status;
+  longint       cnt_filtered_model;
+  longint       cnt_dropped_model;
   bit           hits_known;
   bit           aged_possible;
   longint       results_lane [4];
@@ -758,6 +760,18 @@ module rse_tb;
       return;
     end
 
+    // A miss not queued is filtered when its key is among the last eight
+    // queued in the partition, and is dropped otherwise
+    if (hit == 0) begin
+      if (status == 1) begin
+        model.filter_queue(s.part, op.sid);
+      end else if (model.filter_holds(s.part, op.sid)) begin
+        cnt_filtered_model++;
+      end else begin
+        cnt_dropped_model++;
+      end
+    end
+
     case (s.state)
       PRESENT, PENDING: begin
         if (hit == 1) begin
@@ -815,6 +829,8 @@ module rse_tb;
     cnt_results = 0;
     cnt_hits = 0;
     cnt_status = 0;
+    cnt_filtered_model = 0;
+    cnt_dropped_model = 0;
     hits_known = 1;
     aged_possible = 0;
     model.commit_seed(128'd0);
@@ -3206,12 +3222,22 @@ module rse_tb;
     task automatic filter_slots();
       int          flooder [4];
       longint      queued_before [4];
+      longint      filtered_model;
+      longint      dropped_model;
       logic [31:0] earlier;
       logic [31:0] after;
+      logic [31:0] filtered_before;
+      logic [31:0] filtered_after;
+      logic [31:0] dropped_before;
+      logic [31:0] dropped_after;
 
       fresh_table();
       for (int round = 0; round < 9; round++) begin
         reg_read(ADDR_MISS_QUEUED, earlier);
+        reg_read(ADDR_MISS_FILTERED, filtered_before);
+        reg_read(ADDR_MISS_DROPPED, dropped_before);
+        filtered_model = cnt_filtered_model;
+        dropped_model = cnt_dropped_model;
         for (int l = 0; l < 4; l++) begin
           flooder[l] = add_in_part(l, l);
           queued_before[l] = status_lane[l];
@@ -3227,6 +3253,19 @@ module rse_tb;
         if (after - earlier != 32'd4) begin
           fail($sformatf("filter slot %0d: MISS_QUEUED rose by %0d for four new sources", round % 8,
                          after - earlier));
+        end
+
+        // Every later miss of a flooding key finds it in the filter, also
+        // in the cycle after it was queued while the miss register is full
+        reg_read(ADDR_MISS_FILTERED, filtered_after);
+        reg_read(ADDR_MISS_DROPPED, dropped_after);
+        if (filtered_after - filtered_before != 32'(cnt_filtered_model - filtered_model)) begin
+          fail($sformatf("filter slot %0d: MISS_FILTERED rose by %0d, expected %0d misses of queued keys",
+                         round % 8, filtered_after - filtered_before, cnt_filtered_model - filtered_model));
+        end
+        if (dropped_after - dropped_before != 32'(cnt_dropped_model - dropped_model)) begin
+          fail($sformatf("filter slot %0d: MISS_DROPPED rose by %0d, expected %0d", round % 8,
+                         dropped_after - dropped_before, cnt_dropped_model - dropped_model));
         end
         for (int l = 0; l < 4; l++) begin
           if (status_lane[l] - queued_before[l] != 1) begin

@@ -154,10 +154,19 @@ so far, with the commit and the run that made it. Runs are listed in
   original RTL in a miter (formal/README.md) and fails, because only two
   are proved equivalent: the engine's two (`age_interval != 0` in
   `rse_age_timer` and a bit of the event window's free count). Two of the
-  partition's change its behaviour: the inverted bit 5 of the decayed hit
-  score s3, which reaches a port only in a victim's score word, and filter
-  entry 7's inverted enable in `rse_miss_unit`, which reports a filtered
-  miss as dropped; the testbench has no check that catches either yet. The
+  partition's change its behaviour. Filter entry 7's inverted enable in
+  `rse_miss_unit` counts a filtered miss as dropped, and the corners run's
+  filter-slot phase now compares the `MISS_FILTERED` and `MISS_DROPPED`
+  counters with the reference model's filter, which fails on that mutant
+  (`BENCH ERROR cycle 8094: filter slot 7: MISS_DROPPED rose by 1, expected
+  0`, a Verilator build of the corners run with only `u_partition0`
+  mutated; `signoff run --only mutants` has not been run since). The inverted bit 5 of the decayed hit score s3 reaches no port
+  of the engine: s3 feeds no risk, class, response or counter, and a
+  victim's score word only goes back into its own partition. It shows only
+  in the victim beats at the partition's own port, which the engine-level
+  testbench may not probe (the sign-off command's bench rules), so it
+  survives until the partition has a testbench of its own, and s3 is
+  stored state that no engine output depends on. The
   partition's `carry_valid[6]` stuck at 1 changes its port behaviour only
   when `req_data` carries INSERT_A while `req_valid` is low, which the
   engine's links never drive outside the first cycle of a reset (proved on
