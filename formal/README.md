@@ -131,9 +131,11 @@ score 3: the original holds 1 and the mutant 33. Every normal op that hits
 and does not decay to zero changes score 3 this way. Score 3 feeds no risk,
 class or response field, so the word reaches a port only through the
 forwarding buffer, the score SRAM and, when an insert evicts that entry,
-the third beat of the victim on `ins_data`. A testbench catches it by
-checking the victim word of an insert that evicts an entry that a LOOKUP
-has updated.
+the third beat of the victim on `ins_data`. No port of the engine shows it,
+because the victim's word goes back into its own partition and s3 feeds
+no risk, class, response or counter. Only a testbench of the partition
+alone, checking the victim word of an insert that evicts an entry that a
+LOOKUP has updated, could catch it.
 
 ### 5.2 Mutant 8, filter entry 7
 
@@ -144,9 +146,10 @@ in the next cycle while the miss register is still full. The original
 reports `miss_status` 2 (filtered) and the mutant 3 (dropped), because the
 mutant loads entry 7 in every cycle but that one. In the partition this is
 a flood of one new source after seven queued misses since the last clear
-or insert. A testbench catches it with a one-source miss flood that starts
-after at least seven other sources have been queued, checking the miss
-status of each response.
+or insert. The engine's ports show the difference only in the `MISS_FILTERED` and
+`MISS_DROPPED` counters, since a result's status bit is 0 for both. The
+corners run's filter-slot phase compares those counters with a model of
+the filter, and fails on this mutant.
 
 ### 5.3 Mutant 9, stray INSERT_A kind
 
