@@ -149,12 +149,14 @@ $(PB)/eco2.odb: $(PB)/eco2.sha256
 	$(PARTITION_STAGE) $(OPENROAD) flow/partition/eco2.tcl > $(PB)/eco2.log 2>&1
 	grep -A3 -E "^eco2?:" $(PB)/eco2.log | tail -12
 
-# The third round swaps thresholds only, so the routed wires stay as they are
+# The third round swaps thresholds only, so the routed wires stay as they are.
+# Its SPEF is a copy that keeps the older date, so it is touched afterwards.
 $(PB)/eco3.sha256: $(PB)/eco2.odb FORCE
 	$(call digest,$< $(PB)/eco2.spef flow/partition/eco3.tcl $(PARTITION_COMMON),$(PARTITION_VT) $(PARTITION_DONT_USE))
 
 $(PB)/eco3.odb $(PB)/eco3.spef &: $(PB)/eco3.sha256
 	$(PARTITION_STAGE) $(OPENROAD) flow/partition/eco3.tcl > $(PB)/eco3.log 2>&1
+	touch $(PB)/eco3.spef
 	grep -A3 -E "^eco3:" $(PB)/eco3.log | tail -12
 
 # The fourth round gives a long clock net a second driver, and routes it
@@ -163,6 +165,7 @@ $(PB)/eco4.sha256: $(PB)/eco3.odb FORCE
 
 $(PB)/eco4.odb $(PB)/eco4.spef &: $(PB)/eco4.sha256
 	$(PARTITION_STAGE) $(OPENROAD) flow/partition/eco4.tcl > $(PB)/eco4.log 2>&1
+	touch $(PB)/eco4.spef
 	grep -A3 -E "^eco4:" $(PB)/eco4.log | tail -8
 
 $(PB)/final.sha256: $(PB)/eco4.odb FORCE

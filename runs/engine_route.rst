@@ -811,3 +811,75 @@ channel.
    worst slack max -944.18
    tns max -928710.75
    worst slack min -346.43
+
+16 Detailed route with the narrow grid halo
+===========================================
+
+The machine was replaced again, with every build. The engine of
+``7685b21`` was built on 6 threads in a build folder of its own (run 59),
+with the regfiles' grid halo at 0.27 um and the partition's assertions
+started after their reset, on views written from the clock-tree database
+of run 58's partition, one corner per session (clk pin 19.5 fF at FF as in
+run 57). It was taken through the detailed route, so that the grid and the
+checks that run 54 never reached could be judged on a routed database.
+
+==========================  ================  ================
+Figure                      Run 59            Runs 57 and 52
+==========================  ================  ================
+Setup WNS, placed           -207.1 ps         -193.0 ps
+Setup WNS, clock tree       -322.2 ps         -316.2 ps
+Hold WNS, clock tree        -197.9 ps         -188.6 ps
+core_clk registers at SS    507 to 746 ps     586 to 812 ps
+Global-route overflow       488,764           494,688
+Setup WNS, global route     -1,009.7 ps       -944.2 ps
+Routing violations          463,090           486,101
+Setup WNS, routed           -1,009.7 ps       -924.1 ps
+Hold WNS, routed            -431.2 ps         -608.5 ps
+Detailed route, 6 threads   3 h 21 min        n/a
+==========================  ================  ================
+
+The detailed route's first pass left 1,994,131 violations and its second,
+the last that the stage runs, 463,090:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1994131.
+   [INFO DRT-0199]   Number of violations = 463090.
+   [INFO DRT-0267] cpu time = 19:14:35, elapsed time = 03:21:21, memory = 16608.36 (MB), peak = 17679.40 (MB)
+   worst slack max -1009.72
+   tns max -1400355.62
+   worst slack min -431.23
+
+On the extracted route the core_clk registers spread from 736 to 1,178 ps
+at SS (mean 821.9 ps) and the partitions' registers stand 78 to 99 ps
+before that mean, because the detours of the overflowing route lengthen
+the tree's wires in the channels more than the partitions' feed.
+
+The engine cannot have a final database until the partition has its GDS,
+so ``signoff run --only sdc,constrained,exceptions,clocks,grid`` was run on
+the routed database through a copy of the configuration whose
+``files.odb`` names it and whose partition views are those of the run
+(run 59, 25 min on 4 cores):
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 1492 s
+   PASS  constrained  19 of 19 items passed, 1493 s
+   FAIL  clocks       11 of 16 items passed, 1493 s
+           fail port_skew/func/SS/core_clk: 0.35613 ns (at most 0.05), u_datapath/g_lane[0].u_reorder/done[0]$_SDFF_PN0_/CLK at 1.178, mean 0.8219; 400 of 1738 port registers over
+           fail slew/func/TT: 253.58 ps (at most 60), u_config/counter[57]$_SDFF_PN0_/CLK; 19 of 15755 pins over
+   PASS  sdc          21 of 21 items passed, 1493 s
+   FAIL  grid         6 of 7 items passed, 129 s
+           fail pins: 3200 supply pins are on no net of their kind (global_connect ties cells that were added late): rebuffer21824/VDD, ...
+
+The sdc, constrained and exceptions checks, cut off with the machine in run
+54, pass. The clock check fails on port-register skew at every corner
+(400 of 1,738 port registers more than 50 ps from the mean) and on 19
+clock pins over 60 ps at TT, on a tree whose wires follow the overflowing
+route. The grid check's 3,200 pins belong to buffers that the global
+route's repair added after the last ``global_connect``, which the finish
+stage runs. On a copy of the routed database with ``global_connect`` run
+the grid check passes 7 of 7, so the regfiles' grid halo of 0.27 um holds
+on a routed engine. ``flow/engine/route.tcl`` now runs ``global_connect``
+before it saves its database. Slack, electrical, gatesim, ir, routing and
+lvs were not run on this database.

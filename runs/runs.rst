@@ -81,6 +81,7 @@ detailed route. Run 7 stopped after three detailed-routing passes.
 59   7685b21    engine     placed          -207.1     -207.1     +0.03      n/a        n/a       118,693     engine_route.rst
 59   7685b21    engine     clock tree      -322.2     -20,297    -197.9     n/a        n/a       120,069     engine_route.rst
 59   7685b21    engine     global route    -1,009.7   -1154060   -456.2     488,764    n/a       120,069     engine_route.rst
+59   7685b21    engine     detailed route  -1,009.7   -1400356   -431.2     488,764    463,090   120,069     engine_route.rst
 ===  =========  =========  ==============  =========  =========  =========  =========  ========  ==========  ===========================
 
 Run 4 stopped in global placement (GPL-0301, 116% utilisation of the channel

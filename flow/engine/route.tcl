@@ -98,4 +98,8 @@ report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_c
 report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 \
   -format full_clock_expanded > $build_dir/reports/groute_hold.rpt
 write_guides $build_dir/route.guide
+
+# The repair buffers are tied to the supplies here, since the grid check
+# may also be run on the routed database, before the finish stage
+global_connect
 save_stage global_route

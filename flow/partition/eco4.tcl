@@ -75,9 +75,9 @@ report_state "eco3"
 # ----------------------------------------------------------------------------
 # Net to split
 # ----------------------------------------------------------------------------
-# The clock pin with the slowest edge names the net. Its loads west of the
-# driver's own x go to a second driver of the same cell, placed at their
-# centre and fed from the first driver's input net.
+# The clock pin with the slowest edge names the net. Part of its loads go
+# to a second driver of the same cell, placed at their centre and fed from
+# the first driver's input net.
 set slowest ""
 set worst 0
 foreach pin [all_registers -clock_pins] {
@@ -106,22 +106,53 @@ foreach iterm [$net getITerms] {
   }
 }
 set source [[$driver findITerm A] getNet]
-set split_x [expr {([[$driver getBBox] xMin] + [[$driver getBBox] xMax]) / 2}]
-set moved {}
-set x 0
-set y 0
+set box [$driver getBBox]
+set driver_xy [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+set slowest_iterm [sta::sta_to_db_pin $slowest]
+
+# The loads are split across the axis along which they spread most, at the
+# driver, or at their median when they all lie on one side of it. The half
+# that holds the slowest pin goes to the second driver.
+set loads {}
 foreach iterm [$net getITerms] {
   if {[$iterm isInputSignal]} {
     lassign [$iterm getAvgXY] found ix iy
-    if {$ix < $split_x - 10 * $dbu} {
-      lappend moved $iterm
-      set x [expr {$x + $ix}]
-      set y [expr {$y + $iy}]
-    }
+    lappend loads [list $iterm $ix $iy]
+  }
+}
+set axis 1
+foreach index {1 2} {
+  set values [lmap load $loads {lindex $load $index}]
+  set spread([expr {$index - 1}]) [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+if {$spread(0) >= $spread(1)} {
+  set axis 0
+}
+set split [lindex $driver_xy $axis]
+set values [lsort -integer [lmap load $loads {lindex $load [expr {$axis + 1}]}]]
+if {[lindex $values 0] >= $split || [lindex $values end] < $split} {
+  set split [lindex $values [expr {[llength $values] / 2}]]
+}
+lassign [$slowest_iterm getAvgXY] found sx sy
+set slow_side [expr {[lindex [list $sx $sy] $axis] >= $split}]
+
+set moved {}
+set x 0
+set y 0
+foreach load $loads {
+  lassign $load iterm ix iy
+  if {([lindex [list $ix $iy] $axis] >= $split) == $slow_side} {
+    lappend moved $iterm
+    set x [expr {$x + $ix}]
+    set y [expr {$y + $iy}]
   }
 }
 set count [llength $moved]
-puts "eco4: [$net getName] driven by [$driver getName] ([[$driver getMaster] getName]), [ps $worst] ps at [get_full_name $slowest], $count loads to the west"
+if {$count == 0 || $count == [llength $loads]} {
+  error "eco4: no split of the [llength $loads] loads of [$net getName]"
+}
+set side [lindex {{west east} {south north}} $axis $slow_side]
+puts "eco4: [$net getName] driven by [$driver getName] ([[$driver getMaster] getName]), [ps $worst] ps at [get_full_name $slowest], $count of [llength $loads] loads to the $side"
 
 # ----------------------------------------------------------------------------
 # Second driver
@@ -132,16 +163,16 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-set buffer [odb::dbInst_create $block [$driver getMaster] eco4_[$driver getName]_west]
+set buffer [odb::dbInst_create $block [$driver getMaster] eco4_[$driver getName]_$side]
 $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
 $buffer setPlacementStatus PLACED
-set west [odb::dbNet_create $block eco4_[$net getName]_west]
-$west setSigType CLOCK
+set second [odb::dbNet_create $block eco4_[$net getName]_$side]
+$second setSigType CLOCK
 [$buffer findITerm A] connect $source
-[$buffer findITerm Y] connect $west
+[$buffer findITerm Y] connect $second
 foreach iterm $moved {
   $iterm disconnect
-  $iterm connect $west
+  $iterm connect $second
 }
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
@@ -157,7 +188,7 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 puts "eco4: [$buffer getName] at [$buffer getLocation]"
 
-foreach changed [list $net $source $west] {
+foreach changed [list $net $source $second] {
   set wire [$changed getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire

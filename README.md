@@ -64,9 +64,9 @@ so far, with the commit and the run that made it. Runs are listed in
 | Core clock at SS, partition, global route | 1.0 GHz | -4.2 ps, hold +9.5 ps | `94c3b9c`, run 11 |
 | Partition from a clean checkout | SIGNOFF PASS | placed -0.15 ps (hold -13.4 ps), clock tree -2.6 ps (hold -27.0 ps), global route -0.91 ps (hold +0.07 ps), detailed route with no violation at -44.4 ps (hold +0.61 ps); the ECO rounds are running, and no final database or sign-off verdict has come from it yet | `7685b21`, run 58 |
 | Core clock at SS, engine placed | 1.0 GHz, WNS >= -50 ps at placement | -17.7 ps, TNS -27.1 ps, hold +0.02 ps on the views of run 35, from `desc2_valid` to lane 2's `desc_ready` (-337.8 ps before the size set, run 37); -193.0 ps on the clock-tree views of the clean partition rebuild | `ab484d1`, run 48; `59fe5c4`, run 57 |
-| Engine clock tree | setup and hold met after the tree | core_clk registers 586 to 812 ps at SS, partitions' registers 41 to 43 ps after their mean; setup -316.2 ps, hold -188.6 ps after repair stopped at its buffer limit (run 57); run 50: 533 to 773 ps, -383.0 ps at the lanes' clock-gate enables, hold -203.1 ps | `59fe5c4`, run 57; `ab484d1`, run 50 |
-| Engine global route | no overflow | 494,688 gcell overflow with the clock nets (M2 74.8%, M3 77.3% used), setup -944.2 ps (run 57); 505,462 in run 51, 575,209 before the size set (run 39) | `59fe5c4`, run 57; `ab484d1`, run 51 |
-| Engine detailed route | no violation | 486,101 violations after two passes of the router, which cannot clear the overflow (611,006 before the size set, runs 41 and 44) | `ad5e159`, run 52 |
+| Engine clock tree | setup and hold met after the tree | run 59: core_clk registers 507 to 746 ps at SS, setup -322.2 ps, hold -197.9 ps; core_clk registers 586 to 812 ps at SS, partitions' registers 41 to 43 ps after their mean; setup -316.2 ps, hold -188.6 ps after repair stopped at its buffer limit (run 57); run 50: 533 to 773 ps, -383.0 ps at the lanes' clock-gate enables, hold -203.1 ps | `7685b21`, run 59; `59fe5c4`, run 57; `ab484d1`, run 50 |
+| Engine global route | no overflow | 488,764 gcell overflow with the clock nets (M2 76.2%, M3 76.0% used), setup -1,009.7 ps (run 59); 494,688 in run 57; 505,462 in run 51, 575,209 before the size set (run 39) | `7685b21`, run 59; `59fe5c4`, run 57; `ab484d1`, run 51 |
+| Engine detailed route | no violation | 463,090 violations after two passes of the router, which cannot clear the overflow (run 59); 486,101 in run 52, 611,006 before the size set (runs 41 and 44) | `7685b21`, run 59; `ad5e159`, run 52 |
 | Core clock at SS, engine routed | 1.0 GHz, WNS >= 0 | -924.1 ps (3,533 of 33,512 endpoints), hold -608.5 ps, 2,664 pins over the slew limit, on the routed database with 486,101 violations (sign-off, in part) | `e025203`, run 54 |
 | Throughput, power virus | >= 3.6 descriptors per cycle | 3.667 at the default seed; 3.588 to 3.696 over seeds 0 to 8, seed 4 below the goal | `ab484d1`, `+test=workload` |
 | Throughput, uniform random sources | >= 3.6 | 3.292 at the default seed; 3.265 to 3.364 over seeds 0 to 8 | `ab484d1`, `+test=random` |
@@ -87,10 +87,11 @@ so far, with the commit and the run that made it. Runs are listed in
 
 ## Open items
 
-- Engine routing: the global route overflows by 494,688 gcells on the
-  current flow (run 57) and by 505,462 in run 51, against 575,209 before
-  the size set (run 39), and two detailed-routing passes left 486,101
-  violations (run 52; 611,006 on the earlier RTL, runs 41 and 44). Taking
+- Engine routing: the global route overflows by 488,764 gcells on the
+  current flow (run 59), 494,688 in run 57 and 505,462 in run 51, against
+  575,209 before the size set (run 39), and two detailed-routing passes
+  left 463,090 violations (run 59; 486,101 in run 52, 611,006 on the
+  earlier RTL, runs 41 and 44). Taking
   10,700 cells out removed only 12% of the overflow. Over the partitions only M7 is free, and it runs north-south, so every
   east-west wire (the lanes' 173-bit broadcasts to both pair sites and the
   links' requests) must pass the 12 um channels on M2, M4 and M6. A
@@ -113,13 +114,19 @@ so far, with the commit and the run that made it. Runs are listed in
   electrical and slack failed (all listed in `signoff/pending`), eleven
   checks passed, and clocks, sdc, constrained, exceptions, levels and goals
   had not reported when the machine was replaced; its reports were lost
-  with it. Routing, lvs, drc, levels, goals and record have never been
+  with it. On run 59's routed database, through a copy of the
+  configuration, sdc, constrained and exceptions pass, and clocks fails on
+  port-register skew (356 ps at SS, 400 of 1,738 port registers over 50
+  ps) and on 19 clock pins over 60 ps at TT (runs/engine_route.rst,
+  section 16). Routing, lvs, drc, levels, goals and record have never been
   judged on a routed engine.
 - Engine grid: with the regfiles' grid halo at 1.0 um, 171 cells in the
   first row above each regfile had no rail (run 53), and at 0.50 um one
   rail below a regfile had no via (run 56). At 0.27 um (`97b88ae`) the
-  sign-off grid check passes on the grid-stage database, through a copy of
-  the configuration; no placed or routed engine has been built with it.
+  sign-off grid check passes on the grid-stage database and, once
+  `global_connect` has tied the global route's repair buffers, on run 59's
+  routed database, through a copy of the configuration. The route stage
+  now runs `global_connect` itself.
 - Engine gate-level runs: the partition's assertions, judged as RTL in the
   engine's runs, read registers that no reset had set, and stopped all 24
   runs (run 54). With the assertions started after four cycles of their
