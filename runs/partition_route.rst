@@ -587,3 +587,38 @@ than on the global route's estimate. The worst path runs from the P0 data
 register through the forwarding buffer's match logic to a score bank's
 write data (1,293 ps arrival against 1,249 ps required), and the ECO rounds
 that follow are there to repair such paths.
+
+The first ECO round resized or added 311 cells and routed 709 nets again.
+Its extracted setup fell to -110.4 ps (TNS -8.1 ns, hold +9.3 ps), because,
+as in section 7, a gate that ``repair_timing`` cloned onto a rerouted net
+(``clone15285``, 206.6 ps for one stage) was timed without a wire. The
+second round (sizing and threshold swaps, 613 cells, 6,268 nets routed
+again) brought it to -4.9 ps and hold -4.3 ps, and the third (threshold
+swaps only) to +5.4 ps, on the flow's own extraction:
+
+.. code-block:: text
+
+   eco2: after repair, extracted
+   worst slack max -4.88
+   worst slack min -4.27
+   eco3: after setup swaps
+   worst slack max 5.37
+   tns max 0.00
+   worst slack min -4.27
+
+The hold misses (-4.3 ps and -2.8 ps) are at the write data of one score
+bank, whose clock leaf hangs from the net with the slowest clock pins
+(``clknet_5_15_0_clk_regs``, 75.8 ps at TT against 60 ps). The fourth
+round, written for run 34's long net whose far loads lay west of its
+driver, stopped with a division by zero on this net, whose loads all lie
+east of it:
+
+.. code-block:: text
+
+   eco4: clknet_5_15_0_clk_regs driven by clkbuf_5_15_0_clk_regs (BUFx24_ASAP7_75t_L), 75.8 ps at g_way[3].u_way.bank_select$_DFFE_PP_/CLK, 0 loads to the west
+   Error: eco4.tcl, 136 divide by zero
+
+The round now splits the net's loads along the axis on which they spread
+most, at the driver or, when all lie on one side of it, at their median,
+and gives the half with the slowest pin the second driver. On this net
+that moved 5 of its 6 loads.

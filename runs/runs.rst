@@ -78,6 +78,9 @@ detailed route. Run 7 stopped after three detailed-routing passes.
 58   7685b21    partition  clock tree      -2.6       -4.4       -27.0      n/a        n/a       15,081      partition_route.rst
 58   7685b21    partition  global route    -0.91      -1.9       +0.07      0          n/a       15,168      partition_route.rst
 58   7685b21    partition  detailed route  -44.4      -3,726     +0.61      0          0         15,168      partition_route.rst
+58   7685b21    partition  routed ECO      -110.4     -8,080     +9.3       0          0         n/a         partition_route.rst
+58   7685b21    partition  routed ECO 2    -4.9       -5.8       -4.3       0          0         n/a         partition_route.rst
+58   7685b21    partition  routed ECO 3    +5.4       0          -4.3       0          0         n/a         partition_route.rst
 59   7685b21    engine     placed          -207.1     -207.1     +0.03      n/a        n/a       118,693     engine_route.rst
 59   7685b21    engine     clock tree      -322.2     -20,297    -197.9     n/a        n/a       120,069     engine_route.rst
 59   7685b21    engine     global route    -1,009.7   -1154060   -456.2     488,764    n/a       120,069     engine_route.rst
