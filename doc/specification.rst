@@ -83,7 +83,14 @@ gatesim    The partition's assertions start once their reset has been low
            first three cycles of the partition's registered reset are
            left over from before any reset, and ``normal_outside_exclusive``
            stopped every run at 2 ns (sign-off gatesim, 0 of 24 runs). The
-           counters feed only the assertions, so the netlists are unchanged.
+           counters feed only the assertions and synthesis removes them,
+           but the partition's synthesised netlist still changed through
+           the synthesis's own choices (38,855 cells against 39,250).
+gatesim    ``one_event_per_half`` in ``rse_event_head`` starts the same
+           way. In the partition's gate-level runs, which judge the engine
+           as RTL, its synchronised reset is still high at the first edge
+           of a run that starts every register at one, and the assertion
+           stopped every run at 1 ns (sign-off gatesim, 0 of 24 runs).
 =========  ==============================================================
 
 2 Clocks, resets and modes
