@@ -622,3 +622,54 @@ The round now splits the net's loads along the axis on which they spread
 most, at the driver or, when all lie on one side of it, at their median,
 and gives the half with the slowest pin the second driver. On this net
 that moved 5 of its 6 loads.
+
+With the general split the fourth round gave the net a second BUFx24 at
+its five eastern loads and routed clean, but its clock edges moved the
+score banks' write-data hold to -13.2 ps:
+
+.. code-block:: text
+
+   eco4: clknet_5_15_0_clk_regs driven by clkbuf_5_15_0_clk_regs (BUFx24_ASAP7_75t_L), 75.8 ps at g_way[3].u_way.bank_select$_DFFE_PP_/CLK, 5 of 6 loads to the east
+   eco4: after the second driver, extracted
+   worst slack max 5.06
+   worst slack min -13.21
+   eco4: after the second driver, extracted clock-pin slew at TT 67.9 ps, 1 pins over 60 ps
+
+The full ``signoff run`` on the final database (run 60, 13 min on 8
+cores) ended in SIGNOFF FAIL with 24 checks passed
+(``runs/excerpts/partition_signoff_run60.txt``):
+
+==========================  ================  ================
+Figure                      Run 60            Run 35
+==========================  ================  ================
+Setup WNS at SS             +5.06 ps          +3.6 ps
+Hold WNS at FF              -13.2 ps          +2.3 ps
+Hold misses                 31 endpoints      0
+Clock-pin slew at TT        67.9 ps, 1 pin    48.9 ps
+Port-register skew          27.5 ps           31.7 ps
+Mutants caught              93.3%, 95%        90%, 95%
+Line and branch coverage    98.3%, 96.3%      98.2%, 96.2%
+Power, workload at TT       73.7 mW           73.9 mW
+Static IR drop              0.26%             0.37%
+Wire length                 435,165 um        447,740 um
+==========================  ================  ================
+
+Four checks failed. Slack fails on the 31 hold misses, all at the write
+data of the score banks of ways 2 and 3, bank 1, whose clock leaves hang
+from the split net. Clocks fails on one pin, ``p2_word[8]``, at 67.9 ps at
+TT. Gatesim failed all 24 runs at 1 ns on the engine's
+``one_event_per_half``, judged as RTL from a start of all ones before the
+engine's synchronised reset had fallen; with that assertion started like
+the partition's (``c5a434e``) ``signoff run --only gatesim`` on the same
+database passes 24 of 24. Record fails because ``runs/signoff.csv`` holds
+run 35's wire length. The mutant check caught filter entry 7's enable with
+the new counter check, and left the three survivors that formal/README.md
+describes.
+
+A fifth round (``flow/partition/eco5.tcl``) puts chains of RVT buffers in
+front of each hold endpoint short of 5 ps, macro pins included, where the
+endpoint's setup slack covers the chain with 30 ps to spare. A trial on a
+copy of the fourth round's database found 31 endpoints, of which 27 take
+31 buffers and four keep their misses for want of setup slack (25.8 to
+38.9 ps). Its routed result was not ready when this record was written,
+and the round is not yet part of ``make``.

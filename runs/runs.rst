@@ -81,10 +81,13 @@ detailed route. Run 7 stopped after three detailed-routing passes.
 58   7685b21    partition  routed ECO      -110.4     -8,080     +9.3       0          0         n/a         partition_route.rst
 58   7685b21    partition  routed ECO 2    -4.9       -5.8       -4.3       0          0         n/a         partition_route.rst
 58   7685b21    partition  routed ECO 3    +5.4       0          -4.3       0          0         n/a         partition_route.rst
+58   6c4e4e1    partition  routed ECO 4    +5.1       0          -13.2      0          0         n/a         partition_route.rst
 59   7685b21    engine     placed          -207.1     -207.1     +0.03      n/a        n/a       118,693     engine_route.rst
 59   7685b21    engine     clock tree      -322.2     -20,297    -197.9     n/a        n/a       120,069     engine_route.rst
 59   7685b21    engine     global route    -1,009.7   -1154060   -456.2     488,764    n/a       120,069     engine_route.rst
 59   7685b21    engine     detailed route  -1,009.7   -1400356   -431.2     488,764    463,090   120,069     engine_route.rst
+59   7685b21    engine     sign-off part   n/a        n/a        n/a        n/a        463,090   n/a         engine_route.rst
+60   6c4e4e1    partition  sign-off        +5.06      0          -13.2      0          0         15,099      partition_route.rst
 ===  =========  =========  ==============  =========  =========  =========  =========  ========  ==========  ===========================
 
 Run 4 stopped in global placement (GPL-0301, 116% utilisation of the channel
@@ -160,4 +163,8 @@ Run 58 is the partition built again from a clean checkout of ``7685b21``
 on a new machine (``make THREADS=8 signoff-partition``), whose synthesised
 netlist differs from run 55's by the assertions' reset count of
 ``acea630``. Run 59 is the engine of ``7685b21`` on views written from run
-58's clock-tree database, one corner per session.
+58's clock-tree database, one corner per session, and its ``sign-off part``
+row is ``signoff run --only sdc,constrained,exceptions,clocks,grid`` on its
+routed database. Run 58's fourth ECO round ran with the round's general
+net split (``6c4e4e1``), and run 60 is the full ``signoff run`` on run 58's
+final database (SIGNOFF FAIL).

@@ -34,10 +34,14 @@ after four ECO rounds on its routed database the sign-off command passes it
 (run 35): SIGNOFF PASS for the partition, with setup +3.6 ps at SS, hold
 +2.3 ps at FF and the worst clock pin at 48.9 ps at TT. That database comes
 from an earlier synthesis with renamed registers and from scripted ECO
-rounds. The partition is being built again from a clean checkout of
-`7685b21` with `make signoff-partition` (run 58, on a new machine after
-run 55's builds were lost with the old one), whose state is given in the
-table.
+rounds. The partition was built again from a clean checkout of `7685b21`
+with `make signoff-partition` (run 58, on a new machine after run 55's
+builds were lost with the old one), and the sign-off command failed it
+(run 60) on 31 hold misses of up to 13.2 ps at two score banks' write
+data, one clock pin 7.9 ps over the slew limit, the gate-level runs
+(an engine assertion judged before its reset, fixed in `c5a434e`) and the
+record of run 35's figures. A fifth ECO round of hold buffers at macro
+pins (`flow/partition/eco5.tcl`) is on trial and not yet part of `make`.
 
 The engine was cut from 65,016 to 55,112 cells by the sign-off count
 (48,000 allowed) with its cycle behaviour kept, apart from 24 reorder tags
@@ -62,7 +66,7 @@ so far, with the commit and the run that made it. Runs are listed in
 | Hold at FF, partition, routed | >= 0 | +2.3 ps (sign-off) | `0fea6cb`, run 35 |
 | Partition clocks | port registers within 50 ps of the mean at SS, clock slew 60 ps at TT | port registers 31.7 ps; clock-pin slew 48.9 ps at worst (sign-off) | `0fea6cb`, run 35 |
 | Core clock at SS, partition, global route | 1.0 GHz | -4.2 ps, hold +9.5 ps | `94c3b9c`, run 11 |
-| Partition from a clean checkout | SIGNOFF PASS | placed -0.15 ps (hold -13.4 ps), clock tree -2.6 ps (hold -27.0 ps), global route -0.91 ps (hold +0.07 ps), detailed route with no violation at -44.4 ps (hold +0.61 ps); the ECO rounds are running, and no final database or sign-off verdict has come from it yet | `7685b21`, run 58 |
+| Partition from a clean checkout | SIGNOFF PASS | SIGNOFF FAIL (run 60): setup +5.06 ps at SS, hold -13.2 ps at FF (31 score-bank write-data pins), one clock pin at 67.9 ps at TT, gatesim 0 of 24 (24 of 24 with `c5a434e`), record; run 58 routed with no violation in 1 h 38 min, four ECO rounds | `6c4e4e1`, runs 58 and 60 |
 | Core clock at SS, engine placed | 1.0 GHz, WNS >= -50 ps at placement | -17.7 ps, TNS -27.1 ps, hold +0.02 ps on the views of run 35, from `desc2_valid` to lane 2's `desc_ready` (-337.8 ps before the size set, run 37); -193.0 ps on the clock-tree views of the clean partition rebuild | `ab484d1`, run 48; `59fe5c4`, run 57 |
 | Engine clock tree | setup and hold met after the tree | run 59: core_clk registers 507 to 746 ps at SS, setup -322.2 ps, hold -197.9 ps; core_clk registers 586 to 812 ps at SS, partitions' registers 41 to 43 ps after their mean; setup -316.2 ps, hold -188.6 ps after repair stopped at its buffer limit (run 57); run 50: 533 to 773 ps, -383.0 ps at the lanes' clock-gate enables, hold -203.1 ps | `7685b21`, run 59; `59fe5c4`, run 57; `ab484d1`, run 50 |
 | Engine global route | no overflow | 488,764 gcell overflow with the clock nets (M2 76.2%, M3 76.0% used), setup -1,009.7 ps (run 59); 494,688 in run 57; 505,462 in run 51, 575,209 before the size set (run 39) | `7685b21`, run 59; `59fe5c4`, run 57; `ab484d1`, run 51 |
@@ -72,8 +76,8 @@ so far, with the commit and the run that made it. Runs are listed in
 | Throughput, uniform random sources | >= 3.6 | 3.292 at the default seed; 3.265 to 3.364 over seeds 0 to 8 | `ab484d1`, `+test=random` |
 | Class latency, one-source flood | <= 16 cycles | 16 cycles worst over four floods with a tick change every 16 cycles | `ab484d1`, `+test=same_source` |
 | Decay of a score looked up every tick | 50% after one half-life | 51.0% after 1,024 ticks at half-life 1,024 | `ab484d1`, `+test=decay` |
-| Line and branch coverage | 90% each | engine bench 99.0% lines (1,422 of 1,436), 98.3% branches; partition 98.2% and 96.2% | `ab484d1` (engine, `signoff run --only coverage`), `0fea6cb` (partition, run 35) |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 90% (27 of 30) and 95% (19 of 20); engine 93.3% (28 of 30) and 100% (20 of 20, one more proved equivalent by the command), its two survivors argued equivalent (runs/engine_route.rst, section 11); a second draw (`--seed 2`) 93.3% (28 of 30) and 95% (19 of 20) with the corners run's new checks, 86.7% and 85% before them | `ab484d1`, `signoff run --only mutants`; partition again at `acea630` with the same figures; `--seed 2` at `2af07ad` |
+| Line and branch coverage | 90% each | engine bench 99.0% lines (1,422 of 1,436), 98.3% branches; partition 98.3% and 96.3% (run 60) | `ab484d1` (engine, `signoff run --only coverage`), `6c4e4e1` (partition, run 60) |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 93.3% (28 of 30) and 95% (19 of 20) with the filter counter check (run 60); before it 90% (27 of 30) and 95% (19 of 20); engine 93.3% (28 of 30) and 100% (20 of 20, one more proved equivalent by the command), its two survivors proved equivalent by `make formal`; a second draw (`--seed 2`) 93.3% (28 of 30) and 95% (19 of 20) with the corners run's new checks, 86.7% and 85% before them | `ab484d1`, `signoff run --only mutants`; partition `6c4e4e1`, run 60; `--seed 2` at `2af07ad` |
 | Partition size | 22,000 cells planned, 44,000 limit | 39,238 synthesised from the current RTL (FB_DEPTH 24); 35,859 in the routed database without buffers and ties | `0fea6cb`, run 35 |
 | Engine size | 32,000 cells planned, 48,000 at synthesis | 55,112 by the sign-off count, buffers and ties aside (60,212 in the synthesis report); 65,016 before the size set | `ab484d1`, `signoff run --only size` |
 | SRAMs | 51 | 51 (48 in the partitions, 3 in the engine) | `213a615` |
