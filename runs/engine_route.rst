@@ -883,3 +883,29 @@ the grid check passes 7 of 7, so the regfiles' grid halo of 0.27 um holds
 on a routed engine. ``flow/engine/route.tcl`` now runs ``global_connect``
 before it saves its database. Slack, electrical, gatesim, ir, routing and
 lvs were not run on this database.
+
+Once run 58's partition had its final GDS, the engine's finish stage was
+run on run 59's routed database with a copy of that GDS, and ``signoff run
+--only gatesim,slack,electrical,power,ir`` judged the final database
+through a copy of the configuration (run 61, 17 min on 4 cores):
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 626 s
+   PASS  power        4 of 4 items passed, 684 s
+   FAIL  electrical   1 of 13 items passed, 748 s
+           fail slew/func/SS: 3582 pins over; worst place17985/A 1.474 ns (at most 0.32), place17986/A 1.433 ns (at most 0.32)
+           fail capacitance/func/SS: 5 pins over; worst place18378/Y 99.57 fF (at most 92.16), u_config/_5235_/Y 96.32 fF (at most 92.16)
+   FAIL  slack        18 of 36 items passed, 749 s
+           fail setup/func/SS: -0.98218 ns (at least 0), desc1_valid to u_datapath/g_lane[1].u_ingress/u_e0_gate/u_icg_split3/ENA; 3758 of 33508 endpoints miss, by 1395 ns in all
+           fail hold/func/SS: -0.43123 ns (at least 0), u_datapath/g_lane[0].u_reorder/g_entry[2].result_q[12]$_DFF_P_/QN to u_datapath/g_lane[0].u_reorder/head[20]$_SDFFE_PN0P_/SI; 4448 of 33506 endpoints miss, by 278.5 ns in all
+   PASS  ir           2 of 2 items passed, 1004 s
+
+The final netlist passes all 24 gate-level runs with the partition's
+assertions started after their reset (``acea630``), where run 54 passed
+none. The static drop is 0.63% (4.4 mV) at 72.8 mW, an estimate, because
+the partitions' and regfiles' power is only what their Liberty views give.
+Slack and slew fail as on every engine routed so far, on the detours of
+the overflowing route. Structure, equivalence, routing, lvs, drc and the
+mutants were not run on this database, whose partition views come from
+the clock-tree stage.

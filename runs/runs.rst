@@ -88,6 +88,7 @@ detailed route. Run 7 stopped after three detailed-routing passes.
 59   7685b21    engine     detailed route  -1,009.7   -1400356   -431.2     488,764    463,090   120,069     engine_route.rst
 59   7685b21    engine     sign-off part   n/a        n/a        n/a        n/a        463,090   n/a         engine_route.rst
 60   6c4e4e1    partition  sign-off        +5.06      0          -13.2      0          0         15,099      partition_route.rst
+61   7685b21    engine     sign-off part   -982.2     n/a        -431.2     n/a        463,090   n/a         engine_route.rst
 ===  =========  =========  ==============  =========  =========  =========  =========  ========  ==========  ===========================
 
 Run 4 stopped in global placement (GPL-0301, 116% utilisation of the channel
@@ -167,4 +168,6 @@ netlist differs from run 55's by the assertions' reset count of
 row is ``signoff run --only sdc,constrained,exceptions,clocks,grid`` on its
 routed database. Run 58's fourth ECO round ran with the round's general
 net split (``6c4e4e1``), and run 60 is the full ``signoff run`` on run 58's
-final database (SIGNOFF FAIL).
+final database (SIGNOFF FAIL). Run 61 is ``signoff run --only
+gatesim,slack,electrical,power,ir`` on run 59's engine after its finish
+stage, with a copy of run 58's partition GDS; its slack is at SS.

@@ -71,7 +71,7 @@ so far, with the commit and the run that made it. Runs are listed in
 | Engine clock tree | setup and hold met after the tree | run 59: core_clk registers 507 to 746 ps at SS, setup -322.2 ps, hold -197.9 ps; core_clk registers 586 to 812 ps at SS, partitions' registers 41 to 43 ps after their mean; setup -316.2 ps, hold -188.6 ps after repair stopped at its buffer limit (run 57); run 50: 533 to 773 ps, -383.0 ps at the lanes' clock-gate enables, hold -203.1 ps | `7685b21`, run 59; `59fe5c4`, run 57; `ab484d1`, run 50 |
 | Engine global route | no overflow | 488,764 gcell overflow with the clock nets (M2 76.2%, M3 76.0% used), setup -1,009.7 ps (run 59); 494,688 in run 57; 505,462 in run 51, 575,209 before the size set (run 39) | `7685b21`, run 59; `59fe5c4`, run 57; `ab484d1`, run 51 |
 | Engine detailed route | no violation | 463,090 violations after two passes of the router, which cannot clear the overflow (run 59); 486,101 in run 52, 611,006 before the size set (runs 41 and 44) | `7685b21`, run 59; `ad5e159`, run 52 |
-| Core clock at SS, engine routed | 1.0 GHz, WNS >= 0 | -924.1 ps (3,533 of 33,512 endpoints), hold -608.5 ps, 2,664 pins over the slew limit, on the routed database with 486,101 violations (sign-off, in part) | `e025203`, run 54 |
+| Core clock at SS, engine routed | 1.0 GHz, WNS >= 0 | -982.2 ps (3,758 of 33,508 endpoints), hold -431.2 ps, 3,582 pins over the slew limit, on the final database of a route with 463,090 violations (sign-off, in part, run 61); -924.1 ps in run 54 | `7685b21`, run 61; `e025203`, run 54 |
 | Throughput, power virus | >= 3.6 descriptors per cycle | 3.667 at the default seed; 3.588 to 3.696 over seeds 0 to 8, seed 4 below the goal | `ab484d1`, `+test=workload` |
 | Throughput, uniform random sources | >= 3.6 | 3.292 at the default seed; 3.265 to 3.364 over seeds 0 to 8 | `ab484d1`, `+test=random` |
 | Class latency, one-source flood | <= 16 cycles | 16 cycles worst over four floods with a tick change every 16 cycles | `ab484d1`, `+test=same_source` |
@@ -122,7 +122,9 @@ so far, with the commit and the run that made it. Runs are listed in
   configuration, sdc, constrained and exceptions pass, and clocks fails on
   port-register skew (356 ps at SS, 400 of 1,738 port registers over 50
   ps) and on 19 clock pins over 60 ps at TT (runs/engine_route.rst,
-  section 16). Routing, lvs, drc, levels, goals and record have never been
+  section 16). On its final database, built with a copy of run 58's
+  partition GDS, gatesim, power and ir pass, and slack and electrical fail
+  (run 61). Routing, lvs, drc, levels, goals and record have never been
   judged on a routed engine.
 - Engine grid: with the regfiles' grid halo at 1.0 um, 171 cells in the
   first row above each regfile had no rail (run 53), and at 0.50 um one
@@ -134,8 +136,10 @@ so far, with the commit and the run that made it. Runs are listed in
 - Engine gate-level runs: the partition's assertions, judged as RTL in the
   engine's runs, read registers that no reset had set, and stopped all 24
   runs (run 54). With the assertions started after four cycles of their
-  reset (`acea630`), 24 of 24 pass on the synthesised netlist through a copy
-  of the configuration; the final netlist has not been simulated with it.
+  reset (`acea630`), 24 of 24 pass on run 59's synthesised and final
+  netlists, and the static drop is 0.63% at 72.8 mW (an estimate on the
+  partitions' Liberty power), through a copy of the configuration (run
+  61).
 - Engine clock tree on early views: the partition's views written before
   its clock tree give its clk pin 1,248 fF, and the engine's tree built on
   them was 7.8 ns deep (run 56). The tree stage now stops on such a view;
