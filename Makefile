@@ -102,7 +102,7 @@ $(PB)/placed.odb: $(PB)/placed.sha256
 # ----------------------------------------------------------------------------
 # Clock tree, routing and finishing
 # ----------------------------------------------------------------------------
-.PHONY: partition-cts partition-groute partition-route partition-eco partition-eco2 partition-eco3 partition-eco4 partition-final
+.PHONY: partition-cts partition-groute partition-route partition-eco partition-eco2 partition-eco3 partition-eco4 partition-eco5 partition-final
 partition-cts:   $(PB)/cts.odb
 partition-groute: $(PB)/global_route.odb
 partition-route: $(PB)/routed.odb
@@ -110,6 +110,7 @@ partition-eco:   $(PB)/eco.odb
 partition-eco2:  $(PB)/eco2.odb
 partition-eco3:  $(PB)/eco3.odb
 partition-eco4:  $(PB)/eco4.odb
+partition-eco5:  $(PB)/eco5.odb
 partition-final: $(PB)/final.odb
 
 $(PB)/cts.sha256: $(PB)/placed.odb FORCE
@@ -168,7 +169,16 @@ $(PB)/eco4.odb $(PB)/eco4.spef &: $(PB)/eco4.sha256
 	touch $(PB)/eco4.spef
 	grep -A3 -E "^eco4:" $(PB)/eco4.log | tail -8
 
-$(PB)/final.sha256: $(PB)/eco4.odb FORCE
+# The fifth round splits any clock net still over the slew limit and puts
+# delay buffers at the last hold endpoints, macro pins among them
+$(PB)/eco5.sha256: $(PB)/eco4.odb FORCE
+	$(call digest,$< $(PB)/eco4.spef flow/partition/eco5.tcl $(PARTITION_COMMON),$(PARTITION_VT) $(PARTITION_DONT_USE))
+
+$(PB)/eco5.odb $(PB)/eco5.spef &: $(PB)/eco5.sha256
+	$(PARTITION_STAGE) $(OPENROAD) flow/partition/eco5.tcl > $(PB)/eco5.log 2>&1
+	grep -A3 -E "^eco5:" $(PB)/eco5.log | tail -8
+
+$(PB)/final.sha256: $(PB)/eco5.odb FORCE
 	$(call digest,$< flow/partition/finish.tcl $(PARTITION_COMMON),$(PARTITION_VT))
 
 $(PB)/final.odb $(PB)/final.def $(PB)/final.gds $(PB)/final.v $(PB)/final.spef &: $(PB)/final.sha256
