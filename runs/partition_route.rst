@@ -673,3 +673,46 @@ copy of the fourth round's database found 31 endpoints, of which 27 take
 31 buffers and four keep their misses for want of setup slack (25.8 to
 38.9 ps). Its routed result was not ready when this record was written,
 and the round is not yet part of ``make``.
+
+The fifth round became part of ``make`` (``d146aa8``). It also splits any
+clock net still over 60 ps at TT, which took ``p2_word[8]``'s net (6 of 11
+loads to the west) and left the worst clock pin at 50.9 ps. Its delay
+chains at the score banks' write-data pins cost more setup than planned,
+because those pins also end the long paths from the P0 data registers, and
+each RVT buffer took about 45 ps at SS:
+
+.. code-block:: text
+
+   eco5: g_way[2].u_way.g_bank[1].u_score_sram/u_macro/wd_in[41] at -13.2 ps hold slack, 80.1 ps setup slack, 2 buffers
+   eco5: g_way[3].u_way.g_bank[1].u_score_sram/u_macro/wd_in[28] at -0.0 ps hold slack has only 25.8 ps setup slack
+   eco5: 31 buffers at 27 endpoints
+   eco5: after the repairs, extracted
+   worst slack max -9.71
+   worst slack min -4.21
+   eco5: after the repairs, extracted clock-pin slew at TT 50.9 ps, 0 pins over 60 ps
+
+The full ``signoff run`` on the new final database (run 62,
+``runs/excerpts/partition_signoff_run62.txt``) passed clocks and all 24
+gate-level runs, and failed only because the pending rows for those two no
+longer matched a miss. Slack stays open at -9.7 ps of setup (3 endpoints)
+and -4.2 ps of hold (7 endpoints), all at the write data of the banks of
+ways 2 and 3, bank 1, and record stays open on run 35's figures.
+
+==========================  ================  ================
+Figure                      Run 62            Run 60
+==========================  ================  ================
+Setup WNS at SS             -9.7 ps           +5.06 ps
+Hold WNS at FF              -4.2 ps           -13.2 ps
+Hold misses                 7 endpoints       31 endpoints
+Clock-pin slew at TT        50.9 ps           67.9 ps, 1 pin
+Port-register skew          22.8 ps           27.5 ps
+Gate-level runs             24 of 24          0 of 24
+==========================  ================  ================
+
+A delay must sit on the short branch of each hold path, before it meets
+the long paths. ``repair_timing -hold -hold_margin 5 -setup_margin 10`` in
+place of the chains, tried on a copy of the fourth round's database after
+the same net split, found 68 endpoints within the margin and inserted 214
+buffers with setup still at +5.06 ps and hold at +5.06 ps on the round's
+parasitics, before routing. Its routed result was not ready when this
+record was written.
