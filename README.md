@@ -40,8 +40,11 @@ builds were lost with the old one), and the sign-off command failed it
 (run 60) on 31 hold misses of up to 13.2 ps at two score banks' write
 data, one clock pin 7.9 ps over the slew limit, the gate-level runs
 (an engine assertion judged before its reset, fixed in `c5a434e`) and the
-record of run 35's figures. A fifth ECO round of hold buffers at macro
-pins (`flow/partition/eco5.tcl`) is on trial and not yet part of `make`.
+record of run 35's figures. A fifth ECO round (`d146aa8`) split the slow
+clock net and put delay chains at those pins, and the next full run (run
+62) passed clocks and gatesim but left setup at -9.7 ps and hold at -4.2
+ps at the same pins, which the long paths share. Both are listed in
+`signoff/pending`.
 
 The engine was cut from 65,016 to 55,112 cells by the sign-off count
 (48,000 allowed) with its cycle behaviour kept, apart from 24 reorder tags
@@ -66,7 +69,7 @@ so far, with the commit and the run that made it. Runs are listed in
 | Hold at FF, partition, routed | >= 0 | +2.3 ps (sign-off) | `0fea6cb`, run 35 |
 | Partition clocks | port registers within 50 ps of the mean at SS, clock slew 60 ps at TT | port registers 31.7 ps; clock-pin slew 48.9 ps at worst (sign-off) | `0fea6cb`, run 35 |
 | Core clock at SS, partition, global route | 1.0 GHz | -4.2 ps, hold +9.5 ps | `94c3b9c`, run 11 |
-| Partition from a clean checkout | SIGNOFF PASS | SIGNOFF FAIL (run 60): setup +5.06 ps at SS, hold -13.2 ps at FF (31 score-bank write-data pins), one clock pin at 67.9 ps at TT, gatesim 0 of 24 (24 of 24 with `c5a434e`), record; run 58 routed with no violation in 1 h 38 min, four ECO rounds | `6c4e4e1`, runs 58 and 60 |
+| Partition from a clean checkout | SIGNOFF PASS | run 62 after a fifth ECO round: setup -9.7 ps at SS (3 endpoints), hold -4.2 ps at FF (7 endpoints), every other check passes but record; run 60 after four rounds: +5.06 ps, hold -13.2 ps, one clock pin at 67.9 ps, gatesim 0 of 24 (fixed in `c5a434e`); run 58 routed with no violation in 1 h 38 min | `d146aa8`, run 62; `6c4e4e1`, run 60 |
 | Core clock at SS, engine placed | 1.0 GHz, WNS >= -50 ps at placement | -17.7 ps, TNS -27.1 ps, hold +0.02 ps on the views of run 35, from `desc2_valid` to lane 2's `desc_ready` (-337.8 ps before the size set, run 37); -193.0 ps on the clock-tree views of the clean partition rebuild | `ab484d1`, run 48; `59fe5c4`, run 57 |
 | Engine clock tree | setup and hold met after the tree | run 59: core_clk registers 507 to 746 ps at SS, setup -322.2 ps, hold -197.9 ps; core_clk registers 586 to 812 ps at SS, partitions' registers 41 to 43 ps after their mean; setup -316.2 ps, hold -188.6 ps after repair stopped at its buffer limit (run 57); run 50: 533 to 773 ps, -383.0 ps at the lanes' clock-gate enables, hold -203.1 ps | `7685b21`, run 59; `59fe5c4`, run 57; `ab484d1`, run 50 |
 | Engine global route | no overflow | 488,764 gcell overflow with the clock nets (M2 76.2%, M3 76.0% used), setup -1,009.7 ps (run 59); 494,688 in run 57; 505,462 in run 51, 575,209 before the size set (run 39) | `7685b21`, run 59; `59fe5c4`, run 57; `ab484d1`, run 51 |
