@@ -238,20 +238,21 @@ placement with its floorplan check, the early sign-off run at both levels,
 the self-test of the project's own checks and the mutant check at both
 levels, and ends with a line
 `ci: N passed, N failed`.
-On a fresh clone of `2af07ad`, with an empty HOME and `THREADS=6`,
-`.ci/run` ended with `ci: 13 passed, 0 failed` after about 55 minutes.
+On a fresh clone of `73e3b24`, with an empty HOME and `THREADS=6`,
+`.ci/run` ended with `ci: 13 passed, 0 failed` after about 38 minutes.
 
 | Target | Result |
 |---|---|
 | `make partition-place` | synthesis, floorplan, grid, scan swap, placement and stitching, in `build/partition/` |
 | `make partition-views` | the partition's abstract and one timing view a corner |
-| `make partition-cts`, `partition-groute`, `partition-route`, `partition-eco` to `partition-eco4`, `partition-final` | clock tree, global route with repair, detailed route, the four ECO rounds on the routed database, and fill, DEF, GDS, netlist and SPEF |
+| `make partition-cts`, `partition-groute`, `partition-route`, `partition-eco` to `partition-eco5`, `partition-final` | clock tree, global route with repair, detailed route, the five ECO rounds on the routed database, and fill, DEF, GDS, netlist and SPEF |
 | `make engine-place` | the engine's synthesis, floorplan, grid, scan swap, placement and stitching, in `build/engine/` |
 | `make engine-cts`, `engine-groute`, `engine-route`, `engine-final` | the engine's clock tree, routing and finishing on the partition's views; the tree stage needs views written from the partition's clock tree or later (`PARTITION_VIEW_STAGE=cts`, or `final` for the routed ones) |
 | `make signoff` | both levels to GDS, `signoff run` on each, then `scripts/signoff_checks.sh` (floorplan, scan flush, SLVT share, four-state, IR sum, flat timing) |
 | `make flat-timing`, `make coverage` | flat timing over both levels in sta; the sign-off command's coverage check |
 | `make partition-early`, `make engine-early` | `signoff run --early` on each level |
 | `make model` | both Murphi models and their broken variants |
+| `make formal` | equivalence checks of the mutants that the testbench leaves, and a known-bad mutant (formal/README.md); fails while any is not proved |
 | `make validate`, `make lock` | the sign-off configurations and the locked limits |
 
 Each stage saves a database and is rebuilt only when the content of its
@@ -265,6 +266,7 @@ inputs changes. `build/` may be a link to a cache folder.
 | `models/` | behavioural models of the three SRAM types |
 | `tb/` | self-checking testbench and its reference model |
 | `model/` | Murphi models of the insert protocol and the partition pipeline |
+| `formal/` | miters, environment assumptions and mutant patches for `make formal` |
 | `flow/` | constraints by level and mode, synthesis settings and the back-end stages |
 | `designs/`, `signoff/` | sign-off design files, configurations, locked limits and open items |
 | `scripts/` | the project's own checks and the CI script |
