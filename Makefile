@@ -169,8 +169,8 @@ $(PB)/eco4.odb $(PB)/eco4.spef &: $(PB)/eco4.sha256
 	touch $(PB)/eco4.spef
 	grep -A3 -E "^eco4:" $(PB)/eco4.log | tail -8
 
-# The fifth round splits any clock net still over the slew limit and puts
-# delay buffers at the last hold endpoints, macro pins among them
+# The fifth round splits any clock net still over the slew limit and
+# repairs the last hold misses on the short branches of their paths
 $(PB)/eco5.sha256: $(PB)/eco4.odb FORCE
 	$(call digest,$< $(PB)/eco4.spef flow/partition/eco5.tcl $(PARTITION_COMMON),$(PARTITION_VT) $(PARTITION_DONT_USE))
 

@@ -716,3 +716,22 @@ the same net split, found 68 endpoints within the margin and inserted 214
 buffers with setup still at +5.06 ps and hold at +5.06 ps on the round's
 parasitics, before routing. Its routed result was not ready when this
 record was written.
+
+That trial was routed and extracted on the copy (run 63): 215 new cells,
+2,556 nets routed again, and the detailed route converged to no violation.
+On the flow's own extraction setup is +3.8 ps and hold +2.9 ps, with the
+worst clock pin at 51.7 ps at TT:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 68 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 214 hold buffers.
+   eco5: after the repairs, extracted
+   worst slack max 3.80
+   tns max 0.00
+   worst slack min 2.93
+   eco5: after the repairs, extracted clock-pin slew at TT 51.7 ps, 0 pins over 60 ps
+
+``flow/partition/eco5.tcl`` now uses that repair in place of the delay
+chains. No sign-off run has judged it yet; ``make signoff-partition``
+repeats the round and the finish stage from the fourth round's database.

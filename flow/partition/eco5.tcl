@@ -60,39 +60,6 @@ proc typical_slew {pin} {
 report_stage "eco4"
 
 # ----------------------------------------------------------------------------
-# Endpoints to delay
-# ----------------------------------------------------------------------------
-# The score banks' write data keep a few hold misses after the clock rounds,
-# and the earlier rounds skip macro pins. Each endpoint short of the margin
-# gets a chain of RVT buffers in front of it, one for every 12 ps missing,
-# where its setup slack covers the chain with 30 ps to spare.
-set hold_margin  5e-12
-set step         12e-12
-set setup_spare  30e-12
-set buffer_cell  BUFx2_ASAP7_75t_R
-# The paths are read into a list first, because each later search frees the
-# path ends of the one before.
-set shorts {}
-foreach end [sta::find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
-               -slack_max $hold_margin] {
-  lappend shorts [$end pin] [$end slack]
-}
-set chains {}
-foreach {pin slack} $shorts {
-  if {[$pin is_top_level_port]} {
-    continue
-  }
-  set count [expr {int(ceil(($hold_margin - $slack) / $step))}]
-  set setup [[lindex [sta::find_timing_paths -path_delay max -to [list $pin]] 0] slack]
-  if {$setup < $count * $step + $setup_spare} {
-    puts "eco5: [get_full_name $pin] at [ps $slack] ps hold slack has only [ps $setup] ps setup slack"
-    continue
-  }
-  lappend chains $pin $count
-  puts "eco5: [get_full_name $pin] at [ps $slack] ps hold slack, [ps $setup] ps setup slack, $count buffers"
-}
-
-# ----------------------------------------------------------------------------
 # Clock nets to split
 # ----------------------------------------------------------------------------
 # Each net with a clock pin over 60 ps at TT gets a second driver of the
@@ -192,30 +159,20 @@ foreach {name entry} $slow_nets {
 }
 
 # ----------------------------------------------------------------------------
-# Hold buffers
+# Hold repair
 # ----------------------------------------------------------------------------
-set master [[ord::get_db] findMaster $buffer_cell]
-set added 0
-foreach {pin count} $chains {
-  set iterm [sta::sta_to_db_pin $pin]
-  lassign [$iterm getAvgXY] found x y
-  set source [$iterm getNet]
-  dict set rewired [$source getName] $source
-  for {set link 0} {$link < $count} {incr link} {
-    incr added
-    set inst [odb::dbInst_create $block $master eco5_hold_$added]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block eco5_hold_${added}_net]
-    [$inst findITerm A] connect $source
-    [$inst findITerm Y] connect $net
-    set source $net
-  }
-  $iterm disconnect
-  $iterm connect $source
-}
+# The repair places its buffers on the short branch of each path, rather
+# than at an endpoint that long paths share
+repair_timing -hold -hold_margin 5 -setup_margin 10
+report_stage "hold repair, extracted wires and new nets without"
 global_connect
-puts "eco5: $added buffers at [expr {[llength $chains] / 2}] endpoints"
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    incr added
+  }
+}
+puts "eco5: $added new cells"
 
 # ----------------------------------------------------------------------------
 # Legalisation

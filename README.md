@@ -44,7 +44,10 @@ record of run 35's figures. A fifth ECO round (`d146aa8`) split the slow
 clock net and put delay chains at those pins, and the next full run (run
 62) passed clocks and gatesim but left setup at -9.7 ps and hold at -4.2
 ps at the same pins, which the long paths share. Both are listed in
-`signoff/pending`.
+`signoff/pending`. The round now repairs hold with `repair_timing -hold`
+on the paths' short branches, which on a copy of the same database routed
+clean at +3.8 ps setup and +2.9 ps hold on the flow's own extraction (run
+63); no sign-off run has judged it yet.
 
 The engine was cut from 65,016 to 55,112 cells by the sign-off count
 (48,000 allowed) with its cycle behaviour kept, apart from 24 reorder tags
