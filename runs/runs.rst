@@ -91,7 +91,7 @@ detailed route. Run 7 stopped after three detailed-routing passes.
 61   7685b21    engine     sign-off part   -982.2     n/a        -431.2     n/a        463,090   n/a         engine_route.rst
 58   d146aa8    partition  routed ECO 5    -9.7       -16.4      -4.2       0          0         n/a         partition_route.rst
 62   d146aa8    partition  sign-off        -9.71      -16.4      -4.2       0          0         15,101      partition_route.rst
-63   635a7d5    partition  routed ECO 5    +3.8       0          +2.9       0          0         n/a         partition_route.rst
+63   55a2342    partition  routed ECO 5    +3.8       0          +2.9       0          0         n/a         partition_route.rst
 ===  =========  =========  ==============  =========  =========  =========  =========  ========  ==========  ===========================
 
 Run 4 stopped in global placement (GPL-0301, 116% utilisation of the channel
