@@ -102,7 +102,7 @@ $(PB)/placed.odb: $(PB)/placed.sha256
 # ----------------------------------------------------------------------------
 # Clock tree, routing and finishing
 # ----------------------------------------------------------------------------
-.PHONY: partition-cts partition-groute partition-route partition-eco partition-eco2 partition-eco3 partition-eco4 partition-eco5 partition-final
+.PHONY: partition-cts partition-groute partition-route partition-eco partition-eco2 partition-eco3 partition-eco4 partition-eco5 partition-eco6 partition-final
 partition-cts:   $(PB)/cts.odb
 partition-groute: $(PB)/global_route.odb
 partition-route: $(PB)/routed.odb
@@ -111,6 +111,7 @@ partition-eco2:  $(PB)/eco2.odb
 partition-eco3:  $(PB)/eco3.odb
 partition-eco4:  $(PB)/eco4.odb
 partition-eco5:  $(PB)/eco5.odb
+partition-eco6:  $(PB)/eco6.odb
 partition-final: $(PB)/final.odb
 
 $(PB)/cts.sha256: $(PB)/placed.odb FORCE
@@ -178,7 +179,16 @@ $(PB)/eco5.odb $(PB)/eco5.spef &: $(PB)/eco5.sha256
 	$(PARTITION_STAGE) $(OPENROAD) flow/partition/eco5.tcl > $(PB)/eco5.log 2>&1
 	grep -A3 -E "^eco5:" $(PB)/eco5.log | tail -8
 
-$(PB)/final.sha256: $(PB)/eco5.odb FORCE
+# The sixth round reads the parasitics ahead of the SDC, as sign-off does,
+# and repairs the port hold paths that the earlier rounds timed optimistic
+$(PB)/eco6.sha256: $(PB)/eco5.odb FORCE
+	$(call digest,$< $(PB)/eco5.spef flow/partition/eco6.tcl $(PARTITION_COMMON),$(PARTITION_VT) $(PARTITION_DONT_USE))
+
+$(PB)/eco6.odb $(PB)/eco6.spef &: $(PB)/eco6.sha256
+	$(PARTITION_STAGE) $(OPENROAD) flow/partition/eco6.tcl > $(PB)/eco6.log 2>&1
+	grep -A3 -E "^eco6:" $(PB)/eco6.log | tail -12
+
+$(PB)/final.sha256: $(PB)/eco6.odb FORCE
 	$(call digest,$< flow/partition/finish.tcl $(PARTITION_COMMON),$(PARTITION_VT))
 
 $(PB)/final.odb $(PB)/final.def $(PB)/final.gds $(PB)/final.v $(PB)/final.spef &: $(PB)/final.sha256
