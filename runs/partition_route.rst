@@ -735,3 +735,95 @@ worst clock pin at 51.7 ps at TT:
 ``flow/partition/eco5.tcl`` now uses that repair in place of the delay
 chains. No sign-off run has judged it yet; ``make signoff-partition``
 repeats the round and the finish stage from the fourth round's database.
+
+16 Fifth and sixth rounds, sign-off
+====================================
+
+``make THREADS=8 signoff-partition`` repeated the fifth round from run 58's
+fourth-round database with ``repair_timing -hold`` (run 64). It gave the
+same result as the trial of run 63: 214 hold buffers, 2,556 nets routed
+again, no violation after 59 minutes of detailed routing, and +3.8 ps of
+setup and +2.9 ps of hold on the flow's own extraction. The full
+``signoff run`` that followed passed every check but two
+(``runs/excerpts/partition_signoff_run64.txt``). Record stayed open on run
+35's wire length, and slack failed on one hold path at FF:
+
+.. code-block:: text
+
+   fail hold/func/FF: -9.6e-05 ns (at least 0), scan_in[3] to u_fwd_buffer/g_entry[18].data_q[16]$_DFF_P_/SI; 1 of 11736 endpoints miss, by 9.6e-05 ns in all
+
+The port budgets take their reference register (``at_mean_arrival``) from
+the clock arrivals at the moment the SDC is read. Every ECO round read the
+SDC before the extracted parasitics, so the flow picked
+``u_fwd_buffer/g_entry[11].data_q[10]`` while sign-off, which reads the SDC
+after the parasitics and loads one corner at a time, picked
+``u_fwd_buffer/g_entry[5].data_q[32]``, whose clock arrives 11 ps earlier
+at FF. Input hold paths were therefore 11 ps optimistic in the flow. A
+session with the fast corner alone, reading the SPEF ahead of the SDC,
+reproduced sign-off's figure exactly:
+
+==========================  ==================  ==================
+Order in the session        SDC, then SPEF      SPEF, then SDC
+==========================  ==================  ==================
+Reference register          g_entry[11]         g_entry[5]
+scan_in[3] to SI, hold      +11.07 ps           -0.10 ps
+req_data[83] to D, hold     not in the worst    +1.99 ps
+Worst hold at FF            +2.93 ps            -0.10 ps
+==========================  ==================  ==================
+
+A sixth round (``flow/partition/eco6.tcl``) opens the fifth round's
+database in such a session and runs ``repair_timing -hold -hold_margin 2``.
+The margin stays below the internal score-bank paths (2.9 ps), whose setup
+at SS is the partition's worst, so only the two port paths took a buffer.
+The 42 nets around them were routed again, and the detailed route needed
+eight passes and 42 minutes to reach no violation:
+
+.. code-block:: text
+
+   eco6: port reference u_fwd_buffer/g_entry[5].data_q[32]$_DFF_P_/CLK
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+   eco6: 42 nets to route again
+   [INFO DRT-0199]   Number of violations = 0.
+   eco6: after the repair, extracted, FF
+   worst slack min 2.75
+
+The earlier rounds keep their order, because changing them would repeat
+every round after the detailed route.
+
+Run 65 is ``signoff run --record`` on the final database after the sixth
+round (``make THREADS=8 partition-final`` at ``3503789``), with the
+pending rows for slack and record removed. It ended in SIGNOFF PASS with
+27 checks passed and wrote 17 figures to ``runs/signoff.csv``
+(``runs/excerpts/partition_signoff_run65.txt``, 22 minutes on 8 cores
+beside the engine's detailed route):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 196 s
+   PASS  clocks       10 of 10 items passed, 935 s
+   PASS  gatesim      24 of 24 items passed, 1042 s
+   PASS  drc          3 of 3 items passed, 1199 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+==========================  ================  ================  ================
+Figure                      Run 65            Run 64            Run 35
+==========================  ================  ================  ================
+Setup WNS at SS             +3.80 ps          +3.80 ps          +3.62 ps
+Hold WNS at FF              +2.76 ps          -0.10 ps          +2.27 ps
+Hold misses                 0                 1 endpoint        0
+Clock-pin slew at TT        51.7 ps           51.7 ps           48.9 ps
+Port-register skew          21.0 ps           not read          31.7 ps
+Mutants caught              93.3%, 95%        93.3%, 95%        90%, 95%
+Line and branch coverage    98.3%, 96.3%      98.3%, 96.3%      98.2%, 96.2%
+Power, workload at TT       73.7 mW           73.7 mW           73.9 mW
+Static IR drop              0.26%             not read          0.37%
+Wire length                 435,470 um        435,470 um        447,741 um
+Synthesised cells           38,843            38,843            39,238
+==========================  ================  ================  ================
+
+This final database was built from run 58's clean checkout of ``7685b21``
+by ``make`` targets only, but over two sessions while the ECO scripts
+changed: rounds 1 to 3 ran at ``7685b21``, the fourth at ``6c4e4e1``, the
+fifth at ``4cbb347``, and the sixth and the finish stage at ``3503789``.
+No single ``make signoff`` from a clean checkout has built it yet.

@@ -92,6 +92,10 @@ detailed route. Run 7 stopped after three detailed-routing passes.
 58   d146aa8    partition  routed ECO 5    -9.7       -16.4      -4.2       0          0         n/a         partition_route.rst
 62   d146aa8    partition  sign-off        -9.71      -16.4      -4.2       0          0         15,101      partition_route.rst
 63   55a2342    partition  routed ECO 5    +3.8       0          +2.9       0          0         n/a         partition_route.rst
+64   4cbb347    partition  routed ECO 5    +3.8       0          +2.9       0          0         n/a         partition_route.rst
+64   4cbb347    partition  sign-off        +3.80      0          -0.10      0          0         15,114      partition_route.rst
+65   3503789    partition  routed ECO 6    n/a        n/a        +2.75      0          0         n/a         partition_route.rst
+65   3503789    partition  sign-off        +3.80      0          +2.76      0          0         15,115      partition_route.rst
 ===  =========  =========  ==============  =========  =========  =========  =========  ========  ==========  ===========================
 
 Run 4 stopped in global placement (GPL-0301, 116% utilisation of the channel
@@ -177,3 +181,10 @@ stage, with a copy of run 58's partition GDS; its slack is at SS. Run 62
 is the full ``signoff run`` on run 58's final database after its fifth ECO
 round. Run 63 is a trial of the fifth round with ``repair_timing -hold``
 in place of the delay chains, on a copy of run 58's fourth-round database.
+Run 64 is run 58's build carried on by ``make THREADS=8
+signoff-partition`` at ``4cbb347``: the fifth round from the fourth
+round's database, the finish stage and the full ``signoff run`` (SIGNOFF
+OPEN). Run 65 is the sixth round and the finish stage on the same build
+(``make THREADS=8 partition-final``), then ``signoff run --record``
+(SIGNOFF PASS). The sixth round's setup is n/a because its session loads
+the fast corner alone.

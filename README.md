@@ -12,7 +12,7 @@ through a forwarding buffer. The specification is in [doc/](doc/).
 
 ![Routed partition](runs/partition_routed.png)
 
-The routed partition (163.08 um square, routing and cell outlines): the
+The signed-off partition (run 65, 163.08 um square, routing and cell outlines): the
 four way groups of SRAMs, one west of the monitor keep-out (the hatched
 square) and three east of it, the logic between them and the pin block on
 the south edge.
@@ -27,27 +27,20 @@ in the north arm of the vertical channel.
 
 The design is **not signed off**. Both levels are synthesised at full size
 with all 51 SRAMs, and the RTL is frozen at `ab484d1` (specification,
-section 1.3), with one later change to the partition's assertions for the
-engine's gate-level runs (`acea630`). The partition is placed, clock-tree
-built, routed with no routing violation, filled and streamed to GDS, and
-after four ECO rounds on its routed database the sign-off command passes it
-(run 35): SIGNOFF PASS for the partition, with setup +3.6 ps at SS, hold
-+2.3 ps at FF and the worst clock pin at 48.9 ps at TT. That database comes
-from an earlier synthesis with renamed registers and from scripted ECO
-rounds. The partition was built again from a clean checkout of `7685b21`
-with `make signoff-partition` (run 58, on a new machine after run 55's
-builds were lost with the old one), and the sign-off command failed it
-(run 60) on 31 hold misses of up to 13.2 ps at two score banks' write
-data, one clock pin 7.9 ps over the slew limit, the gate-level runs
-(an engine assertion judged before its reset, fixed in `c5a434e`) and the
-record of run 35's figures. A fifth ECO round (`d146aa8`) split the slow
-clock net and put delay chains at those pins, and the next full run (run
-62) passed clocks and gatesim but left setup at -9.7 ps and hold at -4.2
-ps at the same pins, which the long paths share. Both are listed in
-`signoff/pending`. The round now repairs hold with `repair_timing -hold`
-on the paths' short branches, which on a copy of the same database routed
-clean at +3.8 ps setup and +2.9 ps hold on the flow's own extraction (run
-63); no sign-off run has judged it yet.
+section 1.3), with two later changes to assertions for the engine's
+gate-level runs (`acea630`, `c5a434e`).
+
+The partition is signed off: `signoff run` gives SIGNOFF PASS on its final
+database (run 65), with setup +3.8 ps at SS, hold +2.8 ps at FF, the worst
+clock pin at 51.7 ps at TT, and its figures recorded in `runs/signoff.csv`.
+That database was built from a clean checkout of `7685b21` (run 58) by
+`make` targets only, over two sessions while the ECO scripts changed. It
+was placed, clock-tree built, routed with no violation, and repaired by six
+scripted ECO rounds on its routed database. The sixth round (`3503789`)
+reads the parasitics ahead of the SDC, as sign-off does, so that the port
+budgets take sign-off's reference register. The earlier rounds had timed
+two port hold paths 11 ps optimistic, and run 64 failed on one of them by
+0.1 ps. No single `make signoff` from a clean checkout has yet built it.
 
 The engine was cut from 65,016 to 55,112 cells by the sign-off count
 (48,000 allowed) with its cycle behaviour kept, apart from 24 reorder tags
@@ -68,11 +61,11 @@ so far, with the commit and the run that made it. Runs are listed in
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Core clock at SS, partition, routed | 1.0 GHz, WNS >= 0 | +3.6 ps, no failing endpoint (sign-off, SIGNOFF PASS) | `0fea6cb`, runs/runs.rst run 35 |
-| Hold at FF, partition, routed | >= 0 | +2.3 ps (sign-off) | `0fea6cb`, run 35 |
-| Partition clocks | port registers within 50 ps of the mean at SS, clock slew 60 ps at TT | port registers 31.7 ps; clock-pin slew 48.9 ps at worst (sign-off) | `0fea6cb`, run 35 |
+| Core clock at SS, partition, routed | 1.0 GHz, WNS >= 0 | +3.8 ps, no failing endpoint (sign-off, SIGNOFF PASS); +3.6 ps on run 35's database | `3503789`, runs/runs.rst run 65; `0fea6cb`, run 35 |
+| Hold at FF, partition, routed | >= 0 | +2.76 ps (sign-off); -0.10 ps at one port path before the sixth ECO round (run 64) | `3503789`, run 65; `4cbb347`, run 64 |
+| Partition clocks | port registers within 50 ps of the mean at SS, clock slew 60 ps at TT | port registers 21.0 ps; clock-pin slew 51.7 ps at worst (sign-off) | `3503789`, run 65 |
 | Core clock at SS, partition, global route | 1.0 GHz | -4.2 ps, hold +9.5 ps | `94c3b9c`, run 11 |
-| Partition from a clean checkout | SIGNOFF PASS | run 62 after a fifth ECO round: setup -9.7 ps at SS (3 endpoints), hold -4.2 ps at FF (7 endpoints), every other check passes but record; run 60 after four rounds: +5.06 ps, hold -13.2 ps, one clock pin at 67.9 ps, gatesim 0 of 24 (fixed in `c5a434e`); run 58 routed with no violation in 1 h 38 min | `d146aa8`, run 62; `6c4e4e1`, run 60 |
+| Partition from a clean checkout | SIGNOFF PASS | SIGNOFF PASS (run 65) on run 58's clean build of `7685b21`, carried through six ECO rounds by `make` targets over two sessions; run 64 after five rounds: SIGNOFF OPEN on one hold path at -0.10 ps; no single `make signoff` run yet | `3503789`, run 65; `4cbb347`, run 64 |
 | Core clock at SS, engine placed | 1.0 GHz, WNS >= -50 ps at placement | -17.7 ps, TNS -27.1 ps, hold +0.02 ps on the views of run 35, from `desc2_valid` to lane 2's `desc_ready` (-337.8 ps before the size set, run 37); -193.0 ps on the clock-tree views of the clean partition rebuild | `ab484d1`, run 48; `59fe5c4`, run 57 |
 | Engine clock tree | setup and hold met after the tree | run 59: core_clk registers 507 to 746 ps at SS, setup -322.2 ps, hold -197.9 ps; core_clk registers 586 to 812 ps at SS, partitions' registers 41 to 43 ps after their mean; setup -316.2 ps, hold -188.6 ps after repair stopped at its buffer limit (run 57); run 50: 533 to 773 ps, -383.0 ps at the lanes' clock-gate enables, hold -203.1 ps | `7685b21`, run 59; `59fe5c4`, run 57; `ab484d1`, run 50 |
 | Engine global route | no overflow | 488,764 gcell overflow with the clock nets (M2 76.2%, M3 76.0% used), setup -1,009.7 ps (run 59); 494,688 in run 57; 505,462 in run 51, 575,209 before the size set (run 39) | `7685b21`, run 59; `59fe5c4`, run 57; `ab484d1`, run 51 |
@@ -82,14 +75,14 @@ so far, with the commit and the run that made it. Runs are listed in
 | Throughput, uniform random sources | >= 3.6 | 3.292 at the default seed; 3.265 to 3.364 over seeds 0 to 8 | `ab484d1`, `+test=random` |
 | Class latency, one-source flood | <= 16 cycles | 16 cycles worst over four floods with a tick change every 16 cycles | `ab484d1`, `+test=same_source` |
 | Decay of a score looked up every tick | 50% after one half-life | 51.0% after 1,024 ticks at half-life 1,024 | `ab484d1`, `+test=decay` |
-| Line and branch coverage | 90% each | engine bench 99.0% lines (1,422 of 1,436), 98.3% branches; partition 98.3% and 96.3% (run 60) | `ab484d1` (engine, `signoff run --only coverage`), `6c4e4e1` (partition, run 60) |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 93.3% (28 of 30) and 95% (19 of 20) with the filter counter check (run 60); before it 90% (27 of 30) and 95% (19 of 20); engine 93.3% (28 of 30) and 100% (20 of 20, one more proved equivalent by the command), its two survivors proved equivalent by `make formal`; a second draw (`--seed 2`) 93.3% (28 of 30) and 95% (19 of 20) with the corners run's new checks, 86.7% and 85% before them | `ab484d1`, `signoff run --only mutants`; partition `6c4e4e1`, run 60; `--seed 2` at `2af07ad` |
-| Partition size | 22,000 cells planned, 44,000 limit | 39,238 synthesised from the current RTL (FB_DEPTH 24); 35,859 in the routed database without buffers and ties | `0fea6cb`, run 35 |
+| Line and branch coverage | 90% each | engine bench 99.0% lines (1,422 of 1,436), 98.3% branches; partition 98.3% and 96.3% (run 65) | `ab484d1` (engine, `signoff run --only coverage`), `3503789` (partition, run 65) |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 93.3% (28 of 30) and 95% (19 of 20) with the filter counter check (runs 60 and 65); before it 90% (27 of 30) and 95% (19 of 20); engine 93.3% (28 of 30) and 100% (20 of 20, one more proved equivalent by the command), its two survivors proved equivalent by `make formal`; a second draw (`--seed 2`) 93.3% (28 of 30) and 95% (19 of 20) with the corners run's new checks, 86.7% and 85% before them | `ab484d1`, `signoff run --only mutants`; partition `3503789`, run 65; `--seed 2` at `2af07ad` |
+| Partition size | 22,000 cells planned, 44,000 limit | 38,843 synthesised by the sign-off count (FB_DEPTH 24); 39,238 before the assertion change of `acea630` (run 35) | `3503789`, run 65; `0fea6cb`, run 35 |
 | Engine size | 32,000 cells planned, 48,000 at synthesis | 55,112 by the sign-off count, buffers and ties aside (60,212 in the synthesis report); 65,016 before the size set | `ab484d1`, `signoff run --only size` |
 | SRAMs | 51 | 51 (48 in the partitions, 3 in the engine) | `213a615` |
 | SLVT share | <= 28% of cells | final netlists: engine 24.92% of 83,399 cells, partition 21.09%, whole 22.24%; the engine's synthesised netlist is 32.57%, and its clock-tree and hold buffers are LVT | `e6acce5`, runs 35 and 42, `scripts/slvt_share.py` |
-| Partition power, workload | (none) | 73.9 mW at TT, 62.8 mW of it in the SRAMs | `0fea6cb`, run 35 |
-| Static IR drop, partition | 1.4% | 0.37% on the worse rail at the workload's power (sign-off) | `0fea6cb`, run 35 |
+| Partition power, workload | (none) | 73.7 mW at TT, 62.8 mW of it in the SRAMs | `3503789`, run 65 |
+| Static IR drop, partition | 1.4% | 0.26% on the worse rail at the workload's power (sign-off) | `3503789`, run 65 |
 | Static IR drop, whole | 3% (2% at clock cells) at 1.25 times the virus load | early study only: 1.93% engine grid against its 1.0% share | `55d52fd`, runs/early_ir_study.rst |
 | Monitor keep-out | no cell, route or strap below M8 | no cell, strap or signal wire in the routed final partition; in the engine's routed database 11, 73, 6 and 2 signal wire shapes on M1 to M7 in the four keep-outs, among the router's violations | `0fea6cb`, `scripts/check_floorplan.tcl` on run 35's final database; `e025203`, `scripts/check_engine_floorplan.tcl` on run 53's |
 | Channels | at most 12 um | 11.880 to 11.976 um (own floorplan check on the placed engine) | `ad5e159`, run 48 |
@@ -160,11 +153,14 @@ so far, with the commit and the run that made it. Runs are listed in
   below the 3.6 goal, and the uniform random run 3.265 to 3.364. AGE ops
   stall most lanes while their partition drains, because the window halves
   fill with ops for the held partition.
-- The signed-off partition database (run 35) was built from the synthesis
-  before the carry registers became packed arrays; its second ECO round
-  renames its 428 carry registers to the new synthesis names. The clean
-  rebuild of run 55 is given in the table. `make signoff` has not been run
-  from a clean checkout to its end, because the engine cannot be routed.
+- The signed-off partition database (run 65) was built by `make` targets
+  from a clean checkout of `7685b21`, but its stages ran over two sessions
+  while the ECO scripts changed (runs/partition_route.rst, section 16).
+  `make signoff` has not been run from a clean checkout to its end, because
+  the engine cannot be routed.
+- The partition's hold margin at FF is 2.76 ps. The engine's flat timing
+  may read hold inside a partition a few picoseconds worse than the
+  partition alone, and no flat timing run has been made on this database.
 - Two engine mutants survive, and four in the partition. A second draw of
   the engine's mutants (`--seed 2`) left seven. Four checks in the corners
   run now catch four of them (`signoff run --only mutants --seed 2` at
@@ -248,7 +244,7 @@ On a fresh clone of `73e3b24`, with an empty HOME and `THREADS=6`,
 |---|---|
 | `make partition-place` | synthesis, floorplan, grid, scan swap, placement and stitching, in `build/partition/` |
 | `make partition-views` | the partition's abstract and one timing view a corner |
-| `make partition-cts`, `partition-groute`, `partition-route`, `partition-eco` to `partition-eco5`, `partition-final` | clock tree, global route with repair, detailed route, the five ECO rounds on the routed database, and fill, DEF, GDS, netlist and SPEF |
+| `make partition-cts`, `partition-groute`, `partition-route`, `partition-eco` to `partition-eco6`, `partition-final` | clock tree, global route with repair, detailed route, the six ECO rounds on the routed database, and fill, DEF, GDS, netlist and SPEF |
 | `make engine-place` | the engine's synthesis, floorplan, grid, scan swap, placement and stitching, in `build/engine/` |
 | `make engine-cts`, `engine-groute`, `engine-route`, `engine-final` | the engine's clock tree, routing and finishing on the partition's views; the tree stage needs views written from the partition's clock tree or later (`PARTITION_VIEW_STAGE=cts`, or `final` for the routed ones) |
 | `make signoff` | both levels to GDS, `signoff run` on each, then `scripts/signoff_checks.sh` (floorplan, scan flush, SLVT share, four-state, IR sum, flat timing) |
