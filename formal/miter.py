@@ -297,6 +297,12 @@ def wrapper(il, args, macros, work):
     lines.append(f"`define INVARIANT(condition) {'assume' if args.patch else 'assert'}(condition)")
     for env in args.env:
         lines.append(f"`include \"{os.path.abspath(env)}\"")
+    # Properties proved in an earlier step hold here as assumptions
+    if args.given:
+        lines.append("`undef INVARIANT")
+        lines.append("`define INVARIANT(condition) assume(condition)")
+    for given in args.given:
+        lines.append(f"`include \"{os.path.abspath(given)}\"")
     lines.append("endmodule")
     path = os.path.join(work, "wrapper.sv")
     with open(path, "w") as handle:
@@ -347,6 +353,7 @@ def main():
     parser.add_argument("--param", action="append", default=[])
     parser.add_argument("--probe", action="append", default=[])
     parser.add_argument("--env", action="append", default=[])
+    parser.add_argument("--given", action="append", default=[])
     parser.add_argument("--reset", action="append", default=[])
     parser.add_argument("--clock", action="append", default=[])
     parser.add_argument("--zero-start", action="store_true")

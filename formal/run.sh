@@ -91,35 +91,56 @@ PARTITION_PORT="--reset rst_n --free send --probe clear_start=clear_start --env 
 # ----------------------------------------------------------------------------
 # 1 and 7: forwarding buffer entries 20 and 22
 # ----------------------------------------------------------------------------
+BUFFER_PROBES="--probe entry_valid=u_fwd_buffer.entry_valid --probe entry_drained=u_fwd_buffer.entry_drained
+  --probe owed=u_credit_ctrl.owed --probe p0_normal=p0_normal --probe p0_read=p0_read --probe in_flight=in_flight
+  --probe free_count=free_count --probe reset_n=reset_n"
+ROOM_PROBES="$BUFFER_PROBES --probe entry_way=u_fwd_buffer.entry_way --probe entry_row=u_fwd_buffer.entry_row
+  --probe p2_valid=p2_valid --probe p2_kind=p2_kind --probe p2_normal=p2_normal --probe stage_normal=stage_normal
+  --probe p3_hit=u_score_pipe.p3_hit --probe p4_hit=u_score_pipe.p4_hit --probe p5_hit=u_score_pipe.p5_hit
+  --probe l_hit=l_hit"
+
 buffer_entries() {
-  local begin result
+  local begin exclusive room drained way
   begin=$(date +%s)
-  result=$(TRACE_RESET=8 TRACE_SHOW="" step buffer_depth prove 900 0 --top rse_partition $PARTITION_PORT \
-    --probe entry_valid=u_fwd_buffer.entry_valid --env "$ENV/buffer_depth.svh")
-  local reason
-  case $result in
-    PASS) reason="entry 20 never filled under the port rules, which are not proved on the engine; miter not run" ;;
-    FAIL) reason="entry 20 is filled under the port rules (trace in buffer_depth.log); miter not run" ;;
-    *)    reason="buffer depth invariant $result under the port rules; miter not run" ;;
-  esac
-  record 1 "1 fwd_buffer g_entry[22].way_q[1] inverted" UNDECIDED "$reason, $(elapsed "$begin")"
-  record 7 "7 fwd_buffer entry_drained[20] set stuck 0" UNDECIDED "$reason, $(elapsed "$begin")"
+  exclusive=$(TRACE_RESET=8 TRACE_SHOW="" step buffer_exclusive prove 600 0 --top rse_partition $PARTITION_PORT \
+    $BUFFER_PROBES --zero-start --env "$ENV/buffer_exclusive.svh")
+  room=$(TRACE_RESET=8 TRACE_SHOW="" step buffer_room induct 900 6 --top rse_partition $PARTITION_PORT \
+    $ROOM_PROBES --zero-start --env "$ENV/buffer_room.svh" --given "$ENV/buffer_exclusive.svh")
+
+  # The miters assume the room lemma, so they run only once it holds
+  drained="not run"
+  way="not run"
+  if [[ $exclusive == PASS && $room == PASS ]]; then
+    drained=$(TRACE_RESET=0 TRACE_SHOW="" step buffer_drained_unit induct 300 1 --top rse_fwd_buffer --param DEPTH=24 \
+      --reset-cycles 0 --probe entry_valid=entry_valid --zero-start --strengthen \
+      --patch "$MUTANTS/entry20_drained.patch" --env "$ENV/buffer_upper.svh")
+    way=$(TRACE_RESET=0 TRACE_SHOW="" step buffer_way_unit induct 300 1 --top rse_fwd_buffer --param DEPTH=24 \
+      --reset-cycles 0 --probe entry_valid=entry_valid --zero-start --strengthen \
+      --patch "$MUTANTS/fwd_entry22_way.patch" --env "$ENV/buffer_upper.svh")
+  fi
+
+  local reason="exclusive ops $exclusive, room lemmas $room"
+  record 1 "1 fwd_buffer g_entry[22].way_q[1] inverted" UNDECIDED \
+    "$reason, unit miter $way, port rules not proved on the engine, $(elapsed "$begin")"
+  record 7 "7 fwd_buffer entry_drained[20] set stuck 0" UNDECIDED \
+    "$reason, unit miter $drained, port rules not proved on the engine, $(elapsed "$begin")"
 }
 
 # ----------------------------------------------------------------------------
 # 2: maint_ctrl decide without state == READY
 # ----------------------------------------------------------------------------
 maint_decide() {
-  local begin invariant miter probes
+  local begin invariant unit probes
   begin=$(date +%s)
   probes="--probe p2_valid=p2_valid --probe p2_kind=p2_kind --probe maint_state=u_maint_ctrl.state --probe victim_pending=u_miss_unit.victim_pending"
   invariant=$(TRACE_RESET=8 TRACE_SHOW="" step maint_invariant prove 600 0 --top rse_partition $PARTITION_PORT $probes \
     --env "$ENV/maint_decide.svh" --zero-start)
-  miter=$(TRACE_RESET=8 TRACE_SHOW="" step maint_miter induct 600 2 --top rse_partition $PARTITION_PORT $probes \
-    --patch "$MUTANTS/maint_ready_term.patch" --env "$ENV/maint_decide.svh" --env "$ENV/maint_operands.svh" \
-    --zero-start --strengthen --loose 'u_maint_ctrl\.op_=operands_used')
+
+  # The sequencer alone, compared in every cycle, under the first invariant
+  unit=$(TRACE_RESET=0 TRACE_SHOW="" step maint_unit prove 300 0 --top rse_maint_ctrl --reset-cycles 0 \
+    --probe state=state --zero-start --patch "$MUTANTS/maint_ready_term.patch" --env "$ENV/maint_ready.svh")
   record 2 "2 maint_ctrl state == READY stuck 1" UNDECIDED \
-    "invariant $invariant, miter $miter, port rules not proved on the engine, $(elapsed "$begin")"
+    "invariant $invariant, unit miter $unit, port rules not proved on the engine, $(elapsed "$begin")"
 }
 
 # ----------------------------------------------------------------------------
@@ -128,11 +149,16 @@ maint_decide() {
 victim_expected() {
   local begin result
   begin=$(date +%s)
-  result=$(TRACE_RESET=8 TRACE_SHOW="core_rst_n,mnt_ready,rsp_valid_q,victim_beat_valid" step victim_unit search 300 30 \
-    --top rse_insert_engine --level engine --reset core_rst_n --reset pin_rst_n --zero-start \
-    --patch "$MUTANTS/victim_expected.patch")
-  record 3 "3 insert_engine victim_expected stuck 0" UNDECIDED \
-    "unit search $result with mnt_ready free; partition timing not modelled, $(elapsed "$begin")"
+  result=$(TRACE_RESET=0 TRACE_SHOW="mnt_ready,rsp_valid_q,site_valid,clearing" step victim_unit search 300 10 \
+    --top rse_insert_engine --level engine --reset core_rst_n --reset pin_rst_n --zero-start --warm 24 \
+    --stimulus "$ROOT/formal/stimulus/victim_response.json" \
+    --patch "$MUTANTS/victim_expected.patch" --env "$ENV/insert_engine.svh")
+  if [[ $result == FAIL ]]; then
+    record 3 "3 insert_engine victim_expected stuck 0" COUNTEREXAMPLE \
+      "insert engine, mnt_ready low before the victim, see victim_unit.trace, $(elapsed "$begin")"
+  else
+    record 3 "3 insert_engine victim_expected stuck 0" UNDECIDED "search $result, $(elapsed "$begin")"
+  fi
 }
 
 # ----------------------------------------------------------------------------
@@ -249,10 +275,10 @@ known_bad() {
 }
 
 # ============================================================================
-# Run, two lanes
+# Run, longest blocks first
 # ============================================================================
-for block in known_bad age_interval score_bit filter_enable remove_request window_bit maint_decide \
-             victim_expected buffer_entries; do
+for block in buffer_entries remove_request window_bit known_bad age_interval score_bit filter_enable \
+             maint_decide victim_expected; do
   while [[ $(jobs -rp | wc -l) -ge $LANES ]]; do
     wait -n || true
   done

@@ -106,3 +106,13 @@
   wire clear_write = cfg_valid && cfg_addr == 4'd15;
 
   always @* if (clear_write) assume(phase == OPEN && !mnt_valid && credits == 3'd5 && !credit_in && !send && !send_q);
+
+  // The engine's link clears its credits in the cycle of the write, one
+  // cycle ahead of the partition, and is idle then. Nothing is sent between.
+  reg clear_write_before = 1'b0;
+
+  always @(posedge clk) begin
+    clear_write_before <= clear_write;
+  end
+
+  always @* if (clear_write_before) assume(!send);

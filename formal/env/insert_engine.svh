@@ -1,5 +1,5 @@
 // ============================================================================
-// maint_operands.svh : op registers matter from WRITE to FINISH
+// insert_engine.svh : no further reset or scan after the start sequence
 // ============================================================================
 
-  (* keep *) wire operands_used = settled && gold_probe_maint_state >= 3'd4;
+  always @* if (compare) assume(core_rst_n && pin_rst_n && !scan_en);

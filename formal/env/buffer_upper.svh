@@ -1,5 +1,5 @@
 // ============================================================================
-// buffer_depth.svh : forwarding buffer entry 20 is never filled
+// buffer_upper.svh : forwarding buffer entries 20 to 23 stay empty
 // ============================================================================
 
-  always @* if (compare) assert(!gold_probe_entry_valid[20]);
+  always @* `INVARIANT(gold_probe_entry_valid[23:20] == 4'd0);

@@ -187,11 +187,18 @@ so far, with the commit and the run that made it. Runs are listed in
   partition's `carry_valid[6]` stuck at 1 changes its port behaviour only
   when `req_data` carries INSERT_A while `req_valid` is low, which the
   engine's links never drive outside the first cycle of a reset (proved on
-  `rse_datapath`); its equivalence inside the engine is undecided. Four
-  are undecided, each with its reason in formal/README.md: the way
-  register of forwarding-buffer entry 22 and entry 20's drained flag (both
-  need the buffer to stay below 21 entries), the `state == READY` term in
-  `rse_maint_ctrl` and `victim_expected` in `rse_insert_engine`.
+  `rse_datapath`); its equivalence inside the engine is undecided.
+  `victim_expected` stuck at 0 in `rse_insert_engine` changes the insert
+  engine's outputs when `mnt_ready` falls before the victim's beats arrive,
+  a trace of the insert engine alone with `mnt_ready` free. The partition
+  drops `mnt_ready` only after the victim's third beat, and whether any
+  engine port can show the difference has not been checked. Three are
+  undecided, each with its reason in formal/README.md. The `state ==
+  READY` term in `rse_maint_ctrl` is equivalent under the partition's port
+  rules, which are not proved on the engine. The way register of
+  forwarding-buffer entry 22 and entry 20's drained flag need entries 20
+  to 23 of the buffer to stay empty, whose induction did not finish in
+  900 s.
 - The engine's synthesised netlist of run 42 was 32.57% SLVT (28% allowed);
   its final netlist was 24.92%, because the clock tree and hold repair add
   LVT buffers. The size set's synthesised netlists are over the limit:

@@ -35,15 +35,25 @@ A check of the partition that needs the engine's behaviour takes it from
 the files in `formal/env`, which are included in the miter as assumptions
 on its inputs. A property that a proof relies on inside the original
 design is proved on the original alone first, with the same assumptions,
-and only then assumed in the miter. For induction the miter may also assert
-that every register of the mutant equals its twin in the original
-(`--strengthen`). Registers that may differ while unused are named with the
-condition under which they must agree (`--loose`).
+and only then assumed in the miter. A proof of the original alone may also
+take properties proved in an earlier step as assumptions (`--given`). For
+induction the miter may also assert that every register of the mutant
+equals its twin in the original (`--strengthen`). Registers that may differ
+while unused are named with the condition under which they must agree
+(`--loose`).
+
+Where a mutant lies in a submodule whose inputs obey a property of the
+original partition, the submodule alone is checked in a miter with that
+property assumed, from a start of zeros and with every output compared in
+every cycle (`--reset-cycles 0`). Both copies of the partition then hold the
+same state in every cycle, because the submodules agree on every input that
+the original partition can give them.
 
 ## 2 Engines and verdicts
 
 Proofs use `abc pdr` or, for a strengthened miter, `smtbmc yices` with
-induction depth 2. Searches for a counterexample use `abc bmc3`. A search
+induction depth 1 or 2. The buffer room lemmas use `smtbmc yices` with induction
+depth 6. Searches for a counterexample use `abc bmc3`. A search
 may start from the state that a simulated sequence leaves (`--warm`), which
 skips the 128-cycle table clear after reset. The start sequence is reset for
 8 cycles and then idle inputs, or the stimulus named in the table.
@@ -63,34 +73,52 @@ below.
 
 | File                  | Describes                                   | Proved on                                        |
 |-----------------------|---------------------------------------------|--------------------------------------------------|
-| `partition_link.svh`  | Credits, exclusive handshake, clear and reset at the partition port, after the interface document, section 3.4 | Not proved |
+| `partition_link.svh`  | Credits, exclusive handshake, clear and reset at the partition port, after the interface document, section 3.4, and no normal op in the cycle after a CLEAR write | Not proved |
 | `request_kind.svh`    | No `req_valid` in the cycle after a reset cycle, and a kind of 3 or above on `req_data` without `req_valid` only in cycle 0 and in the first cycle of a reset | `rse_datapath` (`datapath_kind.svh`), given `beat_reset.svh` |
 | `beat_reset.svh`      | No exclusive beat in the cycle after a reset cycle | `rse_insert_engine` |
 | `event_grant.svh`     | A link grants the event lane only what a head offers | `rse_partition_link` (`link_grant.svh`) |
+| `maint_ready.svh`     | INSERT_A and AGE reach P2 of `rse_maint_ctrl` only in READY | `rse_partition` (`maint_decide.svh`), under the port rules |
+| `buffer_upper.svh`    | Forwarding buffer entries 20 to 23 stay empty | `rse_partition` (`buffer_room.svh`), under the port rules, not yet proved |
 | `score_pipe.svh`      | Ops enter the score pipe after reset         | Not needed for a counterexample                  |
 | `miss_unit.svh`       | No reset after the start sequence            | Not needed for a counterexample                  |
+| `insert_engine.svh`   | No reset or scan after the start sequence    | Not needed for a counterexample                  |
 
-`maint_decide.svh`, `maint_operands.svh`, `buffer_depth.svh` and the
-second part of `request_kind.svh` hold the properties proved on the
-original design and then assumed in the miter.
+`maint_decide.svh`, `buffer_exclusive.svh` and the second part of
+`request_kind.svh` hold properties of the original design that are proved
+before they are assumed. `buffer_room.svh` holds the lemmas behind
+`buffer_upper.svh`, which are not yet proved.
+
+The last rule of `partition_link.svh` was added with the buffer room
+lemmas. Without it the rules let the engine send a normal op in the cycle
+between the CLEAR write and the partition's `clear_start`. The clear resets
+the count on both sides after that op has spent its credit, so the
+partition returns six credits after the clear, and its own `credit_held`
+assertion fails when the op arrives. The engine's link clears its credits
+in the cycle of the write and is idle then, since the configuration block
+sends CLEAR only after four idle cycles.
 
 ## 4 Results
 
 The results of `formal/run.sh` are given below. The times are those of
-one run on two threads, which took 29 minutes (1,731 s).
+one run on two lanes, which took 16 minutes (972 s) while other jobs
+loaded the machine.
 
 | No. | Mutant (RTL at `7685b21`)                                                                   | Scope                         | Assumptions                      | Result         | Time  |
 |-----|---------------------------------------------------------------------------------------------|-------------------------------|----------------------------------|----------------|-------|
-| 1   | `rse_fwd_buffer.sv:211`, `u_partition3` `g_entry[22].way_q[1]` inverted                     | Partition                     | Port rules                       | UNDECIDED      | 902 s |
-| 2   | `rse_maint_ctrl.sv:88`, `u_partition3` `state == READY` stuck at 1                          | Partition                     | Port rules, start of zeros       | UNDECIDED      | 614 s |
-| 3   | `rse_insert_engine.sv:295`, `victim_expected` stuck at 0 in `~victim_expected`              | Insert engine                 | None                             | UNDECIDED      | 301 s |
-| 4   | `rse_event_ingress.sv:67`, bit 2 of `window_free[0] + window_returned[0]` stuck at 0        | Event ingress and both heads  | Grant rule, proved on the link   | PROVED         | 208 s |
-| 5   | `rse_age_timer.sv:23`, `age_interval != 0` stuck at 1                                       | Age timer                     | None                             | PROVED         | 3 s   |
+| 1   | `rse_fwd_buffer.sv:211`, `u_partition3` `g_entry[22].way_q[1]` inverted                     | Partition                     | Port rules                       | UNDECIDED      | 933 s |
+| 2   | `rse_maint_ctrl.sv:88`, `u_partition3` `state == READY` stuck at 1                          | Sequencer, partition          | Port rules, start of zeros       | UNDECIDED      | 13 s  |
+| 3   | `rse_insert_engine.sv:295`, `victim_expected` stuck at 0 in `~victim_expected`              | Insert engine                 | No reset after the start         | COUNTEREXAMPLE | 7 s   |
+| 4   | `rse_event_ingress.sv:67`, bit 2 of `window_free[0] + window_returned[0]` stuck at 0        | Event ingress and both heads  | Grant rule, proved on the link   | PROVED         | 207 s |
+| 5   | `rse_age_timer.sv:23`, `age_interval != 0` stuck at 1                                       | Age timer                     | None                             | PROVED         | 4 s   |
 | 6   | `rse_score_scale.sv:21`, `g_scale[3]` `sum[31]` inverted                                    | Score pipe                    | Ops after reset                  | COUNTEREXAMPLE | 6 s   |
-| 7   | `rse_fwd_buffer.sv:192`, `entry_drained[20]` set value stuck at 0                           | Partition                     | Port rules                       | UNDECIDED      | 902 s |
-| 8   | `rse_miss_unit.sv:89`, `g_filter[7].u_gate.enable` inverted                                 | Miss unit                     | Seven queued misses first        | COUNTEREXAMPLE | 3 s   |
-| 9   | `rse_partition.sv:462`, `carry_valid[6]` stuck at 1                                         | Partition                     | Port rules                       | COUNTEREXAMPLE | 651 s |
+| 7   | `rse_fwd_buffer.sv:192`, `entry_drained[20]` set value stuck at 0                           | Partition                     | Port rules                       | UNDECIDED      | 933 s |
+| 8   | `rse_miss_unit.sv:89`, `g_filter[7].u_gate.enable` inverted                                 | Miss unit                     | Seven queued misses first        | COUNTEREXAMPLE | 4 s   |
+| 9   | `rse_partition.sv:462`, `carry_valid[6]` stuck at 1                                         | Partition                     | Port rules                       | COUNTEREXAMPLE | 765 s |
 | -   | Known bad, `rse_age_timer.sv:23` interval one cycle short (`tests/cases/formal_bad_mutant.patch`) | Age timer               | None                             | COUNTEREXAMPLE | 1 s   |
+
+Mutant 2 is proved equivalent under the port rules, and mutants 1 and 7
+are not decided even under them. All three stay UNDECIDED while the port
+rules are not proved on the engine.
 
 The steps behind each result, with their times, are listed below. PASS and
 FAIL are the engine's verdicts, and a time-out is a step stopped at its
@@ -98,20 +126,23 @@ limit.
 
 | Mutant | Step               | Module                | Engine             | Limit  | Outcome  | Time  |
 |--------|--------------------|-----------------------|--------------------|--------|----------|-------|
-| 1, 7   | `buffer_depth`     | `rse_partition`       | `abc pdr`          | 900 s  | Time-out | 902 s |
-| 2      | `maint_invariant`  | `rse_partition`       | `abc pdr`          | 600 s  | PASS     | 9 s   |
-| 2      | `maint_miter`      | `rse_partition` miter | `smtbmc yices`, k 2 | 600 s | Time-out | 605 s |
-| 3      | `victim_unit`      | `rse_insert_engine` miter | `abc bmc3`, 30 | 300 s  | Time-out | 301 s |
-| 4      | `window_miter`     | `rse_event_window` miter | `abc pdr`       | 1200 s | PASS     | 207 s |
+| 1, 7   | `buffer_exclusive` | `rse_partition`       | `abc pdr`          | 600 s  | PASS     | 30 s  |
+| 1, 7   | `buffer_room`      | `rse_partition`       | `smtbmc yices`, k 6 | 900 s | Time-out | 903 s |
+| 1      | `buffer_way_unit`  | `rse_fwd_buffer` miter | `smtbmc yices`, k 1 | 300 s | Not run  | -     |
+| 7      | `buffer_drained_unit` | `rse_fwd_buffer` miter | `smtbmc yices`, k 1 | 300 s | Not run | -    |
+| 2      | `maint_invariant`  | `rse_partition`       | `abc pdr`          | 600 s  | PASS     | 10 s  |
+| 2      | `maint_unit`       | `rse_maint_ctrl` miter | `abc pdr`         | 300 s  | PASS     | 3 s   |
+| 3      | `victim_unit`      | `rse_insert_engine` miter | `abc bmc3`, 10 | 300 s  | FAIL     | 7 s   |
+| 4      | `window_miter`     | `rse_event_window` miter | `abc pdr`       | 1200 s | PASS     | 206 s |
 | 4      | `link_grant`       | `rse_partition_link`  | `abc pdr`          | 300 s  | PASS     | 1 s   |
-| 5      | `age_interval`     | `rse_age_timer` miter | `abc pdr`          | 300 s  | PASS     | 3 s   |
-| 6      | `score_pipe`       | `rse_score_pipe` miter | `abc bmc3`, 20    | 300 s  | FAIL     | 5 s   |
-| 8      | `miss_unit`        | `rse_miss_unit` miter | `abc bmc3`, 12     | 300 s  | FAIL     | 3 s   |
-| 9      | `remove_valid`     | `rse_partition` miter | `abc bmc3`, 40     | 900 s  | FAIL     | 23 s  |
+| 5      | `age_interval`     | `rse_age_timer` miter | `abc pdr`          | 300 s  | PASS     | 4 s   |
+| 6      | `score_pipe`       | `rse_score_pipe` miter | `abc bmc3`, 20    | 300 s  | FAIL     | 6 s   |
+| 8      | `miss_unit`        | `rse_miss_unit` miter | `abc bmc3`, 12     | 300 s  | FAIL     | 4 s   |
+| 9      | `remove_valid`     | `rse_partition` miter | `abc bmc3`, 40     | 900 s  | FAIL     | 136 s |
 | 9      | `stage6_invariant` | `rse_partition`       | `abc pdr`          | 600 s  | PASS     | 3 s   |
-| 9      | `datapath_kind`    | `rse_datapath`        | `abc pdr`          | 900 s  | PASS     | 18 s  |
+| 9      | `datapath_kind`    | `rse_datapath`        | `abc pdr`          | 900 s  | PASS     | 20 s  |
 | 9      | `beat_reset`       | `rse_insert_engine`   | `abc pdr`          | 600 s  | PASS     | 2 s   |
-| 9      | `stage6_miter`     | `rse_partition` miter | `smtbmc yices`, k 2 | 600 s | Time-out | 605 s |
+| 9      | `stage6_miter`     | `rse_partition` miter | `smtbmc yices`, k 2 | 600 s | Time-out | 604 s |
 | Bad    | `known_bad`        | `rse_age_timer` miter | `abc pdr`          | 300 s  | FAIL     | 1 s   |
 
 Mutants 4 and 5 are equivalent. In mutant 5 the count is held at 0 while
@@ -120,6 +151,11 @@ reaches 0xFFFF. In mutant 4 each half holds one slot, given back once, so
 `window_free[0] + window_returned[0]` never exceeds 2. The unit alone is
 not enough there, because free `window_released` inputs could return slots
 that were never taken.
+
+In mutant 2 the sequencer alone agrees with the original in every cycle
+once INSERT_A and AGE reach P2 only in READY, since `decide` is then the
+same term. The partition keeps to that rule under the port rules, which
+`maint_invariant` proves from a start of zeros.
 
 ## 5 Counterexamples
 
@@ -173,29 +209,65 @@ engine. No testbench of the
 engine can reach the difference. A partition-level testbench reaches it by
 driving kind 3 on `req_data` with `req_valid` low.
 
+### 5.4 Mutant 3, chain end before the victim
+
+The start state comes from a simulated sequence
+(`formal/stimulus/victim_response.json`). One miss is queued in cycles 9
+to 11, `mnt_ready` and a response of kind INSERT_A with status 2 (victim)
+are held from cycle 9, and in cycle 24 the sequencer waits in END with
+`victim_expected` set and no victim beat taken. In cycle 0 of the search
+`mnt_ready` falls with no victim beat on `site_valid`. The original keeps
+waiting in END for the third victim beat. The mutant ends the chain in
+cycle 1, hashes the old entry again and raises `mnt_valid` for partition 0
+in cycle 3.
+
+After an insert with a victim, the partition drops `mnt_ready` only on
+leaving FINISH, which follows KEY, which follows the victim's third beat
+taken on `ins_` (interface document, section 3.4, steps 4 and 5). Whether that leaves enough cycles for the
+beat to pass the site and queue registers into `victim_done` before
+`mnt_ready_q` falls has not been checked, so it is not known whether any
+port of the engine can show this difference.
+
 ## 6 Open items
 
-- Mutants 1 and 7 need the forwarding buffer to stay below 21 entries.
-  Under the port rules, PDR did not decide `!entry_valid[20]` in 900 s
-  (nor in one longer run of 2,400 s). No search for a trace that fills
-  entry 20 has been run, and the credit guard's bound has not been derived
-  by hand.
-- Mutant 2 rests on the invariant that INSERT_A and AGE reach P2 only in
-  READY, and that a pending or transmitted victim means state VICTIM. Both
-  are proved by PDR under the port rules in 9 s, from a start of zeros.
-  The strengthened miter, in which the `op_` registers must agree only
-  from WRITE to FINISH, timed out at 600 s. The port rules are a model of the engine and are not
-  proved on `rse_insert_engine`, `rse_beat_assembly` and
-  `rse_partition_link`.
-- Mutant 3 depends on the partition keeping `mnt_ready` high until at
-  least two cycles after the victim's third beat is taken, against a
-  victim path of two registers (site and queue) into `victim_done`. The
-  unit search with `mnt_ready` free did not finish in 300 s, and neither
-  the partition's timing nor the site and queue are modelled.
+- The port rules (`partition_link.svh`) are not proved on the engine. They
+  refer to `mnt_ready` and `req_credit`, so a proof needs the partition
+  link, the insert engine, the beat assembly and the configuration block
+  in one model, with the partition's own outputs bounded by properties
+  proved on `rse_partition`. Mutants 1, 2 and 7 stay UNDECIDED on this
+  item alone if their other steps pass.
+- Mutant 2 is proved under the port rules. The sequencer miter passes with
+  `maint_ready.svh` assumed, and that property is the first invariant of
+  `maint_decide.svh`, proved on the partition. The strengthened partition
+  miter that it replaces had timed out at 600 s.
+- Mutants 1 and 7 need entries 20 to 23 of the forwarding buffer to stay
+  empty. The credit guard keeps `free_count` at least `in_flight` plus the
+  credits outstanding, and the partition returns a credit in every cycle
+  in which it has room. Counted cycle by cycle over the credit loop, the
+  pipeline and one drain per idle P0 cycle, this allows at most 19 valid
+  entries, so entry 20 is never the first free one. That count is not a
+  proof of the RTL. It needs a window of several cycles, because the
+  drains depend on how long P0 stays idle, so `buffer_room.svh` is proved
+  by induction. A P6 rewrite of the entry that is being drained cancels
+  that drain, and the lemmas allow for it. Induction at depth 8 failed on
+  CTIs until the hit pipeline, the uniqueness of (way, row) and the
+  exclusive-op rule (`buffer_exclusive.svh`) were added, and then did not
+  finish in 1,200 s. Depth 6 did not finish in the run of section 4, nor in
+  one separate run of 2,400 s.
+- The unit miters of `rse_fwd_buffer` for mutants 1 and 7, with
+  `buffer_upper.svh` assumed, run only once the room lemmas pass. Tried
+  separately, neither finished in 600 s with PDR, nor with the
+  strengthened miter at induction depth 2. For mutant 7, depth 1 did not
+  finish in 300 s, and a three-cycle search from an arbitrary paired state
+  did not finish in 250 s. The copies' registers are separate variables
+  there, so the solver must show the two buffer cones equal without
+  structural sharing.
+- Mutant 9's strengthened miter still times out at 600 s (section 5.3).
 
 ## 7 Use
 
-The command below runs every check, two at a time, and prints one line per
+The command below runs every check, two at a time (`FORMAL_LANES` sets
+the number), and prints one line per
 mutant and the known-bad case. It exits non-zero unless all nine mutants
 are PROVED and the known-bad case gives a COUNTEREXAMPLE, so it fails now.
 
