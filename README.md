@@ -244,8 +244,9 @@ placement with its floorplan check, the early sign-off run at both levels,
 the self-test of the project's own checks and the mutant check at both
 levels, and ends with a line
 `ci: N passed, N failed`.
-On a fresh clone of `73e3b24`, with an empty HOME and `THREADS=6`,
-`.ci/run` ended with `ci: 13 passed, 0 failed` after about 38 minutes.
+On a fresh clone of `1cc1e68`, with an empty HOME and `THREADS=2`, beside
+the engine's detailed route, `.ci/run` ended with `ci: 13 passed, 0 failed`
+after about 54 minutes (38 minutes with `THREADS=6` at `73e3b24`).
 
 | Target | Result |
 |---|---|
