@@ -50,6 +50,16 @@ expect fail slvt_copies    python3 scripts/slvt_share.py $cases/slvt_good.v $cas
 expect fail slvt_missing   python3 scripts/slvt_share.py $cases/no_such_netlist.v
 
 # ----------------------------------------------------------------------------
+# Power sources against the grid's bumps
+# ----------------------------------------------------------------------------
+bumps=$cases/bumps_config.toml
+expect pass bumps_good     python3 scripts/check_bumps.py $bumps $cases/bumps_same.toml
+expect fail bumps_moved    python3 scripts/check_bumps.py $bumps $cases/bumps_moved.toml
+reason bumps_moved "VDD point 1"
+expect fail bumps_fewer    python3 scripts/check_bumps.py $bumps $cases/bumps_fewer.toml
+expect fail bumps_missing  python3 scripts/check_bumps.py $bumps $cases/no_such_bumps.toml
+
+# ----------------------------------------------------------------------------
 # IR drop sum
 # ----------------------------------------------------------------------------
 ir_engine=$cases/ir_engine_vdd.csv

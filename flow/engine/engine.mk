@@ -72,6 +72,7 @@ $(EB)/pdn.sha256: $(EB)/floorplan.odb FORCE
 $(EB)/pdn.odb: $(EB)/pdn.sha256
 	$(ENGINE_STAGE) $(OPENROAD) flow/engine/pdn.tcl > $(EB)/pdn.log 2>&1
 	grep "^pdn:" $(EB)/pdn.log
+	python3 scripts/check_bumps.py signoff/engine.toml $(EB)/bumps.toml
 
 # ----------------------------------------------------------------------------
 # Scan swap
