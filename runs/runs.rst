@@ -96,6 +96,10 @@ detailed route. Run 7 stopped after three detailed-routing passes.
 64   4cbb347    partition  sign-off        +3.80      0          -0.10      0          0         15,114      partition_route.rst
 65   3503789    partition  routed ECO 6    n/a        n/a        +2.75      0          0         n/a         partition_route.rst
 65   3503789    partition  sign-off        +3.80      0          +2.76      0          0         15,115      partition_route.rst
+66   4cbb347    engine     clock tree      -318.0     -27,856    -172.8     n/a        n/a       n/a         engine_route.rst
+66   4cbb347    engine     global route    -834.1     -756,896   -442.5     486,363    n/a       120,136     engine_route.rst
+66   4cbb347    engine     detailed route  -943.2     -1235818   -380.0     486,363    485,555   120,136     engine_route.rst
+66   293a21f    engine     sign-off        -1,008.8   n/a        -380.0     n/a        485,555   n/a         engine_route.rst
 ===  =========  =========  ==============  =========  =========  =========  =========  ========  ==========  ===========================
 
 Run 4 stopped in global placement (GPL-0301, 116% utilisation of the channel
@@ -188,3 +192,8 @@ OPEN). Run 65 is the sixth round and the finish stage on the same build
 (``make THREADS=8 partition-final``), then ``signoff run --record``
 (SIGNOFF PASS). The sixth round's setup is n/a because its session loads
 the fast corner alone.
+Run 66 is the engine of ``4cbb347`` built in the main build folder on the
+partition's final views of run 64 (``make PARTITION_VIEW_STAGE=final
+engine-final``, 10 threads from placement), and its full ``signoff run``
+with the bumps as power sources (``293a21f``, SIGNOFF FAIL); its hold is at
+SS, the worst that the run printed.

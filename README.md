@@ -44,16 +44,17 @@ two port hold paths 11 ps optimistic, and run 64 failed on one of them by
 
 The engine was cut from 65,016 to 55,112 cells by the sign-off count
 (48,000 allowed) with its cycle behaviour kept, apart from 24 reorder tags
-in place of 32 (`ab484d1`, run 48). It places at -17.7 ps, but its clock
-tree costs about 370 ps at the lanes' clock-gate enables (run 50), its
-global route overflows by 505,462 gcells (run 51) and its detailed route
-ends with 486,101 violations (run 52), because every east-west wire must
-pass the 12 um channels on M2, M4 and M6. The sign-off command judged that
-routed database in part (run 54): grid, gatesim, slack, electrical and ir
-failed, and six checks had not reported when the machine was replaced. The
-grid and gatesim misses have fixes that pass their checks on early
-databases (`97b88ae`, `acea630`); no engine database with them has been
-routed. The engine is not routable in its present architecture.
+in place of 32 (`ab484d1`, run 48). It is not routable in its present
+architecture, because every east-west wire must pass the 12 um channels on
+M2, M4 and M6. Built on the signed-off partition's views and GDS (run 66),
+its global route overflows by 486,363 gcells and its detailed route ends
+with 485,555 violations after the two passes that the stage runs. The
+sign-off command's first full run on a routed engine ended in SIGNOFF FAIL
+(run 66). Structure, equivalence, the testbench, coverage, mutants,
+gate-level runs, grid, power, sdc, constrained and exceptions pass. Size,
+slack, electrical, clocks and lvs fail as listed in `signoff/pending`, and
+ir (1.22% against the engine's 1.0% share, now fed at the bumps) and drc
+failed with no pending row, which now lists them.
 
 The table gives each target of the specification against the figure measured
 so far, with the commit and the run that made it. Runs are listed in
@@ -67,23 +68,23 @@ so far, with the commit and the run that made it. Runs are listed in
 | Core clock at SS, partition, global route | 1.0 GHz | -4.2 ps, hold +9.5 ps | `94c3b9c`, run 11 |
 | Partition from a clean checkout | SIGNOFF PASS | SIGNOFF PASS (run 65) on run 58's clean build of `7685b21`, carried through six ECO rounds by `make` targets over two sessions; run 64 after five rounds: SIGNOFF OPEN on one hold path at -0.10 ps; no single `make signoff` run yet | `3503789`, run 65; `4cbb347`, run 64 |
 | Core clock at SS, engine placed | 1.0 GHz, WNS >= -50 ps at placement | -17.7 ps, TNS -27.1 ps, hold +0.02 ps on the views of run 35, from `desc2_valid` to lane 2's `desc_ready` (-337.8 ps before the size set, run 37); -193.0 ps on the clock-tree views of the clean partition rebuild | `ab484d1`, run 48; `59fe5c4`, run 57 |
-| Engine clock tree | setup and hold met after the tree | run 59: core_clk registers 507 to 746 ps at SS, setup -322.2 ps, hold -197.9 ps; core_clk registers 586 to 812 ps at SS, partitions' registers 41 to 43 ps after their mean; setup -316.2 ps, hold -188.6 ps after repair stopped at its buffer limit (run 57); run 50: 533 to 773 ps, -383.0 ps at the lanes' clock-gate enables, hold -203.1 ps | `7685b21`, run 59; `59fe5c4`, run 57; `ab484d1`, run 50 |
-| Engine global route | no overflow | 488,764 gcell overflow with the clock nets (M2 76.2%, M3 76.0% used), setup -1,009.7 ps (run 59); 494,688 in run 57; 505,462 in run 51, 575,209 before the size set (run 39) | `7685b21`, run 59; `59fe5c4`, run 57; `ab484d1`, run 51 |
-| Engine detailed route | no violation | 463,090 violations after two passes of the router, which cannot clear the overflow (run 59); 486,101 in run 52, 611,006 before the size set (runs 41 and 44) | `7685b21`, run 59; `ad5e159`, run 52 |
-| Core clock at SS, engine routed | 1.0 GHz, WNS >= 0 | -982.2 ps (3,758 of 33,508 endpoints), hold -431.2 ps, 3,582 pins over the slew limit, on the final database of a route with 463,090 violations (sign-off, in part, run 61); -924.1 ps in run 54 | `7685b21`, run 61; `e025203`, run 54 |
+| Engine clock tree | setup and hold met after the tree | run 66: setup -318.0 ps, hold -172.8 ps after repair stopped at its buffer limit; run 59: core_clk registers 507 to 746 ps at SS, setup -322.2 ps, hold -197.9 ps | `4cbb347`, run 66; `7685b21`, run 59 |
+| Engine global route | no overflow | 486,363 gcell overflow (M2 74.7%, M3 76.6% used), setup -834.1 ps (run 66); 488,764 in run 59; 505,462 in run 51, 575,209 before the size set (run 39) | `4cbb347`, run 66; `7685b21`, run 59; `ab484d1`, run 51 |
+| Engine detailed route | no violation | 485,555 violations after two passes of the router, which cannot clear the overflow, and 179,537 markers of the sign-off command's routing check (run 66); 463,090 in run 59, 611,006 before the size set (runs 41 and 44) | `4cbb347`, run 66; `7685b21`, run 59 |
+| Core clock at SS, engine routed | 1.0 GHz, WNS >= 0 | -1,008.8 ps (3,677 of 33,563 endpoints), hold -380.0 ps at SS, 3,288 pins over the slew limit, on the final database of a route with 485,555 violations (sign-off, SIGNOFF FAIL, run 66) | `293a21f`, run 66 |
 | Throughput, power virus | >= 3.6 descriptors per cycle | 3.667 at the default seed; 3.588 to 3.696 over seeds 0 to 8, seed 4 below the goal | `ab484d1`, `+test=workload` |
 | Throughput, uniform random sources | >= 3.6 | 3.292 at the default seed; 3.265 to 3.364 over seeds 0 to 8 | `ab484d1`, `+test=random` |
 | Class latency, one-source flood | <= 16 cycles | 16 cycles worst over four floods with a tick change every 16 cycles | `ab484d1`, `+test=same_source` |
 | Decay of a score looked up every tick | 50% after one half-life | 51.0% after 1,024 ticks at half-life 1,024 | `ab484d1`, `+test=decay` |
-| Line and branch coverage | 90% each | engine bench 99.0% lines (1,422 of 1,436), 98.3% branches; partition 98.3% and 96.3% (run 65) | `ab484d1` (engine, `signoff run --only coverage`), `3503789` (partition, run 65) |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 93.3% (28 of 30) and 95% (19 of 20) with the filter counter check (runs 60 and 65); before it 90% (27 of 30) and 95% (19 of 20); engine 93.3% (28 of 30) and 100% (20 of 20, one more proved equivalent by the command), its two survivors proved equivalent by `make formal`; a second draw (`--seed 2`) 93.3% (28 of 30) and 95% (19 of 20) with the corners run's new checks, 86.7% and 85% before them | `ab484d1`, `signoff run --only mutants`; partition `3503789`, run 65; `--seed 2` at `2af07ad` |
+| Line and branch coverage | 90% each | engine 99.2% lines and 98.5% branches (run 66); partition 98.3% and 96.3% (run 65) | `293a21f` (engine, run 66), `3503789` (partition, run 65) |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 93.3% (28 of 30) and 95% (19 of 20) with the filter counter check (runs 60 and 65); before it 90% (27 of 30) and 95% (19 of 20); engine 93.3% (28 of 30) and 100% (20 of 20) in run 66, its two survivors proved equivalent by `make formal`; a second draw (`--seed 2`) 93.3% (28 of 30) and 95% (19 of 20) with the corners run's new checks, 86.7% and 85% before them | engine `293a21f`, run 66; partition `3503789`, run 65; `--seed 2` at `2af07ad` |
 | Partition size | 22,000 cells planned, 44,000 limit | 38,843 synthesised by the sign-off count (FB_DEPTH 24); 39,238 before the assertion change of `acea630` (run 35) | `3503789`, run 65; `0fea6cb`, run 35 |
-| Engine size | 32,000 cells planned, 48,000 at synthesis | 55,112 by the sign-off count, buffers and ties aside (60,212 in the synthesis report); 65,016 before the size set | `ab484d1`, `signoff run --only size` |
+| Engine size | 32,000 cells planned, 48,000 at synthesis | 54,753 by the sign-off count, buffers and ties aside (59,891 in the synthesis report); 65,016 before the size set | `293a21f`, run 66 |
 | SRAMs | 51 | 51 (48 in the partitions, 3 in the engine) | `213a615` |
 | SLVT share | <= 28% of cells | final netlists: engine 24.92% of 83,399 cells, partition 21.09%, whole 22.24%; the engine's synthesised netlist is 32.57%, and its clock-tree and hold buffers are LVT | `e6acce5`, runs 35 and 42, `scripts/slvt_share.py` |
 | Partition power, workload | (none) | 73.7 mW at TT, 62.8 mW of it in the SRAMs | `3503789`, run 65 |
 | Static IR drop, partition | 1.4% | 0.26% on the worse rail at the workload's power (sign-off) | `3503789`, run 65 |
-| Static IR drop, whole | 3% (2% at clock cells) at 1.25 times the virus load | early study only: 1.93% engine grid against its 1.0% share | `55d52fd`, runs/early_ir_study.rst |
+| Static IR drop, whole | 3% (2% at clock cells) at 1.25 times the virus load | engine grid fed at the bumps: 1.22% on VDD and 1.17% on VSS at 369.4 mW (sign-off, against the engine's 1.0% share); the combined figure is in the own checks below | `293a21f`, run 66 |
 | Monitor keep-out | no cell, route or strap below M8 | no cell, strap or signal wire in the routed final partition; in the engine's routed database 11, 73, 6 and 2 signal wire shapes on M1 to M7 in the four keep-outs, among the router's violations | `0fea6cb`, `scripts/check_floorplan.tcl` on run 35's final database; `e025203`, `scripts/check_engine_floorplan.tcl` on run 53's |
 | Channels | at most 12 um | 11.880 to 11.976 um (own floorplan check on the placed engine) | `ad5e159`, run 48 |
 | Protocol models | no error | both pass (1.4 M and 3.1 M states) | `351ecfa`, `make model` |
