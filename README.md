@@ -81,11 +81,11 @@ so far, with the commit and the run that made it. Runs are listed in
 | Partition size | 22,000 cells planned, 44,000 limit | 38,843 synthesised by the sign-off count (FB_DEPTH 24); 39,238 before the assertion change of `acea630` (run 35) | `3503789`, run 65; `0fea6cb`, run 35 |
 | Engine size | 32,000 cells planned, 48,000 at synthesis | 54,753 by the sign-off count, buffers and ties aside (59,891 in the synthesis report); 65,016 before the size set | `293a21f`, run 66 |
 | SRAMs | 51 | 51 (48 in the partitions, 3 in the engine) | `213a615` |
-| SLVT share | <= 28% of cells | final netlists: engine 24.92% of 83,399 cells, partition 21.09%, whole 22.24%; the engine's synthesised netlist is 32.57%, and its clock-tree and hold buffers are LVT | `e6acce5`, runs 35 and 42, `scripts/slvt_share.py` |
+| SLVT share | <= 28% of cells | final netlists: engine 30.00% of 71,691 cells (fails), partition 22.25% of 48,210, whole 24.35% | `293a21f`, runs 65 and 66, `scripts/slvt_share.py` |
 | Partition power, workload | (none) | 73.7 mW at TT, 62.8 mW of it in the SRAMs | `3503789`, run 65 |
 | Static IR drop, partition | 1.4% | 0.26% on the worse rail at the workload's power (sign-off) | `3503789`, run 65 |
 | Static IR drop, whole | 3% (2% at clock cells) at 1.25 times the virus load | engine grid fed at the bumps: 1.22% on VDD and 1.17% on VSS at 369.4 mW (sign-off, against the engine's 1.0% share); the combined figure is in the own checks below | `293a21f`, run 66 |
-| Monitor keep-out | no cell, route or strap below M8 | no cell, strap or signal wire in the routed final partition; in the engine's routed database 11, 73, 6 and 2 signal wire shapes on M1 to M7 in the four keep-outs, among the router's violations | `0fea6cb`, `scripts/check_floorplan.tcl` on run 35's final database; `e025203`, `scripts/check_engine_floorplan.tcl` on run 53's |
+| Monitor keep-out | no cell, route or strap below M8 | no cell, strap or signal wire in the signed-off partition; in the engine's final database 29, 98, 16 and 1 signal wire shapes on M1 to M7 in the four keep-outs | `scripts/check_floorplan.tcl` on the final databases of runs 65 and 66 |
 | Channels | at most 12 um | 11.880 to 11.976 um (own floorplan check on the placed engine) | `ad5e159`, run 48 |
 | Protocol models | no error | both pass (1.4 M and 3.1 M states) | `351ecfa`, `make model` |
 
@@ -113,19 +113,12 @@ so far, with the commit and the run that made it. Runs are listed in
   and E1 clock gates sit near the root, so their enables lose the tree's
   latency, and hold repair stops at its buffer limit (RSZ-0060). The
   core_clk registers spread over 533 to 773 ps at SS.
-- Engine sign-off: run 54 judged the size set's routed database with every
-  check but routing, lvs, drc and the mutants. Size, grid, gatesim, ir,
-  electrical and slack failed (all listed in `signoff/pending`), eleven
-  checks passed, and clocks, sdc, constrained, exceptions, levels and goals
-  had not reported when the machine was replaced; its reports were lost
-  with it. On run 59's routed database, through a copy of the
-  configuration, sdc, constrained and exceptions pass, and clocks fails on
-  port-register skew (356 ps at SS, 400 of 1,738 port registers over 50
-  ps) and on 19 clock pins over 60 ps at TT (runs/engine_route.rst,
-  section 16). On its final database, built with a copy of run 58's
-  partition GDS, gatesim, power and ir pass, and slack and electrical fail
-  (run 61). Routing, lvs, drc, levels, goals and record have never been
-  judged on a routed engine.
+- Engine sign-off: the first full run on a routed engine (run 66, on the
+  signed-off partition's views and GDS) ended in SIGNOFF FAIL with 21
+  checks passed, among them gatesim (24 of 24), grid, power, levels, sdc,
+  constrained and exceptions. Size, slack, electrical, clocks, routing,
+  lvs and record are open, and ir and drc failed without a pending row
+  (runs/engine_route.rst, section 17). It was not run with `--record`.
 - Engine grid: with the regfiles' grid halo at 1.0 um, 171 cells in the
   first row above each regfile had no rail (run 53), and at 0.50 um one
   rail below a regfile had no via (run 56). At 0.27 um (`97b88ae`) the
@@ -136,20 +129,34 @@ so far, with the commit and the run that made it. Runs are listed in
 - Engine gate-level runs: the partition's assertions, judged as RTL in the
   engine's runs, read registers that no reset had set, and stopped all 24
   runs (run 54). With the assertions started after four cycles of their
-  reset (`acea630`), 24 of 24 pass on run 59's synthesised and final
-  netlists, and the static drop is 0.63% at 72.8 mW (an estimate on the
-  partitions' Liberty power), through a copy of the configuration (run
-  61).
+  reset (`acea630`), 24 of 24 pass on the final netlists of runs 59 and
+  66.
+- Engine IR drop: until run 66 the sign-off configuration named no power
+  sources, so the command fed each rail over its M9 pin shapes, and the
+  0.63% of run 61 is not a drop from the bumps. Fed at the bumps' 225 VDD
+  and 216 VSS points, the engine grid drops 1.22% on VDD and 1.17% on VSS
+  against its 1.0% share (run 66). The finish stage's own estimate, at the
+  flow's default activity and 207 mW, reads 8.6% and 9.5%; the difference
+  between the two was not analysed. The engine's grid stage writes the
+  bump list, and `scripts/check_bumps.py` stops it when the list in
+  `signoff/engine.toml` no longer matches.
 - Engine clock tree on early views: the partition's views written before
   its clock tree give its clk pin 1,248 fF, and the engine's tree built on
   them was 7.8 ns deep (run 56). The tree stage now stops on such a view;
   `make engine-place` still uses the placed views.
-- Own checks on the size set's routed database (run 53): the engine
-  floorplan check fails on signal wires in the keep-outs; the others had
-  not finished when the machine was replaced. On run 42's engine the scan
-  flush passed through all 20 chains (38,585 flops), the SLVT share and the
-  four-state check passed, and the IR sum and flat timing failed for want
-  of the engine's IR figures and SPEF.
+- Own checks (`scripts/signoff_checks.sh`) on the final databases of runs
+  65 and 66. The partition's floorplan, scan flush (4 chains, 5,284 flops)
+  and SLVT share (22.25%) pass. On the engine the scan flush passes
+  through all 20 chains (36,891 flops), the four-state check passes, and
+  the IR sum passes at 1.477% for all cells (2.4% allowed) and 1.446% at
+  clock cells (1.6% allowed), at the workload's power. The engine floorplan
+  check fails on 29, 98, 16 and 1 signal wire shapes in the four
+  keep-outs, the SLVT share fails at 30.00% in the engine's own netlist
+  (28% allowed; 24.35% over the whole), and flat timing fails at SS in
+  functional mode with setup -1,175.3 ps and hold -380.0 ps. Flat timing
+  also counts 3,195 drivers without parasitics, among them the clock
+  tree's load cells and unused AXI inputs, whose outputs have no net; the
+  check does not yet set such drivers aside.
 - The workload run gives 3.588 at seed 4 (3.667 at the default seed),
   below the 3.6 goal, and the uniform random run 3.265 to 3.364. AGE ops
   stall most lanes while their partition drains, because the window halves
