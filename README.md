@@ -152,8 +152,10 @@ so far, with the commit and the run that made it. Runs are listed in
   clock cells (1.6% allowed), at the workload's power. The engine floorplan
   check fails on 29, 98, 16 and 1 signal wire shapes in the four
   keep-outs, the SLVT share fails at 30.00% in the engine's own netlist
-  (28% allowed; 24.35% over the whole), and flat timing fails at SS in
-  functional mode with setup -1,175.3 ps and hold -380.0 ps. Flat timing
+  (28% allowed; 24.35% over the whole), and flat timing fails with setup
+  -1,175.3 ps at SS and hold -325.8 ps at FF in functional mode, and hold
+  -380.0 ps at SS in shift mode (setup +454.0 ps); shift mode at FF had not
+  finished at this writing. Flat timing
   also counts 3,195 drivers without parasitics, among them the clock
   tree's load cells and unused AXI inputs, whose outputs have no net; the
   check does not yet set such drivers aside.
