@@ -267,6 +267,9 @@ formal:
 # Both levels from the RTL to GDS, the sign-off command on each, then the
 # project's own checks. The engine is built on the partition's final views.
 # Every step runs, and the target fails at the end if any step failed.
+# SIGNOFF_ARGS gives the sign-off runs their options: by default each run
+# writes its figures to runs/signoff.csv.
+SIGNOFF_ARGS ?= --record
 .PHONY: signoff signoff-partition signoff-engine signoff-checks
 signoff:
 	status=0; \
@@ -276,13 +279,13 @@ signoff:
 	exit $$status
 
 signoff-partition: $(PB)/final.odb $(PB)/final.gds
-	signoff run signoff/partition.toml -j $(THREADS) 2>&1 | tee build/signoff_partition.log
+	signoff run signoff/partition.toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff_partition.log
 	! grep -q "^SIGNOFF \(FAIL\|ERROR\)" build/signoff_partition.log
 
 signoff-engine:
 	$(MAKE) --no-print-directory PARTITION_VIEW_STAGE=final partition-views
 	$(MAKE) --no-print-directory PARTITION_VIEW_STAGE=final engine-final
-	signoff run signoff/engine.toml -j $(THREADS) 2>&1 | tee build/signoff_engine.log
+	signoff run signoff/engine.toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff_engine.log
 	! grep -q "^SIGNOFF \(FAIL\|ERROR\)" build/signoff_engine.log
 
 signoff-checks:

@@ -265,7 +265,7 @@ after about 54 minutes (38 minutes with `THREADS=6` at `73e3b24`).
 | `make partition-cts`, `partition-groute`, `partition-route`, `partition-eco` to `partition-eco6`, `partition-final` | clock tree, global route with repair, detailed route, the six ECO rounds on the routed database, and fill, DEF, GDS, netlist and SPEF |
 | `make engine-place` | the engine's synthesis, floorplan, grid, scan swap, placement and stitching, in `build/engine/` |
 | `make engine-cts`, `engine-groute`, `engine-route`, `engine-final` | the engine's clock tree, routing and finishing on the partition's views; the tree stage needs views written from the partition's clock tree or later (`PARTITION_VIEW_STAGE=cts`, or `final` for the routed ones) |
-| `make signoff` | both levels to GDS, `signoff run` on each, then `scripts/signoff_checks.sh` (floorplan, scan flush, SLVT share, four-state, IR sum, flat timing) |
+| `make signoff` | both levels to GDS, `signoff run --record` on each (`SIGNOFF_ARGS` sets the options), then `scripts/signoff_checks.sh` (floorplan, scan flush, SLVT share, four-state, IR sum, flat timing) |
 | `make flat-timing`, `make coverage` | flat timing over both levels in sta; the sign-off command's coverage check |
 | `make partition-early`, `make engine-early` | `signoff run --early` on each level |
 | `make model` | both Murphi models and their broken variants |
