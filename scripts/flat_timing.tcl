@@ -234,15 +234,78 @@ if {$mode eq "scan_shift"} {
 # ----------------------------------------------------------------------------
 # Annotation
 # ----------------------------------------------------------------------------
+# A driver whose pin has no net (the unused output of a clock-tree load cell)
+# or whose net reaches no load (an unused input port) has nothing for the
+# extractor to write. Such drivers are counted and set aside; every other
+# unannotated driver fails, as does a name that is neither a pin nor a port.
+proc load_count {name} {
+  set driver [get_pins -quiet $name]
+  if {$driver ne ""} {
+    # OpenSTA returns NULL for a pin without a net.
+    set net [get_nets -quiet -of_objects $driver]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    # A top-level port's net carries the port's name.
+    set net [get_nets -quiet $name]
+  } else {
+    return -1
+  }
+  if {$net eq "" || $net eq "NULL"} {
+    return 0
+  }
+  set loads [llength [get_pins -quiet -of_objects $net -filter "direction != output"]]
+  foreach port [get_ports -quiet -of_objects $net] {
+    if {[get_property $port direction] ne "input"} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 set annotation [captured {report_parasitic_annotation -report_unannotated}]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
     ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   fail "report_parasitic_annotation gave no counts"
-} elseif {$unannotated > 0 || $partial > 0} {
-  first_lines $annotation 12
-  fail "$unannotated drivers without parasitics and $partial partly without"
 } else {
-  puts "annotation: every driver has parasitics"
+  set named     {}
+  set unloaded  {}
+  set loaded    {}
+  set in_list   0
+  foreach line [split $annotation "\n"] {
+    set word [string trim $line]
+    if {[regexp {^Found \d+ unannotated drivers} $word]} {
+      set in_list 1
+      continue
+    }
+    if {[regexp {^Found \d+ partially unannotated drivers} $word]} {
+      set in_list 0
+      continue
+    }
+    if {!$in_list || $word eq ""} {
+      continue
+    }
+    lappend named $word
+    if {[load_count $word] == 0} {
+      lappend unloaded $word
+    } else {
+      lappend loaded $word
+    }
+  }
+  if {[llength $named] != $unannotated} {
+    first_lines $annotation 12
+    fail "report_parasitic_annotation counted $unannotated unannotated drivers and listed [llength $named]"
+  }
+  if {[llength $unloaded] > 0} {
+    puts "note: [llength $unloaded] unannotated drivers without a net or a load set aside, e.g. [lrange $unloaded 0 4]"
+  }
+  if {[llength $loaded] > 0 || $partial > 0} {
+    first_lines [join $loaded "\n"] 12
+    if {$partial > 0} {
+      first_lines $annotation 12
+    }
+    fail "[llength $loaded] drivers with loads without parasitics and $partial partly without"
+  } else {
+    puts "annotation: every driver with a load has parasitics"
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -305,6 +368,49 @@ foreach {check side} {setup max hold min} {
     report_checks -path_delay $side -fields {slew cap} -digits 1
     fail [format "%s slack %.1f, TNS %.1f" $check $worst $total]
   }
+}
+
+# Paths that end inside each copy, at register data pins and SRAM inputs,
+# for comparison with the partition's own sign-off run. These figures are
+# reported and not judged apart.
+set copy_ends [dict create]
+set macro_inputs [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram*"] \
+  -filter "direction == input"]
+foreach pin [concat [all_registers -data_pins] $macro_inputs] {
+  set name [get_full_name $pin]
+  foreach copy $copies {
+    if {[string first $copy/ $name] == 0} {
+      dict lappend copy_ends $copy $pin
+    }
+  }
+}
+foreach copy $copies {
+  if {![dict exists $copy_ends $copy]} {
+    fail "no register data pin found inside $copy"
+    continue
+  }
+  set line [format "  %-14s %6d ends" $copy [llength [dict get $copy_ends $copy]]]
+  foreach {check side} {setup max hold min} {
+    set paths [find_timing_paths -to [dict get $copy_ends $copy] -path_delay $side \
+      -group_path_count 1 -endpoint_path_count 1]
+    set worst 1e30
+    foreach path $paths {
+      # The path's slack property is already in the user's time unit.
+      set slack [get_property $path slack]
+      if {[string is double -strict $slack] && $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst > 1e20} {
+      append line [format "  %s %8s" $check n/a]
+    } else {
+      append line [format "  %s %8.1f" $check $worst]
+    }
+  }
+  if {$copy eq [lindex $copies 0]} {
+    puts "worst slack at ends inside each copy:"
+  }
+  puts $line
 }
 
 # ----------------------------------------------------------------------------

@@ -105,8 +105,11 @@ flat=(env FLAT_ENGINE_TOP=flat_top FLAT_PARTITION_TOP=flat_block FLAT_VT=RVT FLA
       FLAT_SDC=$cases/flat_func.sdc)
 flat_sta=(sta -no_init -no_splash -exit -threads 1 scripts/flat_timing.tcl)
 grep -v data_out $cases/flat_func.sdc > "$out/flat_no_output_delay.sdc"
+# The top's parasitics without the net from the input buffer to the launch flop
+sed '/^\*D_NET data_in_buf /,/^\*END/d' $cases/flat_top.spef > "$out/flat_top_no_net.spef"
 
 expect pass flat_good_slow     "${flat[@]}" FLAT_CORNER=slow "${flat_sta[@]}"
+reason      flat_good_slow     "2 unannotated drivers without a net or a load set aside"
 expect pass flat_good_fast     "${flat[@]}" FLAT_CORNER=fast "${flat_sta[@]}"
 expect pass flat_good_shift    "${flat[@]}" FLAT_CORNER=fast FLAT_MODE=scan_shift FLAT_SDC=$cases/flat_scan_shift.sdc "${flat_sta[@]}"
 reason      flat_good_shift    "SE held at 0 on 2 clock gates"
@@ -117,6 +120,8 @@ expect fail flat_heavy_net     "${flat[@]}" FLAT_CORNER=slow FLAT_PARTITION_SPEF
 reason      flat_heavy_net     "FAIL setup slack"
 expect fail flat_copy_no_spef  "${flat[@]}" FLAT_CORNER=fast FLAT_PARTITION_SPEF=u_block0=$cases/flat_block.spef "${flat_sta[@]}"
 reason      flat_copy_no_spef  "u_block1/u_first/QN"
+expect fail flat_net_no_spef   "${flat[@]}" FLAT_CORNER=slow FLAT_ENGINE_SPEF=$out/flat_top_no_net.spef "${flat_sta[@]}"
+reason      flat_net_no_spef   "u_in_buf/Y"
 expect fail flat_wrong_spef    "${flat[@]}" FLAT_CORNER=fast FLAT_ENGINE_SPEF=$cases/flat_block.spef "${flat_sta[@]}"
 reason      flat_wrong_spef    "does not match the netlist"
 expect fail flat_missing_spef  "${flat[@]}" FLAT_CORNER=slow FLAT_ENGINE_SPEF=$out/no_such.spef "${flat_sta[@]}"

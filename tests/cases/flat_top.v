@@ -2,10 +2,11 @@
 // flat_top.v : top with two block copies for the flat timing cases
 // ============================================================================
 
-module flat_top (clk, scan_en, data_in, data_out);
+module flat_top (clk, scan_en, data_in, spare_in, data_out);
   input  clk;
   input  scan_en;
   input  data_in;
+  input  spare_in;  // read by nothing, so it has no parasitics
   output data_out;
 
   wire clk_root;
@@ -22,4 +23,6 @@ module flat_top (clk, scan_en, data_in, data_out);
   flat_block           u_block1   (.clk(clk_root), .scan_en(scan_en), .d(link), .q(block1_q));
   DFFHQNx1_ASAP7_75t_R u_capture  (.CLK(clk_root), .D(block1_q), .QN(capture_qn));
   BUFx2_ASAP7_75t_R    u_out_buf  (.A(capture_qn), .Y(data_out));
+  // A clock-tree load cell: its output has no net, so it has no parasitics
+  BUFx2_ASAP7_75t_R    u_clk_load (.A(clk_root), .Y());
 endmodule
