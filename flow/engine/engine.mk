@@ -130,12 +130,12 @@ $(EB)/global_route.odb $(EB)/route.guide &: $(EB)/global_route.sha256
 $(EB)/routed.sha256: $(EB)/global_route.odb FORCE
 	$(call digest,$< $(EB)/route.guide flow/engine/droute.tcl $(ENGINE_CLOCKS),$(ENGINE_VT) $(ENGINE_DONT_USE))
 
-$(EB)/routed.odb: $(EB)/routed.sha256
+$(EB)/routed.odb $(EB)/routed.spef &: $(EB)/routed.sha256
 	$(ENGINE_STAGE) $(OPENROAD) flow/engine/droute.tcl > $(EB)/droute.log 2>&1
 	grep -E "^(worst slack|tns)|violations" $(EB)/droute.log | tail -8
 
 $(EB)/final.sha256: $(EB)/routed.odb $(PARTITION_GDS) FORCE
-	$(call digest,$< $(PARTITION_GDS) flow/engine/finish.tcl $(PARTITION_VIEWS) $(ENGINE_COMMON),$(ENGINE_VT))
+	$(call digest,$< $(EB)/routed.spef $(PARTITION_GDS) flow/engine/finish.tcl flow/engine/vt_swap.tcl $(PARTITION_VIEWS) $(ENGINE_COMMON),$(ENGINE_VT))
 
 $(EB)/final.odb $(EB)/final.def $(EB)/final.gds $(EB)/final.v $(EB)/final.spef &: $(EB)/final.sha256
 	$(ENGINE_STAGE) $(OPENROAD) flow/engine/finish.tcl > $(EB)/finish.log 2>&1

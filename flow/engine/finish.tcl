@@ -1,5 +1,5 @@
 # ============================================================================
-# finish.tcl : engine filler, final database, GDS and IR
+# finish.tcl : engine Vt swap, filler, final database, GDS and IR
 # ============================================================================
 
 source [file join [file dirname [info script]] .. common kit.tcl]
@@ -14,6 +14,17 @@ read_liberty -corner fast $::env(PARTITION_LIB_FAST)
 read_db $build_dir/routed.odb
 source $platform_dir/setRC.tcl
 read_flow_sdc $project_root/flow/engine/engine_func.sdc
+
+# ----------------------------------------------------------------------------
+# Threshold voltage
+# ----------------------------------------------------------------------------
+# SLVT cells with setup slack to spare become LVT, on the route stage's
+# extracted parasitics (vt_swap.tcl), before the fillers take their
+# neighbours' flavour.
+read_spef -corner slow $build_dir/routed.spef
+read_spef -corner fast $build_dir/routed.spef
+source [file join [file dirname [info script]] vt_swap.tcl]
+vt_swap
 
 # ----------------------------------------------------------------------------
 # Filler and supplies
