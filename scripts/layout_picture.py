@@ -3,7 +3,9 @@
 # ============================================================================
 # klayout -zz -rd DEF=design.def -rd OUT=picture.png [-rd LEFS="a.lef b.lef"] [-rd DEPTH=1] -r scripts/layout_picture.py
 # DEPTH=1 draws the routing and the cell outlines without the cells' own shapes.
+# HIDE="M8 V8 M9" leaves out the named layers, such as a power-only mesh.
 import os
+import re
 
 import pya
 
@@ -22,6 +24,12 @@ if depth:
     view.max_hier_levels = int(depth)
 else:
     view.max_hier()
+hidden = globals().get("HIDE", "").split()
+if hidden:
+    for layer in view.each_layer():
+        name = re.split(r"[\s.@/]", layer.source.strip())[0]
+        if name in hidden:
+            layer.visible = False
 view.set_config("background-color", "#ffffff")
 view.zoom_fit()
 view.save_image(out, 700, 700)

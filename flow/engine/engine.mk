@@ -152,5 +152,13 @@ engine-image: $(EB)/placed.odb
 	  -rd LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(abspath $(PARTITION_LEF))" \
 	  -r scripts/layout_picture.py >> $(EB)/image.log 2>&1
 
+# The routed picture leaves out the power-only M8 and M9 mesh.
+.PHONY: engine-routed-image
+engine-routed-image: $(EB)/final.def
+	mkdir -p $(EB)/reports
+	FLOW_HOME=$(FLOW_HOME) klayout -zz -rd DEF=$(EB)/final.def -rd OUT=$(EB)/reports/final.png \
+	  -rd LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(abspath $(PARTITION_LEF))" \
+	  -rd DEPTH=1 -rd HIDE="M8 V8 M9" -r scripts/layout_picture.py > $(EB)/image_final.log 2>&1
+
 engine-early: $(EB)/placed.odb
 	signoff run signoff/engine.toml --early $< --out build/signoff_early_engine
