@@ -3,6 +3,8 @@
 # signoff_checks.sh : own checks on both levels' final layouts
 # ============================================================================
 # Usage: scripts/signoff_checks.sh [partition|engine]...
+# SIGNOFF_PARTITION_OUT and SIGNOFF_ENGINE_OUT name the sign-off run folders
+# to read, when a run was made with its own --out.
 # Each check runs even when an earlier one failed. A missing input fails the
 # check that needs it.
 set -u -o pipefail
@@ -41,8 +43,8 @@ wanted() {
 
 partition=build/partition
 engine=build/engine
-signoff_partition=build/signoff/partition
-signoff_engine=build/signoff/engine
+signoff_partition=${SIGNOFF_PARTITION_OUT:-build/signoff/partition}
+signoff_engine=${SIGNOFF_ENGINE_OUT:-build/signoff/engine}
 
 # ----------------------------------------------------------------------------
 # Partition
