@@ -44,6 +44,24 @@ def sources(level, root):
     return found
 
 
+def stubs(files, modules, prefix):
+    """A cut module's file is replaced by its header alone, a blackbox."""
+    result = []
+    for path in files:
+        text = open(path).read()
+        found = [m for m in modules if re.search(rf"^module {m}\b", text, re.M)]
+        if not found:
+            result.append(path)
+            continue
+        start = re.search(rf"^module {found[0]}\b", text, re.M).start()
+        end = text.index("\n);", start) + 4
+        stub = f"{prefix}_{found[0]}_stub.sv"
+        with open(stub, "w") as handle:
+            handle.write(text[:end] + "\nendmodule\n")
+        result.append(stub)
+    return result
+
+
 def yosys(script, log, work):
     path = log + ".ys"
     with open(path, "w") as handle:
@@ -84,8 +102,9 @@ def connection(block, port):
     return None
 
 
-def cut(path, out):
-    """Clock gates to flop enables, macros to ports."""
+def cut(path, out, modules=None):
+    """Clock gates to flop enables, macros and cut modules to ports."""
+    modules = modules or {}
     items = split(open(path).read())
     cells = [item for item in items if isinstance(item, list) and item[0].strip().startswith("cell ")]
     ports = [int(m.group(1)) for item in items if isinstance(item, str)
@@ -126,19 +145,27 @@ def cut(path, out):
         if kind.lstrip("\\") in MACROS:
             name = block[0].split(None, 2)[2]
             macros.append((name, kind.lstrip("\\"), block))
+        if kind.lstrip("\\") in modules:
+            macros.append((block[0].split(None, 2)[2], kind.lstrip("\\"), block))
 
     remaining = [block for block in cells if block not in gates.values()
                  and block not in [m[2] for m in macros]]
-    for number, (name, kind, block) in enumerate(macros):
-        spec = MACROS[kind]
+    # A cut module's pins take its instance name, a macro's its number
+    number = 0
+    for name, kind, block in macros:
+        spec = modules.get(kind) or MACROS[kind]
+        prefix = name.lstrip("\\") if kind in modules else f"m{number}"
+        number += kind not in modules
         for pin, width in spec["out"].items():
             port += 1
-            added.append(f"  wire width {width} input {port} \\m{number}_{pin}")
-            added.append(f"  connect {connection(block, pin)} \\m{number}_{pin}")
+            added.append(f"  wire width {width} input {port} \\{prefix}_{pin}")
+            if connection(block, pin) is not None:
+                added.append(f"  connect {connection(block, pin)} \\{prefix}_{pin}")
         for pin, width in spec["in"].items():
             port += 1
-            added.append(f"  wire width {width} output {port} \\m{number}_{pin}")
-            added.append(f"  connect \\m{number}_{pin} {connection(block, pin)}")
+            added.append(f"  wire width {width} output {port} \\{prefix}_{pin}")
+            if connection(block, pin) is not None:
+                added.append(f"  connect \\{prefix}_{pin} {connection(block, pin)}")
 
     # Wires go ahead of the cells that use them
     wires = [line for line in added if line.startswith("  wire ")]
@@ -160,7 +187,7 @@ def cut(path, out):
             output.append(item)
     with open(out, "w") as handle:
         handle.write("\n".join(output))
-    return len(gates), gated, [(name.lstrip("\\"), kind) for name, kind, _ in macros]
+    return len(gates), gated, [(name.lstrip("\\"), kind) for name, kind, _ in macros if kind not in modules]
 
 
 def pair_start(path, out, strengthen=None, start=True):
@@ -365,6 +392,9 @@ def main():
     parser.add_argument("--strengthen", action="store_true")
     parser.add_argument("--loose", action="append", default=[])
     parser.add_argument("--reset-cycles", type=int, default=8)
+    parser.add_argument("--cut", action="append", default=[])
+    parser.add_argument("--broken")
+    parser.add_argument("--open", action="append", default=[])
     args = parser.parse_args()
     args.clock = args.clock or ["clk"]
 
@@ -372,8 +402,17 @@ def main():
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(work)
 
-    # Mutated copy
+    # A broken copy stands in for the original, to see a check fail
     designs = [("gold", ROOT)]
+    if args.broken:
+        broken = os.path.join(work, "broken")
+        shutil.copytree(os.path.join(ROOT, "rtl"), os.path.join(broken, "rtl"))
+        result = subprocess.run(["patch", "-s", "-p1", "-F", "0", "--no-backup-if-mismatch", "-d", broken, "-i", os.path.abspath(args.broken)])
+        if result.returncode != 0:
+            sys.exit("patch failed")
+        designs = [("gold", broken)]
+
+    # Mutated copy
     if args.patch:
         mutated = os.path.join(work, "mutated")
         shutil.copytree(os.path.join(ROOT, "rtl"), os.path.join(mutated, "rtl"))
@@ -385,24 +424,33 @@ def main():
     # Elaboration
     macros = None
     for name, root in designs:
-        files = " ".join(sources(args.level, root) + [os.path.abspath(f) for f in args.extra])
+        files = " ".join(stubs(sources(args.level, root), args.cut, os.path.join(work, name))
+                         + [os.path.abspath(f) for f in args.extra])
         params = " ".join(f"-G {p}" for p in args.param)
         probes = "".join(f"rename {p.split('=')[1]} probe_{p.split('=')[0]}\n"
                          f"expose w:probe_{p.split('=')[0]}\n" for p in args.probe)
+        # An opened wire loses its driver and becomes a free input
+        probes += "".join(f"rename {o.split('=')[1]} open_{o.split('=')[0]}\n"
+                          f"expose -input w:open_{o.split('=')[0]}\n" for o in args.open)
         probes = f"cd {args.top}\n{probes}cd ..\n" if probes else ""
         script = f"""read_verilog -sv -lib {FORMAL}/cells.v
-read_slang --top {args.top} {params} --single-unit --ignore-timing --ignore-assertions -j 1 {files}
+read_slang --top {args.top} {params}{" --empty-blackboxes" if args.cut else ""} --single-unit --ignore-timing --ignore-assertions -j 1 {files}
 hierarchy -top {args.top}
 proc
 memory
 flatten
 {probes}opt_clean
-rename {args.top} {name}
+{f"write_rtlil {work}/{name}_cut.il{chr(10)}" if args.cut else ""}rename {args.top} {name}
 select {name}
 write_rtlil -selected {work}/{name}_flat.il
 """
         yosys(script, os.path.join(work, f"elaborate_{name}.log"), work)
-        gates, gated, found = cut(os.path.join(work, f"{name}_flat.il"), os.path.join(work, f"{name}.il"))
+        modules = {}
+        for module in args.cut:
+            pins = ports(os.path.join(work, f"{name}_cut.il"), module)
+            modules[module] = {"out": {pin: width for direction, width, pin in pins if direction == "output"},
+                               "in": {pin: width for direction, width, pin in pins if direction == "input"}}
+        gates, gated, found = cut(os.path.join(work, f"{name}_flat.il"), os.path.join(work, f"{name}.il"), modules)
         macros = found
         print(f"{name}: clock gates {gates}, gated registers {gated}, macros {len(found)}")
 

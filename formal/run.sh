@@ -82,7 +82,79 @@ elapsed() {
   echo "$(( $(date +%s) - $1 )) s"
 }
 
-PARTITION_PORT="--reset rst_n --free send --probe clear_start=clear_start --env $ENV/partition_link.svh"
+PARTITION_PORT="--reset rst_n --free send --env $ENV/partition_link.svh"
+
+# ============================================================================
+# Port rules
+# ============================================================================
+# The engine is proved to keep the rules of partition_link.svh on its four
+# partition ports, assuming the partitions' replies (ready_reply.svh and
+# credit_reply.svh), and the partition is proved to give those replies under
+# the rules. Every rule names the partition's outputs only through registers,
+# so neither proof leans on the other in the same cycle.
+ENGINE_PORTS="--top rse_engine --level engine --cut rse_partition --cut rse_axi_slave --reset rst_n --zero-start
+  --probe sent0=u_datapath.g_link[0].u_link.sent --probe sent1=u_datapath.g_link[1].u_link.sent
+  --probe sent2=u_datapath.g_link[2].u_link.sent --probe sent3=u_datapath.g_link[3].u_link.sent"
+
+READY_PROOF="--top rse_partition $PARTITION_PORT --zero-start --probe maint_state=u_maint_ctrl.state
+  --env $ENV/ready_reply.svh --env $ENV/maint_phase.svh"
+
+# The room term of the credit control is left free, since no credit lemma
+# depends on it, and the buffer otherwise stalls the solvers.
+CREDIT_PROOF="--top rse_partition $PARTITION_PORT --zero-start --probe maint_state=u_maint_ctrl.state
+  --probe owed=u_credit_ctrl.owed --probe p0_normal=p0_normal --probe reset_n=reset_n
+  --open free_count=u_credit_ctrl.free_count --env $ENV/credit_reply.svh --env $ENV/credit_count.svh
+  --given $ENV/maint_phase.svh --given $ENV/ready_reply.svh"
+
+port_rules() {
+  local begin engine ready credit
+  begin=$(date +%s)
+  engine=$(TRACE_RESET=8 TRACE_SHOW="" step link_rules prove 900 0 $ENGINE_PORTS --env "$ENV/link_rules.svh")
+  ready=$(TRACE_RESET=8 TRACE_SHOW="" step ready_reply prove 600 0 $READY_PROOF)
+  credit=$(TRACE_RESET=8 TRACE_SHOW="" step credit_reply induct 600 12 $CREDIT_PROOF)
+  echo "engine $engine, mnt_ready $ready, credits $credit, $(elapsed "$begin")" > "$WORK/rules.part"
+  mv "$WORK/rules.part" "$WORK/rules"
+
+  # Each check must fail on a broken copy of the module it covers. PDR did
+  # not find the engine's trace in six minutes, so a search stands in there.
+  port_rules_bad bad_link "bad insert_engine beats before mnt_ready" link_rules_bad search 600 40 \
+    $ENGINE_PORTS --broken "$MUTANTS/beats_without_ready.patch" --env "$ENV/link_rules.svh"
+  port_rules_bad bad_ready "bad maint_ctrl drains without mnt_valid" ready_reply_bad prove 600 0 \
+    $READY_PROOF --broken "$MUTANTS/drain_without_ask.patch"
+  port_rules_bad bad_credit "bad credit_ctrl owes six credits" credit_reply_bad induct 600 12 \
+    $CREDIT_PROOF --broken "$MUTANTS/credit_one_extra.patch"
+}
+
+port_rules_bad() {
+  local key=$1 label=$2 begin result
+  shift 2
+  begin=$(date +%s)
+  result=$(TRACE_RESET=8 TRACE_SHOW="" step "$@")
+  if [[ $result == FAIL ]]; then
+    record "$key" "$label" COUNTEREXAMPLE "as required, $(elapsed "$begin")"
+  else
+    record "$key" "$label" "$result" "a counterexample was required, $(elapsed "$begin")"
+  fi
+}
+
+# Outcome of the port rules, once port_rules has written it. The wait is
+# bounded, so that a block that died leaves the mutants UNDECIDED.
+rules() {
+  local waited=0
+  while [[ ! -f $WORK/rules ]]; do
+    if [[ $waited -ge 3600 ]]; then
+      echo "not finished after $waited s"
+      return
+    fi
+    sleep 5
+    waited=$((waited + 5))
+  done
+  cat "$WORK/rules"
+}
+
+rules_proved() {
+  [[ $(rules) == "engine PASS, mnt_ready PASS, credits PASS, "* ]]
+}
 
 # ============================================================================
 # Mutants
@@ -104,8 +176,11 @@ buffer_entries() {
   begin=$(date +%s)
   exclusive=$(TRACE_RESET=8 TRACE_SHOW="" step buffer_exclusive prove 600 0 --top rse_partition $PARTITION_PORT \
     $BUFFER_PROBES --zero-start --env "$ENV/buffer_exclusive.svh")
+  # The credit count of the rules clears on the CLEAR write, so the partition
+  # must be known to obey it there (maint_phase.svh, proved in port_rules).
   room=$(TRACE_RESET=8 TRACE_SHOW="" step buffer_room induct 900 6 --top rse_partition $PARTITION_PORT \
-    $ROOM_PROBES --zero-start --env "$ENV/buffer_room.svh" --given "$ENV/buffer_exclusive.svh")
+    $ROOM_PROBES --probe maint_state=u_maint_ctrl.state --zero-start --env "$ENV/buffer_room.svh" \
+    --given "$ENV/buffer_exclusive.svh" --given "$ENV/maint_phase.svh" --given "$ENV/ready_reply.svh")
 
   # The miters assume the room lemma, so they run only once it holds
   drained="not run"
@@ -119,11 +194,22 @@ buffer_entries() {
       --patch "$MUTANTS/fwd_entry22_way.patch" --env "$ENV/buffer_upper.svh")
   fi
 
-  local reason="exclusive ops $exclusive, room lemmas $room"
-  record 1 "1 fwd_buffer g_entry[22].way_q[1] inverted" UNDECIDED \
-    "$reason, unit miter $way, port rules not proved on the engine, $(elapsed "$begin")"
-  record 7 "7 fwd_buffer entry_drained[20] set stuck 0" UNDECIDED \
-    "$reason, unit miter $drained, port rules not proved on the engine, $(elapsed "$begin")"
+  local reason="exclusive ops $exclusive, room lemmas $room" verdict
+  for key in 1 7; do
+    verdict=UNDECIDED
+    if [[ $exclusive == PASS && $room == PASS ]] && rules_proved; then
+      if [[ $key == 1 && $way == PASS ]] || [[ $key == 7 && $drained == PASS ]]; then
+        verdict=PROVED
+      fi
+    fi
+    if [[ $key == 1 ]]; then
+      record 1 "1 fwd_buffer g_entry[22].way_q[1] inverted" $verdict \
+        "$reason, unit miter $way, port rules: $(rules), $(elapsed "$begin")"
+    else
+      record 7 "7 fwd_buffer entry_drained[20] set stuck 0" $verdict \
+        "$reason, unit miter $drained, port rules: $(rules), $(elapsed "$begin")"
+    fi
+  done
 }
 
 # ----------------------------------------------------------------------------
@@ -139,8 +225,13 @@ maint_decide() {
   # The sequencer alone, compared in every cycle, under the first invariant
   unit=$(TRACE_RESET=0 TRACE_SHOW="" step maint_unit prove 300 0 --top rse_maint_ctrl --reset-cycles 0 \
     --probe state=state --zero-start --patch "$MUTANTS/maint_ready_term.patch" --env "$ENV/maint_ready.svh")
-  record 2 "2 maint_ctrl state == READY stuck 1" UNDECIDED \
-    "invariant $invariant, unit miter $unit, port rules not proved on the engine, $(elapsed "$begin")"
+  if [[ $invariant == PASS && $unit == PASS ]] && rules_proved; then
+    record 2 "2 maint_ctrl state == READY stuck 1" PROVED \
+      "sequencer, invariant proved on the partition, port rules proved on the engine, $(elapsed "$begin")"
+  else
+    record 2 "2 maint_ctrl state == READY stuck 1" UNDECIDED \
+      "invariant $invariant, unit miter $unit, port rules: $(rules), $(elapsed "$begin")"
+  fi
 }
 
 # ----------------------------------------------------------------------------
@@ -277,7 +368,7 @@ known_bad() {
 # ============================================================================
 # Run, longest blocks first
 # ============================================================================
-for block in buffer_entries remove_request window_bit known_bad age_interval score_bit filter_enable \
+for block in port_rules buffer_entries remove_request window_bit known_bad age_interval score_bit filter_enable \
              maint_decide victim_expected; do
   while [[ $(jobs -rp | wc -l) -ge $LANES ]]; do
     wait -n || true
@@ -288,7 +379,7 @@ wait
 
 echo "Mutant                                           Result          Scope and reason"
 cat "$WORK"/verdict.[0-9]* | sort -n
-cat "$WORK"/verdict.bad
+cat "$WORK"/verdict.bad "$WORK"/verdict.bad_*
 echo "Wall time $(elapsed "$START"), work folder $WORK"
 
 failed=0
@@ -296,7 +387,9 @@ proved=$(cat "$WORK"/verdict.[0-9]* | grep -c " PROVED " || true)
 if [[ $proved -ne 9 ]]; then
   failed=1
 fi
-if ! grep -q " COUNTEREXAMPLE " "$WORK/verdict.bad"; then
-  failed=1
-fi
+for bad in bad bad_link bad_ready bad_credit; do
+  if ! grep -q " COUNTEREXAMPLE " "$WORK/verdict.$bad"; then
+    failed=1
+  fi
+done
 exit $failed

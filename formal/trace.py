@@ -57,7 +57,11 @@ def main():
                      and "gate_" + name[5:] in widths and not name[5:].startswith("probe_"))
     first = None
     differing = []
-    for number, values in enumerate(steps):
+    single = not any(name.startswith("gate_") for name in widths)
+    if single:
+        first = len(steps) - 1
+        print(f"{len(steps)} cycles of one design, see the log for the failed assertion and its step")
+    for number, values in enumerate(steps if not single else []):
         differing = [name for name in outputs
                      if values.get("gold_" + name) != values.get("gate_" + name)]
         if differing and number >= args.reset_cycles:
@@ -67,9 +71,9 @@ def main():
         print("no output differs in the trace")
         return
 
-    if args.reset_cycles:
+    if not single and args.reset_cycles:
         print(f"{len(steps)} cycles, reset low for cycles 0 to {args.reset_cycles - 1}")
-    else:
+    elif not single:
         print(f"{len(steps)} cycles from the simulated start state")
     for name in differing:
         gold = steps[first]["gold_" + name]

@@ -42,6 +42,14 @@ equals its twin in the original (`--strengthen`). Registers that may differ
 while unused are named with the condition under which they must agree
 (`--loose`).
 
+A proof on the engine can cut whole modules out (`--cut`). Each instance
+of a cut module leaves its outputs as free inputs and its inputs as
+outputs, named after the instance (`u_partition0_mnt_ready`). A wire
+inside the design can also be cut from its driver and left free
+(`--open`), which is sound for any property that holds whatever the wire
+carries. A check is seen to fail by running it on a broken copy of the RTL
+(`--broken`), a patch in `formal/mutants` that stands in for the original.
+
 Where a mutant lies in a submodule whose inputs obey a property of the
 original partition, the submodule alone is checked in a miter with that
 property assumed, from a start of zeros and with every output compared in
@@ -53,7 +61,9 @@ the original partition can give them.
 
 Proofs use `abc pdr` or, for a strengthened miter, `smtbmc yices` with
 induction depth 1 or 2. The buffer room lemmas use `smtbmc yices` with induction
-depth 6. Searches for a counterexample use `abc bmc3`. A search
+depth 6, and the partition's credit count depth 12, which also carries its
+base case past the reset and the first cycles after it. Searches for a
+counterexample use `abc bmc3`. A search
 may start from the state that a simulated sequence leaves (`--warm`), which
 skips the 128-cycle table clear after reset. The start sequence is reset for
 8 cycles and then idle inputs, or the stimulus named in the table.
@@ -73,7 +83,9 @@ below.
 
 | File                  | Describes                                   | Proved on                                        |
 |-----------------------|---------------------------------------------|--------------------------------------------------|
-| `partition_link.svh`  | Credits, exclusive handshake, clear and reset at the partition port, after the interface document, section 3.4, and no normal op in the cycle after a CLEAR write | Not proved |
+| `partition_link.svh`  | Credits, exclusive handshake, clear and reset at the partition port, after the interface document, section 3.4, and no normal op in the cycle after a CLEAR write | `rse_engine` with the partitions and the AXI slave cut out (`link_rules.svh`), given the two replies below |
+| `ready_reply.svh`     | `mnt_ready` rises only while an op is asked for and falls only after its last beat | `rse_partition`, under the port rules, with `maint_phase.svh` |
+| `credit_reply.svh`    | Credits held by the link, arriving, returning and spent on the op at the port never exceed five | `rse_partition` (`credit_count.svh`), under the port rules, given `maint_phase.svh` |
 | `request_kind.svh`    | No `req_valid` in the cycle after a reset cycle, and a kind of 3 or above on `req_data` without `req_valid` only in cycle 0 and in the first cycle of a reset | `rse_datapath` (`datapath_kind.svh`), given `beat_reset.svh` |
 | `beat_reset.svh`      | No exclusive beat in the cycle after a reset cycle | `rse_insert_engine` |
 | `event_grant.svh`     | A link grants the event lane only what a head offers | `rse_partition_link` (`link_grant.svh`) |
@@ -83,10 +95,34 @@ below.
 | `miss_unit.svh`       | No reset after the start sequence            | Not needed for a counterexample                  |
 | `insert_engine.svh`   | No reset or scan after the start sequence    | Not needed for a counterexample                  |
 
-`maint_decide.svh`, `buffer_exclusive.svh` and the second part of
-`request_kind.svh` hold properties of the original design that are proved
-before they are assumed. `buffer_room.svh` holds the lemmas behind
+`maint_decide.svh`, `maint_phase.svh`, `credit_count.svh`,
+`buffer_exclusive.svh` and the second part of `request_kind.svh` hold
+properties of the original design that are proved before they are
+assumed. `buffer_room.svh` holds the lemmas behind
 `buffer_upper.svh`, which are not yet proved.
+
+The engine's proof of the port rules includes `partition_link.svh` once
+for each of the four ports, with every rule asserted (`PORT_RULE`), so the
+text that the partition assumes is the text that the engine is held to.
+The witness for the free input `send` is the grant of that port's link,
+taken only outside reset. The partitions' outputs are free there, bounded
+by the two reply files, which are assumed (`PORT_REPLY`). Only the engine's
+own pins are assumed without proof: `scan_en` low and `rst_n` low for at
+least 8 cycles (interface document, section 6.1). The AXI slave is cut out,
+so the configuration block takes any request from the clock crossing, and
+the insert queue's register files give free read data.
+
+The two proofs lean on each other, which is sound here. A rule in cycle t
+reads the partition's outputs only through its own registers (`credit_in`,
+`ready_before`, `phase`), so it depends on replies before cycle t alone. A
+partition can always meet the replies in a cycle by holding `mnt_ready`
+and returning no credit. A first failure of either side in the joined
+design would therefore contradict one of the two proofs. Both proofs start
+from all zeros, as the partition's own invariants do.
+
+The credit count of the rules is cleared one cycle after a CLEAR write,
+which is when the partition obeys it, so that every rule names port
+signals only. The partition's own `clear_start` was used before.
 
 The last rule of `partition_link.svh` was added with the buffer room
 lemmas. Without it the rules let the engine send a normal op in the cycle
@@ -100,50 +136,95 @@ sends CLEAR only after four idle cycles.
 ## 4 Results
 
 The results of `formal/run.sh` are given below. The times are those of
-one run on two lanes, which took 16 minutes (972 s) while other jobs
-loaded the machine.
+one run on one lane (`FORMAL_LANES=1`), which took 41 minutes (2,458 s)
+while other jobs loaded the machine. After that run, comments were
+rearranged, `buffer_room` was given `maint_phase.svh` and `ready_reply.svh`
+and run alone, and the mutants' wait for the port rules was limited to one
+hour, so that a block that dies leaves them UNDECIDED. The whole script has
+not been run again since.
 
-| No. | Mutant (RTL at `7685b21`)                                                                   | Scope                         | Assumptions                      | Result         | Time  |
-|-----|---------------------------------------------------------------------------------------------|-------------------------------|----------------------------------|----------------|-------|
-| 1   | `rse_fwd_buffer.sv:211`, `u_partition3` `g_entry[22].way_q[1]` inverted                     | Partition                     | Port rules                       | UNDECIDED      | 933 s |
-| 2   | `rse_maint_ctrl.sv:88`, `u_partition3` `state == READY` stuck at 1                          | Sequencer, partition          | Port rules, start of zeros       | UNDECIDED      | 13 s  |
-| 3   | `rse_insert_engine.sv:295`, `victim_expected` stuck at 0 in `~victim_expected`              | Insert engine                 | No reset after the start         | COUNTEREXAMPLE | 7 s   |
-| 4   | `rse_event_ingress.sv:67`, bit 2 of `window_free[0] + window_returned[0]` stuck at 0        | Event ingress and both heads  | Grant rule, proved on the link   | PROVED         | 207 s |
-| 5   | `rse_age_timer.sv:23`, `age_interval != 0` stuck at 1                                       | Age timer                     | None                             | PROVED         | 4 s   |
-| 6   | `rse_score_scale.sv:21`, `g_scale[3]` `sum[31]` inverted                                    | Score pipe                    | Ops after reset                  | COUNTEREXAMPLE | 6 s   |
-| 7   | `rse_fwd_buffer.sv:192`, `entry_drained[20]` set value stuck at 0                           | Partition                     | Port rules                       | UNDECIDED      | 933 s |
-| 8   | `rse_miss_unit.sv:89`, `g_filter[7].u_gate.enable` inverted                                 | Miss unit                     | Seven queued misses first        | COUNTEREXAMPLE | 4 s   |
-| 9   | `rse_partition.sv:462`, `carry_valid[6]` stuck at 1                                         | Partition                     | Port rules                       | COUNTEREXAMPLE | 765 s |
-| -   | Known bad, `rse_age_timer.sv:23` interval one cycle short (`tests/cases/formal_bad_mutant.patch`) | Age timer               | None                             | COUNTEREXAMPLE | 1 s   |
+| No. | Mutant (RTL at `7685b21`)                                                                   | Scope                         | Assumptions                      | Result         | Time   |
+|-----|---------------------------------------------------------------------------------------------|-------------------------------|----------------------------------|----------------|--------|
+| 1   | `rse_fwd_buffer.sv:211`, `u_partition3` `g_entry[22].way_q[1]` inverted                     | Partition                     | Port rules                       | UNDECIDED      | 540 s  |
+| 2   | `rse_maint_ctrl.sv:88`, `u_partition3` `state == READY` stuck at 1                          | Sequencer, partition          | Port rules, start of zeros       | PROVED         | 12 s   |
+| 3   | `rse_insert_engine.sv:295`, `victim_expected` stuck at 0 in `~victim_expected`              | Insert engine                 | No reset after the start         | COUNTEREXAMPLE | 7 s    |
+| 4   | `rse_event_ingress.sv:67`, bit 2 of `window_free[0] + window_returned[0]` stuck at 0        | Event ingress and both heads  | Grant rule, proved on the link   | PROVED         | 218 s  |
+| 5   | `rse_age_timer.sv:23`, `age_interval != 0` stuck at 1                                       | Age timer                     | None                             | PROVED         | 5 s    |
+| 6   | `rse_score_scale.sv:21`, `g_scale[3]` `sum[31]` inverted                                    | Score pipe                    | Ops after reset                  | COUNTEREXAMPLE | 5 s    |
+| 7   | `rse_fwd_buffer.sv:192`, `entry_drained[20]` set value stuck at 0                           | Partition                     | Port rules                       | UNDECIDED      | 540 s  |
+| 8   | `rse_miss_unit.sv:89`, `g_filter[7].u_gate.enable` inverted                                 | Miss unit                     | Seven queued misses first        | COUNTEREXAMPLE | 3 s    |
+| 9   | `rse_partition.sv:462`, `carry_valid[6]` stuck at 1                                         | Partition                     | Port rules                       | UNDECIDED      | 1534 s |
+| -   | Known bad, `rse_age_timer.sv:23` interval one cycle short (`tests/cases/formal_bad_mutant.patch`) | Age timer               | None                             | COUNTEREXAMPLE | 2 s    |
 
-Mutant 2 is proved equivalent under the port rules, and mutants 1 and 7
-are not decided even under them. All three stay UNDECIDED while the port
-rules are not proved on the engine.
+Mutant 2 is now PROVED, since the port rules under which its invariant
+holds are proved on the engine. Mutants 1 and 7 stay UNDECIDED on the room
+lemmas (section 6). Mutant 9 had a counterexample in the earlier run, in
+136 s, but this time its search stopped at the 900 s limit after ten
+cycles had been searched, so it is UNDECIDED. Whether the changed port rules
+(section 5.5 and section 3) or the load on the machine slowed it has not
+been checked.
+
+The port rules and their known-bad checks are listed below. Each check is
+run once more on a broken copy of the module that it covers, and must then
+fail.
+
+| Check            | Broken copy (`formal/mutants`)                                        | Result         | Time  |
+|------------------|-----------------------------------------------------------------------|----------------|-------|
+| Port rules       | None                                                                   | PROVED         | 61 s  |
+| `link_rules`     | `beats_without_ready.patch`, INSERT_A and AGE sub-beats issued without `mnt_ready` | COUNTEREXAMPLE | 37 s |
+| `ready_reply`    | `drain_without_ask.patch`, DRAIN entered while `mnt_valid_q` is low    | COUNTEREXAMPLE | 27 s  |
+| `credit_reply`   | `credit_one_extra.patch`, six credits owed after a clear               | COUNTEREXAMPLE | 7 s   |
+
+The broken insert engine sends an exclusive beat to partition 0 in cycle
+27, four cycles after raising `mnt_valid`, with `mnt_ready` never high
+(`partition_link.svh`, beats only after `mnt_ready`). The broken sequencer
+enters DRAIN after its first clear, in cycle 138, with no op asked for
+(`maint_phase.svh`). The broken credit control owes six credits from the
+end of its reset, in cycle 9 (`credit_count.svh`). The port-level bound of
+`credit_reply.svh` would fail only after the partition's 128-cycle clear,
+beyond the depth of that check. PDR did not find the engine's trace in six
+minutes, so that check is a search of 40 cycles. A link that grants while
+`hold` is high was tried first, and PDR found no trace for it in 600 s.
 
 The steps behind each result, with their times, are listed below. PASS and
-FAIL are the engine's verdicts, and a time-out is a step stopped at its
-limit.
+FAIL are the engine's verdicts, a time-out is a step stopped at its limit,
+and a failed induction leaves a trace that need not be reachable.
 
 | Mutant | Step               | Module                | Engine             | Limit  | Outcome  | Time  |
 |--------|--------------------|-----------------------|--------------------|--------|----------|-------|
-| 1, 7   | `buffer_exclusive` | `rse_partition`       | `abc pdr`          | 600 s  | PASS     | 30 s  |
-| 1, 7   | `buffer_room`      | `rse_partition`       | `smtbmc yices`, k 6 | 900 s | Time-out | 903 s |
+| Rules  | `link_rules`       | `rse_engine`, partitions and AXI slave cut out | `abc pdr` | 900 s | PASS | 45 s |
+| Rules  | `ready_reply`      | `rse_partition`       | `abc pdr`          | 600 s  | PASS     | 9 s   |
+| Rules  | `credit_reply`     | `rse_partition`, room term open | `smtbmc yices`, k 12 | 600 s | PASS | 7 s |
+| 1, 7   | `buffer_exclusive` | `rse_partition`       | `abc pdr`          | 600 s  | PASS     | 523 s |
+| 1, 7   | `buffer_room`      | `rse_partition`       | `smtbmc yices`, k 6 | 900 s | Induction failed | 17 s |
 | 1      | `buffer_way_unit`  | `rse_fwd_buffer` miter | `smtbmc yices`, k 1 | 300 s | Not run  | -     |
 | 7      | `buffer_drained_unit` | `rse_fwd_buffer` miter | `smtbmc yices`, k 1 | 300 s | Not run | -    |
-| 2      | `maint_invariant`  | `rse_partition`       | `abc pdr`          | 600 s  | PASS     | 10 s  |
+| 2      | `maint_invariant`  | `rse_partition`       | `abc pdr`          | 600 s  | PASS     | 9 s   |
 | 2      | `maint_unit`       | `rse_maint_ctrl` miter | `abc pdr`         | 300 s  | PASS     | 3 s   |
 | 3      | `victim_unit`      | `rse_insert_engine` miter | `abc bmc3`, 10 | 300 s  | FAIL     | 7 s   |
-| 4      | `window_miter`     | `rse_event_window` miter | `abc pdr`       | 1200 s | PASS     | 206 s |
+| 4      | `window_miter`     | `rse_event_window` miter | `abc pdr`       | 1200 s | PASS     | 217 s |
 | 4      | `link_grant`       | `rse_partition_link`  | `abc pdr`          | 300 s  | PASS     | 1 s   |
-| 5      | `age_interval`     | `rse_age_timer` miter | `abc pdr`          | 300 s  | PASS     | 4 s   |
-| 6      | `score_pipe`       | `rse_score_pipe` miter | `abc bmc3`, 20    | 300 s  | FAIL     | 6 s   |
-| 8      | `miss_unit`        | `rse_miss_unit` miter | `abc bmc3`, 12     | 300 s  | FAIL     | 4 s   |
-| 9      | `remove_valid`     | `rse_partition` miter | `abc bmc3`, 40     | 900 s  | FAIL     | 136 s |
+| 5      | `age_interval`     | `rse_age_timer` miter | `abc pdr`          | 300 s  | PASS     | 5 s   |
+| 6      | `score_pipe`       | `rse_score_pipe` miter | `abc bmc3`, 20    | 300 s  | FAIL     | 5 s   |
+| 8      | `miss_unit`        | `rse_miss_unit` miter | `abc bmc3`, 12     | 300 s  | FAIL     | 3 s   |
+| 9      | `remove_valid`     | `rse_partition` miter | `abc bmc3`, 40     | 900 s  | Time-out | 906 s |
 | 9      | `stage6_invariant` | `rse_partition`       | `abc pdr`          | 600 s  | PASS     | 3 s   |
-| 9      | `datapath_kind`    | `rse_datapath`        | `abc pdr`          | 900 s  | PASS     | 20 s  |
+| 9      | `datapath_kind`    | `rse_datapath`        | `abc pdr`          | 900 s  | PASS     | 18 s  |
 | 9      | `beat_reset`       | `rse_insert_engine`   | `abc pdr`          | 600 s  | PASS     | 2 s   |
-| 9      | `stage6_miter`     | `rse_partition` miter | `smtbmc yices`, k 2 | 600 s | Time-out | 604 s |
-| Bad    | `known_bad`        | `rse_age_timer` miter | `abc pdr`          | 300 s  | FAIL     | 1 s   |
+| 9      | `stage6_miter`     | `rse_partition` miter | `smtbmc yices`, k 2 | 600 s | Time-out | 605 s |
+| Bad    | `known_bad`        | `rse_age_timer` miter | `abc pdr`          | 300 s  | FAIL     | 2 s   |
+| Bad    | `link_rules_bad`   | `rse_engine`, broken insert engine | `abc bmc3`, 40 | 600 s | FAIL | 36 s |
+| Bad    | `ready_reply_bad`  | `rse_partition`, broken sequencer | `abc pdr` | 600 s | FAIL  | 27 s  |
+| Bad    | `credit_reply_bad` | `rse_partition`, broken credit control | `smtbmc yices`, k 12 | 600 s | FAIL | 7 s |
+
+`buffer_room` failed its induction on the credit count lemma, because the
+count of the rules now clears on the CLEAR write and nothing in the lemmas
+tied that to a partition that obeys it. `maint_phase.svh` does, and it has
+been given to that step, with `ready_reply.svh`, since the run. In one
+separate run of the step with them, the base case passed and the induction
+reached its last step, then stopped at the 900 s limit, as before the
+change of the rules.
+`buffer_exclusive` took 523 s against 30 s in the earlier run.
 
 Mutants 4 and 5 are equivalent. In mutant 5 the count is held at 0 while
 the interval is 0 and otherwise stops at `age_interval - 1`, so it never
@@ -189,6 +270,9 @@ the filter, and fails on this mutant.
 
 ### 5.3 Mutant 9, stray INSERT_A kind
 
+This trace comes from the earlier run, under the former port rules. The
+run of section 4 did not reach it in 900 s.
+
 From the state after the clear, a LOOKUP that misses is sent in cycle 1.
 In cycles 2 and 5 `req_valid` is low while `req_data` carries kind 3
 (INSERT_A). The interface document leaves `req_data` free while
@@ -228,18 +312,31 @@ beat to pass the site and queue registers into `victim_done` before
 `mnt_ready_q` falls has not been checked, so it is not known whether any
 port of the engine can show this difference.
 
+### 5.5 Port rule, `mnt_valid` in the first cycle of a reset
+
+The first proof of the port rules on the engine failed on the rule that
+`mnt_valid` is low in every reset cycle. In its trace the core reset is
+released in cycle 17 and falls again in cycle 30, the cycle in which the
+insert engine raises `mnt_valid` for partition 1. `mnt_valid` is a register
+with a synchronous reset, so it stays high in the first cycle of any reset
+that falls while an exclusive op is open. The partition registers it into
+`mnt_valid_q` in that cycle, but uses it only for the change from NORMAL
+to DRAIN and for `mnt_valid_before`, and its own reset clears both one
+cycle later. The rule now asks for `mnt_valid` low only in the cycle after
+a reset cycle, as for `req_valid`, and every partition result of section 4
+comes from a run under the new rule.
+
 ## 6 Open items
 
-- The port rules (`partition_link.svh`) are not proved on the engine. They
-  refer to `mnt_ready` and `req_credit`, so a proof needs the partition
-  link, the insert engine, the beat assembly and the configuration block
-  in one model, with the partition's own outputs bounded by properties
-  proved on `rse_partition`. Mutants 1, 2 and 7 stay UNDECIDED on this
-  item alone if their other steps pass.
-- Mutant 2 is proved under the port rules. The sequencer miter passes with
-  `maint_ready.svh` assumed, and that property is the first invariant of
-  `maint_decide.svh`, proved on the partition. The strengthened partition
-  miter that it replaces had timed out at 600 s.
+- The port rules rest on two proofs that lean on each other (section 3).
+  The engine's side treats the partitions' outputs as free apart from the
+  two reply files, and cuts out the AXI slave, so it may be stronger than
+  needed but is not weaker. The partition's credit proof leaves the room
+  term of its credit control free (`--open`).
+- Mutant 2 is proved. The sequencer miter passes with `maint_ready.svh`
+  assumed, and that property is the first invariant of `maint_decide.svh`,
+  proved on the partition under the port rules, which are proved on the
+  engine.
 - Mutants 1 and 7 need entries 20 to 23 of the forwarding buffer to stay
   empty. The credit guard keeps `free_count` at least `in_flight` plus the
   credits outstanding, and the partition returns a credit in every cycle
@@ -252,8 +349,11 @@ port of the engine can show this difference.
   that drain, and the lemmas allow for it. Induction at depth 8 failed on
   CTIs until the hit pipeline, the uniqueness of (way, row) and the
   exclusive-op rule (`buffer_exclusive.svh`) were added, and then did not
-  finish in 1,200 s. Depth 6 did not finish in the run of section 4, nor in
-  one separate run of 2,400 s.
+  finish in 1,200 s. Depth 6 did not finish in 900 s in the earlier run,
+  nor in one separate run of 2,400 s. In the run of section 4 it failed
+  its induction on the credit count, and with `maint_phase.svh` and
+  `ready_reply.svh` now given it again did not finish in 900 s
+  (section 4).
 - The unit miters of `rse_fwd_buffer` for mutants 1 and 7, with
   `buffer_upper.svh` assumed, run only once the room lemmas pass. Tried
   separately, neither finished in 600 s with PDR, nor with the
@@ -262,14 +362,16 @@ port of the engine can show this difference.
   did not finish in 250 s. The copies' registers are separate variables
   there, so the solver must show the two buffer cones equal without
   structural sharing.
-- Mutant 9's strengthened miter still times out at 600 s (section 5.3).
+- Mutant 9's strengthened miter still times out at 600 s (section 5.3),
+  and its search timed out in the run of section 4.
 
 ## 7 Use
 
 The command below runs every check, two at a time (`FORMAL_LANES` sets
-the number), and prints one line per
-mutant and the known-bad case. It exits non-zero unless all nine mutants
-are PROVED and the known-bad case gives a COUNTEREXAMPLE, so it fails now.
+the number), and prints one line per mutant and per known-bad case. The
+port rules run first, and the mutants that rest on them wait for their
+outcome. The command exits non-zero unless all nine mutants are PROVED and
+the four known-bad cases give a COUNTEREXAMPLE, so it fails now.
 
 ```
 bash formal/run.sh
