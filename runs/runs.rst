@@ -100,6 +100,13 @@ detailed route. Run 7 stopped after three detailed-routing passes.
 66   4cbb347    engine     global route    -834.1     -756,896   -442.5     486,363    n/a       120,136     engine_route.rst
 66   4cbb347    engine     detailed route  -943.2     -1235818   -380.0     486,363    485,555   120,136     engine_route.rst
 66   293a21f    engine     sign-off        -1,008.8   n/a        -380.0     n/a        485,555   n/a         engine_route.rst
+67   d553915    engine     sign-off        -1,008.8   n/a        -380.0     n/a        485,555   n/a         engine_route.rst
+68   0574f4b    engine     sign-off part   -1,008.8   n/a        -380.0     n/a        485,555   n/a         engine_route.rst
+69   d553915    partition  placed          -0.15      -0.15      -13.4      n/a        n/a       14,479      partition_route.rst
+69   d553915    partition  detailed route  -44.4      -3,726     +0.61      0          0         15,168      partition_route.rst
+69   d553915    partition  routed ECO      -110.4     -8,080     +9.3       0          0         n/a         partition_route.rst
+69   d553915    partition  routed ECO 2    -4.9       -5.8       -4.3       0          0         n/a         partition_route.rst
+69   d553915    partition  routed ECO 3    +5.4       0          -4.3       0          0         n/a         partition_route.rst
 ===  =========  =========  ==============  =========  =========  =========  =========  ========  ==========  ===========================
 
 Run 4 stopped in global placement (GPL-0301, 116% utilisation of the channel
@@ -197,3 +204,11 @@ partition's final views of run 64 (``make PARTITION_VIEW_STAGE=final
 engine-final``, 10 threads from placement), and its full ``signoff run``
 with the bumps as power sources (``293a21f``, SIGNOFF FAIL); its hold is at
 SS, the worst that the run printed.
+Run 67 is ``signoff run --record`` on run 66's final database. Run 68 is
+the finish stage with the threshold-voltage swap on run 66's routed
+database, and ``signoff run --only
+slack,electrical,clocks,power,ir,equiv,gatesim,structure,lvs`` on it,
+after a full run was stopped by the out-of-memory killer; its hold is at SS.
+Run 69 is ``make THREADS=8 signoff`` on a clean checkout of ``d553915``,
+whose partition databases match run 58's byte for byte through its third
+ECO round; it had not finished at this writing.

@@ -17,11 +17,13 @@ four way groups of SRAMs, one west of the monitor keep-out (the hatched
 square) and three east of it, the logic between them and the pin block on
 the south edge.
 
-![Placed engine](runs/engine_placed.png)
+![Routed engine](runs/engine_routed.png)
 
-The placed engine (run 57, 366.39 by 366.12 um): the four partitions, the
-channels between them full of the engine's cells, and the three regfiles
-in the north arm of the vertical channel.
+The routed engine (run 68, 364.23 by 363.96 um, M1 to M7 with the
+power-only M8 and M9 mesh left out): the four partitions with their
+keep-outs, the M7 wires and straps that cross them north to south, and the
+channels between them. The route still has 485,555 violations.
+`runs/engine_placed.png` shows the placed engine of run 57.
 
 ## Status
 
@@ -41,6 +43,10 @@ reads the parasitics ahead of the SDC, as sign-off does, so that the port
 budgets take sign-off's reference register. The earlier rounds had timed
 two port hold paths 11 ps optimistic, and run 64 failed on one of them by
 0.1 ps. No single `make signoff` from a clean checkout has yet built it.
+One is under way (run 69, `make THREADS=8 signoff` on a clean checkout of
+`d553915`). Its partition databases are identical, byte for byte, to run
+58's from synthesis through the third ECO round, and it was in the fourth
+at this writing.
 
 The engine was cut from 65,016 to 55,112 cells by the sign-off count
 (48,000 allowed) with its cycle behaviour kept, apart from 24 reorder tags
@@ -51,10 +57,15 @@ its global route overflows by 486,363 gcells and its detailed route ends
 with 485,555 violations after the two passes that the stage runs. The
 sign-off command's first full run on a routed engine ended in SIGNOFF FAIL
 (run 66). Structure, equivalence, the testbench, coverage, mutants,
-gate-level runs, grid, power, sdc, constrained and exceptions pass. Size,
-slack, electrical, clocks and lvs fail as listed in `signoff/pending`, and
-ir (1.22% against the engine's 1.0% share, now fed at the bumps) and drc
-failed with no pending row, which now lists them.
+gate-level runs, grid, power, sdc, constrained and exceptions pass. The
+recorded run on the same database (run 67) failed only on the record
+check, because the engine's record row was still listed, and the row is
+gone. Size, slack, electrical, clocks, routing, lvs, ir (1.22% against the
+engine's 1.0% share, fed at the bumps) and drc stay open in
+`signoff/pending`. The finish stage now swaps SLVT cells with setup slack
+to spare to LVT (run 68), which takes the engine's own SLVT share from
+30.00% to 14.85%. Setup and hold WNS stay as they were, and sign-off
+counts 32 more failing setup ends at SS (3,709).
 
 The table gives each target of the specification against the figure measured
 so far, with the commit and the run that made it. Runs are listed in
@@ -66,12 +77,12 @@ so far, with the commit and the run that made it. Runs are listed in
 | Hold at FF, partition, routed | >= 0 | +2.76 ps (sign-off); -0.10 ps at one port path before the sixth ECO round (run 64) | `3503789`, run 65; `4cbb347`, run 64 |
 | Partition clocks | port registers within 50 ps of the mean at SS, clock slew 60 ps at TT | port registers 21.0 ps; clock-pin slew 51.7 ps at worst (sign-off) | `3503789`, run 65 |
 | Core clock at SS, partition, global route | 1.0 GHz | -4.2 ps, hold +9.5 ps | `94c3b9c`, run 11 |
-| Partition from a clean checkout | SIGNOFF PASS | SIGNOFF PASS (run 65) on run 58's clean build of `7685b21`, carried through six ECO rounds by `make` targets over two sessions; run 64 after five rounds: SIGNOFF OPEN on one hold path at -0.10 ps; no single `make signoff` run yet | `3503789`, run 65; `4cbb347`, run 64 |
+| Partition from a clean checkout | SIGNOFF PASS | SIGNOFF PASS (run 65) on run 58's clean build of `7685b21`, carried through six ECO rounds by `make` targets over two sessions; run 64 after five rounds: SIGNOFF OPEN on one hold path at -0.10 ps; `make signoff` from a clean checkout (run 69) identical to run 58 through the third ECO round, not finished | `3503789`, run 65; `4cbb347`, run 64; `d553915`, run 69 |
 | Core clock at SS, engine placed | 1.0 GHz, WNS >= -50 ps at placement | -17.7 ps, TNS -27.1 ps, hold +0.02 ps on the views of run 35, from `desc2_valid` to lane 2's `desc_ready` (-337.8 ps before the size set, run 37); -193.0 ps on the clock-tree views of the clean partition rebuild | `ab484d1`, run 48; `59fe5c4`, run 57 |
 | Engine clock tree | setup and hold met after the tree | run 66: setup -318.0 ps, hold -172.8 ps after repair stopped at its buffer limit; run 59: core_clk registers 507 to 746 ps at SS, setup -322.2 ps, hold -197.9 ps | `4cbb347`, run 66; `7685b21`, run 59 |
 | Engine global route | no overflow | 486,363 gcell overflow (M2 74.7%, M3 76.6% used), setup -834.1 ps (run 66); 488,764 in run 59; 505,462 in run 51, 575,209 before the size set (run 39) | `4cbb347`, run 66; `7685b21`, run 59; `ab484d1`, run 51 |
 | Engine detailed route | no violation | 485,555 violations after two passes of the router, which cannot clear the overflow, and 179,537 markers of the sign-off command's routing check (run 66); 463,090 in run 59, 611,006 before the size set (runs 41 and 44) | `4cbb347`, run 66; `7685b21`, run 59 |
-| Core clock at SS, engine routed | 1.0 GHz, WNS >= 0 | -1,008.8 ps (3,677 of 33,563 endpoints), hold -380.0 ps at SS, 3,288 pins over the slew limit, on the final database of a route with 485,555 violations (sign-off, SIGNOFF FAIL, run 66) | `293a21f`, run 66 |
+| Core clock at SS, engine routed | 1.0 GHz, WNS >= 0 | -1,008.8 ps (3,677 of 33,563 endpoints), hold -380.0 ps at SS, 3,288 pins over the slew limit, on the final database of a route with 485,555 violations (sign-off, SIGNOFF FAIL, run 66; recorded by run 67); after the finish stage's Vt swap -1,008.8 ps with 3,709 endpoints failing, hold -380.0 ps with 4,676 failing against 4,772, 3,264 slew pins (run 68, `--only`) | `293a21f`, runs 66 and 67; `0574f4b`, run 68 |
 | Throughput, power virus | >= 3.6 descriptors per cycle | 3.667 at the default seed; 3.588 to 3.696 over seeds 0 to 8, seed 4 below the goal | `ab484d1`, `+test=workload` |
 | Throughput, uniform random sources | >= 3.6 | 3.292 at the default seed; 3.265 to 3.364 over seeds 0 to 8 | `ab484d1`, `+test=random` |
 | Class latency, one-source flood | <= 16 cycles | 16 cycles worst over four floods with a tick change every 16 cycles | `ab484d1`, `+test=same_source` |
@@ -81,7 +92,7 @@ so far, with the commit and the run that made it. Runs are listed in
 | Partition size | 22,000 cells planned, 44,000 limit | 38,843 synthesised by the sign-off count (FB_DEPTH 24); 39,238 before the assertion change of `acea630` (run 35) | `3503789`, run 65; `0fea6cb`, run 35 |
 | Engine size | 32,000 cells planned, 48,000 at synthesis | 54,753 by the sign-off count, buffers and ties aside (59,891 in the synthesis report); 65,016 before the size set | `293a21f`, run 66 |
 | SRAMs | 51 | 51 (48 in the partitions, 3 in the engine) | `213a615` |
-| SLVT share | <= 28% of cells | final netlists: engine 30.00% of 71,691 cells (fails), partition 22.25% of 48,210, whole 24.35% | `293a21f`, runs 65 and 66, `scripts/slvt_share.py` |
+| SLVT share | <= 28% of cells | final netlists: engine 14.85% of 71,691 cells after the finish stage's swap to LVT (30.00% before it, run 66), partition 22.25% of 48,210, whole 20.25% | `0574f4b`, run 68; `293a21f`, runs 65 and 66; `scripts/slvt_share.py` |
 | Partition power, workload | (none) | 73.7 mW at TT, 62.8 mW of it in the SRAMs | `3503789`, run 65 |
 | Static IR drop, partition | 1.4% | 0.26% on the worse rail at the workload's power (sign-off) | `3503789`, run 65 |
 | Static IR drop, whole | 3% (2% at clock cells) at 1.25 times the virus load | engine grid fed at the bumps: 1.22% on VDD and 1.17% on VSS at 369.4 mW (sign-off, against the engine's 1.0% share); the combined figure is in the own checks below | `293a21f`, run 66 |
@@ -118,7 +129,14 @@ so far, with the commit and the run that made it. Runs are listed in
   checks passed, among them gatesim (24 of 24), grid, power, levels, sdc,
   constrained and exceptions. Size, slack, electrical, clocks, routing,
   lvs and record are open, and ir and drc failed without a pending row
-  (runs/engine_route.rst, section 17). It was not run with `--record`.
+  (runs/engine_route.rst, section 17). The same database judged with
+  `--record` (run 67) failed only on the record check, whose pending row
+  was then removed, so every other miss of the engine is listed. After
+  the finish stage's Vt swap (run 68) the database was judged only in
+  part: a full run was stopped by the kernel's out-of-memory killer beside
+  a 22 GB ECO round of the partition, and only structure, equiv, slack,
+  electrical, power, gatesim and ir were run on it with `--only`
+  (section 18).
 - Engine grid: with the regfiles' grid halo at 1.0 um, 171 cells in the
   first row above each regfile had no rail (run 53), and at 0.50 um one
   rail below a regfile had no via (run 56). At 0.27 um (`97b88ae`) the
@@ -135,30 +153,39 @@ so far, with the commit and the run that made it. Runs are listed in
   sources, so the command fed each rail over its M9 pin shapes, and the
   0.63% of run 61 is not a drop from the bumps. Fed at the bumps' 225 VDD
   and 216 VSS points, the engine grid drops 1.22% on VDD and 1.17% on VSS
-  against its 1.0% share (run 66). The finish stage's own estimate, at the
-  flow's default activity and 207 mW, reads 8.6% and 9.5%; the difference
-  between the two was not analysed. The engine's grid stage writes the
-  bump list, and `scripts/check_bumps.py` stops it when the list in
-  `signoff/engine.toml` no longer matches.
+  against its 1.0% share (run 66, the same in run 67). In the command's
+  voltage files each partition is one node at its centre carrying its
+  whole 73.7 mW, and those nodes give the worst figures. The worst engine
+  cell, a `BUFx12f` on a clock net in the south channel's top row below
+  `u_partition2`, reads 8.53 mV (1.22%) on VDD, and 55 engine cells are
+  over 1.0% on VDD, none on VSS (runs/engine_route.rst, section 18.2). No
+  grid change has been tried. The finish stage's own estimate, at the
+  flow's default activity, read 8.6% at 207 mW in run 66 and 19.8% at 234
+  mW in run 68, whose finish stage also loads the route's SPEF. Neither
+  was analysed further. The engine's grid stage writes the bump list, and
+  `scripts/check_bumps.py` stops it when the list in `signoff/engine.toml`
+  no longer matches.
 - Engine clock tree on early views: the partition's views written before
   its clock tree give its clk pin 1,248 fF, and the engine's tree built on
   them was 7.8 ns deep (run 56). The tree stage now stops on such a view;
   `make engine-place` still uses the placed views.
 - Own checks (`scripts/signoff_checks.sh`) on the final databases of runs
-  65 and 66. The partition's floorplan, scan flush (4 chains, 5,284 flops)
-  and SLVT share (22.25%) pass. On the engine the scan flush passes
-  through all 20 chains (36,891 flops), the four-state check passes, and
-  the IR sum passes at 1.477% for all cells (2.4% allowed) and 1.446% at
-  clock cells (1.6% allowed), at the workload's power. The engine floorplan
-  check fails on 29, 98, 16 and 1 signal wire shapes in the four
-  keep-outs, the SLVT share fails at 30.00% in the engine's own netlist
-  (28% allowed; 24.35% over the whole), and flat timing fails with setup
-  -1,175.3 ps at SS and hold -325.8 ps at FF in functional mode, and hold
-  -380.0 ps at SS in shift mode (setup +454.0 ps); shift mode at FF had not
-  finished at this writing. Flat timing
-  also counts 3,195 drivers without parasitics, among them the clock
-  tree's load cells and unused AXI inputs, whose outputs have no net; the
-  check does not yet set such drivers aside.
+  65 and 68. The partition's floorplan, scan flush (4 chains, 5,284 flops)
+  and SLVT share (22.25%) pass (run 65). On the engine the scan flush
+  passes through all 20 chains (36,891 flops), the four-state check and
+  the SLVT share (engine 14.85%, whole 20.25%) pass, and the IR sum passes at 1.477% for all cells (2.4% allowed) and
+  1.446% at clock cells (1.6% allowed), at the workload's power. The
+  engine floorplan check fails on 29, 98, 16 and 1 signal wire shapes in
+  the four keep-outs. Flat timing fails with setup -1,175.3 ps at SS and
+  hold -325.8 ps at FF in functional mode, and hold -380.0 ps at SS and
+  -325.8 ps at FF in shift mode. It now sets aside the 3,195 drivers that
+  have no net or no load (clock-tree load cells and unused AXI inputs) and
+  fails on any other driver without parasitics, of which there are none.
+  The sign-off runs on this database were partial (runs/engine_route.rst,
+  section 18.4), so `scripts/signoff_checks.sh engine` ran the floorplan,
+  scan, SLVT and four-state checks, while flat timing (`make flat-timing`
+  on `build/engine/final.v`) and the IR sum (`scripts/ir_sum.py` on the
+  drop files of a `--only power,gatesim,ir` run) were run alone.
 - The workload run gives 3.588 at seed 4 (3.667 at the default seed),
   below the 3.6 goal, and the uniform random run 3.265 to 3.364. AGE ops
   stall most lanes while their partition drains, because the window halves
@@ -166,11 +193,19 @@ so far, with the commit and the run that made it. Runs are listed in
 - The signed-off partition database (run 65) was built by `make` targets
   from a clean checkout of `7685b21`, but its stages ran over two sessions
   while the ECO scripts changed (runs/partition_route.rst, section 16).
-  `make signoff` has not been run from a clean checkout to its end, because
-  the engine cannot be routed.
-- The partition's hold margin at FF is 2.76 ps. The engine's flat timing
-  may read hold inside a partition a few picoseconds worse than the
-  partition alone, and no flat timing run has been made on this database.
+  `make signoff` has not yet been run from a clean checkout to its end.
+  Run 69 started it on `d553915`. The partition takes about 7 h 20 min on
+  8 threads to its final database (1 h 40 min of detailed route and six
+  ECO rounds of 12 to 72 min), and the engine about 3.5 h more, so the run
+  spans sessions and resumes from the content digests of its finished
+  stages.
+- The partition's hold margin at FF is 2.76 ps. Flat timing on run 68's
+  engine with the partition's run 65 SPEF gives -209.5 to -227.2 ps of
+  hold at the ends inside the four copies at FF, and -205.1 to -226.9 ps
+  at SS. The partitions' flops are clocked 211.8 ps (FF) to 289.3 ps (SS)
+  later than the engine's on average, and the check does not split these
+  ends by where their paths start, so the margin of paths wholly inside a
+  copy is not known.
 - Two engine mutants survive, and four in the partition. A second draw of
   the engine's mutants (`--seed 2`) left seven. Four checks in the corners
   run now catch four of them (`signoff run --only mutants --seed 2` at
@@ -178,9 +213,12 @@ so far, with the commit and the run that made it. Runs are listed in
   pointer reset in `rse_insert_site`, the partition's `pipeline_empty` and
   the inverted `clearing` in `rse_insert_engine`, each seen to fail its
   mutant's run). `make formal` checks the nine that remain against the
-  original RTL in a miter (formal/README.md) and fails, because only two
+  original RTL in a miter (formal/README.md) and fails, because only three
   are proved equivalent: the engine's two (`age_interval != 0` in
-  `rse_age_timer` and a bit of the event window's free count). Two of the
+  `rse_age_timer` and a bit of the event window's free count) and the
+  partition's `state == READY` term (one run of `formal/run.sh` with the
+  rules of `9c973bf`, 2,458 s on one lane, before some comment edits and
+  the bound on its wait for the port rules). Two of the
   partition's change its behaviour. Filter entry 7's inverted enable in
   `rse_miss_unit` counts a filtered miss as dropped, and the corners run's
   filter-slot phase now compares the `MISS_FILTERED` and `MISS_DROPPED`
@@ -202,19 +240,30 @@ so far, with the commit and the run that made it. Runs are listed in
   engine's outputs when `mnt_ready` falls before the victim's beats arrive,
   a trace of the insert engine alone with `mnt_ready` free. The partition
   drops `mnt_ready` only after the victim's third beat, and whether any
-  engine port can show the difference has not been checked. Three are
-  undecided, each with its reason in formal/README.md. The `state ==
-  READY` term in `rse_maint_ctrl` is equivalent under the partition's port
-  rules, which are not proved on the engine. The way register of
+  engine port can show the difference has not been checked. The
+  partition's port rules are now proved on the engine, with the
+  partitions' replies proved on the partition under the rules
+  (`9c973bf`). One rule was false on the engine: `mnt_valid` can stay
+  high in the first cycle of a reset that falls while an op is open, so
+  the rule now starts one cycle later. With the rules proved, the `state
+  == READY` term in `rse_maint_ctrl` is PROVED equivalent. Three are
+  undecided, each with its reason in formal/README.md. The way register of
   forwarding-buffer entry 22 and entry 20's drained flag need entries 20
   to 23 of the buffer to stay empty, whose induction did not finish in
-  900 s.
+  900 s. The search for `carry_valid[6]`'s trace, 136 s under the old
+  rules, stopped at its 900 s limit under the new ones, so that mutant is
+  undecided in the last run; whether the rules or the machine's load
+  slowed it has not been checked.
 - The engine's synthesised netlist of run 42 was 32.57% SLVT (28% allowed);
   its final netlist was 24.92%, because the clock tree and hold repair add
   LVT buffers. The size set's synthesised netlists are over the limit:
   engine 39.94% and partition 30.27% (whole 32.95%, `scripts/slvt_share.py`
-  on the netlists of runs 57 and 55); no final netlist of the size set has
-  been measured.
+  on the netlists of runs 57 and 55). Their final netlists are under it
+  since the engine's finish stage swaps SLVT cells with setup slack to
+  spare to LVT: engine 14.85% and partition 22.25% (whole 20.25%, run 68).
+  The swap adds 32 failing setup ends at SS in sign-off (3,709 against
+  3,677), where the stage's own timing counts none; the new ends were not
+  traced.
 - `rse_hash` keeps a two-stage option that no instance uses. Removing it
   changed the synthesised netlist through ABC's choices, so it stays until
   the engine is synthesised again.
