@@ -389,26 +389,36 @@ foreach copy $copies {
     fail "no register data pin found inside $copy"
     continue
   }
-  set line [format "  %-14s %6d ends" $copy [llength [dict get $copy_ends $copy]]]
-  foreach {check side} {setup max hold min} {
-    set paths [find_timing_paths -to [dict get $copy_ends $copy] -path_delay $side \
-      -group_path_count 1 -endpoint_path_count 1]
-    set worst 1e30
-    foreach path $paths {
-      # The path's slack property is already in the user's time unit.
-      set slack [get_property $path slack]
-      if {[string is double -strict $slack] && $slack < $worst} {
-        set worst $slack
-      }
+  set launches {}
+  foreach pin [all_registers -clock_pins] {
+    if {[string first $copy/ [get_full_name $pin]] == 0} {
+      lappend launches $pin
     }
-    if {$worst > 1e20} {
-      append line [format "  %s %8s" $check n/a]
-    } else {
-      append line [format "  %s %8.1f" $check $worst]
+  }
+  set line [format "  %-14s %6d ends" $copy [llength [dict get $copy_ends $copy]]]
+  foreach {scope from} [list all {} internal $launches] {
+    foreach {check side} {setup max hold min} {
+      set worst 1e30
+      if {$scope eq "all" || [llength $from] > 0} {
+        set paths [find_timing_paths {*}[expr {$scope eq "all" ? {} : [list -from $from]}] \
+          -to [dict get $copy_ends $copy] -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+        foreach path $paths {
+          # The path's slack property is already in the user's time unit.
+          set slack [get_property $path slack]
+          if {[string is double -strict $slack] && $slack < $worst} {
+            set worst $slack
+          }
+        }
+      }
+      if {$worst > 1e20} {
+        append line [format "  %s %s %8s" $scope $check n/a]
+      } else {
+        append line [format "  %s %s %8.1f" $scope $check $worst]
+      }
     }
   }
   if {$copy eq [lindex $copies 0]} {
-    puts "worst slack at ends inside each copy:"
+    puts "worst slack at ends inside each copy, from anywhere and from its own registers:"
   }
   puts $line
 }

@@ -203,9 +203,10 @@ so far, with the commit and the run that made it. Runs are listed in
   engine with the partition's run 65 SPEF gives -209.5 to -227.2 ps of
   hold at the ends inside the four copies at FF, and -205.1 to -226.9 ps
   at SS. The partitions' flops are clocked 211.8 ps (FF) to 289.3 ps (SS)
-  later than the engine's on average, and the check does not split these
-  ends by where their paths start, so the margin of paths wholly inside a
-  copy is not known.
+  later than the engine's on average. Paths from a copy's own registers to
+  its own ends read -19.9 to -23.8 ps of hold at FF in functional mode
+  (setup +282.2 ps), against +2.76 ps for the partition alone, so hold
+  inside the partitions fails by about 24 ps in flat timing.
 - Two engine mutants survive, and four in the partition. A second draw of
   the engine's mutants (`--seed 2`) left seven. Four checks in the corners
   run now catch four of them (`signoff run --only mutants --seed 2` at
