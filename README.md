@@ -206,7 +206,11 @@ so far, with the commit and the run that made it. Runs are listed in
   later than the engine's on average. Paths from a copy's own registers to
   its own ends read -19.9 to -23.8 ps of hold at FF in functional mode
   (setup +282.2 ps), against +2.76 ps for the partition alone, so hold
-  inside the partitions fails by about 24 ps in flat timing.
+  inside the partitions fails by about 24 ps in flat timing. The worst in
+  `u_partition1` runs from a forwarding-buffer register to a score SRAM's
+  write data, with the SRAM clocked 124.7 ps after the register and its
+  50 ps hold time. Why flat timing reads such paths about 23 ps worse than
+  the partition's own sign-off run has not been traced.
 - Two engine mutants survive, and four in the partition. A second draw of
   the engine's mutants (`--seed 2`) left seven. Four checks in the corners
   run now catch four of them (`signoff run --only mutants --seed 2` at
