@@ -6,6 +6,9 @@
 #   FLAT_PARTITION_NETLIST=... FLAT_PARTITION_SPEF=... sta -no_init -exit scripts/flat_timing.tcl
 # FLAT_PARTITION_SPEF is one file for every copy, or INSTANCE=FILE pairs.
 # An empty SPEF variable reads nothing, so the annotation check fails.
+# Parasitics differ by corner, so a SPEF path may hold %c, which stands for
+# the corner's name in FLAT_SPEF_NAMES (default "slow=SS fast=FF", the names
+# of the sign-off command's parasitics/CORNER.spef files).
 
 set project_root [file normalize [file join [file dirname [info script]] ..]]
 set failures {}
@@ -71,6 +74,22 @@ if {$corner ni {slow fast}} {
   stop "FLAT_CORNER '$corner' is not slow or fast"
 }
 set label "mode $mode corner $corner"
+
+set spef_names [dict create]
+foreach pair [setting FLAT_SPEF_NAMES "slow=SS fast=FF"] {
+  if {![regexp {^(slow|fast)=([A-Za-z0-9_]+)$} $pair -> key value]} {
+    stop "FLAT_SPEF_NAMES entry '$pair' is not slow=NAME or fast=NAME"
+  }
+  dict set spef_names $key $value
+}
+if {![dict exists $spef_names $corner]} {
+  stop "FLAT_SPEF_NAMES gives no name for corner $corner"
+}
+
+# A SPEF path with %c in it, for this corner
+proc corner_spef {path} {
+  return [string map [list %c [dict get $::spef_names $::corner]] $path]
+}
 puts "flat timing: $label"
 
 # ----------------------------------------------------------------------------
@@ -153,6 +172,7 @@ puts "link: $engine_top with $leaves leaf instances ($physical without pins), [l
 # read_spef only warns about names that are not in the netlist, so its output
 # is kept and any warning counts as a mismatch.
 proc read_parasitics {path args} {
+  set path [corner_spef $path]
   readable $path
   if {[catch {captured {read_spef {*}$args $path}} text]} {
     fail "read_spef $path: $text"

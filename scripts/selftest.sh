@@ -108,6 +108,13 @@ grep -v data_out $cases/flat_func.sdc > "$out/flat_no_output_delay.sdc"
 # The top's parasitics without the net from the input buffer to the launch flop
 sed '/^\*D_NET data_in_buf /,/^\*END/d' $cases/flat_top.spef > "$out/flat_top_no_net.spef"
 
+# Per-corner parasitics named as the sign-off command names them; the fast
+# corner's file is left out of the second set.
+mkdir -p "$out/flat_corner"
+cp $cases/flat_top.spef "$out/flat_corner/top_SS.spef"
+cp $cases/flat_top.spef "$out/flat_corner/top_FF.spef"
+cp $cases/flat_top.spef "$out/flat_corner/slow_only_SS.spef"
+
 expect pass flat_good_slow     "${flat[@]}" FLAT_CORNER=slow "${flat_sta[@]}"
 reason      flat_good_slow     "2 unannotated drivers without a net or a load set aside"
 expect pass flat_good_fast     "${flat[@]}" FLAT_CORNER=fast "${flat_sta[@]}"
@@ -126,6 +133,12 @@ expect fail flat_wrong_spef    "${flat[@]}" FLAT_CORNER=fast FLAT_ENGINE_SPEF=$c
 reason      flat_wrong_spef    "does not match the netlist"
 expect fail flat_missing_spef  "${flat[@]}" FLAT_CORNER=slow FLAT_ENGINE_SPEF=$out/no_such.spef "${flat_sta[@]}"
 reason      flat_missing_spef  "cannot read $out/no_such.spef"
+expect pass flat_corner_spef   "${flat[@]}" FLAT_CORNER=fast FLAT_ENGINE_SPEF=$out/flat_corner/top_%c.spef "${flat_sta[@]}"
+reason      flat_corner_spef   "parasitics: $out/flat_corner/top_FF.spef at the top"
+expect fail flat_corner_missing "${flat[@]}" FLAT_CORNER=fast FLAT_ENGINE_SPEF=$out/flat_corner/slow_only_%c.spef "${flat_sta[@]}"
+reason      flat_corner_missing "cannot read $out/flat_corner/slow_only_FF.spef"
+expect fail flat_corner_unnamed "${flat[@]}" FLAT_CORNER=fast FLAT_SPEF_NAMES=slow=SS "${flat_sta[@]}"
+reason      flat_corner_unnamed "gives no name for corner fast"
 expect fail flat_unlinked      "${flat[@]}" FLAT_CORNER=slow FLAT_VT=LVT "${flat_sta[@]}"
 reason      flat_unlinked      "have no cell view"
 expect fail flat_unconstrained "${flat[@]}" FLAT_CORNER=slow FLAT_SDC=$out/flat_no_output_delay.sdc "${flat_sta[@]}"

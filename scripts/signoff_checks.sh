@@ -73,7 +73,8 @@ if wanted engine; then
     FLAT_OUT=$out/flat_timing \
     FLAT_ENGINE_NETLIST=$signoff_engine/layout/final.v \
     FLAT_PARTITION_NETLIST=$signoff_partition/layout/final.v \
-    FLAT_ENGINE_SPEF=$engine/final.spef FLAT_PARTITION_SPEF=$partition/final.spef
+    FLAT_ENGINE_SPEF=$signoff_engine/parasitics/%c.spef \
+    FLAT_PARTITION_SPEF=$signoff_partition/parasitics/%c.spef
 fi
 
 echo
