@@ -12,7 +12,7 @@ TRACE="python3 $ROOT/formal/trace.py"
 ENV=$ROOT/formal/env
 MUTANTS=$ROOT/formal/mutants
 
-for tool in yosys sby yosys-abc yices-smt2 python3 patch timeout; do
+for tool in yosys sby yosys-abc yices-smt2 z3 python3 patch timeout; do
   if ! command -v "$tool" > /dev/null; then
     echo "formal: $tool is not installed"
     exit 1
@@ -27,11 +27,17 @@ START=$(date +%s)
 # One proof step
 # ----------------------------------------------------------------------------
 # step NAME MODE SECONDS DEPTH [miter.py arguments]
-# MODE is prove (abc pdr), induct (smtbmc yices) or search (abc bmc3).
+# MODE is prove (abc pdr), induct (smtbmc yices), induct_z3 (smtbmc z3) or
+# search (abc bmc3). A search DEPTH of FIRST:LAST checks frames FIRST to LAST
+# only.
 # Prints PASS, FAIL, TIMEOUT or ERROR, and leaves NAME.log and NAME.trace.
 step() {
-  local name=$1 mode=$2 seconds=$3 depth=$4
+  local name=$1 mode=$2 seconds=$3 depth=$4 first=""
   shift 4
+  if [[ $depth == *:* ]]; then
+    first=" -S ${depth%:*}"
+    depth=${depth#*:}
+  fi
   local folder=$WORK/$name
   local begin
   begin=$(date +%s)
@@ -43,9 +49,10 @@ step() {
 
   local engine options
   case $mode in
-    prove)  options="mode prove";             engine="abc pdr" ;;
-    induct) options="mode prove\ndepth $depth"; engine="smtbmc yices" ;;
-    search) options="mode bmc\ndepth $depth";   engine="abc bmc3" ;;
+    prove)     options="mode prove";               engine="abc pdr" ;;
+    induct)    options="mode prove\ndepth $depth"; engine="smtbmc yices" ;;
+    induct_z3) options="mode prove\ndepth $depth"; engine="smtbmc z3" ;;
+    search)    options="mode bmc\ndepth $depth";   engine="abc bmc3$first" ;;
   esac
   printf "[options]\n%b\n\n[engines]\n%s\n\n[script]\nread_rtlil miter.il\nprep -top miter\n\n[files]\nmiter.il\n" \
     "$options" "$engine" > "$folder/check.sby"
@@ -169,23 +176,30 @@ BUFFER_PROBES="--probe entry_valid=u_fwd_buffer.entry_valid --probe entry_draine
 ROOM_PROBES="$BUFFER_PROBES --probe entry_way=u_fwd_buffer.entry_way --probe entry_row=u_fwd_buffer.entry_row
   --probe p2_valid=p2_valid --probe p2_kind=p2_kind --probe p2_normal=p2_normal --probe stage_normal=stage_normal
   --probe p3_hit=u_score_pipe.p3_hit --probe p4_hit=u_score_pipe.p4_hit --probe p5_hit=u_score_pipe.p5_hit
-  --probe l_hit=l_hit"
+  --probe l_hit=l_hit --probe maint_state=u_maint_ctrl.state"
+UNIQUE_PROBES="--probe entry_valid=entry_valid --probe entry_drained=entry_drained --probe entry_way=entry_way
+  --probe entry_row=entry_row"
 
 buffer_entries() {
-  local begin exclusive room drained way
+  local begin exclusive unique room drained way
   begin=$(date +%s)
   exclusive=$(TRACE_RESET=8 TRACE_SHOW="" step buffer_exclusive prove 600 0 --top rse_partition $PARTITION_PORT \
     $BUFFER_PROBES --zero-start --env "$ENV/buffer_exclusive.svh")
+  unique=$(TRACE_RESET=0 TRACE_SHOW="" step buffer_unique induct_z3 300 1 --top rse_fwd_buffer --param DEPTH=24 \
+    --reset-cycles 0 $UNIQUE_PROBES --zero-start --env "$ENV/buffer_unique.svh")
+
   # The credit count of the rules clears on the CLEAR write, so the partition
-  # must be known to obey it there (maint_phase.svh, proved in port_rules).
-  room=$(TRACE_RESET=8 TRACE_SHOW="" step buffer_room induct 900 6 --top rse_partition $PARTITION_PORT \
-    $ROOM_PROBES --probe maint_state=u_maint_ctrl.state --zero-start --env "$ENV/buffer_room.svh" \
-    --given "$ENV/buffer_exclusive.svh" --given "$ENV/maint_phase.svh" --given "$ENV/ready_reply.svh")
+  # must be known to obey it there (maint_phase.svh), and the room lemmas count
+  # credits as credit_count.svh does. Both are proved in port_rules.
+  room=$(TRACE_RESET=8 TRACE_SHOW="" step buffer_room induct_z3 900 1 --top rse_partition $PARTITION_PORT \
+    $ROOM_PROBES --zero-start --env "$ENV/buffer_room.svh" --given "$ENV/buffer_unique.svh" \
+    --given "$ENV/buffer_exclusive.svh" --given "$ENV/credit_count.svh" --given "$ENV/maint_phase.svh" \
+    --given "$ENV/ready_reply.svh")
 
   # The miters assume the room lemma, so they run only once it holds
   drained="not run"
   way="not run"
-  if [[ $exclusive == PASS && $room == PASS ]]; then
+  if [[ $exclusive == PASS && $unique == PASS && $room == PASS ]]; then
     drained=$(TRACE_RESET=0 TRACE_SHOW="" step buffer_drained_unit induct 300 1 --top rse_fwd_buffer --param DEPTH=24 \
       --reset-cycles 0 --probe entry_valid=entry_valid --zero-start --strengthen \
       --patch "$MUTANTS/entry20_drained.patch" --env "$ENV/buffer_upper.svh")
@@ -194,10 +208,10 @@ buffer_entries() {
       --patch "$MUTANTS/fwd_entry22_way.patch" --env "$ENV/buffer_upper.svh")
   fi
 
-  local reason="exclusive ops $exclusive, room lemmas $room" verdict
+  local reason="exclusive ops $exclusive, distinct rows $unique, room lemmas $room" verdict
   for key in 1 7; do
     verdict=UNDECIDED
-    if [[ $exclusive == PASS && $room == PASS ]] && rules_proved; then
+    if [[ $exclusive == PASS && $unique == PASS && $room == PASS ]] && rules_proved; then
       if [[ $key == 1 && $way == PASS ]] || [[ $key == 7 && $drained == PASS ]]; then
         verdict=PROVED
       fi
@@ -324,7 +338,9 @@ filter_enable() {
 remove_request() {
   local begin search invariant datapath beats miter probes
   begin=$(date +%s)
-  search=$(TRACE_RESET=0 TRACE_SHOW="req_valid,req_data[194:192],send,mnt_valid,ins_ready" step remove_valid search 900 40 \
+  # Start the search at frame 11, because bmc3 did not finish frame 10 within
+  # an hour and a trace lies in frame 11. Frames 0 to 10 are not searched.
+  search=$(TRACE_RESET=0 TRACE_SHOW="req_valid,req_data[194:192],send,mnt_valid,ins_ready" step remove_valid search 900 11:40 \
     --top rse_partition $PARTITION_PORT --zero-start --warm 150 \
     --patch "$MUTANTS/remove_valid.patch" --observe "rsp_data[16:15]" --observe rsp_valid)
 

@@ -60,13 +60,16 @@ the original partition can give them.
 ## 2 Engines and verdicts
 
 Proofs use `abc pdr` or, for a strengthened miter, `smtbmc yices` with
-induction depth 1 or 2. The buffer room lemmas use `smtbmc yices` with induction
-depth 6, and the partition's credit count depth 12, which also carries its
-base case past the reset and the first cycles after it. Searches for a
-counterexample use `abc bmc3`. A search
-may start from the state that a simulated sequence leaves (`--warm`), which
-skips the 128-cycle table clear after reset. The start sequence is reset for
-8 cycles and then idle inputs, or the stimulus named in the table.
+induction depth 1 or 2. The buffer room lemmas and the distinct rows of
+the buffer are proved by induction of depth 1 on `smtbmc z3`. Yices did
+not finish the distinct rows in 600 s, on the buffer alone or together
+with the room lemmas on the partition (section 6). The partition's credit
+count uses depth 12, which also carries its base case past the reset and
+the first cycles after it. Searches for a counterexample use `abc bmc3`,
+from frame 0 unless the table names a first frame. A search may start from
+the state that a simulated sequence leaves (`--warm`), which skips the
+128-cycle table clear after reset. The start sequence is reset for 8
+cycles and then idle inputs, or the stimulus named in the table.
 
 The verdicts are defined as follows.
 
@@ -90,16 +93,17 @@ below.
 | `beat_reset.svh`      | No exclusive beat in the cycle after a reset cycle | `rse_insert_engine` |
 | `event_grant.svh`     | A link grants the event lane only what a head offers | `rse_partition_link` (`link_grant.svh`) |
 | `maint_ready.svh`     | INSERT_A and AGE reach P2 of `rse_maint_ctrl` only in READY | `rse_partition` (`maint_decide.svh`), under the port rules |
-| `buffer_upper.svh`    | Forwarding buffer entries 20 to 23 stay empty | `rse_partition` (`buffer_room.svh`), under the port rules, not yet proved |
+| `buffer_upper.svh`    | Forwarding buffer entries 20 to 23 stay empty | `rse_partition` (`buffer_room.svh`), under the port rules, given `buffer_unique.svh`, `buffer_exclusive.svh`, `credit_count.svh`, `maint_phase.svh` and `ready_reply.svh` |
+| `buffer_unique.svh`   | No two held buffer entries share a way and row, and drained entries are held | `rse_fwd_buffer` alone, with `scan_en` low |
 | `score_pipe.svh`      | Ops enter the score pipe after reset         | Not needed for a counterexample                  |
 | `miss_unit.svh`       | No reset after the start sequence            | Not needed for a counterexample                  |
 | `insert_engine.svh`   | No reset or scan after the start sequence    | Not needed for a counterexample                  |
 
 `maint_decide.svh`, `maint_phase.svh`, `credit_count.svh`,
-`buffer_exclusive.svh` and the second part of `request_kind.svh` hold
-properties of the original design that are proved before they are
-assumed. `buffer_room.svh` holds the lemmas behind
-`buffer_upper.svh`, which are not yet proved.
+`buffer_exclusive.svh`, `buffer_unique.svh`, `buffer_room.svh` and the
+second part of `request_kind.svh` hold properties of the original design
+that are proved before they are assumed. `buffer_room.svh` holds the
+lemmas behind `buffer_upper.svh` (section 6).
 
 The engine's proof of the port rules includes `partition_link.svh` once
 for each of the four ports, with every rule asserted (`PORT_RULE`), so the
@@ -136,33 +140,47 @@ sends CLEAR only after four idle cycles.
 ## 4 Results
 
 The results of `formal/run.sh` are given below. The times are those of
-one run on one lane (`FORMAL_LANES=1`), which took 41 minutes (2,458 s)
-while other jobs loaded the machine. After that run, comments were
-rearranged, `buffer_room` was given `maint_phase.svh` and `ready_reply.svh`
-and run alone, and the mutants' wait for the port rules was limited to one
-hour, so that a block that dies leaves them UNDECIDED. The whole script has
-not been run again since.
+one run on three lanes (`FORMAL_LANES=3`), which took 16 minutes (974 s)
+while other jobs loaded the machine. The separate runs of section 6 and
+the searches for mutant 9 listed below were made before it, up to three
+at a time. After the run only a comment of `buffer_room.svh` and the tool
+check of `run.sh` changed, and `buffer_unique` and `buffer_room` were run
+again alone with the script's own settings. They passed in 9 s and 316 s.
 
 | No. | Mutant (RTL at `7685b21`)                                                                   | Scope                         | Assumptions                      | Result         | Time   |
 |-----|---------------------------------------------------------------------------------------------|-------------------------------|----------------------------------|----------------|--------|
-| 1   | `rse_fwd_buffer.sv:211`, `u_partition3` `g_entry[22].way_q[1]` inverted                     | Partition                     | Port rules                       | UNDECIDED      | 540 s  |
-| 2   | `rse_maint_ctrl.sv:88`, `u_partition3` `state == READY` stuck at 1                          | Sequencer, partition          | Port rules, start of zeros       | PROVED         | 12 s   |
-| 3   | `rse_insert_engine.sv:295`, `victim_expected` stuck at 0 in `~victim_expected`              | Insert engine                 | No reset after the start         | COUNTEREXAMPLE | 7 s    |
-| 4   | `rse_event_ingress.sv:67`, bit 2 of `window_free[0] + window_returned[0]` stuck at 0        | Event ingress and both heads  | Grant rule, proved on the link   | PROVED         | 218 s  |
+| 1   | `rse_fwd_buffer.sv:211`, `u_partition3` `g_entry[22].way_q[1]` inverted                     | Partition                     | Port rules                       | UNDECIDED      | 974 s  |
+| 2   | `rse_maint_ctrl.sv:88`, `u_partition3` `state == READY` stuck at 1                          | Sequencer, partition          | Port rules, start of zeros       | PROVED         | 15 s   |
+| 3   | `rse_insert_engine.sv:295`, `victim_expected` stuck at 0 in `~victim_expected`              | Insert engine                 | No reset after the start         | COUNTEREXAMPLE | 8 s    |
+| 4   | `rse_event_ingress.sv:67`, bit 2 of `window_free[0] + window_returned[0]` stuck at 0        | Event ingress and both heads  | Grant rule, proved on the link   | PROVED         | 277 s  |
 | 5   | `rse_age_timer.sv:23`, `age_interval != 0` stuck at 1                                       | Age timer                     | None                             | PROVED         | 5 s    |
-| 6   | `rse_score_scale.sv:21`, `g_scale[3]` `sum[31]` inverted                                    | Score pipe                    | Ops after reset                  | COUNTEREXAMPLE | 5 s    |
-| 7   | `rse_fwd_buffer.sv:192`, `entry_drained[20]` set value stuck at 0                           | Partition                     | Port rules                       | UNDECIDED      | 540 s  |
-| 8   | `rse_miss_unit.sv:89`, `g_filter[7].u_gate.enable` inverted                                 | Miss unit                     | Seven queued misses first        | COUNTEREXAMPLE | 3 s    |
-| 9   | `rse_partition.sv:462`, `carry_valid[6]` stuck at 1                                         | Partition                     | Port rules                       | UNDECIDED      | 1534 s |
+| 6   | `rse_score_scale.sv:21`, `g_scale[3]` `sum[31]` inverted                                    | Score pipe                    | Ops after reset                  | COUNTEREXAMPLE | 6 s    |
+| 7   | `rse_fwd_buffer.sv:192`, `entry_drained[20]` set value stuck at 0                           | Partition                     | Port rules                       | UNDECIDED      | 974 s  |
+| 8   | `rse_miss_unit.sv:89`, `g_filter[7].u_gate.enable` inverted                                 | Miss unit                     | Seven queued misses first        | COUNTEREXAMPLE | 4 s    |
+| 9   | `rse_partition.sv:462`, `carry_valid[6]` stuck at 1                                         | Partition                     | Port rules                       | COUNTEREXAMPLE | 660 s  |
 | -   | Known bad, `rse_age_timer.sv:23` interval one cycle short (`tests/cases/formal_bad_mutant.patch`) | Age timer               | None                             | COUNTEREXAMPLE | 2 s    |
 
-Mutant 2 is now PROVED, since the port rules under which its invariant
-holds are proved on the engine. Mutants 1 and 7 stay UNDECIDED on the room
-lemmas (section 6). Mutant 9 had a counterexample in the earlier run, in
-136 s, but this time its search stopped at the 900 s limit after ten
-cycles had been searched, so it is UNDECIDED. Whether the changed port rules
-(section 5.5 and section 3) or the load on the machine slowed it has not
-been checked.
+Mutants 1 and 7 now pass every step but their unit miters. The room
+lemmas are proved (section 6), and both unit miters stopped at their 300 s
+limit, so both mutants stay UNDECIDED.
+
+Mutant 9 has its counterexample again (section 5.3). Its search from
+frame 0 did not finish frame 10, under the current port rules or under the
+rules as they were before the CLEAR rule changed (`partition_link.svh` at
+the parent of `9c973bf`). A search that starts at frame 11 found a trace
+in frame 11 under either, so the change of the rules did not remove the
+trace. Whether frame 10 holds a trace is not known. The same search from
+frame 0 took 136 s in an earlier run, and why frame 10 now takes more than
+an hour has not been traced. The searches are listed below. The first two
+ran side by side.
+
+| Port rules              | First frame | Limit  | Outcome                     | Time   |
+|-------------------------|-------------|--------|-----------------------------|--------|
+| Current                 | 0           | 3600 s | Time-out in frame 10        | 3607 s |
+| Before the CLEAR change | 0           | 3600 s | Stopped by hand in frame 10 | 1503 s |
+| Current                 | 11          | 3000 s | Trace in frame 11           | 23 s   |
+| Before the CLEAR change | 11          | 900 s  | Trace in frame 11           | 21 s   |
+| Current, in `run.sh`    | 11          | 900 s  | Trace in frame 11           | 28 s   |
 
 The port rules and their known-bad checks are listed below. Each check is
 run once more on a broken copy of the module that it covers, and must then
@@ -170,8 +188,8 @@ fail.
 
 | Check            | Broken copy (`formal/mutants`)                                        | Result         | Time  |
 |------------------|-----------------------------------------------------------------------|----------------|-------|
-| Port rules       | None                                                                   | PROVED         | 61 s  |
-| `link_rules`     | `beats_without_ready.patch`, INSERT_A and AGE sub-beats issued without `mnt_ready` | COUNTEREXAMPLE | 37 s |
+| Port rules       | None                                                                   | PROVED         | 89 s  |
+| `link_rules`     | `beats_without_ready.patch`, INSERT_A and AGE sub-beats issued without `mnt_ready` | COUNTEREXAMPLE | 41 s |
 | `ready_reply`    | `drain_without_ask.patch`, DRAIN entered while `mnt_valid_q` is low    | COUNTEREXAMPLE | 27 s  |
 | `credit_reply`   | `credit_one_extra.patch`, six credits owed after a clear               | COUNTEREXAMPLE | 7 s   |
 
@@ -180,51 +198,42 @@ The broken insert engine sends an exclusive beat to partition 0 in cycle
 (`partition_link.svh`, beats only after `mnt_ready`). The broken sequencer
 enters DRAIN after its first clear, in cycle 138, with no op asked for
 (`maint_phase.svh`). The broken credit control owes six credits from the
-end of its reset, in cycle 9 (`credit_count.svh`). The port-level bound of
+end of its reset (`credit_count.svh`). The port-level bound of
 `credit_reply.svh` would fail only after the partition's 128-cycle clear,
 beyond the depth of that check. PDR did not find the engine's trace in six
-minutes, so that check is a search of 40 cycles. A link that grants while
-`hold` is high was tried first, and PDR found no trace for it in 600 s.
+minutes in an earlier run, so that check is a search of 40 cycles.
 
 The steps behind each result, with their times, are listed below. PASS and
-FAIL are the engine's verdicts, a time-out is a step stopped at its limit,
-and a failed induction leaves a trace that need not be reachable.
+FAIL are the engine's verdicts, and a time-out is a step stopped at its
+limit.
 
 | Mutant | Step               | Module                | Engine             | Limit  | Outcome  | Time  |
 |--------|--------------------|-----------------------|--------------------|--------|----------|-------|
-| Rules  | `link_rules`       | `rse_engine`, partitions and AXI slave cut out | `abc pdr` | 900 s | PASS | 45 s |
-| Rules  | `ready_reply`      | `rse_partition`       | `abc pdr`          | 600 s  | PASS     | 9 s   |
-| Rules  | `credit_reply`     | `rse_partition`, room term open | `smtbmc yices`, k 12 | 600 s | PASS | 7 s |
-| 1, 7   | `buffer_exclusive` | `rse_partition`       | `abc pdr`          | 600 s  | PASS     | 523 s |
-| 1, 7   | `buffer_room`      | `rse_partition`       | `smtbmc yices`, k 6 | 900 s | Induction failed | 17 s |
-| 1      | `buffer_way_unit`  | `rse_fwd_buffer` miter | `smtbmc yices`, k 1 | 300 s | Not run  | -     |
-| 7      | `buffer_drained_unit` | `rse_fwd_buffer` miter | `smtbmc yices`, k 1 | 300 s | Not run | -    |
-| 2      | `maint_invariant`  | `rse_partition`       | `abc pdr`          | 600 s  | PASS     | 9 s   |
-| 2      | `maint_unit`       | `rse_maint_ctrl` miter | `abc pdr`         | 300 s  | PASS     | 3 s   |
-| 3      | `victim_unit`      | `rse_insert_engine` miter | `abc bmc3`, 10 | 300 s  | FAIL     | 7 s   |
-| 4      | `window_miter`     | `rse_event_window` miter | `abc pdr`       | 1200 s | PASS     | 217 s |
+| Rules  | `link_rules`       | `rse_engine`, partitions and AXI slave cut out | `abc pdr` | 900 s | PASS | 70 s |
+| Rules  | `ready_reply`      | `rse_partition`       | `abc pdr`          | 600 s  | PASS     | 11 s  |
+| Rules  | `credit_reply`     | `rse_partition`, room term open | `smtbmc yices`, k 12 | 600 s | PASS | 8 s |
+| 1, 7   | `buffer_exclusive` | `rse_partition`       | `abc pdr`          | 600 s  | PASS     | 126 s |
+| 1, 7   | `buffer_unique`    | `rse_fwd_buffer`      | `smtbmc z3`, k 1   | 300 s  | PASS     | 8 s   |
+| 1, 7   | `buffer_room`      | `rse_partition`       | `smtbmc z3`, k 1   | 900 s  | PASS     | 234 s |
+| 1      | `buffer_way_unit`  | `rse_fwd_buffer` miter | `smtbmc yices`, k 1 | 300 s | Time-out | 303 s |
+| 7      | `buffer_drained_unit` | `rse_fwd_buffer` miter | `smtbmc yices`, k 1 | 300 s | Time-out | 303 s |
+| 2      | `maint_invariant`  | `rse_partition`       | `abc pdr`          | 600 s  | PASS     | 11 s  |
+| 2      | `maint_unit`       | `rse_maint_ctrl` miter | `abc pdr`         | 300 s  | PASS     | 4 s   |
+| 3      | `victim_unit`      | `rse_insert_engine` miter | `abc bmc3`, 10 | 300 s  | FAIL     | 8 s   |
+| 4      | `window_miter`     | `rse_event_window` miter | `abc pdr`       | 1200 s | PASS     | 276 s |
 | 4      | `link_grant`       | `rse_partition_link`  | `abc pdr`          | 300 s  | PASS     | 1 s   |
 | 5      | `age_interval`     | `rse_age_timer` miter | `abc pdr`          | 300 s  | PASS     | 5 s   |
-| 6      | `score_pipe`       | `rse_score_pipe` miter | `abc bmc3`, 20    | 300 s  | FAIL     | 5 s   |
-| 8      | `miss_unit`        | `rse_miss_unit` miter | `abc bmc3`, 12     | 300 s  | FAIL     | 3 s   |
-| 9      | `remove_valid`     | `rse_partition` miter | `abc bmc3`, 40     | 900 s  | Time-out | 906 s |
+| 6      | `score_pipe`       | `rse_score_pipe` miter | `abc bmc3`, 20    | 300 s  | FAIL     | 6 s   |
+| 8      | `miss_unit`        | `rse_miss_unit` miter | `abc bmc3`, 12     | 300 s  | FAIL     | 4 s   |
+| 9      | `remove_valid`     | `rse_partition` miter | `abc bmc3`, 11 to 40 | 900 s | FAIL   | 28 s  |
 | 9      | `stage6_invariant` | `rse_partition`       | `abc pdr`          | 600 s  | PASS     | 3 s   |
-| 9      | `datapath_kind`    | `rse_datapath`        | `abc pdr`          | 900 s  | PASS     | 18 s  |
-| 9      | `beat_reset`       | `rse_insert_engine`   | `abc pdr`          | 600 s  | PASS     | 2 s   |
+| 9      | `datapath_kind`    | `rse_datapath`        | `abc pdr`          | 900 s  | PASS     | 21 s  |
+| 9      | `beat_reset`       | `rse_insert_engine`   | `abc pdr`          | 600 s  | PASS     | 3 s   |
 | 9      | `stage6_miter`     | `rse_partition` miter | `smtbmc yices`, k 2 | 600 s | Time-out | 605 s |
 | Bad    | `known_bad`        | `rse_age_timer` miter | `abc pdr`          | 300 s  | FAIL     | 2 s   |
-| Bad    | `link_rules_bad`   | `rse_engine`, broken insert engine | `abc bmc3`, 40 | 600 s | FAIL | 36 s |
+| Bad    | `link_rules_bad`   | `rse_engine`, broken insert engine | `abc bmc3`, 40 | 600 s | FAIL | 41 s |
 | Bad    | `ready_reply_bad`  | `rse_partition`, broken sequencer | `abc pdr` | 600 s | FAIL  | 27 s  |
 | Bad    | `credit_reply_bad` | `rse_partition`, broken credit control | `smtbmc yices`, k 12 | 600 s | FAIL | 7 s |
-
-`buffer_room` failed its induction on the credit count lemma, because the
-count of the rules now clears on the CLEAR write and nothing in the lemmas
-tied that to a partition that obeys it. `maint_phase.svh` does, and it has
-been given to that step, with `ready_reply.svh`, since the run. In one
-separate run of the step with them, the base case passed and the induction
-reached its last step, then stopped at the 900 s limit, as before the
-change of the rules.
-`buffer_exclusive` took 523 s against 30 s in the earlier run.
 
 Mutants 4 and 5 are equivalent. In mutant 5 the count is held at 0 while
 the interval is 0 and otherwise stops at `age_interval - 1`, so it never
@@ -270,17 +279,18 @@ the filter, and fails on this mutant.
 
 ### 5.3 Mutant 9, stray INSERT_A kind
 
-This trace comes from the earlier run, under the former port rules. The
-run of section 4 did not reach it in 900 s.
+The trace described here comes from the run of section 4, under the
+current port rules. The port rules as they were before the CLEAR rules
+changed give a trace in the same frame (section 4).
 
-From the state after the clear, a LOOKUP that misses is sent in cycle 1.
-In cycles 2 and 5 `req_valid` is low while `req_data` carries kind 3
-(INSERT_A). The interface document leaves `req_data` free while
-`req_valid` is low, but the mutant then takes the stage-6 kind as a remove
-request and clears the filter entry of the missed key. A PASS and a LOOKUP
-of the same key follow in cycles 3 and 4, and in cycle 11 the miss status
-of a response is 2 (filtered) in the original and 3 (dropped) in the
-mutant.
+From the state after the clear, a PASS that misses is sent in cycle 1, and
+`ins_ready` stays low. In cycle 2 `req_valid` is low while `req_data`
+carries kind 3 (INSERT_A). PASS ops follow in cycles 3 to 5 and a LOOKUP
+in cycle 6. The interface document leaves `req_data` free while
+`req_valid` is low, but the mutant takes the stray kind in stage 6, in
+cycle 9, as a remove request and clears the filter entry of the missed
+key. The op sent in cycle 3 is answered in cycle 11 with miss status 2
+(filtered) in the original and 3 (dropped) in the mutant.
 
 The engine's links never drive that pattern. `datapath_kind.svh` proves on
 `rse_datapath` that a stray exclusive kind appears only in cycle 0 or in
@@ -326,7 +336,83 @@ cycle later. The rule now asks for `mnt_valid` low only in the cycle after
 a reset cycle, as for `req_valid`, and every partition result of section 4
 comes from a run under the new rule.
 
-## 6 Open items
+## 6 Forwarding buffer room
+
+Mutants 1 and 7 change entries 22 and 20 of the 24-entry forwarding
+buffer. A write that matches no held entry takes the first free one, so
+entry 20 is written only while entries 0 to 19 are all held. The room
+lemmas of `buffer_room.svh` show that no more than 19 entries are ever
+held, and each of them is proved by induction of depth 1 from a start of
+zeros.
+
+The credit guard keeps `free_count` at least the normal ops in P1 to P6
+plus the credits outstanding. That alone allows a full buffer, since any
+free count meets it once no op is in flight and every credit is owed. The
+bound comes from the drains. Every cycle in which P0 holds no normal op
+starts the drain of a held entry, while any is left undrained, and a
+drained entry leaves at the next edge. A normal op in stage k can add one
+entry at the end of cycle 6 - k. P0 can hold a normal op in the next cycle
+only if one is at the port, two cycles ahead only if the link holds a
+credit now, and three cycles ahead only if it holds two credits by then.
+The lemmas therefore bound the entries held up to five cycles ahead, one
+horizon at a time, as listed below.
+
+| Horizon | Lemma (`entries_held` plus new entries due, at most 19 plus entries leaving) |
+|---------|-------------------------------------------------------------------------------|
+| 1       | Stage 6 against the drained entries                                           |
+| 2       | Stages 5 and 6 against the drained entries and an idle P0                     |
+| 3       | Stages 4 to 6, adding an idle port (`send_q` low)                             |
+| 4       | Stages 3 to 6, adding a link without credits now                              |
+| 5       | Stages 2 to 6, adding a link short of a second credit                         |
+
+The other lemmas tie `p2_normal` and the hit flags of P3 to L to the
+normal ops in their stages, keep the credit guard, and state the result
+(`entries_held` at most 19 and entries 20 to 23 empty). They rely on
+`buffer_unique.svh`, proved on the buffer alone, because a write that
+matched two held entries would reload both and cancel two drains. The
+credit count of `credit_count.svh` is given, as proved in `credit_reply`.
+
+Before this form, the depth-1 induction of the former lemmas failed three
+times, each in 9 s. Its first trace starts in the cycle after a CLEAR
+write (`clear_write_before` high), with one credit at the link, and breaks
+the lemmas' own credit sum in the next cycle. The credit count is now
+taken from `credit_count.svh`, which `credit_reply` proves at depth 12. In
+the second trace P2 held a LOOKUP with `p2_valid` high and `p2_normal`
+low, which the equality of the two now excludes. The third held 19
+entries, five free, four normal ops in flight and a write due from stage 6
+with no entry drained, and it reached 20 entries in the next cycle. The
+horizon lemmas exclude that state. Without `buffer_unique.svh` the
+induction fails at horizon 4. On a copy of the buffer that starts no drain
+while P0 is idle, the `buffer_room` step fails its induction at horizon 5
+in 10 s, so the lemmas are not met vacuously. That copy is not kept in
+`formal/mutants`.
+
+The separate runs made while the lemmas were found, and those of the
+unit miters, are listed below. A time-out there decides nothing, and the
+verdicts rest on the steps of section 4 alone.
+
+| Check                                | Scope                                 | Engine               | Limit  | Outcome  | Time   |
+|--------------------------------------|---------------------------------------|----------------------|--------|----------|--------|
+| Former lemmas, depth 1               | `rse_partition`                       | `smtbmc yices`, k 1  | 600 s  | Induction failed | 9 s |
+| Horizon lemmas and distinct rows in one file | `rse_partition`               | `smtbmc yices`, k 1  | 600 s  | Time-out | 604 s  |
+| Horizon lemmas and distinct rows as one property | `rse_partition`           | `abc pdr`            | 900 s  | Time-out | 903 s  |
+| Distinct rows                        | `rse_partition`                       | `abc pdr`            | 600 s  | Time-out | 603 s  |
+| Distinct rows                        | `rse_fwd_buffer`                      | `smtbmc yices`, k 1  | 600 s  | Time-out | 602 s  |
+| Distinct rows as one property        | `rse_fwd_buffer`                      | `abc pdr`            | 900 s  | Stopped  | 782 s  |
+| Distinct rows                        | `rse_fwd_buffer`                      | `smtbmc z3`, k 1     | 900 s  | PASS     | 8 s    |
+| Horizon lemmas, datapath left free   | `rse_partition`                       | `smtbmc yices`, k 1  | 900 s  | PASS     | 16 s   |
+| Horizon lemmas                       | `rse_partition`                       | `smtbmc z3`, k 1     | 900 s  | PASS     | 196 s  |
+| Horizon lemmas without distinct rows | `rse_partition`, datapath left free   | `smtbmc yices`, k 1  | 300 s  | Induction failed | 3 s |
+| Mutant 7 unit miter                  | `rse_fwd_buffer` miter, strengthened  | `smtbmc yices`, k 1  | 900 s  | Time-out | 904 s  |
+| Mutant 7 unit miter                  | `rse_fwd_buffer` miter, strengthened  | `smtbmc z3`, k 1     | 900 s  | Time-out | 900 s  |
+| Mutant 1 unit miter                  | `rse_fwd_buffer` miter, strengthened  | `smtbmc z3`, k 1     | 900 s  | Time-out | 901 s  |
+
+The datapath left free is the score word `l_word`, the P2 words, the key
+compare and the miss unit's `victim_done` (`--open`). That run is sound
+but is not the step of `run.sh`, which proves the lemmas on the whole
+partition on Z3.
+
+## 7 Open items
 
 - The port rules rest on two proofs that lean on each other (section 3).
   The engine's side treats the partitions' outputs as free apart from the
@@ -337,35 +423,21 @@ comes from a run under the new rule.
   assumed, and that property is the first invariant of `maint_decide.svh`,
   proved on the partition under the port rules, which are proved on the
   engine.
-- Mutants 1 and 7 need entries 20 to 23 of the forwarding buffer to stay
-  empty. The credit guard keeps `free_count` at least `in_flight` plus the
-  credits outstanding, and the partition returns a credit in every cycle
-  in which it has room. Counted cycle by cycle over the credit loop, the
-  pipeline and one drain per idle P0 cycle, this allows at most 19 valid
-  entries, so entry 20 is never the first free one. That count is not a
-  proof of the RTL. It needs a window of several cycles, because the
-  drains depend on how long P0 stays idle, so `buffer_room.svh` is proved
-  by induction. A P6 rewrite of the entry that is being drained cancels
-  that drain, and the lemmas allow for it. Induction at depth 8 failed on
-  CTIs until the hit pipeline, the uniqueness of (way, row) and the
-  exclusive-op rule (`buffer_exclusive.svh`) were added, and then did not
-  finish in 1,200 s. Depth 6 did not finish in 900 s in the earlier run,
-  nor in one separate run of 2,400 s. In the run of section 4 it failed
-  its induction on the credit count, and with `maint_phase.svh` and
-  `ready_reply.svh` now given it again did not finish in 900 s
-  (section 4).
-- The unit miters of `rse_fwd_buffer` for mutants 1 and 7, with
-  `buffer_upper.svh` assumed, run only once the room lemmas pass. Tried
-  separately, neither finished in 600 s with PDR, nor with the
-  strengthened miter at induction depth 2. For mutant 7, depth 1 did not
-  finish in 300 s, and a three-cycle search from an arbitrary paired state
-  did not finish in 250 s. The copies' registers are separate variables
-  there, so the solver must show the two buffer cones equal without
-  structural sharing.
-- Mutant 9's strengthened miter still times out at 600 s (section 5.3),
-  and its search timed out in the run of section 4.
+- Mutants 1 and 7 stay UNDECIDED on the unit miters of `rse_fwd_buffer`.
+  The room lemmas are proved (section 6), so entries 20 to 23 stay empty
+  under the port rules, and the miters assume that. Neither miter finished
+  its induction of depth 1, on Yices or on Z3 (sections 4 and 6). The
+  copies' registers are separate variables there, so the solver must show
+  the two buffer cones equal without structural sharing.
+- Mutant 9 differs at the partition port only under a stray kind that the
+  engine's links never drive (section 5.3). Its strengthened miter, which
+  would prove it equivalent inside the engine, does not finish (section 4).
+  The search for its trace starts at frame 11, and frames 0 to 10 are not
+  searched.
+- `buffer_unique.svh` is proved on the buffer alone with `scan_en` held
+  low, which the port rules give in the partition.
 
-## 7 Use
+## 8 Use
 
 The command below runs every check, two at a time (`FORMAL_LANES` sets
 the number), and prints one line per mutant and per known-bad case. The
@@ -380,4 +452,4 @@ bash formal/run.sh
 Scratch files and traces go to `build/formal`
 (`FORMAL_WORK` overrides it), one folder, log and `.trace` summary per
 step, with `steps.txt` listing each step's time and status. The checks
-need `yosys` with `read_slang`, `sby`, `yosys-abc` and `yices-smt2`.
+need `yosys` with `read_slang`, `sby`, `yosys-abc`, `yices-smt2` and `z3`.
