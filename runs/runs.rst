@@ -107,6 +107,14 @@ detailed route. Run 7 stopped after three detailed-routing passes.
 69   d553915    partition  routed ECO      -110.4     -8,080     +9.3       0          0         n/a         partition_route.rst
 69   d553915    partition  routed ECO 2    -4.9       -5.8       -4.3       0          0         n/a         partition_route.rst
 69   d553915    partition  routed ECO 3    +5.4       0          -4.3       0          0         n/a         partition_route.rst
+70   0c802d6    partition  placed          -0.15      -0.15      -13.4      n/a        n/a       14,479      partition_route.rst
+70   0c802d6    partition  clock tree      -2.6       -4.4       -27.0      n/a        n/a       15,081      partition_route.rst
+70   0c802d6    partition  global route    -0.91      -1.9       +0.07      0          n/a       15,168      partition_route.rst
+70   0c802d6    partition  detailed route  -44.4      -3,726     +0.61      0          0         15,168      partition_route.rst
+71   0c802d6    engine     placed          +0.25      0          +0.25      n/a        n/a       118,677     engine_route.rst
+71   0c802d6    engine     global route    n/a        n/a        n/a        395,663    n/a       118,677     engine_route.rst
+72   n/a        engine     placed          -37.5      -162.5     +0.09      n/a        n/a       118,767     engine_route.rst
+72   n/a        engine     global route    n/a        n/a        n/a        366,666    n/a       118,767     engine_route.rst
 ===  =========  =========  ==============  =========  =========  =========  =========  ========  ==========  ===========================
 
 Run 4 stopped in global placement (GPL-0301, 116% utilisation of the channel
@@ -211,4 +219,11 @@ slack,electrical,clocks,power,ir,equiv,gatesim,structure,lvs`` on it,
 after a full run was stopped by the out-of-memory killer; its hold is at SS.
 Run 69 is ``make THREADS=8 signoff`` on a clean checkout of ``d553915``,
 whose partition databases match run 58's byte for byte through its third
-ECO round; it had not finished at this writing.
+ECO round. Its build was lost with the machine before it finished.
+Run 70 is the same target on a clean checkout of ``0c802d6`` on the new
+machine; it had not finished at this writing. Run 71 is the engine of
+``0c802d6`` placed on views written from run 70's clock-tree database, and
+its global route is a trial by ``flow/engine/route_split.tcl`` with the
+clock nets left out, whose overflow counts every other net. Run 72 is the
+same netlist placed with the placer's routability mode, a trial that was
+not committed, and routed in the same way.

@@ -43,10 +43,12 @@ reads the parasitics ahead of the SDC, as sign-off does, so that the port
 budgets take sign-off's reference register. The earlier rounds had timed
 two port hold paths 11 ps optimistic, and run 64 failed on one of them by
 0.1 ps. No single `make signoff` from a clean checkout has yet built it.
-One is under way (run 69, `make THREADS=8 signoff` on a clean checkout of
-`d553915`). Its partition databases are identical, byte for byte, to run
-58's from synthesis through the third ECO round, and it was in the fourth
-at this writing.
+Run 69 (`make THREADS=8 signoff` on a clean checkout of `d553915`) matched
+run 58 byte for byte through the third ECO round, and its build was lost
+with the machine before it finished. Run 70 started the same target again
+on a clean checkout of `0c802d6` on the new machine. Its partition stages
+give run 58's figures through the detailed route, and it was in its ECO
+rounds at this writing.
 
 The engine was cut from 65,016 to 55,112 cells by the sign-off count
 (48,000 allowed) with its cycle behaviour kept, apart from 24 reorder tags
@@ -77,10 +79,10 @@ so far, with the commit and the run that made it. Runs are listed in
 | Hold at FF, partition, routed | >= 0 | +2.76 ps (sign-off); -0.10 ps at one port path before the sixth ECO round (run 64) | `3503789`, run 65; `4cbb347`, run 64 |
 | Partition clocks | port registers within 50 ps of the mean at SS, clock slew 60 ps at TT | port registers 21.0 ps; clock-pin slew 51.7 ps at worst (sign-off) | `3503789`, run 65 |
 | Core clock at SS, partition, global route | 1.0 GHz | -4.2 ps, hold +9.5 ps | `94c3b9c`, run 11 |
-| Partition from a clean checkout | SIGNOFF PASS | SIGNOFF PASS (run 65) on run 58's clean build of `7685b21`, carried through six ECO rounds by `make` targets over two sessions; run 64 after five rounds: SIGNOFF OPEN on one hold path at -0.10 ps; `make signoff` from a clean checkout (run 69) identical to run 58 through the third ECO round, not finished | `3503789`, run 65; `4cbb347`, run 64; `d553915`, run 69 |
+| Partition from a clean checkout | SIGNOFF PASS | SIGNOFF PASS (run 65) on run 58's clean build of `7685b21`, carried through six ECO rounds by `make` targets over two sessions; run 64 after five rounds: SIGNOFF OPEN on one hold path at -0.10 ps; `make signoff` from a clean checkout: run 69 identical to run 58 through the third ECO round and lost with the machine; run 70 at run 58's figures through the detailed route, not finished | `3503789`, run 65; `4cbb347`, run 64; `d553915`, run 69; `0c802d6`, run 70 |
 | Core clock at SS, engine placed | 1.0 GHz, WNS >= -50 ps at placement | -17.7 ps, TNS -27.1 ps, hold +0.02 ps on the views of run 35, from `desc2_valid` to lane 2's `desc_ready` (-337.8 ps before the size set, run 37); -193.0 ps on the clock-tree views of the clean partition rebuild | `ab484d1`, run 48; `59fe5c4`, run 57 |
 | Engine clock tree | setup and hold met after the tree | run 66: setup -318.0 ps, hold -172.8 ps after repair stopped at its buffer limit; run 59: core_clk registers 507 to 746 ps at SS, setup -322.2 ps, hold -197.9 ps | `4cbb347`, run 66; `7685b21`, run 59 |
-| Engine global route | no overflow | 486,363 gcell overflow (M2 74.7%, M3 76.6% used), setup -834.1 ps (run 66); 488,764 in run 59; 505,462 in run 51, 575,209 before the size set (run 39) | `4cbb347`, run 66; `7685b21`, run 59; `ab484d1`, run 51 |
+| Engine global route | no overflow | 486,363 gcell overflow (M2 74.7%, M3 76.6% used), setup -834.1 ps (run 66); 488,764 in run 59; 505,462 in run 51, 575,209 before the size set (run 39); a trial on the placement without its clock nets 395,663, of which the local nets alone 206,908 (run 71) | `4cbb347`, run 66; `7685b21`, run 59; `ab484d1`, run 51; `0c802d6`, run 71 |
 | Engine detailed route | no violation | 485,555 violations after two passes of the router, which cannot clear the overflow, and 179,537 markers of the sign-off command's routing check (run 66); 463,090 in run 59, 611,006 before the size set (runs 41 and 44) | `4cbb347`, run 66; `7685b21`, run 59 |
 | Core clock at SS, engine routed | 1.0 GHz, WNS >= 0 | -1,008.8 ps (3,677 of 33,563 endpoints), hold -380.0 ps at SS, 3,288 pins over the slew limit, on the final database of a route with 485,555 violations (sign-off, SIGNOFF FAIL, run 66; recorded by run 67); after the finish stage's Vt swap -1,008.8 ps with 3,709 endpoints failing, hold -380.0 ps with 4,676 failing against 4,772, 3,264 slew pins (run 68, `--only`) | `293a21f`, runs 66 and 67; `0574f4b`, run 68 |
 | Throughput, power virus | >= 3.6 descriptors per cycle | 3.667 at the default seed; 3.588 to 3.696 over seeds 0 to 8, seed 4 below the goal | `ab484d1`, `+test=workload` |
@@ -112,7 +114,13 @@ so far, with the commit and the run that made it. Runs are listed in
   links' requests) must pass the 12 um channels on M2, M4 and M6. A
   routable engine needs fewer east-west wires, for example lanes hashed and
   windowed at their own site as the floorplan document plans for lanes 2
-  and 3 (runs/engine_route.rst, sections 8 to 11).
+  and 3 (runs/engine_route.rst, sections 8 to 11). It also needs fewer
+  cells in the north and centre channels: in a global-route trial of run
+  71's placement (section 19) the local nets alone, with every net that
+  spans over 100 um from east to west left out, overflow by 206,908 of
+  the 395,663 gcells of the whole, and the long nets alone by 15,025. The
+  window halves and reorder buffers hold 46% of the engine's cells
+  (section 20).
 - Engine size: 55,112 cells by the sign-off command's count against 48,000
   (`ab484d1`). A set with one issue pool a lane reached 47,723 but placed
   at -472.0 ps, because its bus select waits for the heads' free flags in
@@ -181,6 +189,9 @@ so far, with the commit and the run that made it. Runs are listed in
   -325.8 ps at FF in shift mode. It now sets aside the 3,195 drivers that
   have no net or no load (clock-tree load cells and unused AXI inputs) and
   fails on any other driver without parasitics, of which there are none.
+  Since `3489799` it reads each level's `parasitics/SS.spef` and
+  `FF.spef` from the sign-off runs' folders in place of the flow's
+  single-corner `final.spef`, so it needs a sign-off run on each level.
   The sign-off runs on this database were partial (runs/engine_route.rst,
   section 18.4), so `scripts/signoff_checks.sh engine` ran the floorplan,
   scan, SLVT and four-state checks, while flat timing (`make flat-timing`
@@ -194,7 +205,8 @@ so far, with the commit and the run that made it. Runs are listed in
   from a clean checkout of `7685b21`, but its stages ran over two sessions
   while the ECO scripts changed (runs/partition_route.rst, section 16).
   `make signoff` has not yet been run from a clean checkout to its end.
-  Run 69 started it on `d553915`. The partition takes about 7 h 20 min on
+  Run 69 started it on `d553915` and was lost with the machine, and run
+  70 started it again on `0c802d6`. The partition takes about 7 h 20 min on
   8 threads to its final database (1 h 40 min of detailed route and six
   ECO rounds of 12 to 72 min), and the engine about 3.5 h more, so the run
   spans sessions and resumes from the content digests of its finished
@@ -210,7 +222,14 @@ so far, with the commit and the run that made it. Runs are listed in
   `u_partition1` runs from a forwarding-buffer register to a score SRAM's
   write data, with the SRAM clocked 124.7 ps after the register and its
   50 ps hold time. Why flat timing reads such paths about 23 ps worse than
-  the partition's own sign-off run has not been traced.
+  the partition's own sign-off run has not been traced. Those runs read
+  the flow's one extraction at both corners, where the sign-off command
+  extracts each corner afresh. Flat timing now reads the sign-off runs'
+  SPEF for each corner (`3489799`), and has not yet been run that way. The
+  partition's 2.76 ps is also less than the 4 to 6 ps by which the
+  sign-off command's notes on this kit (`signoff help closing`) say hold
+  inside a block reads worse in flat timing than alone, so flat timing may
+  still fail inside the copies by a few picoseconds.
 - Two engine mutants survive, and four in the partition. A second draw of
   the engine's mutants (`--seed 2`) left seven. Four checks in the corners
   run now catch four of them (`signoff run --only mutants --seed 2` at
@@ -222,8 +241,8 @@ so far, with the commit and the run that made it. Runs are listed in
   are proved equivalent: the engine's two (`age_interval != 0` in
   `rse_age_timer` and a bit of the event window's free count) and the
   partition's `state == READY` term (one run of `formal/run.sh` with the
-  rules of `9c973bf`, 2,458 s on one lane, before some comment edits and
-  the bound on its wait for the port rules). Two of the
+  files of `f541295` but a comment and the script's tool check, 974 s on
+  three lanes). Two of the
   partition's change its behaviour. Filter entry 7's inverted enable in
   `rse_miss_unit` counts a filtered miss as dropped, and the corners run's
   filter-slot phase now compares the `MISS_FILTERED` and `MISS_DROPPED`
@@ -240,7 +259,10 @@ so far, with the commit and the run that made it. Runs are listed in
   partition's `carry_valid[6]` stuck at 1 changes its port behaviour only
   when `req_data` carries INSERT_A while `req_valid` is low, which the
   engine's links never drive outside the first cycle of a reset (proved on
-  `rse_datapath`); its equivalence inside the engine is undecided.
+  `rse_datapath`). The partition miter finds a trace in its eleventh
+  cycle, where kind 3 on `req_data` with `req_valid` low clears a filter
+  entry, so the mutant differs at the partition's port under the port
+  rules. Whether the engine can show it is undecided.
   `victim_expected` stuck at 0 in `rse_insert_engine` changes the insert
   engine's outputs when `mnt_ready` falls before the victim's beats arrive,
   a trace of the insert engine alone with `mnt_ready` free. The partition
@@ -251,14 +273,16 @@ so far, with the commit and the run that made it. Runs are listed in
   (`9c973bf`). One rule was false on the engine: `mnt_valid` can stay
   high in the first cycle of a reset that falls while an op is open, so
   the rule now starts one cycle later. With the rules proved, the `state
-  == READY` term in `rse_maint_ctrl` is PROVED equivalent. Three are
-  undecided, each with its reason in formal/README.md. The way register of
+  == READY` term in `rse_maint_ctrl` is PROVED equivalent. Two are
+  undecided (formal/README.md, sections 4 and 6). The way register of
   forwarding-buffer entry 22 and entry 20's drained flag need entries 20
-  to 23 of the buffer to stay empty, whose induction did not finish in
-  900 s. The search for `carry_valid[6]`'s trace, 136 s under the old
-  rules, stopped at its 900 s limit under the new ones, so that mutant is
-  undecided in the last run; whether the rules or the machine's load
-  slowed it has not been checked.
+  to 23 of the buffer to stay empty. That lemma is now proved by
+  induction (`f541295`), but the two unit miters that assume it stop at
+  their 300 s limit. The search for `carry_valid[6]`'s trace now starts
+  at frame 11, because frame 10 did not finish in an hour under the
+  current rules or the old ones, and it finds the trace there in 28 s
+  (one run of `formal/run.sh` on three lanes, 974 s). Why frame 10 takes
+  so long has not been traced.
 - The engine's synthesised netlist of run 42 was 32.57% SLVT (28% allowed);
   its final netlist was 24.92%, because the clock tree and hold repair add
   LVT buffers. The size set's synthesised netlists are over the limit:
@@ -308,9 +332,9 @@ placement with its floorplan check, the early sign-off run at both levels,
 the self-test of the project's own checks and the mutant check at both
 levels, and ends with a line
 `ci: N passed, N failed`.
-On a fresh clone of `1cc1e68`, with an empty HOME and `THREADS=2`, beside
-the engine's detailed route, `.ci/run` ended with `ci: 13 passed, 0 failed`
-after about 54 minutes (38 minutes with `THREADS=6` at `73e3b24`).
+On a fresh clone of `3489799`, with an empty HOME and `THREADS=3`, beside
+the partition's detailed route, `.ci/run` ended with `ci: 13 passed, 0
+failed` after 53 minutes (38 minutes with `THREADS=6` at `73e3b24`).
 
 | Target | Result |
 |---|---|
