@@ -111,10 +111,13 @@ detailed route. Run 7 stopped after three detailed-routing passes.
 70   0c802d6    partition  clock tree      -2.6       -4.4       -27.0      n/a        n/a       15,081      partition_route.rst
 70   0c802d6    partition  global route    -0.91      -1.9       +0.07      0          n/a       15,168      partition_route.rst
 70   0c802d6    partition  detailed route  -44.4      -3,726     +0.61      0          0         15,168      partition_route.rst
+70   0c802d6    partition  routed ECO      -110.4     -8,080     +9.3       0          0         n/a         partition_route.rst
 71   0c802d6    engine     placed          +0.25      0          +0.25      n/a        n/a       118,677     engine_route.rst
 71   0c802d6    engine     global route    n/a        n/a        n/a        395,663    n/a       118,677     engine_route.rst
 72   n/a        engine     placed          -37.5      -162.5     +0.09      n/a        n/a       118,767     engine_route.rst
 72   n/a        engine     global route    n/a        n/a        n/a        366,666    n/a       118,767     engine_route.rst
+73   n/a        engine     placed          -120.2     -4,044     -6.18      n/a        n/a       118,934     engine_route.rst
+73   n/a        engine     global route    n/a        n/a        n/a        589,341    n/a       118,934     engine_route.rst
 ===  =========  =========  ==============  =========  =========  =========  =========  ========  ==========  ===========================
 
 Run 4 stopped in global placement (GPL-0301, 116% utilisation of the channel
@@ -226,4 +229,6 @@ machine; it had not finished at this writing. Run 71 is the engine of
 its global route is a trial by ``flow/engine/route_split.tcl`` with the
 clock nets left out, whose overflow counts every other net. Run 72 is the
 same netlist placed with the placer's routability mode, a trial that was
-not committed, and routed in the same way.
+not committed, and routed in the same way. Run 73 is the same netlist with
+lanes 2 and 3's hashers fenced in the south channel, also a trial that was
+not committed.

@@ -120,7 +120,10 @@ so far, with the commit and the run that made it. Runs are listed in
   spans over 100 um from east to west left out, overflow by 206,908 of
   the 395,663 gcells of the whole, and the long nets alone by 15,025. The
   window halves and reorder buffers hold 46% of the engine's cells
-  (section 20).
+  (section 20). Fencing lanes 2 and 3's hashers in the south channel by
+  placement alone, without a register stage of their own, raised the
+  overflow to 589,341 (run 73), and the placer's routability mode took
+  7% off (run 72). Neither was kept.
 - Engine size: 55,112 cells by the sign-off command's count against 48,000
   (`ab484d1`). A set with one issue pool a lane reached 47,723 but placed
   at -472.0 ps, because its bus select waits for the heads' free flags in
