@@ -325,7 +325,7 @@ The project needs these installed tools, and copies none of their files.
 | Icarus Verilog 13 | four-state check and scan flush |
 | KLayout | layout pictures |
 | rumur (Debian package) | `make model`, outside CI |
-| SBY with ABC and Yices (yices-smt2) | `make formal`, outside CI |
+| SBY with ABC, Yices (yices-smt2) and Z3 | `make formal`, outside CI |
 
 ## Use
 
