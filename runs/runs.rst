@@ -112,6 +112,7 @@ detailed route. Run 7 stopped after three detailed-routing passes.
 70   0c802d6    partition  global route    -0.91      -1.9       +0.07      0          n/a       15,168      partition_route.rst
 70   0c802d6    partition  detailed route  -44.4      -3,726     +0.61      0          0         15,168      partition_route.rst
 70   0c802d6    partition  routed ECO      -110.4     -8,080     +9.3       0          0         n/a         partition_route.rst
+70   0c802d6    partition  routed ECO 2    -4.9       -5.8       -4.3       0          0         n/a         partition_route.rst
 71   0c802d6    engine     placed          +0.25      0          +0.25      n/a        n/a       118,677     engine_route.rst
 71   0c802d6    engine     global route    n/a        n/a        n/a        395,663    n/a       118,677     engine_route.rst
 72   n/a        engine     placed          -37.5      -162.5     +0.09      n/a        n/a       118,767     engine_route.rst

@@ -47,8 +47,8 @@ Run 69 (`make THREADS=8 signoff` on a clean checkout of `d553915`) matched
 run 58 byte for byte through the third ECO round, and its build was lost
 with the machine before it finished. Run 70 started the same target again
 on a clean checkout of `0c802d6` on the new machine. Its partition stages
-give run 58's figures through the detailed route, and it was in its ECO
-rounds at this writing.
+give run 58's figures through the second ECO round, and it was in the
+third at this writing.
 
 The engine was cut from 65,016 to 55,112 cells by the sign-off count
 (48,000 allowed) with its cycle behaviour kept, apart from 24 reorder tags
@@ -79,7 +79,7 @@ so far, with the commit and the run that made it. Runs are listed in
 | Hold at FF, partition, routed | >= 0 | +2.76 ps (sign-off); -0.10 ps at one port path before the sixth ECO round (run 64) | `3503789`, run 65; `4cbb347`, run 64 |
 | Partition clocks | port registers within 50 ps of the mean at SS, clock slew 60 ps at TT | port registers 21.0 ps; clock-pin slew 51.7 ps at worst (sign-off) | `3503789`, run 65 |
 | Core clock at SS, partition, global route | 1.0 GHz | -4.2 ps, hold +9.5 ps | `94c3b9c`, run 11 |
-| Partition from a clean checkout | SIGNOFF PASS | SIGNOFF PASS (run 65) on run 58's clean build of `7685b21`, carried through six ECO rounds by `make` targets over two sessions; run 64 after five rounds: SIGNOFF OPEN on one hold path at -0.10 ps; `make signoff` from a clean checkout: run 69 identical to run 58 through the third ECO round and lost with the machine; run 70 at run 58's figures through the detailed route, not finished | `3503789`, run 65; `4cbb347`, run 64; `d553915`, run 69; `0c802d6`, run 70 |
+| Partition from a clean checkout | SIGNOFF PASS | SIGNOFF PASS (run 65) on run 58's clean build of `7685b21`, carried through six ECO rounds by `make` targets over two sessions; run 64 after five rounds: SIGNOFF OPEN on one hold path at -0.10 ps; `make signoff` from a clean checkout: run 69 identical to run 58 through the third ECO round and lost with the machine; run 70 at run 58's figures through the second ECO round, not finished | `3503789`, run 65; `4cbb347`, run 64; `d553915`, run 69; `0c802d6`, run 70 |
 | Core clock at SS, engine placed | 1.0 GHz, WNS >= -50 ps at placement | -17.7 ps, TNS -27.1 ps, hold +0.02 ps on the views of run 35, from `desc2_valid` to lane 2's `desc_ready` (-337.8 ps before the size set, run 37); -193.0 ps on the clock-tree views of the clean partition rebuild | `ab484d1`, run 48; `59fe5c4`, run 57 |
 | Engine clock tree | setup and hold met after the tree | run 66: setup -318.0 ps, hold -172.8 ps after repair stopped at its buffer limit; run 59: core_clk registers 507 to 746 ps at SS, setup -322.2 ps, hold -197.9 ps | `4cbb347`, run 66; `7685b21`, run 59 |
 | Engine global route | no overflow | 486,363 gcell overflow (M2 74.7%, M3 76.6% used), setup -834.1 ps (run 66); 488,764 in run 59; 505,462 in run 51, 575,209 before the size set (run 39); a trial on the placement without its clock nets 395,663, of which the local nets alone 206,908 (run 71) | `4cbb347`, run 66; `7685b21`, run 59; `ab484d1`, run 51; `0c802d6`, run 71 |
