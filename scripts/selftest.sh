@@ -107,6 +107,10 @@ flat_sta=(sta -no_init -no_splash -exit -threads 1 scripts/flat_timing.tcl)
 grep -v data_out $cases/flat_func.sdc > "$out/flat_no_output_delay.sdc"
 # The top's parasitics without the net from the input buffer to the launch flop
 sed '/^\*D_NET data_in_buf /,/^\*END/d' $cases/flat_top.spef > "$out/flat_top_no_net.spef"
+# The block's input port net d made 20 kohm and 50 fF, so that only the block's
+# half of a net that crosses the boundary breaks setup
+sed '/^\*D_NET d /,/^\*END/{s/^1 d u_in_buf:A 20.0$/1 d u_in_buf:A 20000.0/;s/^2 u_in_buf:A 0.25$/2 u_in_buf:A 50.0/}' \
+  $cases/flat_block.spef > "$out/flat_block_heavy_port.spef"
 
 # Per-corner parasitics named as the sign-off command names them; the fast
 # corner's file is left out of the second set.
@@ -125,6 +129,8 @@ expect fail flat_gate_held     "${flat[@]}" FLAT_CORNER=fast FLAT_SDC=$cases/fla
 reason      flat_gate_held     "2 register clock pins get no core_clk edge"
 expect fail flat_heavy_net     "${flat[@]}" FLAT_CORNER=slow FLAT_PARTITION_SPEF=$cases/flat_block_heavy.spef "${flat_sta[@]}"
 reason      flat_heavy_net     "FAIL setup slack"
+expect fail flat_heavy_port    "${flat[@]}" FLAT_CORNER=slow FLAT_PARTITION_SPEF=$out/flat_block_heavy_port.spef "${flat_sta[@]}"
+reason      flat_heavy_port    "FAIL setup slack"
 expect fail flat_copy_no_spef  "${flat[@]}" FLAT_CORNER=fast FLAT_PARTITION_SPEF=u_block0=$cases/flat_block.spef "${flat_sta[@]}"
 reason      flat_copy_no_spef  "u_block1/u_first/QN"
 expect fail flat_net_no_spef   "${flat[@]}" FLAT_CORNER=slow FLAT_ENGINE_SPEF=$out/flat_top_no_net.spef "${flat_sta[@]}"
