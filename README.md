@@ -224,15 +224,22 @@ so far, with the commit and the run that made it. Runs are listed in
   inside the partitions fails by about 24 ps in flat timing. The worst in
   `u_partition1` runs from a forwarding-buffer register to a score SRAM's
   write data, with the SRAM clocked 124.7 ps after the register and its
-  50 ps hold time. Why flat timing reads such paths about 23 ps worse than
-  the partition's own sign-off run has not been traced. Those runs read
-  the flow's one extraction at both corners, where the sign-off command
-  extracts each corner afresh. Flat timing now reads the sign-off runs'
-  SPEF for each corner (`3489799`), and has not yet been run that way. The
-  partition's 2.76 ps is also less than the 4 to 6 ps by which the
-  sign-off command's notes on this kit (`signoff help closing`) say hold
-  inside a block reads worse in flat timing than alone, so flat timing may
-  still fail inside the copies by a few picoseconds.
+  50 ps hold time. Why flat timing read such paths about 23 ps worse than
+  the partition's own sign-off run was not traced on that database, which
+  was lost with the machine. Run 74 timed the same kind of path on run 70's
+  second-ECO partition alone and in a wrapper with a buffered clock
+  (runs/engine_route.rst, section 21). With the top's clock net annotated,
+  `read_spef -path` joins the partition's half of the net to it, and the
+  path reads within 1 ps of the partition alone while the net is strong.
+  The partition's clock port net carries 14.1 fF to its two first buffers,
+  so a weak engine net to the pin (1,000 ohm and 40 fF) costs 7.3 ps of hold
+  inside the copy. Flat timing now reads the sign-off runs' SPEF for each
+  corner (`3489799`), and has not yet been run that way. The partition's
+  2.76 ps is also less than the 4 to 6 ps by which the sign-off command's
+  notes on this kit (`signoff help closing`) say hold inside a block reads
+  worse in flat timing than alone. The margin was not raised, because the
+  same score-bank paths hold the partition's worst setup at SS (+3.8 ps),
+  so flat timing may still fail inside the copies by a few picoseconds.
 - Two engine mutants survive, and four in the partition. A second draw of
   the engine's mutants (`--seed 2`) left seven. Four checks in the corners
   run now catch four of them (`signoff run --only mutants --seed 2` at
