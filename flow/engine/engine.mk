@@ -162,3 +162,31 @@ engine-routed-image: $(EB)/final.def
 
 engine-early: $(EB)/placed.odb
 	signoff run signoff/engine.toml --early $< --out build/signoff_early_engine
+
+# ----------------------------------------------------------------------------
+# Views for integration
+# ----------------------------------------------------------------------------
+# Abstract and one timing view a corner, each corner in a session of its own
+# with the partition's view of that corner
+ENGINE_VIEW_STAGE     ?= final
+PARTITION_LIB_TYPICAL ?= $(PARTITION_BUILD)/rse_partition_typical.lib
+ENGINE_VIEW_LIBS       = $(PARTITION_LIB_SLOW) $(PARTITION_LIB_TYPICAL) $(PARTITION_LIB_FAST)
+ENGINE_VIEW_SPEF       = $(if $(filter routed final,$(ENGINE_VIEW_STAGE)),$(EB)/$(ENGINE_VIEW_STAGE).spef)
+ENGINE_VIEW_RUN        = VIEW_STAGE=$(ENGINE_VIEW_STAGE) PARTITION_LIB_TYPICAL=$(PARTITION_LIB_TYPICAL) \
+                         $(ENGINE_STAGE) $(OPENROAD) flow/engine/views.tcl
+
+$(EB)/views.sha256: $(EB)/$(ENGINE_VIEW_STAGE).odb $(ENGINE_VIEW_SPEF) $(ENGINE_VIEW_LIBS) FORCE
+	$(call digest,$< $(ENGINE_VIEW_SPEF) $(ENGINE_VIEW_LIBS) flow/engine/views.tcl $(ENGINE_COMMON),$(ENGINE_VT) $(ENGINE_VIEW_STAGE))
+
+$(EB)/rse_engine_slow.lib $(EB)/rse_engine.lef &: $(EB)/views.sha256
+	VIEW_CORNER=slow $(ENGINE_VIEW_RUN) > $(EB)/views_slow.log 2>&1
+	grep "^views:" $(EB)/views_slow.log
+
+$(EB)/rse_engine_typical.lib: $(EB)/views.sha256
+	VIEW_CORNER=typical $(ENGINE_VIEW_RUN) > $(EB)/views_typical.log 2>&1
+
+$(EB)/rse_engine_fast.lib: $(EB)/views.sha256
+	VIEW_CORNER=fast $(ENGINE_VIEW_RUN) > $(EB)/views_fast.log 2>&1
+
+.PHONY: engine-views
+engine-views: $(EB)/rse_engine_slow.lib $(EB)/rse_engine_typical.lib $(EB)/rse_engine_fast.lib $(EB)/rse_engine.lef
