@@ -229,6 +229,22 @@ $(PB)/rse_partition_typical.lib: $(PB)/views.sha256
 .PHONY: partition-views
 partition-views: $(PB)/rse_partition_slow.lib $(PB)/rse_partition_typical.lib $(PB)/rse_partition_fast.lib $(PB)/rse_partition.lef
 
+# ----------------------------------------------------------------------------
+# Constraints for integration
+# ----------------------------------------------------------------------------
+# One session a mode, on the database that the views come from
+PARTITION_SDC_SPEF = $(if $(filter routed final,$(PARTITION_VIEW_STAGE)),$(PB)/$(PARTITION_VIEW_STAGE).spef)
+
+$(PB)/handoff_sdc.sha256: $(PB)/$(PARTITION_VIEW_STAGE).odb $(PARTITION_SDC_SPEF) FORCE
+	$(call digest,$< $(PARTITION_SDC_SPEF) flow/common/handoff_sdc.tcl $(PARTITION_COMMON) flow/partition/partition_scan_shift.sdc,$(PARTITION_VT) $(PARTITION_VIEW_STAGE))
+
+$(PB)/rse_partition_%.sdc: $(PB)/handoff_sdc.sha256
+	HANDOFF_LEVEL=partition HANDOFF_MODE=$* HANDOFF_STAGE=$(PARTITION_VIEW_STAGE) $(PARTITION_STAGE) \
+	  $(OPENROAD) flow/common/handoff_sdc.tcl > $(PB)/handoff_sdc_$*.log 2>&1
+
+.PHONY: partition-sdc
+partition-sdc: $(PB)/rse_partition_func.sdc $(PB)/rse_partition_scan_shift.sdc
+
 # ============================================================================
 # Engine
 # ============================================================================

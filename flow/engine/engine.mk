@@ -190,3 +190,17 @@ $(EB)/rse_engine_fast.lib: $(EB)/views.sha256
 
 .PHONY: engine-views
 engine-views: $(EB)/rse_engine_slow.lib $(EB)/rse_engine_typical.lib $(EB)/rse_engine_fast.lib $(EB)/rse_engine.lef
+
+# ----------------------------------------------------------------------------
+# Constraints for integration
+# ----------------------------------------------------------------------------
+# One session a mode, on the database that the views come from
+$(EB)/handoff_sdc.sha256: $(EB)/$(ENGINE_VIEW_STAGE).odb $(ENGINE_VIEW_SPEF) $(PARTITION_LIB_SLOW) FORCE
+	$(call digest,$< $(ENGINE_VIEW_SPEF) $(PARTITION_LIB_SLOW) flow/common/handoff_sdc.tcl $(ENGINE_COMMON) flow/engine/engine_scan_shift.sdc,$(ENGINE_VT) $(ENGINE_VIEW_STAGE))
+
+$(EB)/rse_engine_%.sdc: $(EB)/handoff_sdc.sha256
+	HANDOFF_LEVEL=engine HANDOFF_MODE=$* HANDOFF_STAGE=$(ENGINE_VIEW_STAGE) $(ENGINE_STAGE) \
+	  $(OPENROAD) flow/common/handoff_sdc.tcl > $(EB)/handoff_sdc_$*.log 2>&1
+
+.PHONY: engine-sdc
+engine-sdc: $(EB)/rse_engine_func.sdc $(EB)/rse_engine_scan_shift.sdc
