@@ -307,4 +307,63 @@ signoff-engine:
 signoff-checks:
 	THREADS=$(THREADS) bash scripts/signoff_checks.sh
 
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+# Each level's views for chip integration, from its final database, under
+# build/handoff/LEVEL/ with a SHA256SUMS file. The partition's timing views
+# are the final ones that the engine is built on. Only the final stage
+# writes GDS and a netlist, so the engine's list follows ENGINE_VIEW_STAGE
+# and a hand-off from any other stage stops on those files.
+HANDOFF_DIR ?= build/handoff
+
+HANDOFF_PARTITION = \
+  $(PB)/final.gds:rse_partition.gds \
+  $(PB)/rse_partition.lef:rse_partition.lef \
+  $(PB)/rse_partition_slow.lib:rse_partition_ss.lib \
+  $(PB)/rse_partition_typical.lib:rse_partition_tt.lib \
+  $(PB)/rse_partition_fast.lib:rse_partition_ff.lib \
+  $(PB)/final.v:rse_partition.v \
+  $(PB)/final.spef:rse_partition.spef \
+  $(PB)/rse_partition_func.sdc:rse_partition_func.sdc \
+  $(PB)/rse_partition_scan_shift.sdc:rse_partition_scan_shift.sdc
+
+HANDOFF_ENGINE = \
+  $(EB)/$(ENGINE_VIEW_STAGE).gds:rse_engine.gds \
+  $(EB)/rse_engine.lef:rse_engine.lef \
+  $(EB)/rse_engine_slow.lib:rse_engine_ss.lib \
+  $(EB)/rse_engine_typical.lib:rse_engine_tt.lib \
+  $(EB)/rse_engine_fast.lib:rse_engine_ff.lib \
+  $(EB)/$(ENGINE_VIEW_STAGE).v:rse_engine.v \
+  $(EB)/$(ENGINE_VIEW_STAGE).spef:rse_engine.spef \
+  $(EB)/rse_engine_func.sdc:rse_engine_func.sdc \
+  $(EB)/rse_engine_scan_shift.sdc:rse_engine_scan_shift.sdc
+
+# Every view of the level is checked before the folder is replaced, so that
+# a missing one leaves the previous hand-off as it was.
+# $(call collect,LEVEL,SOURCE:NAME ...)
+define collect
+	@missing=0; \
+	for view in $(2); do \
+	  if [ ! -s $${view%%:*} ]; then echo "handoff: $(1) view missing or empty: $${view%%:*}"; missing=1; fi; \
+	done; \
+	if [ $$missing = 1 ]; then echo "handoff: $(1) not collected"; exit 1; fi
+	rm -rf $(HANDOFF_DIR)/$(1)
+	mkdir -p $(HANDOFF_DIR)/$(1)
+	@for view in $(2); do cp $${view%%:*} $(HANDOFF_DIR)/$(1)/$${view#*:}; done
+	cd $(HANDOFF_DIR)/$(1) && sha256sum $(foreach view,$(2),$(word 2,$(subst :, ,$(view)))) > SHA256SUMS
+	@ls -l $(HANDOFF_DIR)/$(1)
+endef
+
+.PHONY: handoff handoff-partition handoff-engine
+handoff: handoff-partition handoff-engine
+
+handoff-partition:
+	$(MAKE) --no-print-directory PARTITION_VIEW_STAGE=final partition-views partition-sdc
+	$(call collect,partition,$(HANDOFF_PARTITION))
+
+handoff-engine:
+	$(MAKE) --no-print-directory PARTITION_VIEW_STAGE=final engine-views engine-sdc
+	$(call collect,engine,$(HANDOFF_ENGINE))
+
 FORCE:
