@@ -10,30 +10,75 @@ M1 to M7 with M8 and M9 carrying power only. It contains four placements of
 the hardened partition (``rse_partition``). The chip carries two engines.
 Ports, registers and reset behaviour are specified in the interface document.
 
-The outline follows from the partition's synthesised size. With the current
-partition of 160.92 um square the block is 359.96 x 359.64 um, and the
-floorplan document gives the derivation. The block is about twice the cell
-count of its estimate (specification, section 1.1), so its area is an open
-item.
+The outline follows from the partition's synthesised size, and the
+floorplan document gives the derivation. The current partition is 163.08 um
+square (a core of 160.92 um and a 1.08 um margin on each side), and the
+block is 364.23 x 363.96 um. These are the die areas that the floorplan
+stages report for the current netlists, and the block's figure is also the
+die area of its placed database on run 70's partition views. The block is
+about twice the cell count of its estimate (specification, section 1.1), so
+its area is an open item.
 
 2 Views
 =======
 
-The Makefile builds the views below for the engine and for the partition.
+``make handoff`` collects the views of both levels for chip integration.
+Each level's views come from its final database and are copied into a
+folder of their own, ``build/handoff/partition/`` and
+``build/handoff/engine/``, with a ``SHA256SUMS`` file over them. Every view
+of a level is checked before any is copied. A missing or empty one stops
+the target with the file's name and leaves that level's previous folder as
+it was. As for
+any other target, stages whose inputs have changed are rebuilt first, so on
+a clean checkout the target runs the whole flow. ``make handoff-partition``
+and ``make handoff-engine`` collect one level.
 
-============ ===================================================================
-View         Content
-============ ===================================================================
-GDS          layout, partition merged into the engine
-LEF          abstract with pins, obstructions on M1 to M7 and power pins
-Liberty      timing model at the slow corner (SS, 0.63 V, 100 C) and the fast corner (FF)
-netlist      Verilog of the routed design, with scan chains stitched
-SPEF         parasitics extracted from the routed design
-SDC          constraints for ``func`` and for ``scan_shift``
-============ ===================================================================
+The engine's folder contains the files below. The partition's files carry
+the same names with ``rse_partition`` in place of ``rse_engine``.
 
-SRAM timing and power inside these views rest on typical-only abstract views
-of the macros and are estimates.
+============================== ==================================================================
+File                           Content
+============================== ==================================================================
+``rse_engine.gds``             layout, with the partition's layout merged into its four placements
+``rse_engine.lef``             abstract with signal pins, obstructions and the VDD and VSS pins
+``rse_engine_ss.lib``          timing model at SS, 0.63 V, 100 C
+``rse_engine_tt.lib``          timing model at TT, 0.70 V, 25 C
+``rse_engine_ff.lib``          timing model at FF, 0.77 V, 0 C
+``rse_engine.v``               Verilog netlist of the routed design, with scan chains stitched
+``rse_engine.spef``            parasitics extracted from the routed design
+``rse_engine_func.sdc``        resolved constraints for ``func``
+``rse_engine_scan_shift.sdc``  resolved constraints for ``scan_shift``
+``SHA256SUMS``                 SHA-256 digest of each file above
+============================== ==================================================================
+
+The abstracts of the two levels differ as the table below shows.
+
+========= ============================================================ ================
+Level     Obstructions                                                 VDD and VSS pins
+========= ============================================================ ================
+partition M1 to M6 over the whole block, M7 over the monitor keep-out  M6 straps
+engine    M1 to M7 over the whole block                                M8 and M9 straps
+========= ============================================================ ================
+
+Each timing model is written in a session of its own, because with several
+corners loaded every model would take the slow corner's clock-to-output.
+The models are written without port drivers, so that no driving cell is
+counted into their arcs, and the engine's models are written with the
+partition's model of the same corner. The kit has one extraction corner, so
+one SPEF serves every corner.
+
+The SDC files are written by the timer after it has read the parasitics
+and then the block's own constraints, so they need none of the block's Tcl.
+Their port budgets were resolved at SS on the extracted parasitics. Each
+port delay counts from the clock pin of the register whose clock arrival
+was nearest the mean at SS (``-reference_pin``), and that register stays
+the reference at the other corners. The files keep the block's port driver
+(``BUFx4_ASAP7_75t_R``) and output load (4 fF).
+
+The kit gives the SRAMs and register files typical views only, so every
+timing figure in these views that passes through one of them is an
+estimate, in the SS and FF models too. Their cells are empty in the GDS,
+because the kit has no layout for them.
 
 3 Clocks
 ========
@@ -77,9 +122,10 @@ the package's own drop lies outside this budget.
 
 Each partition reserves a 15 x 15 um box for the chip's droop and process
 monitor, one third of the partition's width in from its west edge and at half
-its height. In the current floorplan the four boxes are centred near
-(66.7, 266.2), (239.6, 266.2), (66.7, 93.4) and (239.6, 93.4) um in the
-engine's coordinates. No cell, routing or strap of the block enters them
+its height. In the current floorplan the four boxes are centred at
+(67.4, 269.5), (242.5, 269.5), (67.4, 94.5) and (242.5, 94.5) um in the
+engine's coordinates, where its placed database holds their M7
+obstructions. No cell, routing or strap of the block enters them
 below M8, because the partition obstructs M1 to M6 and the engine M7 over
 each box. The monitor's own wiring must reach them from M8 or above.
 

@@ -200,6 +200,18 @@ so far, with the commit and the run that made it. Runs are listed in
   scan, SLVT and four-state checks, while flat timing (`make flat-timing`
   on `build/engine/final.v`) and the IR sum (`scripts/ir_sum.py` on the
   drop files of a `--only power,gatesim,ir` run) were run alone.
+- `make handoff` has been run only on databases short of the final
+  stage, with 4 threads: run 70's partition after its third ECO round,
+  carried through the finish stage as its final database, and an engine
+  placed on run 70's partition views (`ENGINE_VIEW_STAGE=placed`). The
+  partition's folder was complete. Its written `func` SDC, read alone in
+  sta on the hand-off netlist and SPEF, gave the same slack as the
+  block's own SDC at SS (setup +5.37 ps, hold +21.03 ps) and the same
+  worst hold at FF (-4.27 ps, three ECO rounds short of final), with a
+  hold TNS of -7.02 ps against -7.63 ps because its reference register
+  was chosen at SS. The engine's views and SDC were written, and its
+  hand-off stopped on the missing GDS, netlist and SPEF, which only the
+  final stage writes. No routed engine database was at hand.
 - The workload run gives 3.588 at seed 4 (3.667 at the default seed),
   below the 3.6 goal, and the uniform random run 3.265 to 3.364. AGE ops
   stall most lanes while their partition drains, because the window halves
@@ -349,10 +361,13 @@ failed` after 53 minutes (38 minutes with `THREADS=6` at `73e3b24`).
 | Target | Result |
 |---|---|
 | `make partition-place` | synthesis, floorplan, grid, scan swap, placement and stitching, in `build/partition/` |
-| `make partition-views` | the partition's abstract and one timing view a corner |
+| `make partition-views` | the partition's abstract and one timing view a corner (SS, TT, FF) from `PARTITION_VIEW_STAGE` (`placed` by default) |
+| `make partition-sdc` | the partition's SDC for `func` and `scan_shift` as the timer resolves it on the views' database, port budgets at SS |
 | `make partition-cts`, `partition-groute`, `partition-route`, `partition-eco` to `partition-eco6`, `partition-final` | clock tree, global route with repair, detailed route, the six ECO rounds on the routed database, and fill, DEF, GDS, netlist and SPEF |
 | `make engine-place` | the engine's synthesis, floorplan, grid, scan swap, placement and stitching, in `build/engine/` |
 | `make engine-cts`, `engine-groute`, `engine-route`, `engine-final` | the engine's clock tree, routing and finishing on the partition's views; the tree stage needs views written from the partition's clock tree or later (`PARTITION_VIEW_STAGE=cts`, or `final` for the routed ones) |
+| `make engine-views`, `make engine-sdc` | the engine's abstract (M1 to M7 obstructed, VDD and VSS pins on the M8 and M9 straps), one timing view a corner (SS, TT, FF) on the partition's view of that corner, and its resolved SDC for both modes, all from `ENGINE_VIEW_STAGE` (`final` by default) |
+| `make handoff` | for each level, from its final database: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the resolved SDC for `func` and `scan_shift`, copied into `build/handoff/partition/` and `build/handoff/engine/` as `rse_partition.gds`, `rse_partition_ss.lib`, `rse_partition_func.sdc` and so on, with a `SHA256SUMS` file in each; fails and names the file if any view is missing or empty; timing through the SRAMs and register files in these views is an estimate (typical-only macro views); `handoff-partition` and `handoff-engine` do one level (doc/integration.rst, section 2) |
 | `make signoff` | both levels to GDS, `signoff run --record` on each (`SIGNOFF_ARGS` sets the options), then `scripts/signoff_checks.sh` (floorplan, scan flush, SLVT share, four-state, IR sum, flat timing) |
 | `make flat-timing`, `make coverage` | flat timing over both levels in sta; the sign-off command's coverage check |
 | `make partition-early`, `make engine-early` | `signoff run --early` on each level |
