@@ -95,7 +95,7 @@ puts "flat timing: $label"
 # ----------------------------------------------------------------------------
 # Kit views
 # ----------------------------------------------------------------------------
-# Slow is SS 0.63 V 100 C and fast is FF 0.77 V 25 C. The macros have one
+# Slow is SS 0.63 V 100 C and fast is FF 0.77 V 0 C. The macros have one
 # typical view, which stands in both corners.
 suppress_msg 1212
 set lib_dir [setting FLAT_LIB_DIR [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7/lib/NLDM]
