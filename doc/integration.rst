@@ -65,10 +65,10 @@ corners loaded every model would take the slow corner's clock-to-output.
 The models are written without port drivers, so that no driving cell is
 counted into their arcs, and the engine's models are written with the
 partition's model of the same corner. The SPEF is the flow's extraction
-with the kit's one set of rules, which serves every corner. It holds no via
-resistance, which the sign-off command adds for its own extraction, so its
-wire delays read low against the sign-off run's. That difference has not
-been measured.
+with the kit's one set of rules and the platform's via resistances (17.2
+ohm a cut on V1 to V3), and it serves every corner. The sign-off command
+extracts the same database again with via resistances of its own, and the
+two extractions have not been compared.
 
 The SDC files are written by the timer after it has read the parasitics
 and then the block's own constraints, so they need none of the block's Tcl.
