@@ -190,7 +190,7 @@ def cut(path, out, modules=None):
     return len(gates), gated, [(name.lstrip("\\"), kind) for name, kind, _ in macros if kind not in modules]
 
 
-def pair_start(path, out, strengthen=None, start=True):
+def pair_start(path, out):
     """Both copies start from one arbitrary state."""
     text = open(path).read().split("\n")
     flops = []
@@ -221,25 +221,6 @@ def pair_start(path, out, strengthen=None, start=True):
              "    connect \\Y $start_equal", "  end",
              "  cell $assume $start_assume",
              "    connect \\A $start_equal", "    connect \\EN $start", "  end"]
-    if not start:
-        added = []
-    if strengthen is not None:
-        listing = open(out + ".pairs", "w")
-        for number, (g, m, w) in enumerate(pairs):
-            enable = "1'1"
-            for pattern, condition in strengthen:
-                if re.search(pattern, g):
-                    enable = "\\" + condition
-            listing.write(f"{number} {g} {enable}\n")
-            added += [f"  wire $pair_equal_{number}",
-                      f"  cell $eq $pair_compare_{number}",
-                      "    parameter \\A_SIGNED 0", "    parameter \\B_SIGNED 0",
-                      f"    parameter \\A_WIDTH {w}", f"    parameter \\B_WIDTH {w}",
-                      "    parameter \\Y_WIDTH 1",
-                      f"    connect \\A {g}", f"    connect \\B {m}",
-                      f"    connect \\Y $pair_equal_{number}", "  end",
-                      f"  cell $assert $pair_assert_{number}",
-                      f"    connect \\A $pair_equal_{number}", f"    connect \\EN {enable}", "  end"]
     wires = [line for line in added if line.startswith("  wire ")]
     cells = [line for line in added if not line.startswith("  wire ")]
     first = min(k for k, line in enumerate(text) if line.startswith("module "))
@@ -249,6 +230,67 @@ def pair_start(path, out, strengthen=None, start=True):
     with open(out, "w") as handle:
         handle.write("\n".join(text))
     return len(pairs), width, len(gold) + len(gate) - 2 * len(pairs)
+
+
+def share(path, out):
+    """The mutant reads the original's registers, and next values are compared."""
+    items = split(open(path).read())
+    flops = {}
+    for item in items:
+        if isinstance(item, list) and item[0].split()[1] in FLOPS:
+            q = connection(item, "Q")
+            if item[0].split()[1] != "$dff" and q.startswith(("\\gold.", "\\gate.")):
+                sys.exit(f"{item[0].split()[1]} {q} is not handled")
+            flops[q] = item
+    gold = [q for q in flops if q.startswith("\\gold.")]
+    gate = [q for q in flops if q.startswith("\\gate.")]
+    pairs = [(q, "\\gate." + q[6:]) for q in gold if "\\gate." + q[6:] in flops]
+    if len(pairs) != len(gold) or len(pairs) != len(gate):
+        sys.exit(f"registers without a twin: {sorted(set(gold + gate) - {q for pair in pairs for q in pair})}")
+
+    widths = {g: int(re.search(r"parameter \\WIDTH (\d+)", "\n".join(flops[g])).group(1)) for g, _ in pairs}
+    added = []
+    for number, (g, m) in enumerate(pairs):
+        added += [f"  connect {m} {g}",
+                  f"  wire \\next_equal_{number}",
+                  f"  cell $eq $next_compare_{number}",
+                  "    parameter \\A_SIGNED 0", "    parameter \\B_SIGNED 0",
+                  f"    parameter \\A_WIDTH {widths[g]}", f"    parameter \\B_WIDTH {widths[g]}",
+                  "    parameter \\Y_WIDTH 1",
+                  f"    connect \\A {connection(flops[g], 'D')}", f"    connect \\B {connection(flops[m], 'D')}",
+                  f"    connect \\Y \\next_equal_{number}", "  end",
+                  f"  cell $assert $next_assert_{number}",
+                  f"    connect \\A \\next_equal_{number}", "    connect \\EN 1'1", "  end"]
+    with open(out + ".pairs", "w") as handle:
+        handle.write("".join(f"{number} {g}\n" for number, (g, _) in enumerate(pairs)))
+    removed = [flops[m] for _, m in pairs]
+
+    # The twins' wires lose their drivers, so their initial values go too
+    lines = []
+    for item in items:
+        if isinstance(item, list):
+            if any(item is block for block in removed):
+                while lines and lines[-1].strip().startswith("attribute "):
+                    lines.pop()
+            else:
+                lines += item
+        elif item.strip().startswith("wire ") and item.split()[-1].startswith("\\gate."):
+            k = len(lines)
+            while k > 0 and lines[k - 1].strip().startswith("attribute "):
+                k -= 1
+            lines[k:] = [line for line in lines[k:] if not line.strip().startswith("attribute \\init ")]
+            lines.append(item)
+        else:
+            lines.append(item)
+    wires = [line for line in added if line.startswith("  wire ")]
+    rest = [line for line in added if not line.startswith("  wire ")]
+    first = min(k for k, line in enumerate(lines) if line.startswith("module "))
+    last = max(k for k, line in enumerate(lines) if line.strip() == "end")
+    lines[last:last] = rest
+    lines[first + 1:first + 1] = wires
+    with open(out, "w") as handle:
+        handle.write("\n".join(lines))
+    return len(pairs), sum(widths.values())
 
 
 # ----------------------------------------------------------------------------
@@ -389,8 +431,7 @@ def main():
     parser.add_argument("--stimulus")
     parser.add_argument("--free", action="append", default=[])
     parser.add_argument("--observe", action="append", default=[])
-    parser.add_argument("--strengthen", action="store_true")
-    parser.add_argument("--loose", action="append", default=[])
+    parser.add_argument("--shared", action="store_true")
     parser.add_argument("--reset-cycles", type=int, default=8)
     parser.add_argument("--cut", action="append", default=[])
     parser.add_argument("--broken")
@@ -467,18 +508,25 @@ write_rtlil {work}/joined.il
     if args.zero_start:
         script = script.replace("write_rtlil", "zinit -all\nwrite_rtlil").replace("joined.il", "miter.il")
     yosys(script, os.path.join(work, "join.log"), work)
-    if args.zero_start and args.strengthen:
-        pairs, width, single = pair_start(os.path.join(work, "miter.il"), os.path.join(work, "miter.il"),
-                                          [loose.split("=") for loose in args.loose], False)
-        print(f"registers start at zero, {pairs} pairs asserted equal ({width} bits)")
+    if args.shared:
+        if not args.zero_start or not args.patch or args.warm:
+            sys.exit("--shared takes --zero-start and --patch, and no --warm")
+        script = f"""read_rtlil {work}/miter.il
+hierarchy -top miter
+async2sync
+dffunmap
+opt_clean
+write_rtlil {work}/unmapped.il
+"""
+        yosys(script, os.path.join(work, "unmap.log"), work)
+        pairs, width = share(os.path.join(work, "unmapped.il"), os.path.join(work, "miter.il"))
+        print(f"registers start at zero, the mutant reads the original's {pairs} registers ({width} bits)")
     elif args.zero_start or not args.patch:
         print("registers start at zero" if args.zero_start else "one copy, no pairing")
         if not args.zero_start:
             shutil.copy(os.path.join(work, "joined.il"), os.path.join(work, "miter.il"))
     else:
-        pairs, width, single = pair_start(os.path.join(work, "joined.il"), os.path.join(work, "miter.il"),
-                                        [loose.split("=") for loose in args.loose]
-                                        if args.strengthen else None)
+        pairs, width, single = pair_start(os.path.join(work, "joined.il"), os.path.join(work, "miter.il"))
         print(f"registers paired {pairs} ({width} bits), unpaired {single}")
     if args.warm:
         warm(args, work)

@@ -69,9 +69,13 @@ step() {
     echo "PASS"
   elif [[ $status == FAIL ]]; then
     local vcd
+    local vcd pairs=""
     vcd=$(ls "$folder"/check/engine_0/trace*.vcd 2> /dev/null | head -n 1 || true)
+    if [[ -f $folder/miter.il.pairs ]]; then
+      pairs="--pairs $folder/miter.il.pairs"
+    fi
     if [[ -n $vcd ]]; then
-      $TRACE "$vcd" --reset-cycles "$TRACE_RESET" --show "$TRACE_SHOW" > "$WORK/$name.trace" 2>&1 || true
+      $TRACE "$vcd" --reset-cycles "$TRACE_RESET" --show "$TRACE_SHOW" $pairs > "$WORK/$name.trace" 2>&1 || true
     fi
     echo "FAIL"
   else
@@ -87,6 +91,19 @@ record() {
 
 elapsed() {
   echo "$(( $(date +%s) - $1 )) s"
+}
+
+# A check run on a broken copy, which must give a counterexample
+must_fail() {
+  local key=$1 label=$2 begin result
+  shift 2
+  begin=$(date +%s)
+  result=$(TRACE_RESET=${TRACE_RESET:-8} TRACE_SHOW="" step "$@")
+  if [[ $result == FAIL ]]; then
+    record "$key" "$label" COUNTEREXAMPLE "as required, $(elapsed "$begin")"
+  else
+    record "$key" "$label" "$result" "a counterexample was required, $(elapsed "$begin")"
+  fi
 }
 
 PARTITION_PORT="--reset rst_n --free send --env $ENV/partition_link.svh"
@@ -124,24 +141,12 @@ port_rules() {
 
   # Each check must fail on a broken copy of the module it covers. PDR did
   # not find the engine's trace in six minutes, so a search stands in there.
-  port_rules_bad bad_link "bad insert_engine beats before mnt_ready" link_rules_bad search 600 40 \
+  must_fail bad_link "bad insert_engine beats before mnt_ready" link_rules_bad search 600 40 \
     $ENGINE_PORTS --broken "$MUTANTS/beats_without_ready.patch" --env "$ENV/link_rules.svh"
-  port_rules_bad bad_ready "bad maint_ctrl drains without mnt_valid" ready_reply_bad prove 600 0 \
+  must_fail bad_ready "bad maint_ctrl drains without mnt_valid" ready_reply_bad prove 600 0 \
     $READY_PROOF --broken "$MUTANTS/drain_without_ask.patch"
-  port_rules_bad bad_credit "bad credit_ctrl owes six credits" credit_reply_bad induct 600 12 \
+  must_fail bad_credit "bad credit_ctrl owes six credits" credit_reply_bad induct 600 12 \
     $CREDIT_PROOF --broken "$MUTANTS/credit_one_extra.patch"
-}
-
-port_rules_bad() {
-  local key=$1 label=$2 begin result
-  shift 2
-  begin=$(date +%s)
-  result=$(TRACE_RESET=8 TRACE_SHOW="" step "$@")
-  if [[ $result == FAIL ]]; then
-    record "$key" "$label" COUNTEREXAMPLE "as required, $(elapsed "$begin")"
-  else
-    record "$key" "$label" "$result" "a counterexample was required, $(elapsed "$begin")"
-  fi
 }
 
 # Outcome of the port rules, once port_rules has written it. The wait is
@@ -179,6 +184,8 @@ ROOM_PROBES="$BUFFER_PROBES --probe entry_way=u_fwd_buffer.entry_way --probe ent
   --probe l_hit=l_hit --probe maint_state=u_maint_ctrl.state"
 UNIQUE_PROBES="--probe entry_valid=entry_valid --probe entry_drained=entry_drained --probe entry_way=entry_way
   --probe entry_row=entry_row"
+BUFFER_UNIT="--top rse_fwd_buffer --param DEPTH=24 --reset-cycles 0 --probe entry_valid=entry_valid --zero-start
+  --shared --env $ENV/buffer_upper.svh"
 
 buffer_entries() {
   local begin exclusive unique room drained way
@@ -200,13 +207,17 @@ buffer_entries() {
   drained="not run"
   way="not run"
   if [[ $exclusive == PASS && $unique == PASS && $room == PASS ]]; then
-    drained=$(TRACE_RESET=0 TRACE_SHOW="" step buffer_drained_unit induct 300 1 --top rse_fwd_buffer --param DEPTH=24 \
-      --reset-cycles 0 --probe entry_valid=entry_valid --zero-start --strengthen \
-      --patch "$MUTANTS/entry20_drained.patch" --env "$ENV/buffer_upper.svh")
-    way=$(TRACE_RESET=0 TRACE_SHOW="" step buffer_way_unit induct 300 1 --top rse_fwd_buffer --param DEPTH=24 \
-      --reset-cycles 0 --probe entry_valid=entry_valid --zero-start --strengthen \
-      --patch "$MUTANTS/fwd_entry22_way.patch" --env "$ENV/buffer_upper.svh")
+    drained=$(TRACE_RESET=0 TRACE_SHOW="" step buffer_drained_unit prove 600 0 $BUFFER_UNIT \
+      --patch "$MUTANTS/entry20_drained.patch")
+    way=$(TRACE_RESET=0 TRACE_SHOW="" step buffer_way_unit prove 600 0 $BUFFER_UNIT \
+      --patch "$MUTANTS/fwd_entry22_way.patch")
   fi
+
+  # Entry 19 can be held, so the same mutants there must differ
+  TRACE_RESET=0 must_fail bad_way "bad fwd_buffer entry 19 way inverted" buffer_way_bad search 600 30 $BUFFER_UNIT \
+    --broken "$MUTANTS/fwd_entry19_way.patch" --patch "$MUTANTS/fwd_entry22_way.patch"
+  TRACE_RESET=0 must_fail bad_drained "bad fwd_buffer entry 19 drain lost" buffer_drained_bad search 600 30 $BUFFER_UNIT \
+    --broken "$MUTANTS/entry19_drained.patch" --patch "$MUTANTS/entry20_drained.patch"
 
   local reason="exclusive ops $exclusive, distinct rows $unique, room lemmas $room" verdict
   for key in 1 7; do
@@ -336,7 +347,7 @@ filter_enable() {
 # 9: partition remove request without carry_valid[6]
 # ----------------------------------------------------------------------------
 remove_request() {
-  local begin search invariant datapath beats miter probes
+  local begin search kinds invariant miter probes stage6 inside
   begin=$(date +%s)
   # Start the search at frame 11, because bmc3 did not finish frame 10 within
   # an hour and a trace lies in frame 11. Frames 0 to 10 are not searched.
@@ -344,23 +355,29 @@ remove_request() {
     --top rse_partition $PARTITION_PORT --zero-start --warm 150 \
     --patch "$MUTANTS/remove_valid.patch" --observe "rsp_data[16:15]" --observe rsp_valid)
 
-  # The engine's side: stray kinds only around reset, proved on the links and the insert engine
+  # Inside the engine: no stray kind at the port outside reset, so none in stage 6
+  kinds=$(TRACE_RESET=8 TRACE_SHOW="" step engine_kind prove 900 0 --top rse_engine --level engine \
+    --cut rse_partition --cut rse_axi_slave --reset rst_n --zero-start --env "$ENV/engine_kind.svh")
   probes="--probe reset_n=reset_n --probe carry_kind=carry_kind --probe carry_valid=carry_valid"
-  invariant=$(TRACE_RESET=8 TRACE_SHOW="" step stage6_invariant prove 600 0 --top rse_partition --reset rst_n $probes \
-    --env "$ENV/request_kind.svh" --zero-start)
-  datapath=$(TRACE_RESET=8 TRACE_SHOW="" step datapath_kind prove 900 0 --top rse_datapath --level engine \
-    --reset rst_n --env "$ENV/datapath_kind.svh")
-  beats=$(TRACE_RESET=8 TRACE_SHOW="" step beat_reset prove 600 0 --top rse_insert_engine --level engine \
-    --reset core_rst_n --reset pin_rst_n --env "$ENV/beat_reset.svh")
-  miter=$(TRACE_RESET=8 TRACE_SHOW="" step stage6_miter induct 600 2 --top rse_partition --reset rst_n $probes \
-    --patch "$MUTANTS/remove_valid.patch" --env "$ENV/request_kind.svh" --zero-start --strengthen)
+  stage6="--top rse_partition --reset rst_n $probes --env $ENV/request_kind.svh --env $ENV/stage6_kind.svh --zero-start"
+  invariant=$(TRACE_RESET=8 TRACE_SHOW="" step stage6_invariant prove 600 0 $stage6)
+  miter=$(TRACE_RESET=8 TRACE_SHOW="" step stage6_miter prove 600 0 $stage6 --shared \
+    --patch "$MUTANTS/remove_valid.patch")
 
-  local engine="engine rules: stage 6 invariant $invariant, links $datapath, beats $beats, miter $miter"
+  must_fail bad_kind "bad partition_link beats without req_valid" engine_kind_bad prove 900 0 --top rse_engine \
+    --level engine --cut rse_partition --cut rse_axi_slave --reset rst_n --zero-start --env "$ENV/engine_kind.svh" \
+    --broken "$MUTANTS/beat_without_valid.patch"
+  must_fail bad_stage6 "bad partition removes on INSERT_B" stage6_miter_bad search 600 30 $stage6 --shared \
+    --broken "$MUTANTS/remove_insert_b.patch" --patch "$MUTANTS/remove_valid.patch"
+
+  inside=UNDECIDED
+  if [[ $kinds == PASS && $invariant == PASS && $miter == PASS ]]; then
+    inside=PROVED
+  fi
+  local engine="inside the engine $inside: kind rules $kinds, stage 6 invariant $invariant, miter $miter"
   if [[ $search == FAIL ]]; then
     record 9 "9 partition carry_valid[6] stuck 1" COUNTEREXAMPLE \
       "partition port, INSERT_A kind without req_valid, see remove_valid.trace; $engine, $(elapsed "$begin")"
-  elif [[ $invariant == PASS && $datapath == PASS && $beats == PASS && $miter == PASS ]]; then
-    record 9 "9 partition carry_valid[6] stuck 1" PROVED "partition with the link rules proved on the engine, $(elapsed "$begin")"
   else
     record 9 "9 partition carry_valid[6] stuck 1" UNDECIDED "search $search; $engine, $(elapsed "$begin")"
   fi
@@ -403,7 +420,7 @@ proved=$(cat "$WORK"/verdict.[0-9]* | grep -c " PROVED " || true)
 if [[ $proved -ne 9 ]]; then
   failed=1
 fi
-for bad in bad bad_link bad_ready bad_credit; do
+for bad in bad bad_link bad_ready bad_credit bad_way bad_drained bad_kind bad_stage6; do
   if ! grep -q " COUNTEREXAMPLE " "$WORK/verdict.$bad"; then
     failed=1
   fi

@@ -50,6 +50,7 @@ def main():
     parser.add_argument("vcd")
     parser.add_argument("--reset-cycles", type=int, default=8)
     parser.add_argument("--show", default="")
+    parser.add_argument("--pairs")
     args = parser.parse_args()
 
     widths, steps = read_vcd(args.vcd)
@@ -67,6 +68,15 @@ def main():
         if differing and number >= args.reset_cycles:
             first = number
             break
+    # A miter whose mutant reads the original's registers compares next values
+    registers = []
+    if first is None and args.pairs:
+        names = dict(line.split(None, 1) for line in open(args.pairs).read().splitlines())
+        for number, values in enumerate(steps):
+            registers = [names[key].lstrip("\\") for key in names if values.get(f"next_equal_{key}", 1) == 0]
+            if registers:
+                first = number
+                break
     if first is None:
         print("no output differs in the trace")
         return
@@ -75,6 +85,8 @@ def main():
         print(f"{len(steps)} cycles, reset low for cycles 0 to {args.reset_cycles - 1}")
     elif not single:
         print(f"{len(steps)} cycles from the simulated start state")
+    for name in registers:
+        print(f"cycle {first}: next value of {name} differs")
     for name in differing:
         gold = steps[first]["gold_" + name]
         gate = steps[first]["gate_" + name]

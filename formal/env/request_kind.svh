@@ -2,6 +2,11 @@
 // request_kind.svh : exclusive kinds without req_valid only at reset
 // ============================================================================
 
+// The engine's own proof defines KIND_RULE as an assertion
+`ifndef KIND_RULE
+`define KIND_RULE(condition) assume(condition)
+`endif
+
   // --------------------------------------------------------------------------
   // Reset history
   // --------------------------------------------------------------------------
@@ -19,20 +24,18 @@
     end
   end
 
-  // The core reset lasts at least eight cycles
-  always @* if (reset_length != 4'd0 && reset_length != 4'd8) assume(!rst_n);
+  // The core reset is low in the first eight cycles and lasts at least eight
+  // cycles each time
+  always @* if (!compare) `KIND_RULE(!rst_n);
+  always @* if (reset_length != 4'd0 && reset_length != 4'd8) `KIND_RULE(!rst_n);
 
+  // --------------------------------------------------------------------------
+  // Kinds at the port
+  // --------------------------------------------------------------------------
   // The link loads a beat during the first reset cycle, and holds power-up
   // data in cycle 0
   wire first_reset = !reset_before && (reset_before2 || cycle == 5'd1);
   wire stray_kind  = !req_valid && req_data[194:192] >= 3'd3;
 
-  always @* if (stray_kind) assume(cycle == 5'd0 || first_reset);
-  always @* if (!reset_before && cycle != 5'd0) assume(!req_valid);
-
-  // --------------------------------------------------------------------------
-  // Stage 6 holds an exclusive kind without its valid only in reset
-  // --------------------------------------------------------------------------
-  wire stray_stage6 = gold_probe_carry_kind[11:9] == 3'd3 && !gold_probe_carry_valid[3];
-
-  always @* if (settled && gold_probe_reset_n) `INVARIANT(!stray_stage6);
+  always @* if (stray_kind) `KIND_RULE(cycle == 5'd0 || first_reset);
+  always @* if (!reset_before && cycle != 5'd0) `KIND_RULE(!req_valid);

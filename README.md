@@ -240,13 +240,14 @@ so far, with the commit and the run that made it. Runs are listed in
   pointer reset in `rse_insert_site`, the partition's `pipeline_empty` and
   the inverted `clearing` in `rse_insert_engine`, each seen to fail its
   mutant's run). `make formal` checks the nine that remain against the
-  original RTL in a miter (formal/README.md) and fails, because only three
-  are proved equivalent: the engine's two (`age_interval != 0` in
-  `rse_age_timer` and a bit of the event window's free count) and the
-  partition's `state == READY` term (one run of `formal/run.sh` with the
-  files of `f541295` but a comment and the script's tool check, 974 s on
-  three lanes). Two of the
-  partition's change its behaviour. Filter entry 7's inverted enable in
+  original RTL in a miter (formal/README.md) and fails, because six are
+  proved equivalent and three change behaviour. The six are the engine's
+  two (`age_interval != 0` in `rse_age_timer` and a bit of the event
+  window's free count), the partition's `state == READY` term, the way
+  register of forwarding-buffer entry 22, entry 20's drained flag and the
+  partition's `carry_valid[6]`, the last inside the engine only (one run
+  of `formal/run.sh` on three lanes, 550 s). Two of the partition's
+  change its behaviour. Filter entry 7's inverted enable in
   `rse_miss_unit` counts a filtered miss as dropped, and the corners run's
   filter-slot phase now compares the `MISS_FILTERED` and `MISS_DROPPED`
   counters with the reference model's filter, which fails on that mutant
@@ -261,11 +262,11 @@ so far, with the commit and the run that made it. Runs are listed in
   stored state that no engine output depends on. The
   partition's `carry_valid[6]` stuck at 1 changes its port behaviour only
   when `req_data` carries INSERT_A while `req_valid` is low, which the
-  engine's links never drive outside the first cycle of a reset (proved on
-  `rse_datapath`). The partition miter finds a trace in its eleventh
-  cycle, where kind 3 on `req_data` with `req_valid` low clears a filter
-  entry, so the mutant differs at the partition's port under the port
-  rules. Whether the engine can show it is undecided.
+  engine never drives outside the first cycle of a reset (proved on
+  `rse_engine`). The partition miter finds a trace in its eleventh cycle,
+  where kind 3 on `req_data` with `req_valid` low clears a filter entry,
+  so the mutant differs at the partition's port under the port rules.
+  Inside the engine it is proved equivalent.
   `victim_expected` stuck at 0 in `rse_insert_engine` changes the insert
   engine's outputs when `mnt_ready` falls before the victim's beats arrive,
   a trace of the insert engine alone with `mnt_ready` free. The partition
@@ -276,16 +277,15 @@ so far, with the commit and the run that made it. Runs are listed in
   (`9c973bf`). One rule was false on the engine: `mnt_valid` can stay
   high in the first cycle of a reset that falls while an op is open, so
   the rule now starts one cycle later. With the rules proved, the `state
-  == READY` term in `rse_maint_ctrl` is PROVED equivalent. Two are
-  undecided (formal/README.md, sections 4 and 6). The way register of
-  forwarding-buffer entry 22 and entry 20's drained flag need entries 20
-  to 23 of the buffer to stay empty. That lemma is now proved by
-  induction (`f541295`), but the two unit miters that assume it stop at
-  their 300 s limit. The search for `carry_valid[6]`'s trace now starts
-  at frame 11, because frame 10 did not finish in an hour under the
-  current rules or the old ones, and it finds the trace there in 28 s
-  (one run of `formal/run.sh` on three lanes, 974 s). Why frame 10 takes
-  so long has not been traced.
+  == READY` term in `rse_maint_ctrl` is PROVED equivalent. The way
+  register of forwarding-buffer entry 22 and entry 20's drained flag
+  need entries 20 to 23 of the buffer to stay empty, which the room
+  lemma proves (`f541295`). The buffer miters that assume it pass once
+  the two copies share their registers, so that ABC merges their logic
+  (formal/README.md, section 7). The search for `carry_valid[6]`'s trace
+  starts at frame 11, because frame 10 did not finish in an hour under
+  the current rules or the old ones, and it finds the trace there in
+  29 s. Why frame 10 takes so long has not been traced.
 - The engine's synthesised netlist of run 42 was 32.57% SLVT (28% allowed);
   its final netlist was 24.92%, because the clock tree and hold repair add
   LVT buffers. The size set's synthesised netlists are over the limit:

@@ -26,8 +26,8 @@ repository. The miter is built as follows.
 - The reset is held low for the first 8 cycles, the minimum length of
   `rst_n` in the interface document, section 6.1, and may fall again later.
   Every output is compared in every cycle from cycle 8 on, valid or not.
-- Both copies start from one arbitrary state. The strengthened miters and
-  the invariants that they assume start from all zeros instead, as the
+- Both copies start from one arbitrary state. The shared-register miters
+  and the invariants that they assume start from all zeros instead, as the
   sign-off command's own proofs do, because an arbitrary state can hold a
   stray op in the pipeline before the reset register takes effect.
 
@@ -36,11 +36,21 @@ the files in `formal/env`, which are included in the miter as assumptions
 on its inputs. A property that a proof relies on inside the original
 design is proved on the original alone first, with the same assumptions,
 and only then assumed in the miter. A proof of the original alone may also
-take properties proved in an earlier step as assumptions (`--given`). For
-induction the miter may also assert that every register of the mutant
-equals its twin in the original (`--strengthen`). Registers that may differ
-while unused are named with the condition under which they must agree
-(`--loose`).
+take properties proved in an earlier step as assumptions (`--given`).
+
+Where the mutant should keep every register equal to its twin, the two
+copies can share their registers (`--shared`). The mutant then reads the
+original's registers in place of its own, and the next value of each of
+its registers is asserted equal to the original's in every cycle, beside
+the outputs. Both copies start from zeros, so a pass shows, one cycle at a
+time, that they hold equal registers and give equal outputs in every
+cycle. The claim is that of a depth-1 induction on a miter that asserts
+every register equal to its twin. Because the two copies read the same
+registers, ABC's structural hashing merges their logic and leaves only the
+cone of the mutated line, where two separate copies left the solvers to
+show the whole of both cones equal. A failure in a shared-register miter
+is the first cycle in which a next value or an output differs, and the
+trace summary names the register.
 
 A proof on the engine can cut whole modules out (`--cut`). Each instance
 of a cut module leaves its outputs as free inputs and its inputs as
@@ -59,17 +69,18 @@ the original partition can give them.
 
 ## 2 Engines and verdicts
 
-Proofs use `abc pdr` or, for a strengthened miter, `smtbmc yices` with
-induction depth 1 or 2. The buffer room lemmas and the distinct rows of
-the buffer are proved by induction of depth 1 on `smtbmc z3`. Yices did
-not finish the distinct rows in 600 s, on the buffer alone or together
-with the room lemmas on the partition (section 6). The partition's credit
-count uses depth 12, which also carries its base case past the reset and
-the first cycles after it. Searches for a counterexample use `abc bmc3`,
-from frame 0 unless the table names a first frame. A search may start from
-the state that a simulated sequence leaves (`--warm`), which skips the
-128-cycle table clear after reset. The start sequence is reset for 8
-cycles and then idle inputs, or the stimulus named in the table.
+Proofs use `abc pdr`, shared-register miters included. The buffer room
+lemmas and the distinct rows of the buffer are proved by induction of
+depth 1 on `smtbmc z3`. Yices did not finish the distinct rows in 600 s,
+on the buffer alone or together with the room lemmas on the partition
+(section 6). The partition's credit count is proved on `smtbmc yices`
+with depth 12, which also carries its base case past the reset and the
+first cycles after it.
+Searches for a counterexample use `abc bmc3`, from frame 0 unless the
+table names a first frame. A search may start from the state that a
+simulated sequence leaves (`--warm`), which skips the 128-cycle table
+clear after reset. The start sequence is reset for 8 cycles and then idle
+inputs, or the stimulus named in the table.
 
 The verdicts are defined as follows.
 
@@ -89,8 +100,7 @@ below.
 | `partition_link.svh`  | Credits, exclusive handshake, clear and reset at the partition port, after the interface document, section 3.4, and no normal op in the cycle after a CLEAR write | `rse_engine` with the partitions and the AXI slave cut out (`link_rules.svh`), given the two replies below |
 | `ready_reply.svh`     | `mnt_ready` rises only while an op is asked for and falls only after its last beat | `rse_partition`, under the port rules, with `maint_phase.svh` |
 | `credit_reply.svh`    | Credits held by the link, arriving, returning and spent on the op at the port never exceed five | `rse_partition` (`credit_count.svh`), under the port rules, given `maint_phase.svh` |
-| `request_kind.svh`    | No `req_valid` in the cycle after a reset cycle, and a kind of 3 or above on `req_data` without `req_valid` only in cycle 0 and in the first cycle of a reset | `rse_datapath` (`datapath_kind.svh`), given `beat_reset.svh` |
-| `beat_reset.svh`      | No exclusive beat in the cycle after a reset cycle | `rse_insert_engine` |
+| `request_kind.svh`    | Core reset low in the first 8 cycles and at least 8 cycles long, no `req_valid` in the cycle after a reset cycle, and a kind of 3 or above on `req_data` without `req_valid` only in cycle 0 and in the first cycle of a reset | `rse_engine` with the partitions and the AXI slave cut out (`engine_kind.svh`) |
 | `event_grant.svh`     | A link grants the event lane only what a head offers | `rse_partition_link` (`link_grant.svh`) |
 | `maint_ready.svh`     | INSERT_A and AGE reach P2 of `rse_maint_ctrl` only in READY | `rse_partition` (`maint_decide.svh`), under the port rules |
 | `buffer_upper.svh`    | Forwarding buffer entries 20 to 23 stay empty | `rse_partition` (`buffer_room.svh`), under the port rules, given `buffer_unique.svh`, `buffer_exclusive.svh`, `credit_count.svh`, `maint_phase.svh` and `ready_reply.svh` |
@@ -100,9 +110,9 @@ below.
 | `insert_engine.svh`   | No reset or scan after the start sequence    | Not needed for a counterexample                  |
 
 `maint_decide.svh`, `maint_phase.svh`, `credit_count.svh`,
-`buffer_exclusive.svh`, `buffer_unique.svh`, `buffer_room.svh` and the
-second part of `request_kind.svh` hold properties of the original design
-that are proved before they are assumed. `buffer_room.svh` holds the
+`buffer_exclusive.svh`, `buffer_unique.svh`, `buffer_room.svh` and
+`stage6_kind.svh` hold properties of the original design that are proved
+before they are assumed. `buffer_room.svh` holds the
 lemmas behind `buffer_upper.svh` (section 6).
 
 The engine's proof of the port rules includes `partition_link.svh` once
@@ -115,6 +125,13 @@ own pins are assumed without proof: `scan_en` low and `rst_n` low for at
 least 8 cycles (interface document, section 6.1). The AXI slave is cut out,
 so the configuration block takes any request from the clock crossing, and
 the insert queue's register files give free read data.
+
+The kind rules of `request_kind.svh` are proved in the same way, by
+`engine_kind.svh`, which includes the file once for each port with every
+rule asserted (`KIND_RULE`). The partitions' outputs are left free there,
+with no reply assumed. This proof replaces an earlier pair, on
+`rse_datapath` and on `rse_insert_engine`, between which the beat assembly
+of each pair site went unchecked.
 
 The two proofs lean on each other, which is sound here. A rule in cycle t
 reads the partition's outputs only through its own registers (`credit_in`,
@@ -140,39 +157,45 @@ sends CLEAR only after four idle cycles.
 ## 4 Results
 
 The results of `formal/run.sh` are given below. The times are those of
-one run on three lanes (`FORMAL_LANES=3`), which took 16 minutes (974 s)
-while other jobs loaded the machine. The separate runs of section 6 and
-the searches for mutant 9 listed below were made before it, up to three
-at a time. After the run only a comment of `buffer_room.svh` and the tool
-check of `run.sh` changed, and `buffer_unique` and `buffer_room` were run
-again alone with the script's own settings. They passed in 9 s and 316 s.
+one run on three lanes (`FORMAL_LANES=3`), which took 9 minutes (550 s)
+while an OpenROAD run of the partition (eight threads) loaded the machine.
+The separate runs of sections 6 and 7 were made around it, up to five at
+a time.
 
 | No. | Mutant (RTL at `7685b21`)                                                                   | Scope                         | Assumptions                      | Result         | Time   |
 |-----|---------------------------------------------------------------------------------------------|-------------------------------|----------------------------------|----------------|--------|
-| 1   | `rse_fwd_buffer.sv:211`, `u_partition3` `g_entry[22].way_q[1]` inverted                     | Partition                     | Port rules                       | UNDECIDED      | 974 s  |
-| 2   | `rse_maint_ctrl.sv:88`, `u_partition3` `state == READY` stuck at 1                          | Sequencer, partition          | Port rules, start of zeros       | PROVED         | 15 s   |
+| 1   | `rse_fwd_buffer.sv:211`, `u_partition3` `g_entry[22].way_q[1]` inverted                     | Buffer, partition             | Port rules, start of zeros       | PROVED         | 550 s  |
+| 2   | `rse_maint_ctrl.sv:88`, `u_partition3` `state == READY` stuck at 1                          | Sequencer, partition          | Port rules, start of zeros       | PROVED         | 18 s   |
 | 3   | `rse_insert_engine.sv:295`, `victim_expected` stuck at 0 in `~victim_expected`              | Insert engine                 | No reset after the start         | COUNTEREXAMPLE | 8 s    |
-| 4   | `rse_event_ingress.sv:67`, bit 2 of `window_free[0] + window_returned[0]` stuck at 0        | Event ingress and both heads  | Grant rule, proved on the link   | PROVED         | 277 s  |
+| 4   | `rse_event_ingress.sv:67`, bit 2 of `window_free[0] + window_returned[0]` stuck at 0        | Event ingress and both heads  | Grant rule, proved on the link   | PROVED         | 346 s  |
 | 5   | `rse_age_timer.sv:23`, `age_interval != 0` stuck at 1                                       | Age timer                     | None                             | PROVED         | 5 s    |
-| 6   | `rse_score_scale.sv:21`, `g_scale[3]` `sum[31]` inverted                                    | Score pipe                    | Ops after reset                  | COUNTEREXAMPLE | 6 s    |
-| 7   | `rse_fwd_buffer.sv:192`, `entry_drained[20]` set value stuck at 0                           | Partition                     | Port rules                       | UNDECIDED      | 974 s  |
-| 8   | `rse_miss_unit.sv:89`, `g_filter[7].u_gate.enable` inverted                                 | Miss unit                     | Seven queued misses first        | COUNTEREXAMPLE | 4 s    |
-| 9   | `rse_partition.sv:462`, `carry_valid[6]` stuck at 1                                         | Partition                     | Port rules                       | COUNTEREXAMPLE | 660 s  |
+| 6   | `rse_score_scale.sv:21`, `g_scale[3]` `sum[31]` inverted                                    | Score pipe                    | Ops after reset                  | COUNTEREXAMPLE | 7 s    |
+| 7   | `rse_fwd_buffer.sv:192`, `entry_drained[20]` set value stuck at 0                           | Buffer, partition             | Port rules, start of zeros       | PROVED         | 550 s  |
+| 8   | `rse_miss_unit.sv:89`, `g_filter[7].u_gate.enable` inverted                                 | Miss unit                     | Seven queued misses first        | COUNTEREXAMPLE | 5 s    |
+| 9   | `rse_partition.sv:462`, `carry_valid[6]` stuck at 1                                         | Partition port                | Port rules                       | COUNTEREXAMPLE | 165 s  |
+| 9   | The same                                                                                    | Partition inside the engine   | Kind rules, proved on the engine, start of zeros | PROVED | 165 s |
 | -   | Known bad, `rse_age_timer.sv:23` interval one cycle short (`tests/cases/formal_bad_mutant.patch`) | Age timer               | None                             | COUNTEREXAMPLE | 2 s    |
 
-Mutants 1 and 7 now pass every step but their unit miters. The room
-lemmas are proved (section 6), and both unit miters stopped at their 300 s
-limit, so both mutants stay UNDECIDED.
+Mutants 1 and 7 are PROVED. The room lemmas show that entries 20 to 23 of
+the buffer stay empty in the partition under the port rules (section 6),
+and with that assumed, the buffer's shared-register miters pass in 16 s
+and 7 s (section 7).
 
-Mutant 9 has its counterexample again (section 5.3). Its search from
-frame 0 did not finish frame 10, under the current port rules or under the
+Mutant 9 changes the partition's port behaviour under the port rules
+(section 5.3), so at the partition's scope it stays a COUNTEREXAMPLE.
+Inside the engine it is equivalent: the kind rules are proved on
+`rse_engine`, the stage-6 invariant on the partition under them, and the
+partition's shared-register miter passes under that invariant. The script
+reports both results on the mutant's line and counts the mutant as not
+proved.
+
+The search for mutant 9's trace starts at frame 11. From frame 0 it did
+not finish frame 10 in an hour under the current port rules or under the
 rules as they were before the CLEAR rule changed (`partition_link.svh` at
-the parent of `9c973bf`). A search that starts at frame 11 found a trace
-in frame 11 under either, so the change of the rules did not remove the
-trace. Whether frame 10 holds a trace is not known. The same search from
-frame 0 took 136 s in an earlier run, and why frame 10 now takes more than
-an hour has not been traced. The searches are listed below. The first two
-ran side by side.
+the parent of `9c973bf`). Whether frame 10 holds a trace is not known.
+The same search from frame 0 took 136 s in an earlier run, and why frame
+10 now takes more than an hour has not been traced. The searches are
+listed below. The first two ran side by side.
 
 | Port rules              | First frame | Limit  | Outcome                     | Time   |
 |-------------------------|-------------|--------|-----------------------------|--------|
@@ -180,18 +203,22 @@ ran side by side.
 | Before the CLEAR change | 0           | 3600 s | Stopped by hand in frame 10 | 1503 s |
 | Current                 | 11          | 3000 s | Trace in frame 11           | 23 s   |
 | Before the CLEAR change | 11          | 900 s  | Trace in frame 11           | 21 s   |
-| Current, in `run.sh`    | 11          | 900 s  | Trace in frame 11           | 28 s   |
+| Current, in `run.sh`    | 11          | 900 s  | Trace in frame 11           | 29 s   |
 
-The port rules and their known-bad checks are listed below. Each check is
-run once more on a broken copy of the module that it covers, and must then
-fail.
+The port rules and the known-bad checks of the proofs are listed below.
+Each check is run once more on a broken copy of the module that it
+covers, which stands in for the original, and must then fail.
 
-| Check            | Broken copy (`formal/mutants`)                                        | Result         | Time  |
-|------------------|-----------------------------------------------------------------------|----------------|-------|
-| Port rules       | None                                                                   | PROVED         | 89 s  |
-| `link_rules`     | `beats_without_ready.patch`, INSERT_A and AGE sub-beats issued without `mnt_ready` | COUNTEREXAMPLE | 41 s |
-| `ready_reply`    | `drain_without_ask.patch`, DRAIN entered while `mnt_valid_q` is low    | COUNTEREXAMPLE | 27 s  |
-| `credit_reply`   | `credit_one_extra.patch`, six credits owed after a clear               | COUNTEREXAMPLE | 7 s   |
+| Check                 | Broken copy (`formal/mutants`)                                        | Result         | Time  |
+|-----------------------|-----------------------------------------------------------------------|----------------|-------|
+| Port rules            | None                                                                   | PROVED         | 99 s  |
+| `link_rules`          | `beats_without_ready.patch`, INSERT_A and AGE sub-beats issued without `mnt_ready` | COUNTEREXAMPLE | 53 s |
+| `ready_reply`         | `drain_without_ask.patch`, DRAIN entered while `mnt_valid_q` is low    | COUNTEREXAMPLE | 36 s  |
+| `credit_reply`        | `credit_one_extra.patch`, six credits owed after a clear               | COUNTEREXAMPLE | 9 s   |
+| `buffer_way_unit`     | `fwd_entry19_way.patch`, way of entry 19 read with bit 1 inverted      | COUNTEREXAMPLE | 79 s  |
+| `buffer_drained_unit` | `entry19_drained.patch`, drained flag of entry 19 never set            | COUNTEREXAMPLE | 8 s   |
+| `engine_kind`         | `beat_without_valid.patch`, link loads an exclusive beat without raising `req_valid` | COUNTEREXAMPLE | 56 s |
+| `stage6_miter`        | `remove_insert_b.patch`, filter entry removed by INSERT_B, not INSERT_A | COUNTEREXAMPLE | 27 s |
 
 The broken insert engine sends an exclusive beat to partition 0 in cycle
 27, four cycles after raising `mnt_valid`, with `mnt_ready` never high
@@ -203,37 +230,47 @@ end of its reset (`credit_count.svh`). The port-level bound of
 beyond the depth of that check. PDR did not find the engine's trace in six
 minutes in an earlier run, so that check is a search of 40 cycles.
 
+The broken buffers differ from mutants 1 and 7 in cycle 20, once 20
+entries are held and entry 19 is drained or looked up. The broken link
+puts kind 3 on `req_data` with `req_valid` low outside reset, which breaks
+the kind rule in cycle 29. The broken partition and mutant 9 disagree on
+the filter in cycle 17, when a valid INSERT_A reaches stage 6 in the
+cycle after a LOOKUP of the same key missed and queued it.
+
 The steps behind each result, with their times, are listed below. PASS and
 FAIL are the engine's verdicts, and a time-out is a step stopped at its
 limit.
 
 | Mutant | Step               | Module                | Engine             | Limit  | Outcome  | Time  |
 |--------|--------------------|-----------------------|--------------------|--------|----------|-------|
-| Rules  | `link_rules`       | `rse_engine`, partitions and AXI slave cut out | `abc pdr` | 900 s | PASS | 70 s |
-| Rules  | `ready_reply`      | `rse_partition`       | `abc pdr`          | 600 s  | PASS     | 11 s  |
+| Rules  | `link_rules`       | `rse_engine`, partitions and AXI slave cut out | `abc pdr` | 900 s | PASS | 78 s |
+| Rules  | `ready_reply`      | `rse_partition`       | `abc pdr`          | 600 s  | PASS     | 13 s  |
 | Rules  | `credit_reply`     | `rse_partition`, room term open | `smtbmc yices`, k 12 | 600 s | PASS | 8 s |
-| 1, 7   | `buffer_exclusive` | `rse_partition`       | `abc pdr`          | 600 s  | PASS     | 126 s |
-| 1, 7   | `buffer_unique`    | `rse_fwd_buffer`      | `smtbmc z3`, k 1   | 300 s  | PASS     | 8 s   |
-| 1, 7   | `buffer_room`      | `rse_partition`       | `smtbmc z3`, k 1   | 900 s  | PASS     | 234 s |
-| 1      | `buffer_way_unit`  | `rse_fwd_buffer` miter | `smtbmc yices`, k 1 | 300 s | Time-out | 303 s |
-| 7      | `buffer_drained_unit` | `rse_fwd_buffer` miter | `smtbmc yices`, k 1 | 300 s | Time-out | 303 s |
-| 2      | `maint_invariant`  | `rse_partition`       | `abc pdr`          | 600 s  | PASS     | 11 s  |
-| 2      | `maint_unit`       | `rse_maint_ctrl` miter | `abc pdr`         | 300 s  | PASS     | 4 s   |
+| 1, 7   | `buffer_exclusive` | `rse_partition`       | `abc pdr`          | 600 s  | PASS     | 104 s |
+| 1, 7   | `buffer_unique`    | `rse_fwd_buffer`      | `smtbmc z3`, k 1   | 300 s  | PASS     | 11 s  |
+| 1, 7   | `buffer_room`      | `rse_partition`       | `smtbmc z3`, k 1   | 900 s  | PASS     | 325 s |
+| 1      | `buffer_way_unit`  | `rse_fwd_buffer` miter, shared registers | `abc pdr` | 600 s | PASS | 16 s |
+| 7      | `buffer_drained_unit` | `rse_fwd_buffer` miter, shared registers | `abc pdr` | 600 s | PASS | 7 s |
+| 2      | `maint_invariant`  | `rse_partition`       | `abc pdr`          | 600 s  | PASS     | 13 s  |
+| 2      | `maint_unit`       | `rse_maint_ctrl` miter | `abc pdr`         | 300 s  | PASS     | 5 s   |
 | 3      | `victim_unit`      | `rse_insert_engine` miter | `abc bmc3`, 10 | 300 s  | FAIL     | 8 s   |
-| 4      | `window_miter`     | `rse_event_window` miter | `abc pdr`       | 1200 s | PASS     | 276 s |
+| 4      | `window_miter`     | `rse_event_window` miter | `abc pdr`       | 1200 s | PASS     | 345 s |
 | 4      | `link_grant`       | `rse_partition_link`  | `abc pdr`          | 300 s  | PASS     | 1 s   |
 | 5      | `age_interval`     | `rse_age_timer` miter | `abc pdr`          | 300 s  | PASS     | 5 s   |
-| 6      | `score_pipe`       | `rse_score_pipe` miter | `abc bmc3`, 20    | 300 s  | FAIL     | 6 s   |
-| 8      | `miss_unit`        | `rse_miss_unit` miter | `abc bmc3`, 12     | 300 s  | FAIL     | 4 s   |
-| 9      | `remove_valid`     | `rse_partition` miter | `abc bmc3`, 11 to 40 | 900 s | FAIL   | 28 s  |
+| 6      | `score_pipe`       | `rse_score_pipe` miter | `abc bmc3`, 20    | 300 s  | FAIL     | 7 s   |
+| 8      | `miss_unit`        | `rse_miss_unit` miter | `abc bmc3`, 12     | 300 s  | FAIL     | 5 s   |
+| 9      | `remove_valid`     | `rse_partition` miter | `abc bmc3`, 11 to 40 | 900 s | FAIL   | 29 s  |
+| 9      | `engine_kind`      | `rse_engine`, partitions and AXI slave cut out | `abc pdr` | 900 s | PASS | 29 s |
 | 9      | `stage6_invariant` | `rse_partition`       | `abc pdr`          | 600 s  | PASS     | 3 s   |
-| 9      | `datapath_kind`    | `rse_datapath`        | `abc pdr`          | 900 s  | PASS     | 21 s  |
-| 9      | `beat_reset`       | `rse_insert_engine`   | `abc pdr`          | 600 s  | PASS     | 3 s   |
-| 9      | `stage6_miter`     | `rse_partition` miter | `smtbmc yices`, k 2 | 600 s | Time-out | 605 s |
+| 9      | `stage6_miter`     | `rse_partition` miter, shared registers | `abc pdr` | 600 s | PASS | 20 s |
 | Bad    | `known_bad`        | `rse_age_timer` miter | `abc pdr`          | 300 s  | FAIL     | 2 s   |
-| Bad    | `link_rules_bad`   | `rse_engine`, broken insert engine | `abc bmc3`, 40 | 600 s | FAIL | 41 s |
-| Bad    | `ready_reply_bad`  | `rse_partition`, broken sequencer | `abc pdr` | 600 s | FAIL  | 27 s  |
-| Bad    | `credit_reply_bad` | `rse_partition`, broken credit control | `smtbmc yices`, k 12 | 600 s | FAIL | 7 s |
+| Bad    | `link_rules_bad`   | `rse_engine`, broken insert engine | `abc bmc3`, 40 | 600 s | FAIL | 52 s |
+| Bad    | `ready_reply_bad`  | `rse_partition`, broken sequencer | `abc pdr` | 600 s | FAIL  | 36 s  |
+| Bad    | `credit_reply_bad` | `rse_partition`, broken credit control | `smtbmc yices`, k 12 | 600 s | FAIL | 9 s |
+| Bad    | `buffer_way_bad`   | `rse_fwd_buffer` miter, broken entry 19 | `abc bmc3`, 30 | 600 s | FAIL | 79 s |
+| Bad    | `buffer_drained_bad` | `rse_fwd_buffer` miter, broken entry 19 | `abc bmc3`, 30 | 600 s | FAIL | 8 s |
+| Bad    | `engine_kind_bad`  | `rse_engine`, broken link | `abc pdr`        | 900 s  | FAIL     | 56 s  |
+| Bad    | `stage6_miter_bad` | `rse_partition` miter, broken remove request | `abc bmc3`, 30 | 600 s | FAIL | 26 s |
 
 Mutants 4 and 5 are equivalent. In mutant 5 the count is held at 0 while
 the interval is 0 and otherwise stops at `age_interval - 1`, so it never
@@ -292,16 +329,24 @@ cycle 9, as a remove request and clears the filter entry of the missed
 key. The op sent in cycle 3 is answered in cycle 11 with miss status 2
 (filtered) in the original and 3 (dropped) in the mutant.
 
-The engine's links never drive that pattern. `datapath_kind.svh` proves on
-`rse_datapath` that a stray exclusive kind appears only in cycle 0 or in
-the first cycle of a reset, given `beat_reset.svh`, which is proved on
-`rse_insert_engine`. With that rule the partition never holds a stray
-INSERT_A in stage 6 outside reset (proved by PDR in 3 s, from a start of
-zeros). The strengthened miter under that property did not finish its
-induction in 600 s, so the mutant is not proved equivalent inside the
-engine. No testbench of the
-engine can reach the difference. A partition-level testbench reaches it by
-driving kind 3 on `req_data` with `req_valid` low.
+The engine never drives that pattern. `engine_kind.svh` proves on
+`rse_engine`, with the partitions and the AXI slave cut out, that a stray
+exclusive kind appears at a partition port only in cycle 0 or in the
+first cycle of a reset (`request_kind.svh`). Under that rule the
+partition never holds a stray INSERT_A in stage 6 outside reset
+(`stage6_kind.svh`, proved on the original from a start of zeros). With
+that invariant assumed, the shared-register miter of the partition passes:
+the mutant's remove request differs from the original's only when
+`carry_valid[6]` is low, which with INSERT_A in stage 6 happens only while
+the partition's reset is asserted, and the reset then clears the filter in
+both copies.
+
+Mutant 9 is therefore equivalent inside the engine, and every assumption
+of that result is proved on the engine or the partition. It stays a
+COUNTEREXAMPLE at the partition's own port, where the interface document
+leaves `req_data` free while `req_valid` is low. No testbench of the
+engine can reach the difference. A partition-level testbench reaches it
+by driving kind 3 on `req_data` with `req_valid` low.
 
 ### 5.4 Mutant 3, chain end before the victim
 
@@ -412,7 +457,77 @@ compare and the miss unit's `victim_done` (`--open`). That run is sound
 but is not the step of `run.sh`, which proves the lemmas on the whole
 partition on Z3.
 
-## 7 Open items
+## 7 Shared-register miters
+
+The unit miters of mutants 1 and 7 and the stage-6 miter of mutant 9 were
+first built with separate registers in the two copies and every register
+asserted equal to its twin. None finished: Yices and Z3 stopped at 900 s
+on the buffer (section 6), Yices at 600 s on the partition at depth 2, and
+PDR at 1200 s on the buffer in the runs below. There PDR timed out on
+single outputs again and again and retried them in later passes, without
+converging. The solvers had to show two separate copies of the
+same logic equal, bit by bit, although the mutated line changes only one
+term in each case. With shared registers (section 1), the same claims
+pass on Yices, and on PDR in 3 s to 13 s, because only the cone of the
+mutated line is left.
+
+The miters pass for the following reasons.
+
+- Mutant 1 reads `way_q` of entry 22 inverted. The way of an entry is
+  used only by the write match, the P1 lookup and the drain pick, and
+  each of them also requires `entry_valid[22]`, which stays low.
+- Mutant 7 never sets `entry_drained[20]`. The flag is set only when the
+  drain picks entry 20, which needs `entry_valid[20]`, which stays low.
+- Mutant 9 removes a filter entry for INSERT_A in stage 6 whether or not
+  `carry_valid[6]` is set. Outside reset the kind and the valid agree
+  (`stage6_kind.svh`), and in reset the filter is cleared in both copies.
+
+Without `buffer_upper.svh`, mutant 1's miter fails its induction on Yices,
+as it must. On the broken copies the depth-1 inductions fail without a
+trace from reset, so the known-bad checks are searches, which find the
+traces of section 4.
+
+The runs of this section are listed below. Each was limited to the time
+shown, and "At once" counts the solver runs of this work that ran at the
+same time, including itself. An OpenROAD run of the partition (eight
+threads, 22 GB) ran on the machine throughout.
+
+| Check                                      | Scope                                  | Engine              | Limit  | Outcome                  | Time   | At once |
+|--------------------------------------------|----------------------------------------|---------------------|--------|--------------------------|--------|---------|
+| Mutant 1 unit miter, registers asserted equal | `rse_fwd_buffer` miter              | `abc pdr`           | 1200 s | Time-out                 | 1200 s | 2 to 5  |
+| Mutant 7 unit miter, registers asserted equal | `rse_fwd_buffer` miter              | `abc pdr`           | 1200 s | Time-out                 | 1200 s | 2 to 5  |
+| Mutant 1 unit miter                        | `rse_fwd_buffer` miter, shared         | `smtbmc yices`, k 1 | 600 s  | PASS                     | 6 s    | 4       |
+| Mutant 7 unit miter                        | `rse_fwd_buffer` miter, shared         | `smtbmc yices`, k 1 | 600 s  | PASS                     | 3 s    | 4       |
+| Mutant 1 unit miter, broken entry 19       | `rse_fwd_buffer` miter, shared         | `smtbmc yices`, k 1 | 600 s  | Induction failed         | 8 s    | 5       |
+| Mutant 7 unit miter, broken entry 19       | `rse_fwd_buffer` miter, shared         | `smtbmc yices`, k 1 | 600 s  | Induction failed         | 3 s    | 5       |
+| Mutant 1 unit miter, no `buffer_upper.svh` | `rse_fwd_buffer` miter, shared         | `smtbmc yices`, k 1 | 600 s  | Induction failed         | 7 s    | 5       |
+| Mutant 1 unit miter, broken entry 19       | `rse_fwd_buffer` miter, shared         | `abc bmc3`, 30      | 600 s  | FAIL, cycle 20           | 67 s   | 5       |
+| Mutant 7 unit miter, broken entry 19       | `rse_fwd_buffer` miter, shared         | `abc bmc3`, 30      | 600 s  | FAIL, cycle 20           | 4 s    | 5       |
+| Mutant 1 unit miter, broken entry 19       | `rse_fwd_buffer` miter, shared         | `abc pdr`           | 600 s  | FAIL, cycle 20           | 79 s   | 5       |
+| Mutant 9 stage-6 miter                     | `rse_partition` miter, shared          | `smtbmc yices`, k 1 | 900 s  | Error, unreadable miter  | 0 s    | 4       |
+| Mutant 9 stage-6 miter                     | `rse_partition` miter, shared          | `abc pdr`           | 900 s  | Error, unreadable miter  | 0 s    | 4       |
+| Mutant 9 stage-6 miter                     | `rse_partition` miter, shared          | `smtbmc yices`, k 1 | 900 s  | PASS                     | 6 s    | 4       |
+| Mutant 9 stage-6 miter                     | `rse_partition` miter, shared          | `abc pdr`           | 900 s  | PASS                     | 11 s   | 4       |
+| Mutant 7 unit miter                        | `rse_fwd_buffer` miter, shared         | `abc pdr`           | 600 s  | PASS                     | 3 s    | 4       |
+| Mutant 1 unit miter                        | `rse_fwd_buffer` miter, shared         | `abc pdr`           | 600 s  | PASS                     | 13 s   | 4       |
+| Mutant 9 stage-6 miter, broken remove      | `rse_partition` miter, shared          | `abc bmc3`, 30      | 900 s  | FAIL, cycle 17           | 17 s   | 4       |
+| Mutant 9 stage-6 miter, broken remove      | `rse_partition` miter, shared          | `abc pdr`           | 900 s  | FAIL, cycle 18           | 19 s   | 4       |
+| Mutant 9 stage-6 miter, broken remove, twice for the summary | `rse_partition` miter, shared | `abc bmc3`, 30 | 900 s | FAIL, cycle 17       | 17 s   | 3       |
+| Kind rules, first form                     | `rse_engine`, partitions and AXI slave cut out | `abc pdr`   | 900 s  | PASS                     | 16 s   | 3       |
+| Kind rules, first form, broken link        | `rse_engine`, partitions and AXI slave cut out | `abc pdr`   | 900 s  | FAIL                     | 47 s   | 3       |
+| Kind rules (`engine_kind.svh`)             | `rse_engine`, partitions and AXI slave cut out | `abc pdr`   | 900 s  | PASS                     | 17 s   | 3       |
+| Kind rules (`engine_kind.svh`), broken link | `rse_engine`, partitions and AXI slave cut out | `abc pdr`  | 900 s  | FAIL, cycle 30           | 71 s   | 3       |
+| Stage-6 invariant (`stage6_kind.svh`)      | `rse_partition`                        | `abc pdr`           | 600 s  | PASS                     | 1 s    | 5       |
+| Mutant 9 stage-6 miter                     | `rse_partition` miter, shared          | `abc pdr`           | 600 s  | PASS                     | 12 s   | 5       |
+| Mutant 9 stage-6 miter, broken remove      | `rse_partition` miter, shared          | `abc bmc3`, 30      | 600 s  | FAIL, cycle 17           | 17 s   | 5       |
+
+The two runs that ended in an error read a miter in which `miter.py` had
+left the attributes of a removed register behind, which the RTLIL reader
+refuses. The script now drops them. The first form of the kind rules
+lacked the rule on the first eight reset cycles, which `request_kind.svh`
+now holds.
+
+## 8 Open items
 
 - The port rules rest on two proofs that lean on each other (section 3).
   The engine's side treats the partitions' outputs as free apart from the
@@ -423,27 +538,23 @@ partition on Z3.
   assumed, and that property is the first invariant of `maint_decide.svh`,
   proved on the partition under the port rules, which are proved on the
   engine.
-- Mutants 1 and 7 stay UNDECIDED on the unit miters of `rse_fwd_buffer`.
-  The room lemmas are proved (section 6), so entries 20 to 23 stay empty
-  under the port rules, and the miters assume that. Neither miter finished
-  its induction of depth 1, on Yices or on Z3 (sections 4 and 6). The
-  copies' registers are separate variables there, so the solver must show
-  the two buffer cones equal without structural sharing.
-- Mutant 9 differs at the partition port only under a stray kind that the
-  engine's links never drive (section 5.3). Its strengthened miter, which
-  would prove it equivalent inside the engine, does not finish (section 4).
-  The search for its trace starts at frame 11, and frames 0 to 10 are not
-  searched.
-- `buffer_unique.svh` is proved on the buffer alone with `scan_en` held
-  low, which the port rules give in the partition.
+- Mutants 1 and 7 are proved. They rest on the room lemmas, proved on the
+  partition by Z3 induction, and on `buffer_unique.svh`, proved on the
+  buffer alone with `scan_en` held low, which the port rules give in the
+  partition.
+- Mutant 9 stays a COUNTEREXAMPLE at the partition port and is proved
+  equivalent inside the engine (section 5.3). Its search starts at frame
+  11, and frames 0 to 10 are not searched.
 
-## 8 Use
+## 9 Use
 
 The command below runs every check, two at a time (`FORMAL_LANES` sets
 the number), and prints one line per mutant and per known-bad case. The
 port rules run first, and the mutants that rest on them wait for their
 outcome. The command exits non-zero unless all nine mutants are PROVED and
-the four known-bad cases give a COUNTEREXAMPLE, so it fails now.
+the eight known-bad cases give a COUNTEREXAMPLE, so it fails now. Mutant
+9's line gives its result inside the engine in its reason, but the
+mutant counts as not proved.
 
 ```
 bash formal/run.sh
