@@ -246,8 +246,8 @@ so far, with the commit and the run that made it. Runs are listed in
   window's free count), the partition's `state == READY` term, the way
   register of forwarding-buffer entry 22, entry 20's drained flag and the
   partition's `carry_valid[6]`, the last inside the engine only (one run
-  of `formal/run.sh` on three lanes, 550 s). Two of the partition's
-  change its behaviour. Filter entry 7's inverted enable in
+  of `formal/run.sh` on two lanes, 881 s). Two of the partition's change
+  its behaviour. Filter entry 7's inverted enable in
   `rse_miss_unit` counts a filtered miss as dropped, and the corners run's
   filter-slot phase now compares the `MISS_FILTERED` and `MISS_DROPPED`
   counters with the reference model's filter, which fails on that mutant
@@ -283,9 +283,10 @@ so far, with the commit and the run that made it. Runs are listed in
   lemma proves (`f541295`). The buffer miters that assume it pass once
   the two copies share their registers, so that ABC merges their logic
   (formal/README.md, section 7). The search for `carry_valid[6]`'s trace
-  starts at frame 11, because frame 10 did not finish in an hour under
-  the current rules or the old ones, and it finds the trace there in
-  29 s. Why frame 10 takes so long has not been traced.
+  now runs from frame 0 after ABC's signal correspondence and finds it in
+  frame 11 in 156 s. Plain bmc3 had spent over an hour proving frame 10
+  free of a trace, a time that ranges from 0.04 s to more than 20 minutes
+  with small changes in the port rules (formal/README.md, section 8).
 - The engine's synthesised netlist of run 42 was 32.57% SLVT (28% allowed);
   its final netlist was 24.92%, because the clock tree and hold repair add
   LVT buffers. The size set's synthesised netlists are over the limit:

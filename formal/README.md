@@ -73,14 +73,14 @@ Proofs use `abc pdr`, shared-register miters included. The buffer room
 lemmas and the distinct rows of the buffer are proved by induction of
 depth 1 on `smtbmc z3`. Yices did not finish the distinct rows in 600 s,
 on the buffer alone or together with the room lemmas on the partition
-(section 6). The partition's credit count is proved on `smtbmc yices`
-with depth 12, which also carries its base case past the reset and the
-first cycles after it.
-Searches for a counterexample use `abc bmc3`, from frame 0 unless the
-table names a first frame. A search may start from the state that a
-simulated sequence leaves (`--warm`), which skips the 128-cycle table
-clear after reset. The start sequence is reset for 8 cycles and then idle
-inputs, or the stimulus named in the table.
+(section 6). The partition's credit count is proved on `smtbmc yices` with
+depth 12, which also carries its base case past the reset and the first
+cycles after it. Searches for a counterexample use `abc bmc3`, from frame
+0 unless the table names a first frame. The search for mutant 9 runs ABC's
+signal correspondence (`scorr`) first (section 8). A search may start from
+the state that a simulated sequence leaves (`--warm`), which skips the
+128-cycle table clear after reset. The start sequence is reset for 8
+cycles and then idle inputs, or the stimulus named in the table.
 
 The verdicts are defined as follows.
 
@@ -157,29 +157,31 @@ sends CLEAR only after four idle cycles.
 ## 4 Results
 
 The results of `formal/run.sh` are given below. The times are those of
-one run on three lanes (`FORMAL_LANES=3`), which took 9 minutes (550 s)
-while an OpenROAD run of the partition (eight threads) loaded the machine.
-The separate runs of sections 6 and 7 were made around it, up to five at
-a time.
+one run on two lanes (`FORMAL_LANES=2`), which took 15 minutes (881 s)
+while an OpenROAD run of the partition (eight threads) loaded the machine,
+with two searches of section 8 beside it for its first ten minutes. An
+earlier run of the same checks on three lanes, with mutant 9's search
+starting at frame 11, took 550 s. The separate runs of sections 6 to 8
+were made around them, up to five at a time.
 
 | No. | Mutant (RTL at `7685b21`)                                                                   | Scope                         | Assumptions                      | Result         | Time   |
 |-----|---------------------------------------------------------------------------------------------|-------------------------------|----------------------------------|----------------|--------|
-| 1   | `rse_fwd_buffer.sv:211`, `u_partition3` `g_entry[22].way_q[1]` inverted                     | Buffer, partition             | Port rules, start of zeros       | PROVED         | 550 s  |
-| 2   | `rse_maint_ctrl.sv:88`, `u_partition3` `state == READY` stuck at 1                          | Sequencer, partition          | Port rules, start of zeros       | PROVED         | 18 s   |
+| 1   | `rse_fwd_buffer.sv:211`, `u_partition3` `g_entry[22].way_q[1]` inverted                     | Buffer, partition             | Port rules, start of zeros       | PROVED         | 697 s  |
+| 2   | `rse_maint_ctrl.sv:88`, `u_partition3` `state == READY` stuck at 1                          | Sequencer, partition          | Port rules, start of zeros       | PROVED         | 15 s   |
 | 3   | `rse_insert_engine.sv:295`, `victim_expected` stuck at 0 in `~victim_expected`              | Insert engine                 | No reset after the start         | COUNTEREXAMPLE | 8 s    |
-| 4   | `rse_event_ingress.sv:67`, bit 2 of `window_free[0] + window_returned[0]` stuck at 0        | Event ingress and both heads  | Grant rule, proved on the link   | PROVED         | 346 s  |
+| 4   | `rse_event_ingress.sv:67`, bit 2 of `window_free[0] + window_returned[0]` stuck at 0        | Event ingress and both heads  | Grant rule, proved on the link   | PROVED         | 351 s  |
 | 5   | `rse_age_timer.sv:23`, `age_interval != 0` stuck at 1                                       | Age timer                     | None                             | PROVED         | 5 s    |
 | 6   | `rse_score_scale.sv:21`, `g_scale[3]` `sum[31]` inverted                                    | Score pipe                    | Ops after reset                  | COUNTEREXAMPLE | 7 s    |
-| 7   | `rse_fwd_buffer.sv:192`, `entry_drained[20]` set value stuck at 0                           | Buffer, partition             | Port rules, start of zeros       | PROVED         | 550 s  |
+| 7   | `rse_fwd_buffer.sv:192`, `entry_drained[20]` set value stuck at 0                           | Buffer, partition             | Port rules, start of zeros       | PROVED         | 697 s  |
 | 8   | `rse_miss_unit.sv:89`, `g_filter[7].u_gate.enable` inverted                                 | Miss unit                     | Seven queued misses first        | COUNTEREXAMPLE | 5 s    |
-| 9   | `rse_partition.sv:462`, `carry_valid[6]` stuck at 1                                         | Partition port                | Port rules                       | COUNTEREXAMPLE | 165 s  |
-| 9   | The same                                                                                    | Partition inside the engine   | Kind rules, proved on the engine, start of zeros | PROVED | 165 s |
+| 9   | `rse_partition.sv:462`, `carry_valid[6]` stuck at 1                                         | Partition port                | Port rules                       | COUNTEREXAMPLE | 305 s  |
+| 9   | The same                                                                                    | Partition inside the engine   | Kind rules, proved on the engine, start of zeros | PROVED | 305 s  |
 | -   | Known bad, `rse_age_timer.sv:23` interval one cycle short (`tests/cases/formal_bad_mutant.patch`) | Age timer               | None                             | COUNTEREXAMPLE | 2 s    |
 
 Mutants 1 and 7 are PROVED. The room lemmas show that entries 20 to 23 of
 the buffer stay empty in the partition under the port rules (section 6),
-and with that assumed, the buffer's shared-register miters pass in 16 s
-and 7 s (section 7).
+and with that assumed, the buffer's shared-register miters pass in 19 s
+and 8 s (section 7).
 
 Mutant 9 changes the partition's port behaviour under the port rules
 (section 5.3), so at the partition's scope it stays a COUNTEREXAMPLE.
@@ -189,13 +191,14 @@ partition's shared-register miter passes under that invariant. The script
 reports both results on the mutant's line and counts the mutant as not
 proved.
 
-The search for mutant 9's trace starts at frame 11. From frame 0 it did
-not finish frame 10 in an hour under the current port rules or under the
-rules as they were before the CLEAR rule changed (`partition_link.svh` at
-the parent of `9c973bf`). Whether frame 10 holds a trace is not known.
-The same search from frame 0 took 136 s in an earlier run, and why frame
-10 now takes more than an hour has not been traced. The searches are
-listed below. The first two ran side by side.
+The search for mutant 9's trace runs from frame 0 and finds it in frame
+11. Plain bmc3 from frame 0 did not finish frame 10 in an hour under the
+current port rules, nor, in one earlier run, under the rules as they were
+before the CLEAR rule changed (`partition_link.svh` at the parent of
+`9c973bf`), so the search had started at frame 11. Frame 10 holds no
+trace, and section 8 shows why proving that took so long and how signal
+correspondence avoids it. The searches are listed below. The first two
+ran side by side.
 
 | Port rules              | First frame | Limit  | Outcome                     | Time   |
 |-------------------------|-------------|--------|-----------------------------|--------|
@@ -204,6 +207,8 @@ listed below. The first two ran side by side.
 | Current                 | 11          | 3000 s | Trace in frame 11           | 23 s   |
 | Before the CLEAR change | 11          | 900 s  | Trace in frame 11           | 21 s   |
 | Current, in `run.sh`    | 11          | 900 s  | Trace in frame 11           | 29 s   |
+| Current, `scorr` first  | 0           | 1500 s | Trace in frame 11           | 129 s  |
+| Current, `scorr` first, in `run.sh` | 0 | 900 s | Trace in frame 11           | 156 s  |
 
 The port rules and the known-bad checks of the proofs are listed below.
 Each check is run once more on a broken copy of the module that it
@@ -211,14 +216,14 @@ covers, which stands in for the original, and must then fail.
 
 | Check                 | Broken copy (`formal/mutants`)                                        | Result         | Time  |
 |-----------------------|-----------------------------------------------------------------------|----------------|-------|
-| Port rules            | None                                                                   | PROVED         | 99 s  |
-| `link_rules`          | `beats_without_ready.patch`, INSERT_A and AGE sub-beats issued without `mnt_ready` | COUNTEREXAMPLE | 53 s |
-| `ready_reply`         | `drain_without_ask.patch`, DRAIN entered while `mnt_valid_q` is low    | COUNTEREXAMPLE | 36 s  |
+| Port rules            | None                                                                   | PROVED         | 125 s |
+| `link_rules`          | `beats_without_ready.patch`, INSERT_A and AGE sub-beats issued without `mnt_ready` | COUNTEREXAMPLE | 54 s |
+| `ready_reply`         | `drain_without_ask.patch`, DRAIN entered while `mnt_valid_q` is low    | COUNTEREXAMPLE | 37 s  |
 | `credit_reply`        | `credit_one_extra.patch`, six credits owed after a clear               | COUNTEREXAMPLE | 9 s   |
-| `buffer_way_unit`     | `fwd_entry19_way.patch`, way of entry 19 read with bit 1 inverted      | COUNTEREXAMPLE | 79 s  |
-| `buffer_drained_unit` | `entry19_drained.patch`, drained flag of entry 19 never set            | COUNTEREXAMPLE | 8 s   |
-| `engine_kind`         | `beat_without_valid.patch`, link loads an exclusive beat without raising `req_valid` | COUNTEREXAMPLE | 56 s |
-| `stage6_miter`        | `remove_insert_b.patch`, filter entry removed by INSERT_B, not INSERT_A | COUNTEREXAMPLE | 27 s |
+| `buffer_way_unit`     | `fwd_entry19_way.patch`, way of entry 19 read with bit 1 inverted      | COUNTEREXAMPLE | 86 s  |
+| `buffer_drained_unit` | `entry19_drained.patch`, drained flag of entry 19 never set            | COUNTEREXAMPLE | 9 s   |
+| `engine_kind`         | `beat_without_valid.patch`, link loads an exclusive beat without raising `req_valid` | COUNTEREXAMPLE | 69 s |
+| `stage6_miter`        | `remove_insert_b.patch`, filter entry removed by INSERT_B, not INSERT_A | COUNTEREXAMPLE | 25 s |
 
 The broken insert engine sends an exclusive beat to partition 0 in cycle
 27, four cycles after raising `mnt_valid`, with `mnt_ready` never high
@@ -243,34 +248,34 @@ limit.
 
 | Mutant | Step               | Module                | Engine             | Limit  | Outcome  | Time  |
 |--------|--------------------|-----------------------|--------------------|--------|----------|-------|
-| Rules  | `link_rules`       | `rse_engine`, partitions and AXI slave cut out | `abc pdr` | 900 s | PASS | 78 s |
-| Rules  | `ready_reply`      | `rse_partition`       | `abc pdr`          | 600 s  | PASS     | 13 s  |
-| Rules  | `credit_reply`     | `rse_partition`, room term open | `smtbmc yices`, k 12 | 600 s | PASS | 8 s |
-| 1, 7   | `buffer_exclusive` | `rse_partition`       | `abc pdr`          | 600 s  | PASS     | 104 s |
-| 1, 7   | `buffer_unique`    | `rse_fwd_buffer`      | `smtbmc z3`, k 1   | 300 s  | PASS     | 11 s  |
-| 1, 7   | `buffer_room`      | `rse_partition`       | `smtbmc z3`, k 1   | 900 s  | PASS     | 325 s |
-| 1      | `buffer_way_unit`  | `rse_fwd_buffer` miter, shared registers | `abc pdr` | 600 s | PASS | 16 s |
-| 7      | `buffer_drained_unit` | `rse_fwd_buffer` miter, shared registers | `abc pdr` | 600 s | PASS | 7 s |
-| 2      | `maint_invariant`  | `rse_partition`       | `abc pdr`          | 600 s  | PASS     | 13 s  |
-| 2      | `maint_unit`       | `rse_maint_ctrl` miter | `abc pdr`         | 300 s  | PASS     | 5 s   |
+| Rules  | `link_rules`       | `rse_engine`, partitions and AXI slave cut out | `abc pdr` | 900 s | PASS | 102 s |
+| Rules  | `ready_reply`      | `rse_partition`       | `abc pdr`          | 600 s  | PASS     | 14 s  |
+| Rules  | `credit_reply`     | `rse_partition`, room term open | `smtbmc yices`, k 12 | 600 s | PASS | 9 s |
+| 1, 7   | `buffer_exclusive` | `rse_partition`       | `abc pdr`          | 600 s  | PASS     | 232 s |
+| 1, 7   | `buffer_unique`    | `rse_fwd_buffer`      | `smtbmc z3`, k 1   | 300 s  | PASS     | 10 s  |
+| 1, 7   | `buffer_room`      | `rse_partition`       | `smtbmc z3`, k 1   | 900 s  | PASS     | 333 s |
+| 1      | `buffer_way_unit`  | `rse_fwd_buffer` miter, shared registers | `abc pdr` | 600 s | PASS | 19 s |
+| 7      | `buffer_drained_unit` | `rse_fwd_buffer` miter, shared registers | `abc pdr` | 600 s | PASS | 8 s |
+| 2      | `maint_invariant`  | `rse_partition`       | `abc pdr`          | 600 s  | PASS     | 11 s  |
+| 2      | `maint_unit`       | `rse_maint_ctrl` miter | `abc pdr`         | 300 s  | PASS     | 4 s   |
 | 3      | `victim_unit`      | `rse_insert_engine` miter | `abc bmc3`, 10 | 300 s  | FAIL     | 8 s   |
-| 4      | `window_miter`     | `rse_event_window` miter | `abc pdr`       | 1200 s | PASS     | 345 s |
+| 4      | `window_miter`     | `rse_event_window` miter | `abc pdr`       | 1200 s | PASS     | 350 s |
 | 4      | `link_grant`       | `rse_partition_link`  | `abc pdr`          | 300 s  | PASS     | 1 s   |
 | 5      | `age_interval`     | `rse_age_timer` miter | `abc pdr`          | 300 s  | PASS     | 5 s   |
 | 6      | `score_pipe`       | `rse_score_pipe` miter | `abc bmc3`, 20    | 300 s  | FAIL     | 7 s   |
 | 8      | `miss_unit`        | `rse_miss_unit` miter | `abc bmc3`, 12     | 300 s  | FAIL     | 5 s   |
-| 9      | `remove_valid`     | `rse_partition` miter | `abc bmc3`, 11 to 40 | 900 s | FAIL   | 29 s  |
-| 9      | `engine_kind`      | `rse_engine`, partitions and AXI slave cut out | `abc pdr` | 900 s | PASS | 29 s |
-| 9      | `stage6_invariant` | `rse_partition`       | `abc pdr`          | 600 s  | PASS     | 3 s   |
-| 9      | `stage6_miter`     | `rse_partition` miter, shared registers | `abc pdr` | 600 s | PASS | 20 s |
+| 9      | `remove_valid`     | `rse_partition` miter | `abc scorr; bmc3`, 40 | 900 s | FAIL | 156 s |
+| 9      | `engine_kind`      | `rse_engine`, partitions and AXI slave cut out | `abc pdr` | 900 s | PASS | 30 s |
+| 9      | `stage6_invariant` | `rse_partition`       | `abc pdr`          | 600 s  | PASS     | 4 s   |
+| 9      | `stage6_miter`     | `rse_partition` miter, shared registers | `abc pdr` | 600 s | PASS | 21 s |
 | Bad    | `known_bad`        | `rse_age_timer` miter | `abc pdr`          | 300 s  | FAIL     | 2 s   |
-| Bad    | `link_rules_bad`   | `rse_engine`, broken insert engine | `abc bmc3`, 40 | 600 s | FAIL | 52 s |
-| Bad    | `ready_reply_bad`  | `rse_partition`, broken sequencer | `abc pdr` | 600 s | FAIL  | 36 s  |
+| Bad    | `link_rules_bad`   | `rse_engine`, broken insert engine | `abc bmc3`, 40 | 600 s | FAIL | 53 s |
+| Bad    | `ready_reply_bad`  | `rse_partition`, broken sequencer | `abc pdr` | 600 s | FAIL  | 37 s  |
 | Bad    | `credit_reply_bad` | `rse_partition`, broken credit control | `smtbmc yices`, k 12 | 600 s | FAIL | 9 s |
-| Bad    | `buffer_way_bad`   | `rse_fwd_buffer` miter, broken entry 19 | `abc bmc3`, 30 | 600 s | FAIL | 79 s |
-| Bad    | `buffer_drained_bad` | `rse_fwd_buffer` miter, broken entry 19 | `abc bmc3`, 30 | 600 s | FAIL | 8 s |
-| Bad    | `engine_kind_bad`  | `rse_engine`, broken link | `abc pdr`        | 900 s  | FAIL     | 56 s  |
-| Bad    | `stage6_miter_bad` | `rse_partition` miter, broken remove request | `abc bmc3`, 30 | 600 s | FAIL | 26 s |
+| Bad    | `buffer_way_bad`   | `rse_fwd_buffer` miter, broken entry 19 | `abc bmc3`, 30 | 600 s | FAIL | 86 s |
+| Bad    | `buffer_drained_bad` | `rse_fwd_buffer` miter, broken entry 19 | `abc bmc3`, 30 | 600 s | FAIL | 9 s |
+| Bad    | `engine_kind_bad`  | `rse_engine`, broken link | `abc pdr`        | 900 s  | FAIL     | 69 s  |
+| Bad    | `stage6_miter_bad` | `rse_partition` miter, broken remove request | `abc bmc3`, 30 | 600 s | FAIL | 25 s |
 
 Mutants 4 and 5 are equivalent. In mutant 5 the count is held at 0 while
 the interval is 0 and otherwise stops at `age_interval - 1`, so it never
@@ -320,10 +325,10 @@ The trace described here comes from the run of section 4, under the
 current port rules. The port rules as they were before the CLEAR rules
 changed give a trace in the same frame (section 4).
 
-From the state after the clear, a PASS that misses is sent in cycle 1, and
-`ins_ready` stays low. In cycle 2 `req_valid` is low while `req_data`
-carries kind 3 (INSERT_A). PASS ops follow in cycles 3 to 5 and a LOOKUP
-in cycle 6. The interface document leaves `req_data` free while
+From the state after the clear, a LOOKUP that misses is sent in cycle 1,
+and `ins_ready` stays low. In cycle 2 `req_valid` is low while `req_data`
+carries kind 3 (INSERT_A). LOOKUPs follow in cycles 3 and 5. The
+interface document leaves `req_data` free while
 `req_valid` is low, but the mutant takes the stray kind in stage 6, in
 cycle 9, as a remove request and clears the filter entry of the missed
 key. The op sent in cycle 3 is answered in cycle 11 with miss status 2
@@ -527,7 +532,60 @@ refuses. The script now drops them. The first form of the kind rules
 lacked the rule on the first eight reset cycles, which `request_kind.svh`
 now holds.
 
-## 8 Open items
+## 8 Frame 10 of mutant 9's search
+
+Frame 10 holds no trace. In the start state `send_q` is low, so the first
+normal op can reach the port in cycle 1. It reaches stage 6 in cycle 8
+and queues its key in the filter. A stray kind sent in cycle 2 reaches
+stage 6 in cycle 9 and removes that entry in the mutant only. The op sent
+in cycle 3 is the first to read the changed filter, in cycle 10, and its
+miss status leaves on `rsp_data` in cycle 11. Every search below that
+finished found its trace in frame 11, after proving frame 10 free of one.
+
+The time goes into that proof. bmc3 settles frames 0 to 9 in under a
+second, and a trace in frame 11 is found in under half a second. Frame 10
+is the last frame without a trace, and under the rules of `83d03f1` it
+took one SAT call of 189 s and 1.3 million conflicts, 99.8% of the run.
+The two copies' filters are separate logic in the unrolled miter, so the
+solver has to show by search that they agree wherever the port could see
+them, and in frame 10 a difference misses the port by one cycle. The
+search from frame 11 checks no frame without a trace, so it took 28 s,
+most of it spent building and loading the miter.
+
+How long frame 10 takes depends on small changes in the port rules, and
+not in a way that follows from what they allow. With the same RTL and
+scripts it took 0.04 s with `clear_start` left free, 174 s with the rules
+of `83d03f1`, and more than 20 minutes with the current rules, with the
+current rules and the stricter `mnt_valid` rule of `83d03f1`, or with the
+rules of `83d03f1` and the current `mnt_valid` rule. The earlier frame-0
+search of 136 s ran on the rules of `83d03f1`. The run of section 4 that
+was stopped in frame 10 after 1503 s, also on those rules, does not agree
+with the 174 s here, and how it was set up is not recorded.
+
+ABC's signal correspondence (`scorr`) removes that dependence. It proves
+by induction, once, which registers and nodes of the two copies agree in
+every reachable state and merges them, so that only the cone of the
+mutated line stays doubled. After it, bmc3 proved frames 0 to 10 free of
+a trace in 0.14 s and found the trace in frame 11, 129 s in all, most of
+it spent in `scorr`. `run.sh` now searches from frame 0 this way (156 s
+in section 4). SBY replays the trace on the original miter before it
+reports a failure, so the merge cannot make up a difference.
+
+The runs are listed below. Each searched 40 frames of the same miter from
+the same start state, with the port rules named, and an OpenROAD run of
+the partition (eight threads) ran on the machine throughout.
+
+| Scripts and RTL | Port rules                                  | Engine            | Limit  | Outcome              | Frame 10 | Time   | At once |
+|-----------------|---------------------------------------------|-------------------|--------|----------------------|----------|--------|---------|
+| `83d03f1`       | `83d03f1`                                   | `abc bmc3`        | 1500 s | Trace in frame 11    | 189 s    | 212 s  | 4       |
+| Current         | `83d03f1`                                   | `abc bmc3`        | 1500 s | Trace in frame 11    | 174 s    | 196 s  | 2 to 3  |
+| `83d03f1`       | Current                                     | `abc bmc3`        | 1500 s | Time-out in frame 10 | -        | 1500 s | 2 to 3  |
+| Current         | Current                                     | `abc scorr; bmc3` | 1500 s | Trace in frame 11    | 0.04 s   | 129 s  | 3       |
+| Current         | `83d03f1`, `clear_start` left free          | `abc bmc3`        | 1500 s | Trace in frame 11    | 0.04 s   | 23 s   | 3       |
+| Current         | Current, with the `mnt_valid` rule of `83d03f1` | `abc bmc3`    | 1500 s | Time-out in frame 10 | -        | 1500 s | 2 to 4  |
+| Current         | `83d03f1`, with the current `mnt_valid` rule | `abc bmc3`       | 1200 s | Time-out in frame 10 | -        | 1200 s | 3 to 4  |
+
+## 9 Open items
 
 - The port rules rest on two proofs that lean on each other (section 3).
   The engine's side treats the partitions' outputs as free apart from the
@@ -543,10 +601,10 @@ now holds.
   buffer alone with `scan_en` held low, which the port rules give in the
   partition.
 - Mutant 9 stays a COUNTEREXAMPLE at the partition port and is proved
-  equivalent inside the engine (section 5.3). Its search starts at frame
-  11, and frames 0 to 10 are not searched.
+  equivalent inside the engine (section 5.3). Its search covers frames 0
+  to 40 after signal correspondence (section 8).
 
-## 9 Use
+## 10 Use
 
 The command below runs every check, two at a time (`FORMAL_LANES` sets
 the number), and prints one line per mutant and per known-bad case. The
