@@ -525,12 +525,17 @@ threads, 22 GB) ran on the machine throughout.
 | Stage-6 invariant (`stage6_kind.svh`)      | `rse_partition`                        | `abc pdr`           | 600 s  | PASS                     | 1 s    | 5       |
 | Mutant 9 stage-6 miter                     | `rse_partition` miter, shared          | `abc pdr`           | 600 s  | PASS                     | 12 s   | 5       |
 | Mutant 9 stage-6 miter, broken remove      | `rse_partition` miter, shared          | `abc bmc3`, 30      | 600 s  | FAIL, cycle 17           | 17 s   | 5       |
+| Mutant 6                                   | `rse_score_pipe` miter, shared         | `abc bmc3`, 20      | 600 s  | FAIL, cycle 0            | 3 s    | 1       |
 
 The two runs that ended in an error read a miter in which `miter.py` had
 left the attributes of a removed register behind, which the RTLIL reader
 refuses. The script now drops them. The first form of the kind rules
 lacked the rule on the first eight reset cycles, which `request_kind.svh`
-now holds.
+now holds. Mutant 6 was run as a cross-check on a mutant with a known
+counterexample. Its shared miter fails in cycle 0, because the mutated
+score register of P5 differs as soon as any word passes, valid or not, so
+a shared-register miter suits only a mutant whose registers must all
+stay equal.
 
 ## 8 Frame 10 of mutant 9's search
 
