@@ -191,7 +191,7 @@ BUFFER_UNIT="--top rse_fwd_buffer --param DEPTH=24 --reset-cycles 0 --probe entr
 buffer_entries() {
   local begin exclusive unique room drained way
   begin=$(date +%s)
-  exclusive=$(TRACE_RESET=8 TRACE_SHOW="" step buffer_exclusive prove 600 0 --top rse_partition $PARTITION_PORT \
+  exclusive=$(TRACE_RESET=8 TRACE_SHOW="" step buffer_exclusive prove 1200 0 --top rse_partition $PARTITION_PORT \
     $BUFFER_PROBES --zero-start --env "$ENV/buffer_exclusive.svh")
   unique=$(TRACE_RESET=0 TRACE_SHOW="" step buffer_unique induct_z3 300 1 --top rse_fwd_buffer --param DEPTH=24 \
     --reset-cycles 0 $UNIQUE_PROBES --zero-start --env "$ENV/buffer_unique.svh")

@@ -161,8 +161,11 @@ one run on two lanes (`FORMAL_LANES=2`), which took 15 minutes (881 s)
 while an OpenROAD run of the partition (eight threads) loaded the machine,
 with two searches of section 8 beside it for its first ten minutes. An
 earlier run of the same checks on three lanes, with mutant 9's search
-starting at frame 11, took 550 s. The separate runs of sections 6 to 8
-were made around them, up to five at a time.
+starting at frame 11, took 550 s. A later run of the committed files from
+a clean export, on three lanes, gave the same results in 892 s. There
+`buffer_exclusive` took 507 s of its 600 s limit, against 104 s and 232 s
+in the other two runs, so its limit is now 1200 s. The separate runs of
+sections 6 to 8 were made around these runs, up to five at a time.
 
 | No. | Mutant (RTL at `7685b21`)                                                                   | Scope                         | Assumptions                      | Result         | Time   |
 |-----|---------------------------------------------------------------------------------------------|-------------------------------|----------------------------------|----------------|--------|
@@ -251,7 +254,7 @@ limit.
 | Rules  | `link_rules`       | `rse_engine`, partitions and AXI slave cut out | `abc pdr` | 900 s | PASS | 102 s |
 | Rules  | `ready_reply`      | `rse_partition`       | `abc pdr`          | 600 s  | PASS     | 14 s  |
 | Rules  | `credit_reply`     | `rse_partition`, room term open | `smtbmc yices`, k 12 | 600 s | PASS | 9 s |
-| 1, 7   | `buffer_exclusive` | `rse_partition`       | `abc pdr`          | 600 s  | PASS     | 232 s |
+| 1, 7   | `buffer_exclusive` | `rse_partition`       | `abc pdr`          | 1200 s | PASS     | 232 s |
 | 1, 7   | `buffer_unique`    | `rse_fwd_buffer`      | `smtbmc z3`, k 1   | 300 s  | PASS     | 10 s  |
 | 1, 7   | `buffer_room`      | `rse_partition`       | `smtbmc z3`, k 1   | 900 s  | PASS     | 333 s |
 | 1      | `buffer_way_unit`  | `rse_fwd_buffer` miter, shared registers | `abc pdr` | 600 s | PASS | 19 s |
