@@ -88,6 +88,7 @@ step() {
 record() {
   local key=$1 label=$2 verdict=$3 reason=$4
   printf "%-46s %-15s %s\n" "$label" "$verdict" "$reason" > "$WORK/verdict.$key"
+  echo "$verdict" > "$WORK/status.$key"
 }
 
 elapsed() {
@@ -417,12 +418,12 @@ cat "$WORK"/verdict.bad "$WORK"/verdict.bad_*
 echo "Wall time $(elapsed "$START"), work folder $WORK"
 
 failed=0
-proved=$(cat "$WORK"/verdict.[0-9]* | grep -c " PROVED " || true)
+proved=$(cat "$WORK"/status.[0-9]* | grep -c "^PROVED$" || true)
 if [[ $proved -ne 9 ]]; then
   failed=1
 fi
 for bad in bad bad_link bad_ready bad_credit bad_way bad_drained bad_kind bad_stage6; do
-  if ! grep -q " COUNTEREXAMPLE " "$WORK/verdict.$bad"; then
+  if [[ $(cat "$WORK/status.$bad" 2> /dev/null) != COUNTEREXAMPLE ]]; then
     failed=1
   fi
 done
