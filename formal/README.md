@@ -164,7 +164,10 @@ earlier run of the same checks on three lanes, with mutant 9's search
 starting at frame 11, took 550 s. A later run of the committed files from
 a clean export, on three lanes, gave the same results in 892 s. There
 `buffer_exclusive` took 507 s of its 600 s limit, against 104 s and 232 s
-in the other two runs, so its limit is now 1200 s. The separate runs of
+in the other two runs, so its limit is now 1200 s. With that limit and
+the exit status taken from a status file per verdict, a last run from a
+clean export on three lanes gave the same results in 566 s
+(`buffer_exclusive` 235 s) and exited with status 1. The separate runs of
 sections 6 to 8 were made around these runs, up to five at a time.
 
 | No. | Mutant (RTL at `7685b21`)                                                                   | Scope                         | Assumptions                      | Result         | Time   |
