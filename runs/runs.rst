@@ -113,12 +113,16 @@ detailed route. Run 7 stopped after three detailed-routing passes.
 70   0c802d6    partition  detailed route  -44.4      -3,726     +0.61      0          0         15,168      partition_route.rst
 70   0c802d6    partition  routed ECO      -110.4     -8,080     +9.3       0          0         n/a         partition_route.rst
 70   0c802d6    partition  routed ECO 2    -4.9       -5.8       -4.3       0          0         n/a         partition_route.rst
+70   bd835dc    partition  routed ECO 3    +5.4       0          -4.3       0          0         n/a         partition_route.rst
+70   bd835dc    partition  routed ECO 4    +5.1       0          -13.2      0          0         n/a         partition_route.rst
+70   bd835dc    partition  routed ECO 5    +3.8       0          +2.9       0          0         n/a         partition_route.rst
 71   0c802d6    engine     placed          +0.25      0          +0.25      n/a        n/a       118,677     engine_route.rst
 71   0c802d6    engine     global route    n/a        n/a        n/a        395,663    n/a       118,677     engine_route.rst
 72   n/a        engine     placed          -37.5      -162.5     +0.09      n/a        n/a       118,767     engine_route.rst
 72   n/a        engine     global route    n/a        n/a        n/a        366,666    n/a       118,767     engine_route.rst
 73   n/a        engine     placed          -120.2     -4,044     -6.18      n/a        n/a       118,934     engine_route.rst
 73   n/a        engine     global route    n/a        n/a        n/a        589,341    n/a       118,934     engine_route.rst
+74   n/a        partition  flat trial      n/a        n/a        -4.27      n/a        n/a       n/a         engine_route.rst
 ===  =========  =========  ==============  =========  =========  =========  =========  ========  ==========  ===========================
 
 Run 4 stopped in global placement (GPL-0301, 116% utilisation of the channel
@@ -233,3 +237,12 @@ same netlist placed with the placer's routability mode, a trial that was
 not committed, and routed in the same way. Run 73 is the same netlist with
 lanes 2 and 3's hashers fenced in the south channel, also a trial that was
 not committed.
+Run 70 was stopped by the end of a session in its third ECO round and was
+resumed with ``make THREADS=8 signoff`` on the same folder after the
+checkout moved to ``bd835dc``, whose partition stage inputs equal those of
+``0c802d6``, so the finished stages were taken from their digests. Its
+third to fifth ECO rounds give run 58's figures again.
+Run 74 timed run 70's second-ECO partition at FF in OpenSTA, alone and in a
+wrapper top with a buffered clock, with scripts that were not committed;
+its hold is the partition's own worst at FF, and the wrapper's figures are
+in its record.
