@@ -190,7 +190,18 @@ def cut(path, out, modules=None):
     return len(gates), gated, [(name.lstrip("\\"), kind) for name, kind, _ in macros if kind not in modules]
 
 
-def pair_start(path, out):
+def renamed(args):
+    """Original names of the probed wires, by probe."""
+    return {f"probe_{p.split('=')[0]}": p.split("=")[1] for p in args.probe}
+
+
+def twin(q, probes):
+    """The mutant's name of an original register, which a probe renames."""
+    name, space, part = q[len("\\gold."):].partition(" ")
+    return "\\gate." + probes.get(name, name) + space + part
+
+
+def pair_start(path, out, probes):
     """Both copies start from one arbitrary state."""
     text = open(path).read().split("\n")
     flops = []
@@ -208,7 +219,7 @@ def pair_start(path, out):
         index += 1
     gold = {q: width for q, width in flops if q.startswith("\\gold.")}
     gate = {q: width for q, width in flops if q.startswith("\\gate.")}
-    pairs = [(q, "\\gate." + q[6:], w) for q, w in gold.items() if "\\gate." + q[6:] in gate]
+    pairs = [(q, twin(q, probes), w) for q, w in gold.items() if twin(q, probes) in gate]
     width = sum(w for _, _, w in pairs)
     added = ["  wire $start", "  wire $start_equal",
              "  cell $initstate $start_cell", "    connect \\Y $start", "  end",
@@ -232,7 +243,7 @@ def pair_start(path, out):
     return len(pairs), width, len(gold) + len(gate) - 2 * len(pairs)
 
 
-def share(path, out):
+def share(path, out, probes):
     """The mutant reads the original's registers, and next values are compared."""
     items = split(open(path).read())
     flops = {}
@@ -244,9 +255,13 @@ def share(path, out):
             flops[q] = item
     gold = [q for q in flops if q.startswith("\\gold.")]
     gate = [q for q in flops if q.startswith("\\gate.")]
-    pairs = [(q, "\\gate." + q[6:]) for q in gold if "\\gate." + q[6:] in flops]
-    if len(pairs) != len(gold) or len(pairs) != len(gate):
-        sys.exit(f"registers without a twin: {sorted(set(gold + gate) - {q for pair in pairs for q in pair})}")
+    pairs = [(q, twin(q, probes)) for q in gold if twin(q, probes) in flops]
+    # A register that the mutant no longer reads is removed from its copy
+    # and stays in the original alone. The mutant's state is still the
+    # paired registers, so the claim is unchanged.
+    if len(pairs) != len(gate):
+        sys.exit(f"registers without a twin: {sorted(set(gate) - {m for _, m in pairs})}")
+    single = sorted(set(gold) - {g for g, _ in pairs})
 
     widths = {g: int(re.search(r"parameter \\WIDTH (\d+)", "\n".join(flops[g])).group(1)) for g, _ in pairs}
     added = []
@@ -290,7 +305,7 @@ def share(path, out):
     lines[first + 1:first + 1] = wires
     with open(out, "w") as handle:
         handle.write("\n".join(lines))
-    return len(pairs), sum(widths.values())
+    return len(pairs), sum(widths.values()), single
 
 
 # ----------------------------------------------------------------------------
@@ -313,6 +328,7 @@ def ports(il, module):
 
 
 def wrapper(il, args, macros, work):
+    probes = renamed(args)
     lines = []
     heads = [f"input {c}" for c in args.clock] + [f"input {name}" for name in args.free]
     gold = []
@@ -326,7 +342,10 @@ def wrapper(il, args, macros, work):
         elif direction == "input":
             heads.append(f"input {vector}{name}")
             gold.append(f".{name}({name})")
-            gate.append(f".{name}({name})")
+            gate.append(f".{probes.get(name, name)}({name})")
+        elif name.startswith("probe_"):
+            lines.append(f"  wire {vector}gold_{name};")
+            gold.append(f".{name}(gold_{name})")
         else:
             lines.append(f"  wire {vector}gold_{name};")
             lines.append(f"  wire {vector}gate_{name};")
@@ -468,8 +487,10 @@ def main():
         files = " ".join(stubs(sources(args.level, root), args.cut, os.path.join(work, name))
                          + [os.path.abspath(f) for f in args.extra])
         params = " ".join(f"-G {p}" for p in args.param)
+        # Probes are read only by properties of the original, and a register
+        # that the mutant no longer reads is gone from its copy
         probes = "".join(f"rename {p.split('=')[1]} probe_{p.split('=')[0]}\n"
-                         f"expose w:probe_{p.split('=')[0]}\n" for p in args.probe)
+                         f"expose w:probe_{p.split('=')[0]}\n" for p in args.probe if name == "gold")
         # An opened wire loses its driver and becomes a free input
         probes += "".join(f"rename {o.split('=')[1]} open_{o.split('=')[0]}\n"
                           f"expose -input w:open_{o.split('=')[0]}\n" for o in args.open)
@@ -496,6 +517,7 @@ write_rtlil -selected {work}/{name}_flat.il
         print(f"{name}: clock gates {gates}, gated registers {gated}, macros {len(found)}")
 
     wrap = wrapper(os.path.join(work, "gold.il"), args, macros, work)
+    probes = renamed(args)
     script = f"""read_rtlil {work}/gold.il
 {f"read_rtlil {work}/gate.il" if args.patch else ""}
 read_verilog -sv -formal {wrap}
@@ -519,14 +541,16 @@ opt_clean
 write_rtlil {work}/unmapped.il
 """
         yosys(script, os.path.join(work, "unmap.log"), work)
-        pairs, width = share(os.path.join(work, "unmapped.il"), os.path.join(work, "miter.il"))
+        pairs, width, single = share(os.path.join(work, "unmapped.il"), os.path.join(work, "miter.il"), probes)
         print(f"registers start at zero, the mutant reads the original's {pairs} registers ({width} bits)")
+        for name in single:
+            print(f"register of the original alone: {name[6:]}")
     elif args.zero_start or not args.patch:
         print("registers start at zero" if args.zero_start else "one copy, no pairing")
         if not args.zero_start:
             shutil.copy(os.path.join(work, "joined.il"), os.path.join(work, "miter.il"))
     else:
-        pairs, width, single = pair_start(os.path.join(work, "joined.il"), os.path.join(work, "miter.il"))
+        pairs, width, single = pair_start(os.path.join(work, "joined.il"), os.path.join(work, "miter.il"), probes)
         print(f"registers paired {pairs} ({width} bits), unpaired {single}")
     if args.warm:
         warm(args, work)
