@@ -264,18 +264,59 @@ maint_decide() {
 # ----------------------------------------------------------------------------
 # 3: insert_engine chain end without victim_expected
 # ----------------------------------------------------------------------------
+# The partition holds mnt_ready until the victim has passed (victim_reply.svh).
+# On the engine, with that assumed and the port rules given, the victim path
+# lemmas hold, and under them the chain never ends early in either copy.
+VICTIM_REPLY="--top rse_partition $PARTITION_PORT --zero-start --probe maint_state=u_maint_ctrl.state
+  --env $ENV/victim_reply.svh --given $ENV/maint_phase.svh --given $ENV/ready_reply.svh"
+VICTIM_PATH="--top rse_engine --level engine --cut rse_partition --cut rse_axi_slave --reset rst_n --zero-start
+  --probe sent0=u_datapath.g_link[0].u_link.sent --probe sent1=u_datapath.g_link[1].u_link.sent
+  --probe sent2=u_datapath.g_link[2].u_link.sent --probe sent3=u_datapath.g_link[3].u_link.sent
+  --probe ie_state=u_insert_engine.state --probe op_part=u_insert_engine.op_part
+  --probe mnt_ready_q=u_insert_engine.mnt_ready_q --probe victim_expected=u_insert_engine.victim_expected
+  --probe victim_done=u_insert_engine.victim_done
+  --probe site0_open=g_site[0].u_insert_site.open --probe site0_part=g_site[0].u_insert_site.open_part
+  --probe site0_victim=g_site[0].u_insert_site.open_victim --probe site0_count=g_site[0].u_insert_site.beat_count
+  --probe site1_open=g_site[1].u_insert_site.open --probe site1_part=g_site[1].u_insert_site.open_part
+  --probe site1_victim=g_site[1].u_insert_site.open_victim --probe site1_count=g_site[1].u_insert_site.beat_count
+  --probe site_valid=site_valid --probe site_victim=site_victim
+  --probe queue_count=u_insert_engine.u_queue.beat_count --probe queue_index=u_insert_engine.u_queue.beat_index
+  --probe queue_valid=u_insert_engine.u_queue.beat_valid --probe queue_victim=u_insert_engine.u_queue.beat_victim
+  --env $ENV/engine_victim.svh --env $ENV/victim_path.svh"
+
 victim_expected() {
-  local begin result
+  local begin unit reply path miter
   begin=$(date +%s)
-  result=$(TRACE_RESET=0 TRACE_SHOW="mnt_ready,rsp_valid_q,site_valid,clearing" step victim_unit search 300 10 \
+  unit=$(TRACE_RESET=0 TRACE_SHOW="mnt_ready,rsp_valid_q,site_valid,clearing" step victim_unit search 300 10 \
     --top rse_insert_engine --level engine --reset core_rst_n --reset pin_rst_n --zero-start --warm 24 \
     --stimulus "$ROOT/formal/stimulus/victim_response.json" \
     --patch "$MUTANTS/victim_expected.patch" --env "$ENV/insert_engine.svh")
-  if [[ $result == FAIL ]]; then
-    record 3 "3 insert_engine victim_expected stuck 0" COUNTEREXAMPLE \
-      "insert engine, mnt_ready low before the victim, see victim_unit.trace, $(elapsed "$begin")"
+
+  reply=$(TRACE_RESET=8 TRACE_SHOW="" step victim_reply prove 600 0 $VICTIM_REPLY)
+  path=$(TRACE_RESET=8 TRACE_SHOW="" step victim_path prove 900 0 $VICTIM_PATH)
+  miter=$(TRACE_RESET=8 TRACE_SHOW="" step victim_miter prove 900 0 $VICTIM_PATH --shared \
+    --patch "$MUTANTS/victim_expected.patch")
+
+  # PDR had not found the engine's two traces after three minutes, so
+  # searches stand in there
+  must_fail bad_reply "bad miss_unit victim_done on the first beat" victim_reply_bad prove 600 0 $VICTIM_REPLY \
+    --broken "$MUTANTS/victim_first_beat.patch"
+  must_fail bad_path "bad insert_engine victim_done a cycle late" victim_path_bad search 900 50 $VICTIM_PATH \
+    --broken "$MUTANTS/victim_done_late.patch"
+  must_fail bad_chain "bad insert_engine chain ends with mnt_ready high" victim_miter_bad search 900 50 $VICTIM_PATH \
+    --shared --broken "$MUTANTS/chain_end_early.patch" --patch "$MUTANTS/victim_expected.patch"
+
+  local unit_result="insert engine alone $unit"
+  if [[ $unit == FAIL ]]; then
+    unit_result="insert engine alone COUNTEREXAMPLE with mnt_ready low before the victim, see victim_unit.trace"
+  fi
+  local engine="victim replies $reply, victim path $path, miter $miter"
+  if [[ $reply == PASS && $path == PASS && $miter == PASS ]] && rules_proved; then
+    record 3 "3 insert_engine victim_expected stuck 0" PROVED \
+      "inside the engine: $engine, port rules proved; $unit_result, $(elapsed "$begin")"
   else
-    record 3 "3 insert_engine victim_expected stuck 0" UNDECIDED "search $result, $(elapsed "$begin")"
+    record 3 "3 insert_engine victim_expected stuck 0" UNDECIDED \
+      "inside the engine: $engine, port rules: $(rules); $unit_result, $(elapsed "$begin")"
   fi
 }
 
@@ -403,8 +444,8 @@ known_bad() {
 # ============================================================================
 # Run, longest blocks first
 # ============================================================================
-for block in port_rules buffer_entries remove_request window_bit known_bad age_interval score_bit filter_enable \
-             maint_decide victim_expected; do
+for block in port_rules buffer_entries remove_request victim_expected window_bit known_bad age_interval score_bit \
+             filter_enable maint_decide; do
   while [[ $(jobs -rp | wc -l) -ge $LANES ]]; do
     wait -n || true
   done
@@ -422,7 +463,7 @@ proved=$(cat "$WORK"/status.[0-9]* | grep -c "^PROVED$" || true)
 if [[ $proved -ne 9 ]]; then
   failed=1
 fi
-for bad in bad bad_link bad_ready bad_credit bad_way bad_drained bad_kind bad_stage6; do
+for bad in bad bad_link bad_ready bad_credit bad_way bad_drained bad_kind bad_stage6 bad_reply bad_path bad_chain; do
   if [[ $(cat "$WORK/status.$bad" 2> /dev/null) != COUNTEREXAMPLE ]]; then
     failed=1
   fi
