@@ -343,14 +343,12 @@ def wrapper(il, args, macros, work):
             heads.append(f"input {vector}{name}")
             gold.append(f".{name}({name})")
             gate.append(f".{probes.get(name, name)}({name})")
-        elif name.startswith("probe_"):
-            lines.append(f"  wire {vector}gold_{name};")
-            gold.append(f".{name}(gold_{name})")
         else:
             lines.append(f"  wire {vector}gold_{name};")
             lines.append(f"  wire {vector}gate_{name};")
             gold.append(f".{name}(gold_{name})")
-            gate.append(f".{name}(gate_{name})")
+            if not name.startswith("probe_"):
+                gate.append(f".{name}(gate_{name})")
             outputs.append(name)
     lines.insert(0, "module miter (\n  " + ",\n  ".join(heads) + "\n);")
     lines.append(f"  gold gold ({', '.join(gold)});")
