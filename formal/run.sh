@@ -297,10 +297,11 @@ victim_expected() {
   miter=$(TRACE_RESET=8 TRACE_SHOW="" step victim_miter prove 900 0 $VICTIM_PATH --shared \
     --patch "$MUTANTS/victim_expected.patch")
 
-  # PDR had not found the engine's two traces after three minutes, so
-  # searches stand in there
-  must_fail bad_reply "bad miss_unit victim_done on the first beat" victim_reply_bad prove 600 0 $VICTIM_REPLY \
-    --broken "$MUTANTS/victim_first_beat.patch"
+  # The broken copies are searched, the partition's from the end of its table
+  # clear, because PDR took from 210 s to over 600 s on the partition and had
+  # not found the engine's traces in three minutes.
+  TRACE_RESET=0 must_fail bad_reply "bad miss_unit victim_done on the first beat" victim_reply_bad search 600 40 \
+    $VICTIM_REPLY --warm 150 --broken "$MUTANTS/victim_first_beat.patch"
   must_fail bad_path "bad insert_engine victim_done a cycle late" victim_path_bad search 900 50 $VICTIM_PATH \
     --broken "$MUTANTS/victim_done_late.patch"
   must_fail bad_chain "bad insert_engine chain ends with mnt_ready high" victim_miter_bad search 900 50 $VICTIM_PATH \
