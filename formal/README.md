@@ -52,6 +52,13 @@ show the whole of both cones equal. A failure in a shared-register miter
 is the first cycle in which a next value or an output differs, and the
 trace summary names the register.
 
+A register that the mutant no longer reads is dropped from its copy by
+elaboration (mutant 3 leaves `victim_done` unread). It then stays in the
+original alone, which does not change the claim, because the mutant's
+state is still the paired registers. Probes (`--probe`) are taken from the
+original only, and a register that a probe renames is paired with its
+twin under the original name.
+
 A proof on the engine can cut whole modules out (`--cut`). Each instance
 of a cut module leaves its outputs as free inputs and its inputs as
 outputs, named after the instance (`u_partition0_mnt_ready`). A wire
@@ -100,6 +107,7 @@ below.
 | `partition_link.svh`  | Credits, exclusive handshake, clear and reset at the partition port, after the interface document, section 3.4, and no normal op in the cycle after a CLEAR write | `rse_engine` with the partitions and the AXI slave cut out (`link_rules.svh`), given the two replies below |
 | `ready_reply.svh`     | `mnt_ready` rises only while an op is asked for and falls only after its last beat | `rse_partition`, under the port rules, with `maint_phase.svh` |
 | `credit_reply.svh`    | Credits held by the link, arriving, returning and spent on the op at the port never exceed five | `rse_partition` (`credit_count.svh`), under the port rules, given `maint_phase.svh` |
+| `victim_reply.svh`    | An insert link transfer holds until its third beat, a victim is owed from an answer with status 2 and sent only while owed, and `mnt_ready` falls only once the victim has gone and not in the cycle after its third beat (section 5.4) | `rse_partition`, under the port rules, given `maint_phase.svh` and `ready_reply.svh` |
 | `request_kind.svh`    | Core reset low in the first 8 cycles and at least 8 cycles long, no `req_valid` in the cycle after a reset cycle, and a kind of 3 or above on `req_data` without `req_valid` only in cycle 0 and in the first cycle of a reset | `rse_engine` with the partitions and the AXI slave cut out (`engine_kind.svh`) |
 | `event_grant.svh`     | A link grants the event lane only what a head offers | `rse_partition_link` (`link_grant.svh`) |
 | `maint_ready.svh`     | INSERT_A and AGE reach P2 of `rse_maint_ctrl` only in READY | `rse_partition` (`maint_decide.svh`), under the port rules |
@@ -110,9 +118,9 @@ below.
 | `insert_engine.svh`   | No reset or scan after the start sequence    | Not needed for a counterexample                  |
 
 `maint_decide.svh`, `maint_phase.svh`, `credit_count.svh`,
-`buffer_exclusive.svh`, `buffer_unique.svh`, `buffer_room.svh` and
-`stage6_kind.svh` hold properties of the original design that are proved
-before they are assumed. `buffer_room.svh` holds the
+`buffer_exclusive.svh`, `buffer_unique.svh`, `buffer_room.svh`,
+`stage6_kind.svh` and `victim_path.svh` hold properties of the original
+design that are proved before they are assumed. `buffer_room.svh` holds the
 lemmas behind `buffer_upper.svh` (section 6).
 
 The engine's proof of the port rules includes `partition_link.svh` once
@@ -140,6 +148,14 @@ partition can always meet the replies in a cycle by holding `mnt_ready`
 and returning no credit. A first failure of either side in the joined
 design would therefore contradict one of the two proofs. Both proofs start
 from all zeros, as the partition's own invariants do.
+
+The victim replies are proved on the partition under the port rules, and
+on the engine `engine_victim.svh` assumes them on each port, together with
+the port rules and `ready_reply.svh`. The port rules are proved without the
+victim replies, so no new loop is formed. Each victim rule reads the
+partition's outputs in cycle t against registers of the rules alone, and a
+partition meets them by holding `mnt_ready`, its insert transfer and its
+answer.
 
 The credit count of the rules is cleared one cycle after a CLEAR write,
 which is when the partition obeys it, so that every rule names port
@@ -170,11 +186,24 @@ clean export on three lanes gave the same results in 566 s
 (`buffer_exclusive` 235 s) and exited with status 1. The separate runs of
 sections 6 to 8 were made around these runs, up to five at a time.
 
+Mutant 3's checks (section 9) were added later, and the committed files
+were run three more times from a clean export on three lanes, on a
+machine loaded by OpenROAD, DRC and simulation jobs of the flow (load
+average 7 to 10). Each run proved mutant 3 and gave every other
+verdict as before, apart from two time-outs. `buffer_exclusive` ran out
+its 1200 s in the first two runs, which left mutants 1 and 7 UNDECIDED
+there, and took 17 s in the third and 157 s alone. PDR on the broken miss
+unit ran out its 600 s in the second run, and that check is now a search.
+The third run took 559 s, gave every known-bad case a COUNTEREXAMPLE and
+exited with status 1, for mutants 6, 8 and 9. The rows of mutant 3 and of
+its broken copies give the times of that run.
+
 | No. | Mutant (RTL at `7685b21`)                                                                   | Scope                         | Assumptions                      | Result         | Time   |
 |-----|---------------------------------------------------------------------------------------------|-------------------------------|----------------------------------|----------------|--------|
 | 1   | `rse_fwd_buffer.sv:211`, `u_partition3` `g_entry[22].way_q[1]` inverted                     | Buffer, partition             | Port rules, start of zeros       | PROVED         | 697 s  |
 | 2   | `rse_maint_ctrl.sv:88`, `u_partition3` `state == READY` stuck at 1                          | Sequencer, partition          | Port rules, start of zeros       | PROVED         | 15 s   |
 | 3   | `rse_insert_engine.sv:295`, `victim_expected` stuck at 0 in `~victim_expected`              | Insert engine                 | No reset after the start         | COUNTEREXAMPLE | 8 s    |
+| 3   | The same                                                                                    | Insert engine inside the engine | Victim rules, proved on the partition, and port rules, start of zeros | PROVED | 257 s  |
 | 4   | `rse_event_ingress.sv:67`, bit 2 of `window_free[0] + window_returned[0]` stuck at 0        | Event ingress and both heads  | Grant rule, proved on the link   | PROVED         | 351 s  |
 | 5   | `rse_age_timer.sv:23`, `age_interval != 0` stuck at 1                                       | Age timer                     | None                             | PROVED         | 5 s    |
 | 6   | `rse_score_scale.sv:21`, `g_scale[3]` `sum[31]` inverted                                    | Score pipe                    | Ops after reset                  | COUNTEREXAMPLE | 7 s    |
@@ -188,6 +217,12 @@ Mutants 1 and 7 are PROVED. The room lemmas show that entries 20 to 23 of
 the buffer stay empty in the partition under the port rules (section 6),
 and with that assumed, the buffer's shared-register miters pass in 19 s
 and 8 s (section 7).
+
+Mutant 3 is PROVED. It changes the insert engine alone when `mnt_ready`
+falls before the victim has passed, which the partition never does, and
+inside the engine the chain end of both copies agrees (section 5.4). The
+script gives the result of the insert engine alone in the reason of the
+mutant's line.
 
 Mutant 9 changes the partition's port behaviour under the port rules
 (section 5.3), so at the partition's scope it stays a COUNTEREXAMPLE.
@@ -230,6 +265,9 @@ covers, which stands in for the original, and must then fail.
 | `buffer_drained_unit` | `entry19_drained.patch`, drained flag of entry 19 never set            | COUNTEREXAMPLE | 9 s   |
 | `engine_kind`         | `beat_without_valid.patch`, link loads an exclusive beat without raising `req_valid` | COUNTEREXAMPLE | 69 s |
 | `stage6_miter`        | `remove_insert_b.patch`, filter entry removed by INSERT_B, not INSERT_A | COUNTEREXAMPLE | 25 s |
+| `victim_reply`        | `victim_first_beat.patch`, `victim_done` raised on the first victim beat | COUNTEREXAMPLE | 16 s  |
+| `victim_path`         | `victim_done_late.patch`, `victim_done` set one cycle later than in the original | COUNTEREXAMPLE | 62 s  |
+| `victim_miter`        | `chain_end_early.patch`, chain ended without waiting for `mnt_ready` to fall | COUNTEREXAMPLE | 74 s  |
 
 The broken insert engine sends an exclusive beat to partition 0 in cycle
 27, four cycles after raising `mnt_valid`, with `mnt_ready` never high
@@ -240,6 +278,9 @@ end of its reset (`credit_count.svh`). The port-level bound of
 `credit_reply.svh` would fail only after the partition's 128-cycle clear,
 beyond the depth of that check. PDR did not find the engine's trace in six
 minutes in an earlier run, so that check is a search of 40 cycles.
+
+The three broken copies behind mutant 3's checks are described in
+section 9.
 
 The broken buffers differ from mutants 1 and 7 in cycle 20, once 20
 entries are held and entry 19 is drained or looked up. The broken link
@@ -265,6 +306,9 @@ limit.
 | 2      | `maint_invariant`  | `rse_partition`       | `abc pdr`          | 600 s  | PASS     | 11 s  |
 | 2      | `maint_unit`       | `rse_maint_ctrl` miter | `abc pdr`         | 300 s  | PASS     | 4 s   |
 | 3      | `victim_unit`      | `rse_insert_engine` miter | `abc bmc3`, 10 | 300 s  | FAIL     | 8 s   |
+| 3      | `victim_reply`     | `rse_partition`       | `abc pdr`          | 600 s  | PASS     | 15 s  |
+| 3      | `victim_path`      | `rse_engine`, partitions and AXI slave cut out | `abc pdr` | 900 s | PASS | 31 s |
+| 3      | `victim_miter`     | `rse_engine` miter, shared registers, partitions and AXI slave cut out | `abc pdr` | 900 s | PASS | 51 s |
 | 4      | `window_miter`     | `rse_event_window` miter | `abc pdr`       | 1200 s | PASS     | 350 s |
 | 4      | `link_grant`       | `rse_partition_link`  | `abc pdr`          | 300 s  | PASS     | 1 s   |
 | 5      | `age_interval`     | `rse_age_timer` miter | `abc pdr`          | 300 s  | PASS     | 5 s   |
@@ -282,6 +326,9 @@ limit.
 | Bad    | `buffer_drained_bad` | `rse_fwd_buffer` miter, broken entry 19 | `abc bmc3`, 30 | 600 s | FAIL | 9 s |
 | Bad    | `engine_kind_bad`  | `rse_engine`, broken link | `abc pdr`        | 900 s  | FAIL     | 69 s  |
 | Bad    | `stage6_miter_bad` | `rse_partition` miter, broken remove request | `abc bmc3`, 30 | 600 s | FAIL | 25 s |
+| Bad    | `victim_reply_bad` | `rse_partition`, broken miss unit, from the state after the clear | `abc bmc3`, 40 | 600 s | FAIL | 15 s |
+| Bad    | `victim_path_bad`  | `rse_engine`, broken insert engine | `abc bmc3`, 50 | 900 s | FAIL | 61 s |
+| Bad    | `victim_miter_bad` | `rse_engine` miter, broken chain end | `abc bmc3`, 50 | 900 s | FAIL | 74 s |
 
 Mutants 4 and 5 are equivalent. In mutant 5 the count is held at 0 while
 the interval is 0 and otherwise stops at `age_interval - 1`, so it never
@@ -371,12 +418,47 @@ waiting in END for the third victim beat. The mutant ends the chain in
 cycle 1, hashes the old entry again and raises `mnt_valid` for partition 0
 in cycle 3.
 
-After an insert with a victim, the partition drops `mnt_ready` only on
-leaving FINISH, which follows KEY, which follows the victim's third beat
-taken on `ins_` (interface document, section 3.4, steps 4 and 5). Whether that leaves enough cycles for the
-beat to pass the site and queue registers into `victim_done` before
-`mnt_ready_q` falls has not been checked, so it is not known whether any
-port of the engine can show this difference.
+The engine never drives that trace, and the mutant is equivalent inside
+it. After an insert with a victim, the partition answers with status 2 in
+the cycle after its table write, sends the victim's three beats on `ins_`,
+and drops `mnt_ready` only on leaving FINISH, which follows KEY, which
+follows the third beat (interface document, section 3.4, steps 4 and 5).
+If that beat is taken in cycle T, `mnt_ready` is low from cycle T+3 at the
+earliest. In the engine the pair site registers the beat in cycle T+1, the
+insert queue's beat register holds it in cycle T+2, and `victim_done` is
+set from cycle T+3. `mnt_ready_q` follows `mnt_ready` one cycle later, so
+the original's `victim_done` is set whenever the chain end sees
+`mnt_ready_q` low, and the mutated term never changes `chain_end`.
+
+The partition's side is the rule set of `victim_reply.svh`, listed below.
+A victim is owed from an answer of kind 3 to 5 with status 2 until the
+third beat of a victim transfer is taken, the beats being counted in
+threes from reset as the pair site counts them.
+
+| Rule | Partition port                                                                                   |
+|------|--------------------------------------------------------------------------------------------------|
+| 1    | `ins_valid` and `ins_victim` hold from the cycle `ins_valid` rises until the third beat is taken |
+| 2    | An answer with status 2 comes only in phase CLOSING of the port rules, with `mnt_ready` high     |
+| 3    | A victim transfer is offered only while a victim is owed                                         |
+| 4    | `mnt_ready` falls only while no victim is owed, and not in the cycle after a victim's third beat |
+
+Rule 4 asks for the fall no earlier than cycle T+2, one cycle less than
+the partition gives, and that is what the engine needs. Rules 2 and 3 keep
+victims to the partition under the op. Without them a partition that no
+op had asked could send a victim on the other site in the same cycle, and
+the queue, which ORs the beat index of both sites, would lose the third
+beat. The searches that led to rules 2 and 3 are described in section 9.
+
+The engine's side is `victim_path.svh`, proved on `rse_engine` with the
+partitions and the AXI slave cut out, the port rules given and both
+replies assumed (`engine_victim.svh`). Its lemmas tie each port's beat
+count and victim flag to its site's open transfer, the queue's beat count
+to the site's, the owed victim to phase CLOSING with `mnt_ready` high, and
+any port out of phase OPEN to the partition under the op. The last lemma
+states that in END with a victim expected and not yet counted,
+`mnt_ready_q` of that partition is high. With the lemmas assumed, the
+shared-register miter of the engine passes. Every step and every broken
+copy is listed in section 9.
 
 ### 5.5 Port rule, `mnt_valid` in the first cycle of a reset
 
@@ -596,7 +678,79 @@ the partition (eight threads) ran on the machine throughout.
 | Current         | Current, with the `mnt_valid` rule of `83d03f1` | `abc bmc3`    | 1500 s | Time-out in frame 10 | -        | 1500 s | 2 to 4  |
 | Current         | `83d03f1`, with the current `mnt_valid` rule | `abc bmc3`       | 1200 s | Time-out in frame 10 | -        | 1200 s | 3 to 4  |
 
-## 9 Open items
+## 9 Mutant 3 inside the engine
+
+The victim rules took three forms. The first held rules 1 and 4 of
+section 5.4, and rule 2 asked only for `mnt_ready` high. Its rules were
+left out in the first cycle of a reset and the one after it, as in
+`ready_reply.svh`, and the engine's proof assumed them alone, without the
+port rules. Both engine proofs were stopped without converging, and a
+search for the chain-end property alone found a trace that ends in the
+first cycle of a core reset. In it partition 0 raised `mnt_ready` with no
+op asked and sent victims that no answer had announced.
+
+The second form added rule 3 and holds whenever the core reset is high,
+and the engine's proof took the port rules and `ready_reply.svh` as well.
+Its search found a trace in which three partitions raised `mnt_ready` and
+answered in the first cycle after the core reset, which `ready_reply.svh`
+leaves out. Rule 2 therefore asks for phase CLOSING too, which the port
+rules reset. On the partition rule 3 needs `maint_phase.svh` and
+`ready_reply.svh` as given properties. Without them PDR ran out its 900 s,
+and with them it passed in 15 s.
+
+With the final rules neither a search of 46 frames nor PDR on the chain-end
+property alone finished, and the lemmas of `victim_path.svh` were written
+from the argument of section 5.4. PDR proves all of them in 25 s, while a
+Yices induction of depth 2 fails on them. The shared-register miter of the
+engine passes in 48 s with the lemmas assumed.
+
+The runs are listed below. "At once" counts the solver runs of this work
+that ran at the same time, including itself. An OpenROAD run (six to
+seven threads, 21 to 23 GB) ran on the machine throughout, and three ABC
+processes of another job ran beside the first runs.
+
+| Check                                        | Scope                                        | Engine              | Limit  | Outcome                      | Time   | At once |
+|----------------------------------------------|----------------------------------------------|---------------------|--------|------------------------------|--------|---------|
+| Victim rules, first form                     | `rse_partition`                              | `abc pdr`           | 900 s  | PASS                         | 35 s   | 1       |
+| Victim rules, first form, victim done on the first beat | `rse_partition`                   | `abc pdr`           | 600 s  | FAIL, cycle 152              | 125 s  | 2       |
+| Mutant 3 miter, first form                   | `rse_engine` miter, shared, partitions cut out | `abc pdr`         | 1500 s | Stopped                      | 547 s  | 2       |
+| Chain end, first form                        | `rse_engine`, partitions cut out             | `abc pdr`           | 1500 s | Stopped                      | 424 s  | 2       |
+| Chain end, first form                        | `rse_engine`, partitions cut out             | `abc bmc3`, 60      | 900 s  | FAIL, cycle 30               | 29 s   | 2       |
+| Victim rules, second form                    | `rse_partition`                              | `abc pdr`           | 900 s  | Time-out                     | 903 s  | 1 to 2  |
+| Victim rules, second form without rule 3     | `rse_partition`                              | `abc pdr`           | 600 s  | PASS                         | 21 s   | 3       |
+| Victim rules, second form, guarded as `ready_reply.svh` | `rse_partition`                   | `abc pdr`           | 600 s  | Stopped                      | 115 s  | 3       |
+| Victim rules, second form, given `maint_phase.svh` and `ready_reply.svh` | `rse_partition`  | `abc pdr`           | 600 s  | PASS                         | 15 s   | 3       |
+| Mutant 3 miter, second form                  | `rse_engine` miter, shared, partitions cut out | `abc pdr`         | 1500 s | Stopped                      | 151 s  | 3       |
+| Chain end, second form                       | `rse_engine`, partitions cut out             | `abc pdr`           | 1500 s | Stopped                      | 145 s  | 3       |
+| Chain end, second form                       | `rse_engine`, partitions cut out             | `abc bmc3`, 60      | 900 s  | FAIL, cycle 30               | 42 s   | 3       |
+| Victim rules (`victim_reply.svh`)            | `rse_partition`                              | `abc pdr`           | 600 s  | PASS                         | 16 s   | 2       |
+| Chain end                                    | `rse_engine`, partitions cut out             | `abc bmc3`, 60      | 900 s  | Stopped in frame 46          | 382 s  | 2 to 3  |
+| Chain end                                    | `rse_engine`, partitions cut out             | `abc pdr`           | 1500 s | Stopped                      | 486 s  | 2 to 3  |
+| Victim path lemmas (`victim_path.svh`)       | `rse_engine`, partitions cut out             | `abc bmc3`, 12      | 120 s  | PASS                         | 23 s   | 3       |
+| Victim path lemmas                           | `rse_engine`, partitions cut out             | `smtbmc yices`, k 2 | 900 s  | Induction failed             | 20 s   | 3       |
+| Victim path lemmas                           | `rse_engine`, partitions cut out             | `abc pdr`           | 1200 s | PASS                         | 25 s   | 3       |
+| Mutant 3 miter                               | `rse_engine` miter, shared, partitions cut out | `abc pdr`         | 900 s  | PASS                         | 48 s   | 1       |
+| Victim rules, victim done on the first beat  | `rse_partition`                              | `abc pdr`           | 600 s  | FAIL, cycle 160              | 235 s  | 3       |
+| Victim rules, victim done on the first beat, in a run of `run.sh` | `rse_partition`         | `abc pdr`           | 600 s  | Time-out                     | 603 s  | 1 to 3  |
+| Victim rules, victim done on the first beat, from the state after the clear | `rse_partition` | `abc bmc3`, 40  | 600 s  | FAIL, cycle 14               | 16 s   | 2       |
+| Victim path lemmas, victim done a cycle late | `rse_engine`, partitions cut out             | `abc pdr`           | 900 s  | Stopped                      | 192 s  | 3       |
+| Mutant 3 miter, chain end with `mnt_ready` high | `rse_engine` miter, shared, partitions cut out | `abc pdr`      | 900 s  | Stopped                      | 158 s  | 3       |
+| Victim path lemmas, victim done a cycle late | `rse_engine`, partitions cut out             | `abc bmc3`, 50      | 900 s  | FAIL, cycle 36               | 56 s   | 3       |
+| Mutant 3 miter, chain end with `mnt_ready` high | `rse_engine` miter, shared, partitions cut out | `abc bmc3`, 50 | 900 s  | FAIL, cycle 29               | 64 s   | 3       |
+
+The stopped runs were ended by hand, either because the clause counts kept
+growing or because a search had shown the rules to be too weak. The broken
+miss unit raises `victim_done` on the first victim beat, so its sequencer
+leaves VICTIM early. In the PDR trace the first beat is taken in cycle 156
+and `mnt_ready` falls in cycle 160 with two beats still owed. PDR took
+235 s and 210 s on it in two runs and ran out its 600 s in a third, so
+`run.sh` searches from the state after the table clear instead. There the three
+beats are taken in cycles 11 to 13 and `mnt_ready` falls in cycle 14. With the victim path one cycle longer, partition 3 drops `mnt_ready`
+in cycle 35, two cycles after its third victim beat, and the chain-end
+lemma fails in cycle 36, so the margin of rule 4 is exactly the one that
+the engine needs.
+
+## 10 Open items
 
 - The port rules rest on two proofs that lean on each other (section 3).
   The engine's side treats the partitions' outputs as free apart from the
@@ -614,16 +768,32 @@ the partition (eight threads) ran on the machine throughout.
 - Mutant 9 stays a COUNTEREXAMPLE at the partition port and is proved
   equivalent inside the engine (section 5.3). Its search covers frames 0
   to 40 after signal correspondence (section 8).
+- Mutant 3 is proved. It changes the insert engine alone when `mnt_ready`
+  falls before the victim's beats have passed, which the partition never
+  does (`victim_reply.svh`, proved on the partition under the port rules).
+  Inside the engine the victim path lemmas and the shared-register miter
+  pass under that rule (section 5.4). No port of the engine or of a
+  partition can show the mutant, so no testbench stimulus is given for it.
+  The engine needs rule 4 with no cycle to spare, and the partition keeps
+  it with one cycle to spare.
+- PDR's time on `buffer_exclusive` varied from 17 s to more than 1200 s
+  between two runs of the same miter on a loaded machine (section 4), so a
+  run of `run.sh` can leave mutants 1 and 7 UNDECIDED by a time-out.
+- `ready_reply.svh` leaves out the first cycle after a core reset, so the
+  engine's proofs let a partition raise `mnt_ready` there unasked. The
+  victim rules hold in that cycle too, so it cannot answer or send a
+  victim there.
 
-## 10 Use
+## 11 Use
 
 The command below runs every check, two at a time (`FORMAL_LANES` sets
 the number), and prints one line per mutant and per known-bad case. The
 port rules run first, and the mutants that rest on them wait for their
 outcome. The command exits non-zero unless all nine mutants are PROVED and
-the eight known-bad cases give a COUNTEREXAMPLE, so it fails now. Mutant
+the eleven known-bad cases give a COUNTEREXAMPLE, so it fails now. Mutant
 9's line gives its result inside the engine in its reason, but the
-mutant counts as not proved.
+mutant counts as not proved. Mutant 3's line gives the result of the
+insert engine alone in its reason.
 
 ```
 bash formal/run.sh
