@@ -252,60 +252,49 @@ so far, with the commit and the run that made it. Runs are listed in
   worse in flat timing than alone. The margin was not raised, because the
   same score-bank paths hold the partition's worst setup at SS (+3.8 ps),
   so flat timing may still fail inside the copies by a few picoseconds.
-- Two engine mutants survive, and four in the partition. A second draw of
-  the engine's mutants (`--seed 2`) left seven. Four checks in the corners
+- Two engine mutants survive the default draw (run 66), and three of the
+  partition's (run 70: bit 5 of s3, entry 20's drained flag and
+  `carry_valid[6]`). A second draw of the engine's mutants (`--seed 2`)
+  left seven. Four checks in the corners
   run now catch four of them (`signoff run --only mutants --seed 2` at
   `2af07ad`: 28 of 30, 19 of 20) (a bank-address bit of `rse_way_store`, a
   pointer reset in `rse_insert_site`, the partition's `pipeline_empty` and
   the inverted `clearing` in `rse_insert_engine`, each seen to fail its
   mutant's run). `make formal` checks the nine that remain against the
-  original RTL in a miter (formal/README.md) and fails, because six are
-  proved equivalent and three change behaviour. The six are the engine's
-  two (`age_interval != 0` in `rse_age_timer` and a bit of the event
-  window's free count), the partition's `state == READY` term, the way
-  register of forwarding-buffer entry 22, entry 20's drained flag and the
-  partition's `carry_valid[6]`, the last inside the engine only (one run
-  of `formal/run.sh` on two lanes, 881 s). Two of the partition's change
-  its behaviour. Filter entry 7's inverted enable in
-  `rse_miss_unit` counts a filtered miss as dropped, and the corners run's
-  filter-slot phase now compares the `MISS_FILTERED` and `MISS_DROPPED`
-  counters with the reference model's filter, which fails on that mutant
-  (`BENCH ERROR cycle 8094: filter slot 7: MISS_DROPPED rose by 1, expected
-  0`, a Verilator build of the corners run with only `u_partition0`
-  mutated; `signoff run --only mutants` has not been run since). The inverted bit 5 of the decayed hit score s3 reaches no port
-  of the engine: s3 feeds no risk, class, response or counter, and a
-  victim's score word only goes back into its own partition. It shows only
-  in the victim beats at the partition's own port, which the engine-level
-  testbench may not probe (the sign-off command's bench rules), so it
-  survives until the partition has a testbench of its own, and s3 is
-  stored state that no engine output depends on. The
-  partition's `carry_valid[6]` stuck at 1 changes its port behaviour only
-  when `req_data` carries INSERT_A while `req_valid` is low, which the
-  engine never drives outside the first cycle of a reset (proved on
-  `rse_engine`). The partition miter finds a trace in its eleventh cycle,
-  where kind 3 on `req_data` with `req_valid` low clears a filter entry,
-  so the mutant differs at the partition's port under the port rules.
-  Inside the engine it is proved equivalent.
-  `victim_expected` stuck at 0 in `rse_insert_engine` changes the insert
-  engine's outputs when `mnt_ready` falls before the victim's beats arrive,
-  a trace of the insert engine alone with `mnt_ready` free. The partition
-  drops `mnt_ready` only after the victim's third beat, and whether any
-  engine port can show the difference has not been checked. The
-  partition's port rules are now proved on the engine, with the
-  partitions' replies proved on the partition under the rules
-  (`9c973bf`). One rule was false on the engine: `mnt_valid` can stay
-  high in the first cycle of a reset that falls while an op is open, so
-  the rule now starts one cycle later. With the rules proved, the `state
-  == READY` term in `rse_maint_ctrl` is PROVED equivalent. The way
-  register of forwarding-buffer entry 22 and entry 20's drained flag
-  need entries 20 to 23 of the buffer to stay empty, which the room
-  lemma proves (`f541295`). The buffer miters that assume it pass once
-  the two copies share their registers, so that ABC merges their logic
-  (formal/README.md, section 7). The search for `carry_valid[6]`'s trace
-  now runs from frame 0 after ABC's signal correspondence and finds it in
-  frame 11 in 156 s. Plain bmc3 had spent over an hour proving frame 10
-  free of a trace, a time that ranges from 0.04 s to more than 20 minutes
-  with small changes in the port rules (formal/README.md, section 8).
+  original RTL in a miter, each at the ports of its own level
+  (formal/README.md). It fails, because three of them change behaviour
+  there. One run of `formal/run.sh` on three lanes took 559 s and gave the
+  verdicts below.
+  - Proved equivalent: the engine's `age_interval != 0` in `rse_age_timer`,
+    a bit of the event window's free count and `victim_expected` stuck at
+    0 in `rse_insert_engine`, and the partition's `state == READY` term,
+    the way register of forwarding-buffer entry 22 and entry 20's drained
+    flag. `victim_expected` changes the insert engine's own outputs when
+    `mnt_ready` falls before a victim's beats, but the partition drops
+    `mnt_ready` no earlier than three cycles after the victim's third beat,
+    a rule proved on the partition under the port rules, so no port of the
+    engine shows it. The two buffer mutants rest on the room lemma
+    (`f541295`) and pass once the two copies share their registers. The
+    lemma's `buffer_exclusive` step ran out its 1200 s limit in two earlier
+    runs under load, which left these two UNDECIDED in those runs.
+  - Counterexample at the partition's port, proved equivalent inside the
+    engine: the partition's `carry_valid[6]` stuck at 1. It clears a filter
+    entry when `req_data` carries INSERT_A while `req_valid` is low, which
+    the port rules allow and the engine never drives outside the first
+    cycle of a reset (proved on `rse_engine`).
+  - Behaviour changes: filter entry 7's inverted enable in `rse_miss_unit`
+    counts a filtered miss as dropped. The corners run's filter-slot phase
+    now compares the `MISS_FILTERED` and `MISS_DROPPED` counters with the
+    reference model's filter and fails on that mutant (`BENCH ERROR cycle
+    8094: filter slot 7: MISS_DROPPED rose by 1, expected 0`, a Verilator
+    build of the corners run with only `u_partition0` mutated; `signoff run
+    --only mutants --seed 2` has not been run since). The inverted bit 5 of the
+    decayed hit score s3 reaches no port of the engine, because s3 feeds no
+    risk, class, response or counter, and a victim's score word only goes
+    back into its own partition. It shows only in the victim beats at the
+    partition's own port, which the engine-level testbench may not probe
+    (the sign-off command's bench rules), so it survives until the
+    partition has a testbench of its own.
 - The engine's synthesised netlist of run 42 was 32.57% SLVT (28% allowed);
   its final netlist was 24.92%, because the clock tree and hold repair add
   LVT buffers. The size set's synthesised netlists are over the limit:
