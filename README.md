@@ -32,23 +32,23 @@ with all 51 SRAMs, and the RTL is frozen at `ab484d1` (specification,
 section 1.3), with two later changes to assertions for the engine's
 gate-level runs (`acea630`, `c5a434e`).
 
-The partition is signed off: `signoff run` gives SIGNOFF PASS on its final
-database (run 65), with setup +3.8 ps at SS, hold +2.8 ps at FF, the worst
-clock pin at 51.7 ps at TT, and its figures recorded in `runs/signoff.csv`.
-That database was built from a clean checkout of `7685b21` (run 58) by
-`make` targets only, over two sessions while the ECO scripts changed. It
-was placed, clock-tree built, routed with no violation, and repaired by six
-scripted ECO rounds on its routed database. The sixth round (`3503789`)
-reads the parasitics ahead of the SDC, as sign-off does, so that the port
-budgets take sign-off's reference register. The earlier rounds had timed
-two port hold paths 11 ps optimistic, and run 64 failed on one of them by
-0.1 ps. No single `make signoff` from a clean checkout has yet built it.
-Run 69 (`make THREADS=8 signoff` on a clean checkout of `d553915`) matched
-run 58 byte for byte through the third ECO round, and its build was lost
-with the machine before it finished. Run 70 started the same target again
-on a clean checkout of `0c802d6` on the new machine. Its partition stages
-give run 58's figures through the second ECO round, and it was in the
-third at this writing.
+The partition is signed off: `make THREADS=8 signoff` on a clean checkout
+(run 70) rebuilt it from the RTL to GDS, and `signoff run --record` gave
+SIGNOFF PASS on its final database, with setup +3.80 ps at SS, hold
++2.76 ps at FF and 73.7 mW at TT, the figures of run 65 again. The run
+started on `0c802d6` and was stopped by the end of a session in its third
+ECO round. It was resumed in the same folder after the checkout moved to
+`bd835dc`, whose partition stage inputs are the same, so the finished
+stages were taken from their content digests. Its every stage gave run
+58's figures. The partition is placed, clock-tree built, routed with no
+violation, and repaired by six scripted ECO rounds on its routed database.
+The sixth round (`3503789`) reads the parasitics ahead of the SDC, as
+sign-off does, so that the port budgets take sign-off's reference
+register. The earlier rounds had timed two port hold paths 11 ps
+optimistic, and run 64 failed on one of them by 0.1 ps. Run 70 then went
+on to the engine, whose stages were running at this writing (placement
+from 10:06 UTC), so its engine sign-off and the project's own checks have
+not run yet.
 
 The engine was cut from 65,016 to 55,112 cells by the sign-off count
 (48,000 allowed) with its cycle behaviour kept, apart from 24 reorder tags
@@ -75,11 +75,11 @@ so far, with the commit and the run that made it. Runs are listed in
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Core clock at SS, partition, routed | 1.0 GHz, WNS >= 0 | +3.8 ps, no failing endpoint (sign-off, SIGNOFF PASS); +3.6 ps on run 35's database | `3503789`, runs/runs.rst run 65; `0fea6cb`, run 35 |
-| Hold at FF, partition, routed | >= 0 | +2.76 ps (sign-off); -0.10 ps at one port path before the sixth ECO round (run 64) | `3503789`, run 65; `4cbb347`, run 64 |
+| Core clock at SS, partition, routed | 1.0 GHz, WNS >= 0 | +3.80 ps, no failing endpoint (sign-off, SIGNOFF PASS, runs 70 and 65); +3.6 ps on run 35's database | `bd835dc`, runs/runs.rst run 70; `3503789`, run 65; `0fea6cb`, run 35 |
+| Hold at FF, partition, routed | >= 0 | +2.76 ps (sign-off, runs 70 and 65); -0.10 ps at one port path before the sixth ECO round (run 64) | `bd835dc`, run 70; `3503789`, run 65; `4cbb347`, run 64 |
 | Partition clocks | port registers within 50 ps of the mean at SS, clock slew 60 ps at TT | port registers 21.0 ps; clock-pin slew 51.7 ps at worst (sign-off) | `3503789`, run 65 |
 | Core clock at SS, partition, global route | 1.0 GHz | -4.2 ps, hold +9.5 ps | `94c3b9c`, run 11 |
-| Partition from a clean checkout | SIGNOFF PASS | SIGNOFF PASS (run 65) on run 58's clean build of `7685b21`, carried through six ECO rounds by `make` targets over two sessions; run 64 after five rounds: SIGNOFF OPEN on one hold path at -0.10 ps; `make signoff` from a clean checkout: run 69 identical to run 58 through the third ECO round and lost with the machine; run 70 at run 58's figures through the second ECO round, not finished | `3503789`, run 65; `4cbb347`, run 64; `d553915`, run 69; `0c802d6`, run 70 |
+| Partition from a clean checkout | SIGNOFF PASS | SIGNOFF PASS from `make signoff` on a clean checkout (run 70, resumed once from its stage digests), setup +3.80 ps, hold +2.76 ps; before it SIGNOFF PASS (run 65) on run 58's clean build carried through six ECO rounds by `make` targets over two sessions; run 69 identical to run 58 through the third ECO round and lost with the machine | `0c802d6` and `bd835dc`, run 70; `3503789`, run 65; `d553915`, run 69 |
 | Core clock at SS, engine placed | 1.0 GHz, WNS >= -50 ps at placement | -17.7 ps, TNS -27.1 ps, hold +0.02 ps on the views of run 35, from `desc2_valid` to lane 2's `desc_ready` (-337.8 ps before the size set, run 37); -193.0 ps on the clock-tree views of the clean partition rebuild | `ab484d1`, run 48; `59fe5c4`, run 57 |
 | Engine clock tree | setup and hold met after the tree | run 66: setup -318.0 ps, hold -172.8 ps after repair stopped at its buffer limit; run 59: core_clk registers 507 to 746 ps at SS, setup -322.2 ps, hold -197.9 ps | `4cbb347`, run 66; `7685b21`, run 59 |
 | Engine global route | no overflow | 486,363 gcell overflow (M2 74.7%, M3 76.6% used), setup -834.1 ps (run 66); 488,764 in run 59; 505,462 in run 51, 575,209 before the size set (run 39); a trial on the placement without its clock nets 395,663, of which the local nets alone 206,908 (run 71) | `4cbb347`, run 66; `7685b21`, run 59; `ab484d1`, run 51; `0c802d6`, run 71 |
@@ -216,16 +216,16 @@ so far, with the commit and the run that made it. Runs are listed in
   below the 3.6 goal, and the uniform random run 3.265 to 3.364. AGE ops
   stall most lanes while their partition drains, because the window halves
   fill with ops for the held partition.
-- The signed-off partition database (run 65) was built by `make` targets
-  from a clean checkout of `7685b21`, but its stages ran over two sessions
-  while the ECO scripts changed (runs/partition_route.rst, section 16).
-  `make signoff` has not yet been run from a clean checkout to its end.
-  Run 69 started it on `d553915` and was lost with the machine, and run
-  70 started it again on `0c802d6`. The partition takes about 7 h 20 min on
-  8 threads to its final database (1 h 40 min of detailed route and six
-  ECO rounds of 12 to 72 min), and the engine about 3.5 h more, so the run
-  spans sessions and resumes from the content digests of its finished
-  stages.
+- `make signoff` has not yet run from a clean checkout to its end. Run 70
+  reached SIGNOFF PASS on the partition and was placing the engine at this
+  writing. The partition took about 9 h on 8 threads from the RTL
+  to the end of its sign-off run (1 h 56 min of detailed route beside other
+  runs, six ECO rounds of 2 to 90 min, and 19 min of sign-off), and the
+  engine takes about 3.5 h more and its sign-off run about 47 min, so the
+  run spans sessions and resumes from the content digests of its finished
+  stages. `flow/common/kit.tcl` gives the fast corner as 25 C in a comment,
+  where the kit's FF libraries are characterised at 0 C. The comment is
+  left until the run ends, because every stage's digest reads that file.
 - The partition's hold margin at FF is 2.76 ps. Flat timing on run 68's
   engine with the partition's run 65 SPEF gives -209.5 to -227.2 ps of
   hold at the ends inside the four copies at FF, and -205.1 to -226.9 ps
