@@ -116,6 +116,8 @@ detailed route. Run 7 stopped after three detailed-routing passes.
 70   bd835dc    partition  routed ECO 3    +5.4       0          -4.3       0          0         n/a         partition_route.rst
 70   bd835dc    partition  routed ECO 4    +5.1       0          -13.2      0          0         n/a         partition_route.rst
 70   bd835dc    partition  routed ECO 5    +3.8       0          +2.9       0          0         n/a         partition_route.rst
+70   bd835dc    partition  routed ECO 6    n/a        n/a        +2.75      0          0         15,205      partition_route.rst
+70   bd835dc    partition  sign-off        +3.80      0          +2.76      0          0         15,205      partition_route.rst
 71   0c802d6    engine     placed          +0.25      0          +0.25      n/a        n/a       118,677     engine_route.rst
 71   0c802d6    engine     global route    n/a        n/a        n/a        395,663    n/a       118,677     engine_route.rst
 72   n/a        engine     placed          -37.5      -162.5     +0.09      n/a        n/a       118,767     engine_route.rst
@@ -241,7 +243,10 @@ Run 70 was stopped by the end of a session in its third ECO round and was
 resumed with ``make THREADS=8 signoff`` on the same folder after the
 checkout moved to ``bd835dc``, whose partition stage inputs equal those of
 ``0c802d6``, so the finished stages were taken from their digests. Its
-third to fifth ECO rounds give run 58's figures again.
+third to sixth ECO rounds give run 58's figures again, and ``signoff run
+--record`` on its final database gave SIGNOFF PASS with run 65's figures
+(runs/excerpts/partition_signoff_run70.txt). Its area is
+``report_design_area`` on the sixth round's and the final database.
 Run 74 timed run 70's second-ECO partition at FF in OpenSTA, alone and in a
 wrapper top with a buffered clock, with scripts that were not committed;
 its hold is the partition's own worst at FF, and the wrapper's figures are
