@@ -827,3 +827,40 @@ by ``make`` targets only, but over two sessions while the ECO scripts
 changed: rounds 1 to 3 ran at ``7685b21``, the fourth at ``6c4e4e1``, the
 fifth at ``4cbb347``, and the sixth and the finish stage at ``3503789``.
 No single ``make signoff`` from a clean checkout has built it yet.
+
+17 Clean build by make signoff
+==============================
+
+Run 70 is ``make THREADS=8 signoff`` on a clean checkout of ``0c802d6``
+in an empty build folder on the replacement machine. It was stopped by the
+end of a session at the start of its third ECO round and resumed in the
+same folder with the same command after the checkout had moved to
+``bd835dc``. Between the two commits only the engine's scripts, flat
+timing, formal files and documents changed, so every finished partition
+stage kept its content digest and was not run again. Each stage gave run
+58's figures, as listed in the run table, and the sign-off run on the final
+database passed with run 65's figures.
+
+.. code-block:: text
+
+   eco6: after the repair, extracted, FF
+   worst slack min 2.75
+   SIGNOFF PASS partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The stage times on 8 threads, with other jobs on the machine for part of
+the time, are listed below.
+
+=================================  ============
+Stage                              Time
+=================================  ============
+Synthesis to global route          35 min
+Detailed route                     2 h 0 min
+ECO rounds 1 and 2                 2 h 43 min
+ECO round 3                        2 min
+ECO rounds 4 to 6                  3 h 15 min
+Finish and sign-off run            21 min
+=================================  ============
+
+The partition is therefore signed off from one ``make signoff`` on a clean
+checkout. The same run went on to the engine, whose stages had not
+finished at this writing.
