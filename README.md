@@ -200,18 +200,17 @@ so far, with the commit and the run that made it. Runs are listed in
   scan, SLVT and four-state checks, while flat timing (`make flat-timing`
   on `build/engine/final.v`) and the IR sum (`scripts/ir_sum.py` on the
   drop files of a `--only power,gatesim,ir` run) were run alone.
-- `make handoff` has been run only on databases short of the final
-  stage, with 4 threads: run 70's partition after its third ECO round,
-  carried through the finish stage as its final database, and an engine
-  placed on run 70's partition views (`ENGINE_VIEW_STAGE=placed`). The
-  partition's folder was complete. Its written `func` SDC, read alone in
-  sta on the hand-off netlist and SPEF, gave the same slack as the
-  block's own SDC at SS (setup +5.37 ps, hold +21.03 ps) and the same
-  worst hold at FF (-4.27 ps, three ECO rounds short of final), with a
-  hold TNS of -7.02 ps against -7.63 ps because its reference register
-  was chosen at SS. The engine's views and SDC were written, and its
-  hand-off stopped on the missing GDS, netlist and SPEF, which only the
-  final stage writes. No routed engine database was at hand.
+- `make handoff` has not yet run on a final engine, since none exists at
+  present. `make THREADS=4 handoff-partition` ran on a copy of run 70's
+  signed-off partition folder in 1.5 min: the views were current by their
+  digests, only the two SDC sessions ran, and all nine files were
+  collected. The written `func` SDC, read alone in sta with the hand-off
+  netlist and SPEF, gives setup +3.80 ps at SS and hold +2.75 ps at FF,
+  against sign-off's +3.80 ps and +2.76 ps on its own extraction. The
+  engine's views and SDC were written only on an engine placed on run
+  70's clock-tree partition views (`ENGINE_VIEW_STAGE=placed`), and its
+  hand-off stopped there on the missing GDS, netlist and SPEF, which only
+  the final stage writes.
 - The workload run gives 3.588 at seed 4 (3.667 at the default seed),
   below the 3.6 goal, and the uniform random run 3.265 to 3.364. AGE ops
   stall most lanes while their partition drains, because the window halves
