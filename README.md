@@ -343,9 +343,11 @@ placement with its floorplan check, the early sign-off run at both levels,
 the self-test of the project's own checks and the mutant check at both
 levels, and ends with a line
 `ci: N passed, N failed`.
-On a fresh clone of `3489799`, with an empty HOME and `THREADS=3`, beside
-the partition's detailed route, `.ci/run` ended with `ci: 13 passed, 0
-failed` after 53 minutes (38 minutes with `THREADS=6` at `73e3b24`).
+The flow's steps and the steps on the RTL run side by side, each group with
+`THREADS`. On a fresh clone of `6161d3f` with that change, an empty HOME
+and `THREADS=3`, beside the engine's clock-tree stage on 8 threads,
+`.ci/run` ended with `ci: 13 passed, 0 failed` after 30 minutes, against
+55 minutes with the steps in sequence on `6e81288`.
 
 | Target | Result |
 |---|---|
