@@ -120,6 +120,7 @@ detailed route. Run 7 stopped after three detailed-routing passes.
 70   bd835dc    partition  sign-off        +3.80      0          +2.76      0          0         15,205      partition_route.rst
 70   bd835dc    engine     placed          +1.43      0          -0.03      n/a        n/a       118,664     engine_route.rst
 70   bd835dc    engine     clock tree      -374.3     -30,619    -220.9     n/a        n/a       120,131     engine_route.rst
+70   bd835dc    engine     global route    -734.5     -674,289   -546.1     489,363    n/a       120,131     engine_route.rst
 71   0c802d6    engine     placed          +0.25      0          +0.25      n/a        n/a       118,677     engine_route.rst
 71   0c802d6    engine     global route    n/a        n/a        n/a        395,663    n/a       118,677     engine_route.rst
 72   n/a        engine     placed          -37.5      -162.5     +0.09      n/a        n/a       118,767     engine_route.rst
