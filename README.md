@@ -46,9 +46,10 @@ The sixth round (`3503789`) reads the parasitics ahead of the SDC, as
 sign-off does, so that the port budgets take sign-off's reference
 register. The earlier rounds had timed two port hold paths 11 ps
 optimistic, and run 64 failed on one of them by 0.1 ps. Run 70 then went
-on to the engine, whose stages were running at this writing (placement
-from 10:06 UTC), so its engine sign-off and the project's own checks have
-not run yet.
+on to the engine on the signed-off partition's views. Its global route
+overflows by 489,363 gcells (486,363 in run 66), and it was in detailed
+route at this writing, so its engine sign-off and the project's own
+checks have not run yet.
 
 The engine was cut from 65,016 to 55,112 cells by the sign-off count
 (48,000 allowed) with its cycle behaviour kept, apart from 24 reorder tags
@@ -82,7 +83,7 @@ so far, with the commit and the run that made it. Runs are listed in
 | Partition from a clean checkout | SIGNOFF PASS | SIGNOFF PASS from `make signoff` on a clean checkout (run 70, resumed once from its stage digests), setup +3.80 ps, hold +2.76 ps; before it SIGNOFF PASS (run 65) on run 58's clean build carried through six ECO rounds by `make` targets over two sessions; run 69 identical to run 58 through the third ECO round and lost with the machine | `0c802d6` and `bd835dc`, run 70; `3503789`, run 65; `d553915`, run 69 |
 | Core clock at SS, engine placed | 1.0 GHz, WNS >= -50 ps at placement | -17.7 ps, TNS -27.1 ps, hold +0.02 ps on the views of run 35, from `desc2_valid` to lane 2's `desc_ready` (-337.8 ps before the size set, run 37); -193.0 ps on the clock-tree views of the clean partition rebuild | `ab484d1`, run 48; `59fe5c4`, run 57 |
 | Engine clock tree | setup and hold met after the tree | run 66: setup -318.0 ps, hold -172.8 ps after repair stopped at its buffer limit; run 59: core_clk registers 507 to 746 ps at SS, setup -322.2 ps, hold -197.9 ps | `4cbb347`, run 66; `7685b21`, run 59 |
-| Engine global route | no overflow | 486,363 gcell overflow (M2 74.7%, M3 76.6% used), setup -834.1 ps (run 66); 488,764 in run 59; 505,462 in run 51, 575,209 before the size set (run 39); a trial on the placement without its clock nets 395,663, of which the local nets alone 206,908 (run 71) | `4cbb347`, run 66; `7685b21`, run 59; `ab484d1`, run 51; `0c802d6`, run 71 |
+| Engine global route | no overflow | 486,363 gcell overflow (M2 74.7%, M3 76.6% used), setup -834.1 ps (run 66); 488,764 in run 59; 505,462 in run 51, 575,209 before the size set (run 39); a trial on the placement without its clock nets 395,663, of which the local nets alone 206,908 (run 71); 489,363 in the clean build (run 70) | `4cbb347`, run 66; `7685b21`, run 59; `ab484d1`, run 51; `0c802d6`, run 71; `bd835dc`, run 70 |
 | Engine detailed route | no violation | 485,555 violations after two passes of the router, which cannot clear the overflow, and 179,537 markers of the sign-off command's routing check (run 66); 463,090 in run 59, 611,006 before the size set (runs 41 and 44) | `4cbb347`, run 66; `7685b21`, run 59 |
 | Core clock at SS, engine routed | 1.0 GHz, WNS >= 0 | -1,008.8 ps (3,677 of 33,563 endpoints), hold -380.0 ps at SS, 3,288 pins over the slew limit, on the final database of a route with 485,555 violations (sign-off, SIGNOFF FAIL, run 66; recorded by run 67); after the finish stage's Vt swap -1,008.8 ps with 3,709 endpoints failing, hold -380.0 ps with 4,676 failing against 4,772, 3,264 slew pins (run 68, `--only`) | `293a21f`, runs 66 and 67; `0574f4b`, run 68 |
 | Throughput, power virus | >= 3.6 descriptors per cycle | 3.667 at the default seed; 3.588 to 3.696 over seeds 0 to 8, seed 4 below the goal | `ab484d1`, `+test=workload` |
@@ -216,8 +217,8 @@ so far, with the commit and the run that made it. Runs are listed in
   stall most lanes while their partition drains, because the window halves
   fill with ops for the held partition.
 - `make signoff` has not yet run from a clean checkout to its end. Run 70
-  reached SIGNOFF PASS on the partition and was placing the engine at this
-  writing. The partition took about 9 h on 8 threads from the RTL
+  reached SIGNOFF PASS on the partition and was in the engine's detailed
+  route at this writing. The partition took about 9 h on 8 threads from the RTL
   to the end of its sign-off run (1 h 56 min of detailed route beside other
   runs, six ECO rounds of 2 to 90 min, and 19 min of sign-off), and the
   engine takes about 3.5 h more and its sign-off run about 47 min, so the
