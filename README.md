@@ -263,8 +263,9 @@ so far, with the commit and the run that made it. Runs are listed in
   mutant's run). `make formal` checks the nine that remain against the
   original RTL in a miter, each at the ports of its own level
   (formal/README.md). It fails, because three of them change behaviour
-  there. One run of `formal/run.sh` on three lanes took 559 s and gave the
-  verdicts below.
+  there. One run of `formal/run.sh` on three lanes took 559 s, and one on
+  `61c45de` beside the engine's detailed route 1,030 s. Both gave the
+  verdicts below, and every known-bad copy gave its counterexample.
   - Proved equivalent: the engine's `age_interval != 0` in `rse_age_timer`,
     a bit of the event window's free count and `victim_expected` stuck at
     0 in `rse_insert_engine`, and the partition's `state == READY` term,
