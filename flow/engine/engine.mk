@@ -152,9 +152,13 @@ engine-image: $(EB)/placed.odb
 	  -rd LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(abspath $(PARTITION_LEF))" \
 	  -r scripts/layout_picture.py >> $(EB)/image.log 2>&1
 
-# The routed picture leaves out the power-only M8 and M9 mesh.
+# The routed picture leaves out the power-only M8 and M9 mesh. It is drawn
+# from the final engine that `make signoff` builds, on the partition's final
+# views: with the placed views of the default PARTITION_VIEW_STAGE, the
+# picture's prerequisite would rewrite those views and build the engine again.
 .PHONY: engine-routed-image
-engine-routed-image: $(EB)/final.def
+engine-routed-image:
+	$(MAKE) --no-print-directory PARTITION_VIEW_STAGE=final engine-final
 	mkdir -p $(EB)/reports
 	FLOW_HOME=$(FLOW_HOME) klayout -zz -rd DEF=$(EB)/final.def -rd OUT=$(EB)/reports/final.png \
 	  -rd LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(abspath $(PARTITION_LEF))" \
