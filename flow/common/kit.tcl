@@ -24,7 +24,7 @@ proc read_kit_lefs {macros} {
   }
 }
 
-# Slow is SS 0.63 V 100 C and fast is FF 0.77 V 25 C. The macros have one
+# Slow is SS 0.63 V 100 C and fast is FF 0.77 V 0 C. The macros have one
 # typical view, which stands in both corners.
 proc read_kit_libraries {macros} {
   global platform_dir

@@ -223,9 +223,7 @@ so far, with the commit and the run that made it. Runs are listed in
   runs, six ECO rounds of 2 to 90 min, and 19 min of sign-off), and the
   engine takes about 3.5 h more and its sign-off run about 47 min, so the
   run spans sessions and resumes from the content digests of its finished
-  stages. `flow/common/kit.tcl` gives the fast corner as 25 C in a comment,
-  where the kit's FF libraries are characterised at 0 C. The comment is
-  left until the run ends, because every stage's digest reads that file.
+  stages.
 - The partition's hold margin at FF is 2.76 ps. Flat timing on run 68's
   engine with the partition's run 65 SPEF gives -209.5 to -227.2 ps of
   hold at the ends inside the four copies at FF, and -205.1 to -226.9 ps
