@@ -1796,6 +1796,7 @@ module rse_tb;
       int way3_other;
       int chain [$];
       int fill [$];
+      int first_ways [$];
       int one [$];
       int row0;
       int sid;
@@ -1909,6 +1910,34 @@ module rse_tb;
       sid = add_at(free_odd_row(0), free_odd_row(1), free_odd_row(2), free_odd_row(3));
       one = '{sid};
       warm_up(one, 15);
+      wait_idle(20000);
+
+      // Fill of way 0 alone, so that the deepest entries reached at each
+      // stop of the credit guard hold way 0
+      first_ways.delete();
+      for (int i = 0; i < 24; i++) begin
+        int row;
+        row = free_odd_row(0);
+        sid = add_at(row, free_odd_row(1), free_odd_row(2), free_odd_row(3));
+        first_ways.push_back(sid);
+        model.slot[corner_part][0][row] = sid;
+      end
+      foreach (first_ways[i]) begin
+        model.slot[corner_part][0][model.sources[first_ways[i]].row[0]] = -1;
+      end
+      warm_up(first_ways, 15);
+      wait_idle(20000);
+      for (int pass = 0; pass < 8; pass++) begin
+        foreach (first_ways[i]) begin
+          queue_expect(i % 4, first_ways[i], 1 + rng_below(60), 1, 0);
+        end
+        wait_drained(20000);
+      end
+      wait_idle(20000);
+      foreach (first_ways[i]) begin
+        queue_expect(i % 4, first_ways[i], 1, 1, 0);
+      end
+      wait_drained(20000);
       wait_idle(20000);
     endtask
 
@@ -2857,6 +2886,25 @@ module rse_tb;
       end
       wait_drained(20000);
 
+      // Last step of the factor table
+      // Each s0 is saturated first and then decayed once by an elapsed time
+      // in the last 32nd of the half-life, where g interpolates towards
+      // TAB[32] and a large score shows an error of one in that entry.
+      for (int round = 0; round < 6; round++) begin
+        for (int k = 0; k < 9; k++) begin
+          foreach (sids[i]) begin
+            queue_expect(0, sids[i], 255, 1, 0);
+          end
+        end
+        wait_drained(20000);
+        set_tick(tick_value + 1009 + rng_below(15));
+        step();
+        foreach (sids[i]) begin
+          queue_expect(0, sids[i], 0, 1, 0);
+        end
+        wait_drained(20000);
+      end
+
       // Half-lives with bit 1 clear
       for (int k = 0; k < 2; k++) begin
         // Another setting is written after the half-life, because the
@@ -2932,6 +2980,7 @@ module rse_tb;
     task automatic run_reset_core();
       logic [31:0] data;
       bit          ok;
+      int          sids [$];
 
       bring_up(1);
       traffic_setup();
@@ -2990,6 +3039,43 @@ module rse_tb;
       check_pools();
       wait_idle(20000);
       check_counters("after core resets");
+
+      // Partition copies at their reset values
+      // The cfg_ bus keeps the address and data of the last write through a
+      // core reset, so each copy is written just before its own reset.
+      reg_write(ADDR_RATE_SHIFT, 32'd0);
+      pulse_resets(8, 0);
+      reg_expect(ADDR_RATE_SHIFT, 32'd2, "core reset");
+      reg_write(ADDR_CTRL, 32'h1);
+      sids.delete();
+      for (int p = 0; p < 4; p++) begin
+        sids.push_back(add_in_part(p, 0));
+      end
+      warm_up(sids, 1);
+      foreach (sids[i]) begin
+        queue_expect(0, sids[i], 255, 1, 0);
+      end
+      wait_drained(20000);
+      wait_idle(20000);
+
+      // No aging from a stale AGE_LIMIT
+      reg_write(ADDR_AGE_LIMIT, 32'd8);
+      pulse_resets(8, 0);
+      reg_expect(ADDR_AGE_LIMIT, 32'd4096, "core reset");
+      reg_write(ADDR_CTRL, 32'h1);
+      place_age_rows(sids);
+      set_tick(tick_value + 40);
+      reg_write(ADDR_AGE_INTERVAL, 32'd4);
+      cycles(1200);
+      reg_write(ADDR_AGE_INTERVAL, 32'd0);
+      wait_idle(20000);
+      reg_expect(ADDR_AGED_COUNT, 32'd0, "entries younger than AGE_LIMIT after a core reset");
+      foreach (sids[i]) begin
+        queue_expect(i % 4, sids[i], 5, 1, 0);
+      end
+      wait_drained(20000);
+      wait_idle(20000);
+      check_counters("partition copies after a core reset");
     endtask
 
     task automatic run_reset_axi();
@@ -3221,6 +3307,7 @@ module rse_tb;
     // miss filter holds one. Each floods alone and is queued once.
     task automatic filter_slots();
       int          flooder [4];
+      int          earlier_flooder [4];
       longint      queued_before [4];
       longint      filtered_model;
       longint      dropped_model;
@@ -3247,8 +3334,19 @@ module rse_tb;
           gen_gap[l] = 0;
           gen_cost[l] = 4;
         end
+
+        // Events of the last round's sources pass P6 between the misses of
+        // the flood, while the new key waits in the filter
+        if (round > 0) begin
+          for (int k = 0; k < 12; k++) begin
+            for (int l = 0; l < 4; l++) begin
+              queue_event(earlier_flooder[l], 0, 1);
+            end
+          end
+        end
         cycles(150);
         quiet(20000);
+        earlier_flooder = flooder;
         reg_read(ADDR_MISS_QUEUED, after);
         if (after - earlier != 32'd4) begin
           fail($sformatf("filter slot %0d: MISS_QUEUED rose by %0d for four new sources", round % 8,
@@ -3276,6 +3374,18 @@ module rse_tb;
         end
         wait_drained(20000);
       end
+
+      // Filter emptied by a clear
+      // The seed is committed again unchanged, so that the last flooding key
+      // of each partition, held in filter slot 0, maps to that partition.
+      reg_write(ADDR_CTRL, 32'h0);
+      commit_seed(seed_shadow);
+      reg_write(ADDR_CTRL, 32'h1);
+      for (int l = 0; l < 4; l++) begin
+        queue_expect(l, flooder[l], 1, 0, 1);
+      end
+      wait_drained(20000);
+      wait_idle(20000);
     endtask
 
     // Two entries in each partition, at rows 0 and 2, stay while younger
