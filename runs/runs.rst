@@ -121,6 +121,8 @@ detailed route. Run 7 stopped after three detailed-routing passes.
 70   bd835dc    engine     placed          +1.43      0          -0.03      n/a        n/a       118,664     engine_route.rst
 70   bd835dc    engine     clock tree      -374.3     -30,619    -220.9     n/a        n/a       120,131     engine_route.rst
 70   bd835dc    engine     global route    -734.5     -674,289   -546.1     489,363    n/a       120,131     engine_route.rst
+70   7b69169    engine     detailed route  -912.2     -1069334   -436.3     489,363    490,882   120,131     engine_route.rst
+70   7b69169    engine     sign-off        -973.3     n/a        -436.3     n/a        490,882   n/a         engine_route.rst
 71   0c802d6    engine     placed          +0.25      0          +0.25      n/a        n/a       118,677     engine_route.rst
 71   0c802d6    engine     global route    n/a        n/a        n/a        395,663    n/a       118,677     engine_route.rst
 72   n/a        engine     placed          -37.5      -162.5     +0.09      n/a        n/a       118,767     engine_route.rst
@@ -234,7 +236,7 @@ Run 69 is ``make THREADS=8 signoff`` on a clean checkout of ``d553915``,
 whose partition databases match run 58's byte for byte through its third
 ECO round. Its build was lost with the machine before it finished.
 Run 70 is the same target on a clean checkout of ``0c802d6`` on the new
-machine; it had not finished at this writing. Run 71 is the engine of
+machine, resumed twice as told below. Run 71 is the engine of
 ``0c802d6`` placed on views written from run 70's clock-tree database, and
 its global route is a trial by ``flow/engine/route_split.tcl`` with the
 clock nets left out, whose overflow counts every other net. Run 72 is the
@@ -254,3 +256,16 @@ Run 74 timed run 70's second-ECO partition at FF in OpenSTA, alone and in a
 wrapper top with a buffered clock, with scripts that were not committed;
 its hold is the partition's own worst at FF, and the wrapper's figures are
 in its record.
+Run 70's engine stages from the detailed route on were made at ``7b69169``,
+whose engine stage inputs equal those of ``bd835dc``, by ``make THREADS=12
+signoff-engine`` on the same folder, and the project's own checks by ``make
+THREADS=12 signoff-checks``. The partition's sign-off run of the same
+target had passed before. Its sign-off row comes from ``signoff run
+--record`` on the final database (SIGNOFF OPEN,
+runs/excerpts/engine_signoff_run70.txt), and its hold is at SS, the worst
+that the run printed. A first sign-off run on that database was stopped
+after 26 minutes, because a picture target run beside it had rewritten the
+partition's views (runs/engine_route.rst, section 22).
+Run 75 is ``signoff run --only mutants --seed 2`` on each level at
+``7b69169``, with the testbench's new checks of ``941cd27`` run again on
+the partition, and the default draw on both levels with those checks.

@@ -19,10 +19,10 @@ the south edge.
 
 ![Routed engine](runs/engine_routed.png)
 
-The routed engine (run 68, 364.23 by 363.96 um, M1 to M7 with the
-power-only M8 and M9 mesh left out): the four partitions with their
-keep-outs, the M7 wires and straps that cross them north to south, and the
-channels between them. The route still has 485,555 violations.
+The routed engine of the clean build (run 70, 364.23 by 363.96 um, M1 to
+M7 with the power-only M8 and M9 mesh left out): the four partitions with
+their keep-outs, the M7 wires and straps that cross them north to south,
+and the channels between them. The route still has 490,882 violations.
 `runs/engine_placed.png` shows the placed engine of run 57.
 
 ## Status
@@ -46,29 +46,30 @@ The sixth round (`3503789`) reads the parasitics ahead of the SDC, as
 sign-off does, so that the port budgets take sign-off's reference
 register. The earlier rounds had timed two port hold paths 11 ps
 optimistic, and run 64 failed on one of them by 0.1 ps. Run 70 then went
-on to the engine on the signed-off partition's views. Its global route
-overflows by 489,363 gcells (486,363 in run 66), and it was in detailed
-route at this writing, so its engine sign-off and the project's own
-checks have not run yet.
+on to the engine on the signed-off partition's views, to its GDS, and to
+its sign-off run, which ended in SIGNOFF OPEN: 21 checks pass, and size,
+routing, ir, drc, lvs, slack, clocks and electrical fail, each under its
+row of `signoff/pending` (runs/engine_route.rst, section 22). The
+project's own checks then passed 7 of 9: the engine's floorplan check
+(signal wires in the keep-outs) and flat timing fail. So `make signoff`
+has now run from a clean checkout to its end, with exit status 1.
 
 The engine was cut from 65,016 to 55,112 cells by the sign-off count
 (48,000 allowed) with its cycle behaviour kept, apart from 24 reorder tags
 in place of 32 (`ab484d1`, run 48). It is not routable in its present
 architecture, because every east-west wire must pass the 12 um channels on
-M2, M4 and M6. Built on the signed-off partition's views and GDS (run 66),
-its global route overflows by 486,363 gcells and its detailed route ends
-with 485,555 violations after the two passes that the stage runs. The
-sign-off command's first full run on a routed engine ended in SIGNOFF FAIL
-(run 66). Structure, equivalence, the testbench, coverage, mutants,
-gate-level runs, grid, power, sdc, constrained and exceptions pass. The
-recorded run on the same database (run 67) failed only on the record
-check, because the engine's record row was still listed, and the row is
-gone. Size, slack, electrical, clocks, routing, lvs, ir (1.22% against the
-engine's 1.0% share, fed at the bumps) and drc stay open in
-`signoff/pending`. The finish stage now swaps SLVT cells with setup slack
-to spare to LVT (run 68), which takes the engine's own SLVT share from
-30.00% to 14.85%. Setup and hold WNS stay as they were, and sign-off
-counts 32 more failing setup ends at SS (3,709).
+M2, M4 and M6. Built on the signed-off partition's views and GDS in the
+clean build (run 70), its global route overflows by 489,363 gcells and its
+detailed route ends with 490,882 violations after the two passes that the
+stage runs (486,363 and 485,555 in run 66). The sign-off run on its final
+database (run 70, `--record`) passes structure, equivalence, the
+testbench, coverage, mutants, gate-level runs (24 of 24), grid, power,
+sdc, constrained and exceptions. Setup misses by 973.3 ps and hold by
+436.3 ps at SS, and size, electrical, clocks, routing, lvs, ir (1.22%
+against the engine's 1.0% share, fed at the bumps) and drc stay open in
+`signoff/pending`. The finish stage swaps SLVT cells with setup slack to
+spare to LVT, which takes the engine's own SLVT share from 30.03% to
+14.91% (run 70) with setup and hold WNS as they were.
 
 The table gives each target of the specification against the figure measured
 so far, with the commit and the run that made it. Runs are listed in
@@ -84,31 +85,31 @@ so far, with the commit and the run that made it. Runs are listed in
 | Core clock at SS, engine placed | 1.0 GHz, WNS >= -50 ps at placement | -17.7 ps, TNS -27.1 ps, hold +0.02 ps on the views of run 35, from `desc2_valid` to lane 2's `desc_ready` (-337.8 ps before the size set, run 37); -193.0 ps on the clock-tree views of the clean partition rebuild | `ab484d1`, run 48; `59fe5c4`, run 57 |
 | Engine clock tree | setup and hold met after the tree | run 66: setup -318.0 ps, hold -172.8 ps after repair stopped at its buffer limit; run 59: core_clk registers 507 to 746 ps at SS, setup -322.2 ps, hold -197.9 ps | `4cbb347`, run 66; `7685b21`, run 59 |
 | Engine global route | no overflow | 486,363 gcell overflow (M2 74.7%, M3 76.6% used), setup -834.1 ps (run 66); 488,764 in run 59; 505,462 in run 51, 575,209 before the size set (run 39); a trial on the placement without its clock nets 395,663, of which the local nets alone 206,908 (run 71); 489,363 in the clean build (run 70) | `4cbb347`, run 66; `7685b21`, run 59; `ab484d1`, run 51; `0c802d6`, run 71; `bd835dc`, run 70 |
-| Engine detailed route | no violation | 485,555 violations after two passes of the router, which cannot clear the overflow, and 179,537 markers of the sign-off command's routing check (run 66); 463,090 in run 59, 611,006 before the size set (runs 41 and 44) | `4cbb347`, run 66; `7685b21`, run 59 |
-| Core clock at SS, engine routed | 1.0 GHz, WNS >= 0 | -1,008.8 ps (3,677 of 33,563 endpoints), hold -380.0 ps at SS, 3,288 pins over the slew limit, on the final database of a route with 485,555 violations (sign-off, SIGNOFF FAIL, run 66; recorded by run 67); after the finish stage's Vt swap -1,008.8 ps with 3,709 endpoints failing, hold -380.0 ps with 4,676 failing against 4,772, 3,264 slew pins (run 68, `--only`) | `293a21f`, runs 66 and 67; `0574f4b`, run 68 |
+| Engine detailed route | no violation | 490,882 violations after two passes of the router, which cannot clear the overflow, and 178,604 markers of the sign-off command's routing check (clean build, run 70); 485,555 and 179,537 in run 66, 463,090 in run 59, 611,006 before the size set (runs 41 and 44) | `7b69169`, run 70; `4cbb347`, run 66; `7685b21`, run 59 |
+| Core clock at SS, engine routed | 1.0 GHz, WNS >= 0 | -973.3 ps (3,934 of 33,564 endpoints), hold -436.3 ps at SS and -371.7 ps at FF, 3,158 pins over the slew limit, on the final database of a route with 490,882 violations (sign-off, SIGNOFF OPEN, run 70); -1,008.8 ps with 3,709 endpoints failing and hold -380.0 ps after the Vt swap in run 68 | `7b69169`, run 70; `0574f4b`, run 68 |
 | Throughput, power virus | >= 3.6 descriptors per cycle | 3.667 at the default seed; 3.588 to 3.696 over seeds 0 to 8, seed 4 below the goal | `ab484d1`, `+test=workload` |
 | Throughput, uniform random sources | >= 3.6 | 3.292 at the default seed; 3.265 to 3.364 over seeds 0 to 8 | `ab484d1`, `+test=random` |
 | Class latency, one-source flood | <= 16 cycles | 16 cycles worst over four floods with a tick change every 16 cycles | `ab484d1`, `+test=same_source` |
 | Decay of a score looked up every tick | 50% after one half-life | 51.0% after 1,024 ticks at half-life 1,024 | `ab484d1`, `+test=decay` |
-| Line and branch coverage | 90% each | engine 99.2% lines and 98.5% branches (run 66); partition 98.3% and 96.3% (run 65) | `293a21f` (engine, run 66), `3503789` (partition, run 65) |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 93.3% (28 of 30) and 95% (19 of 20) with the filter counter check (runs 60 and 65); before it 90% (27 of 30) and 95% (19 of 20); engine 93.3% (28 of 30) and 100% (20 of 20) in run 66, its two survivors proved equivalent by `make formal`; a second draw (`--seed 2`) 93.3% (28 of 30) and 95% (19 of 20) with the corners run's new checks, 86.7% and 85% before them | engine `293a21f`, run 66; partition `3503789`, run 65; `--seed 2` at `2af07ad` |
+| Line and branch coverage | 90% each | engine 99.2% lines and 98.5% branches (runs 66 and 70); partition 98.3% and 96.3% (runs 65 and 70) | `7b69169` (engine, run 70), `bd835dc` (partition, run 70) |
+| Mutants caught | 85% of 30, 70% of 20 in control | default draw: partition 93.3% (28 of 30) and 95% (19 of 20), engine 93.3% (28 of 30) and 100% (20 of 20), in run 70 and again with the testbench of `941cd27` (run 75); second draw (`--seed 2`, run 75): engine 93.3% and 95%, its three survivors proved equivalent by `make formal`; partition 73.3% (22 of 30) and 85% (17 of 20), which fails the bar, and 90% (27 of 30) and 95% (19 of 20) with the five checks of `941cd27` | `bd835dc` and `7b69169`, run 70; `7b69169` and `941cd27`, run 75 |
 | Partition size | 22,000 cells planned, 44,000 limit | 38,843 synthesised by the sign-off count (FB_DEPTH 24); 39,238 before the assertion change of `acea630` (run 35) | `3503789`, run 65; `0fea6cb`, run 35 |
-| Engine size | 32,000 cells planned, 48,000 at synthesis | 54,753 by the sign-off count, buffers and ties aside (59,891 in the synthesis report); 65,016 before the size set | `293a21f`, run 66 |
+| Engine size | 32,000 cells planned, 48,000 at synthesis | 54,753 by the sign-off count, buffers and ties aside (59,884 in the synthesis report); 65,016 before the size set | `7b69169`, run 70; `293a21f`, run 66 |
 | SRAMs | 51 | 51 (48 in the partitions, 3 in the engine) | `213a615` |
-| SLVT share | <= 28% of cells | final netlists: engine 14.85% of 71,691 cells after the finish stage's swap to LVT (30.00% before it, run 66), partition 22.25% of 48,210, whole 20.25% | `0574f4b`, run 68; `293a21f`, runs 65 and 66; `scripts/slvt_share.py` |
+| SLVT share | <= 28% of cells | final netlists: engine 14.91% of 71,649 cells after the finish stage's swap to LVT (30.03% before it), partition 22.25% of 48,210, whole 20.27% | `7b69169`, run 70; `scripts/slvt_share.py` |
 | Partition power, workload | (none) | 73.7 mW at TT, 62.8 mW of it in the SRAMs | `3503789`, run 65 |
 | Static IR drop, partition | 1.4% | 0.26% on the worse rail at the workload's power (sign-off) | `3503789`, run 65 |
-| Static IR drop, whole | 3% (2% at clock cells) at 1.25 times the virus load | engine grid fed at the bumps: 1.22% on VDD and 1.17% on VSS at 369.4 mW (sign-off, against the engine's 1.0% share); the combined figure is in the own checks below | `293a21f`, run 66 |
-| Monitor keep-out | no cell, route or strap below M8 | no cell, strap or signal wire in the signed-off partition; in the engine's final database 29, 98, 16 and 1 signal wire shapes on M1 to M7 in the four keep-outs | `scripts/check_floorplan.tcl` on the final databases of runs 65 and 66 |
+| Static IR drop, whole | 3% (2% at clock cells) at 1.25 times the virus load | engine grid fed at the bumps: 1.220% on VDD and 1.173% on VSS at 368.9 mW (sign-off, against the engine's 1.0% share); both levels summed for every instance 1.476%, and 1.446% at clock cells (own IR sum, 2.4% and 1.6% allowed) | `7b69169`, run 70 |
+| Monitor keep-out | no cell, route or strap below M8 | no cell, strap or signal wire in the signed-off partition; in the engine's final database 13, 120, 14 and 1 signal wire shapes on M1 to M7 in the four keep-outs (29, 98, 16 and 1 in run 66) | `scripts/check_floorplan.tcl` on the final databases of run 70 |
 | Channels | at most 12 um | 11.880 to 11.976 um (own floorplan check on the placed engine) | `ad5e159`, run 48 |
 | Protocol models | no error | both pass (1.4 M and 3.1 M states) | `351ecfa`, `make model` |
 
 ## Open items
 
-- Engine routing: the global route overflows by 488,764 gcells on the
-  current flow (run 59), 494,688 in run 57 and 505,462 in run 51, against
+- Engine routing: the global route overflows by 489,363 gcells in the
+  clean build (run 70), 488,764 in run 59 and 505,462 in run 51, against
   575,209 before the size set (run 39), and two detailed-routing passes
-  left 463,090 violations (run 59; 486,101 in run 52, 611,006 on the
+  left 490,882 violations (run 70; 463,090 in run 59, 611,006 on the
   earlier RTL, runs 41 and 44). Taking
   10,700 cells out removed only 12% of the overflow. Over the partitions only M7 is free, and it runs north-south, so every
   east-west wire (the lanes' 173-bit broadcasts to both pair sites and the
@@ -136,19 +137,21 @@ so far, with the commit and the run that made it. Runs are listed in
   and E1 clock gates sit near the root, so their enables lose the tree's
   latency, and hold repair stops at its buffer limit (RSZ-0060). The
   core_clk registers spread over 533 to 773 ps at SS.
-- Engine sign-off: the first full run on a routed engine (run 66, on the
-  signed-off partition's views and GDS) ended in SIGNOFF FAIL with 21
-  checks passed, among them gatesim (24 of 24), grid, power, levels, sdc,
+- Engine sign-off: `signoff run --record` on the clean build's final
+  engine (run 70, 44 min on 12 cores) ended in SIGNOFF OPEN with 21 checks
+  passed, among them gatesim (24 of 24), grid, power, levels, sdc,
   constrained and exceptions. Size, slack, electrical, clocks, routing,
-  lvs and record are open, and ir and drc failed without a pending row
-  (runs/engine_route.rst, section 17). The same database judged with
-  `--record` (run 67) failed only on the record check, whose pending row
-  was then removed, so every other miss of the engine is listed. After
-  the finish stage's Vt swap (run 68) the database was judged only in
-  part: a full run was stopped by the kernel's out-of-memory killer beside
-  a 22 GB ECO round of the partition, and only structure, equiv, slack,
-  electrical, power, gatesim and ir were run on it with `--only`
-  (section 18).
+  lvs, ir and drc fail, each under its row of `signoff/pending`, and every
+  figure lies within a few percent of run 66's (runs/engine_route.rst,
+  section 22.1). One miss is new: output hold at `scan_out[3]` in
+  functional mode (-2.3 ps at SS, -87.1 ps at FF), from an AXI register at
+  the end of chain 3. A first sign-off run on that database was stopped,
+  because `make engine-routed-image` had rewritten the partition's views
+  from its placed database beside it. The views were written again from
+  the final database, matched the digests that the engine's finish stage
+  had read, and the run was made again. The engine's floorplan and
+  placement databases in that build folder are now those of the placed
+  views, so a later `make` there builds the engine again.
 - Engine grid: with the regfiles' grid halo at 1.0 um, 171 cells in the
   first row above each regfile had no rail (run 53), and at 0.50 um one
   rail below a regfile had no via (run 56). At 0.27 um (`97b88ae`) the
@@ -165,7 +168,7 @@ so far, with the commit and the run that made it. Runs are listed in
   sources, so the command fed each rail over its M9 pin shapes, and the
   0.63% of run 61 is not a drop from the bumps. Fed at the bumps' 225 VDD
   and 216 VSS points, the engine grid drops 1.22% on VDD and 1.17% on VSS
-  against its 1.0% share (run 66, the same in run 67). In the command's
+  against its 1.0% share (runs 66, 67 and 70). In the command's
   voltage files each partition is one node at its centre carrying its
   whole 73.7 mW, and those nodes give the worst figures. The worst engine
   cell, a `BUFx12f` on a clock net in the south channel's top row below
@@ -173,57 +176,56 @@ so far, with the commit and the run that made it. Runs are listed in
   over 1.0% on VDD, none on VSS (runs/engine_route.rst, section 18.2). No
   grid change has been tried. The finish stage's own estimate, at the
   flow's default activity, read 8.6% at 207 mW in run 66 and 19.8% at 234
-  mW in run 68, whose finish stage also loads the route's SPEF. Neither
-  was analysed further. The engine's grid stage writes the bump list, and
+  mW in run 68, whose finish stage also loads the route's SPEF, and 20.0%
+  at 231 mW in run 70. None was analysed further. The engine's grid stage writes the bump list, and
   `scripts/check_bumps.py` stops it when the list in `signoff/engine.toml`
   no longer matches.
 - Engine clock tree on early views: the partition's views written before
   its clock tree give its clk pin 1,248 fF, and the engine's tree built on
   them was 7.8 ns deep (run 56). The tree stage now stops on such a view;
   `make engine-place` still uses the placed views.
-- Own checks (`scripts/signoff_checks.sh`) on the final databases of runs
-  65 and 68. The partition's floorplan, scan flush (4 chains, 5,284 flops)
-  and SLVT share (22.25%) pass (run 65). On the engine the scan flush
-  passes through all 20 chains (36,891 flops), the four-state check and
-  the SLVT share (engine 14.85%, whole 20.25%) pass, and the IR sum passes at 1.477% for all cells (2.4% allowed) and
-  1.446% at clock cells (1.6% allowed), at the workload's power. The
-  engine floorplan check fails on 29, 98, 16 and 1 signal wire shapes in
-  the four keep-outs. Flat timing fails with setup -1,175.3 ps at SS and
-  hold -325.8 ps at FF in functional mode, and hold -380.0 ps at SS and
-  -325.8 ps at FF in shift mode. It now sets aside the 3,195 drivers that
-  have no net or no load (clock-tree load cells and unused AXI inputs) and
-  fails on any other driver without parasitics, of which there are none.
-  Since `3489799` it reads each level's `parasitics/SS.spef` and
-  `FF.spef` from the sign-off runs' folders in place of the flow's
-  single-corner `final.spef`, so it needs a sign-off run on each level.
-  The sign-off runs on this database were partial (runs/engine_route.rst,
-  section 18.4), so `scripts/signoff_checks.sh engine` ran the floorplan,
-  scan, SLVT and four-state checks, while flat timing (`make flat-timing`
-  on `build/engine/final.v`) and the IR sum (`scripts/ir_sum.py` on the
-  drop files of a `--only power,gatesim,ir` run) were run alone.
-- `make handoff` has not yet run on a final engine, since none exists at
-  present. `make THREADS=4 handoff-partition` ran on a copy of run 70's
-  signed-off partition folder in 1.5 min: the views were current by their
-  digests, only the two SDC sessions ran, and all nine files were
-  collected. The written `func` SDC, read alone in sta with the hand-off
-  netlist and SPEF, gives setup +3.80 ps at SS and hold +2.75 ps at FF,
-  against sign-off's +3.80 ps and +2.76 ps on its own extraction. The
-  engine's views and SDC were written only on an engine placed on run
-  70's clock-tree partition views (`ENGINE_VIEW_STAGE=placed`), and its
-  hand-off stopped there on the missing GDS, netlist and SPEF, which only
-  the final stage writes.
+- Own checks (`scripts/signoff_checks.sh`, from `make signoff`) on the
+  final databases of run 70 and its sign-off runs' reports pass 7 of 9.
+  The partition's floorplan, scan flush (4 chains, 5,284 flops) and SLVT
+  share (22.25%) pass. On the engine the scan flush passes through all 20
+  chains (36,891 flops), the four-state check and the SLVT share (engine
+  14.91%, whole 20.27%) pass, and the IR sum passes at 1.476% for all
+  cells (2.4% allowed) and 1.446% at clock cells (1.6% allowed), at the
+  workload's power. The engine floorplan check fails on 13, 120, 14 and 1
+  signal wire shapes in the four keep-outs. Flat timing, on each level's
+  `parasitics/SS.spef` and `FF.spef` from the sign-off runs, fails with
+  setup -1,099.1 ps at SS and hold -436.3 ps at SS and -371.7 ps at FF in
+  functional mode, and the same hold in shift mode (runs/engine_route.rst,
+  section 22.2).
+- `make handoff` has not yet run on a final engine. `make THREADS=4
+  handoff-partition` ran on a copy of run 70's signed-off partition folder
+  in 1.5 min: the views were current by their digests, only the two SDC
+  sessions ran, and all nine files were collected. The written `func` SDC,
+  read alone in sta with the hand-off netlist and SPEF, gives setup
+  +3.80 ps at SS and hold +2.75 ps at FF, against sign-off's +3.80 ps and
+  +2.76 ps on its own extraction. On run 70's final engine the five
+  sessions that `make handoff-engine` runs (`flow/engine/views.tcl` once a
+  corner, `flow/common/handoff_sdc.tcl` once a mode) were started by hand
+  in a scratch folder, with the same settings on 2 threads each, because
+  the build folder's engine digests no longer match (see the engine
+  sign-off item). Each took under 2 min and 2.6 GB. The three Liberty
+  views have 1,065 pins each and their own corner's delays (the first
+  clock-to-output entry of `desc0_ready` is 1,151 ps at SS, 880 ps at TT
+  and 728 ps at FF), and the LEF obstructs M1 to M7 with the supply pins
+  on M8 and M9. The files were not collected or checksummed by the target.
 - The workload run gives 3.588 at seed 4 (3.667 at the default seed),
   below the 3.6 goal, and the uniform random run 3.265 to 3.364. AGE ops
   stall most lanes while their partition drains, because the window halves
   fill with ops for the held partition.
-- `make signoff` has not yet run from a clean checkout to its end. Run 70
-  reached SIGNOFF PASS on the partition and was in the engine's detailed
-  route at this writing. The partition took about 9 h on 8 threads from the RTL
-  to the end of its sign-off run (1 h 56 min of detailed route beside other
-  runs, six ECO rounds of 2 to 90 min, and 19 min of sign-off), and the
-  engine takes about 3.5 h more and its sign-off run about 47 min, so the
-  run spans sessions and resumes from the content digests of its finished
-  stages.
+- `make signoff` from a clean checkout (run 70) took about 9 h on 8
+  threads for the partition, from the RTL to the end of its sign-off run
+  (1 h 56 min of detailed route beside other runs, six ECO rounds of 2 to
+  90 min, and 19 min of sign-off). The engine's stages from the floorplan
+  to the global route took 63 min on 8 threads, and its detailed route 2 h 17 min, its
+  finish stage 12 min and its sign-off run 44 min on 12 threads. The run
+  spanned three sessions and resumed from the content digests of its
+  finished stages, with the checkout moved twice between commits whose
+  stage inputs are the same (`0c802d6`, `bd835dc`, `7b69169`).
 - The partition's hold margin at FF is 2.76 ps. Flat timing on run 68's
   engine with the partition's run 65 SPEF gives -209.5 to -227.2 ps of
   hold at the ends inside the four copies at FF, and -205.1 to -226.9 ps
@@ -250,6 +252,25 @@ so far, with the commit and the run that made it. Runs are listed in
   worse in flat timing than alone. The margin was not raised, because the
   same score-bank paths hold the partition's worst setup at SS (+3.8 ps),
   so flat timing may still fail inside the copies by a few picoseconds.
+- The partition's second draw of mutants had never been run until run 75
+  (`signoff run signoff/partition.toml --only mutants --seed 2` at
+  `7b69169`), and it failed the bar: 22 of 30 caught (73.3%, 85% required)
+  and 17 of 20 in control. Five checks were added to the testbench
+  (`941cd27`): RATE_SHIFT and AGE_LIMIT back at their reset values after a
+  core reset, the last 32nd of the decay factor table, a way-0 fill of
+  the forwarding buffer, events that pass P6 while a key waits in the miss
+  filter, and a filter emptied by a clear. Each was seen to fail on its
+  mutant. The second draw then gives 27 of 30 (90%) and 19 of 20, the
+  default draw stays at 28 of 30 and 19 of 20, and both levels' bench
+  checks pass. Entry 21's valid flag (mutant 22 of that draw) is now
+  caught only by an existing `INSERT_COUNT` check after the state moved,
+  which is a fragile catch. Four survive: the clear counter's bit 2
+  (equivalent, because every clear still visits all 128 rows), entry 20's
+  row in way 2's drain (no bench pattern fills more than 19 of the 24
+  entries, so entry 20 is never used), the credit count off by one
+  (a cycle of `descN_ready`, which the bench does not model exactly), and
+  a score SRAM's enable stuck at 1 (an idle cycle becomes a read, likely
+  equivalent). None of the four has a formal proof.
 - Two engine mutants survive the default draw (run 66), and three of the
   partition's (run 70: bit 5 of s3, entry 20's drained flag and
   `carry_valid[6]`). A second draw of the engine's mutants (`--seed 2`)
@@ -264,6 +285,9 @@ so far, with the commit and the run that made it. Runs are listed in
   there. One run of `formal/run.sh` on three lanes took 559 s, and one on
   `61c45de` beside the engine's detailed route 1,030 s. Both gave the
   verdicts below, and every known-bad copy gave its counterexample.
+  The engine's second draw at `7b69169` (run 75, 745 s on 3 cores) left
+  the three of them that `make formal` proves equivalent (entry 22's way
+  register, the `state == READY` term and `victim_expected`).
   - Proved equivalent: the engine's `age_interval != 0` in `rse_age_timer`,
     a bit of the event window's free count and `victim_expected` stuck at
     0 in `rse_insert_engine`, and the partition's `state == READY` term,
@@ -286,8 +310,7 @@ so far, with the commit and the run that made it. Runs are listed in
     now compares the `MISS_FILTERED` and `MISS_DROPPED` counters with the
     reference model's filter and fails on that mutant (`BENCH ERROR cycle
     8094: filter slot 7: MISS_DROPPED rose by 1, expected 0`, a Verilator
-    build of the corners run with only `u_partition0` mutated; `signoff run
-    --only mutants --seed 2` has not been run since). The inverted bit 5 of the
+    build of the corners run with only `u_partition0` mutated). The inverted bit 5 of the
     decayed hit score s3 reaches no port of the engine, because s3 feeds no
     risk, class, response or counter, and a victim's score word only goes
     back into its own partition. It shows only in the victim beats at the
