@@ -226,32 +226,37 @@ so far, with the commit and the run that made it. Runs are listed in
   spanned three sessions and resumed from the content digests of its
   finished stages, with the checkout moved twice between commits whose
   stage inputs are the same (`0c802d6`, `bd835dc`, `7b69169`).
-- The partition's hold margin at FF is 2.76 ps. Flat timing on run 68's
-  engine with the partition's run 65 SPEF gives -209.5 to -227.2 ps of
-  hold at the ends inside the four copies at FF, and -205.1 to -226.9 ps
-  at SS. The partitions' flops are clocked 211.8 ps (FF) to 289.3 ps (SS)
-  later than the engine's on average. Paths from a copy's own registers to
-  its own ends read -19.9 to -23.8 ps of hold at FF in functional mode
-  (setup +282.2 ps), against +2.76 ps for the partition alone, so hold
-  inside the partitions fails by about 24 ps in flat timing. The worst in
-  `u_partition1` runs from a forwarding-buffer register to a score SRAM's
-  write data, with the SRAM clocked 124.7 ps after the register and its
-  50 ps hold time. Why flat timing read such paths about 23 ps worse than
-  the partition's own sign-off run was not traced on that database, which
-  was lost with the machine. Run 74 timed the same kind of path on run 70's
-  second-ECO partition alone and in a wrapper with a buffered clock
-  (runs/engine_route.rst, section 21). With the top's clock net annotated,
-  `read_spef -path` joins the partition's half of the net to it, and the
-  path reads within 1 ps of the partition alone while the net is strong.
-  The partition's clock port net carries 14.1 fF to its two first buffers,
-  so a weak engine net to the pin (1,000 ohm and 40 fF) costs 7.3 ps of hold
-  inside the copy. Flat timing now reads the sign-off runs' SPEF for each
-  corner (`3489799`), and has not yet been run that way. The partition's
-  2.76 ps is also less than the 4 to 6 ps by which the sign-off command's
-  notes on this kit (`signoff help closing`) say hold inside a block reads
-  worse in flat timing than alone. The margin was not raised, because the
-  same score-bank paths hold the partition's worst setup at SS (+3.8 ps),
-  so flat timing may still fail inside the copies by a few picoseconds.
+- The partition's hold margin at FF is 2.76 ps. Flat timing on run 70
+  (both levels' netlists, and each level's SPEF from its sign-off run at
+  SS and FF) reads paths from a copy's own registers to its own ends at
+  -16.3 to -17.1 ps of hold at FF, against +2.76 ps for the partition
+  alone, and at -3.3 to -4.3 ps of setup at SS, against +3.80 ps. On run
+  68's engine, with the partition's run 65 SPEF and the flow's single
+  extraction, the same paths read -19.9 to -23.8 ps of hold. The partitions'
+  flops are clocked 149.5 ps (FF) to 220.0 ps (SS) later than the
+  engine's on average. Run 74 timed such a path on run 70's second-ECO
+  partition alone and in a wrapper with a buffered clock
+  (runs/engine_route.rst, section 21). With the top's clock net
+  annotated, `read_spef -path` joins the partition's half of the net to
+  it, and the path reads within 1 ps of the partition alone while the net
+  is strong. The partition's clock port net carries 14.1 fF to its two
+  first buffers, so a weak engine net to the pin (1,000 ohm and 40 fF)
+  costs 7.3 ps of hold inside the copy. On run 70 the engine drives all
+  four partitions' clock pins from one `BUFx12f` (`partition_clk_feed`)
+  over 103.6 fF of wire. The worst internal hold path of `u_partition0`
+  launches through its first buffer `clkbuf_0_clk` (165.2 ps from the
+  feed's output, wire included) and captures through its other first
+  buffer `delaybuf_12_core_clk` (157.7 ps). Those two arcs lie after the
+  last pin that the paths share, the feed's output, so their 5% OCV
+  derates (about 15 ps between them) are not removed as reconvergence
+  pessimism, where the partition alone splits the two branches at an
+  ideal port. A feed buffer next to each partition's clock pin, or one
+  first buffer on the partition's clock port, would shorten the part that
+  is not shared. Neither has been built. The partition's 2.76 ps is also
+  less than the 4 to 6 ps by which the sign-off command's notes on this
+  kit (`signoff help closing`) say hold inside a block reads worse in flat
+  timing than alone. The margin was not raised, because the same
+  score-bank paths hold the partition's worst setup at SS (+3.8 ps).
 - The partition's second draw of mutants had never been run until run 75
   (`signoff run signoff/partition.toml --only mutants --seed 2` at
   `7b69169`), and it failed the bar: 22 of 30 caught (73.3%, 85% required)
