@@ -83,7 +83,7 @@ so far, with the commit and the run that made it. Runs are listed in
 | Core clock at SS, partition, global route | 1.0 GHz | -4.2 ps, hold +9.5 ps | `94c3b9c`, run 11 |
 | Partition from a clean checkout | SIGNOFF PASS | SIGNOFF PASS from `make signoff` on a clean checkout (run 70, resumed once from its stage digests), setup +3.80 ps, hold +2.76 ps; before it SIGNOFF PASS (run 65) on run 58's clean build carried through six ECO rounds by `make` targets over two sessions; run 69 identical to run 58 through the third ECO round and lost with the machine | `0c802d6` and `bd835dc`, run 70; `3503789`, run 65; `d553915`, run 69 |
 | Core clock at SS, engine placed | 1.0 GHz, WNS >= -50 ps at placement | -17.7 ps, TNS -27.1 ps, hold +0.02 ps on the views of run 35, from `desc2_valid` to lane 2's `desc_ready` (-337.8 ps before the size set, run 37); -193.0 ps on the clock-tree views of the clean partition rebuild | `ab484d1`, run 48; `59fe5c4`, run 57 |
-| Engine clock tree | setup and hold met after the tree | run 66: setup -318.0 ps, hold -172.8 ps after repair stopped at its buffer limit; run 59: core_clk registers 507 to 746 ps at SS, setup -322.2 ps, hold -197.9 ps | `4cbb347`, run 66; `7685b21`, run 59 |
+| Engine clock tree | setup and hold met after the tree | clean build (run 70): setup -374.3 ps, hold -220.9 ps; run 66: setup -318.0 ps, hold -172.8 ps after repair stopped at its buffer limit; run 59: core_clk registers 507 to 746 ps at SS, setup -322.2 ps, hold -197.9 ps | `bd835dc`, run 70; `4cbb347`, run 66; `7685b21`, run 59 |
 | Engine global route | no overflow | 486,363 gcell overflow (M2 74.7%, M3 76.6% used), setup -834.1 ps (run 66); 488,764 in run 59; 505,462 in run 51, 575,209 before the size set (run 39); a trial on the placement without its clock nets 395,663, of which the local nets alone 206,908 (run 71); 489,363 in the clean build (run 70) | `4cbb347`, run 66; `7685b21`, run 59; `ab484d1`, run 51; `0c802d6`, run 71; `bd835dc`, run 70 |
 | Engine detailed route | no violation | 490,882 violations after two passes of the router, which cannot clear the overflow, and 178,604 markers of the sign-off command's routing check (clean build, run 70); 485,555 and 179,537 in run 66, 463,090 in run 59, 611,006 before the size set (runs 41 and 44) | `7b69169`, run 70; `4cbb347`, run 66; `7685b21`, run 59 |
 | Core clock at SS, engine routed | 1.0 GHz, WNS >= 0 | -973.3 ps (3,934 of 33,564 endpoints), hold -436.3 ps at SS and -371.7 ps at FF, 3,158 pins over the slew limit, on the final database of a route with 490,882 violations (sign-off, SIGNOFF OPEN, run 70); -1,008.8 ps with 3,709 endpoints failing and hold -380.0 ps after the Vt swap in run 68 | `7b69169`, run 70; `0574f4b`, run 68 |
@@ -276,7 +276,7 @@ so far, with the commit and the run that made it. Runs are listed in
   (a cycle of `descN_ready`, which the bench does not model exactly), and
   a score SRAM's enable stuck at 1 (an idle cycle becomes a read, likely
   equivalent). None of the four has a formal proof.
-- Two engine mutants survive the default draw (run 66), and three of the
+- Two engine mutants survive the default draw (runs 66 and 70), and three of the
   partition's (run 70: bit 5 of s3, entry 20's drained flag and
   `carry_valid[6]`). A second draw of the engine's mutants (`--seed 2`)
   left seven. Four checks in the corners
@@ -328,7 +328,7 @@ so far, with the commit and the run that made it. Runs are listed in
   engine 39.94% and partition 30.27% (whole 32.95%, `scripts/slvt_share.py`
   on the netlists of runs 57 and 55). Their final netlists are under it
   since the engine's finish stage swaps SLVT cells with setup slack to
-  spare to LVT: engine 14.85% and partition 22.25% (whole 20.25%, run 68).
+  spare to LVT: engine 14.91% and partition 22.25% (whole 20.27%, run 70).
   The swap adds 32 failing setup ends at SS in sign-off (3,709 against
   3,677), where the stage's own timing counts none; the new ends were not
   traced.
