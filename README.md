@@ -372,10 +372,11 @@ the self-test of the project's own checks and the mutant check at both
 levels, and ends with a line
 `ci: N passed, N failed`.
 The flow's steps and the steps on the RTL run side by side, each group with
-`THREADS`. On a fresh clone of `6161d3f` with that change, an empty HOME
-and `THREADS=3`, beside the engine's clock-tree stage on 8 threads,
-`.ci/run` ended with `ci: 13 passed, 0 failed` after 30 minutes, against
-55 minutes with the steps in sequence on `6e81288`.
+`THREADS`. On a fresh clone of `28a9545`, with an empty HOME and
+`THREADS=4`, `.ci/run` ended with `ci: 13 passed, 0 failed` after 22
+minutes. The steps in sequence took 55 minutes on `6e81288`. An earlier
+attempt on `50614d0` failed `partition_function`, because a stopped
+first start had left its tracebacks in that step's output folder.
 
 | Target | Result |
 |---|---|
