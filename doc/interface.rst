@@ -212,7 +212,8 @@ each side in ``func`` and 3.0 ns in ``scan_shift``.
 Name             Dir   Width  Meaning
 ================ ===== ====== =====================================================================
 ``clk``          in    1      core clock
-``rst_n``        in    1      engine's synchronised core reset, registered once more inside
+``rst_n``        in    1      engine's synchronised core reset, registered once more inside, so
+                              inputs in the first cycle of ``rst_n`` high are ignored
 ``req_valid``    in    1      one op, or one beat of an exclusive op
 ``req_data``     in    196    request (section 3.2)
 ``req_credit``   out   1      one pulse per credit returned
@@ -335,7 +336,9 @@ chain ends.
 
 A CLEAR on ``cfg_`` is obeyed while the partition is idle, while it waits to
 raise ``mnt_ready`` and during a clear, which then starts again. It is ignored
-while an exclusive op runs. The engine never sends one then.
+while an exclusive op runs. The engine never sends one then. After a CLEAR
+taken while it waits, the partition raises ``mnt_ready`` only once the clear
+has ended.
 
 3.5 Insert beats
 ----------------
@@ -601,5 +604,6 @@ testbench must accept each.
      - Accepted, counted in EVENT_COUNT and discarded. It reaches no
        partition.
    * - ``resN_ready`` held low
-     - Lane N stops accepting when its 24 reorder tags are in use. No result
-       is lost or reordered.
+     - Lane N stops accepting when its 24 reorder tags are in use, which is
+       25 descriptors beyond the results taken, because a result in the
+       output register holds no tag. No result is lost or reordered.

@@ -648,10 +648,11 @@ credit and lowered by each normal op sent.
 
 Responses are registered once in the engine (E12). A LOOKUP response from a
 descriptor lane is written into that lane's reorder buffer at its tag, with
-status 1 exactly when mstat is 1. Each lane releases results in tag order
-when ``resN_ready`` allows, and the buffer reports each release to the lane's
-tag count through a register. A lane with no free tag stops accepting, so no result is lost
-while ``resN_ready`` is low. Responses to events, inserts and aging update the
+status 1 exactly when mstat is 1. Each lane moves its oldest finished result,
+in tag order, into its output register when that register is empty or being
+read, and its tag is freed then. The buffer reports each release to the
+lane's tag count through a register. A lane with no free tag stops accepting,
+so no result is lost while ``resN_ready`` is low. Responses to events, inserts and aging update the
 counters and the insert engine only.
 
 7.7 Insert queue
@@ -767,7 +768,7 @@ popped, hashed again and inserted with kick 0 and no exclude way.
 The aging timer counts ``AGE_INTERVAL`` cycles (0 turns aging off). At the end
 of each interval an AGE op falls due in every partition. They are served in
 rotation, starting after the partition aged last, each on the partition's next
-row of 0 to 255. A fixed lowest-index-first order would starve the higher
+row of 0 to 255, starting at row 0 after reset and after each table clear. A fixed lowest-index-first order would starve the higher
 partitions whenever four AGE ops take longer than one interval. An
 AGE op waits behind the op or kick chain in progress and goes ahead of the
 next queued miss. An AGE op still pending when the next interval ends is not
