@@ -2,11 +2,13 @@
 # ============================================================================
 # ir_sum.py : static IR drop summed over engine and partition
 # ============================================================================
-"""Usage: scripts/ir_sum.py --supply V --rail NET ENGINE_CSV PARTITION_CSV [--rail ...]
-                         [--clock-regex RE] [--clock-list FILE] ...
+"""Usage: scripts/ir_sum.py --supply V --clock-list ENGINE_LIST PARTITION_LIST
+                         --rail NET ENGINE_CSV PARTITION_CSV [--rail ...] ...
 
 Each CSV is an analyze_power_grid voltage file (NET.voltage.csv of a sign-off
-ir run). A rail named VSS or GND is a ground, any other a supply."""
+ir run). A rail named VSS or GND is a ground, any other a supply. Each clock
+list holds the level's clock buffers and gates, one a line, as written by
+scripts/clock_cells.tcl."""
 
 import argparse
 import csv
@@ -53,8 +55,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--supply", type=float, required=True, help="supply voltage of the run (0.7 at TT)")
     parser.add_argument("--rail", nargs=3, action="append", required=True, metavar=("NET", "ENGINE_CSV", "PARTITION_CSV"))
-    parser.add_argument("--clock-regex", default=r"clkbuf|clkload|u_icg", help="instance names of clock buffers and gates")
-    parser.add_argument("--clock-list", action="append", default=[], help="file of clock instance names, one a line")
+    parser.add_argument("--clock-list", nargs=2, required=True, metavar=("ENGINE_LIST", "PARTITION_LIST"),
+                        help="clock buffers and gates of each level, one a line")
     parser.add_argument("--partition-regex", default=r"^u_partition\d+$", help="partition instances in the engine")
     parser.add_argument("--all-limit", type=float, default=2.4, help="percent, every cell")
     parser.add_argument("--clock-limit", type=float, default=1.6, help="percent, clock buffers and gates")
@@ -66,19 +68,18 @@ def main():
         return 1
 
     # Clock cells
-    clock_names = set()
-    try:
-        for path in arguments.clock_list:
+    clocks = {}
+    for level, path in zip(("engine", "partition"), arguments.clock_list):
+        try:
             with open(path) as stream:
-                clock_names |= {line.strip().replace("\\", "") for line in stream if line.strip()}
-    except OSError as error:
-        print(f"IR FAIL: cannot read {error.filename}: {error.strerror}")
-        return 1
-    clock_pattern = re.compile(arguments.clock_regex)
+                clocks[level] = {line.strip().replace("\\", "") for line in stream if line.strip()}
+        except OSError as error:
+            print(f"IR FAIL: cannot read {path}: {error.strerror}")
+            return 1
+        if not clocks[level]:
+            print(f"IR FAIL: {path} lists no {level} clock cell")
+            return 1
     partition_pattern = re.compile(arguments.partition_regex)
-
-    def is_clock(name):
-        return name in clock_names or bool(clock_pattern.search(name))
 
     def percent(volts):
         return 100.0 * volts / arguments.supply
@@ -103,18 +104,21 @@ def main():
             errors.append(f"{net}: no partition instance in {engine_path}")
             continue
         engine_cells = {name: drop for name, drop in engine.items() if name not in feeds}
-        if not any(is_clock(name) for name in partition):
-            errors.append(f"{net}: no clock buffer or gate found in {partition_path}")
-        if not any(is_clock(name) for name in engine_cells):
-            errors.append(f"{net}: no clock buffer or gate found in {engine_path}")
+
+        # A listed clock cell without a row was not solved, so it fails.
+        for level, cells, path in (("engine", engine_cells, engine_path), ("partition", partition, partition_path)):
+            missing = sorted(clocks[level] - cells.keys())
+            if missing:
+                errors.append(f"{net}: {len(missing)} listed {level} clock cells have no row in {path}, "
+                              f"first {', '.join(missing[:3])}")
 
         # Sums
         groups = {"engine cells": [], "engine clock cells": [], "partition cells": [], "partition clock cells": []}
         for name, drop in engine_cells.items():
-            groups["engine clock cells" if is_clock(name) else "engine cells"].append((drop, name))
+            groups["engine clock cells" if name in clocks["engine"] else "engine cells"].append((drop, name))
         for feed_name, feed in feeds.items():
             for name, drop in partition.items():
-                group = "partition clock cells" if is_clock(name) else "partition cells"
+                group = "partition clock cells" if name in clocks["partition"] else "partition cells"
                 groups[group].append((feed + drop, f"{feed_name}/{name}"))
 
         for group, entries in groups.items():

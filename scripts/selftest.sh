@@ -60,14 +60,45 @@ expect fail bumps_fewer    python3 scripts/check_bumps.py $bumps $cases/bumps_fe
 expect fail bumps_missing  python3 scripts/check_bumps.py $bumps $cases/no_such_bumps.toml
 
 # ----------------------------------------------------------------------------
-# IR drop sum
+# Clock cells and IR drop sum
 # ----------------------------------------------------------------------------
+clock_cells=(env CLOCK_CELLS_NETLIST=$cases/ir_clock_tree.v CLOCK_CELLS_TOP=ir_clock_tree)
+clock_cells_sta=(sta -no_init -no_splash -exit scripts/clock_cells.tcl)
+expect pass clock_cells_good     "${clock_cells[@]}" CLOCK_CELLS_SDC=$cases/ir_clock_tree.sdc \
+  CLOCK_CELLS_OUT=$out/clock_cells.txt "${clock_cells_sta[@]}"
+reason      clock_cells_good     "6 cells on the clock network of core_clk axi_clk"
+if ! cmp -s $cases/ir_engine_clocks.txt "$out/clock_cells.txt"; then
+  failed=$((failed + 1))
+  echo "WRONG clock_cells_good           list differs from $cases/ir_engine_clocks.txt"
+fi
+expect fail clock_cells_no_clock "${clock_cells[@]}" CLOCK_CELLS_SDC=/dev/null \
+  CLOCK_CELLS_OUT=$out/clock_cells_none.txt "${clock_cells_sta[@]}"
+reason      clock_cells_no_clock "defines no clock"
+
+clocks=(--clock-list $cases/ir_engine_clocks.txt $cases/ir_partition_clocks.txt)
 ir_engine=$cases/ir_engine_vdd.csv
-expect pass ir_good        python3 scripts/ir_sum.py --supply 0.7 --rail VDD $ir_engine $cases/ir_partition_vdd.csv
-expect fail ir_bad_cell    python3 scripts/ir_sum.py --supply 0.7 --rail VDD $ir_engine $cases/ir_partition_vdd_bad_cell.csv
-expect fail ir_bad_clock   python3 scripts/ir_sum.py --supply 0.7 --rail VDD $ir_engine $cases/ir_partition_vdd_bad_clock.csv
-expect fail ir_bad_header  python3 scripts/ir_sum.py --supply 0.7 --rail VDD $ir_engine $cases/ir_partition_vdd_bad_header.csv
-expect fail ir_bad_supply  python3 scripts/ir_sum.py --supply 0.63 --rail VDD $ir_engine $cases/ir_partition_vdd.csv
+: > "$out/clocks_empty.txt"
+{ cat $cases/ir_partition_clocks.txt; echo clkbuf_3_7__f_clk; } > "$out/clocks_unsolved.txt"
+expect pass ir_good        python3 scripts/ir_sum.py --supply 0.7 "${clocks[@]}" --rail VDD $ir_engine $cases/ir_partition_vdd.csv
+expect fail ir_bad_cell    python3 scripts/ir_sum.py --supply 0.7 "${clocks[@]}" --rail VDD $ir_engine $cases/ir_partition_vdd_bad_cell.csv
+expect fail ir_bad_clock   python3 scripts/ir_sum.py --supply 0.7 "${clocks[@]}" --rail VDD $ir_engine $cases/ir_partition_vdd_bad_clock.csv
+expect fail ir_bad_header  python3 scripts/ir_sum.py --supply 0.7 "${clocks[@]}" --rail VDD $ir_engine $cases/ir_partition_vdd_bad_header.csv
+expect fail ir_bad_supply  python3 scripts/ir_sum.py --supply 0.63 "${clocks[@]}" --rail VDD $ir_engine $cases/ir_partition_vdd.csv
+# partition_clk_feed, outside the old name pattern, at 2.0% drop
+expect fail ir_clock_feed  python3 scripts/ir_sum.py --supply 0.7 "${clocks[@]}" \
+  --rail VDD $cases/ir_engine_vdd_clock_feed.csv $cases/ir_partition_vdd.csv
+reason      ir_clock_feed  "1 engine clock cells over 1.6%, worst 2.000% at partition_clk_feed"
+expect fail ir_no_list     python3 scripts/ir_sum.py --supply 0.7 --rail VDD $ir_engine $cases/ir_partition_vdd.csv
+reason      ir_no_list     "required: --clock-list"
+expect fail ir_empty_list  python3 scripts/ir_sum.py --supply 0.7 --clock-list $cases/ir_engine_clocks.txt "$out/clocks_empty.txt" \
+  --rail VDD $ir_engine $cases/ir_partition_vdd.csv
+reason      ir_empty_list  "lists no partition clock cell"
+expect fail ir_missing_list python3 scripts/ir_sum.py --supply 0.7 --clock-list $out/no_such_list.txt $cases/ir_partition_clocks.txt \
+  --rail VDD $ir_engine $cases/ir_partition_vdd.csv
+reason      ir_missing_list "cannot read $out/no_such_list.txt"
+expect fail ir_unsolved    python3 scripts/ir_sum.py --supply 0.7 --clock-list $cases/ir_engine_clocks.txt "$out/clocks_unsolved.txt" \
+  --rail VDD $ir_engine $cases/ir_partition_vdd.csv
+reason      ir_unsolved    "1 listed partition clock cells have no row"
 
 # ----------------------------------------------------------------------------
 # Scan flush

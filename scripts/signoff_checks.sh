@@ -66,7 +66,19 @@ if wanted engine; then
     $engine/final.v $partition/final.v
   check engine_slvt         python3 scripts/slvt_share.py $engine/final.v $partition/final.v:4
   check fourstate           scripts/fourstate_sim.sh --yosys -o $out/fourstate
+
+  # The clock cells come from the timer's clock network on the netlist that
+  # the sign-off run wrote. Old lists are removed first, so that a failed
+  # writer also fails the IR sum.
+  rm -f $out/clock_cells_engine.txt $out/clock_cells_partition.txt
+  check engine_clock_cells  env CLOCK_CELLS_NETLIST=$signoff_engine/layout/final.v CLOCK_CELLS_TOP=rse_engine \
+    CLOCK_CELLS_SDC=flow/engine/engine_func.sdc CLOCK_CELLS_OUT=$out/clock_cells_engine.txt \
+    sta -no_init -no_splash -exit scripts/clock_cells.tcl
+  check partition_clock_cells env CLOCK_CELLS_NETLIST=$signoff_partition/layout/final.v CLOCK_CELLS_TOP=rse_partition \
+    CLOCK_CELLS_SDC=flow/partition/partition_func.sdc CLOCK_CELLS_OUT=$out/clock_cells_partition.txt \
+    sta -no_init -no_splash -exit scripts/clock_cells.tcl
   check ir_sum              python3 scripts/ir_sum.py --supply 0.7 \
+    --clock-list $out/clock_cells_engine.txt $out/clock_cells_partition.txt \
     --rail VDD $signoff_engine/ir/VDD.voltage.csv $signoff_partition/ir/VDD.voltage.csv \
     --rail VSS $signoff_engine/ir/VSS.voltage.csv $signoff_partition/ir/VSS.voltage.csv
   check flat_timing         make --no-print-directory THREADS="$THREADS" flat-timing \
