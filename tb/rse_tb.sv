@@ -76,16 +76,23 @@ module rse_tb;
   logic rst_n     = 1'b0;
   logic axi_rst_n = 1'b0;
 
+  // The partition alone runs only in the phases that drive it, so that the
+  // other runs do not pay for a fifth partition.
+  logic lone_clk  = 1'b0;
+  bit   lone_on   = 0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 1.0;
     end
     forever begin
       #(period_ns / 2.0);
-      clk     = 1'b1;
-      axi_clk = ~axi_clk;
+      clk      = 1'b1;
+      axi_clk  = ~axi_clk;
+      lone_clk = lone_on;
       #(period_ns / 2.0);
-      clk     = 1'b0;
+      clk      = 1'b0;
+      lone_clk = 1'b0;
     end
   end
 
@@ -194,6 +201,50 @@ module rse_tb;
   );
 
   // ==========================================================================
+  // Partition alone
+  // ==========================================================================
+  logic         lone_rst_n     = 1'b1;
+  logic         lone_req_valid = 1'b0;
+  logic [195:0] lone_req_data  = '0;
+  wire          lone_req_credit;
+  logic         lone_mnt_valid = 1'b0;
+  wire          lone_mnt_ready;
+  wire          lone_rsp_valid;
+  wire  [27:0]  lone_rsp_data;
+  wire          lone_ins_valid;
+  logic         lone_ins_ready = 1'b0;
+  wire          lone_ins_victim;
+  wire  [63:0]  lone_ins_data;
+  logic         lone_cfg_valid = 1'b0;
+  logic [3:0]   lone_cfg_addr  = '0;
+  logic [15:0]  lone_cfg_data  = '0;
+  logic         lone_scan_en   = 1'b0;
+  logic [3:0]   lone_scan_in   = '0;
+  wire  [3:0]   lone_scan_out;
+
+  rse_partition lone_partition (
+    .clk        (lone_clk),
+    .rst_n      (lone_rst_n),
+    .req_valid  (lone_req_valid),
+    .req_data   (lone_req_data),
+    .req_credit (lone_req_credit),
+    .mnt_valid  (lone_mnt_valid),
+    .mnt_ready  (lone_mnt_ready),
+    .rsp_valid  (lone_rsp_valid),
+    .rsp_data   (lone_rsp_data),
+    .ins_valid  (lone_ins_valid),
+    .ins_ready  (lone_ins_ready),
+    .ins_victim (lone_ins_victim),
+    .ins_data   (lone_ins_data),
+    .cfg_valid  (lone_cfg_valid),
+    .cfg_addr   (lone_cfg_addr),
+    .cfg_data   (lone_cfg_data),
+    .scan_en    (lone_scan_en),
+    .scan_in    (lone_scan_in),
+    .scan_out   (lone_scan_out)
+  );
+
+  // ==========================================================================
   // Bench state
   // ==========================================================================
   rse_ref_model model;
@@ -218,7 +269,16 @@ module rse_tb;
   bit           seen_ready [5];
   int           spoof_avoid_part = -1;
   int           spoof_avoid_row0 = -1;
+  int           spoof_only_part = -1;
   bit           drop_offers = 0;
+
+  // Ports in scan shift and until the reset that follows carry no
+  // transfers, so their checks pause
+  bit           ports_unknown = 0;
+
+  // Longest wait for a result from acceptance, 0 for none
+  int           answer_bound = 0;
+  longint       answer_worst = 0;
 
   // Scripts, results in flight and source pools
   rse_lane_lists lists;
@@ -248,7 +308,10 @@ module rse_tb;
   longint       status_lane [4];
   longint       accepted_lane [5];
 
-  // Throughput window
+  // Throughput window. The goal of 3.6 holds at the workload's tick of one
+  // every 1,000 cycles, and +tick_period=N measures other tick rates.
+  localparam int WORKLOAD_TICK = 1000;
+  int           workload_tick = WORKLOAD_TICK;
   bit           measuring = 0;
   longint       measure_cycles = 0;
   longint       measure_desc = 0;
@@ -475,7 +538,8 @@ module rse_tb;
       key = rng_key();
       sid = model.add_source(key, lane);
       if (model.sources[sid].part != spoof_avoid_part
-          && model.sources[sid].row[0] / 8 != spoof_avoid_row0) begin
+          && model.sources[sid].row[0] / 8 != spoof_avoid_row0
+          && (spoof_only_part < 0 || model.sources[sid].part == spoof_only_part)) begin
         return sid;
       end
     end
@@ -863,6 +927,24 @@ module rse_tb;
     end
     in_reset = (core_low > 0);
 
+    // Scan shift
+    if (ports_unknown) begin
+      for (int l = 0; l < 5; l++) begin
+        drv_valid[l] = 0;
+        seen_ready[l] = 0;
+      end
+      for (int l = 0; l < 4; l++) begin
+        seen_res_valid[l] = 0;
+        res_hold[l] = 0;
+        stall[l] = 0;
+        res_ready[l] = 1'b0;
+      end
+      desc_valid = 4'd0;
+      evt_valid = 1'b0;
+      watchdog();
+      return;
+    end
+
     // Transfers at the rising edge just passed
     for (int l = 0; l < 5; l++) begin
       if (drv_valid[l] && seen_ready[l]) begin
@@ -886,6 +968,11 @@ module rse_tb;
                          lists.inflight_size(l)));
         end
       end
+    end
+
+    // Oldest result outstanding on each lane
+    if (answer_bound > 0 && !in_reset) begin
+      check_answers();
     end
 
     // A lane holds at most its reorder depth plus the output register
@@ -959,10 +1046,38 @@ module rse_tb;
     if (measuring) begin
       measure_cycles++;
     end
+    watchdog();
+  endfunction
+
+  function automatic void watchdog();
     if (cycle > cycle_limit) begin
       fail($sformatf("watchdog: %0d cycles", cycle));
       $display("BENCH FAIL (watchdog)");
       $finish;
+    end
+  endfunction
+
+  // A result missing past the bound means a held partition, and nothing
+  // that follows can pass, so the run ends there.
+  function automatic void check_answers();
+    bit     seen [4];
+    longint waited;
+    for (int l = 0; l < 4; l++) begin
+      seen[l] = 0;
+    end
+    foreach (lists.inflight[i]) begin
+      if (!seen[lists.inflight[i].lane]) begin
+        seen[lists.inflight[i].lane] = 1;
+        waited = cycle - lists.inflight[i].accept;
+        answer_worst = (waited > answer_worst) ? waited : answer_worst;
+        if (waited > answer_bound) begin
+          fail($sformatf("lane %0d op %0d (source %0d, partition %0d) accepted at cycle %0d: no result after %0d cycles, bound %0d",
+                         lists.inflight[i].lane, lists.inflight[i].tag, lists.inflight[i].sid,
+                         model.sources[lists.inflight[i].sid].part, lists.inflight[i].accept, waited, answer_bound));
+          $display("BENCH FAIL (%0d errors)", errors);
+          $finish;
+        end
+      end
     end
   endfunction
 
@@ -1179,7 +1294,7 @@ module rse_tb;
     bit aw_edge;
     bit w_edge;
     bit b_edge;
-    if (!axi_rst_n) begin
+    if (!axi_rst_n || ports_unknown) begin
       axi_reads_open = 0;
       axi_aw_taken = 0;
       axi_w_taken = 0;
@@ -1284,6 +1399,147 @@ module rse_tb;
       fail($sformatf("overlapping AXI reads of %03h and %03h not answered", first_addr, second_addr));
     end
   endtask
+
+  // ==========================================================================
+  // Partition alone: engine registers and port monitor
+  // ==========================================================================
+  // The block stands for the engine side of the partition port and reads the
+  // values that each rising edge takes. ins_ready is a register, as in the
+  // engine. It is high for a victim on offer, for the beats of a transfer in
+  // progress, and while the bench holds a queue entry open for a miss.
+  //
+  // A victim follows its INSERT response within a few cycles, behind at most
+  // the last two beats of a started miss, so 24 cycles is ample.
+  localparam int LONE_TICK         = 100;
+  localparam int LONE_VICTIM_BOUND = 24;
+
+  typedef struct {
+    logic [127:0] key;
+    int           amount;
+  } lone_sent_t;
+
+  typedef struct {
+    logic [127:0] key;
+    logic [63:0]  word;
+  } lone_entry_t;
+
+  bit           lone_watch = 0;
+  longint       lone_cycle = 0;
+  int           lone_credits = 0;
+  logic [27:0]  lone_responses [$];
+  lone_sent_t   lone_sent [$];
+  bit           lone_miss_open = 0;
+  longint       lone_open_cycle = -1;
+  int           lone_beat = 0;
+  bit           lone_beat_victim = 0;
+  logic [63:0]  lone_beats [3];
+  lone_entry_t  lone_queued [$];
+  bit           lone_victim_due = 0;
+  longint       lone_victim_since = 0;
+  longint       lone_victim_worst = 0;
+  logic [127:0] lone_victim_key = '0;
+  logic [63:0]  lone_victim_word = '0;
+  bit           lone_clear_watch = 0;
+  bit           lone_broken = 0;
+  int           lone_misses = 0;
+  int           lone_victims = 0;
+
+  function automatic void lone_response(logic [27:0] data);
+    lone_sent_t  sent;
+    lone_entry_t entry;
+    lone_responses.push_back(data);
+    if (data[27:25] == 3'(KIND_LOOKUP)) begin
+      if (lone_sent.size() == 0) begin
+        fail("partition alone: LOOKUP response with no LOOKUP in flight");
+        return;
+      end
+      sent = lone_sent.pop_front();
+      if (data[16:15] == 2'd1) begin
+        entry.key = sent.key;
+        entry.word = initial_word(KIND_LOOKUP, sent.amount, 16'(LONE_TICK), default_cfg());
+        lone_queued.push_back(entry);
+      end
+    end else if (data[27:25] == 3'd3 && data[16:15] == 2'd2) begin
+      lone_victim_due = 1;
+      lone_victim_since = lone_cycle;
+    end
+  endfunction
+
+  function automatic void lone_take_beat();
+    if (lone_beat == 0) begin
+      lone_beat_victim = lone_ins_victim;
+      if (lone_ins_victim) begin
+        if (!lone_victim_due) begin
+          fail("partition alone: victim beat with no victim reported");
+        end
+        lone_victim_worst = (lone_cycle - lone_victim_since > lone_victim_worst) ? lone_cycle - lone_victim_since
+                                                                                 : lone_victim_worst;
+        lone_victim_due = 0;
+      end else if (lone_clear_watch) begin
+        fail("partition alone: beat of a miss taken after the CLEAR that found it not started");
+      end else begin
+        if (lone_mnt_ready) begin
+          fail("partition alone: first beat of a miss taken while mnt_ready is high");
+        end
+        if (lone_victim_due) begin
+          fail("partition alone: miss transfer started while a reported victim waits");
+        end
+        if (lone_queued.size() == 0) begin
+          fail("partition alone: miss beat with no miss queued");
+        end
+      end
+    end else if (lone_ins_victim != lone_beat_victim) begin
+      fail($sformatf("partition alone: ins_victim changed at beat %0d", lone_beat));
+    end
+    lone_beats[lone_beat] = lone_ins_data;
+    lone_beat++;
+    if (lone_beat < 3) begin
+      return;
+    end
+    lone_beat = 0;
+    if (lone_beat_victim) begin
+      lone_victims++;
+      if ({lone_beats[1], lone_beats[0]} != lone_victim_key || lone_beats[2] != lone_victim_word) begin
+        fail($sformatf("partition alone: victim %032h word %016h, expected %032h word %016h",
+                       {lone_beats[1], lone_beats[0]}, lone_beats[2], lone_victim_key, lone_victim_word));
+      end
+    end else if (!lone_clear_watch && lone_queued.size() > 0) begin
+      lone_misses++;
+      if ({lone_beats[1], lone_beats[0]} != lone_queued[0].key || lone_beats[2] != lone_queued[0].word) begin
+        fail($sformatf("partition alone: miss %032h word %016h, expected %032h word %016h",
+                       {lone_beats[1], lone_beats[0]}, lone_beats[2], lone_queued[0].key, lone_queued[0].word));
+      end
+      lone_queued.delete(0);
+    end
+  endfunction
+
+  always @(posedge lone_clk) begin
+    lone_cycle++;
+    if (lone_open_cycle >= 0 && lone_cycle >= lone_open_cycle) begin
+      lone_miss_open = 1;
+      lone_open_cycle = -1;
+    end
+    if (lone_watch) begin
+      if (lone_beat > 0 && !lone_ins_valid) begin
+        fail($sformatf("partition alone: ins_valid dropped after beat %0d of a started transfer", lone_beat - 1));
+      end
+      if (lone_req_credit) begin
+        lone_credits++;
+      end
+      if (lone_rsp_valid) begin
+        lone_response(lone_rsp_data);
+      end
+      if (lone_ins_valid && lone_ins_ready) begin
+        lone_take_beat();
+      end
+      if (lone_victim_due && lone_cycle - lone_victim_since > LONE_VICTIM_BOUND) begin
+        fail($sformatf("partition alone: victim not offered %0d cycles after its INSERT response (ins_valid %0d, ins_victim %0d)",
+                       LONE_VICTIM_BOUND, lone_ins_valid, lone_ins_victim));
+        lone_victim_due = 0;
+      end
+    end
+    lone_ins_ready <= lone_watch && ((lone_ins_valid && lone_ins_victim) || lone_miss_open || lone_beat > 0);
+  end
 
   // ==========================================================================
   // Test sequences
@@ -1724,7 +1980,7 @@ module rse_tb;
       warm_up(sids, 3);
       wait_idle(20000);
 
-      tick_period = 1000;
+      tick_period = workload_tick;
       start_traffic(virus ? GEN_VIRUS : GEN_RANDOM, 1);
       cycles(600);
       measure_cycles = 0;
@@ -1749,9 +2005,12 @@ module rse_tb;
       wait_idle(20000);
       check_counters("after traffic");
 
+      if (workload_tick != WORKLOAD_TICK) begin
+        $display("WORKLOAD tick every %0d cycles", workload_tick);
+      end
       if (virus) begin
         $display("FIGURE descriptors_per_cycle %0.3f", figure);
-        if (figure < 3.6) begin
+        if (figure < 3.6 && workload_tick == WORKLOAD_TICK) begin
           fail($sformatf("workload: %0.3f descriptors per cycle, below 3.6", figure));
         end
       end else begin
@@ -2440,6 +2699,8 @@ module rse_tb;
       wait_idle(20000);
       queue_expect(0, sid, 5, 1, 0);
       wait_drained(20000);
+
+      age_starvation();
     endtask
 
     // R6
@@ -2508,6 +2769,10 @@ module rse_tb;
       queue_expect(0, flooder, 1, 1, 0);
       wait_drained(20000);
       check_counters("single flood");
+
+      lone_link();
+      insert_link(0);
+      insert_link(1);
     endtask
 
     // Each lane in turn floods an idle engine with its results blocked.
@@ -3179,6 +3444,8 @@ module rse_tb;
       check_pools();
       wait_idle(20000);
       check_counters("after both resets");
+
+      scan_shift_runs();
     endtask
 
     // ==========================================================================
@@ -3952,6 +4219,772 @@ module rse_tb;
       corner_part = 0;
     endtask
 
+    // ==========================================================================
+    // Insert link under a full queue (engine)
+    // ==========================================================================
+    // Partition p holds three row sets, each full in all four ways. Lanes 1
+    // to 3 flood the partition beside p at the other pair site with new
+    // sources, and lane 0 sends a new source of p every 20 cycles, so the
+    // insert queue fills. Lane 0 queues a fifth source F of each row set as
+    // the queue passes 40, 80 and 120 entries. Each F evicts while the queue
+    // is filling or full and p has a miss waiting for an entry, and the
+    // victim and its kick chain must go ahead of that miss. Whether the entry
+    // that F's pop frees goes to p's site or the other one follows the round
+    // robin, which the three fill levels vary. With beside set, lane 0
+    // alternates sources of p and of p's partner at the same site every 10
+    // cycles, so that victims also meet misses of the partner.
+    //
+    // Bound on every result: an op waits for the exclusive ops that hold its
+    // partition. Here that is a chain of 1 + MAX_KICKS = 5 inserts, and the
+    // queued inserts of p that the round robin between the sites puts next to
+    // it. An insert takes about 25 cycles and under 100 at worst (drain of
+    // P0 to P6 and a full buffer, three request beats, the eight-cycle
+    // pipeline, three victim beats and mnt_ready falling), so eight of them
+    // and the 14-cycle path stay below 800 cycles.
+    localparam int LINK_ANSWER_BOUND = 800;
+    localparam int LINK_SETS         = 3;
+    localparam int LINK_FLOOD_LIMIT  = 20000;
+
+    // Queue entries at which each F is sent, the last one counted as a full
+    // queue. Entries are queued misses less inserts, plus the four reinserts
+    // of each chain that has ended. A miss still crossing to the queue counts
+    // too, so the figure can exceed 128 by a few.
+    localparam int LINK_FULL = 120;
+    localparam int LINK_LEVEL [LINK_SETS] = '{40, 80, LINK_FULL};
+
+    task automatic link_sample(input logic [31:0] queued_before, input logic [31:0] inserts_before,
+                               input logic [31:0] drops_before, output int waiting, output logic [31:0] drops);
+      logic [31:0] queued;
+      logic [31:0] inserts;
+      reg_read(ADDR_KICK_DROPS, drops);
+      reg_read(ADDR_MISS_QUEUED, queued);
+      reg_read(ADDR_INSERT_COUNT, inserts);
+      waiting = int'(queued - queued_before) - int'(inserts - inserts_before) + 4 * int'(drops - drops_before);
+    endtask
+
+    task automatic insert_link(input bit beside);
+      int          part;
+      int          partner;
+      int          other;
+      int          colliding [$];
+      int          fifth [$];
+      int          sids [$];
+      int          late [$];
+      bit          taken [4][256];
+      logic [33:0] target;
+      logic [31:0] queued_before;
+      logic [31:0] inserts_before;
+      logic [31:0] drops_before;
+      logic [31:0] queued;
+      logic [31:0] inserts;
+      logic [31:0] drops;
+      longint      model_drops;
+      longint      status_before;
+      longint      status_count;
+      longint      start;
+      bit          free;
+      bit          flood_done;
+      int          waiting;
+      int          last_waiting;
+      int          full_at_drop;
+      int          sent_fifth;
+      int          fifth_due;
+
+      fresh_table();
+      reg_write(ADDR_AGE_INTERVAL, 32'd0);
+      part = rng_below(4);
+      partner = part ^ 2;
+      other = part ^ 1;
+
+      // Row sets, each full in all four ways
+      for (int w = 0; w < 4; w++) begin
+        for (int r = 0; r < 256; r++) begin
+          taken[w][r] = 0;
+        end
+      end
+      for (int set = 0; set < LINK_SETS; set++) begin
+        free = 0;
+        while (!free) begin
+          target = hash_target(part, rng_below(256), rng_below(256), rng_below(256), rng_below(256));
+          free = 1;
+          for (int w = 0; w < 4; w++) begin
+            if (taken[w][target[2 + 8 * w +: 8]]) begin
+              free = 0;
+            end
+          end
+        end
+        for (int w = 0; w < 4; w++) begin
+          taken[w][target[2 + 8 * w +: 8]] = 1;
+        end
+        for (int i = 0; i < 5; i++) begin
+          colliding.push_back(model.add_source(model.solve_key(target, '1), 0));
+          if (i < 4) begin
+            sids.push_back(colliding[colliding.size() - 1]);
+          end
+        end
+        fifth.push_back(colliding[colliding.size() - 1]);
+      end
+      warm_up(sids, 3);
+      wait_idle(20000);
+
+      reg_read(ADDR_MISS_QUEUED, queued_before);
+      reg_read(ADDR_INSERT_COUNT, inserts_before);
+      reg_read(ADDR_KICK_DROPS, drops_before);
+      model_drops = model.kick_drops;
+      status_before = cnt_status;
+
+      // Flood of the other site, and new sources of p from lane 0
+      answer_bound = LINK_ANSWER_BOUND;
+      answer_worst = 0;
+      spoof_only_part = other;
+      for (int l = 1; l < 4; l++) begin
+        gen_mode[l] = GEN_SPOOF;
+        gen_pct[l] = 100;
+        gen_gap[l] = 0;
+        gen_cost[l] = 3;
+      end
+      start = cycle;
+      waiting = 0;
+      fifth_due = 0;
+      sent_fifth = 0;
+      flood_done = 0;
+      full_at_drop = -1;
+      fork
+        begin
+          while (!flood_done) begin
+            if (sent_fifth < fifth_due) begin
+              // F is looked up until p's miss register takes it
+              queue_lookup(0, fifth[sent_fifth], 1);
+              wait_drained(2000);
+              if (model.sources[fifth[sent_fifth]].state != ABSENT) begin
+                sent_fifth++;
+              end
+            end else begin
+              cycles(beside ? 10 : 20);
+              late.push_back(add_in_part((beside && late.size() % 2 == 1) ? partner : part, 0));
+              queue_lookup(0, late[late.size() - 1], 1 + rng_below(3));
+            end
+          end
+        end
+        begin
+          // KICK_DROPS counts the end of each F's chain
+          last_waiting = 0;
+          while (!flood_done) begin
+            cycles(100);
+            link_sample(queued_before, inserts_before, drops_before, waiting, drops);
+            while (fifth_due < LINK_SETS && waiting >= LINK_LEVEL[fifth_due]) begin
+              fifth_due++;
+            end
+            if (sent_fifth == LINK_SETS && drops - drops_before >= LINK_SETS) begin
+              full_at_drop = last_waiting;
+              cycles(400);
+              flood_done = 1;
+            end
+            last_waiting = waiting;
+            if (cycle - start > LINK_FLOOD_LIMIT) begin
+              flood_done = 1;
+            end
+          end
+        end
+      join
+      stop_traffic();
+      wait_drained(20000);
+      spoof_only_part = -1;
+      answer_bound = 0;
+      wait_idle(20000);
+      $display("INSERT LINK partition %0d%s: about %0d queue entries as the last chain ended, longest wait for a result %0d cycles, bound %0d",
+               part, beside ? " and partner" : "", full_at_drop, answer_worst, LINK_ANSWER_BOUND);
+      if (sent_fifth < LINK_SETS) begin
+        fail($sformatf("insert link: %0d of %0d fifth sources queued in %0d cycles (about %0d queue entries)",
+                       sent_fifth, LINK_SETS, cycle - start, waiting));
+      end
+      if (full_at_drop < LINK_FULL) begin
+        fail($sformatf("insert link: the last chain ended with about %0d entries in the queue, not a full queue",
+                       full_at_drop));
+      end
+
+      // Each F's chain ends in a drop at MAX_KICKS
+      if (model.kick_drops - model_drops != LINK_SETS) begin
+        fail($sformatf("insert link: model dropped %0d victims in partition %0d, expected %0d",
+                       model.kick_drops - model_drops, part, LINK_SETS));
+      end
+      reg_read(ADDR_KICK_DROPS, drops);
+      if (drops - drops_before < 32'(LINK_SETS)) begin
+        fail($sformatf("insert link: KICK_DROPS rose by %0d, expected %0d", drops - drops_before, LINK_SETS));
+      end
+
+      // Every queued miss is inserted. All keys are new, so each queued miss
+      // writes once, each chain adds four reinserts, and other chains can
+      // only add more.
+      status_count = cnt_status - status_before;
+      reg_read(ADDR_MISS_QUEUED, queued);
+      reg_read(ADDR_INSERT_COUNT, inserts);
+      if (queued - queued_before != 32'(status_count)) begin
+        fail($sformatf("insert link: MISS_QUEUED rose by %0d, results with status 1 %0d", queued - queued_before,
+                       status_count));
+      end
+      if (inserts - inserts_before < 32'(status_count + 4 * LINK_SETS)) begin
+        fail($sformatf("insert link: INSERT_COUNT rose by %0d for %0d queued misses and %0d chains", inserts - inserts_before,
+                       status_count, LINK_SETS));
+      end
+
+      // Row sets and the later sources, where the model placed them
+      foreach (colliding[i]) begin
+        queue_expect(0, colliding[i], 1, (model.sources[colliding[i]].state == PRESENT) ? 1 : 0, -1);
+      end
+      foreach (late[i]) begin
+        if (model.sources[late[i]].state == PRESENT) begin
+          queue_expect(0, late[i], 1, 1, 0);
+        end
+      end
+      wait_drained(20000);
+      wait_idle(20000);
+    endtask
+
+    task automatic run_insert_link();
+      bring_up(1);
+      insert_link(0);
+      insert_link(1);
+    endtask
+
+    // ==========================================================================
+    // Inserts beside AGE ops that are always due (engine)
+    // ==========================================================================
+    // At these intervals four AGE ops of about 18 cycles each take longer
+    // than the interval, so an AGE op is due whenever the insert engine is
+    // free. Twelve new sources are queued one at a time and must all be
+    // inserted. At most one AGE op runs between two inserts of about 25
+    // cycles, so the twelve are in the table about 520 cycles after the last
+    // was queued, and the bound of 1,000 leaves room for drains.
+    localparam int AGE_INSERT_BOUND = 1000;
+
+    task automatic age_starvation();
+      int          intervals [5] = '{16, 25, 40, 64, 80};
+      int          fresh [$];
+      logic [31:0] earlier;
+      logic [31:0] aged_before;
+      logic [31:0] data;
+      longint      start;
+
+      fresh_table();
+      reg_write(ADDR_AGE_LIMIT, 32'd4096);
+      reg_read(ADDR_AGED_COUNT, aged_before);
+      foreach (intervals[n]) begin
+        reg_write(ADDR_AGE_INTERVAL, 32'(intervals[n]));
+        cycles(200);
+        fresh.delete();
+        for (int i = 0; i < 12; i++) begin
+          fresh.push_back(add_in_part(i % 4, 0));
+        end
+        reg_read(ADDR_INSERT_COUNT, earlier);
+        foreach (fresh[i]) begin
+          queue_expect(0, fresh[i], 1, 0, 1);
+          wait_drained(5000);
+        end
+        start = cycle;
+        data = earlier;
+        while (data - earlier < 32'd12 && cycle - start < AGE_INSERT_BOUND) begin
+          cycles(50);
+          reg_read(ADDR_INSERT_COUNT, data);
+        end
+        $display("AGE STARVATION interval %0d: %0d of 12 queued misses inserted %0d cycles after the last was queued",
+                 intervals[n], data - earlier, cycle - start);
+        if (data - earlier != 32'd12) begin
+          fail($sformatf("AGE_INTERVAL %0d: %0d of 12 queued misses inserted within %0d cycles", intervals[n],
+                         data - earlier, AGE_INSERT_BOUND));
+        end
+        foreach (fresh[i]) begin
+          queue_expect(0, fresh[i], 1, 1, 0);
+        end
+        wait_drained(5000);
+      end
+      reg_write(ADDR_AGE_INTERVAL, 32'd0);
+      wait_idle(20000);
+      reg_expect(ADDR_AGED_COUNT, aged_before, "inserts beside AGE ops, all entries younger than AGE_LIMIT");
+    endtask
+
+    task automatic run_age_starvation();
+      bring_up(1);
+      age_starvation();
+    endtask
+
+    // ==========================================================================
+    // Scan shift and the reset after it
+    // ==========================================================================
+    // In RTL scan_en opens every clock gate, so the gated registers load
+    // whatever their inputs hold. No assertion may fire in the shift, in the
+    // cycles between the shift and the reset, or after that reset, and the
+    // engine must work again after the reset.
+    localparam int SHIFT_CYCLES = 400;
+
+    task automatic scan_shift(input int gap);
+      logic [31:0] data;
+
+      // Normal traffic, abandoned mid-flight
+      traffic_setup();
+      tick_period = 50;
+      start_traffic(GEN_RANDOM, 1);
+      cycles(300);
+      stop_traffic();
+      drop_offers = 1;
+      tick_period = 0;
+      step();
+
+      // Shift with every other input at 0
+      ports_unknown = 1;
+      set_tick(0);
+      for (int l = 0; l < 4; l++) begin
+        desc_data[l] = '0;
+      end
+      evt_data = '0;
+      s_axi_awvalid = 1'b0;
+      s_axi_awaddr = '0;
+      s_axi_wvalid = 1'b0;
+      s_axi_wdata = '0;
+      s_axi_wstrb = '0;
+      s_axi_bready = 1'b0;
+      s_axi_arvalid = 1'b0;
+      s_axi_araddr = '0;
+      s_axi_rready = 1'b0;
+      scan_en = 1'b1;
+      for (int c = 0; c < SHIFT_CYCLES; c++) begin
+        scan_in = 20'(rng_next());
+        step();
+      end
+      scan_en = 1'b0;
+      scan_in = '0;
+      cycles(gap);
+
+      // Both resets at their minimum length
+      rst_n = 1'b0;
+      axi_rst_n = 1'b0;
+      ports_unknown = 0;
+      cycles(8);
+      rst_n = 1'b1;
+      axi_rst_n = 1'b1;
+
+      // Working again
+      reg_expect(ADDR_CTRL, 32'h0, "after scan shift");
+      reg_read(ADDR_STATUS, data);
+      if (data[1:0] != 2'b10) begin
+        fail($sformatf("after scan shift: STATUS %08h, expected IDLE and not CLEARING", data));
+      end
+      check_counters("after scan shift");
+      set_tick(200 + rng_below(1000));
+      reg_write(ADDR_CTRL, 32'h1);
+      traffic_setup();
+      tick_period = 50;
+      start_traffic(GEN_RANDOM, 1);
+      cycles(300);
+      quiet(20000);
+      tick_period = 0;
+      check_pools();
+      wait_idle(20000);
+      check_counters("traffic after scan shift");
+    endtask
+
+    task automatic scan_shift_runs();
+      scan_shift(0);
+      scan_shift(3);
+      lone_shift(0);
+      lone_shift(5);
+    endtask
+
+    task automatic run_scan_shift();
+      bring_up(1);
+      scan_shift_runs();
+    endtask
+
+    // ==========================================================================
+    // Partition alone
+    // ==========================================================================
+    // A second partition, driven at its own ports, covers the rules of the
+    // insert link that the engine hides: the victim goes ahead of a miss that
+    // waits for a queue entry, no first miss beat is taken while mnt_ready is
+    // high, and CLEAR drops a miss that has not started.
+    localparam int LONE_NEVER = -100;
+
+    logic [127:0] lone_key [4];
+    logic [63:0]  lone_word [4];
+    logic [31:0]  lone_rows = '0;
+
+    function automatic logic [195:0] lone_op(int kind, logic [127:0] key, logic [31:0] rows, int amount, int tag,
+                                             int lane);
+      logic [195:0] op;
+      op = '0;
+      op[127:0]   = key;
+      op[159:128] = rows;
+      op[175:160] = 16'(LONE_TICK);
+      op[183:176] = 8'(amount);
+      op[188:184] = 5'(tag);
+      op[191:189] = 3'(lane);
+      op[194:192] = 3'(kind);
+      return op;
+    endfunction
+
+    function automatic logic [63:0] lone_random_word();
+      logic [63:0] word;
+      word = {rng_next(), rng_next()};
+      word[63:61] = 3'd0;
+      word[60] = 1'b1;
+      word[59:44] = 16'(LONE_TICK);
+      return word;
+    endfunction
+
+    task automatic lone_inputs_idle();
+      lone_req_valid = 1'b0;
+      lone_req_data = '0;
+      lone_mnt_valid = 1'b0;
+      lone_cfg_valid = 1'b0;
+      lone_cfg_addr = '0;
+      lone_cfg_data = '0;
+      lone_scan_en = 1'b0;
+      lone_scan_in = '0;
+      lone_miss_open = 0;
+      lone_open_cycle = -1;
+    endtask
+
+    task automatic lone_wait_credits(input string what);
+      int waited;
+      waited = 0;
+      while (lone_credits < 5 && waited < 400) begin
+        step();
+        waited++;
+      end
+      cycles(4);
+      if (lone_credits != 5) begin
+        fail($sformatf("partition alone: %0d credits returned after %s, expected 5", lone_credits, what));
+      end
+    endtask
+
+    task automatic lone_reset();
+      lone_watch = 0;
+      lone_on = 1;
+      lone_inputs_idle();
+      lone_rst_n = 1'b0;
+      cycles(8);
+      lone_rst_n = 1'b1;
+      lone_credits = 0;
+      lone_responses.delete();
+      lone_sent.delete();
+      lone_beat = 0;
+      lone_queued.delete();
+      lone_victim_due = 0;
+      lone_clear_watch = 0;
+      lone_broken = 0;
+      lone_watch = 1;
+      lone_wait_credits("reset");
+    endtask
+
+    task automatic lone_stop();
+      lone_watch = 0;
+      lone_inputs_idle();
+      cycles(4);
+      lone_on = 0;
+    endtask
+
+    task automatic lone_send(input logic [195:0] op);
+      lone_sent_t sent;
+      int         waited;
+      if (op[194:192] <= 3'd2) begin
+        waited = 0;
+        while (lone_credits == 0 && waited < 100) begin
+          step();
+          waited++;
+        end
+        if (lone_credits == 0) begin
+          fail("partition alone: no credit for 100 cycles");
+          return;
+        end
+        lone_credits--;
+        sent.key = op[127:0];
+        sent.amount = int'(op[183:176]);
+        lone_sent.push_back(sent);
+      end
+      lone_req_valid = 1'b1;
+      lone_req_data = op;
+      step();
+      lone_req_valid = 1'b0;
+    endtask
+
+    task automatic lone_answer(output logic [27:0] data, output bit ok);
+      int waited;
+      waited = 0;
+      while (lone_responses.size() == 0 && waited < 40) begin
+        step();
+        waited++;
+      end
+      ok = (lone_responses.size() > 0);
+      data = '0;
+      if (!ok) begin
+        fail("partition alone: no response within 40 cycles");
+        return;
+      end
+      data = lone_responses.pop_front();
+    endtask
+
+    task automatic lone_lookup(input logic [127:0] key, input logic [31:0] rows, input int hit, input int mstat);
+      logic [27:0] data;
+      bit          ok;
+      int          tag;
+      int          lane;
+
+      if (lone_broken) begin
+        return;
+      end
+
+      tag = rng_below(32);
+      lane = rng_below(4);
+      lone_send(lone_op(KIND_LOOKUP, key, rows, 1 + rng_below(60), tag, lane));
+      lone_answer(data, ok);
+      if (!ok) begin
+        return;
+      end
+      if (data[27:25] != 3'd0 || data[21:17] != 5'(tag) || data[24:22] != 3'(lane) || data[14] != 1'(hit)
+          || data[16:15] != 2'(mstat) || (hit == 0 && (data[13:3] != 11'd0 || data[2:0] != 3'd1))) begin
+        fail($sformatf("partition alone: LOOKUP response %07h, expected hit %0d mstat %0d tag %0d lane %0d", data, hit,
+                       mstat, tag, lane));
+      end
+    endtask
+
+    // The queued miss goes once an entry is open and no exclusive op runs
+    task automatic lone_send_miss();
+      int waited;
+
+      if (lone_broken) begin
+        return;
+      end
+
+      lone_miss_open = 1;
+      waited = 0;
+      while ((lone_queued.size() > 0 || lone_beat > 0) && waited < 40) begin
+        step();
+        waited++;
+      end
+      if (lone_queued.size() > 0) begin
+        fail("partition alone: queued miss not sent within 40 cycles of an open queue entry");
+        lone_queued.delete();
+      end
+      lone_miss_open = 0;
+    endtask
+
+    // An exclusive INSERT. The queue entry for a waiting miss opens open_at
+    // cycles after mnt_valid rises (before it when negative), or stays shut
+    // for LONE_NEVER.
+    task automatic lone_insert(input logic [127:0] key, input logic [31:0] rows, input logic [63:0] word,
+                               input int kick, input int exclude, input int mstat, input int way, input int open_at);
+      logic [27:0] data;
+      bit          ok;
+      int          lane;
+      int          waited;
+
+      if (lone_broken) begin
+        return;
+      end
+
+      if (open_at != LONE_NEVER && open_at < 0) begin
+        lone_miss_open = 1;
+        cycles(-open_at);
+      end else if (open_at >= 0) begin
+        lone_open_cycle = lone_cycle + open_at;
+      end
+      lone_mnt_valid = 1'b1;
+      waited = 0;
+      while (!lone_mnt_ready && waited < 200) begin
+        step();
+        waited++;
+      end
+      if (!lone_mnt_ready) begin
+        fail("partition alone: mnt_ready not raised within 200 cycles");
+        lone_mnt_valid = 1'b0;
+        lone_broken = 1;
+        return;
+      end
+
+      // INSERT_A reaches the request register three cycles after mnt_ready
+      cycles(2);
+      lane = (exclude >= 0) ? 4 + exclude : 0;
+      lone_send(lone_op(3, key, rows, 0, kick, lane));
+      lone_mnt_valid = 1'b0;
+      lone_send(lone_op(4, {64'd0, word}, rows, 0, kick, lane));
+      lone_answer(data, ok);
+      if (ok && (data[27:25] != 3'd3 || data[16:15] != 2'(mstat) || data[1:0] != 2'(way) || data[14] != (mstat == 1)
+                 || data[21:17] != 5'(kick) || data[24:22] != 3'(lane))) begin
+        fail($sformatf("partition alone: INSERT response %07h, expected mstat %0d way %0d", data, mstat, way));
+      end
+
+      // The op ends with mnt_ready low and the victim taken
+      waited = 0;
+      while ((lone_mnt_ready || lone_victim_due || (lone_beat > 0 && lone_beat_victim)) && waited < 200) begin
+        step();
+        waited++;
+      end
+      if (lone_mnt_ready || lone_victim_due) begin
+        fail($sformatf("partition alone: INSERT not ended 200 cycles after its response (mnt_ready %0d, victim due %0d)",
+                       lone_mnt_ready, lone_victim_due));
+        lone_victim_due = 0;
+        lone_broken = 1;
+      end
+      lone_open_cycle = -1;
+    endtask
+
+    // Four keys fill the ways of one row set
+    task automatic lone_fill();
+      lone_rows = rng_next();
+      for (int w = 0; w < 4; w++) begin
+        lone_key[w] = rng_key();
+        lone_word[w] = lone_random_word();
+        lone_insert(lone_key[w], lone_rows, lone_word[w], 0, -1, 0, w, LONE_NEVER);
+      end
+    endtask
+
+    // A miss waits on ins_ while a fifth key evicts from the full row set
+    task automatic lone_trial(input int open_at);
+      logic [127:0] fresh;
+      logic [63:0]  word;
+      int           kick;
+      int           exclude;
+      int           way;
+
+      if (lone_broken) begin
+        return;
+      end
+
+      lone_lookup(rng_key(), rng_next(), 0, 1);
+      cycles(2 + rng_below(4));
+      fresh = rng_key();
+      word = lone_random_word();
+      kick = rng_below(4);
+      exclude = rng_below(5) - 1;
+      way = (exclude >= 0) ? (exclude + 1) % 4 : int'(lone_rows[1:0]);
+      lone_victim_key = lone_key[way];
+      lone_victim_word = {3'(kick + 1), lone_word[way][60:0]};
+      lone_insert(fresh, lone_rows, word, kick, exclude, 2, way, open_at);
+      lone_key[way] = fresh;
+      lone_word[way] = word;
+      lone_send_miss();
+      cycles(2);
+    endtask
+
+    // CLEAR with a miss offered and not started. ins_ready rises three
+    // cycles later and nothing of the old miss may follow.
+    task automatic lone_clear_trial();
+      logic [127:0] key;
+      logic [31:0]  rows;
+
+      if (lone_broken) begin
+        return;
+      end
+
+      key = rng_key();
+      rows = rng_next();
+      lone_lookup(key, rows, 0, 1);
+      cycles(3);
+      lone_clear_watch = 1;
+      lone_queued.delete();
+      lone_cfg_valid = 1'b1;
+      lone_cfg_addr = 4'd15;
+      lone_cfg_data = '0;
+      lone_credits = 0;
+      step();
+      lone_cfg_valid = 1'b0;
+      step();
+      lone_miss_open = 1;
+      lone_wait_credits("a CLEAR");
+      cycles(40);
+      lone_miss_open = 0;
+      lone_clear_watch = 0;
+
+      // Filter, miss register and table are empty
+      lone_lookup(key, rows, 0, 1);
+      lone_send_miss();
+      lone_lookup(lone_key[0], lone_rows, 0, 1);
+      lone_send_miss();
+    endtask
+
+    // Each case starts from a reset, so that one failure hides no other
+    task automatic lone_link();
+      // Victim ahead of a miss with no queue entry
+      lone_reset();
+      lone_fill();
+      lone_trial(LONE_NEVER);
+      lone_trial(LONE_NEVER);
+
+      // Queue entry opened at each cycle around mnt_ready rising
+      lone_reset();
+      lone_fill();
+      for (int open_at = -2; open_at <= 14; open_at++) begin
+        lone_trial(open_at);
+      end
+
+      // CLEAR of a miss not started
+      lone_reset();
+      lone_fill();
+      lone_clear_trial();
+      $display("PARTITION ALONE %0d miss and %0d victim transfers, victim offered at most %0d cycles after its response",
+               lone_misses, lone_victims, lone_victim_worst);
+      lone_stop();
+    endtask
+
+    // Traffic on the partition alone, a shift, the reset and traffic again.
+    // Every miss here finds an open queue entry, so that the shift is tested
+    // apart from the insert link.
+    task automatic lone_shift(input int gap);
+      logic [127:0] keys [$];
+      logic [31:0]  rows [$];
+      int           row;
+      int           pick;
+
+      for (int round = 0; round < 2; round++) begin
+        lone_reset();
+        lone_fill();
+        lone_trial(-2);
+
+        // Sixteen more keys, each alone on its row of way 0
+        keys.delete();
+        rows.delete();
+        for (int i = 0; i < 16; i++) begin
+          row = (8 * i + 1 == int'(lone_rows[7:0])) ? 8 * i + 2 : 8 * i + 1;
+          keys.push_back(rng_key());
+          rows.push_back({24'(rng_next()), 8'(row)});
+          lone_insert(keys[i], rows[i], lone_random_word(), 0, -1, 0, 0, LONE_NEVER);
+          lone_lookup(keys[i], rows[i], 1, 0);
+        end
+        if (round == 1 || lone_broken) begin
+          break;
+        end
+
+        // Back-to-back hits and misses, the misses sent as they come
+        lone_miss_open = 1;
+        for (int k = 0; k < 300; k++) begin
+          pick = rng_below(20);
+          if (pick < 16) begin
+            lone_send(lone_op(KIND_LOOKUP, keys[pick], rows[pick], 1 + rng_below(60), 0, 0));
+          end else begin
+            lone_send(lone_op(KIND_LOOKUP, rng_key(), rng_next(), 1 + rng_below(60), 0, 0));
+          end
+        end
+
+        // Shift with every other input at 0, then the reset of the next round
+        lone_watch = 0;
+        lone_inputs_idle();
+        lone_scan_en = 1'b1;
+        for (int c = 0; c < SHIFT_CYCLES; c++) begin
+          lone_scan_in = 4'(rng_next());
+          step();
+        end
+        lone_scan_en = 1'b0;
+        lone_scan_in = '0;
+        cycles(gap);
+      end
+      lone_stop();
+    endtask
+
+    task automatic run_partition_link();
+      bring_up(0);
+      lone_link();
+    endtask
+
   endclass
 
   // ==========================================================================
@@ -3967,6 +5000,9 @@ module rse_tb;
       test_name = "workload";
     end
     verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("tick_period=%d", workload_tick)) begin
+      workload_tick = WORKLOAD_TICK;
+    end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -4003,16 +5039,20 @@ module rse_tb;
       "workload":       begin cycle_limit = 40000;  tests.run_throughput(1);   end
       "random":         begin cycle_limit = 40000;  tests.run_throughput(0);   end
       "same_source":    begin cycle_limit = 40000;  tests.run_same_source();   end
-      "maintenance":    begin cycle_limit = 80000;  tests.run_maintenance();   end
-      "miss_flood":     begin cycle_limit = 60000;  tests.run_miss_flood();    end
+      "maintenance":    begin cycle_limit = 120000; tests.run_maintenance();   end
+      "miss_flood":     begin cycle_limit = 120000; tests.run_miss_flood();    end
       "backpressure":   begin cycle_limit = 40000;  tests.run_backpressure();  end
       "registers":      begin cycle_limit = 40000;  tests.run_registers();     end
       "decay":          begin cycle_limit = 40000;  tests.run_decay();         end
       "latency":        begin cycle_limit = 40000;  tests.run_latency();       end
       "reset_core":     begin cycle_limit = 40000;  tests.run_reset_core();    end
       "reset_axi":      begin cycle_limit = 40000;  tests.run_reset_axi();     end
-      "reset_both":     begin cycle_limit = 40000;  tests.run_reset_both();    end
+      "reset_both":     begin cycle_limit = 80000;  tests.run_reset_both();    end
       "corners":        begin cycle_limit = 120000; tests.run_corners();       end
+      "insert_link":    begin cycle_limit = 60000;  tests.run_insert_link();   end
+      "age_starvation": begin cycle_limit = 60000;  tests.run_age_starvation(); end
+      "scan_shift":     begin cycle_limit = 60000;  tests.run_scan_shift();    end
+      "partition_link": begin cycle_limit = 20000;  tests.run_partition_link(); end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(20);
