@@ -349,9 +349,16 @@ beat 0 ``key[63:0]``, beat 1 ``key[127:64]``, beat 2 the score word.
 in which ``ins_valid`` and ``ins_ready`` are both high, and ``ins_ready``
 comes from an engine register. The engine opens one miss transfer at a time,
 and only with a free queue entry, and then accepts its three beats as they
-come. Victim beats are always accepted. No miss transfer starts while
-``mnt_ready`` is high. A CLEAR drops a queued miss whose transfer has not
-started, and a started transfer completes.
+come. Victim beats are always accepted. A miss transfer starts when its first
+beat is taken, and a started transfer holds ``ins_valid`` until its third
+beat. Before that the partition may withdraw the miss by dropping
+``ins_valid``. It does so from the cycle after it sees ``mnt_valid`` and offers
+the miss again once the exclusive op has ended, so no miss transfer starts
+while ``mnt_ready`` is high and a victim never waits for an unstarted miss. A
+CLEAR drops a miss whose transfer has not started, and a started transfer
+completes. The engine closes a miss transfer that it opened and whose
+``ins_valid`` is low in the cycle its ``ins_ready`` is high, and keeps the
+queue entry for it.
 
 3.6 Configuration bus
 ---------------------

@@ -91,6 +91,26 @@ gatesim    ``one_event_per_half`` in ``rse_event_head`` starts the same
            as RTL, its synchronised reset is still high at the first edge
            of a run that starts every register at one, and the assertion
            stopped every run at 1 ns (sign-off gatesim, 0 of 24 runs).
+link       A miss offered on ``ins_`` was never withdrawn, so a partition
+           whose queue entry was not granted never offered its victim, the
+           insert engine waited for it and every lane with an op for that
+           partition stopped. The same rule let beat 0 of a miss be taken
+           while ``mnt_ready`` was high and let a miss survive CLEAR
+           (testbench ``insert_link`` and ``partition_link``). A miss now
+           starts when beat 0 is taken, the partition withdraws an unstarted
+           miss from the cycle after ``mnt_valid``, and the site closes a
+           withdrawn transfer and keeps its grant (``rse_miss_unit``,
+           ``rse_maint_ctrl``, ``rse_insert_site``).
+aging      AGE ops had strict precedence over queued misses, so at
+           ``AGE_INTERVAL`` 16 to about 75 an AGE op was always due and no
+           queued miss was inserted (testbench ``age_starvation``, 0 of 12
+           at 16, 25, 40 and 64). An AGE op no longer follows another while
+           the queue holds a miss (``rse_insert_engine``).
+scan       In the RTL ``scan_en`` opens every clock gate, and
+           ``buffer_unique`` failed during a shift (testbench
+           ``scan_shift``). Every assertion of both levels is now off while
+           ``scan_en`` is high and until its reset has been low for four
+           cycles after the shift.
 =========  ==============================================================
 
 2 Clocks, resets and modes
@@ -475,9 +495,14 @@ been taken.
 
 A key is removed from the filter when an INSERT_A for it passes P6 in the
 partition, so a source that returns after its entry aged out is queued on its
-first miss. The filter empties on reset and on CLEAR. No miss transfer starts
-on ``ins_`` while ``mnt_ready`` is high, and a transfer already started
-completes. CLEAR drops a miss whose transfer has not started.
+first miss. The filter empties on reset and on CLEAR. A miss transfer starts
+when its beat 0 is taken. From the cycle after the maintenance controller
+leaves its normal state (``mnt_valid`` seen, or a clear), the miss register
+offers no miss and withdraws an offer whose beat 0 has not been taken.
+``mnt_ready`` rises at least one cycle later, so no miss transfer starts on
+``ins_`` while ``mnt_ready`` is high, and a transfer already started
+completes. A withdrawn miss stays in the register and is offered again when
+the op has ended. CLEAR drops a miss whose transfer has not started.
 
 6.7 Exclusive ops
 -----------------
@@ -692,10 +717,14 @@ entries.
 A victim and a miss at one site are ordered as follows. A victim is opened
 before any miss of the site, also before a miss that the queue has already
 granted. That grant is kept, and its miss opens once the victim's third beat
-has been taken. A transfer that is open is never interrupted, so a victim
-waits at most for the remaining beats of one miss transfer of the other
-partition. A partition's own miss and victim never meet at the site, because
-the partition offers its victim only after its own transfer has ended.
+has been taken. A started transfer is never interrupted, so a victim waits at
+most for the remaining beats of one miss transfer of the other partition. A
+partition's own miss and victim never meet at the site, because the partition
+withdraws its unstarted miss when the exclusive op begins and offers its
+victim only after its own started transfer has ended. Since ``ins_ready`` is a
+register, the site can open a miss whose offer is withdrawn in the next cycle.
+It then closes that transfer without a beat and keeps the grant, and the
+queue's reservation stays with the site until the miss is offered again.
 
 7.8 Insert and aging engine
 ---------------------------
@@ -762,7 +791,7 @@ The count of 7 is a limit of its own because the kick field saturates there.
 With ``MAX_KICKS`` at 7 a chain through full ways would otherwise never be
 dropped, and it would hold its partition until an entry in its path aged.
 
-When there is no victim and no aging op is due, the head of the queue is
+When there is no victim and no AGE op may start, the head of the queue is
 popped, hashed again and inserted with kick 0 and no exclude way.
 
 The aging timer counts ``AGE_INTERVAL`` cycles (0 turns aging off). At the end
@@ -771,7 +800,10 @@ rotation, starting after the partition aged last, each on the partition's next
 row of 0 to 255, starting at row 0 after reset and after each table clear. A fixed lowest-index-first order would starve the higher
 partitions whenever four AGE ops take longer than one interval. An
 AGE op waits behind the op or kick chain in progress and goes ahead of the
-next queued miss. An AGE op still pending when the next interval ends is not
+next queued miss, unless the op before it was also an AGE op. While misses
+are queued, AGE ops and inserts therefore alternate, and at most one AGE op
+runs between two inserts, so queued misses are inserted at every
+``AGE_INTERVAL``. An AGE op still pending when the next interval ends is not
 doubled. No AGE op starts while the table is cleared, and the timer starts
 again when the clear is sent. The insert engine keeps its own copies of
 ``AGE_INTERVAL`` and ``MAX_KICKS``, loaded from the engine word bus (section
@@ -1123,7 +1155,9 @@ Normal ops and ``mnt_valid`` reach the partition in the order sent   6.7
 An exclusive op ends after its response, victim and ``mnt_ready``    7.8
 A key leaves the filter when its INSERT_A passes P6                  6.6
 A victim with kick count 7 is always dropped                         7.8
+No beat 0 of a miss is taken while ``mnt_ready`` is high             6.6
+A withdrawn miss keeps its grant, and a victim never waits for it    7.7
 ==================================================================== =========
 
-Six of these rules have a broken variant of their model, which must fail,
+Eight of these rules have a broken variant of their model, which must fail,
 and the design review document names the testbench run that covers each.

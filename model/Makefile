@@ -52,6 +52,11 @@ define check_fault
 	@echo '$(1): $(4)'
 endef
 
+# A miss offer is never withdrawn and only mnt_ready blocks a new one
+OFFER_KEPT := -e 's/^  offer & part_state != PART_NORMAL$$/  false/' \
+              -e 's/^  part_state = PART_DRAIN & !offer$$/  part_state = PART_DRAIN/' \
+              -e 's/^  miss_reg.full & !offer & part_state = PART_NORMAL$$/  miss_reg.full \& !offer \& !mnt_ready/'
+
 model-faults:
 	mkdir -p $(FAULTS)
 	$(call check_fault,no_mnt_hold,rse_messages,-e 's/^    !mnt_hold & link_count < LINK_DEPTH$$/    link_count < LINK_DEPTH/',normal op during an exclusive op)
@@ -60,6 +65,8 @@ model-faults:
 	$(call check_fault,drain_any_bank,rse_pipeline,-e 's/^  return p0_bank(w) != bank;$$/  return true;/',bank read and written in one cycle)
 	$(call check_fault,remove_at_drain,rse_pipeline,-e 's/^        next_fb.e..state := FB_CLEAN;$$/        next_fb[e].state := FB_EMPTY;/',update lost or applied twice)
 	$(call check_fault,one_idle_cycle,rse_pipeline,-e 's/^  IDLE_TICK : 2;$$/  IDLE_TICK : 1;/',across a tick change)
+	$(call check_fault,offer_kept,rse_messages,$(OFFER_KEPT),first beat taken while mnt_ready is high)
+	$(call check_fault,offer_kept_site_waits,rse_messages,$(OFFER_KEPT) -e 's/^  site_open & offer$$/  site_open \& offer \& !mnt_ready/',deadlock)
 
 clean:
 	rm -rf $(BUILD)

@@ -3,18 +3,21 @@
 -- ============================================================================
 --
 -- Scope of the model
---   One partition, its miss register and miss filter, the ins_ port, the
---   insert queue, the victim register, the mnt_ handshake, and the insert and
---   aging engine. Normal ops (LOOKUP, PASS and VIOL behave alike here) and
---   exclusive ops run atomically at the partition.
+--   One partition, its miss register and miss filter, the ins_ port with its
+--   pair site, the insert queue, the victim register, the mnt_ handshake, the
+--   insert and aging engine, and CLEAR. Normal ops (LOOKUP, PASS and VIOL
+--   behave alike here) and exclusive ops run atomically at the partition.
+--   A miss is offered on ins_ and may be withdrawn until its beat 0 is taken.
+--   The site opens it with a queue grant and keeps the grant when the offer
+--   is withdrawn. Misses of the other partitions take queue entries as
+--   OTHER entries, which the engine pops without an op here.
 --
 -- Left out
 --   The pipeline, the forwarding buffer and the credits (rse_pipeline.m).
 --   Scores, ticks and decay: a word is only its valid, aged and kick fields,
 --   and an entry ages when the ageing rule picks it.
---   The other three partitions and the round robin between their ins_ ports.
---   Beats: an ins_ transfer is one message, INSERT_A and INSERT_B are two.
---   Responses of normal ops, the counters, CLEAR and both resets.
+--   Beats after beat 0: a started ins_ transfer is one message, INSERT_A and
+--   INSERT_B are two. Responses of normal ops, the counters and both resets.
 --
 -- Sizes
 --   3 keys, 2 ways, 2 rows, insert queue of 2, filter of 2, request link of 2,
@@ -31,9 +34,11 @@ const
   LINK_DEPTH   : 2;
   MAX_KICKS    : 1;
   KICK_TOP     : 7;
+  OTHER        : KEY_COUNT;
 
 type
   key_t    : 0..KEY_COUNT-1;
+  qentry_t : 0..KEY_COUNT;
   way_t    : 0..WAY_COUNT-1;
   row_t    : 0..ROW_COUNT-1;
   kick_t   : 0..KICK_TOP;
@@ -103,6 +108,7 @@ var
   filter       : array [0..FILTER_DEPTH-1] of key_t;
   filter_count : fcount_t;
   part_victim  : entry_t;
+  offer        : boolean;
 
   -- links
   link       : array [0..LINK_DEPTH-1] of req_t;
@@ -110,9 +116,14 @@ var
   ins        : ins_t;
   rsp        : rsp_t;
 
+  -- pair site
+  site_grant    : boolean;
+  site_open     : boolean;
+
   -- engine
-  queue         : array [0..QUEUE_DEPTH-1] of key_t;
+  queue         : array [0..QUEUE_DEPTH-1] of qentry_t;
   queue_count   : qcount_t;
+  reserved      : boolean;
   victim_reg    : entry_t;
   engine_state  : engine_state_t;
   mnt_hold      : boolean;
@@ -204,6 +215,18 @@ begin
       undefine filter[i];
     endif;
   endfor;
+end;
+
+function other_queued () : boolean;
+begin
+  for i : 0..QUEUE_DEPTH-1 do
+    if i < queue_count then
+      if queue[i] = OTHER then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
 end;
 
 procedure link_push (beat : req_t);
@@ -488,9 +511,11 @@ begin
   endswitch;
 end;
 
--- pipeline and forwarding buffer are empty by now
+-- Pipeline and forwarding buffer are empty by now. mnt_ready rises at least
+-- one cycle after mnt_valid is seen, and an untaken miss offer is withdrawn
+-- at the first edge, so no offer is left when it rises.
 rule "partition raises mnt_ready"
-  part_state = PART_DRAIN
+  part_state = PART_DRAIN & !offer
 ==>
 begin
   mnt_ready := true;
@@ -501,23 +526,24 @@ end;
 -- Partition: ins_ port
 -- ============================================================================
 
--- ins_ready for beat 0 of a miss needs a free queue entry
-rule "partition starts a miss transfer"
-  miss_reg.full & !ins.full & !mnt_ready & queue_count < QUEUE_DEPTH
+-- ins_valid for a miss, only while no exclusive op is seen
+rule "partition offers its miss"
+  miss_reg.full & !offer & part_state = PART_NORMAL
 ==>
 begin
-  ins.full := true;
-  ins.victim := false;
-  ins.key := miss_reg.key;
-  undefine ins.kick;
-  undefine ins.way;
-  undefine ins.aged;
-  undefine miss_reg;
-  miss_reg.full := false;
+  offer := true;
 end;
 
-rule "partition sends its victim"
-  part_state = PART_VICTIM & part_victim.full & !ins.full
+rule "partition withdraws an untaken miss"
+  offer & part_state != PART_NORMAL
+==>
+begin
+  offer := false;
+end;
+
+-- The victim waits for a started transfer, never for an offer
+rule "site takes the victim"
+  part_state = PART_VICTIM & part_victim.full & !offer & !site_open & !ins.full
 ==>
 begin
   ins.full := true;
@@ -557,8 +583,64 @@ ruleset k : key_t do
 end;
 
 -- ============================================================================
--- Engine: ins_ port and insert queue
+-- Engine: pair site, ins_ port and insert queue
 -- ============================================================================
+
+-- The site's request lags the port, so a grant may find its miss withdrawn.
+-- One entry is reserved at a time over both sites.
+rule "queue grants the site"
+  miss_reg.full & !site_grant & !site_open & !reserved & queue_count < QUEUE_DEPTH
+==>
+begin
+  site_grant := true;
+  reserved := true;
+end;
+
+-- at most one such entry, which is enough to refill the queue behind a pop
+rule "queue takes a miss of another site"
+  !reserved & queue_count < QUEUE_DEPTH & !other_queued()
+==>
+begin
+  queue[queue_count] := OTHER;
+  queue_count := queue_count + 1;
+end;
+
+rule "site opens the miss"
+  site_grant & offer & !site_open & !ins.full
+==>
+begin
+  site_grant := false;
+  site_open := true;
+end;
+
+rule "site takes beat 0 of the miss"
+  site_open & offer
+==>
+begin
+  if mnt_ready then
+    error "first beat taken while mnt_ready is high";
+  endif;
+  site_open := false;
+  offer := false;
+  ins.full := true;
+  ins.victim := false;
+  ins.key := miss_reg.key;
+  undefine ins.kick;
+  undefine ins.way;
+  undefine ins.aged;
+  undefine miss_reg;
+  miss_reg.full := false;
+end;
+
+-- ins_ready is a register, so the site can open a miss that is withdrawn
+-- in the same cycle. It closes the transfer and keeps the grant.
+rule "site cancels a withdrawn miss"
+  site_open & !offer
+==>
+begin
+  site_open := false;
+  site_grant := true;
+end;
 
 rule "engine takes an ins_ transfer"
   ins.full
@@ -583,9 +665,10 @@ begin
       victim_reg.aged := ins.aged;
     endif;
   else
-    if queue_count >= QUEUE_DEPTH then
-      error "miss entry with the queue full";
+    if !reserved | queue_count >= QUEUE_DEPTH then
+      error "miss entry without a reserved queue entry";
     endif;
+    reserved := false;
     queue[queue_count] := ins.key;
     queue_count := queue_count + 1;
   endif;
@@ -607,10 +690,32 @@ ruleset r : row_t do
   end;
 end;
 
+procedure queue_pop ();
+begin
+  for i : 0..QUEUE_DEPTH-2 do
+    if i + 1 < queue_count then
+      queue[i] := queue[i+1];
+    else
+      undefine queue[i];
+    endif;
+  endfor;
+  undefine queue[QUEUE_DEPTH-1];
+  queue_count := queue_count - 1;
+end;
+
+-- An OTHER head is inserted into another partition
+rule "engine pops an entry of another partition"
+  engine_state = ENG_IDLE & !victim_reg.full & !age_pending
+  & queue_count > 0 & queue[0] = OTHER
+==>
+begin
+  queue_pop();
+end;
+
 -- victim first, then AGE, then the queue head
 rule "engine raises mnt_valid"
   engine_state = ENG_IDLE & !mnt_ready & link_count < LINK_DEPTH
-  & (victim_reg.full | age_pending | queue_count > 0)
+  & (victim_reg.full | age_pending | (queue_count > 0 & queue[0] != OTHER))
 ==>
 var
   beat : req_t;
@@ -644,15 +749,7 @@ begin
     op_beats[0].exclude_valid := false;
     op_beats[1].kind := REQ_INSERT_B;
     op_beats[1].aged := false;
-    for i : 0..QUEUE_DEPTH-2 do
-      if i + 1 < queue_count then
-        queue[i] := queue[i+1];
-      else
-        undefine queue[i];
-      endif;
-    endfor;
-    undefine queue[QUEUE_DEPTH-1];
-    queue_count := queue_count - 1;
+    queue_pop();
   endif;
 
   mnt_hold := true;
@@ -711,6 +808,40 @@ begin
 end;
 
 -- ============================================================================
+-- Engine: CLEAR
+-- ============================================================================
+
+-- CLEAR is sent only after the insert engine and the queue have been idle,
+-- so no entry is reserved and no miss transfer has started. An offer whose
+-- request has not reached the queue yet may still stand, and CLEAR drops it
+-- with the miss register.
+function clear_allowed () : boolean;
+begin
+  return engine_state = ENG_IDLE & !mnt_hold & !age_pending & queue_count = 0
+         & !victim_reg.full & !reserved & !site_grant & !site_open & !ins.full
+         & !rsp.full & link_count = 0 & part_state = PART_NORMAL;
+end;
+
+rule "engine sends CLEAR"
+  clear_allowed()
+==>
+begin
+  offer := false;
+  undefine miss_reg;
+  miss_reg.full := false;
+  undefine filter;
+  filter_count := 0;
+  for w : way_t do
+    for r : row_t do
+      clear_slot(w, r);
+    endfor;
+  endfor;
+  for k : key_t do
+    live[k] := false;
+  endfor;
+end;
+
+-- ============================================================================
 -- Time
 -- ============================================================================
 
@@ -745,6 +876,10 @@ begin
   filter_count := 0;
   undefine part_victim;
   part_victim.full := false;
+  offer := false;
+
+  site_grant := false;
+  site_open := false;
 
   undefine link;
   link_count := 0;
@@ -755,6 +890,7 @@ begin
 
   undefine queue;
   queue_count := 0;
+  reserved := false;
   undefine victim_reg;
   victim_reg.full := false;
   engine_state := ENG_IDLE;
@@ -798,7 +934,8 @@ liveness "quiet reachable"
   engine_state = ENG_IDLE & !mnt_hold & !age_pending
   & queue_count = 0 & !victim_reg.full & !miss_reg.full
   & !ins.full & !rsp.full & link_count = 0
-  & part_state = PART_NORMAL & filter_count = 0;
+  & part_state = PART_NORMAL & filter_count = 0
+  & !offer & !site_grant & !site_open & !reserved;
 
 -- ============================================================================
 -- Coverage
@@ -808,3 +945,6 @@ cover "kick dropped" kick_drops = 1;
 cover "second kick of a chain" victim_reg.full & victim_reg.kick = 1;
 cover "victim behind a miss transfer" part_state = PART_VICTIM & ins.full & !ins.victim;
 cover "queue full with a miss waiting" queue_count = QUEUE_DEPTH & miss_reg.full;
+cover "victim sent while a grant is kept" site_grant & ins.full & ins.victim;
+cover "miss withdrawn under mnt_ready" mnt_ready & miss_reg.full & !offer & queue_count = QUEUE_DEPTH;
+cover "CLEAR with a miss offered" clear_allowed() & offer;

@@ -6,6 +6,7 @@ module rse_axi_slave (
   input  logic        axi_clk,
   input  logic        axi_rst_n_sync,
   input  logic        pin_rst_n,
+  input  logic        scan_en,
 
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
@@ -180,13 +181,27 @@ module rse_axi_slave (
   // --------------------------------------------------------------------------
   // Handshake rules
   // --------------------------------------------------------------------------
+  // The rules are checked once the AXI reset has been low for four cycles
+  // with scan_en low. A shift loads every gated bank, so they stay off
+  // until the next reset. The counter is for simulation only: nothing in
+  // the netlist reads it.
+  logic [2:0] reset_cycles = 3'd0;
+
+  always_ff @(posedge axi_clk) begin
+    if (scan_en) begin
+      reset_cycles <= 3'd0;
+    end else if (!axi_rst_n_sync && reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+  end
+
   request_held : assert property (
-    @(posedge axi_clk) disable iff (!axi_rst_n_sync || !pin_rst_n)
+    @(posedge axi_clk) disable iff (!axi_rst_n_sync || !pin_rst_n || scan_en || reset_cycles != 3'd4)
     !$past(axi_rst_n_sync && cdc_req && !cdc_ack) || (cdc_req && cdc_write == $past(cdc_write) && cdc_addr == $past(cdc_addr) && cdc_wdata == $past(cdc_wdata))
   );
 
   request_after_ack_low : assert property (
-    @(posedge axi_clk) disable iff (!axi_rst_n_sync || !pin_rst_n)
+    @(posedge axi_clk) disable iff (!axi_rst_n_sync || !pin_rst_n || scan_en || reset_cycles != 3'd4)
     !$past(axi_rst_n_sync && !cdc_req && cdc_ack) || !cdc_req
   );
 

@@ -8,6 +8,7 @@ module rse_config
   input  logic             clk,
   input  logic             core_rst_n,
   input  logic             pin_rst_n,
+  input  logic             scan_en,
 
   input  logic             cdc_req,
   input  logic             cdc_write,
@@ -468,23 +469,37 @@ module rse_config
   // --------------------------------------------------------------------------
   // Handshake rules
   // --------------------------------------------------------------------------
+  // The rules are checked once the core reset has been low for four cycles
+  // with scan_en low. A shift loads every gated bank, so they stay off
+  // until the next reset. The counter is for simulation only: nothing in
+  // the netlist reads it.
+  logic [2:0] reset_cycles = 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      reset_cycles <= 3'd0;
+    end else if (!core_rst_n && reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+  end
+
   request_stable : assert property (
-    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n)
+    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n || scan_en || reset_cycles != 3'd4)
     !(request_seen && $past(request_seen)) || (request_write == $past(request_write) && request_addr == $past(request_addr) && request_data == $past(request_data))
   );
 
   seed_words_alone : assert property (
-    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n)
+    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n || scan_en || reset_cycles != 3'd4)
     !(seed_sending && (write_apply || !holding))
   );
 
   seed_sent_in_guard : assert property (
-    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n)
+    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n || scan_en || reset_cycles != 3'd4)
     !seed_sending || guard > 5'd8
   );
 
   guard_covers_idle_lag : assert property (
-    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n)
+    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n || scan_en || reset_cycles != 3'd4)
     !(holding && guard == 5'd1) || !dp_idle
   );
 

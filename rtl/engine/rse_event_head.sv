@@ -63,22 +63,26 @@ module rse_event_head
   // --------------------------------------------------------------------------
   // Slot rule
   // --------------------------------------------------------------------------
-  // The rule holds once rst_n has been low for four cycles. rst_n comes from
-  // the engine's two-stage synchroniser, so in a simulation that starts every
-  // register at one or at random it stays high for the first cycles of the
-  // pin's reset, over state left from before any reset. The counter is for
-  // simulation only: nothing in the netlist reads it.
+  // The rule holds once rst_n has been low for four cycles with scan_en low.
+  // rst_n comes from the engine's two-stage synchroniser, so in a simulation
+  // that starts every register at one or at random it stays high for the
+  // first cycles of the pin's reset, over state left from before any reset.
+  // A shift loads every gated bank, so the rule stays off until the next
+  // reset. The counter is for simulation only: nothing in the netlist reads
+  // it.
   logic [2:0] reset_cycles = 3'd0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n && reset_cycles != 3'd4) begin
+    if (scan_en) begin
+      reset_cycles <= 3'd0;
+    end else if (!rst_n && reset_cycles != 3'd4) begin
       reset_cycles <= reset_cycles + 3'd1;
     end
   end
 
   one_event_per_half : assert property (
-    @(posedge clk) disable iff (!rst_n)
-    reset_cycles != 3'd4 || !(in_valid && head_valid && !(|grant))
+    @(posedge clk) disable iff (!rst_n || scan_en || reset_cycles != 3'd4)
+    !(in_valid && head_valid && !(|grant))
   );
 
 endmodule

@@ -57,6 +57,7 @@ module rse_insert_engine
     .clk               (clk),
     .core_rst_n        (core_rst_n),
     .pin_rst_n         (pin_rst_n),
+    .scan_en           (scan_en),
     .clear_start       (clear_start),
     .site_valid        (site_valid),
     .site_victim       (site_victim),
@@ -273,7 +274,10 @@ module rse_insert_engine
     end
   end
 
-  assign age_start   = (state == STATE_IDLE) & ~clearing & (age_pending != '0);
+  // An AGE op goes ahead of a queued miss, except right after another AGE op
+  // while a miss waits, so that a short AGE_INTERVAL cannot hold the queue.
+  // In STATE_IDLE op_age still marks the last op.
+  assign age_start   = (state == STATE_IDLE) & ~clearing & (age_pending != '0) & (~op_age | queue_empty);
   assign pop         = (state == STATE_IDLE) & ~age_start & ~queue_empty;
   assign age_taken   = age_start ? PARTS'(1) << age_part : '0;
   assign hash_part   = PARTS'(1) << hash[1:0];
@@ -521,39 +525,59 @@ module rse_insert_engine
   // --------------------------------------------------------------------------
   // Sequencing rules
   // --------------------------------------------------------------------------
+  // The rules are checked once the core reset has been low for four cycles
+  // with scan_en low. A shift loads every gated bank, so they stay off
+  // until the next reset. The counter is for simulation only: nothing in
+  // the netlist reads it.
+  logic [2:0] reset_cycles = 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      reset_cycles <= 3'd0;
+    end else if (!core_rst_n && reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+  end
+
   beat_only_when_held : assert property (
-    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n)
+    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n || scan_en || reset_cycles != 3'd4)
     mnt_beat_valid == '0 || (mnt_hold[op_part] && mnt_beat_valid == 2'(1 << op_part[0]) && mnt_beat_part[op_part[0]] == op_part[1])
   );
 
   request_beat_only_when_ready : assert property (
-    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n)
+    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n || scan_en || reset_cycles != 3'd4)
     mnt_beat_valid == '0 || mnt_beat_code[op_part[0]] < OP_INSERT_A || mnt_ready_q[op_part]
   );
 
   victim_from_op_partition : assert property (
-    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n)
+    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n || scan_en || reset_cycles != 3'd4)
     !victim_beat_valid || (victim_beat_part == op_part && (state == STATE_RESPONSE || state == STATE_END))
   );
 
   victim_after_insert_b : assert property (
-    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n)
+    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n || scan_en || reset_cycles != 3'd4)
     !(state == STATE_END && victim_done) || victim_expected
   );
 
   response_only_to_op : assert property (
-    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n)
+    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n || scan_en || reset_cycles != 3'd4)
     !rsp_seen || state == STATE_RESPONSE
   );
 
   chain_stays_in_partition : assert property (
-    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n)
+    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n || scan_en || reset_cycles != 3'd4)
     !(state == STATE_HASH && hash_wait == 2'd0 && exclude_valid) || hash[1:0] == op_part
   );
 
   no_chain_from_age : assert property (
-    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n)
+    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n || scan_en || reset_cycles != 3'd4)
     !(state == STATE_END && op_age) || !victim_expected
+  );
+
+  // At most one AGE op runs between two inserts while a miss waits
+  miss_after_age : assert property (
+    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n || scan_en || reset_cycles != 3'd4)
+    !(state == STATE_IDLE && op_age && !queue_empty) || pop
   );
 
 endmodule

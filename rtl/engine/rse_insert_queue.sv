@@ -8,6 +8,7 @@ module rse_insert_queue
   input  logic                  clk,
   input  logic                  core_rst_n,
   input  logic                  pin_rst_n,
+  input  logic                  scan_en,
   input  logic                  clear_start,
 
   input  logic [1:0]            site_valid,
@@ -224,29 +225,50 @@ module rse_insert_queue
   // --------------------------------------------------------------------------
   // Link rules
   // --------------------------------------------------------------------------
+  // The rules hold once the core reset has been low for four cycles with
+  // scan_en low, because a shift loads every register with chain data. The
+  // counter is for simulation only.
+  logic [2:0] reset_cycles = 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      reset_cycles <= 3'd0;
+    end else if (!core_rst_n && reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+  end
+
   miss_beat_granted : assert property (
-    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n)
+    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n || scan_en || reset_cycles != 3'd4)
     (site_valid & ~site_victim) == '0 || miss_busy
   );
 
   one_miss_transfer : assert property (
-    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n)
+    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n || scan_en || reset_cycles != 3'd4)
     miss_beat != 2'b11
   );
 
   one_victim_transfer : assert property (
-    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n)
+    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n || scan_en || reset_cycles != 3'd4)
     victim_beat != 2'b11
   );
 
   pop_when_filled : assert property (
-    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n)
+    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n || scan_en || reset_cycles != 3'd4)
     !pop || !queue_empty
   );
 
   no_overflow : assert property (
-    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n)
+    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n || scan_en || reset_cycles != 3'd4)
     used <= ENTRIES && filled <= used
+  );
+
+  // clear_start empties the queue counts, so it must find no grant reserved.
+  // The engine sends CLEAR only after four idle cycles of the insert engine,
+  // and a kept grant holds miss_busy until its miss has arrived.
+  clear_without_grant : assert property (
+    @(posedge clk) disable iff (!core_rst_n || !pin_rst_n || scan_en || reset_cycles != 3'd4)
+    !clear_start || (!miss_busy && grant == '0 && miss_grant == '0)
   );
 
 endmodule

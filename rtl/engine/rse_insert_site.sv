@@ -8,6 +8,7 @@ module rse_insert_site
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   pin_rst_n,
+  input  logic                   scan_en,
 
   input  logic [1:0]             ins_valid,
   output logic [1:0]             ins_ready,
@@ -31,6 +32,7 @@ module rse_insert_site
   logic       granted;
   logic       pointer;
 
+  logic       withdrawn;
   logic [1:0] waiting;
   logic [1:0] victim_waiting;
   logic [1:0] miss_waiting;
@@ -56,9 +58,15 @@ module rse_insert_site
     assign waiting[q] = ins_valid[q] & ~(open & (open_part == 1'(q)));
   end
 
+  // A partition withdraws a miss that has not started when an exclusive op
+  // or a clear reaches it. ins_ready is a register, so the site can open that
+  // miss a cycle late and find ins_valid low. The transfer is closed then and
+  // its grant kept for the next miss of the site.
+  assign withdrawn      = open & ~open_victim & (beat_count == 2'd0) & ~ins_valid[open_part];
+
   assign victim_waiting = waiting & ins_victim;
   assign miss_waiting   = waiting & ~ins_victim;
-  assign link_free      = ~open | last_beat;
+  assign link_free      = ~open | last_beat | withdrawn;
 
   // A victim opens ahead of any miss, also one that the queue has granted.
   // The grant is kept, and that miss opens once the victim has passed.
@@ -67,9 +75,9 @@ module rse_insert_site
   assign miss_start   = link_free & ~victim_start & (granted | miss_grant) & (miss_waiting != '0);
   assign miss_part    = miss_waiting[pointer] ? pointer : ~pointer;
 
-  assign open_next    = victim_start | miss_start | (open & ~last_beat);
+  assign open_next    = victim_start | miss_start | (open & ~link_free);
   assign part_next    = victim_start ? victim_part : (miss_start ? miss_part : open_part);
-  assign granted_next = (granted | miss_grant) & ~miss_start;
+  assign granted_next = (granted | miss_grant | withdrawn) & ~miss_start;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -134,19 +142,38 @@ module rse_insert_site
   // --------------------------------------------------------------------------
   // Link rules
   // --------------------------------------------------------------------------
+  // The rules hold once the core reset has been low for four cycles with
+  // scan_en low, because a shift loads every register with chain data. The
+  // counter is for simulation only.
+  logic [2:0] reset_cycles = 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      reset_cycles <= 3'd0;
+    end else if (!rst_n && reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+  end
+
   one_transfer_open : assert property (
-    @(posedge clk) disable iff (!rst_n || !pin_rst_n)
+    @(posedge clk) disable iff (!rst_n || !pin_rst_n || scan_en || reset_cycles != 3'd4)
     ins_ready != 2'b11
   );
 
   victim_flag_held : assert property (
-    @(posedge clk) disable iff (!rst_n || !pin_rst_n)
+    @(posedge clk) disable iff (!rst_n || !pin_rst_n || scan_en || reset_cycles != 3'd4)
     take == '0 || ins_victim[open_part] == open_victim
   );
 
-  grant_finds_miss : assert property (
-    @(posedge clk) disable iff (!rst_n || !pin_rst_n)
-    !miss_grant || (ins_valid & ~ins_victim) != '0
+  started_transfer_held : assert property (
+    @(posedge clk) disable iff (!rst_n || !pin_rst_n || scan_en || reset_cycles != 3'd4)
+    !(open && (open_victim || beat_count != 2'd0)) || ins_valid[open_part]
+  );
+
+  // One grant at a time, so a grant never meets a kept one or an open miss
+  grant_to_free_site : assert property (
+    @(posedge clk) disable iff (!rst_n || !pin_rst_n || scan_en || reset_cycles != 3'd4)
+    !miss_grant || (!granted && !(open && !open_victim))
   );
 
 endmodule

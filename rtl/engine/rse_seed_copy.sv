@@ -56,8 +56,22 @@ module rse_seed_copy
   // --------------------------------------------------------------------------
   // Load rule
   // --------------------------------------------------------------------------
+  // The rule is checked once the core reset has been low for four cycles
+  // with scan_en low. A shift loads every gated bank, so it stays off
+  // until the next reset. The counter is for simulation only: nothing in
+  // the netlist reads it.
+  logic [2:0] reset_cycles = 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      reset_cycles <= 3'd0;
+    end else if (!rst_n && reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+  end
+
   no_hash_while_loading : assert property (
-    @(posedge clk) disable iff (!rst_n || !pin_rst_n)
+    @(posedge clk) disable iff (!rst_n || !pin_rst_n || scan_en || reset_cycles != 3'd4)
     !(loading && hashing)
   );
 

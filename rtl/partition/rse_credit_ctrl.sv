@@ -10,6 +10,7 @@ module rse_credit_ctrl
 ) (
   input  logic               clk,
   input  logic               reset_n,
+  input  logic               scan_en,
   input  logic               clear_start,
   input  logic               clearing,
 
@@ -43,22 +44,25 @@ module rse_credit_ctrl
     end
   end
 
-  // The assertions start once reset_n has been low for four cycles. The
-  // partition's reset comes through the engine's two-stage synchroniser and
-  // the partition's own register, so in a simulation that starts every
-  // register at random its first three cycles of reset_n, and the state that
-  // they guard, are left over from before any reset. The counter is for
-  // simulation only: nothing in the netlist reads it.
+  // The assertions start once reset_n has been low for four cycles with
+  // scan_en low. The partition's reset comes through the engine's two-stage
+  // synchroniser and the partition's own register, so in a simulation that
+  // starts every register at random its first three cycles of reset_n, and
+  // the state that they guard, are left over from before any reset. A shift
+  // loads every gated bank, so the assertions stay off until the next reset.
+  // The counter is for simulation only: nothing in the netlist reads it.
   logic [2:0] reset_cycles = 3'd0;
 
   always_ff @(posedge clk) begin
-    if (!reset_n && reset_cycles != 3'd4) begin
+    if (scan_en) begin
+      reset_cycles <= 3'd0;
+    end else if (!reset_n && reset_cycles != 3'd4) begin
       reset_cycles <= reset_cycles + 3'd1;
     end
   end
 
   // A normal op arrives only against a credit the engine holds
   credit_held: assert property (@(posedge clk)
-    reset_cycles != 3'd4 || !reset_n || clear_start || !arrival || (owed < 3'(CREDITS)));
+    reset_cycles != 3'd4 || scan_en || !reset_n || clear_start || !arrival || (owed < 3'(CREDITS)));
 
 endmodule

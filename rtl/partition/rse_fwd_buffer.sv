@@ -234,27 +234,30 @@ module rse_fwd_buffer
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
-  // The assertions start once reset_n has been low for four cycles. The
-  // partition's reset comes through the engine's two-stage synchroniser and
-  // the partition's own register, so in a simulation that starts every
-  // register at random its first three cycles of reset_n, and the state that
-  // they guard, are left over from before any reset. The counter is for
-  // simulation only: nothing in the netlist reads it.
+  // The assertions start once reset_n has been low for four cycles with
+  // scan_en low. The partition's reset comes through the engine's two-stage
+  // synchroniser and the partition's own register, so in a simulation that
+  // starts every register at random its first three cycles of reset_n, and
+  // the state that they guard, are left over from before any reset. A shift
+  // loads every gated bank, so the assertions stay off until the next reset.
+  // The counter is for simulation only: nothing in the netlist reads it.
   logic [2:0] reset_cycles = 3'd0;
 
   always_ff @(posedge clk) begin
-    if (!reset_n && reset_cycles != 3'd4) begin
+    if (scan_en) begin
+      reset_cycles <= 3'd0;
+    end else if (!reset_n && reset_cycles != 3'd4) begin
       reset_cycles <= reset_cycles + 3'd1;
     end
   end
 
   buffer_room: assert property (@(posedge clk)
-    reset_cycles != 3'd4 || !reset_n || clear || !write_enable || (|write_match) || (|write_free));
+    reset_cycles != 3'd4 || scan_en || !reset_n || clear || !write_enable || (|write_match) || (|write_free));
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_unique
     for (genvar j = i + 1; j < DEPTH; j++) begin : g_pair
       buffer_unique: assert property (@(posedge clk)
-        reset_cycles != 3'd4 || !reset_n || !(entry_valid[i] && entry_valid[j]
+        reset_cycles != 3'd4 || scan_en || !reset_n || !(entry_valid[i] && entry_valid[j]
                       && (entry_way[i] == entry_way[j]) && (entry_row[i] == entry_row[j])));
     end
   end

@@ -144,7 +144,7 @@ module rse_maint_ctrl
   assign clearing      = (state == CLEAR);
   assign clear_start   = clear_request & ((state == CLEAR) | (state == NORMAL) | (state == DRAIN));
   assign clear_address = clear_count;
-  assign block_miss    = mnt_ready;
+  assign block_miss    = (state != NORMAL);
 
   // ==========================================================================
   // Second insert beat

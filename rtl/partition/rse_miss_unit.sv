@@ -115,7 +115,13 @@ module rse_miss_unit
     miss_entry_word <= miss_word;
   end
 
-  // A transfer already on the link completes through a clear
+  // A miss transfer starts when its beat 0 is taken, and once started it
+  // completes through a clear. The register is free again once beat 1 has
+  // been taken, so at beat 2 it may already hold the next miss.
+  logic miss_started;
+
+  assign miss_started = ins_valid & ~ins_victim & ((beat == 2'd1) | ((beat == 2'd0) & ins_ready));
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       miss_full <= 1'b0;
@@ -123,7 +129,7 @@ module rse_miss_unit
       miss_full <= 1'b1;
     end else if (ins_valid && !ins_victim && beat_taken && beat == 2'd1) begin
       miss_full <= 1'b0;
-    end else if (clear && !(ins_valid && !ins_victim)) begin
+    end else if (clear && !miss_started) begin
       miss_full <= 1'b0;
     end
   end
@@ -132,7 +138,9 @@ module rse_miss_unit
   // Insert link, three beats per entry
   // ==========================================================================
   // ins_ready comes from an engine register and is used unregistered, so a
-  // beat is taken in the cycle that shows both valid and ready.
+  // beat is taken in the cycle that shows both valid and ready. A miss whose
+  // beat 0 has not been taken is withdrawn while block_miss is high or on a
+  // clear, so it never holds up the victim and never starts under mnt_ready.
   assign beat_taken  = ins_valid & ins_ready;
   assign victim_done = beat_taken & ins_victim & (beat == 2'd2);
 
@@ -166,6 +174,8 @@ module rse_miss_unit
         end else begin
           beat <= beat + 2'd1;
         end
+      end else if (!ins_victim && beat == 2'd0 && (block_miss || clear)) begin
+        ins_valid <= 1'b0;
       end
     end
   end

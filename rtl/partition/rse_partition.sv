@@ -523,6 +523,7 @@ module rse_partition
   ) u_credit_ctrl (
     .clk         (clk),
     .reset_n     (reset_n),
+    .scan_en     (scan_en),
     .clear_start (clear_start),
     .clearing    (clearing),
     .arrival     (p0_normal),
@@ -589,24 +590,27 @@ module rse_partition
     end
   end
 
-  // The assertions start once reset_n has been low for four cycles. The
-  // partition's reset comes through the engine's two-stage synchroniser and
-  // the partition's own register, so in a simulation that starts every
-  // register at random its first three cycles of reset_n, and the state that
-  // they guard, are left over from before any reset. The counter is for
-  // simulation only: nothing in the netlist reads it.
+  // The assertions start once reset_n has been low for four cycles with
+  // scan_en low. The partition's reset comes through the engine's two-stage
+  // synchroniser and the partition's own register, so in a simulation that
+  // starts every register at random its first three cycles of reset_n, and
+  // the state that they guard, are left over from before any reset. A shift
+  // loads every gated bank, so the assertions stay off until the next reset.
+  // The counter is for simulation only: nothing in the netlist reads it.
   logic [2:0] reset_cycles = 3'd0;
 
   always_ff @(posedge clk) begin
-    if (!reset_n && reset_cycles != 3'd4) begin
+    if (scan_en) begin
+      reset_cycles <= 3'd0;
+    end else if (!reset_n && reset_cycles != 3'd4) begin
       reset_cycles <= reset_cycles + 3'd1;
     end
   end
 
   normal_outside_exclusive: assert property (@(posedge clk)
-    reset_cycles != 3'd4 || !reset_n || !p0_normal || !((mnt_valid_q && mnt_valid_before) || mnt_ready));
+    reset_cycles != 3'd4 || scan_en || !reset_n || !p0_normal || !((mnt_valid_q && mnt_valid_before) || mnt_ready));
 
   insert_b_after_a: assert property (@(posedge clk)
-    reset_cycles != 3'd4 || !reset_n || !(p0_valid && p0_kind == OP_INSERT_B) || insert_open);
+    reset_cycles != 3'd4 || scan_en || !reset_n || !(p0_valid && p0_kind == OP_INSERT_B) || insert_open);
 
 endmodule
