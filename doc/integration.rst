@@ -109,7 +109,11 @@ transfers wait while the clear runs.
 
 ``tick_count`` is the chip's 16-bit tick, sampled on ``clk`` with 500 ps of
 input delay. It must increment by one at most once every 16 ``clk`` cycles.
-Faster ticks break the aging sweep's guarantee against the tick wrap.
+Faster ticks break the aging sweep's guarantee against the tick wrap. Each
+tick change costs every partition two slots, so the workload reaches 3.6
+descriptors per cycle, on three of four seeds, only with a tick every 128
+cycles or slower, and gives 3.23 to 3.25 with a tick every 16 cycles
+(specification, section 8.6).
 
 6 Power and bumps
 =================

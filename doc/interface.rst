@@ -197,6 +197,9 @@ allowed. Each cycle that the descriptor waits in the lane or in its issue
 window adds one.
 
 ``tick_count`` must increment by one at most once every 16 ``clk`` cycles.
+The specification's workload reaches 3.6 descriptors per cycle on three of
+four seeds, and only with a tick every 128 cycles or slower. At one tick
+every 16 cycles it gives 3.23 to 3.25 (specification, section 8.6).
 
 3 Partition ports
 =================

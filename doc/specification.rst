@@ -1033,9 +1033,27 @@ event lane gets at least one slot in 16 there. It holds one op at a time
 earliest, so it takes at most one slot in 21 from the descriptor lanes of the
 whole engine (3.95 remain). Aging takes about 15 slots per partition every
 1,024 cycles (1.5%, 3.89). Tick bubbles take two slots per tick change (0.2%
-at one tick per 1,000 cycles, 3.88). Forwarding-buffer stalls must stay under
+at one tick per 1,000 cycles, 3.88, but 12.5% at one tick every 16 cycles,
+which caps each partition at 14 slots in 16 and the engine at 3.5). Forwarding-buffer stalls must stay under
 about 2%, which leaves 3.81. The measured 3.59 to 3.70 (section 8.4) lies
 below this budget, and the difference has not been broken down.
+
+The testbench's workload run with ``+tick_period`` gave the following
+descriptors per cycle. The 3.6 goal holds on seeds 1 to 3 with a tick every
+128 cycles or slower. Seed 4 misses it at every period, and no period meets
+it on all four seeds.
+
+=============== ======= ======= ======= =======
+Tick period     Seed 1  Seed 2  Seed 3  Seed 4
+=============== ======= ======= ======= =======
+16              3.247   3.242   3.235   3.231
+32              3.445   3.460   3.488   3.433
+64              3.583   3.579   3.552   3.499
+128             3.642   3.625   3.620   3.596
+256             3.633   3.683   3.649   3.560
+512             3.622   3.667   3.681   3.551
+1,000           3.673   3.677   3.668   3.580
+=============== ======= ======= ======= =======
 
 8.7 Aging sweep and tick wrap
 -----------------------------
