@@ -30,9 +30,20 @@ and the channels between them. The route still has 490,882 violations.
 The design is **not signed off**. Both levels are synthesised at full size
 with all 51 SRAMs, and the RTL is frozen at `ab484d1` (specification,
 section 1.3), with two later changes to assertions for the engine's
-gate-level runs (`acea630`, `c5a434e`).
+gate-level runs (`acea630`, `c5a434e`) and three repairs in `4c75b25`: a
+miss transfer on `ins_` now starts at its first beat, so an unstarted miss
+no longer blocks its partition's victim (which hung the engine) or survives
+CLEAR; AGE ops no longer starve queued misses at short intervals; and no
+assertion fires in scan shift. Since `4617dda` the SDCs also put the 10%
+margin on the setup and hold checks of the SRAMs and register files, which
+had carried it on their arcs only.
 
-The partition is signed off: `make THREADS=8 signoff` on a clean checkout
+No layout of the repaired RTL and constraints has been signed off yet. Run
+76 is laying out the partition from `4c75b25` (see the run table). The
+figures below from runs 70 and earlier are of the RTL and constraints
+before these changes, whose partition had no margin on the macros' checks.
+
+The partition of the earlier RTL was signed off: `make THREADS=8 signoff` on a clean checkout
 (run 70) rebuilt it from the RTL to GDS, and `signoff run --record` gave
 SIGNOFF PASS on its final database, with setup +3.80 ps at SS, hold
 +2.76 ps at FF and 73.7 mW at TT, the figures of run 65 again. The run
