@@ -27,9 +27,9 @@ START=$(date +%s)
 # One proof step
 # ----------------------------------------------------------------------------
 # step NAME MODE SECONDS DEPTH [miter.py arguments]
-# MODE is prove (abc pdr), induct (smtbmc yices), induct_z3 (smtbmc z3),
-# search (abc bmc3) or sweep (abc bmc3 after signal correspondence). A search
-# DEPTH of FIRST:LAST checks frames FIRST to LAST only.
+# MODE is prove (abc pdr), induct (smtbmc yices), induct_z3 (smtbmc z3) or
+# search (abc bmc3). A search DEPTH of FIRST:LAST checks frames FIRST to LAST
+# only.
 # Prints PASS, FAIL, TIMEOUT or ERROR, and leaves NAME.log and NAME.trace.
 step() {
   local name=$1 mode=$2 seconds=$3 depth=$4 first=""
@@ -53,7 +53,6 @@ step() {
     induct)    options="mode prove\ndepth $depth"; engine="smtbmc yices" ;;
     induct_z3) options="mode prove\ndepth $depth"; engine="smtbmc z3" ;;
     search)    options="mode bmc\ndepth $depth";   engine="abc bmc3$first" ;;
-    sweep)     options="mode bmc\ndepth $depth";   engine="abc scorr; bmc3$first" ;;
   esac
   printf "[options]\n%b\n\n[engines]\n%s\n\n[script]\nread_rtlil miter.il\nprep -top miter\n\n[files]\nmiter.il\n" \
     "$options" "$engine" > "$folder/check.sby"
@@ -393,9 +392,9 @@ filter_enable() {
 remove_request() {
   local begin search kinds invariant miter probes stage6 inside
   begin=$(date +%s)
-  # Merge the registers that agree in both copies before the search. Without
-  # that, bmc3 spent over an hour proving frame 10 free of a trace.
-  search=$(TRACE_RESET=0 TRACE_SHOW="req_valid,req_data[194:192],send,mnt_valid,ins_ready" step remove_valid sweep 900 40 \
+  # The search starts at frame 11, where the trace lies, because bmc3 did
+  # not settle frame 10 in 900 s, even after signal correspondence.
+  search=$(TRACE_RESET=0 TRACE_SHOW="req_valid,req_data[194:192],send,mnt_valid,ins_ready" step remove_valid search 900 11:40 \
     --top rse_partition $PARTITION_PORT --zero-start --warm 150 \
     --patch "$MUTANTS/remove_valid.patch" --observe "rsp_data[16:15]" --observe rsp_valid)
 

@@ -51,11 +51,13 @@
     localparam SITE = path % 2;
     localparam HALF = path / 2;
 
+    // A miss is started once its first beat is taken, a victim once opened
     wire serving = site_open[SITE] && site_open_part[SITE] == HALF;
+    wire started = serving && (site_open_victim[SITE] || site_count[SITE * 2 +: 2] != 2'd0);
 
     always @* if (settled) `INVARIANT(port_ins_ready[path] == serving);
     always @* if (settled) `INVARIANT(g_port[path].insert_beats == (serving ? site_count[SITE * 2 +: 2] : 2'd0));
-    always @* if (settled && serving) `INVARIANT(g_port[path].insert_open && g_port[path].insert_victim == site_open_victim[SITE]);
+    always @* if (settled && started) `INVARIANT(g_port[path].insert_open && g_port[path].insert_victim == site_open_victim[SITE]);
     always @* if (settled && serving && site_open_victim[SITE]) `INVARIANT(g_port[path].victim_owed);
 
     // The third victim beat sits in the site register one cycle later

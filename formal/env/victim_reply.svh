@@ -11,22 +11,28 @@
   // --------------------------------------------------------------------------
   // Insert link beats
   // --------------------------------------------------------------------------
-  // Beats are counted in threes from reset, as the pair site counts them
+  // Beats are counted in threes from reset, as the pair site counts them.
+  // A miss transfer starts when its first beat is taken and a victim
+  // transfer when it is offered.
   reg [1:0] insert_beats = 2'd0;
+  reg       insert_held = 1'b0;
   reg       insert_open = 1'b0;
   reg       insert_victim = 1'b0;
 
-  wire insert_taken = gold_ins_valid && ins_ready;
-  wire insert_last  = insert_taken && insert_beats == 2'd2;
-  wire victim_last  = insert_last && gold_ins_victim;
+  wire insert_taken   = gold_ins_valid && ins_ready;
+  wire insert_last    = insert_taken && insert_beats == 2'd2;
+  wire victim_last    = insert_last && gold_ins_victim;
+  wire insert_started = gold_ins_victim || insert_taken || insert_beats != 2'd0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       insert_beats  <= 2'd0;
+      insert_held   <= 1'b0;
       insert_open   <= 1'b0;
       insert_victim <= 1'b0;
     end else begin
-      insert_open   <= gold_ins_valid && !insert_last;
+      insert_held   <= gold_ins_valid && !insert_last;
+      insert_open   <= gold_ins_valid && !insert_last && insert_started;
       insert_victim <= gold_ins_victim;
       if (insert_last) begin
         insert_beats <= 2'd0;
@@ -64,8 +70,11 @@
   // still those of its reset in the cycle that rst_n rises, and the rules
   // hold whenever rst_n is high.
 
-  // A transfer holds ins_valid and ins_victim until its third beat
-  always @* if (settled && rst_n && insert_open) `PORT_REPLY(gold_ins_valid && gold_ins_victim == insert_victim);
+  // A miss offer can be withdrawn before its first beat is taken. A started
+  // transfer holds ins_valid until its third beat, and ins_victim holds
+  // while ins_valid does.
+  always @* if (settled && rst_n && insert_open) `PORT_REPLY(gold_ins_valid);
+  always @* if (settled && rst_n && insert_held && gold_ins_valid) `PORT_REPLY(gold_ins_victim == insert_victim);
 
   // An op is answered with status 2 only after its last beat and while
   // mnt_ready is high, and a victim is sent only while owed

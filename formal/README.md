@@ -83,8 +83,7 @@ on the buffer alone or together with the room lemmas on the partition
 (section 6). The partition's credit count is proved on `smtbmc yices` with
 depth 12, which also carries its base case past the reset and the first
 cycles after it. Searches for a counterexample use `abc bmc3`, from frame
-0 unless the table names a first frame. The search for mutant 9 runs ABC's
-signal correspondence (`scorr`) first (section 8). A search may start from
+0 unless the table names a first frame. A search may start from
 the state that a simulated sequence leaves (`--warm`), which skips the
 128-cycle table clear after reset. The start sequence is reset for 8
 cycles and then idle inputs, or the stimulus named in the table.
@@ -107,7 +106,7 @@ below.
 | `partition_link.svh`  | Credits, exclusive handshake, clear and reset at the partition port, after the interface document, section 3.4, and no normal op in the cycle after a CLEAR write | `rse_engine` with the partitions and the AXI slave cut out (`link_rules.svh`), given the two replies below |
 | `ready_reply.svh`     | `mnt_ready` rises only while an op is asked for and falls only after its last beat | `rse_partition`, under the port rules, with `maint_phase.svh` |
 | `credit_reply.svh`    | Credits held by the link, arriving, returning and spent on the op at the port never exceed five | `rse_partition` (`credit_count.svh`), under the port rules, given `maint_phase.svh` |
-| `victim_reply.svh`    | An insert link transfer holds until its third beat, a victim is owed from an answer with status 2 and sent only while owed, and `mnt_ready` falls only once the victim has gone and not in the cycle after its third beat (section 5.4) | `rse_partition`, under the port rules, given `maint_phase.svh` and `ready_reply.svh` |
+| `victim_reply.svh`    | A started insert link transfer holds until its third beat, a victim is owed from an answer with status 2 and sent only while owed, and `mnt_ready` falls only once the victim has gone and not in the cycle after its third beat (section 5.4) | `rse_partition`, under the port rules, given `maint_phase.svh` and `ready_reply.svh` |
 | `request_kind.svh`    | Core reset low in the first 8 cycles and at least 8 cycles long, no `req_valid` in the cycle after a reset cycle, and a kind of 3 or above on `req_data` without `req_valid` only in cycle 0 and in the first cycle of a reset | `rse_engine` with the partitions and the AXI slave cut out (`engine_kind.svh`) |
 | `event_grant.svh`     | A link grants the event lane only what a head offers | `rse_partition_link` (`link_grant.svh`) |
 | `maint_ready.svh`     | INSERT_A and AGE reach P2 of `rse_maint_ctrl` only in READY | `rse_partition` (`maint_decide.svh`), under the port rules |
@@ -173,50 +172,41 @@ sends CLEAR only after four idle cycles.
 ## 4 Results
 
 The results of `formal/run.sh` are given below. The times are those of
-one run on two lanes (`FORMAL_LANES=2`), which took 15 minutes (881 s)
-while an OpenROAD run of the partition (eight threads) loaded the machine,
-with two searches of section 8 beside it for its first ten minutes. An
-earlier run of the same checks on three lanes, with mutant 9's search
-starting at frame 11, took 550 s. A later run of the committed files from
-a clean export, on three lanes, gave the same results in 892 s. There
-`buffer_exclusive` took 507 s of its 600 s limit, against 104 s and 232 s
-in the other two runs, so its limit is now 1200 s. With that limit and
-the exit status taken from a status file per verdict, a last run from a
-clean export on three lanes gave the same results in 566 s
-(`buffer_exclusive` 235 s) and exited with status 1. The separate runs of
-sections 6 to 8 were made around these runs, up to five at a time.
+one run on three lanes (`FORMAL_LANES=3`) on the RTL in which a partition
+withdraws a miss offer (`4c75b25`). It took 306 s on a machine shared
+with other jobs (load average 11 to 13), with one search of mutant 9
+beside it, gave every known-bad case a COUNTEREXAMPLE and exited with
+status 1, for mutants 6, 8 and 9. An earlier run on four lanes, with
+mutant 9's search starting at frame 0 after signal correspondence, gave
+the same verdicts except mutant 9, left UNDECIDED when that search ran
+out its 900 s in frame 10 (1005 s in all).
 
-Mutant 3's checks (section 9) were added later, and the committed files
-were run three more times from a clean export on three lanes, on a
-machine loaded by OpenROAD, DRC and simulation jobs of the flow (load
-average 7 to 10). Each run proved mutant 3 and gave every other
-verdict as before, apart from two time-outs. `buffer_exclusive` ran out
-its 1200 s in the first two runs, which left mutants 1 and 7 UNDECIDED
-there, and took 17 s in the third and 157 s alone. PDR on the broken miss
-unit ran out its 600 s in the second run, and that check is now a search.
-The third run took 559 s, gave every known-bad case a COUNTEREXAMPLE and
-exited with status 1, for mutants 6, 8 and 9. The rows of mutant 3 and of
-its broken copies give the times of that run.
+Runs of the earlier RTL, on two and three lanes, gave the same verdicts
+in 550 s to 892 s. `buffer_exclusive` took from 17 s to 507 s there and
+ran out its 1200 s in two runs on a machine loaded by OpenROAD, DRC and
+simulation jobs, which left mutants 1 and 7 UNDECIDED. PDR on the broken
+miss unit ran out its 600 s once, so that check is a search. The separate
+runs of sections 6 to 9 were made around these runs.
 
 | No. | Mutant (RTL at `7685b21`)                                                                   | Scope                         | Assumptions                      | Result         | Time   |
 |-----|---------------------------------------------------------------------------------------------|-------------------------------|----------------------------------|----------------|--------|
-| 1   | `rse_fwd_buffer.sv:211`, `u_partition3` `g_entry[22].way_q[1]` inverted                     | Buffer, partition             | Port rules, start of zeros       | PROVED         | 697 s  |
-| 2   | `rse_maint_ctrl.sv:88`, `u_partition3` `state == READY` stuck at 1                          | Sequencer, partition          | Port rules, start of zeros       | PROVED         | 15 s   |
-| 3   | `rse_insert_engine.sv:295`, `victim_expected` stuck at 0 in `~victim_expected`              | Insert engine                 | No reset after the start         | COUNTEREXAMPLE | 8 s    |
-| 3   | The same                                                                                    | Insert engine inside the engine | Victim rules, proved on the partition, and port rules, start of zeros | PROVED | 257 s  |
-| 4   | `rse_event_ingress.sv:67`, bit 2 of `window_free[0] + window_returned[0]` stuck at 0        | Event ingress and both heads  | Grant rule, proved on the link   | PROVED         | 351 s  |
-| 5   | `rse_age_timer.sv:23`, `age_interval != 0` stuck at 1                                       | Age timer                     | None                             | PROVED         | 5 s    |
-| 6   | `rse_score_scale.sv:21`, `g_scale[3]` `sum[31]` inverted                                    | Score pipe                    | Ops after reset                  | COUNTEREXAMPLE | 7 s    |
-| 7   | `rse_fwd_buffer.sv:192`, `entry_drained[20]` set value stuck at 0                           | Buffer, partition             | Port rules, start of zeros       | PROVED         | 697 s  |
-| 8   | `rse_miss_unit.sv:89`, `g_filter[7].u_gate.enable` inverted                                 | Miss unit                     | Seven queued misses first        | COUNTEREXAMPLE | 5 s    |
-| 9   | `rse_partition.sv:462`, `carry_valid[6]` stuck at 1                                         | Partition port                | Port rules                       | COUNTEREXAMPLE | 305 s  |
-| 9   | The same                                                                                    | Partition inside the engine   | Kind rules, proved on the engine, start of zeros | PROVED | 305 s  |
+| 1   | `rse_fwd_buffer.sv:211`, `u_partition3` `g_entry[22].way_q[1]` inverted                     | Buffer, partition             | Port rules, start of zeros       | PROVED         | 181 s  |
+| 2   | `rse_maint_ctrl.sv:88`, `u_partition3` `state == READY` stuck at 1                          | Sequencer, partition          | Port rules, start of zeros       | PROVED         | 10 s   |
+| 3   | `rse_insert_engine.sv:295`, `victim_expected` stuck at 0 in `~victim_expected`              | Insert engine                 | No reset after the start         | COUNTEREXAMPLE | 5 s    |
+| 3   | The same                                                                                    | Insert engine inside the engine | Victim rules, proved on the partition, and port rules, start of zeros | PROVED | 183 s  |
+| 4   | `rse_event_ingress.sv:67`, bit 2 of `window_free[0] + window_returned[0]` stuck at 0        | Event ingress and both heads  | Grant rule, proved on the link   | PROVED         | 184 s  |
+| 5   | `rse_age_timer.sv:23`, `age_interval != 0` stuck at 1                                       | Age timer                     | None                             | PROVED         | 2 s    |
+| 6   | `rse_score_scale.sv:21`, `g_scale[3]` `sum[31]` inverted                                    | Score pipe                    | Ops after reset                  | COUNTEREXAMPLE | 5 s    |
+| 7   | `rse_fwd_buffer.sv:192`, `entry_drained[20]` set value stuck at 0                           | Buffer, partition             | Port rules, start of zeros       | PROVED         | 181 s  |
+| 8   | `rse_miss_unit.sv:89`, `g_filter[7].u_gate.enable` inverted                                 | Miss unit                     | Seven queued misses first        | COUNTEREXAMPLE | 4 s    |
+| 9   | `rse_partition.sv:462`, `carry_valid[6]` stuck at 1                                         | Partition port                | Port rules                       | COUNTEREXAMPLE | 106 s  |
+| 9   | The same                                                                                    | Partition inside the engine   | Kind rules, proved on the engine, start of zeros | PROVED | 106 s  |
 | -   | Known bad, `rse_age_timer.sv:23` interval one cycle short (`tests/cases/formal_bad_mutant.patch`) | Age timer               | None                             | COUNTEREXAMPLE | 2 s    |
 
 Mutants 1 and 7 are PROVED. The room lemmas show that entries 20 to 23 of
 the buffer stay empty in the partition under the port rules (section 6),
-and with that assumed, the buffer's shared-register miters pass in 19 s
-and 8 s (section 7).
+and with that assumed, the buffer's shared-register miters pass in 10 s
+and 4 s (section 7).
 
 Mutant 3 is PROVED. It changes the insert engine alone when `mnt_ready`
 falls before the victim has passed, which the partition never does, and
@@ -232,24 +222,31 @@ partition's shared-register miter passes under that invariant. The script
 reports both results on the mutant's line and counts the mutant as not
 proved.
 
-The search for mutant 9's trace runs from frame 0 and finds it in frame
-11. Plain bmc3 from frame 0 did not finish frame 10 in an hour under the
-current port rules, nor, in one earlier run, under the rules as they were
-before the CLEAR rule changed (`partition_link.svh` at the parent of
-`9c973bf`), so the search had started at frame 11. Frame 10 holds no
-trace, and section 8 shows why proving that took so long and how signal
-correspondence avoids it. The searches are listed below. The first two
-ran side by side.
+The search for mutant 9's trace starts at frame 11 and finds it there. On
+the RTL before `4c75b25` frame 10 holds no trace. Plain bmc3 did not
+finish proving that in an hour under the current port rules, nor, in one
+earlier run, under the rules as they were before the CLEAR rule changed
+(`partition_link.svh` at the parent of `9c973bf`), and signal
+correspondence cut it to 0.14 s (section 8). On the current RTL the search
+with `scorr` first spent 826 s of its 900 s in `run.sh` on frame 10
+without settling it, and 617 s in a run alone before it was stopped.
+Frames 0 to 10 are therefore left unsearched, which a counterexample does
+not need. The searches are listed below. The first two ran side by side.
 
-| Port rules              | First frame | Limit  | Outcome                     | Time   |
-|-------------------------|-------------|--------|-----------------------------|--------|
-| Current                 | 0           | 3600 s | Time-out in frame 10        | 3607 s |
-| Before the CLEAR change | 0           | 3600 s | Stopped by hand in frame 10 | 1503 s |
-| Current                 | 11          | 3000 s | Trace in frame 11           | 23 s   |
-| Before the CLEAR change | 11          | 900 s  | Trace in frame 11           | 21 s   |
-| Current, in `run.sh`    | 11          | 900 s  | Trace in frame 11           | 29 s   |
-| Current, `scorr` first  | 0           | 1500 s | Trace in frame 11           | 129 s  |
-| Current, `scorr` first, in `run.sh` | 0 | 900 s | Trace in frame 11           | 156 s  |
+| RTL               | Port rules              | First frame | Limit  | Outcome                     | Time   |
+|-------------------|-------------------------|-------------|--------|-----------------------------|--------|
+| Before `4c75b25`  | Current                 | 0           | 3600 s | Time-out in frame 10        | 3607 s |
+| Before `4c75b25`  | Before the CLEAR change | 0           | 3600 s | Stopped by hand in frame 10 | 1503 s |
+| Before `4c75b25`  | Current                 | 11          | 3000 s | Trace in frame 11           | 23 s   |
+| Before `4c75b25`  | Before the CLEAR change | 11          | 900 s  | Trace in frame 11           | 21 s   |
+| Before `4c75b25`  | Current, in `run.sh`    | 11          | 900 s  | Trace in frame 11           | 29 s   |
+| Before `4c75b25`  | Current, `scorr` first  | 0           | 1500 s | Trace in frame 11           | 129 s  |
+| Before `4c75b25`  | Current, `scorr` first, in `run.sh` | 0 | 900 s | Trace in frame 11           | 156 s  |
+| `4c75b25`         | Current, `scorr` first, in `run.sh` | 0 | 900 s | Time-out in frame 10        | 905 s  |
+| `4c75b25`         | Current, `scorr` first  | 0           | 1800 s | Stopped in frame 10         | 691 s  |
+| `4c75b25`         | Current, `scorr` first  | 11          | 900 s  | Trace in frame 11           | 72 s   |
+| `4c75b25`         | Current                 | 11          | 900 s  | Trace in frame 11           | 19 s   |
+| `4c75b25`         | Current, in `run.sh`    | 11          | 900 s  | Trace in frame 11           | 19 s   |
 
 The port rules and the known-bad checks of the proofs are listed below.
 Each check is run once more on a broken copy of the module that it
@@ -257,17 +254,17 @@ covers, which stands in for the original, and must then fail.
 
 | Check                 | Broken copy (`formal/mutants`)                                        | Result         | Time  |
 |-----------------------|-----------------------------------------------------------------------|----------------|-------|
-| Port rules            | None                                                                   | PROVED         | 125 s |
-| `link_rules`          | `beats_without_ready.patch`, INSERT_A and AGE sub-beats issued without `mnt_ready` | COUNTEREXAMPLE | 54 s |
-| `ready_reply`         | `drain_without_ask.patch`, DRAIN entered while `mnt_valid_q` is low    | COUNTEREXAMPLE | 37 s  |
-| `credit_reply`        | `credit_one_extra.patch`, six credits owed after a clear               | COUNTEREXAMPLE | 9 s   |
-| `buffer_way_unit`     | `fwd_entry19_way.patch`, way of entry 19 read with bit 1 inverted      | COUNTEREXAMPLE | 86 s  |
-| `buffer_drained_unit` | `entry19_drained.patch`, drained flag of entry 19 never set            | COUNTEREXAMPLE | 9 s   |
-| `engine_kind`         | `beat_without_valid.patch`, link loads an exclusive beat without raising `req_valid` | COUNTEREXAMPLE | 69 s |
-| `stage6_miter`        | `remove_insert_b.patch`, filter entry removed by INSERT_B, not INSERT_A | COUNTEREXAMPLE | 25 s |
-| `victim_reply`        | `victim_first_beat.patch`, `victim_done` raised on the first victim beat | COUNTEREXAMPLE | 16 s  |
-| `victim_path`         | `victim_done_late.patch`, `victim_done` set one cycle later than in the original | COUNTEREXAMPLE | 62 s  |
-| `victim_miter`        | `chain_end_early.patch`, chain ended without waiting for `mnt_ready` to fall | COUNTEREXAMPLE | 74 s  |
+| Port rules            | None                                                                   | PROVED         | 67 s  |
+| `link_rules`          | `beats_without_ready.patch`, INSERT_A and AGE sub-beats issued without `mnt_ready` | COUNTEREXAMPLE | 29 s |
+| `ready_reply`         | `drain_without_ask.patch`, DRAIN entered while `mnt_valid_q` is low    | COUNTEREXAMPLE | 21 s  |
+| `credit_reply`        | `credit_one_extra.patch`, six credits owed after a clear               | COUNTEREXAMPLE | 5 s   |
+| `buffer_way_unit`     | `fwd_entry19_way.patch`, way of entry 19 read with bit 1 inverted      | COUNTEREXAMPLE | 34 s  |
+| `buffer_drained_unit` | `entry19_drained.patch`, drained flag of entry 19 never set            | COUNTEREXAMPLE | 6 s   |
+| `engine_kind`         | `beat_without_valid.patch`, link loads an exclusive beat without raising `req_valid` | COUNTEREXAMPLE | 43 s |
+| `stage6_miter`        | `remove_insert_b.patch`, filter entry removed by INSERT_B, not INSERT_A | COUNTEREXAMPLE | 14 s |
+| `victim_reply`        | `victim_first_beat.patch`, `victim_done` raised on the first victim beat | COUNTEREXAMPLE | 12 s  |
+| `victim_path`         | `victim_done_late.patch`, `victim_done` set one cycle later than in the original | COUNTEREXAMPLE | 44 s  |
+| `victim_miter`        | `chain_end_early.patch`, chain ended without waiting for `mnt_ready` to fall | COUNTEREXAMPLE | 60 s  |
 
 The broken insert engine sends an exclusive beat to partition 0 in cycle
 27, four cycles after raising `mnt_valid`, with `mnt_ready` never high
@@ -295,40 +292,40 @@ limit.
 
 | Mutant | Step               | Module                | Engine             | Limit  | Outcome  | Time  |
 |--------|--------------------|-----------------------|--------------------|--------|----------|-------|
-| Rules  | `link_rules`       | `rse_engine`, partitions and AXI slave cut out | `abc pdr` | 900 s | PASS | 102 s |
-| Rules  | `ready_reply`      | `rse_partition`       | `abc pdr`          | 600 s  | PASS     | 14 s  |
-| Rules  | `credit_reply`     | `rse_partition`, room term open | `smtbmc yices`, k 12 | 600 s | PASS | 9 s |
-| 1, 7   | `buffer_exclusive` | `rse_partition`       | `abc pdr`          | 1200 s | PASS     | 232 s |
-| 1, 7   | `buffer_unique`    | `rse_fwd_buffer`      | `smtbmc z3`, k 1   | 300 s  | PASS     | 10 s  |
-| 1, 7   | `buffer_room`      | `rse_partition`       | `smtbmc z3`, k 1   | 900 s  | PASS     | 333 s |
-| 1      | `buffer_way_unit`  | `rse_fwd_buffer` miter, shared registers | `abc pdr` | 600 s | PASS | 19 s |
-| 7      | `buffer_drained_unit` | `rse_fwd_buffer` miter, shared registers | `abc pdr` | 600 s | PASS | 8 s |
-| 2      | `maint_invariant`  | `rse_partition`       | `abc pdr`          | 600 s  | PASS     | 11 s  |
-| 2      | `maint_unit`       | `rse_maint_ctrl` miter | `abc pdr`         | 300 s  | PASS     | 4 s   |
-| 3      | `victim_unit`      | `rse_insert_engine` miter | `abc bmc3`, 10 | 300 s  | FAIL     | 8 s   |
-| 3      | `victim_reply`     | `rse_partition`       | `abc pdr`          | 600 s  | PASS     | 15 s  |
-| 3      | `victim_path`      | `rse_engine`, partitions and AXI slave cut out | `abc pdr` | 900 s | PASS | 31 s |
-| 3      | `victim_miter`     | `rse_engine` miter, shared registers, partitions and AXI slave cut out | `abc pdr` | 900 s | PASS | 51 s |
-| 4      | `window_miter`     | `rse_event_window` miter | `abc pdr`       | 1200 s | PASS     | 350 s |
+| Rules  | `link_rules`       | `rse_engine`, partitions and AXI slave cut out | `abc pdr` | 900 s | PASS | 54 s  |
+| Rules  | `ready_reply`      | `rse_partition`       | `abc pdr`          | 600 s  | PASS     | 8 s   |
+| Rules  | `credit_reply`     | `rse_partition`, room term open | `smtbmc yices`, k 12 | 600 s | PASS | 5 s |
+| 1, 7   | `buffer_exclusive` | `rse_partition`       | `abc pdr`          | 1200 s | PASS     | 20 s  |
+| 1, 7   | `buffer_unique`    | `rse_fwd_buffer`      | `smtbmc z3`, k 1   | 300 s  | PASS     | 6 s   |
+| 1, 7   | `buffer_room`      | `rse_partition`       | `smtbmc z3`, k 1   | 900 s  | PASS     | 101 s |
+| 1      | `buffer_way_unit`  | `rse_fwd_buffer` miter, shared registers | `abc pdr` | 600 s | PASS | 10 s |
+| 7      | `buffer_drained_unit` | `rse_fwd_buffer` miter, shared registers | `abc pdr` | 600 s | PASS | 4 s |
+| 2      | `maint_invariant`  | `rse_partition`       | `abc pdr`          | 600 s  | PASS     | 8 s   |
+| 2      | `maint_unit`       | `rse_maint_ctrl` miter | `abc pdr`         | 300 s  | PASS     | 2 s   |
+| 3      | `victim_unit`      | `rse_insert_engine` miter | `abc bmc3`, 10 | 300 s  | FAIL     | 5 s   |
+| 3      | `victim_reply`     | `rse_partition`       | `abc pdr`          | 600 s  | PASS     | 9 s   |
+| 3      | `victim_path`      | `rse_engine`, partitions and AXI slave cut out | `abc pdr` | 900 s | PASS | 19 s |
+| 3      | `victim_miter`     | `rse_engine` miter, shared registers, partitions and AXI slave cut out | `abc pdr` | 900 s | PASS | 33 s |
+| 4      | `window_miter`     | `rse_event_window` miter | `abc pdr`       | 1200 s | PASS     | 183 s |
 | 4      | `link_grant`       | `rse_partition_link`  | `abc pdr`          | 300 s  | PASS     | 1 s   |
-| 5      | `age_interval`     | `rse_age_timer` miter | `abc pdr`          | 300 s  | PASS     | 5 s   |
-| 6      | `score_pipe`       | `rse_score_pipe` miter | `abc bmc3`, 20    | 300 s  | FAIL     | 7 s   |
-| 8      | `miss_unit`        | `rse_miss_unit` miter | `abc bmc3`, 12     | 300 s  | FAIL     | 5 s   |
-| 9      | `remove_valid`     | `rse_partition` miter | `abc scorr; bmc3`, 40 | 900 s | FAIL | 156 s |
-| 9      | `engine_kind`      | `rse_engine`, partitions and AXI slave cut out | `abc pdr` | 900 s | PASS | 30 s |
-| 9      | `stage6_invariant` | `rse_partition`       | `abc pdr`          | 600 s  | PASS     | 4 s   |
-| 9      | `stage6_miter`     | `rse_partition` miter, shared registers | `abc pdr` | 600 s | PASS | 21 s |
-| Bad    | `known_bad`        | `rse_age_timer` miter | `abc pdr`          | 300 s  | FAIL     | 2 s   |
-| Bad    | `link_rules_bad`   | `rse_engine`, broken insert engine | `abc bmc3`, 40 | 600 s | FAIL | 53 s |
-| Bad    | `ready_reply_bad`  | `rse_partition`, broken sequencer | `abc pdr` | 600 s | FAIL  | 37 s  |
-| Bad    | `credit_reply_bad` | `rse_partition`, broken credit control | `smtbmc yices`, k 12 | 600 s | FAIL | 9 s |
-| Bad    | `buffer_way_bad`   | `rse_fwd_buffer` miter, broken entry 19 | `abc bmc3`, 30 | 600 s | FAIL | 86 s |
-| Bad    | `buffer_drained_bad` | `rse_fwd_buffer` miter, broken entry 19 | `abc bmc3`, 30 | 600 s | FAIL | 9 s |
-| Bad    | `engine_kind_bad`  | `rse_engine`, broken link | `abc pdr`        | 900 s  | FAIL     | 69 s  |
-| Bad    | `stage6_miter_bad` | `rse_partition` miter, broken remove request | `abc bmc3`, 30 | 600 s | FAIL | 25 s |
-| Bad    | `victim_reply_bad` | `rse_partition`, broken miss unit, from the state after the clear | `abc bmc3`, 40 | 600 s | FAIL | 15 s |
-| Bad    | `victim_path_bad`  | `rse_engine`, broken insert engine | `abc bmc3`, 50 | 900 s | FAIL | 61 s |
-| Bad    | `victim_miter_bad` | `rse_engine` miter, broken chain end | `abc bmc3`, 50 | 900 s | FAIL | 74 s |
+| 5      | `age_interval`     | `rse_age_timer` miter | `abc pdr`          | 300 s  | PASS     | 2 s   |
+| 6      | `score_pipe`       | `rse_score_pipe` miter | `abc bmc3`, 20    | 300 s  | FAIL     | 5 s   |
+| 8      | `miss_unit`        | `rse_miss_unit` miter | `abc bmc3`, 12     | 300 s  | FAIL     | 3 s   |
+| 9      | `remove_valid`     | `rse_partition` miter | `abc bmc3`, 11 to 40 | 900 s | FAIL | 19 s |
+| 9      | `engine_kind`      | `rse_engine`, partitions and AXI slave cut out | `abc pdr` | 900 s | PASS | 17 s |
+| 9      | `stage6_invariant` | `rse_partition`       | `abc pdr`          | 600 s  | PASS     | 2 s   |
+| 9      | `stage6_miter`     | `rse_partition` miter, shared registers | `abc pdr` | 600 s | PASS | 11 s |
+| Bad    | `known_bad`        | `rse_age_timer` miter | `abc pdr`          | 300 s  | FAIL     | 1 s   |
+| Bad    | `link_rules_bad`   | `rse_engine`, broken insert engine | `abc bmc3`, 40 | 600 s | FAIL | 29 s |
+| Bad    | `ready_reply_bad`  | `rse_partition`, broken sequencer | `abc pdr` | 600 s | FAIL  | 21 s  |
+| Bad    | `credit_reply_bad` | `rse_partition`, broken credit control | `smtbmc yices`, k 12 | 600 s | FAIL | 5 s |
+| Bad    | `buffer_way_bad`   | `rse_fwd_buffer` miter, broken entry 19 | `abc bmc3`, 30 | 600 s | FAIL | 34 s |
+| Bad    | `buffer_drained_bad` | `rse_fwd_buffer` miter, broken entry 19 | `abc bmc3`, 30 | 600 s | FAIL | 6 s |
+| Bad    | `engine_kind_bad`  | `rse_engine`, broken link | `abc pdr`        | 900 s  | FAIL     | 43 s  |
+| Bad    | `stage6_miter_bad` | `rse_partition` miter, broken remove request | `abc bmc3`, 30 | 600 s | FAIL | 14 s |
+| Bad    | `victim_reply_bad` | `rse_partition`, broken miss unit, from the state after the clear | `abc bmc3`, 40 | 600 s | FAIL | 12 s |
+| Bad    | `victim_path_bad`  | `rse_engine`, broken insert engine | `abc bmc3`, 50 | 900 s | FAIL | 44 s |
+| Bad    | `victim_miter_bad` | `rse_engine` miter, broken chain end | `abc bmc3`, 50 | 900 s | FAIL | 60 s |
 
 Mutants 4 and 5 are equivalent. In mutant 5 the count is held at 0 while
 the interval is 0 and otherwise stops at `age_interval - 1`, so it never
@@ -380,7 +377,8 @@ changed give a trace in the same frame (section 4).
 
 From the state after the clear, a LOOKUP that misses is sent in cycle 1,
 and `ins_ready` stays low. In cycle 2 `req_valid` is low while `req_data`
-carries kind 3 (INSERT_A). LOOKUPs follow in cycles 3 and 5. The
+carries kind 3 (INSERT_A). A LOOKUP follows in cycle 3 and PASS ops in
+cycles 4 and 5. The
 interface document leaves `req_data` free while
 `req_valid` is low, but the mutant takes the stray kind in stage 6, in
 cycle 9, as a remove request and clears the filter entry of the missed
@@ -433,11 +431,15 @@ the original's `victim_done` is set whenever the chain end sees
 The partition's side is the rule set of `victim_reply.svh`, listed below.
 A victim is owed from an answer of kind 3 to 5 with status 2 until the
 third beat of a victim transfer is taken, the beats being counted in
-threes from reset as the pair site counts them.
+threes from reset as the pair site counts them. A miss transfer starts
+when its first beat is taken, and a victim transfer when it is offered.
+Until then the partition may withdraw a miss offer (`ins_valid` falls
+without a beat taken), which it does while its sequencer is out of NORMAL
+or on a clear.
 
 | Rule | Partition port                                                                                   |
 |------|--------------------------------------------------------------------------------------------------|
-| 1    | `ins_valid` and `ins_victim` hold from the cycle `ins_valid` rises until the third beat is taken |
+| 1    | A started transfer holds `ins_valid` until its third beat is taken, and `ins_victim` holds while `ins_valid` stays high |
 | 2    | An answer with status 2 comes only in phase CLOSING of the port rules, with `mnt_ready` high     |
 | 3    | A victim transfer is offered only while a victim is owed                                         |
 | 4    | `mnt_ready` falls only while no victim is owed, and not in the cycle after a victim's third beat |
@@ -452,9 +454,13 @@ beat. The searches that led to rules 2 and 3 are described in section 9.
 The engine's side is `victim_path.svh`, proved on `rse_engine` with the
 partitions and the AXI slave cut out, the port rules given and both
 replies assumed (`engine_victim.svh`). Its lemmas tie each port's beat
-count and victim flag to its site's open transfer, the queue's beat count
-to the site's, the owed victim to phase CLOSING with `mnt_ready` high, and
-any port out of phase OPEN to the partition under the op. The last lemma
+count to its site's open transfer, and its started transfer and victim
+flag to the site's once a beat is taken or a victim is open. A site that
+opens a miss which the partition has withdrawn closes it with no beat
+taken and keeps the queue's grant. Further lemmas tie the queue's beat
+count to the site's, the owed victim to phase CLOSING with `mnt_ready`
+high, and any port out of phase OPEN to the partition under the op. The
+last lemma
 states that in END with a victim expected and not yet counted,
 `mnt_ready_q` of that partition is high. With the lemmas assumed, the
 shared-register miter of the engine passes. Every step and every broken
@@ -627,13 +633,14 @@ stay equal.
 
 ## 8 Frame 10 of mutant 9's search
 
-Frame 10 holds no trace. In the start state `send_q` is low, so the first
-normal op can reach the port in cycle 1. It reaches stage 6 in cycle 8
-and queues its key in the filter. A stray kind sent in cycle 2 reaches
-stage 6 in cycle 9 and removes that entry in the mutant only. The op sent
-in cycle 3 is the first to read the changed filter, in cycle 10, and its
-miss status leaves on `rsp_data` in cycle 11. Every search below that
-finished found its trace in frame 11, after proving frame 10 free of one.
+On the RTL before `4c75b25` frame 10 holds no trace. In the start state
+`send_q` is low, so the first normal op can reach the port in cycle 1. It
+reaches stage 6 in cycle 8 and queues its key in the filter. A stray kind
+sent in cycle 2 reaches stage 6 in cycle 9 and removes that entry in the
+mutant only. The op sent in cycle 3 is the first to read the changed
+filter, in cycle 10, and its miss status leaves on `rsp_data` in cycle 11.
+Every search below that finished found its trace in frame 11, after
+proving frame 10 free of one.
 
 The time goes into that proof. bmc3 settles frames 0 to 9 in under a
 second, and a trace in frame 11 is found in under half a second. Frame 10
@@ -660,13 +667,15 @@ by induction, once, which registers and nodes of the two copies agree in
 every reachable state and merges them, so that only the cone of the
 mutated line stays doubled. After it, bmc3 proved frames 0 to 10 free of
 a trace in 0.14 s and found the trace in frame 11, 129 s in all, most of
-it spent in `scorr`. `run.sh` now searches from frame 0 this way (156 s
-in section 4). SBY replays the trace on the original miter before it
-reports a failure, so the merge cannot make up a difference.
+it spent in `scorr`. SBY replays the trace on the original miter before it
+reports a failure, so the merge cannot make up a difference. On the RTL
+of `4c75b25`, in which a partition withdraws a miss offer, the merge no
+longer settles frame 10 (section 4), and `run.sh` searches from frame 11.
 
 The runs are listed below. Each searched 40 frames of the same miter from
-the same start state, with the port rules named, and an OpenROAD run of
-the partition (eight threads) ran on the machine throughout.
+the same start state, on the RTL before `4c75b25` and with the port rules
+named, and an OpenROAD run of the partition (eight threads) ran on the
+machine throughout.
 
 | Scripts and RTL | Port rules                                  | Engine            | Limit  | Outcome              | Frame 10 | Time   | At once |
 |-----------------|---------------------------------------------|-------------------|--------|----------------------|----------|--------|---------|
@@ -737,18 +746,29 @@ processes of another job ran beside the first runs.
 | Mutant 3 miter, chain end with `mnt_ready` high | `rse_engine` miter, shared, partitions cut out | `abc pdr`      | 900 s  | Stopped                      | 158 s  | 3       |
 | Victim path lemmas, victim done a cycle late | `rse_engine`, partitions cut out             | `abc bmc3`, 50      | 900 s  | FAIL, cycle 36               | 56 s   | 3       |
 | Mutant 3 miter, chain end with `mnt_ready` high | `rse_engine` miter, shared, partitions cut out | `abc bmc3`, 50 | 900 s  | FAIL, cycle 29               | 64 s   | 3       |
+| Victim rules, rule 1 on every offer          | `rse_partition`, misses withdrawn            | `abc pdr`           | 600 s  | FAIL, cycle 150              | 56 s   | 2       |
+| Victim path lemmas, every open transfer held at the port | `rse_engine`, partitions cut out, misses withdrawn | `abc pdr` | 900 s | FAIL, cycle 23          | 41 s   | 2       |
 
 The stopped runs were ended by hand, either because the clause counts kept
-growing or because a search had shown the rules to be too weak. The broken
-miss unit raises `victim_done` on the first victim beat, so its sequencer
-leaves VICTIM early. In the PDR trace the first beat is taken in cycle 156
-and `mnt_ready` falls in cycle 160 with two beats still owed. PDR took
-235 s and 210 s on it in two runs and ran out its 600 s in a third, so
-`run.sh` searches from the state after the table clear instead. There the three
-beats are taken in cycles 11 to 13 and `mnt_ready` falls in cycle 14. With the victim path one cycle longer, partition 3 drops `mnt_ready`
-in cycle 35, two cycles after its third victim beat, and the chain-end
-lemma fails in cycle 36, so the margin of rule 4 is exactly the one that
-the engine needs.
+growing or because a search had shown the rules to be too weak.
+
+The broken miss unit raises `victim_done` on the first victim beat, so its
+sequencer leaves VICTIM early. In the PDR trace the first beat is taken in
+cycle 156 and `mnt_ready` falls in cycle 160 with two beats still owed.
+PDR took 235 s and 210 s on it in two runs and ran out its 600 s in a
+third, so `run.sh` searches from the state after the table clear instead.
+There the three beats are taken in cycles 11 to 13 and `mnt_ready` falls
+in cycle 14. With the victim path one cycle longer, partition 3 drops
+`mnt_ready` in cycle 35, two cycles after its third victim beat, and the
+chain-end lemma fails in cycle 36, so the margin of rule 4 is exactly the
+one that the engine needs.
+
+The last two rows ran on the RTL in which a partition withdraws a miss
+offer, with rule 1 and the port lemma as they stood before that change,
+asked of every opened transfer. The partition offers a miss in the cycle
+after a CLEAR write and withdraws it in cycle 150 on the clear. On the
+engine, partition 0 withdraws its miss in cycle 23, the cycle in which its
+site opens it, so both rules are limited to started transfers.
 
 ## 10 Open items
 
@@ -766,8 +786,9 @@ the engine needs.
   buffer alone with `scan_en` held low, which the port rules give in the
   partition.
 - Mutant 9 stays a COUNTEREXAMPLE at the partition port and is proved
-  equivalent inside the engine (section 5.3). Its search covers frames 0
-  to 40 after signal correspondence (section 8).
+  equivalent inside the engine (section 5.3). Its search covers frames 11
+  to 40. Frames 0 to 10 are left unsearched, because bmc3 did not settle
+  frame 10 on the current RTL even after signal correspondence (section 8).
 - Mutant 3 is proved. It changes the insert engine alone when `mnt_ready`
   falls before the victim's beats have passed, which the partition never
   does (`victim_reply.svh`, proved on the partition under the port rules).
