@@ -11,7 +11,9 @@ covers its fix. Testbench runs are named by their ``+test=`` argument. The
 models are ``model/rse_messages.m`` and ``model/rse_pipeline.m``, and a
 variant named with a model is one of its broken variants, which must fail.
 Rows W1 and W2 came from the same kind of review of the issue windows that
-signal room in the same cycle (specification, section 8.4).
+signal room in the same cycle (specification, section 8.4). Rows L1 to L3
+came from directed runs on the frozen RTL that failed (specification,
+section 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -267,3 +269,30 @@ signal room in the same cycle (specification, section 8.4).
        8 cycles (specification, section 8.5). A longer hold stops the lane on
        tags, which is safe.
      - ``workload`` with 16, 20, 24 and 32 tags (3.470 to 3.727)
+   * - L1
+     - A miss offered on ``ins_`` was never withdrawn, and the victim was
+       offered only with ``ins_valid`` low. A partition whose miss waited for
+       a queue entry that only the end of its own insert could free never
+       sent its victim, and the engine hung. Beat 0 of a miss could be taken
+       as ``mnt_ready`` rose, and CLEAR kept an offered miss.
+     - serious
+     - A miss starts when beat 0 is taken. The partition withdraws an
+       unstarted miss from the cycle after ``mnt_valid`` and drops it on
+       CLEAR, and the site closes a transfer opened for a withdrawn miss
+       and keeps its grant.
+     - ``insert_link`` and ``partition_link`` (in ``miss_flood``),
+       ``rse_messages.m`` and its variants ``offer_kept`` and
+       ``offer_kept_site_waits``
+   * - L2
+     - AGE ops went ahead of every queued miss, so with ``AGE_INTERVAL``
+       below about 75 an AGE op was always due and no miss was inserted.
+     - serious
+     - An AGE op does not follow another while the queue holds a miss.
+     - ``age_starvation`` (in ``maintenance``), assertion ``miss_after_age``
+   * - L3
+     - ``scan_en`` opens every clock gate, so gated banks load arbitrary
+       data in a shift and the buffer's assertions fired.
+     - minor
+     - Every assertion is off while ``scan_en`` is high and until its reset
+       has been low for four cycles after a shift.
+     - ``scan_shift`` (in ``reset_both``)
