@@ -130,6 +130,12 @@ detailed route. Run 7 stopped after three detailed-routing passes.
 73   n/a        engine     placed          -120.2     -4,044     -6.18      n/a        n/a       118,934     engine_route.rst
 73   n/a        engine     global route    n/a        n/a        n/a        589,341    n/a       118,934     engine_route.rst
 74   n/a        partition  flat trial      n/a        n/a        -4.27      n/a        n/a       n/a         engine_route.rst
+76   4c75b25    partition  placed          +0.12      0          -18.6      n/a        n/a       14,482      partition_route.rst
+76   4c75b25    partition  clock tree      -0.52      -0.52      -32.6      n/a        n/a       15,093      partition_route.rst
+76   4c75b25    partition  global route    -2.32      -8.49      -3.83      0          n/a       15,175      partition_route.rst
+76   4c75b25    engine     placed          -19.2      -19.2      -3.56      n/a        n/a       118,608     engine_route.rst
+76   4c75b25    engine     clock tree      -370.3     -26,447    -190.1     n/a        n/a       119,988     engine_route.rst
+76   4c75b25    engine     global route    -1,081.9   -1,175,927 -440.4     487,424    n/a       119,988     engine_route.rst
 ===  =========  =========  ==============  =========  =========  =========  =========  ========  ==========  ===========================
 
 Run 4 stopped in global placement (GPL-0301, 116% utilisation of the channel
@@ -269,3 +275,10 @@ partition's views (runs/engine_route.rst, section 22).
 Run 75 is ``signoff run --only mutants --seed 2`` on each level at
 ``7b69169``, with the testbench's new checks of ``941cd27`` run again on
 the partition, and the default draw on both levels with those checks.
+Run 76 is the partition of ``4c75b25`` (the insert link, aging and
+scan-assertion repairs) with the SDCs of ``4617dda``, whose SRAM checks
+carry the 10% margin, built in a new build folder by ``make THREADS=8
+partition-groute`` and ``make THREADS=10 partition-route``. Its engine rows
+are ``make THREADS=4 PARTITION_VIEW_STAGE=cts engine-groute`` on views
+written from that partition's clock-tree database, an early look that
+``make signoff`` repeats on the final views.
