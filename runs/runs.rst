@@ -282,3 +282,8 @@ partition-groute`` and ``make THREADS=10 partition-route``. Its engine rows
 are ``make THREADS=4 PARTITION_VIEW_STAGE=cts engine-groute`` on views
 written from that partition's clock-tree database, an early look that
 ``make signoff`` repeats on the final views.
+Run 77 is ``signoff run --only mutants -j 2`` (default draw) on each level
+at ``6176243``, whose RTL is that of ``4c75b25``, with the testbench of
+``49ed361``: partition 28 of 30 and 19 of 20 (survivors 11, 17 and 91, as
+in run 70), engine 27 of 30 and 19 of 20 (survivors 3, 24, 25 and control
+96).

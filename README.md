@@ -91,21 +91,21 @@ so far, with the commit and the run that made it. Runs are listed in
 | Core clock at SS, partition, routed | 1.0 GHz, WNS >= 0 | +3.80 ps, no failing endpoint (sign-off, SIGNOFF PASS, runs 70 and 65); +3.6 ps on run 35's database | `bd835dc`, runs/runs.rst run 70; `3503789`, run 65; `0fea6cb`, run 35 |
 | Hold at FF, partition, routed | >= 0 | +2.76 ps (sign-off, runs 70 and 65); -0.10 ps at one port path before the sixth ECO round (run 64) | `bd835dc`, run 70; `3503789`, run 65; `4cbb347`, run 64 |
 | Partition clocks | port registers within 50 ps of the mean at SS, clock slew 60 ps at TT | port registers 21.0 ps; clock-pin slew 51.7 ps at worst (sign-off) | `3503789`, run 65 |
-| Core clock at SS, partition, global route | 1.0 GHz | -4.2 ps, hold +9.5 ps | `94c3b9c`, run 11 |
+| Core clock at SS, partition, global route | 1.0 GHz | -2.32 ps, TNS -8.49 ps, hold -3.83 ps, no overflow, with the macros' check margin (run 76); -4.2 ps, hold +9.5 ps in run 11 | `4c75b25`, run 76; `94c3b9c`, run 11 |
 | Partition from a clean checkout | SIGNOFF PASS | SIGNOFF PASS from `make signoff` on a clean checkout (run 70, resumed once from its stage digests), setup +3.80 ps, hold +2.76 ps; before it SIGNOFF PASS (run 65) on run 58's clean build carried through six ECO rounds by `make` targets over two sessions; run 69 identical to run 58 through the third ECO round and lost with the machine | `0c802d6` and `bd835dc`, run 70; `3503789`, run 65; `d553915`, run 69 |
 | Core clock at SS, engine placed | 1.0 GHz, WNS >= -50 ps at placement | -17.7 ps, TNS -27.1 ps, hold +0.02 ps on the views of run 35, from `desc2_valid` to lane 2's `desc_ready` (-337.8 ps before the size set, run 37); -193.0 ps on the clock-tree views of the clean partition rebuild | `ab484d1`, run 48; `59fe5c4`, run 57 |
 | Engine clock tree | setup and hold met after the tree | clean build (run 70): setup -374.3 ps, hold -220.9 ps; run 66: setup -318.0 ps, hold -172.8 ps after repair stopped at its buffer limit; run 59: core_clk registers 507 to 746 ps at SS, setup -322.2 ps, hold -197.9 ps | `bd835dc`, run 70; `4cbb347`, run 66; `7685b21`, run 59 |
 | Engine global route | no overflow | 486,363 gcell overflow (M2 74.7%, M3 76.6% used), setup -834.1 ps (run 66); 488,764 in run 59; 505,462 in run 51, 575,209 before the size set (run 39); a trial on the placement without its clock nets 395,663, of which the local nets alone 206,908 (run 71); 489,363 in the clean build (run 70) | `4cbb347`, run 66; `7685b21`, run 59; `ab484d1`, run 51; `0c802d6`, run 71; `bd835dc`, run 70 |
 | Engine detailed route | no violation | 490,882 violations after two passes of the router, which cannot clear the overflow, and 178,604 markers of the sign-off command's routing check (clean build, run 70); 485,555 and 179,537 in run 66, 463,090 in run 59, 611,006 before the size set (runs 41 and 44) | `7b69169`, run 70; `4cbb347`, run 66; `7685b21`, run 59 |
 | Core clock at SS, engine routed | 1.0 GHz, WNS >= 0 | -973.3 ps (3,934 of 33,564 endpoints), hold -436.3 ps at SS and -371.7 ps at FF, 3,158 pins over the slew limit, on the final database of a route with 490,882 violations (sign-off, SIGNOFF OPEN, run 70); -1,008.8 ps with 3,709 endpoints failing and hold -380.0 ps after the Vt swap in run 68 | `7b69169`, run 70; `0574f4b`, run 68 |
-| Throughput, power virus | >= 3.6 descriptors per cycle | 3.667 at the default seed; 3.588 to 3.696 over seeds 0 to 8, seed 4 below the goal | `ab484d1`, `+test=workload` |
+| Throughput, power virus | >= 3.6 descriptors per cycle | with one tick every 1,000 cycles: 3.673 at the default seed, 3.580 to 3.677 over seeds 1 to 4 (seed 4 below the goal; 3.588 to 3.696 over seeds 0 to 8 at `ab484d1`); with one tick every 16 cycles, the fastest the interface allows: 3.231 to 3.247, a miss listed in `signoff/pending`; the goal holds on seeds 1 to 3 from one tick every 128 cycles (specification, section 8.6) | `4c75b25` with the testbench of `49ed361`, `+test=workload +tick_period=N`; `ab484d1` |
 | Throughput, uniform random sources | >= 3.6 | 3.292 at the default seed; 3.265 to 3.364 over seeds 0 to 8 | `ab484d1`, `+test=random` |
 | Class latency, one-source flood | <= 16 cycles | 16 cycles worst over four floods with a tick change every 16 cycles | `ab484d1`, `+test=same_source` |
 | Decay of a score looked up every tick | 50% after one half-life | 51.0% after 1,024 ticks at half-life 1,024 | `ab484d1`, `+test=decay` |
 | Line and branch coverage | 90% each | engine 99.2% lines and 98.5% branches (runs 66 and 70); partition 98.3% and 96.3% (runs 65 and 70) | `7b69169` (engine, run 70), `bd835dc` (partition, run 70) |
-| Mutants caught | 85% of 30, 70% of 20 in control | default draw: partition 93.3% (28 of 30) and 95% (19 of 20), engine 93.3% (28 of 30) and 100% (20 of 20), in run 70 and again with the testbench of `941cd27` (run 75); second draw (`--seed 2`, run 75): engine 93.3% and 95%, its three survivors proved equivalent by `make formal`; partition 73.3% (22 of 30) and 85% (17 of 20), which fails the bar, and 90% (27 of 30) and 95% (19 of 20) with the five checks of `941cd27` | `bd835dc` and `7b69169`, run 70; `7b69169` and `941cd27`, run 75 |
+| Mutants caught | 85% of 30, 70% of 20 in control | default draw at `4c75b25` with the testbench of `49ed361` (run 77): partition 93.3% (28 of 30) and 95% (19 of 20), engine 90% (27 of 30) and 95% (19 of 20); earlier default draw: partition 93.3% (28 of 30) and 95% (19 of 20), engine 93.3% (28 of 30) and 100% (20 of 20), in run 70 and again with the testbench of `941cd27` (run 75); second draw (`--seed 2`, run 75): engine 93.3% and 95%, its three survivors proved equivalent by `make formal`; partition 73.3% (22 of 30) and 85% (17 of 20), which fails the bar, and 90% (27 of 30) and 95% (19 of 20) with the five checks of `941cd27` | `4c75b25`, run 77; `bd835dc` and `7b69169`, run 70; `7b69169` and `941cd27`, run 75 |
 | Partition size | 22,000 cells planned, 44,000 limit | 38,843 synthesised by the sign-off count (FB_DEPTH 24); 39,238 before the assertion change of `acea630` (run 35) | `3503789`, run 65; `0fea6cb`, run 35 |
-| Engine size | 32,000 cells planned, 48,000 at synthesis | 54,753 by the sign-off count, buffers and ties aside (59,884 in the synthesis report); 65,016 before the size set | `7b69169`, run 70; `293a21f`, run 66 |
+| Engine size | 32,000 cells planned, 48,000 at synthesis | 54,753 by the sign-off count, buffers and ties aside (59,884 in the synthesis report; 59,562 in that of run 76); 65,016 before the size set | `7b69169`, run 70; `4c75b25`, run 76; `293a21f`, run 66 |
 | SRAMs | 51 | 51 (48 in the partitions, 3 in the engine) | `213a615` |
 | SLVT share | <= 28% of cells | final netlists: engine 14.91% of 71,649 cells after the finish stage's swap to LVT (30.03% before it), partition 22.25% of 48,210, whole 20.27% | `7b69169`, run 70; `scripts/slvt_share.py` |
 | Partition power, workload | (none) | 73.7 mW at TT, 62.8 mW of it in the SRAMs | `3503789`, run 65 |
@@ -113,10 +113,38 @@ so far, with the commit and the run that made it. Runs are listed in
 | Static IR drop, whole | 3% (2% at clock cells) at 1.25 times the virus load | engine grid fed at the bumps: 1.220% on VDD and 1.173% on VSS at 368.9 mW (sign-off, against the engine's 1.0% share); both levels summed for every instance 1.476%, and 1.446% at clock cells (own IR sum, 2.4% and 1.6% allowed) | `7b69169`, run 70 |
 | Monitor keep-out | no cell, route or strap below M8 | no cell, strap or signal wire in the signed-off partition; in the engine's final database 13, 120, 14 and 1 signal wire shapes on M1 to M7 in the four keep-outs (29, 98, 16 and 1 in run 66) | `scripts/check_floorplan.tcl` on the final databases of run 70 |
 | Channels | at most 12 um | 11.880 to 11.976 um (own floorplan check on the placed engine) | `ad5e159`, run 48 |
-| Protocol models | no error | both pass (1.4 M and 3.1 M states) | `351ecfa`, `make model` |
+| Protocol models | no error | both pass (4.6 M and 3.1 M states), and all eight broken variants fail | `4c75b25`, `make model` |
 
 ## Open items
 
+- Repairs of `4c75b25`: the new layout (run 76) has not yet reached
+  sign-off at either level, so every layout figure of runs 70 and earlier
+  is of the RTL and constraints before them. The engine of run 76 was built
+  to its global route on the partition's clock-tree views only.
+- New mutant survivors of the default draw (run 77). The engine's mutant 3
+  (`~pointer` stuck at 1 in `rse_insert_site`) opens a miss transfer for
+  the partition that has no miss waiting, which the site now closes as a
+  withdrawal, so the right miss opens two cycles later and only the timing
+  of one insert moves. The partition's control mutant 96 (`beat == 2'd0`
+  inverted in `miss_started`) differs only when a CLEAR meets a started
+  miss at beat 1 with `ins_ready` low, which the engine's CLEAR, sent only
+  with the queue idle, never gives. Neither has a proof or a test that
+  catches it.
+- With `AGE_INTERVAL` below about 72 cycles an AGE op is always running,
+  so queued misses are inserted (at most one AGE op between two inserts)
+  but STATUS.IDLE does not rise. The aging sweep's bound under this order
+  (specification, section 8.7) rests on an estimate of about 750 cycles
+  per round of four AGE ops with kick chains between them, not on a run.
+- The site's close of a withdrawn miss adds a path from the partitions'
+  `ins_valid` ports to the site's registers in the engine. It is in the
+  engine's timing of run 76 and has not been looked at by itself.
+- Flat timing (`scripts/flat_timing.tcl`) reads only the engine's SDC, so
+  the partitions' SRAMs get neither the delay derate nor the check margin
+  there.
+- `make formal` on `4c75b25` (306 s on 3 lanes) gives the verdicts listed
+  below, but mutant 9's search now starts at frame 11, because from frame
+  0 it sat in frame 10 for its whole 900 s limit on the new RTL. That
+  frame 10 holds no trace is shown only for the RTL before `4c75b25`.
 - Engine routing: the global route overflows by 489,363 gcells in the
   clean build (run 70), 488,764 in run 59 and 505,462 in run 51, against
   575,209 before the size set (run 39), and two detailed-routing passes
