@@ -864,3 +864,56 @@ Finish and sign-off run            21 min
 The partition is therefore signed off from one ``make signoff`` on a clean
 checkout. The same run went on to the engine, whose stages had not
 finished at this writing.
+
+18 Repaired RTL with the macro check margin
+===========================================
+
+Run 76 lays out the partition of ``4c75b25``, in which a miss transfer on
+``ins_`` starts at its first beat, AGE ops are bounded behind queued misses
+and the assertions are off in scan shift, with the SDCs of ``4617dda``. The
+SRAMs' setup and hold checks now carry the 10% margin that their arcs
+already had, so the score-bank write-data pins need 5 ps more at SS and at
+FF than in run 70. The run began in an empty build folder on a new machine
+with ``make THREADS=8 partition-groute`` and went on with ``make
+THREADS=10 partition-route``. Synthesis gave 38,848 cells in its report
+(run 70: 38,843). The stage figures are listed below beside run 70's.
+
+==============================  ====================  ====================
+Figure                          Run 76                Run 70
+==============================  ====================  ====================
+Placed, setup at SS             +0.12 ps              -0.15 ps
+Placed, hold at FF (ideal)      -18.6 ps              -13.4 ps
+Clock tree, setup at SS         -0.52 ps              -2.6 ps
+Clock tree, hold at FF          -32.6 ps              -27.0 ps
+Global route, setup at SS       -2.32 ps, TNS -8.49   -0.91 ps, TNS -1.9
+Global route, hold at FF        -3.83 ps              +0.07 ps
+Global route overflow           0                     0
+Area after global route         15,175 um2            15,168 um2
+==============================  ====================  ====================
+
+Setup and hold at the global route are a few picoseconds worse than in run
+70, as the larger macro checks lead one to expect, and the route has no
+overflow, so the detailed route was started.
+
+The first detailed route (10 threads) came down to one violation by its
+16th iteration and kept it through the 52nd. The passes on stubborn tiles
+then grew long: the 53rd had run for 45 minutes on its last worker when the
+route was stopped, 2 h 57 min after it began, with nothing saved.
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 14th stubborn tiles iteration.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0195] Start 16th stubborn tiles iteration.
+   [INFO DRT-0199]   Number of violations = 1.
+   ...
+   [INFO DRT-0195] Start 53rd stubborn tiles iteration.
+       Completing 80% with 1 violations.
+       elapsed time = 00:00:40, memory = 20637.93 (MB).
+       Completing 90% with 1 violations.
+       elapsed time = 00:24:24, memory = 19288.75 (MB).
+
+``flow/partition/droute.tcl`` now stops the router after 20 iterations. The
+nets named in the violations left then lose their wires, and the router
+runs again, at most twice. The second detailed route was started with
+``make THREADS=14 SIGNOFF_ARGS=--record signoff-partition``.

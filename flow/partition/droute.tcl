@@ -21,10 +21,45 @@ proc report_stage {title} {
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-detailed_route \
-  -output_drc $build_dir/reports/route_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
+# The router is stopped after 20 iterations. Left to 64, it spent over an
+# hour of stubborn-tile passes on one last violation. The nets of any
+# violation left then lose their wires and are routed again, at most twice.
+proc violation_nets {report} {
+  set names {}
+  set stream [open $report r]
+  while {[gets $stream line] >= 0} {
+    if {[string match "*srcs:*" $line]} {
+      foreach token [regexp -all -inline {net:\S+} $line] {
+        lappend names [string range $token 4 end]
+      }
+    }
+  }
+  close $stream
+  return [lsort -unique $names]
+}
+
+set block [ord::get_db_block]
+for {set attempt 0} {1} {incr attempt} {
+  detailed_route \
+    -output_drc $build_dir/reports/route_drc.rpt \
+    -droute_end_iter 20 \
+    -verbose 1
+  set names [violation_nets $build_dir/reports/route_drc.rpt]
+  if {$attempt == 2 || ![llength $names]} {
+    break
+  }
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ ""} $name]]
+    }
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "route: [llength $names] nets of the remaining violations lose their wires"
+}
 check_antennas -report_file $build_dir/reports/route_antennas.log
 save_stage routed
 
