@@ -39,9 +39,23 @@ margin on the setup and hold checks of the SRAMs and register files, which
 had carried it on their arcs only.
 
 No layout of the repaired RTL and constraints has been signed off yet. Run
-76 is laying out the partition from `4c75b25` (see the run table). The
-figures below from runs 70 and earlier are of the RTL and constraints
-before these changes, whose partition had no margin on the macros' checks.
+76 lays out the partition from `4c75b25` in an empty build folder: it
+reached its global route with setup -2.32 ps and hold -3.83 ps and no
+overflow, and its first detailed route was stopped after 2 h 57 min on one
+violation that 37 passes of the router had not cleared
+(runs/partition_route.rst, section 18). The route stage now stops the
+router at 20 iterations and routes the nets of any violation left again
+(`1c00523`), and `make THREADS=14 SIGNOFF_ARGS=--record
+signoff-partition` is running from that stage through the six ECO rounds,
+which took 6 h in run 70, to the sign-off run. The engine of run 76 was
+taken to its global route on the partition's clock-tree views only (setup
+-1,081.9 ps, 487,424 gcells of overflow), as an early look. The function
+checks on the repaired RTL pass: the sign-off command's bench at both
+levels (16 of 16 and 15 of 15 runs) and coverage, the gate-level runs on
+both synthesised netlists (12 of 12 each), the mutants (run 77), the
+protocol models and `make formal` with its expected verdicts. The figures
+below from runs 70 and earlier are of the RTL and constraints before these
+changes, whose partition had no margin on the macros' checks.
 
 The partition of the earlier RTL was signed off: `make THREADS=8 signoff` on a clean checkout
 (run 70) rebuilt it from the RTL to GDS, and `signoff run --record` gave
