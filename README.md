@@ -51,9 +51,11 @@ which took 6 h in run 70, to the sign-off run. The engine of run 76 was
 taken to its global route on the partition's clock-tree views only (setup
 -1,081.9 ps, 487,424 gcells of overflow), as an early look. The function
 checks on the repaired RTL pass: the sign-off command's bench at both
-levels (16 of 16 and 15 of 15 runs) and coverage, the gate-level runs on
-both synthesised netlists (12 of 12 each), the mutants (run 77), the
-protocol models and `make formal` with its expected verdicts. The figures
+levels (16 of 16 and 15 of 15 items) and coverage, the gate-level runs on
+both synthesised netlists (`signoff run --only gatesim`: 12 runs, each
+from three random starts and from all ones, where the final netlists do
+not exist yet), the mutants (run 77), the protocol models and `make
+formal` with its expected verdicts. The figures
 below from runs 70 and earlier are of the RTL and constraints before these
 changes, whose partition had no margin on the macros' checks.
 
