@@ -917,3 +917,19 @@ route was stopped, 2 h 57 min after it began, with nothing saved.
 nets named in the violations left then lose their wires, and the router
 runs again, at most twice. The second detailed route was started with
 ``make THREADS=14 SIGNOFF_ARGS=--record signoff-partition``.
+
+The second detailed route (14 threads) gave the same counts as the first,
+pass for pass, and ended its 20 iterations at one violation after 1 h 27
+min. Both nets of it lost their wires and were routed again twice, and the
+same short came back each time:
+
+.. code-block:: text
+
+   violation type: Short
+   	srcs: net:_02594_ net:victim_word\[22\]
+   	bbox = (61.9920, 89.1670) - (62.0100, 89.2130) on Layer M3
+
+A short of 18 by 46 nm that returns at the same place after both nets are
+routed again points at the two pins' access and not at congestion. The
+cells at that point were not examined before this record was written, and
+the ECO rounds that follow route the design again.

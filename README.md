@@ -45,9 +45,12 @@ overflow, and its first detailed route was stopped after 2 h 57 min on one
 violation that 37 passes of the router had not cleared
 (runs/partition_route.rst, section 18). The route stage now stops the
 router at 20 iterations and routes the nets of any violation left again
-(`1c00523`), and `make THREADS=14 SIGNOFF_ARGS=--record
-signoff-partition` is running from that stage through the six ECO rounds,
-which took 6 h in run 70, to the sign-off run. The engine of run 76 was
+(`1c00523`). The second detailed route ended its 20 iterations at the
+same one violation, a short on M3 between `_02594_` and
+`victim_word[22]`, which came back at the same place each time the two
+nets were routed again. `make THREADS=14 SIGNOFF_ARGS=--record
+signoff-partition` was left running from that stage towards the six ECO
+rounds, which took 6 h in run 70, and the sign-off run. The engine of run 76 was
 taken to its global route on the partition's clock-tree views only (setup
 -1,081.9 ps, 487,424 gcells of overflow), as an early look. The function
 checks on the repaired RTL pass: the sign-off command's bench at both
