@@ -930,6 +930,10 @@ same short came back each time:
    	bbox = (61.9920, 89.1670) - (62.0100, 89.2130) on Layer M3
 
 A short of 18 by 46 nm that returns at the same place after both nets are
-routed again points at the two pins' access and not at congestion. The
-cells at that point were not examined before this record was written, and
-the ECO rounds that follow route the design again.
+routed again points at the pins' access and not at congestion. In the
+global-route database the point lies at the west end of a row segment
+beside a keep-out, where ``u_miss_unit/_5814_`` (AO21x1, pin A1 on
+``victim_word[22]``) abuts the row's edge tap cell at x = 61.992 um, and
+``_02594_`` (from ``_10531_`` to ``_10533_``) passes on M3 above it. Moving
+that cell off the edge, or padding cells at row ends, was not tried. The
+ECO rounds that follow place and route the design again.
