@@ -133,6 +133,7 @@ detailed route. Run 7 stopped after three detailed-routing passes.
 76   4c75b25    partition  placed          +0.12      0          -18.6      n/a        n/a       14,482      partition_route.rst
 76   4c75b25    partition  clock tree      -0.52      -0.52      -32.6      n/a        n/a       15,093      partition_route.rst
 76   4c75b25    partition  global route    -2.32      -8.49      -3.83      0          n/a       15,175      partition_route.rst
+76   1c00523    partition  detailed route  -44.0      -3,707     -3.34      0          1         15,175      partition_route.rst
 76   4c75b25    engine     placed          -19.2      -19.2      -3.56      n/a        n/a       118,608     engine_route.rst
 76   4c75b25    engine     clock tree      -370.3     -26,447    -190.1     n/a        n/a       119,988     engine_route.rst
 76   4c75b25    engine     global route    -1,081.9   -1,175,927 -440.4     487,424    n/a       119,988     engine_route.rst

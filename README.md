@@ -48,9 +48,11 @@ router at 20 iterations and routes the nets of any violation left again
 (`1c00523`). The second detailed route ended its 20 iterations at the
 same one violation, a short on M3 between `_02594_` and
 `victim_word[22]`, which came back at the same place each time the two
-nets were routed again. `make THREADS=14 SIGNOFF_ARGS=--record
-signoff-partition` was left running from that stage towards the six ECO
-rounds, which took 6 h in run 70, and the sign-off run. The engine of run 76 was
+nets were routed again. The stage saved its database
+with that violation, setup -44.0 ps and hold -3.34 ps (run 70: -44.4 ps
+and +0.61 ps), and `make THREADS=14 SIGNOFF_ARGS=--record
+signoff-partition` was left running into the first of the six ECO rounds,
+which took 6 h in run 70, on the way to the sign-off run. The engine of run 76 was
 taken to its global route on the partition's clock-tree views only (setup
 -1,081.9 ps, 487,424 gcells of overflow), as an early look. The function
 checks on the repaired RTL pass: the sign-off command's bench at both
