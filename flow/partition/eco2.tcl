@@ -508,57 +508,9 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/congest
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-# A pin left without access point stops the router. Its net loses its wire
-# and the router runs again, at most three times.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route \
-      -output_drc $build_dir/reports/eco2_drc.rpt \
-      -droute_end_iter 64 \
-      -verbose 1
-  } message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-  if {$attempt == 3 || ![llength $pins]} {
-    error $message
-  }
-  # The pin's own net is usually one of those already unrouted, so every
-  # net of the cells within 1 um of it loses its wire.
-  foreach {-> name} $pins {
-    set iterm [$block findITerm $name]
-    if {$iterm eq "NULL"} {
-      error "eco2: no pin $name"
-    }
-    set box [[$iterm getInst] getBBox]
-    set margin [$block getDbUnitsPerMicron]
-    set x0 [expr {[$box xMin] - $margin}]
-    set y0 [expr {[$box yMin] - $margin}]
-    set x1 [expr {[$box xMax] + $margin}]
-    set y1 [expr {[$box yMax] + $margin}]
-    set cleared 0
-    foreach inst [$block getInsts] {
-      set other [$inst getBBox]
-      if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} {
-        continue
-      }
-      foreach other_iterm [$inst getITerms] {
-        set net [$other_iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr cleared
-        }
-      }
-    }
-    if {$cleared == 0} {
-      error "eco2: no wire to remove near $name"
-    }
-    puts "eco2: $cleared nets near $name lose their wires"
-  }
-}
+# See eco_route.tcl.
+source [file join [file dirname [info script]] eco_route.tcl]
+eco_detailed_route eco2
 check_antennas -report_file $build_dir/reports/eco2_antennas.log
 save_stage eco2
 

@@ -1,0 +1,168 @@
+# ============================================================================
+# eco_route.tcl : detailed route of the partition's ECO rounds
+# ============================================================================
+# Sourced by eco.tcl, eco2.tcl, eco4.tcl, eco5.tcl and eco6.tcl.
+
+# Violations of a router report, as a list of {nets {x0 y0 x1 y1}} in
+# database units. A report line that is neither a violation type, a source
+# list nor a box stops the round.
+proc route_violations {report} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set found {}
+  set nets {}
+  set stream [open $report r]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^violation type:} $line]} {
+      set nets {}
+    } elseif {[regexp {^\s*srcs:} $line]} {
+      foreach token [regexp -all -inline {net:\S+} $line] {
+        lappend nets [string map {\\ ""} [string range $token 4 end]]
+      }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} \
+                 $line -> x0 y0 x1 y1]} {
+      set box {}
+      foreach value [list $x0 $y0 $x1 $y1] {
+        lappend box [expr {round($value * $dbu)}]
+      }
+      lappend found [list $nets $box]
+    } elseif {[string trim $line] ne ""} {
+      close $stream
+      error "eco_route: line not read in $report: $line"
+    }
+  }
+  close $stream
+  return $found
+}
+
+# Standard cells that are not fixed and lie within margin (database units)
+# of a box
+proc cells_near {box margin} {
+  lassign $box x0 y0 x1 y1
+  set x0 [expr {$x0 - $margin}]
+  set y0 [expr {$y0 - $margin}]
+  set x1 [expr {$x1 + $margin}]
+  set y1 [expr {$y1 + $margin}]
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}
+        || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set other [$inst getBBox]
+    if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} {
+      continue
+    }
+    lappend cells $inst
+  }
+  return $cells
+}
+
+# Removes the wires of the named nets and of every signal net of the given
+# cells, and returns how many were removed.
+proc clear_wires {net_names cells} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach name $net_names {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+      }
+    }
+  }
+  set cleared 0
+  foreach net [lsort -unique $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  return $cleared
+}
+
+# Detailed route of a round. A pin left without access point stops the
+# router; the nets of the cells within 1 um of it lose their wires and the
+# router runs again, at most three times. The router is stopped after 30
+# iterations, since a last violation can hold it in stubborn-tile passes for
+# hours. The nets of a violation left then, and those of the cells within
+# 1 um of it, lose their wires and are routed again, at most twice.
+proc eco_detailed_route {tag} {
+  global build_dir
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set report $build_dir/reports/${tag}_drc.rpt
+  for {set retry 0} {1} {incr retry} {
+    for {set attempt 1} {1} {incr attempt} {
+      utl::teeStringBegin
+      set failed [catch {
+        detailed_route \
+          -output_drc $report \
+          -droute_end_iter 30 \
+          -verbose 1
+      } message]
+      set log [utl::teeStringEnd]
+      if {!$failed} {
+        break
+      }
+      set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+      if {$attempt == 3 || ![llength $pins]} {
+        error $message
+      }
+      foreach {-> name} $pins {
+        set iterm [$block findITerm $name]
+        if {$iterm eq "NULL"} {
+          error "$tag: no pin $name"
+        }
+        set cell [[$iterm getInst] getBBox]
+        set box [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
+        set cleared [clear_wires {} [cells_near $box $dbu]]
+        if {$cleared == 0} {
+          error "$tag: no wire to remove near $name"
+        }
+        puts "$tag: $cleared nets near $name lose their wires"
+      }
+    }
+    set violations [route_violations $report]
+    puts "$tag: [llength $violations] violations after the detailed route"
+    if {![llength $violations] || $retry == 2} {
+      break
+    }
+    set cleared 0
+    foreach violation $violations {
+      lassign $violation nets box
+      incr cleared [clear_wires $nets [cells_near $box $dbu]]
+    }
+    puts "$tag: $cleared nets at the remaining violations lose their wires"
+  }
+}
+
+# Before a round's repair: the movable cells within 0.5 um of each violation
+# that the previous detailed route left get two sites of padding on each
+# side, so that the round's legalisation moves them off the spot where the
+# router found no clean access. Returns the cells and the violations' nets.
+proc pad_violation_cells {report} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set cells {}
+  set nets  {}
+  foreach violation [route_violations $report] {
+    lassign $violation names box
+    lappend nets {*}$names
+    foreach inst [cells_near $box [expr {$dbu / 2}]] {
+      lappend cells $inst
+    }
+  }
+  set cells [lsort -unique $cells]
+  foreach inst $cells {
+    dpl::set_padding_inst $inst 2 2
+    puts "eco: [$inst getName] padded beside a routing violation"
+  }
+  return [list $cells [lsort -unique $nets]]
+}
