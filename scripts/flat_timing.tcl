@@ -234,6 +234,17 @@ foreach clock [all_clocks] {
 }
 puts "constraints: $sdc_path"
 
+# The engine SDC names only its own register files, so the partitions'
+# SRAMs get the partition SDC's derates here.
+set srams [get_lib_cells -quiet {*/fakeram_256x128 */fakeram7_128x64}]
+if {[llength $srams]} {
+  set_timing_derate -early 0.90 -cell_delay $srams
+  set_timing_derate -late  1.10 -cell_delay $srams
+  set_timing_derate -early 1.10 -cell_check $srams
+  set_timing_derate -late  1.10 -cell_check $srams
+  puts "derates: [llength $srams] partition SRAM views"
+}
+
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
 # leaves every gated register untimed in scan shift. SE is held at 0 on the
 # gates instead, since the clock arc through the gate is the same.

@@ -159,9 +159,10 @@ so far, with the commit and the run that made it. Runs are listed in
 - The site's close of a withdrawn miss adds a path from the partitions'
   `ins_valid` ports to the site's registers in the engine. It is in the
   engine's timing of run 76 and has not been looked at by itself.
-- Flat timing (`scripts/flat_timing.tcl`) reads only the engine's SDC, so
-  the partitions' SRAMs get neither the delay derate nor the check margin
-  there.
+- Flat timing (`scripts/flat_timing.tcl`) reads only the engine's SDC and
+  now puts the partition SDC's delay derates and check margins on the
+  partitions' SRAMs itself. It has not yet run with them on final
+  netlists, because no final engine netlist of the repaired RTL exists.
 - `make formal` on `4c75b25` (306 s on 3 lanes) gives the verdicts listed
   below, but mutant 9's search now starts at frame 11, because from frame
   0 it sat in frame 10 for its whole 900 s limit on the new RTL. That
