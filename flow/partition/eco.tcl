@@ -87,11 +87,11 @@ foreach inst [$block getInsts] {
   }
 }
 foreach name $violation_nets {
-  set net [$block findNet $name]
+  set net [find_net $name]
   if {$net eq "NULL"} {
     error "eco: no net $name"
   }
-  dict set nets $name $net
+  dict set nets [$net getName] $net
 }
 foreach {name net} $nets {
   set wire [$net getWire]

@@ -17,7 +17,7 @@ proc route_violations {report} {
       set nets {}
     } elseif {[regexp {^\s*srcs:} $line]} {
       foreach token [regexp -all -inline {net:\S+} $line] {
-        lappend nets [string map {\\ ""} [string range $token 4 end]]
+        lappend nets [string range $token 4 end]
       }
     } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} \
                  $line -> x0 y0 x1 y1]} {
@@ -33,6 +33,17 @@ proc route_violations {report} {
   }
   close $stream
   return $found
+}
+
+# A net by the name that a router report gives it, with or without the
+# escapes of its brackets
+proc find_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ ""} $name]]
+  }
+  return $net
 }
 
 # Standard cells that are not fixed and lie within margin (database units)
@@ -64,10 +75,11 @@ proc clear_wires {net_names cells} {
   set block [ord::get_db_block]
   set nets {}
   foreach name $net_names {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-      lappend nets $net
+    set net [find_net $name]
+    if {$net eq "NULL"} {
+      error "eco_route: no net $name"
     }
+    lappend nets $net
   }
   foreach inst $cells {
     foreach iterm [$inst getITerms] {
