@@ -157,8 +157,12 @@ so far, with the commit and the run that made it. Runs are listed in
   (specification, section 8.7) rests on an estimate of about 750 cycles
   per round of four AGE ops with kick chains between them, not on a run.
 - The site's close of a withdrawn miss adds a path from the partitions'
-  `ins_valid` ports to the site's registers in the engine. It is in the
-  engine's timing of run 76 and has not been looked at by itself.
+  `ins_valid` ports to the site's registers in the engine. On run 76's
+  engine after clock tree synthesis, with placement parasitics and the
+  partition's clock-tree views, the worst such path at SS has +241 ps of
+  setup slack (`u_partition3` to `miss_request` of the second site), while
+  the engine's worst is -411 ps. It has not been timed on routed
+  parasitics or final views.
 - Flat timing (`scripts/flat_timing.tcl`) reads only the engine's SDC and
   now puts the partition SDC's delay derates and check margins on the
   partitions' SRAMs itself. It has not yet run with them on final
