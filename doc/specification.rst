@@ -1059,14 +1059,33 @@ Tick period     Seed 1  Seed 2  Seed 3  Seed 4
 -----------------------------
 
 Elapsed times are taken modulo 2^16, so the true age of a valid entry must stay
-below the wrap. An entry not touched is tested once per sweep of
-``256 x AGE_INTERVAL`` cycles. With ``tick_count`` advancing at most once every
-16 cycles a sweep lasts at most ``16 x AGE_INTERVAL`` ticks, and a valid entry
-is never older than ``AGE_LIMIT + 16 x AGE_INTERVAL``. The rule is
-``AGE_INTERVAL <= 1024`` and ``AGE_LIMIT <= 16383``, which keeps every valid
-entry below 32,768 ticks, half the wrap. The margin covers AGE ops delayed
-behind inserts. With aging off the rule does not hold, and old entries may be
-decayed by a wrapped elapsed time.
+below the wrap. An entry not touched is tested once per sweep of 256 rounds,
+where a round is the time in which every partition ages one row. A round lasts
+``AGE_INTERVAL`` cycles while the four AGE ops of an interval and the inserts
+between them fit in it. At shorter intervals the ops set its length, because
+an AGE op waits behind the op or kick chain in progress and AGE ops and
+inserts alternate while misses are queued (section 7.8).
+
+The testbench run ``age_rounds`` measures the longest round with a kick chain
+at ``MAX_KICKS`` 7, the longest chain that the registers allow, between every
+two AGE ops. It reads ``AGED_COUNT`` at least once every 12 cycles, and gave
+the rounds below in cycles.
+
+============= =========== ==================
+AGE_INTERVAL  Lanes idle  Lanes at full rate
+============= =========== ==================
+16            684         744
+25            684         744
+============= =========== ==================
+
+Four AGE ops and their chains therefore fit in an interval of 1,024 cycles, so
+for every setting up to 1,024 a sweep lasts at most ``256 x 1024`` cycles, or
+16,384 ticks with ``tick_count`` advancing at most once every 16 cycles. A
+valid entry is then never older than ``AGE_LIMIT`` plus 16,384 ticks. The rule
+is ``AGE_INTERVAL <= 1024`` and ``AGE_LIMIT <= 16383``, which keeps every valid
+entry below 32,768 ticks, half the wrap. The other half covers the delay of an
+AGE op behind the ops ahead of it. With aging off the rule does not hold, and
+old entries may be decayed by a wrapped elapsed time.
 
 8.8 IR-drop split
 -----------------

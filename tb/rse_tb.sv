@@ -1406,7 +1406,8 @@ module rse_tb;
   // The block stands for the engine side of the partition port and reads the
   // values that each rising edge takes. ins_ready is a register, as in the
   // engine. It is high for a victim on offer, for the beats of a transfer in
-  // progress, and while the bench holds a queue entry open for a miss.
+  // progress, and while the bench holds a queue entry open for a miss. A
+  // test may hold a started miss at its next beat with lone_beat_hold.
   //
   // A victim follows its INSERT response within a few cycles, behind at most
   // the last two beats of a started miss, so 24 cycles is ample.
@@ -1429,6 +1430,7 @@ module rse_tb;
   logic [27:0]  lone_responses [$];
   lone_sent_t   lone_sent [$];
   bit           lone_miss_open = 0;
+  bit           lone_beat_hold = 0;
   longint       lone_open_cycle = -1;
   int           lone_beat = 0;
   bit           lone_beat_victim = 0;
@@ -1538,7 +1540,8 @@ module rse_tb;
         lone_victim_due = 0;
       end
     end
-    lone_ins_ready <= lone_watch && ((lone_ins_valid && lone_ins_victim) || lone_miss_open || lone_beat > 0);
+    lone_ins_ready <= lone_watch && !(lone_beat_hold && lone_beat > 0)
+                      && ((lone_ins_valid && lone_ins_victim) || lone_miss_open || lone_beat > 0);
   end
 
   // ==========================================================================
@@ -2703,6 +2706,111 @@ module rse_tb;
       age_starvation();
     endtask
 
+    // Victims against misses at a pair site. A first miss of the lower
+    // partition passes the site's turn to the upper one, whose kick chain
+    // then offers a victim about every 21 cycles. The next lower misses
+    // start at the offset under test, so that over all offsets one reaches
+    // the site in each cycle of a victim's period, while the turn is with
+    // the upper partition. Every victim must still reach the victim
+    // register, and each chain must end with one victim dropped. Aging is
+    // off, because an AGE op would move the chains.
+    localparam int TURN_OFFSETS = 24;
+    localparam int TURN_SPACING = 22;
+
+    task automatic victim_turns();
+      int          colliding [2][TURN_OFFSETS][5];
+      int          warm [$];
+      int          lower [$];
+      int          index [4];
+      int          part;
+      bit          taken [4][256];
+      bit          free;
+      logic [31:0] drops_before;
+      logic [31:0] inserts_before;
+      longint      model_drops;
+      longint      model_inserts;
+      int          interval;
+
+      fresh_table();
+      interval = age_interval;
+      reg_write(ADDR_AGE_INTERVAL, 32'd0);
+
+      // Five keys on four free rows for every chain
+      for (int site = 0; site < 2; site++) begin
+        part = site + 2;
+        for (int w = 0; w < 4; w++) begin
+          for (int r = 0; r < 256; r++) begin
+            taken[w][r] = 0;
+          end
+        end
+        for (int offset = 0; offset < TURN_OFFSETS; offset++) begin
+          free = 0;
+          while (!free) begin
+            free = 1;
+            for (int w = 0; w < 4; w++) begin
+              index[w] = rng_below(256);
+              free &= !taken[w][index[w]];
+            end
+          end
+          for (int w = 0; w < 4; w++) begin
+            taken[w][index[w]] = 1;
+          end
+          for (int i = 0; i < 5; i++) begin
+            colliding[site][offset][i] = model.add_source(
+                model.solve_key(hash_target(part, index[0], index[1], index[2], index[3]), '1), 0);
+            if (i < 4) begin
+              warm.push_back(colliding[site][offset][i]);
+            end
+          end
+        end
+      end
+      warm_up(warm, 3);
+      wait_idle(20000);
+      reg_read(ADDR_KICK_DROPS, drops_before);
+      reg_read(ADDR_INSERT_COUNT, inserts_before);
+      model_drops = model.kick_drops;
+      model_inserts = model.insert_count;
+
+      // One chain for each offset, started from an idle engine
+      for (int site = 0; site < 2; site++) begin
+        for (int offset = 0; offset < TURN_OFFSETS; offset++) begin
+          queue_expect(0, colliding[site][offset][4], 1, 0, 1);
+          cycles(4);
+          lower.push_back(add_in_part(site, 1));
+          queue_lookup(1, lower[lower.size() - 1], 1);
+          cycles(36 + offset);
+          for (int k = 0; k < 4; k++) begin
+            lower.push_back(add_in_part(site, 1));
+            queue_lookup(1, lower[lower.size() - 1], 1);
+            cycles(TURN_SPACING);
+          end
+          wait_drained(20000);
+          wait_idle(20000);
+        end
+      end
+
+      if (model.kick_drops - model_drops != 2 * TURN_OFFSETS) begin
+        fail($sformatf("victim turns: model dropped %0d victims, expected %0d", model.kick_drops - model_drops,
+                       2 * TURN_OFFSETS));
+      end
+      reg_expect(ADDR_KICK_DROPS, drops_before + 32'(model.kick_drops - model_drops), "victim turns KICK_DROPS");
+      reg_expect(ADDR_INSERT_COUNT, inserts_before + 32'(model.insert_count - model_inserts),
+                 "victim turns INSERT_COUNT");
+      foreach (colliding[site, offset, i]) begin
+        if (model.sources[colliding[site][offset][i]].state == PRESENT) begin
+          queue_expect(0, colliding[site][offset][i], 1, 1, 0);
+        end
+      end
+      foreach (lower[i]) begin
+        if (model.sources[lower[i]].state == PRESENT) begin
+          queue_expect(1, lower[i], 1, 1, 0);
+        end
+      end
+      wait_drained(20000);
+      wait_idle(20000);
+      reg_write(ADDR_AGE_INTERVAL, 32'(interval));
+    endtask
+
     // R6
     task automatic run_miss_flood();
       logic [31:0] earlier;
@@ -2773,6 +2881,9 @@ module rse_tb;
       lone_link();
       insert_link(0);
       insert_link(1);
+      lone_port_cases();
+      victim_turns();
+      check_counters("victims beside site turns");
     endtask
 
     // Each lane in turn floods an idle engine with its results blocked.
@@ -4509,6 +4620,175 @@ module rse_tb;
     endtask
 
     // ==========================================================================
+    // Aging rounds under a busy insert queue (engine)
+    // ==========================================================================
+    // One aged entry sits in way 0 of rows 0 to AGE_ROUND_ROWS - 1 of every
+    // partition, so AGED_COUNT steps once for each AGE op on those rows. New
+    // keys of one full row set per partition wait in the queue, so every
+    // insert between two AGE ops is a kick chain, and MAX_KICKS is 7, the
+    // longest chain that the registers allow. AGE ops rotate over the
+    // partitions, so AGE ops n and n + 4 bound a round, in which every
+    // partition ages one row. A round longer than AGE_ROUND_BOUND cycles
+    // would stretch a sweep past 256 x 1,024 cycles.
+    localparam int AGE_ROUND_ROWS  = 12;
+    localparam int AGE_ROUND_KEYS  = 24;
+    localparam int AGE_ROUND_BOUND = 1024;
+
+    task automatic age_round(input int interval, input bit traffic);
+      int          aged [$];
+      int          pool [$];
+      int          warm [$];
+      int          triggers [4][$];
+      int          rows [4];
+      logic [33:0] target;
+      logic [31:0] aged_before;
+      logic [31:0] queued_before;
+      logic [31:0] drops_before;
+      logic [31:0] count;
+      logic [31:0] queued;
+      logic [31:0] drops;
+      longint      seen_at [$];
+      longint      start;
+      longint      worst;
+      longint      last_read;
+      longint      read_gap;
+      bit          free;
+      bit          taken [4][4][256];
+      string       label;
+
+      foreach (taken[p, w, r]) begin
+        taken[p][w][r] = 0;
+      end
+      reg_write(ADDR_AGE_INTERVAL, 32'd0);
+      fresh_table();
+      reg_write(ADDR_MAX_KICKS, 32'd7);
+      reg_write(ADDR_AGE_LIMIT, 32'd8);
+
+      // Entries that the tick step below ages
+      for (int p = 0; p < 4; p++) begin
+        for (int r = 0; r < AGE_ROUND_ROWS; r++) begin
+          aged.push_back(add_placed(p, r, p));
+        end
+      end
+      warm_up(aged, 3);
+      wait_idle(20000);
+      set_tick(tick_value + 20);
+
+      // A full row set in each partition and young sources for the lanes,
+      // all on later rows, because an insert overwrites an aged entry
+      for (int p = 0; p < 4; p++) begin
+        for (int set = 0; set < (traffic ? 9 : 1); set++) begin
+          free = 0;
+          while (!free) begin
+            for (int w = 0; w < 4; w++) begin
+              rows[w] = AGE_ROUND_ROWS + rng_below(256 - AGE_ROUND_ROWS);
+            end
+            free = 1;
+            for (int w = 0; w < 4; w++) begin
+              if (model.slot[p][w][rows[w]] >= 0 || taken[p][w][rows[w]]) begin
+                free = 0;
+              end
+            end
+          end
+          for (int w = 0; w < 4; w++) begin
+            taken[p][w][rows[w]] = 1;
+          end
+          target = hash_target(p, rows[0], rows[1], rows[2], rows[3]);
+          for (int i = 0; i < ((set == 0) ? 4 + AGE_ROUND_KEYS : 4); i++) begin
+            if (i >= 4) begin
+              triggers[p].push_back(model.add_source(model.solve_key(target, '1), p));
+            end else if (set == 0) begin
+              warm.push_back(model.add_source(model.solve_key(target, '1), p));
+            end else begin
+              pool.push_back(model.add_source(model.solve_key(target, '1), p));
+            end
+          end
+        end
+      end
+      foreach (pool[i]) begin
+        warm.push_back(pool[i]);
+      end
+      warm_up(warm, 3);
+      wait_idle(20000);
+
+      // Fill the queue, then start aging
+      reg_read(ADDR_AGED_COUNT, aged_before);
+      reg_read(ADDR_MISS_QUEUED, queued_before);
+      reg_read(ADDR_KICK_DROPS, drops_before);
+      for (int l = 0; l < 4; l++) begin
+        gen_gap[l] = 20;
+        foreach (triggers[l][i]) begin
+          queue_lookup(l, triggers[l][i], 1);
+        end
+      end
+      cycles(AGE_ROUND_KEYS * 20 + 40);
+      if (traffic) begin
+        for (int l = 0; l < 4; l++) begin
+          lists.all_clear(l);
+          gen_gap[l] = 0;
+          gen_pct[l] = 100;
+          gen_cost[l] = 4;
+        end
+        foreach (pool[i]) begin
+          lists.all_add(model.sources[pool[i]].owner, pool[i]);
+        end
+        for (int l = 0; l < 4; l++) begin
+          gen_mode[l] = GEN_RANDOM;
+        end
+      end
+      reg_write(ADDR_AGE_INTERVAL, 32'(interval));
+      start = cycle;
+      count = aged_before;
+      last_read = cycle;
+      read_gap = 0;
+      while (count - aged_before < 32'(4 * AGE_ROUND_ROWS) && cycle - start < 60000) begin
+        reg_read(ADDR_AGED_COUNT, count);
+        read_gap = (cycle - last_read > read_gap) ? cycle - last_read : read_gap;
+        last_read = cycle;
+        while (seen_at.size() < int'(count - aged_before)) begin
+          seen_at.push_back(cycle);
+        end
+      end
+      reg_read(ADDR_MISS_QUEUED, queued);
+      reg_read(ADDR_KICK_DROPS, drops);
+
+      worst = 0;
+      for (int n = 0; n + 4 < seen_at.size(); n++) begin
+        worst = (seen_at[n + 4] - seen_at[n] > worst) ? seen_at[n + 4] - seen_at[n] : worst;
+      end
+      label = traffic ? ", lanes busy" : "";
+      $display("AGE ROUND interval %0d%s: longest round %0d cycles over %0d AGE ops, AGED_COUNT read every %0d cycles at most, %0d of %0d chains ended",
+               interval, label, worst, seen_at.size(), read_gap, drops - drops_before, queued - queued_before);
+      if (seen_at.size() < 4 * AGE_ROUND_ROWS) begin
+        fail($sformatf("AGE_INTERVAL %0d: %0d of %0d AGE ops seen", interval, seen_at.size(), 4 * AGE_ROUND_ROWS));
+      end
+      if (drops - drops_before >= queued - queued_before) begin
+        fail($sformatf("AGE_INTERVAL %0d: the insert queue emptied before the last round", interval));
+      end
+      if (worst > AGE_ROUND_BOUND) begin
+        fail($sformatf("AGE_INTERVAL %0d: a round took %0d cycles, bound %0d", interval, worst, AGE_ROUND_BOUND));
+      end
+
+      // Wind down
+      reg_write(ADDR_AGE_INTERVAL, 32'd0);
+      stop_traffic();
+      for (int l = 0; l < 4; l++) begin
+        gen_gap[l] = 0;
+      end
+      quiet(40000);
+      reg_write(ADDR_MAX_KICKS, 32'd4);
+      reg_write(ADDR_AGE_LIMIT, 32'd4096);
+    endtask
+
+    task automatic run_age_rounds();
+      bring_up(1);
+      age_round(16, 0);
+      age_round(25, 0);
+      age_round(16, 1);
+      age_round(25, 1);
+    endtask
+
+    // ==========================================================================
     // Scan shift and the reset after it
     // ==========================================================================
     // In RTL scan_en opens every clock gate, so the gated registers load
@@ -4601,7 +4881,10 @@ module rse_tb;
     // A second partition, driven at its own ports, covers the rules of the
     // insert link that the engine hides: the victim goes ahead of a miss that
     // waits for a queue entry, no first miss beat is taken while mnt_ready is
-    // high, and CLEAR drops a miss that has not started.
+    // high, CLEAR drops a miss that has not started, and a started miss
+    // completes through a CLEAR. It also sees what reaches no engine port:
+    // request data without req_valid, and the score word of a victim that a
+    // hit has updated.
     localparam int LONE_NEVER = -100;
 
     logic [127:0] lone_key [4];
@@ -4641,6 +4924,7 @@ module rse_tb;
       lone_scan_en = 1'b0;
       lone_scan_in = '0;
       lone_miss_open = 0;
+      lone_beat_hold = 0;
       lone_open_cycle = -1;
     endtask
 
@@ -4902,6 +5186,123 @@ module rse_tb;
       lone_send_miss();
     endtask
 
+    // CLEAR in the cycle that beat 0 of a miss is taken, or delay cycles
+    // later. ins_ready is then held low at beat 1 through the clear. The
+    // started transfer must complete with its own key and word, and the miss
+    // register stays busy until beat 1 has been taken, so the first miss
+    // after the clear is dropped.
+    task automatic lone_started_clear(input int delay);
+      int waited;
+
+      if (lone_broken) begin
+        return;
+      end
+
+      lone_lookup(rng_key(), rng_next(), 0, 1);
+      cycles(3);
+      lone_beat_hold = 1;
+      lone_miss_open = 1;
+      for (int c = 0; c <= delay; c++) begin
+        if (c == delay) begin
+          lone_cfg_valid = 1'b1;
+          lone_cfg_addr = 4'd15;
+          lone_cfg_data = '0;
+          lone_credits = 0;
+        end
+        step();
+        lone_miss_open = 0;
+        lone_cfg_valid = 1'b0;
+      end
+      step();
+      if (lone_beat != 1) begin
+        fail($sformatf("partition alone: %0d beats of the offered miss taken around a CLEAR, expected 1", lone_beat));
+        lone_beat_hold = 0;
+        lone_broken = 1;
+        return;
+      end
+
+      lone_wait_credits("a CLEAR beside a started miss");
+      lone_lookup(rng_key(), rng_next(), 0, 3);
+      lone_beat_hold = 0;
+      waited = 0;
+      while (lone_beat > 0 && waited < 10) begin
+        step();
+        waited++;
+      end
+      if (lone_beat > 0 || lone_queued.size() > 0) begin
+        fail("partition alone: miss started before a CLEAR did not complete");
+        lone_queued.delete();
+        lone_broken = 1;
+        return;
+      end
+
+      // Free again
+      lone_lookup(rng_key(), rng_next(), 0, 1);
+      lone_send_miss();
+    endtask
+
+    // req_data that carries INSERT_A for a key in the filter while req_valid
+    // is low is no op, so the key stays in the filter
+    task automatic lone_idle_data();
+      logic [127:0] key;
+      logic [31:0]  rows;
+
+      if (lone_broken) begin
+        return;
+      end
+
+      key = rng_key();
+      rows = rng_next();
+      lone_lookup(key, rows, 0, 1);
+      lone_req_data = lone_op(3, key, rows, 0, 0, 0);
+      cycles(12);
+      lone_lookup(key, rows, 0, 2);
+      lone_send_miss();
+    endtask
+
+    // A hit on way w, with its updated word kept for the victim check
+    task automatic lone_hit(input int w);
+      logic [27:0] data;
+      bit          ok;
+      int          amount;
+
+      if (lone_broken) begin
+        return;
+      end
+
+      amount = 1 + rng_below(60);
+      lone_send(lone_op(KIND_LOOKUP, lone_key[w], lone_rows, amount, 0, 0));
+      lone_answer(data, ok);
+      if (ok && (data[14] != 1'b1 || data[16:15] != 2'd0)) begin
+        fail($sformatf("partition alone: LOOKUP response %07h, expected a hit in way %0d", data, w));
+      end
+      lone_word[w] = decay_word(lone_word[w], 16'(LONE_TICK), w, int'(lone_rows[8 * w +: 8]), int'(default_cfg().hl));
+      lone_word[w] = update_word(lone_word[w], KIND_LOOKUP, amount, default_cfg());
+      lone_word[w][63:61] = 3'd0;
+    endtask
+
+    task automatic lone_port_cases();
+      // CLEAR beside a started miss
+      lone_reset();
+      for (int delay = 0; delay < 3; delay++) begin
+        lone_started_clear(delay);
+      end
+
+      // Request data without req_valid
+      lone_reset();
+      lone_idle_data();
+
+      // Victims of words that a hit has updated
+      lone_reset();
+      lone_fill();
+      for (int w = 0; w < 4; w++) begin
+        lone_hit(w);
+      end
+      lone_trial(LONE_NEVER);
+      lone_trial(LONE_NEVER);
+      lone_stop();
+    endtask
+
     // Each case starts from a reset, so that one failure hides no other
     task automatic lone_link();
       // Victim ahead of a miss with no queue entry
@@ -5052,6 +5453,7 @@ module rse_tb;
       "insert_link":    begin cycle_limit = 60000;  tests.run_insert_link();   end
       "age_starvation": begin cycle_limit = 60000;  tests.run_age_starvation(); end
       "scan_shift":     begin cycle_limit = 60000;  tests.run_scan_shift();    end
+      "age_rounds":     begin cycle_limit = 400000; tests.run_age_rounds();    end
       "partition_link": begin cycle_limit = 20000;  tests.run_partition_link(); end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
