@@ -288,3 +288,8 @@ at ``6176243``, whose RTL is that of ``4c75b25``, with the testbench of
 ``49ed361``: partition 28 of 30 and 19 of 20 (survivors 11, 17 and 91, as
 in run 70), engine 27 of 30 and 19 of 20 (survivors 3, 24, 25 and control
 96).
+Run 79 is ``signoff run --only mutants -j 3`` (default draw) and ``--only
+bench`` on each level with the testbench of ``716b34f``, whose RTL is that
+of ``4c75b25``: partition 29 of 30 and 20 of 20 (survivor 17), engine 28
+of 30 and 19 of 20 (survivors 24, 25 and control 96), and bench 15 of 15
+and 16 of 16.

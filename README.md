@@ -124,7 +124,7 @@ so far, with the commit and the run that made it. Runs are listed in
 | Class latency, one-source flood | <= 16 cycles | 16 cycles worst over four floods with a tick change every 16 cycles | `ab484d1`, `+test=same_source` |
 | Decay of a score looked up every tick | 50% after one half-life | 51.0% after 1,024 ticks at half-life 1,024 | `ab484d1`, `+test=decay` |
 | Line and branch coverage | 90% each | engine 99.2% lines and 98.5% branches (runs 66 and 70); partition 98.3% and 96.3% (runs 65 and 70) | `7b69169` (engine, run 70), `bd835dc` (partition, run 70) |
-| Mutants caught | 85% of 30, 70% of 20 in control | default draw at `4c75b25` with the testbench of `49ed361` (run 77): partition 93.3% (28 of 30) and 95% (19 of 20), engine 90% (27 of 30) and 95% (19 of 20); earlier default draw: partition 93.3% (28 of 30) and 95% (19 of 20), engine 93.3% (28 of 30) and 100% (20 of 20), in run 70 and again with the testbench of `941cd27` (run 75); second draw (`--seed 2`, run 75): engine 93.3% and 95%, its three survivors proved equivalent by `make formal`; partition 73.3% (22 of 30) and 85% (17 of 20), which fails the bar, and 90% (27 of 30) and 95% (19 of 20) with the five checks of `941cd27` | `4c75b25`, run 77; `bd835dc` and `7b69169`, run 70; `7b69169` and `941cd27`, run 75 |
+| Mutants caught | 85% of 30, 70% of 20 in control | default draw at `4c75b25` with the testbench of `716b34f` (run 79): partition 96.7% (29 of 30) and 100% (20 of 20), engine 93.3% (28 of 30) and 95% (19 of 20); with the testbench of `49ed361` (run 77): partition 93.3% (28 of 30) and 95% (19 of 20), engine 90% (27 of 30) and 95% (19 of 20); earlier default draw: partition 93.3% (28 of 30) and 95% (19 of 20), engine 93.3% (28 of 30) and 100% (20 of 20), in run 70 and again with the testbench of `941cd27` (run 75); second draw (`--seed 2`, run 75): engine 93.3% and 95%, its three survivors proved equivalent by `make formal`; partition 73.3% (22 of 30) and 85% (17 of 20), which fails the bar, and 90% (27 of 30) and 95% (19 of 20) with the five checks of `941cd27` | `716b34f`, run 79; `4c75b25`, run 77; `bd835dc` and `7b69169`, run 70; `7b69169` and `941cd27`, run 75 |
 | Partition size | 22,000 cells planned, 44,000 limit | 38,843 synthesised by the sign-off count (FB_DEPTH 24); 39,238 before the assertion change of `acea630` (run 35) | `3503789`, run 65; `0fea6cb`, run 35 |
 | Engine size | 32,000 cells planned, 48,000 at synthesis | 54,753 by the sign-off count, buffers and ties aside (59,884 in the synthesis report; 59,562 in that of run 76); 65,016 before the size set | `7b69169`, run 70; `4c75b25`, run 76; `293a21f`, run 66 |
 | SRAMs | 51 | 51 (48 in the partitions, 3 in the engine) | `213a615` |
@@ -142,20 +142,19 @@ so far, with the commit and the run that made it. Runs are listed in
   sign-off at either level, so every layout figure of runs 70 and earlier
   is of the RTL and constraints before them. The engine of run 76 was built
   to its global route on the partition's clock-tree views only.
-- New mutant survivors of the default draw (run 77). The engine's mutant 3
-  (`~pointer` stuck at 1 in `rse_insert_site`) opens a miss transfer for
-  the partition that has no miss waiting, which the site now closes as a
-  withdrawal, so the right miss opens two cycles later and only the timing
-  of one insert moves. The partition's control mutant 96 (`beat == 2'd0`
-  inverted in `miss_started`) differs only when a CLEAR meets a started
-  miss at beat 1 with `ins_ready` low, which the engine's CLEAR, sent only
-  with the queue idle, never gives. Neither has a proof or a test that
-  catches it.
+- The engine's control mutant 96 (`beat == 2'd0` inverted in
+  `miss_started` of a partition copy) survives the default draw (run 79).
+  It differs only when a CLEAR meets a started miss at beat 1 with
+  `ins_ready` low, which the engine's CLEAR, sent only with the queue idle,
+  never gives. The testbench's lone partition gives that sequence and
+  catches the mutant when it is applied to the partition's source, but the
+  engine's mutant run builds the lone partition from unmutated source. It
+  has no proof.
 - With `AGE_INTERVAL` below about 72 cycles an AGE op is always running,
   so queued misses are inserted (at most one AGE op between two inserts)
-  but STATUS.IDLE does not rise. The aging sweep's bound under this order
-  (specification, section 8.7) rests on an estimate of about 750 cycles
-  per round of four AGE ops with kick chains between them, not on a run.
+  but STATUS.IDLE does not rise. The longest aging round is measured at
+  `AGE_INTERVAL` 16 and 25 only (`+test=age_rounds`, 684 to 744 cycles,
+  specification 8.7), at one tick period.
 - The site's close of a withdrawn miss adds a path from the partitions'
   `ins_valid` ports to the site's registers in the engine. On run 76's
   engine after clock tree synthesis, with placement parasitics and the
