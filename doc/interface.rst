@@ -359,7 +359,8 @@ beat. Before that the partition may withdraw the miss by dropping
 the miss again once the exclusive op has ended, so no miss transfer starts
 while ``mnt_ready`` is high and a victim never waits for an unstarted miss. A
 CLEAR drops a miss whose transfer has not started, and a started transfer
-completes. The engine closes a miss transfer that it opened and whose
+completes. The engine writes CLEAR only with its datapath and insert engine
+idle, so no miss beat is taken in the cycle after a CLEAR write. The engine closes a miss transfer that it opened and whose
 ``ins_valid`` is low in the cycle its ``ins_ready`` is high, and keeps the
 queue entry for it.
 

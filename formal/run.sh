@@ -169,6 +169,20 @@ rules_proved() {
   [[ $(rules) == "engine PASS, mnt_ready PASS, credits PASS, "* ]]
 }
 
+# Outcome of the victim replies and path lemmas, once victim_expected has them
+victims() {
+  local waited=0
+  while [[ ! -f $WORK/victims ]]; do
+    if [[ $waited -ge 3600 ]]; then
+      echo "not finished after $waited s"
+      return
+    fi
+    sleep 5
+    waited=$((waited + 5))
+  done
+  cat "$WORK/victims"
+}
+
 # ============================================================================
 # Mutants
 # ============================================================================
@@ -268,7 +282,7 @@ maint_decide() {
 # lemmas hold, and under them the chain never ends early in either copy.
 VICTIM_REPLY="--top rse_partition $PARTITION_PORT --zero-start --probe maint_state=u_maint_ctrl.state
   --env $ENV/victim_reply.svh --given $ENV/maint_phase.svh --given $ENV/ready_reply.svh"
-VICTIM_PATH="--top rse_engine --level engine --cut rse_partition --cut rse_axi_slave --reset rst_n --zero-start
+VICTIM_PROBES="--top rse_engine --level engine --cut rse_partition --cut rse_axi_slave --reset rst_n --zero-start
   --probe sent0=u_datapath.g_link[0].u_link.sent --probe sent1=u_datapath.g_link[1].u_link.sent
   --probe sent2=u_datapath.g_link[2].u_link.sent --probe sent3=u_datapath.g_link[3].u_link.sent
   --probe ie_state=u_insert_engine.state --probe op_part=u_insert_engine.op_part
@@ -280,8 +294,8 @@ VICTIM_PATH="--top rse_engine --level engine --cut rse_partition --cut rse_axi_s
   --probe site1_victim=g_site[1].u_insert_site.open_victim --probe site1_count=g_site[1].u_insert_site.beat_count
   --probe site_valid=site_valid --probe site_victim=site_victim
   --probe queue_count=u_insert_engine.u_queue.beat_count --probe queue_index=u_insert_engine.u_queue.beat_index
-  --probe queue_valid=u_insert_engine.u_queue.beat_valid --probe queue_victim=u_insert_engine.u_queue.beat_victim
-  --env $ENV/engine_victim.svh --env $ENV/victim_path.svh"
+  --probe queue_valid=u_insert_engine.u_queue.beat_valid --probe queue_victim=u_insert_engine.u_queue.beat_victim"
+VICTIM_PATH="$VICTIM_PROBES --env $ENV/engine_victim.svh --env $ENV/victim_path.svh"
 
 victim_expected() {
   local begin unit reply path miter
@@ -293,6 +307,8 @@ victim_expected() {
 
   reply=$(TRACE_RESET=8 TRACE_SHOW="" step victim_reply prove 600 0 $VICTIM_REPLY)
   path=$(TRACE_RESET=8 TRACE_SHOW="" step victim_path prove 900 0 $VICTIM_PATH)
+  echo "replies $reply, path $path" > "$WORK/victims.part"
+  mv "$WORK/victims.part" "$WORK/victims"
   miter=$(TRACE_RESET=8 TRACE_SHOW="" step victim_miter prove 900 0 $VICTIM_PATH --shared \
     --patch "$MUTANTS/victim_expected.patch")
 
@@ -317,6 +333,62 @@ victim_expected() {
   else
     record 3 "3 insert_engine victim_expected stuck 0" UNDECIDED \
       "inside the engine: $engine, port rules: $(rules); $unit_result, $(elapsed "$begin")"
+  fi
+}
+
+# ----------------------------------------------------------------------------
+# 10: miss_unit miss_started with beat == 0 inverted
+# ----------------------------------------------------------------------------
+# The mutant keeps or drops the miss register differently only when a miss
+# beat is taken in the cycle in which the partition obeys a CLEAR, which the
+# engine never gives (clear_miss_beat.svh). The engine's proof of that rule
+# assumes the partition's replies, among them the response and miss offer
+# timing of miss_offer.svh, and the victim path lemmas of mutant 3. PDR did
+# not converge on it in several minutes, while the lemmas of clear_path.svh
+# make it 8-inductive.
+MISS_OFFER="--top rse_partition $PARTITION_PORT --zero-start --probe maint_state=u_maint_ctrl.state
+  --probe owed=u_credit_ctrl.owed --probe p0_normal=p0_normal --probe reset_n=reset_n
+  --open free_count=u_credit_ctrl.free_count --env $ENV/miss_offer.svh
+  --given $ENV/maint_phase.svh --given $ENV/ready_reply.svh --given $ENV/credit_count.svh"
+CLEAR_PATH="$VICTIM_PROBES --probe outstanding0=u_datapath.g_link[0].u_link.outstanding
+  --probe outstanding1=u_datapath.g_link[1].u_link.outstanding --probe outstanding2=u_datapath.g_link[2].u_link.outstanding
+  --probe outstanding3=u_datapath.g_link[3].u_link.outstanding
+  --probe site0_granted=g_site[0].u_insert_site.granted --probe site1_granted=g_site[1].u_insert_site.granted
+  --probe miss_busy=u_insert_engine.u_queue.miss_busy --probe miss_grant=u_insert_engine.u_queue.miss_grant
+  --probe answered0=u_datapath.g_link[0].u_link.answered --probe answered1=u_datapath.g_link[1].u_link.answered
+  --probe answered2=u_datapath.g_link[2].u_link.answered --probe answered3=u_datapath.g_link[3].u_link.answered
+  --probe credits0=u_datapath.g_link[0].u_link.credits --probe credits1=u_datapath.g_link[1].u_link.credits
+  --probe credits2=u_datapath.g_link[2].u_link.credits --probe credits3=u_datapath.g_link[3].u_link.credits
+  --probe credit_in0=u_datapath.g_link[0].u_link.credit_in --probe credit_in1=u_datapath.g_link[1].u_link.credit_in
+  --probe credit_in2=u_datapath.g_link[2].u_link.credit_in --probe credit_in3=u_datapath.g_link[3].u_link.credit_in
+  --env $ENV/engine_clear.svh --env $ENV/clear_path.svh --given $ENV/victim_path.svh"
+CLEAR_MITER="--top rse_partition $PARTITION_PORT --zero-start --patch $MUTANTS/miss_started_beat0.patch"
+
+clear_miss() {
+  local begin miter offer engine
+  begin=$(date +%s)
+  miter=$(TRACE_RESET=8 TRACE_SHOW="" step clear_miter prove 600 0 $CLEAR_MITER --shared \
+    --env "$ENV/clear_miss_beat.svh")
+  offer=$(TRACE_RESET=8 TRACE_SHOW="" step miss_offer prove 600 0 $MISS_OFFER)
+  engine=$(TRACE_RESET=8 TRACE_SHOW="" step engine_clear induct 900 8 $CLEAR_PATH)
+
+  # Without the rule the mutant answers a miss differently. The search starts
+  # from a simulated CLEAR write that meets a miss offer, because from the
+  # state after the table clear bmc3 stalled in frame 9.
+  TRACE_RESET=0 must_fail bad_clear "bad miss_started miter without the CLEAR rule" clear_miter_bad search 300 10 \
+    $CLEAR_MITER --warm 160 --stimulus "$ROOT/formal/stimulus/clear_started_miss.json" \
+    --env "$ENV/partition_running.svh"
+  must_fail bad_clear_engine "bad config CLEAR with the insert engine busy" engine_clear_bad search 900 50 \
+    $CLEAR_PATH --broken "$MUTANTS/clear_without_insert_idle.patch"
+
+  local reason="miter $miter, miss offers $offer, CLEAR rule on the engine $engine"
+  if [[ $miter == PASS && $offer == PASS && $engine == PASS && $(victims) == "replies PASS, path PASS" ]] \
+     && rules_proved; then
+    record 10 "10 miss_unit miss_started beat == 0 inverted" PROVED \
+      "$reason, victim replies and path and port rules proved, $(elapsed "$begin")"
+  else
+    record 10 "10 miss_unit miss_started beat == 0 inverted" UNDECIDED \
+      "$reason, victim $(victims), port rules: $(rules), $(elapsed "$begin")"
   fi
 }
 
@@ -444,8 +516,8 @@ known_bad() {
 # ============================================================================
 # Run, longest blocks first
 # ============================================================================
-for block in port_rules buffer_entries remove_request victim_expected window_bit known_bad age_interval score_bit \
-             filter_enable maint_decide; do
+for block in port_rules buffer_entries remove_request victim_expected clear_miss window_bit known_bad age_interval \
+             score_bit filter_enable maint_decide; do
   while [[ $(jobs -rp | wc -l) -ge $LANES ]]; do
     wait -n || true
   done
@@ -460,10 +532,11 @@ echo "Wall time $(elapsed "$START"), work folder $WORK"
 
 failed=0
 proved=$(cat "$WORK"/status.[0-9]* | grep -c "^PROVED$" || true)
-if [[ $proved -ne 9 ]]; then
+if [[ $proved -ne 10 ]]; then
   failed=1
 fi
-for bad in bad bad_link bad_ready bad_credit bad_way bad_drained bad_kind bad_stage6 bad_reply bad_path bad_chain; do
+for bad in bad bad_link bad_ready bad_credit bad_way bad_drained bad_kind bad_stage6 bad_reply bad_path bad_chain \
+           bad_clear bad_clear_engine; do
   if [[ $(cat "$WORK/status.$bad" 2> /dev/null) != COUNTEREXAMPLE ]]; then
     failed=1
   fi

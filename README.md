@@ -144,12 +144,11 @@ so far, with the commit and the run that made it. Runs are listed in
   to its global route on the partition's clock-tree views only.
 - The engine's control mutant 96 (`beat == 2'd0` inverted in
   `miss_started` of a partition copy) survives the default draw (run 79).
-  It differs only when a CLEAR meets a started miss at beat 1 with
-  `ins_ready` low, which the engine's CLEAR, sent only with the queue idle,
-  never gives. The testbench's lone partition gives that sequence and
-  catches the mutant when it is applied to the partition's source, but the
-  engine's mutant run builds the lone partition from unmutated source. It
-  has no proof.
+  It changes the partition only when a miss beat is taken in the cycle
+  after a CLEAR write, which the engine never gives, so no testbench run
+  at the engine's ports can show it. `make formal` proves it equivalent
+  under that port rule, and proves the rule on the engine by induction
+  with Yices, since PDR did not converge (`formal/README.md`, mutant 10).
 - With `AGE_INTERVAL` below about 72 cycles an AGE op is always running,
   so queued misses are inserted (at most one AGE op between two inserts)
   but STATUS.IDLE does not rise. The longest aging round is measured at

@@ -1,12 +1,13 @@
 # Formal checks of the surviving mutants
 
-The sign-off command's mutant check left nine mutants that no testbench run
-catches: five in the engine's two draws (default seed and `--seed 2`) and
+The sign-off command's mutant check left ten mutants that no testbench run
+catches: six in the engine's two draws (default seed and `--seed 2`) and
 four in the partition's. Each one is checked here against the original RTL
-in a miter, from reset, with Yosys (`read_slang`), SBY and ABC. The mutants
-are those that the command's own draw picks from the RTL at `7685b21`, and
-each is written as a patch in `formal/mutants` that changes the same
-operator bit.
+in a miter, from reset, with Yosys (`read_slang`), SBY and ABC. Mutants 1
+to 9 are those that the command's own draw picks from the RTL at
+`7685b21`. Mutant 10 is the engine's control mutant 96 of the default draw
+on the RTL at `4c75b25` (run 79), in `u_partition2`. Each is written as a
+patch in `formal/mutants` that changes the same operator bit.
 
 ## 1 Miter
 
@@ -82,7 +83,9 @@ depth 1 on `smtbmc z3`. Yices did not finish the distinct rows in 600 s,
 on the buffer alone or together with the room lemmas on the partition
 (section 6). The partition's credit count is proved on `smtbmc yices` with
 depth 12, which also carries its base case past the reset and the first
-cycles after it. Searches for a counterexample use `abc bmc3`, from frame
+cycles after it. The CLEAR rule of mutant 10 and its lemmas are proved on
+the engine by induction of depth 8 on `smtbmc yices` (section 10).
+Searches for a counterexample use `abc bmc3`, from frame
 0 unless the table names a first frame. A search may start from
 the state that a simulated sequence leaves (`--warm`), which skips the
 128-cycle table clear after reset. The start sequence is reset for 8
@@ -115,12 +118,15 @@ below.
 | `score_pipe.svh`      | Ops enter the score pipe after reset         | Not needed for a counterexample                  |
 | `miss_unit.svh`       | No reset after the start sequence            | Not needed for a counterexample                  |
 | `insert_engine.svh`   | No reset or scan after the start sequence    | Not needed for a counterexample                  |
+| `clear_miss_beat.svh` | No miss beat is taken at the port in the cycle after a CLEAR write | `rse_engine` with the partitions and the AXI slave cut out (`engine_clear.svh`), given the replies and the victim path lemmas (section 10) |
+| `miss_offer.svh`      | A normal op is answered exactly eight cycles after it was at the port, and a miss offer rises only in the cases of section 10 | `rse_partition`, under the port rules, given `maint_phase.svh`, `ready_reply.svh` and `credit_count.svh` |
+| `partition_running.svh` | No reset after the start sequence          | Not needed for a counterexample                  |
 
 `maint_decide.svh`, `maint_phase.svh`, `credit_count.svh`,
 `buffer_exclusive.svh`, `buffer_unique.svh`, `buffer_room.svh`,
-`stage6_kind.svh` and `victim_path.svh` hold properties of the original
-design that are proved before they are assumed. `buffer_room.svh` holds the
-lemmas behind `buffer_upper.svh` (section 6).
+`stage6_kind.svh`, `victim_path.svh` and `clear_path.svh` hold properties
+of the original design that are proved before they are assumed.
+`buffer_room.svh` holds the lemmas behind `buffer_upper.svh` (section 6).
 
 The engine's proof of the port rules includes `partition_link.svh` once
 for each of the four ports, with every rule asserted (`PORT_RULE`), so the
@@ -188,6 +194,12 @@ simulation jobs, which left mutants 1 and 7 UNDECIDED. PDR on the broken
 miss unit ran out its 600 s once, so that check is a search. The separate
 runs of sections 6 to 9 were made around these runs.
 
+Mutant 10 and its two known-bad checks were added later. Their times
+below come from one run of the whole script on two lanes on the same RTL,
+beside a layout run and other jobs. It took 763 s, gave the same verdicts
+for mutants 1 to 9 and every known-bad case, proved mutant 10 and exited
+with status 1. The separate runs of section 10 were made before it.
+
 | No. | Mutant (RTL at `7685b21`)                                                                   | Scope                         | Assumptions                      | Result         | Time   |
 |-----|---------------------------------------------------------------------------------------------|-------------------------------|----------------------------------|----------------|--------|
 | 1   | `rse_fwd_buffer.sv:211`, `u_partition3` `g_entry[22].way_q[1]` inverted                     | Buffer, partition             | Port rules, start of zeros       | PROVED         | 181 s  |
@@ -201,6 +213,7 @@ runs of sections 6 to 9 were made around these runs.
 | 8   | `rse_miss_unit.sv:89`, `g_filter[7].u_gate.enable` inverted                                 | Miss unit                     | Seven queued misses first        | COUNTEREXAMPLE | 4 s    |
 | 9   | `rse_partition.sv:462`, `carry_valid[6]` stuck at 1                                         | Partition port                | Port rules                       | COUNTEREXAMPLE | 106 s  |
 | 9   | The same                                                                                    | Partition inside the engine   | Kind rules, proved on the engine, start of zeros | PROVED | 106 s  |
+| 10  | `rse_miss_unit.sv:123` (RTL at `4c75b25`), `u_partition2` `beat == 2'd0` inverted in `miss_started` | Miss unit, partition | CLEAR rule, proved on the engine, and port rules, start of zeros | PROVED | 144 s |
 | -   | Known bad, `rse_age_timer.sv:23` interval one cycle short (`tests/cases/formal_bad_mutant.patch`) | Age timer               | None                             | COUNTEREXAMPLE | 2 s    |
 
 Mutants 1 and 7 are PROVED. The room lemmas show that entries 20 to 23 of
@@ -265,6 +278,8 @@ covers, which stands in for the original, and must then fail.
 | `victim_reply`        | `victim_first_beat.patch`, `victim_done` raised on the first victim beat | COUNTEREXAMPLE | 12 s  |
 | `victim_path`         | `victim_done_late.patch`, `victim_done` set one cycle later than in the original | COUNTEREXAMPLE | 44 s  |
 | `victim_miter`        | `chain_end_early.patch`, chain ended without waiting for `mnt_ready` to fall | COUNTEREXAMPLE | 60 s  |
+| `clear_miter`         | None, the miter run without `clear_miss_beat.svh` from a simulated CLEAR write that meets a miss offer | COUNTEREXAMPLE | 40 s |
+| `engine_clear`        | `clear_without_insert_idle.patch`, CLEAR written without waiting for the insert engine | COUNTEREXAMPLE | 47 s |
 
 The broken insert engine sends an exclusive beat to partition 0 in cycle
 27, four cycles after raising `mnt_valid`, with `mnt_ready` never high
@@ -277,7 +292,7 @@ beyond the depth of that check. PDR did not find the engine's trace in six
 minutes in an earlier run, so that check is a search of 40 cycles.
 
 The three broken copies behind mutant 3's checks are described in
-section 9.
+section 9, and the two checks behind mutant 10 in sections 5.6 and 10.
 
 The broken buffers differ from mutants 1 and 7 in cycle 20, once 20
 entries are held and entry 19 is drained or looked up. The broken link
@@ -315,6 +330,9 @@ limit.
 | 9      | `engine_kind`      | `rse_engine`, partitions and AXI slave cut out | `abc pdr` | 900 s | PASS | 17 s |
 | 9      | `stage6_invariant` | `rse_partition`       | `abc pdr`          | 600 s  | PASS     | 2 s   |
 | 9      | `stage6_miter`     | `rse_partition` miter, shared registers | `abc pdr` | 600 s | PASS | 11 s |
+| 10     | `clear_miter`      | `rse_partition` miter, shared registers | `abc pdr` | 600 s | PASS | 14 s |
+| 10     | `miss_offer`       | `rse_partition`, room term open | `abc pdr`     | 600 s  | PASS     | 11 s  |
+| 10     | `engine_clear`     | `rse_engine`, partitions and AXI slave cut out | `smtbmc yices`, k 8 | 900 s | PASS | 32 s |
 | Bad    | `known_bad`        | `rse_age_timer` miter | `abc pdr`          | 300 s  | FAIL     | 1 s   |
 | Bad    | `link_rules_bad`   | `rse_engine`, broken insert engine | `abc bmc3`, 40 | 600 s | FAIL | 29 s |
 | Bad    | `ready_reply_bad`  | `rse_partition`, broken sequencer | `abc pdr` | 600 s | FAIL  | 21 s  |
@@ -326,6 +344,8 @@ limit.
 | Bad    | `victim_reply_bad` | `rse_partition`, broken miss unit, from the state after the clear | `abc bmc3`, 40 | 600 s | FAIL | 12 s |
 | Bad    | `victim_path_bad`  | `rse_engine`, broken insert engine | `abc bmc3`, 50 | 900 s | FAIL | 44 s |
 | Bad    | `victim_miter_bad` | `rse_engine` miter, broken chain end | `abc bmc3`, 50 | 900 s | FAIL | 60 s |
+| Bad    | `clear_miter_bad`  | `rse_partition` miter, from the simulated CLEAR write | `abc bmc3`, 10 | 300 s | FAIL | 39 s |
+| Bad    | `engine_clear_bad` | `rse_engine`, broken configuration unit | `abc bmc3`, 50 | 900 s | FAIL | 46 s |
 
 Mutants 4 and 5 are equivalent. In mutant 5 the count is held at 0 while
 the interval is 0 and otherwise stops at `age_interval - 1`, so it never
@@ -479,6 +499,40 @@ to DRAIN and for `mnt_valid_before`, and its own reset clears both one
 cycle later. The rule now asks for `mnt_valid` low only in the cycle after
 a reset cycle, as for `req_valid`, and every partition result of section 4
 comes from a run under the new rule.
+
+### 5.6 Mutant 10, miss register on a CLEAR
+
+On a clear the miss unit keeps its miss register full while `miss_started`
+is high, so that a started transfer completes with its own key and word.
+The original raises `miss_started` at beat 1, and at beat 0 in the cycle
+that beat is taken. The mutant raises it at beat 1, and at beat 2 in the
+cycle that beat is taken. The two differ only when a miss beat 0 or beat 2
+is taken in the cycle in which the partition obeys a CLEAR, which is the
+cycle after the CLEAR write on `cfg_`. At beat 1 both keep the register,
+so a CLEAR that meets a transfer waiting at beat 1 changes nothing.
+
+- With beat 0 taken, the mutant empties the register of a transfer that
+  has just started. Until beat 1 is taken, a miss of an op still in the
+  pipeline is then queued (mstat 1) where the original drops it (mstat 3),
+  and its word replaces the one that beat 2 of the transfer would carry.
+- With beat 2 taken, the mutant keeps a miss that was queued after beat 1,
+  which the original drops, and offers it once the clear has ended.
+
+The trace starts from a simulated sequence
+(`formal/stimulus/clear_started_miss.json`). After the table clear,
+LOOKUPs that miss are at the port in cycles 151 and 154, and a CLEAR is
+written in cycle 159, when the link holds all five credits. The first miss
+is offered in cycle 160, which is cycle 0 of the search. The partition
+obeys the CLEAR in that cycle, and beat 0 of the miss is taken. `ins_ready`
+is then low. In cycle 1 the second LOOKUP misses in stage 6, and in cycle
+2 it is answered with mstat 3 in the original and 1 in the mutant. The
+stimulus keeps every port rule, which was checked by simulating it with
+the rules asserted. Without `partition_running.svh` the search finds a
+trace in which `rst_n` falls in cycle 0, so that the answers differ only
+in `rsp_data` with `rsp_valid` low.
+
+The engine never drives that sequence, and the mutant is equivalent
+inside it (section 10).
 
 ## 6 Forwarding buffer room
 
@@ -770,7 +824,110 @@ after a CLEAR write and withdraws it in cycle 150 on the clear. On the
 engine, partition 0 withdraws its miss in cycle 23, the cycle in which its
 site opens it, so both rules are limited to started transfers.
 
-## 10 Open items
+## 10 Mutant 10 inside the engine
+
+The configuration unit writes CLEAR in the cycle after `clear_send`, which
+needs the datapath and the insert engine idle in that cycle and the three
+before it (specification, section 7.9). A partition takes a miss beat only
+while its pair site holds `ins_ready`, a register that is high only while
+the site has a transfer of that partition open (interface document,
+section 3.5). A site opens a miss only with a grant from the queue, and
+`miss_busy` is high from the grant until the third beat reaches the site
+bus, so an idle queue has no grant and no open miss. The one gap is a miss
+that a partition first offers in the cycle before `clear_send`. Its site
+registers the request after the idle test has passed and can open the miss
+in the cycle in which the partition obeys the CLEAR. The partition never
+offers a miss in that cycle, as the rules below show.
+
+The partition's side is `miss_offer.svh`, proved on the partition under
+the port rules with the room term of its credit control open. Its rules
+are listed below. The credits held by the link are those counted by the
+port rules.
+
+| Rule | Partition port                                                                                   |
+|------|--------------------------------------------------------------------------------------------------|
+| 1    | A response of kind LOOKUP, PASS or VIOL leaves exactly eight cycles after a normal op was at the port |
+| 2    | A miss offer rises only in the cycle after such a response, when `ins_valid` was high two cycles before, in the cycle after `mnt_ready` falls, or while the link holds fewer than five credits |
+
+The four cases of rule 2 are a miss queued in stage 6, a miss held while
+the insert link carried another transfer, a miss held through an exclusive
+op, and a miss queued by an op that was in the pipeline at a CLEAR, which
+is offered when the clear ends. On the engine each case falls inside the
+idle window. An op answered in cycle t is outstanding on its link from
+cycle t-7 to t+1, so the datapath is not idle then. An offer two cycles
+earlier has reached the site's request register or holds `miss_busy`, and
+a victim transfer holds the insert engine. `mnt_ready` is high only while
+an op of the insert engine is open, and a link is idle only with all five
+credits.
+
+The engine's side is `engine_clear.svh`, which asserts
+`clear_miss_beat.svh` on each port. The port rules, `ready_reply.svh`,
+`credit_reply.svh`, `victim_reply.svh` and `miss_offer.svh` are assumed
+there, and the victim path lemmas of section 9 are given. The lemmas of
+`clear_path.svh` are proved with the rule, and are listed below.
+
+- Each link's `outstanding` equals the normal ops at its port in the last
+  nine cycles.
+- Each link's credits and `credit_in` equal those of the port rules, except
+  in the cycle after a CLEAR write, when the link's credits are already 0.
+- One site at a time owns the miss transfer, from its grant until its
+  third beat reaches the site bus, and `miss_busy` is high for exactly that
+  time.
+
+With these lemmas the rule is 8-inductive on `smtbmc yices`. The proof
+covers no 64-bit sum. A broken configuration unit that writes CLEAR
+without waiting for the insert engine (`clear_without_insert_idle.patch`)
+fails the rule in cycle 33, where partition 0 takes beat 2 of a miss in
+the cycle in which it obeys the CLEAR.
+
+No new loop is formed. The CLEAR rule is proved given the replies, and no
+reply or port rule is proved with the CLEAR rule. Inside the engine the
+mutant partition gives the replies as long as its outputs equal the
+original's, which the shared-register miter shows for as long as the CLEAR
+rule holds, so a first failure of either would contradict one of the
+proofs, as in section 3.
+
+The runs made while the replies and lemmas were found are listed below.
+A time-out or a stopped run there decides nothing, and the verdict rests
+on the steps of section 4. Two solver runs of this work ran at a time,
+beside a layout run and other jobs.
+
+| Check                                                   | Scope                                  | Engine              | Limit  | Outcome                     | Time   |
+|---------------------------------------------------------|----------------------------------------|---------------------|--------|-----------------------------|--------|
+| Mutant 10 without the CLEAR rule, from the state after the table clear | `rse_partition` miter   | `abc bmc3`, 40      | 600 s  | Stopped in frame 9          | 370 s  |
+| The same, frames 12 to 40                               | `rse_partition` miter                  | `abc bmc3`, 12 to 40 | 600 s | Time-out                    | 607 s  |
+| The same, from zeros                                    | `rse_partition` miter, shared          | `abc pdr`           | 900 s  | Stopped                     | 170 s  |
+| The same, from the simulated CLEAR write, reset allowed | `rse_partition` miter                  | `abc bmc3`, 10      | 300 s  | FAIL, cycle 2, `rsp_valid` low | 42 s |
+| The same, no reset (`partition_running.svh`)            | `rse_partition` miter                  | `abc bmc3`, 10      | 300 s  | FAIL, cycle 2               | 44 s   |
+| Miss offers after any response or with a credit returned | `rse_partition`                       | `abc pdr`           | 900 s  | Stopped                     | 870 s  |
+| Miss offers while the link holds fewer than five credits, given files | `rse_partition`, room term open | `abc pdr`     | 900 s  | PASS                        | 8 s    |
+| CLEAR rule, offers after any response                   | `rse_engine`, partitions cut out       | `abc bmc3`, 60      | 900 s  | FAIL, cycle 33              | 39 s   |
+| CLEAR rule, offers after any response                   | `rse_engine`, partitions cut out       | `abc pdr`           | 900 s  | Stopped                     | 575 s  |
+| CLEAR rule, normal responses eight cycles after an op   | `rse_engine`, partitions cut out       | `abc bmc3`, 60      | 900 s  | FAIL, cycle 33              | 42 s   |
+| CLEAR rule, offers after a normal response              | `rse_engine`, partitions cut out       | `abc bmc3`, 60      | 900 s  | Stopped in frame 51         | 450 s  |
+| CLEAR rule, offers after a normal response              | `rse_engine`, partitions cut out       | `abc pdr`           | 1200 s | Stopped                     | 520 s  |
+| CLEAR rule and first lemmas                             | `rse_engine`, partitions cut out       | `abc bmc3`, 45      | 600 s  | PASS                        | 106 s  |
+| CLEAR rule and first lemmas                             | `rse_engine`, partitions cut out       | `abc pdr`           | 1200 s | Stopped                     | 460 s  |
+| CLEAR rule and first lemmas                             | `rse_engine`, partitions cut out       | `smtbmc yices`, k 8 | 900 s  | Induction failed            | 45 s   |
+| CLEAR rule, outstanding at least the ops in flight      | `rse_engine`, partitions cut out       | `smtbmc yices`, k 8 | 900 s  | Induction failed            | 69 s   |
+| CLEAR rule, outstanding equal to the ops in flight      | `rse_engine`, partitions cut out       | `smtbmc yices`, k 8 | 900 s  | Induction failed            | 52 s   |
+| CLEAR rule and the lemmas of `clear_path.svh`           | `rse_engine`, partitions cut out       | `smtbmc yices`, k 8 | 900 s  | PASS                        | 37 s   |
+| CLEAR rule and the lemmas of `clear_path.svh`           | `rse_engine`, partitions cut out       | `smtbmc z3`, k 8    | 1200 s | Stopped in the base case, step 2 | 150 s |
+| CLEAR rule, broken configuration unit                   | `rse_engine`, partitions cut out       | `abc bmc3`, 50      | 900 s  | FAIL, cycle 33              | 46 s   |
+
+In the first engine trace a partition answers with no op outstanding and
+offers a miss in the next cycle, which its site opens as the CLEAR is
+obeyed. In the second the answer that comes before the offer is of an
+exclusive kind, which the link does not count. Rule 1 and the normal kind
+in rule 2 come from these traces. The first lemmas held the outstanding
+count and the miss grants without the link credits. Their induction
+failed on a history register of the lemmas that was not tied to the
+rules' own, then on an `outstanding` count that wrapped in a state in
+which a partition had dropped answers, which made rule 1 exact, and last
+on a grant kept by one site while the other site completed a miss, which
+the ownership lemma excludes.
+
+## 11 Open items
 
 - The port rules rest on two proofs that lean on each other (section 3).
   The engine's side treats the partitions' outputs as free apart from the
@@ -804,14 +961,24 @@ site opens it, so both rules are limited to started transfers.
   engine's proofs let a partition raise `mnt_ready` there unasked. The
   victim rules hold in that cycle too, so it cannot answer or send a
   victim there.
+- Mutant 10 is proved. It changes the miss register only when a miss beat
+  0 or 2 is taken in the cycle in which a partition obeys a CLEAR, which
+  the engine never gives (`clear_miss_beat.svh`, proved on the engine
+  given the partition's replies of `miss_offer.svh`, section 10). The
+  engine's proof is an induction of depth 8 on Yices with the lemmas of
+  `clear_path.svh`. PDR did not converge on it, and Z3 had not finished
+  its base case when it was stopped. No port of the engine can show the
+  mutant. A testbench of the partition alone shows it with a CLEAR write
+  in the cycle before a miss offer's beat 0 is taken, and a LOOKUP that
+  misses in stage 6 before beat 1 is taken (section 5.6).
 
-## 11 Use
+## 12 Use
 
 The command below runs every check, two at a time (`FORMAL_LANES` sets
 the number), and prints one line per mutant and per known-bad case. The
 port rules run first, and the mutants that rest on them wait for their
-outcome. The command exits non-zero unless all nine mutants are PROVED and
-the eleven known-bad cases give a COUNTEREXAMPLE, so it fails now. Mutant
+outcome. The command exits non-zero unless all ten mutants are PROVED and
+the thirteen known-bad cases give a COUNTEREXAMPLE, so it fails now. Mutant
 9's line gives its result inside the engine in its reason, but the
 mutant counts as not proved. Mutant 3's line gives the result of the
 insert engine alone in its reason.
