@@ -165,8 +165,9 @@ so far, with the commit and the run that made it. Runs are listed in
   now puts the partition SDC's delay derates and check margins on the
   partitions' SRAMs itself. It has not yet run with them on final
   netlists, because no final engine netlist of the repaired RTL exists.
-- `make formal` on `4c75b25` (306 s on 3 lanes) gives the verdicts listed
-  below, but mutant 9's search now starts at frame 11, because from frame
+- `make formal` on `84c9b6b` (763 s on 2 lanes) gives the verdicts listed
+  below and proves the engine's control mutant 96 (its mutant 10). Mutant
+  9's search now starts at frame 11, because from frame
   0 it sat in frame 10 for its whole 900 s limit on the new RTL. That
   frame 10 holds no trace is shown only for the RTL before `4c75b25`.
 - Engine routing: the global route overflows by 489,363 gcells in the
@@ -356,6 +357,10 @@ so far, with the commit and the run that made it. Runs are listed in
   The engine's second draw at `7b69169` (run 75, 745 s on 3 cores) left
   the three of them that `make formal` proves equivalent (entry 22's way
   register, the `state == READY` term and `victim_expected`).
+  - Proved equivalent: the engine's control mutant 96 of the default draw
+    (`miss_started` in a partition copy), under the port rule that no miss
+    beat is taken in the cycle after a CLEAR write, which is proved on the
+    engine by depth-8 induction with Yices.
   - Proved equivalent: the engine's `age_interval != 0` in `rse_age_timer`,
     a bit of the event window's free count and `victim_expected` stuck at
     0 in `rse_insert_engine`, and the partition's `state == READY` term,
