@@ -91,7 +91,9 @@ foreach name $violation_nets {
   if {$net eq "NULL"} {
     error "eco: no net $name"
   }
-  dict set nets [$net getName] $net
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set nets [$net getName] $net
+  }
 }
 foreach {name net} $nets {
   set wire [$net getWire]

@@ -79,7 +79,9 @@ proc clear_wires {net_names cells} {
     if {$net eq "NULL"} {
       error "eco_route: no net $name"
     }
-    lappend nets $net
+    if {[$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
   }
   foreach inst $cells {
     foreach iterm [$inst getITerms] {
@@ -99,12 +101,40 @@ proc clear_wires {net_names cells} {
   return $cleared
 }
 
+# Moves one cell by legalisation with two sites of padding on each side,
+# with every other cell held, and tells whether it moved.
+proc move_cell {target} {
+  if {[$target getPlacementStatus] ne "PLACED" || [[$target getMaster] getType] ne "CORE"} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set name  [$target getName]
+  set held  {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ne $name} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  set location [$target getLocation]
+  dpl::set_padding_inst $target 2 2
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  return [expr {[$target getLocation] ne $location}]
+}
+
 # Detailed route of a round. A pin left without access point stops the
-# router; the nets of the cells within 1 um of it lose their wires and the
-# router runs again, at most three times. The router is stopped after 30
-# iterations, since a last violation can hold it in stubborn-tile passes for
-# hours. The nets of a violation left then, and those of the cells within
-# 1 um of it, lose their wires and are routed again, at most twice.
+# router. Its cell is moved two sites clear of its neighbours, the nets of
+# the cells within 1 um of it lose their wires and the router runs again,
+# at most four times. The router is stopped after 30 iterations, since a
+# last violation can hold it in stubborn-tile passes for hours.
+#
+# A stopped router leaves its partial wires in the database, and the next
+# run counts their violations but does not route those nets again. The nets
+# of every violation left therefore lose their wires and are routed again,
+# and on the second retry so do those of the cells within 1 um of it.
 proc eco_detailed_route {tag} {
   global build_dir
   set block  [ord::get_db_block]
@@ -124,7 +154,7 @@ proc eco_detailed_route {tag} {
         break
       }
       set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-      if {$attempt == 3 || ![llength $pins]} {
+      if {$attempt == 4 || ![llength $pins]} {
         error $message
       }
       foreach {-> name} $pins {
@@ -132,13 +162,16 @@ proc eco_detailed_route {tag} {
         if {$iterm eq "NULL"} {
           error "$tag: no pin $name"
         }
-        set cell [[$iterm getInst] getBBox]
+        set inst [$iterm getInst]
+        set cell [$inst getBBox]
         set box [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
-        set cleared [clear_wires {} [cells_near $box $dbu]]
+        set cells [cells_near $box $dbu]
+        set moved [move_cell $inst]
+        set cleared [clear_wires {} [lsort -unique [concat $cells [list $inst]]]]
         if {$cleared == 0} {
           error "$tag: no wire to remove near $name"
         }
-        puts "$tag: $cleared nets near $name lose their wires"
+        puts "$tag: [expr {$moved ? "cell moved, " : ""}]$cleared nets near $name lose their wires"
       }
     }
     set violations [route_violations $report]
@@ -149,7 +182,8 @@ proc eco_detailed_route {tag} {
     set cleared 0
     foreach violation $violations {
       lassign $violation nets box
-      incr cleared [clear_wires $nets [cells_near $box $dbu]]
+      set cells [expr {$retry == 0 ? {} : [cells_near $box $dbu]}]
+      incr cleared [clear_wires $nets $cells]
     }
     puts "$tag: $cleared nets at the remaining violations lose their wires"
   }
