@@ -6,7 +6,7 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 THREADS   ?= 8
 OPENROAD  := openroad -no_init -no_splash -exit -threads $(THREADS)
 
