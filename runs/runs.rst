@@ -134,6 +134,7 @@ detailed route. Run 7 stopped after three detailed-routing passes.
 76   4c75b25    partition  clock tree      -0.52      -0.52      -32.6      n/a        n/a       15,093      partition_route.rst
 76   4c75b25    partition  global route    -2.32      -8.49      -3.83      0          n/a       15,175      partition_route.rst
 76   1c00523    partition  detailed route  -44.0      -3,707     -3.34      0          1         15,175      partition_route.rst
+78   2615765    partition  ECO round 1     n/a        n/a        n/a        n/a        506       n/a         partition_route.rst
 76   4c75b25    engine     placed          -19.2      -19.2      -3.56      n/a        n/a       118,608     engine_route.rst
 76   4c75b25    engine     clock tree      -370.3     -26,447    -190.1     n/a        n/a       119,988     engine_route.rst
 76   4c75b25    engine     global route    -1,081.9   -1,175,927 -440.4     487,424    n/a       119,988     engine_route.rst
@@ -293,3 +294,9 @@ bench`` on each level with the testbench of ``716b34f``, whose RTL is that
 of ``4c75b25``: partition 29 of 30 and 20 of 20 (survivor 17), engine 28
 of 30 and 19 of 20 (survivors 24, 25 and control 96), and bench 15 of 15
 and 16 of 16.
+Run 78 is ``make THREADS=14 SIGNOFF_ARGS=--record signoff-partition`` on
+run 76's build folder. Its first ECO round was started three times (at
+``2dde534``, ``0bf8d65`` and ``2615765``) and stopped each time. The row
+gives the violations that the second router run of the last start kept
+through its 30 iterations. No database of the round was saved, so it has
+no timing figures.

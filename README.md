@@ -41,18 +41,18 @@ had carried it on their arcs only.
 No layout of the repaired RTL and constraints has been signed off yet. Run
 76 lays out the partition from `4c75b25` in an empty build folder: it
 reached its global route with setup -2.32 ps and hold -3.83 ps and no
-overflow, and its first detailed route was stopped after 2 h 57 min on one
-violation that 37 passes of the router had not cleared
-(runs/partition_route.rst, section 18). The route stage now stops the
-router at 20 iterations and routes the nets of any violation left again
-(`1c00523`). The second detailed route ended its 20 iterations at the
-same one violation, a short on M3 between `_02594_` and
-`victim_word[22]`, which came back at the same place each time the two
-nets were routed again. The stage saved its database
-with that violation, setup -44.0 ps and hold -3.34 ps (run 70: -44.4 ps
-and +0.61 ps), and `make THREADS=14 SIGNOFF_ARGS=--record
-signoff-partition` was left running into the first of the six ECO rounds,
-which took 6 h in run 70, on the way to the sign-off run. The engine of run 76 was
+overflow, and its detailed route ended with one short on M3 beside a
+row-end tap at a keep-out, with setup -44.0 ps and hold -3.34 ps on the
+route's own extraction (runs/partition_route.rst, section 18). Run 78
+went on into the first ECO round, which now pads and moves the cells
+beside a violation left by the route, and routes through one procedure
+that stops the router at 30 iterations and routes the nets of any
+violation left again. The round's route did not converge: it kept 506
+violations (spacing and shorts on M1 to M3, against VDD, VSS and the
+gated clocks of the forwarding buffer and the miss unit) through 30
+iterations and after its nets were routed again, so it was stopped with no
+database saved (section 19). The cause is not found, and the five rounds
+after it, the finish stage and the sign-off run are not reached. The engine of run 76 was
 taken to its global route on the partition's clock-tree views only (setup
 -1,081.9 ps, 487,424 gcells of overflow), as an early look. The function
 checks on the repaired RTL pass: the sign-off command's bench at both
