@@ -277,10 +277,11 @@ so far, with the commit and the run that made it. Runs are listed in
   clock-to-output entry of `desc0_ready` is 1,151 ps at SS, 880 ps at TT
   and 728 ps at FF), and the LEF obstructs M1 to M7 with the supply pins
   on M8 and M9. The files were not collected or checksummed by the target.
-- The workload run gives 3.588 at seed 4 (3.667 at the default seed),
-  below the 3.6 goal, and the uniform random run 3.265 to 3.364. AGE ops
-  stall most lanes while their partition drains, because the window halves
-  fill with ops for the held partition.
+- The workload run gives 3.580 at seed 4 (3.673 at the default seed)
+  with one tick every 1,000 cycles, below the 3.6 goal, and the uniform
+  random run 3.265 to 3.364. AGE ops stall most lanes while their
+  partition drains, because the window halves fill with ops for the held
+  partition.
 - `make signoff` from a clean checkout (run 70) took about 9 h on 8
   threads for the partition, from the RTL to the end of its sign-off run
   (1 h 56 min of detailed route beside other runs, six ECO rounds of 2 to
