@@ -32,8 +32,8 @@ report_stage "routed"
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Every cell is recorded first, so that only new, resized or moved cells are
-# legalised and only their nets are routed again.
+# Every cell is recorded first, so that only new or moved cells and cells
+# resized to other pin shapes are legalised. The others are held in place.
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -41,13 +41,11 @@ foreach inst [$block getInsts] {
 }
 
 # A violation that the detailed route left is moved away from: the cells
-# beside it are padded and left free for legalisation, and its nets are
-# routed again.
+# beside it are padded and left free for legalisation.
 source [file join [file dirname [info script]] eco_route.tcl]
 lassign [pad_violation_cells $build_dir/reports/route_drc.rpt] padded violation_nets
 set padded_names [lmap inst $padded {$inst getName}]
 
-global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
@@ -55,8 +53,7 @@ repair_timing -hold -hold_margin 10
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name]
-      || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+  if {[cell_rewired $before $inst]} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] ne "FIRM" && $name ni $padded_names} {
     $inst setPlacementStatus LOCKED
@@ -69,46 +66,23 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement -verbose
-
-# Nets of every new, resized or moved cell lose their wires
-set nets [dict create]
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set moved [expr {![dict exists $before $name]
-    || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]}]
-  if {!$moved} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
-    }
+  if {[dict exists $before $name] && ![cell_rewired $before $inst]
+      && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    incr swapped
   }
 }
-foreach name $violation_nets {
-  set net [find_net $name]
-  if {$net eq "NULL"} {
-    error "eco: no net $name"
-  }
-  if {[$net getSigType] ni {POWER GROUND}} {
-    dict set nets [$net getName] $net
-  }
-}
-foreach {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [llength $changed] new or resized cells, [dict size $nets] nets to route again"
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
+puts "eco: [llength $changed] new or resized cells, $swapped threshold-voltage swaps"
 
 # ----------------------------------------------------------------------------
-# Detailed route
+# Route
 # ----------------------------------------------------------------------------
-# See eco_route.tcl.
-eco_detailed_route eco
+# The whole partition is routed again (see route_in_full in eco_route.tcl).
+# Routing only the nets of this round's changed cells again leaves the
+# router with violations it does not clear.
+route_in_full eco
 check_antennas -report_file $build_dir/reports/eco_antennas.log
 save_stage eco
 

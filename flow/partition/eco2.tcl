@@ -35,6 +35,7 @@ set_global_routing_layer_adjustment M5-M6 0.0
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+source [file join [file dirname [info script]] eco_route.tcl]
 
 proc report_stage {title} {
   puts "eco2: $title"
@@ -249,8 +250,9 @@ if {[llength $renames]} {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Every cell is recorded first, so that only new, resized or moved cells are
-# legalised and only their nets are routed again.
+# Every cell is recorded first, so that only new or moved cells and cells
+# resized to other pin shapes are legalised and only their nets are routed
+# again (see cell_rewired in eco_route.tcl).
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -426,8 +428,7 @@ puts "eco2: [expr {[llength $moves] / 2}] clock pins moved, $split nets split, $
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name]
-      || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+  if {[cell_rewired $before $inst]} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] ne "FIRM"} {
     $inst setPlacementStatus LOCKED
@@ -441,15 +442,14 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Nets of every new, resized or moved cell lose their wires, and so do the
+# Nets of every new or moved cell and of every cell resized to other pin
+# shapes lose their wires (a threshold-voltage swap keeps them), and so do the
 # nets of cells that abut them. A neighbour's pin access is worked out again
 # next to a changed cell, and its old wire can then miss every access point
 # (DRT-1231).
 set moved {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]
-      || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+  if {[cell_rewired $before $inst]} {
     lappend moved $inst
   }
 }
@@ -509,7 +509,6 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/congest
 # Detailed route
 # ----------------------------------------------------------------------------
 # See eco_route.tcl.
-source [file join [file dirname [info script]] eco_route.tcl]
 eco_detailed_route eco2
 check_antennas -report_file $build_dir/reports/eco2_antennas.log
 save_stage eco2

@@ -46,6 +46,63 @@ proc find_net {name} {
   return $net
 }
 
+# Whether two cell masters have the same size, pin shapes and obstructions
+# on the routing and cut layers, as the threshold-voltage variants of one
+# cell do (their LEF views differ only in the implant layers). A cell
+# swapped to such a master keeps its wires.
+proc same_pin_shapes {master other} {
+  if {[$master getWidth] != [$other getWidth] || [$master getHeight] != [$other getHeight]} {
+    return 0
+  }
+  set shapes {}
+  foreach cell [list $master $other] {
+    set pins {}
+    foreach mterm [$cell getMTerms] {
+      set boxes {}
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend boxes [list [[$box getTechLayer] getName] \
+                           [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      lappend pins [list [$mterm getName] [lsort $boxes]]
+    }
+    set boxes {}
+    foreach box [$cell getObstructions] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
+        lappend boxes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend pins [list {} [lsort $boxes]]
+    lappend shapes [lsort -index 0 $pins]
+  }
+  return [expr {[lindex $shapes 0] eq [lindex $shapes 1]}]
+}
+
+# Whether a cell recorded before a repair as {master x y} is new, moved or
+# swapped to a master of other pin shapes, so that its nets must be routed
+# again
+proc cell_rewired {before inst} {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    return 1
+  }
+  lassign [dict get $before $name] master x y
+  if {[list $x $y] ne [$inst getLocation]} {
+    return 1
+  }
+  set now [$inst getMaster]
+  if {$master eq [$now getName]} {
+    return 0
+  }
+  set old [[ord::get_db] findMaster $master]
+  if {$old eq "NULL"} {
+    error "eco_route: no master $master"
+  }
+  return [expr {![same_pin_shapes $old $now]}]
+}
+
 # Standard cells that are not fixed and lie within margin (database units)
 # of a box
 proc cells_near {box margin} {
@@ -211,4 +268,25 @@ proc pad_violation_cells {report} {
     puts "eco: [$inst getName] padded beside a routing violation"
   }
   return [list $cells [lsort -unique $nets]]
+}
+
+# Routes the whole partition again, as the route stage does: every signal
+# and clock net loses its wires, access points are worked out again, the
+# global route keeps the layer reserves that the round has set, and the
+# detailed route is that of eco_detailed_route. For a round whose repair
+# is too large for the router to mend around the old wires.
+proc route_in_full {tag} {
+  global build_dir
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "$tag: $cleared nets lose their wires"
+  pin_access
+  global_route -congestion_iterations 30 -verbose \
+    -congestion_report_file $build_dir/reports/congestion_$tag.rpt
+  eco_detailed_route $tag
 }
