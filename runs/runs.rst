@@ -135,6 +135,8 @@ detailed route. Run 7 stopped after three detailed-routing passes.
 76   4c75b25    partition  global route    -2.32      -8.49      -3.83      0          n/a       15,175      partition_route.rst
 76   1c00523    partition  detailed route  -44.0      -3,707     -3.34      0          1         15,175      partition_route.rst
 78   2615765    partition  ECO round 1     n/a        n/a        n/a        n/a        506       n/a         partition_route.rst
+80   n/a        partition  ECO round 1     n/a        n/a        n/a        n/a        534       n/a         partition_route.rst
+81   318fa54    partition  ECO round 1     -31.9      -2,006     -4.01      0          0         n/a         partition_route.rst
 76   4c75b25    engine     placed          -19.2      -19.2      -3.56      n/a        n/a       118,608     engine_route.rst
 76   4c75b25    engine     clock tree      -370.3     -26,447    -190.1     n/a        n/a       119,988     engine_route.rst
 76   4c75b25    engine     global route    -1,081.9   -1,175,927 -440.4     487,424    n/a       119,988     engine_route.rst
@@ -300,3 +302,11 @@ run 76's build folder. Its first ECO round was started three times (at
 gives the violations that the second router run of the last start kept
 through its 30 iterations. No database of the round was saved, so it has
 no timing figures.
+Run 80 is ``make THREADS=14 partition-eco`` on run 76's build folder, on a
+working tree between ``7ff3ede`` and ``318fa54`` in which a
+threshold-voltage swap kept its wires and the round still routed only the
+changed cells' nets again. It was stopped at its router's ninth iteration
+with 534 violations, so it has no timing figures.
+Run 81 is ``make THREADS=14 partition-eco`` on the same folder at
+``318fa54``, whose first ECO round routes the whole partition again after
+its repair, and the rounds that follow it.
