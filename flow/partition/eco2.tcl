@@ -383,13 +383,17 @@ foreach name [dict keys $split_nets] {
 # as repair_timing -hold can leave such endpoints (RSZ-0064). Only endpoints
 # with setup slack to spare take one.
 set hold_margin 5e-12
+# The hold endpoints are listed before any setup query, because each path
+# search frees the path ends of the one before it.
 set holds {}
+set short {}
 foreach end [sta::find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $hold_margin] {
-  set pin [$end pin]
+  lappend short [$end pin] [$end slack]
+}
+foreach {pin slack} $short {
   if {[$pin is_top_level_port] || [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
     continue
   }
-  set slack [$end slack]
   set setup [[lindex [sta::find_timing_paths -path_delay max -to [list $pin]] 0] slack]
   if {$setup < 50e-12} {
     puts "eco2: [get_full_name $pin] at [ps $slack] ps hold slack has only [ps $setup] ps setup slack"
