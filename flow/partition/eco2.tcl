@@ -258,7 +258,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 set rewired [dict create]
-global_route -start_incremental
 
 # Clock leaves over the TT slew limit
 set slew_target 50e-12
@@ -507,13 +506,14 @@ foreach {name net} $nets {
   }
 }
 puts "eco2: [llength $changed] new or resized cells, [llength $moved] changed or moved, [dict size $neighbours] neighbours, [dict size $nets] nets to route again"
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco2.rpt
 
 # ----------------------------------------------------------------------------
-# Detailed route
+# Route
 # ----------------------------------------------------------------------------
-# See eco_route.tcl.
-eco_detailed_route eco2
+# The whole partition is routed again (see route_in_full in eco_route.tcl).
+# Routing only the nets above again leaves the router with violations it
+# does not clear once a pin without access point has stopped it.
+route_in_full eco2
 check_antennas -report_file $build_dir/reports/eco2_antennas.log
 save_stage eco2
 
