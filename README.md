@@ -43,23 +43,27 @@ No layout of the repaired RTL and constraints has been signed off yet. Run
 reached its global route with setup -2.32 ps and hold -3.83 ps and no
 overflow, and its detailed route ended with one short on M3 beside a
 row-end tap at a keep-out, with setup -44.0 ps and hold -3.34 ps on the
-route's own extraction (runs/partition_route.rst, section 18). Run 78
-went on into the first ECO round, which now pads and moves the cells
-beside a violation left by the route, and routes through one procedure
-that stops the router at 30 iterations and routes the nets of any
-violation left again. The round's route did not converge: it kept 506
-violations (spacing and shorts on M1 to M3, against VDD, VSS and the
-gated clocks of the forwarding buffer and the miss unit) through 30
-iterations and after its nets were routed again, so it was stopped with no
-database saved (section 19). The cause is not found, and the five rounds
-after it, the finish stage and the sign-off run are not reached. The engine of run 76 was
-taken to its global route on the partition's clock-tree views only (setup
+route's own extraction (runs/partition_route.rst, section 18). Its first
+ECO round (runs 78 and 80) routed only the nets of the cells it had
+changed again, and the router kept about 500 violations through 30
+iterations and two reroutes of their nets (section 19). Since `318fa54`
+the round routes the whole partition again after its repair, and a
+threshold-voltage swap keeps its wires in every round. Run 81 took the
+first round so to no violation in 1 h 12 min on 14 threads, with setup
+-31.9 ps and hold -4.0 ps on its extraction (section 20). Its second
+round's incremental route stopped on a pin without access point and then
+held 1,879 violations, the count of its first router run when the pin
+stopped it, so since `2b8ca22` that round routes in full as well. The
+third to sixth rounds, the finish stage and the sign-off run of the
+repaired RTL are not reached, and the README's layout figures below are
+still those of run 70 and earlier. The engine of run 76 was taken to its
+global route on the partition's clock-tree views only (setup
 -1,081.9 ps, 487,424 gcells of overflow), as an early look. The function
 checks on the repaired RTL pass: the sign-off command's bench at both
 levels (16 of 16 and 15 of 15 items) and coverage, the gate-level runs on
 both synthesised netlists (`signoff run --only gatesim`: 12 runs, each
 from three random starts and from all ones, where the final netlists do
-not exist yet), the mutants (run 77), the protocol models and `make
+not exist yet), the mutants (run 79), the protocol models and `make
 formal` with its expected verdicts. The figures
 below from runs 70 and earlier are of the RTL and constraints before these
 changes, whose partition had no margin on the macros' checks.
@@ -142,6 +146,17 @@ so far, with the commit and the run that made it. Runs are listed in
   sign-off at either level, so every layout figure of runs 70 and earlier
   is of the RTL and constraints before them. The engine of run 76 was built
   to its global route on the partition's clock-tree views only.
+- An ECO round's incremental detailed route that stops on a pin without
+  access point (DRT-1231) and starts again keeps the violations that the
+  stopped router run had left, through all 30 iterations (runs 78, 80 and
+  81). The first and second rounds therefore route the whole partition
+  again, at about 1 h 15 min each on 14 threads. The fourth to sixth
+  rounds still route incrementally and may stall in the same way.
+- The router's own check (`drt::check_drc_cmd`) finds 557 violations in
+  run 76's routed database, which the route stage reported with one; none
+  is against the supplies and they were not looked into further
+  (runs/partition_route.rst, section 20). The sign-off command's DRC on
+  the final GDS is the check that counts.
 - The engine's control mutant 96 (`beat == 2'd0` inverted in
   `miss_started` of a partition copy) survives the default draw (run 79).
   It changes the partition only when a miss beat is taken in the cycle
