@@ -258,6 +258,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 set rewired [dict create]
+global_route -start_incremental
 
 # Clock leaves over the TT slew limit
 set slew_target 50e-12
@@ -506,6 +507,8 @@ foreach {name net} $nets {
   }
 }
 puts "eco2: [llength $changed] new or resized cells, [llength $moved] changed or moved, [dict size $neighbours] neighbours, [dict size $nets] nets to route again"
+
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco2_incremental.rpt
 
 # ----------------------------------------------------------------------------
 # Route
