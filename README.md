@@ -53,7 +53,8 @@ first round so to no violation in 1 h 12 min on 14 threads, with setup
 -31.9 ps and hold -4.0 ps on its extraction (section 20). Its second
 round's incremental route stopped on a pin without access point and then
 held 1,879 violations, the count of its first router run when the pin
-stopped it, so since `2b8ca22` that round routes in full as well. The
+stopped it, so since `2b8ca22` that round routes in full as well (run
+81's start at `492ecee` was still in its detailed route at landing). The
 third to sixth rounds, the finish stage and the sign-off run of the
 repaired RTL are not reached, and the README's layout figures below are
 still those of run 70 and earlier. The engine of run 76 was taken to its
