@@ -138,6 +138,7 @@ detailed route. Run 7 stopped after three detailed-routing passes.
 80   n/a        partition  ECO round 1     n/a        n/a        n/a        n/a        534       n/a         partition_route.rst
 81   318fa54    partition  ECO round 1     -31.9      -2,006     -4.01      0          0         n/a         partition_route.rst
 81   9a63b8b    partition  ECO round 2     n/a        n/a        n/a        n/a        1,879     n/a         partition_route.rst
+81   492ecee    partition  ECO round 2     -31.3      -136       -8.77      0          0         n/a         partition_route.rst
 76   4c75b25    engine     placed          -19.2      -19.2      -3.56      n/a        n/a       118,608     engine_route.rst
 76   4c75b25    engine     clock tree      -370.3     -26,447    -190.1     n/a        n/a       119,988     engine_route.rst
 76   4c75b25    engine     global route    -1,081.9   -1,175,927 -440.4     487,424    n/a       119,988     engine_route.rst
@@ -313,4 +314,5 @@ Run 81 is ``make THREADS=14 partition-eco`` on the same folder at
 its repair, and the rounds that follow it. Its second round at ``9a63b8b``
 routed incrementally, stopped on a pin without access point, and kept
 1,879 violations through 30 iterations; its retry was stopped and no
-database of the round was saved, so the row has no timing figures.
+database of the round was saved, so the row has no timing figures. Its
+start at ``492ecee`` routed the whole partition again after the repair.

@@ -53,8 +53,11 @@ first round so to no violation in 1 h 12 min on 14 threads, with setup
 -31.9 ps and hold -4.0 ps on its extraction (section 20). Its second
 round's incremental route stopped on a pin without access point and then
 held 1,879 violations, the count of its first router run when the pin
-stopped it, so since `2b8ca22` that round routes in full as well (run
-81's start at `492ecee` was still in its detailed route at landing). The
+stopped it, so since `2b8ca22` that round routes in full as well. Run
+81's second round so routed to no violation, but the new route took back
+its sizing gain: setup -31.3 ps, hold -8.8 ps and 25 clock pins over
+60 ps at TT (section 20), so routing every round in full does not
+converge either. The
 third to sixth rounds, the finish stage and the sign-off run of the
 repaired RTL are not reached, and the README's layout figures below are
 still those of run 70 and earlier. The engine of run 76 was taken to its
@@ -151,8 +154,10 @@ so far, with the commit and the run that made it. Runs are listed in
   access point (DRT-1231) and starts again keeps the violations that the
   stopped router run had left, through all 30 iterations (runs 78, 80 and
   81). The first and second rounds therefore route the whole partition
-  again, at about 1 h 15 min each on 14 threads. The fourth to sixth
-  rounds still route incrementally and may stall in the same way.
+  again, at about 1 h each on 14 threads, but a full route after the
+  second round's sizing lost its setup gain (+10.0 ps before, -31.3 ps
+  after). The fourth to sixth rounds still route incrementally and may
+  stall in the same way.
 - The router's own check (`drt::check_drc_cmd`) finds 557 violations in
   run 76's routed database, which the route stage reported with one; none
   is against the supplies and they were not looked into further
