@@ -163,7 +163,7 @@ $(PB)/eco3.odb $(PB)/eco3.spef &: $(PB)/eco3.sha256
 
 # The fourth round gives a long clock net a second driver, and routes it
 $(PB)/eco4.sha256: $(PB)/eco3.odb FORCE
-	$(call digest,$< $(PB)/eco3.spef flow/partition/eco4.tcl flow/partition/eco_route.tcl $(PARTITION_COMMON),$(PARTITION_VT) $(PARTITION_DONT_USE))
+	$(call digest,$< $(PB)/eco3.spef flow/partition/eco4.tcl flow/partition/eco_route.tcl flow/partition/eco_restart.tcl $(PARTITION_COMMON),$(PARTITION_VT) $(PARTITION_DONT_USE))
 
 $(PB)/eco4.odb $(PB)/eco4.spef &: $(PB)/eco4.sha256
 	$(PARTITION_STAGE) $(OPENROAD) flow/partition/eco4.tcl > $(PB)/eco4.log 2>&1
@@ -173,7 +173,7 @@ $(PB)/eco4.odb $(PB)/eco4.spef &: $(PB)/eco4.sha256
 # The fifth round splits any clock net still over the slew limit and
 # repairs the last hold misses on the short branches of their paths
 $(PB)/eco5.sha256: $(PB)/eco4.odb FORCE
-	$(call digest,$< $(PB)/eco4.spef flow/partition/eco5.tcl flow/partition/eco_route.tcl $(PARTITION_COMMON),$(PARTITION_VT) $(PARTITION_DONT_USE))
+	$(call digest,$< $(PB)/eco4.spef flow/partition/eco5.tcl flow/partition/eco_route.tcl flow/partition/eco_restart.tcl $(PARTITION_COMMON),$(PARTITION_VT) $(PARTITION_DONT_USE))
 
 $(PB)/eco5.odb $(PB)/eco5.spef &: $(PB)/eco5.sha256
 	$(PARTITION_STAGE) $(OPENROAD) flow/partition/eco5.tcl > $(PB)/eco5.log 2>&1
@@ -182,7 +182,7 @@ $(PB)/eco5.odb $(PB)/eco5.spef &: $(PB)/eco5.sha256
 # The sixth round reads the parasitics ahead of the SDC, as sign-off does,
 # and repairs the port hold paths that the earlier rounds timed optimistic
 $(PB)/eco6.sha256: $(PB)/eco5.odb FORCE
-	$(call digest,$< $(PB)/eco5.spef flow/partition/eco6.tcl flow/partition/eco_route.tcl $(PARTITION_COMMON),$(PARTITION_VT) $(PARTITION_DONT_USE))
+	$(call digest,$< $(PB)/eco5.spef flow/partition/eco6.tcl flow/partition/eco_route.tcl flow/partition/eco_restart.tcl $(PARTITION_COMMON),$(PARTITION_VT) $(PARTITION_DONT_USE))
 
 $(PB)/eco6.odb $(PB)/eco6.spef &: $(PB)/eco6.sha256
 	$(PARTITION_STAGE) $(OPENROAD) flow/partition/eco6.tcl > $(PB)/eco6.log 2>&1

@@ -199,9 +199,10 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/congest
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-# See eco_route.tcl.
+# See eco_restart.tcl.
 source [file join [file dirname [info script]] eco_route.tcl]
-eco_detailed_route eco4
+source [file join [file dirname [info script]] eco_restart.tcl]
+eco_detailed_route_restarting eco4
 save_stage eco4
 
 # ----------------------------------------------------------------------------

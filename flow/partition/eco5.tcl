@@ -230,9 +230,10 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/congest
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-# See eco_route.tcl.
+# See eco_restart.tcl.
 source [file join [file dirname [info script]] eco_route.tcl]
-eco_detailed_route eco5
+source [file join [file dirname [info script]] eco_restart.tcl]
+eco_detailed_route_restarting eco5
 check_antennas -report_file $build_dir/reports/eco5_antennas.log
 save_stage eco5
 
