@@ -102,7 +102,7 @@ $(PB)/placed.odb: $(PB)/placed.sha256
 # ----------------------------------------------------------------------------
 # Clock tree, routing and finishing
 # ----------------------------------------------------------------------------
-.PHONY: partition-cts partition-groute partition-route partition-eco partition-eco2 partition-eco3 partition-eco4 partition-eco5 partition-eco6 partition-final
+.PHONY: partition-cts partition-groute partition-route partition-eco partition-eco2 partition-eco3 partition-eco4 partition-eco5 partition-eco6 partition-eco7 partition-final
 partition-cts:   $(PB)/cts.odb
 partition-groute: $(PB)/global_route.odb
 partition-route: $(PB)/routed.odb
@@ -112,6 +112,7 @@ partition-eco3:  $(PB)/eco3.odb
 partition-eco4:  $(PB)/eco4.odb
 partition-eco5:  $(PB)/eco5.odb
 partition-eco6:  $(PB)/eco6.odb
+partition-eco7:  $(PB)/eco7.odb
 partition-final: $(PB)/final.odb
 
 $(PB)/cts.sha256: $(PB)/placed.odb FORCE
@@ -188,7 +189,17 @@ $(PB)/eco6.odb $(PB)/eco6.spef &: $(PB)/eco6.sha256
 	$(PARTITION_STAGE) $(OPENROAD) flow/partition/eco6.tcl > $(PB)/eco6.log 2>&1
 	grep -A3 -E "^eco6:" $(PB)/eco6.log | tail -12
 
-$(PB)/final.sha256: $(PB)/eco6.odb FORCE
+# The seventh round swaps thresholds on the failing setup paths that the
+# hold buffers of the fifth and sixth rounds left, and routes nothing
+$(PB)/eco7.sha256: $(PB)/eco6.odb FORCE
+	$(call digest,$< $(PB)/eco6.spef flow/partition/eco7.tcl $(PARTITION_COMMON),$(PARTITION_VT) $(PARTITION_DONT_USE))
+
+$(PB)/eco7.odb $(PB)/eco7.spef &: $(PB)/eco7.sha256
+	$(PARTITION_STAGE) $(OPENROAD) flow/partition/eco7.tcl > $(PB)/eco7.log 2>&1
+	touch $(PB)/eco7.spef
+	grep -A3 -E "^eco7:" $(PB)/eco7.log | tail -12
+
+$(PB)/final.sha256: $(PB)/eco7.odb FORCE
 	$(call digest,$< flow/partition/finish.tcl $(PARTITION_COMMON),$(PARTITION_VT))
 
 $(PB)/final.odb $(PB)/final.def $(PB)/final.gds $(PB)/final.v $(PB)/final.spef &: $(PB)/final.sha256
