@@ -102,7 +102,7 @@ $(PB)/placed.odb: $(PB)/placed.sha256
 # ----------------------------------------------------------------------------
 # Clock tree, routing and finishing
 # ----------------------------------------------------------------------------
-.PHONY: partition-cts partition-groute partition-route partition-eco partition-eco2 partition-eco3 partition-eco4 partition-eco5 partition-eco6 partition-eco7 partition-final
+.PHONY: partition-cts partition-groute partition-route partition-eco partition-eco2 partition-eco3 partition-eco4 partition-eco5 partition-eco6 partition-eco7 partition-eco8 partition-eco9 partition-final
 partition-cts:   $(PB)/cts.odb
 partition-groute: $(PB)/global_route.odb
 partition-route: $(PB)/routed.odb
@@ -113,6 +113,8 @@ partition-eco4:  $(PB)/eco4.odb
 partition-eco5:  $(PB)/eco5.odb
 partition-eco6:  $(PB)/eco6.odb
 partition-eco7:  $(PB)/eco7.odb
+partition-eco8:  $(PB)/eco8.odb
+partition-eco9:  $(PB)/eco9.odb
 partition-final: $(PB)/final.odb
 
 $(PB)/cts.sha256: $(PB)/placed.odb FORCE
@@ -189,17 +191,35 @@ $(PB)/eco6.odb $(PB)/eco6.spef &: $(PB)/eco6.sha256
 	$(PARTITION_STAGE) $(OPENROAD) flow/partition/eco6.tcl > $(PB)/eco6.log 2>&1
 	grep -A3 -E "^eco6:" $(PB)/eco6.log | tail -12
 
-# The seventh round swaps thresholds on the failing setup paths that the
-# hold buffers of the fifth and sixth rounds left, and routes nothing
+# The seventh round moves the drivers of clock nets still over the slew
+# limit at TT to their registers, the eighth repairs hold at every corner
+# with sign-off's port reference, and the ninth swaps thresholds on the
+# setup paths that the hold buffers left failing, with no rerouting. The
+# three read ECO_FROM and write ECO_TO.
 $(PB)/eco7.sha256: $(PB)/eco6.odb FORCE
-	$(call digest,$< $(PB)/eco6.spef flow/partition/eco7.tcl $(PARTITION_COMMON),$(PARTITION_VT) $(PARTITION_DONT_USE))
+	$(call digest,$< $(PB)/eco6.spef flow/partition/eco_clock.tcl flow/partition/eco_route.tcl flow/partition/eco_restart.tcl $(PARTITION_COMMON),$(PARTITION_VT) $(PARTITION_DONT_USE))
 
 $(PB)/eco7.odb $(PB)/eco7.spef &: $(PB)/eco7.sha256
-	$(PARTITION_STAGE) $(OPENROAD) flow/partition/eco7.tcl > $(PB)/eco7.log 2>&1
+	ECO_FROM=eco6 ECO_TO=eco7 $(PARTITION_STAGE) $(OPENROAD) flow/partition/eco_clock.tcl > $(PB)/eco7.log 2>&1
 	touch $(PB)/eco7.spef
 	grep -A3 -E "^eco7:" $(PB)/eco7.log | tail -12
 
-$(PB)/final.sha256: $(PB)/eco7.odb FORCE
+$(PB)/eco8.sha256: $(PB)/eco7.odb FORCE
+	$(call digest,$< $(PB)/eco7.spef flow/partition/eco_hold.tcl flow/partition/eco_route.tcl flow/partition/eco_restart.tcl $(PARTITION_COMMON),$(PARTITION_VT) $(PARTITION_DONT_USE))
+
+$(PB)/eco8.odb $(PB)/eco8.spef &: $(PB)/eco8.sha256
+	ECO_FROM=eco7 ECO_TO=eco8 $(PARTITION_STAGE) $(OPENROAD) flow/partition/eco_hold.tcl > $(PB)/eco8.log 2>&1
+	grep -A3 -E "^eco8:" $(PB)/eco8.log | tail -12
+
+$(PB)/eco9.sha256: $(PB)/eco8.odb FORCE
+	$(call digest,$< $(PB)/eco8.spef flow/partition/eco_swap.tcl $(PARTITION_COMMON),$(PARTITION_VT) $(PARTITION_DONT_USE))
+
+$(PB)/eco9.odb $(PB)/eco9.spef &: $(PB)/eco9.sha256
+	ECO_FROM=eco8 ECO_TO=eco9 $(PARTITION_STAGE) $(OPENROAD) flow/partition/eco_swap.tcl > $(PB)/eco9.log 2>&1
+	touch $(PB)/eco9.spef
+	grep -A3 -E "^eco9:" $(PB)/eco9.log | tail -12
+
+$(PB)/final.sha256: $(PB)/eco9.odb FORCE
 	$(call digest,$< flow/partition/finish.tcl $(PARTITION_COMMON),$(PARTITION_VT))
 
 $(PB)/final.odb $(PB)/final.def $(PB)/final.gds $(PB)/final.v $(PB)/final.spef &: $(PB)/final.sha256
