@@ -1,28 +1,28 @@
 # ============================================================================
-# eco_hold.tcl : hold repair at every corner, routed
+# eco_hold.tcl : hold repair at FF, routed
 # ============================================================================
 # Reads the routed database ECO_FROM with its parasitics and writes ECO_TO.
-# As in the sixth round, the parasitics are read ahead of the SDC, so that
-# the port budgets take sign-off's reference register. All three corners
-# are loaded, so that the repair sees setup at SS beside hold at FF.
+# As in the sixth round, the fast corner is loaded alone and the parasitics
+# are read ahead of the SDC, so that the port budgets take the reference
+# register that sign-off picks at FF. With several corners loaded, the SDC
+# picks the register nearest the mean at every corner at once, which is
+# another one (run 82, 0.2 ps later at FF than sign-off's). Setup at SS is not seen here; the swap round that
+# follows repairs it.
 
 source [file join [file dirname [info script]] .. common kit.tcl]
 
 proc read_kit_libraries {macros} {
   global platform_dir
   set lib_dir $platform_dir/lib/NLDM
-  define_corners slow fast typical
-  foreach {corner process} {slow SS fast FF typical TT} {
-    foreach vt $::env(ASAP7_USE_VT) {
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-    }
-    foreach macro $macros {
-      read_liberty -corner $corner $lib_dir/$macro.lib
-    }
+  foreach vt $::env(ASAP7_USE_VT) {
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+  }
+  foreach macro $macros {
+    read_liberty $lib_dir/$macro.lib
   }
 }
 
@@ -34,9 +34,7 @@ source $platform_dir/liberty_suppressions.tcl
 read_kit_libraries $macros
 read_db $build_dir/$from.odb
 source $platform_dir/setRC.tcl
-foreach corner {slow fast typical} {
-  read_spef -corner $corner $build_dir/$from.spef
-}
+read_spef $build_dir/$from.spef
 read_flow_sdc $project_root/flow/partition/partition_func.sdc
 foreach {key pin} [array get ::clock_arrival::chosen] {
   puts "$to: port reference [get_full_name $pin]"
@@ -64,14 +62,13 @@ report_stage $from
 # ----------------------------------------------------------------------------
 # Hold repair
 # ----------------------------------------------------------------------------
-# Every endpoint under 2 ps of hold slack at any corner is repaired, with
-# the setup slack at SS held.
+# Every endpoint under 2 ps of hold slack at FF is repaired.
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 global_route -start_incremental
-repair_timing -hold -hold_margin 2 -setup_margin 0
+repair_timing -hold -hold_margin 2 -setup_margin 10
 report_stage "hold repair, new nets without wires"
 global_connect
 
@@ -149,9 +146,7 @@ save_stage $to
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/$to.spef
-foreach corner {slow fast typical} {
-  read_spef -corner $corner $build_dir/$to.spef
-}
+read_spef $build_dir/$to.spef
 report_stage "after the repair, extracted"
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
   -format full_clock_expanded > $build_dir/reports/${to}_hold.rpt

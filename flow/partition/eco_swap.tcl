@@ -209,8 +209,14 @@ report_state "after clock swaps"
 # Each pass takes every cell on the failing paths one threshold lower. A swap
 # that leaves a hold slack under the floor behind is taken back. Clock cells
 # are not swapped, so that no register's arrival moves.
+# A cell on a hold path from an input or to an output keeps 2 ps more:
+# with several corners loaded the port budgets take another reference
+# register than sign-off does at FF (0.2 ps apart in run 82, see
+# eco_hold.tcl).
 set setup_margin 3e-12
 set hold_floor   1e-12
+set port_hold_floor 3e-12
+set sta_cells [dict create]
 for {set pass 1} {$pass <= 8} {incr pass} {
   set ends [sta::find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max $setup_margin]
   if {[llength $ends] == 0} {
@@ -229,18 +235,25 @@ for {set pass 1} {$pass <= 8} {incr pass} {
       set old [$inst getMaster]
       if {[swap $inst]} {
         lappend swapped $inst $old
+        dict set sta_cells $inst [$pin instance]
       }
     }
   }
   set undone 0
   foreach {inst old} $swapped {
     set worst_hold 1
-    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    set port_hold 1
+    foreach pin [get_pins -of_objects [dict get $sta_cells $inst] -filter "direction == output"] {
       foreach end [sta::find_timing_paths -path_delay min -through [list $pin] -group_path_count 1] {
         set worst_hold [expr {min($worst_hold, [$end slack])}]
       }
+      foreach end [concat \
+                     [sta::find_timing_paths -path_delay min -from [all_inputs -no_clocks] -through [list $pin] -group_path_count 1] \
+                     [sta::find_timing_paths -path_delay min -through [list $pin] -to [all_outputs] -group_path_count 1]] {
+        set port_hold [expr {min($port_hold, [$end slack])}]
+      }
     }
-    if {$worst_hold < $hold_floor} {
+    if {$worst_hold < $hold_floor || $port_hold < $port_hold_floor} {
       $inst swapMaster $old
       incr undone
     }
