@@ -218,7 +218,8 @@ set hold_floor   1e-12
 set port_hold_floor 3e-12
 set sta_cells [dict create]
 for {set pass 1} {$pass <= 8} {incr pass} {
-  set ends [sta::find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max $setup_margin]
+  # -slack_max is read in the SDC's time unit (ps), slacks come in seconds
+  set ends [sta::find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max [expr {$setup_margin * 1e12}]]
   if {[llength $ends] == 0} {
     break
   }
