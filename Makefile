@@ -102,7 +102,7 @@ $(PB)/placed.odb: $(PB)/placed.sha256
 # ----------------------------------------------------------------------------
 # Clock tree, routing and finishing
 # ----------------------------------------------------------------------------
-.PHONY: partition-cts partition-groute partition-route partition-eco partition-eco2 partition-eco3 partition-eco4 partition-eco5 partition-eco6 partition-eco7 partition-eco8 partition-eco9 partition-final
+.PHONY: partition-cts partition-groute partition-route partition-eco partition-eco2 partition-eco3 partition-eco4 partition-eco5 partition-eco6 partition-eco7 partition-eco8 partition-eco9 partition-eco10 partition-eco11 partition-final
 partition-cts:   $(PB)/cts.odb
 partition-groute: $(PB)/global_route.odb
 partition-route: $(PB)/routed.odb
@@ -115,6 +115,8 @@ partition-eco6:  $(PB)/eco6.odb
 partition-eco7:  $(PB)/eco7.odb
 partition-eco8:  $(PB)/eco8.odb
 partition-eco9:  $(PB)/eco9.odb
+partition-eco10: $(PB)/eco10.odb
+partition-eco11: $(PB)/eco11.odb
 partition-final: $(PB)/final.odb
 
 $(PB)/cts.sha256: $(PB)/placed.odb FORCE
@@ -219,7 +221,24 @@ $(PB)/eco9.odb $(PB)/eco9.spef &: $(PB)/eco9.sha256
 	touch $(PB)/eco9.spef
 	grep -A3 -E "^eco9:" $(PB)/eco9.log | tail -12
 
-$(PB)/final.sha256: $(PB)/eco9.odb FORCE
+# The tenth round repairs the data-pin slews that sign-off found over
+# Liberty's limit, and the eleventh swaps thresholds again after it
+$(PB)/eco10.sha256: $(PB)/eco9.odb FORCE
+	$(call digest,$< $(PB)/eco9.spef flow/partition/eco_slew.tcl flow/partition/eco_route.tcl flow/partition/eco_restart.tcl $(PARTITION_COMMON),$(PARTITION_VT) $(PARTITION_DONT_USE))
+
+$(PB)/eco10.odb $(PB)/eco10.spef &: $(PB)/eco10.sha256
+	ECO_FROM=eco9 ECO_TO=eco10 $(PARTITION_STAGE) $(OPENROAD) flow/partition/eco_slew.tcl > $(PB)/eco10.log 2>&1
+	grep -A3 -E "^eco10:" $(PB)/eco10.log | tail -12
+
+$(PB)/eco11.sha256: $(PB)/eco10.odb FORCE
+	$(call digest,$< $(PB)/eco10.spef flow/partition/eco_swap.tcl $(PARTITION_COMMON),$(PARTITION_VT) $(PARTITION_DONT_USE))
+
+$(PB)/eco11.odb $(PB)/eco11.spef &: $(PB)/eco11.sha256
+	ECO_FROM=eco10 ECO_TO=eco11 $(PARTITION_STAGE) $(OPENROAD) flow/partition/eco_swap.tcl > $(PB)/eco11.log 2>&1
+	touch $(PB)/eco11.spef
+	grep -A3 -E "^eco11:" $(PB)/eco11.log | tail -12
+
+$(PB)/final.sha256: $(PB)/eco11.odb FORCE
 	$(call digest,$< flow/partition/finish.tcl $(PARTITION_COMMON),$(PARTITION_VT))
 
 $(PB)/final.odb $(PB)/final.def $(PB)/final.gds $(PB)/final.v $(PB)/final.spef &: $(PB)/final.sha256

@@ -17,20 +17,20 @@ engine,setup_slack_ns,-0.973323
 engine,synth_cells,59884
 engine,timed_endpoints,67516
 engine,wire_length_um,1.36419e+06
-partition,bench_cycles,9136
+partition,bench_cycles,9126
 partition,bench_decay_ratio_1024_ticks,0.51
-partition,bench_descriptors_per_cycle,3.667
-partition,bench_descriptors_per_cycle_random,3.292
+partition,bench_descriptors_per_cycle,3.673
+partition,bench_descriptors_per_cycle_random,3.3
 partition,bench_latency_worst_cycles,16
-partition,cell_area_um2,6607.48
+partition,cell_area_um2,6640.78
 partition,core_area_um2,25895.2
 partition,die_area_um2,26595.1
 partition,excepted_endpoints,0
 partition,exceptions,2
-partition,hold_slack_ns,0.002755
+partition,hold_slack_ns,0.002488
 partition,period_ns,1
-partition,power_mw,73.7353
-partition,setup_slack_ns,0.003803
-partition,synth_cells,38843
+partition,power_mw,73.83
+partition,setup_slack_ns,0.008154
+partition,synth_cells,38836
 partition,timed_endpoints,23674
-partition,wire_length_um,435470
+partition,wire_length_um,436621
