@@ -139,6 +139,14 @@ detailed route. Run 7 stopped after three detailed-routing passes.
 81   318fa54    partition  ECO round 1     -31.9      -2,006     -4.01      0          0         n/a         partition_route.rst
 81   9a63b8b    partition  ECO round 2     n/a        n/a        n/a        n/a        1,879     n/a         partition_route.rst
 81   492ecee    partition  ECO round 2     -31.3      -136       -8.77      0          0         n/a         partition_route.rst
+82   e4e88b9    partition  ECO round 3     +0.49      0          -8.77      n/a        n/a       n/a         partition_route.rst
+82   7d12e38    partition  ECO round 4     +0.06      0          -14.67     0          0         n/a         partition_route.rst
+82   7e6ca02    partition  ECO round 5     +0.70      0          -20.07     0          0         n/a         partition_route.rst
+82   7e6ca02    partition  ECO round 6     +0.95      0          +0.86      0          0         n/a         partition_route.rst
+82   d3e77c3    partition  ECO round 7     +0.88      0          +1.91      0          0         n/a         partition_route.rst
+82   d3e77c3    partition  ECO round 8     n/a        n/a        +2.49      0          0         n/a         partition_route.rst
+82   d3e77c3    partition  ECO round 9     +8.15      0          +2.49      0          0         n/a         partition_route.rst
+82   d3e77c3    partition  sign-off        +8.15      0          +2.49      0          0         6,641       partition_route.rst
 76   4c75b25    engine     placed          -19.2      -19.2      -3.56      n/a        n/a       118,608     engine_route.rst
 76   4c75b25    engine     clock tree      -370.3     -26,447    -190.1     n/a        n/a       119,988     engine_route.rst
 76   4c75b25    engine     global route    -1,081.9   -1,175,927 -440.4     487,424    n/a       119,988     engine_route.rst
@@ -316,3 +324,12 @@ routed incrementally, stopped on a pin without access point, and kept
 1,879 violations through 30 iterations; its retry was stopped and no
 database of the round was saved, so the row has no timing figures. Its
 start at ``492ecee`` routed the whole partition again after the repair.
+Run 82 continues run 81's folder from the second round's database through
+the third to ninth ECO rounds (``make THREADS=14 partition-eco3`` to
+``partition-final``, each at the commit in its row), the finish stage and
+``make THREADS=14 SIGNOFF_ARGS=--record signoff-partition``, whose
+SIGNOFF FAIL (electrical and gatesim) is in
+runs/excerpts/partition_signoff_run82a.txt; its sign-off row's area is
+the sign-off command's cell area. The sixth and eighth rounds' hold is at
+FF with the fast corner alone loaded, and the sixth round's setup is the
+seventh round's first report on the same database.

@@ -476,7 +476,7 @@ first start had left its tracebacks in that step's output folder.
 | `make partition-place` | synthesis, floorplan, grid, scan swap, placement and stitching, in `build/partition/` |
 | `make partition-views` | the partition's abstract and one timing view a corner (SS, TT, FF) from `PARTITION_VIEW_STAGE` (`placed` by default) |
 | `make partition-sdc` | the partition's SDC for `func` and `scan_shift` as the timer resolves it on the views' database, port budgets at SS |
-| `make partition-cts`, `partition-groute`, `partition-route`, `partition-eco` to `partition-eco6`, `partition-final` | clock tree, global route with repair, detailed route, the six ECO rounds on the routed database, and fill, DEF, GDS, netlist and SPEF |
+| `make partition-cts`, `partition-groute`, `partition-route`, `partition-eco` to `partition-eco9`, `partition-final` | clock tree, global route with repair, detailed route, the nine ECO rounds on the routed database (the first two route the whole partition again, the third and ninth swap thresholds only, the others route incrementally), and fill, DEF, GDS, netlist and SPEF |
 | `make engine-place` | the engine's synthesis, floorplan, grid, scan swap, placement and stitching, in `build/engine/` |
 | `make engine-cts`, `engine-groute`, `engine-route`, `engine-final` | the engine's clock tree, routing and finishing on the partition's views; the tree stage needs views written from the partition's clock tree or later (`PARTITION_VIEW_STAGE=cts`, or `final` for the routed ones) |
 | `make engine-views`, `make engine-sdc` | the engine's abstract (M1 to M7 obstructed, VDD and VSS pins on the M8 and M9 straps), one timing view a corner (SS, TT, FF) on the partition's view of that corner, and its resolved SDC for both modes, all from `ENGINE_VIEW_STAGE` (`final` by default) |
