@@ -102,7 +102,7 @@ $(PB)/placed.odb: $(PB)/placed.sha256
 # ----------------------------------------------------------------------------
 # Clock tree, routing and finishing
 # ----------------------------------------------------------------------------
-.PHONY: partition-cts partition-groute partition-route partition-eco partition-eco2 partition-eco3 partition-eco4 partition-eco5 partition-eco6 partition-eco7 partition-eco8 partition-eco9 partition-eco10 partition-eco11 partition-final
+.PHONY: partition-cts partition-groute partition-route partition-eco partition-eco2 partition-eco3 partition-eco4 partition-eco5 partition-eco6 partition-eco7 partition-eco8 partition-eco9 partition-eco10 partition-eco11 partition-eco12 partition-final
 partition-cts:   $(PB)/cts.odb
 partition-groute: $(PB)/global_route.odb
 partition-route: $(PB)/routed.odb
@@ -117,6 +117,7 @@ partition-eco8:  $(PB)/eco8.odb
 partition-eco9:  $(PB)/eco9.odb
 partition-eco10: $(PB)/eco10.odb
 partition-eco11: $(PB)/eco11.odb
+partition-eco12: $(PB)/eco12.odb
 partition-final: $(PB)/final.odb
 
 $(PB)/cts.sha256: $(PB)/placed.odb FORCE
@@ -222,7 +223,8 @@ $(PB)/eco9.odb $(PB)/eco9.spef &: $(PB)/eco9.sha256
 	grep -A3 -E "^eco9:" $(PB)/eco9.log | tail -12
 
 # The tenth round repairs the data-pin slews that sign-off found over
-# Liberty's limit, and the eleventh swaps thresholds again after it
+# Liberty's limit, the eleventh repairs hold at all three corners, and the
+# twelfth swaps thresholds again
 $(PB)/eco10.sha256: $(PB)/eco9.odb FORCE
 	$(call digest,$< $(PB)/eco9.spef flow/partition/eco_slew.tcl flow/partition/eco_route.tcl flow/partition/eco_restart.tcl $(PARTITION_COMMON),$(PARTITION_VT) $(PARTITION_DONT_USE))
 
@@ -231,14 +233,21 @@ $(PB)/eco10.odb $(PB)/eco10.spef &: $(PB)/eco10.sha256
 	grep -A3 -E "^eco10:" $(PB)/eco10.log | tail -12
 
 $(PB)/eco11.sha256: $(PB)/eco10.odb FORCE
-	$(call digest,$< $(PB)/eco10.spef flow/partition/eco_swap.tcl $(PARTITION_COMMON),$(PARTITION_VT) $(PARTITION_DONT_USE))
+	$(call digest,$< $(PB)/eco10.spef flow/partition/eco_hold_corners.tcl flow/partition/eco_route.tcl flow/partition/eco_restart.tcl $(PARTITION_COMMON),$(PARTITION_VT) $(PARTITION_DONT_USE))
 
 $(PB)/eco11.odb $(PB)/eco11.spef &: $(PB)/eco11.sha256
-	ECO_FROM=eco10 ECO_TO=eco11 $(PARTITION_STAGE) $(OPENROAD) flow/partition/eco_swap.tcl > $(PB)/eco11.log 2>&1
-	touch $(PB)/eco11.spef
+	ECO_FROM=eco10 ECO_TO=eco11 $(PARTITION_STAGE) $(OPENROAD) flow/partition/eco_hold_corners.tcl > $(PB)/eco11.log 2>&1
 	grep -A3 -E "^eco11:" $(PB)/eco11.log | tail -12
 
-$(PB)/final.sha256: $(PB)/eco11.odb FORCE
+$(PB)/eco12.sha256: $(PB)/eco11.odb FORCE
+	$(call digest,$< $(PB)/eco11.spef flow/partition/eco_swap.tcl $(PARTITION_COMMON),$(PARTITION_VT) $(PARTITION_DONT_USE))
+
+$(PB)/eco12.odb $(PB)/eco12.spef &: $(PB)/eco12.sha256
+	ECO_FROM=eco11 ECO_TO=eco12 $(PARTITION_STAGE) $(OPENROAD) flow/partition/eco_swap.tcl > $(PB)/eco12.log 2>&1
+	touch $(PB)/eco12.spef
+	grep -A3 -E "^eco12:" $(PB)/eco12.log | tail -12
+
+$(PB)/final.sha256: $(PB)/eco12.odb FORCE
 	$(call digest,$< flow/partition/finish.tcl $(PARTITION_COMMON),$(PARTITION_VT))
 
 $(PB)/final.odb $(PB)/final.def $(PB)/final.gds $(PB)/final.v $(PB)/final.spef &: $(PB)/final.sha256
