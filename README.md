@@ -57,9 +57,28 @@ stopped it, so since `2b8ca22` that round routes in full as well. Run
 81's second round so routed to no violation, but the new route took back
 its sizing gain: setup -31.3 ps, hold -8.8 ps and 25 clock pins over
 60 ps at TT (section 20), so routing every round in full does not
-converge either. The
-third to sixth rounds, the finish stage and the sign-off run of the
-repaired RTL are not reached, and the README's layout figures below are
+converge either. Run 82 carried that database through seven more rounds
+(section 21), whose incremental routes restart a router run stopped on a
+pin without access point from the state before it (`eco_restart.tcl`;
+none of them hit that stop): threshold swaps, a second driver and two
+splits of clock nets, hold repairs, and a clock driver moved to its
+registers. Every routed round ended with no violation, and the ninth
+reached setup +8.15 ps, hold +2.49 ps and a clock-pin slew of 53.1 ps.
+`signoff run --record` on that final database gave SIGNOFF FAIL: slack,
+clocks, drc, lvs, routing and ir pass, but 15 data pins are over the
+320 ps slew limit at SS, and the gate-level runs of the final netlist fail
+`miss_flood` and `reset_both` (runs/excerpts/partition_signoff_run82a.txt).
+A tenth round repairs those slews (10 nets, 12 buffers, routed, with setup +6.8 ps
+after it) and an eleventh the hold at SS that the slew buffers broke on one
+scan path (-21.0 ps, 3 buffers); it routed to no violation, and the
+twelfth round, the finish stage and the sign-off run on them were not
+reached. The gate-level failure was traced in a probe (not committed) to
+the zero-delay simulator's scheduling: an input of the lone partition that
+the testbench writes 0.75 ns after a clock edge reaches a scan flop's D
+only one cycle late, because the scan flop's model reads D twice; with the
+scan flop modelled as a mux, or with those inputs driven from registers on
+the falling clock edge, the failing runs pass. No testbench change has
+been made for it yet. The README's layout figures below are
 still those of run 70 and earlier. The engine of run 76 was taken to its
 global route on the partition's clock-tree views only (setup
 -1,081.9 ps, 487,424 gcells of overflow), as an early look. The function
@@ -151,13 +170,20 @@ so far, with the commit and the run that made it. Runs are listed in
   is of the RTL and constraints before them. The engine of run 76 was built
   to its global route on the partition's clock-tree views only.
 - An ECO round's incremental detailed route that stops on a pin without
-  access point (DRT-1231) and starts again keeps the violations that the
+  access point (DRT-1231) and starts again kept the violations that the
   stopped router run had left, through all 30 iterations (runs 78, 80 and
   81). The first and second rounds therefore route the whole partition
-  again, at about 1 h each on 14 threads, but a full route after the
+  again, at about 1 h each on 14 threads, and a full route after the
   second round's sizing lost its setup gain (+10.0 ps before, -31.3 ps
-  after). The fourth to sixth rounds still route incrementally and may
-  stall in the same way.
+  after). The rounds from the fourth on restart such a run from the state
+  before it (`eco_restart.tcl`, since `7d12e38`); none of run 82's seven
+  routed rounds hit the stop, so that restart has not been exercised.
+- The late ECO rounds carry copies of one another's code (`eco3.tcl` and
+  `eco_swap.tcl`, `eco6.tcl` and `eco_hold.tcl`, `eco_slew.tcl` and
+  `eco_hold_corners.tcl`), since each stage's content digest covers its
+  scripts and an edit to an earlier one reruns every later round; `eco3.tcl`
+  still gives `find_timing_paths` its 3 ps margin in seconds, so its
+  passes took only negative slack.
 - The router's own check (`drt::check_drc_cmd`) finds 557 violations in
   run 76's routed database, which the route stage reported with one; none
   is against the supplies and they were not looked into further
