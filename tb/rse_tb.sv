@@ -222,25 +222,55 @@ module rse_tb;
   logic [3:0]   lone_scan_in   = '0;
   wire  [3:0]   lone_scan_out;
 
+  // The test thread writes the inputs a quarter period after a rising edge;
+  // registers loaded on the falling edge carry them to the pins, as the
+  // engine's drivers do, so that no input changes in the time step of a
+  // rising edge. A zero-delay gate-level model whose scan flop reads D
+  // through a separate net otherwise samples some of these inputs one
+  // cycle late.
+  logic         lone_rst_n_pin     = 1'b1;
+  logic         lone_req_valid_pin = 1'b0;
+  logic [195:0] lone_req_data_pin  = '0;
+  logic         lone_mnt_valid_pin = 1'b0;
+  logic         lone_ins_ready_pin = 1'b0;
+  logic         lone_cfg_valid_pin = 1'b0;
+  logic [3:0]   lone_cfg_addr_pin  = '0;
+  logic [15:0]  lone_cfg_data_pin  = '0;
+  logic         lone_scan_en_pin   = 1'b0;
+  logic [3:0]   lone_scan_in_pin   = '0;
+
+  always @(negedge clk) begin
+    lone_rst_n_pin     <= lone_rst_n;
+    lone_req_valid_pin <= lone_req_valid;
+    lone_req_data_pin  <= lone_req_data;
+    lone_mnt_valid_pin <= lone_mnt_valid;
+    lone_ins_ready_pin <= lone_ins_ready;
+    lone_cfg_valid_pin <= lone_cfg_valid;
+    lone_cfg_addr_pin  <= lone_cfg_addr;
+    lone_cfg_data_pin  <= lone_cfg_data;
+    lone_scan_en_pin   <= lone_scan_en;
+    lone_scan_in_pin   <= lone_scan_in;
+  end
+
   rse_partition lone_partition (
     .clk        (lone_clk),
-    .rst_n      (lone_rst_n),
-    .req_valid  (lone_req_valid),
-    .req_data   (lone_req_data),
+    .rst_n      (lone_rst_n_pin),
+    .req_valid  (lone_req_valid_pin),
+    .req_data   (lone_req_data_pin),
     .req_credit (lone_req_credit),
-    .mnt_valid  (lone_mnt_valid),
+    .mnt_valid  (lone_mnt_valid_pin),
     .mnt_ready  (lone_mnt_ready),
     .rsp_valid  (lone_rsp_valid),
     .rsp_data   (lone_rsp_data),
     .ins_valid  (lone_ins_valid),
-    .ins_ready  (lone_ins_ready),
+    .ins_ready  (lone_ins_ready_pin),
     .ins_victim (lone_ins_victim),
     .ins_data   (lone_ins_data),
-    .cfg_valid  (lone_cfg_valid),
-    .cfg_addr   (lone_cfg_addr),
-    .cfg_data   (lone_cfg_data),
-    .scan_en    (lone_scan_en),
-    .scan_in    (lone_scan_in),
+    .cfg_valid  (lone_cfg_valid_pin),
+    .cfg_addr   (lone_cfg_addr_pin),
+    .cfg_data   (lone_cfg_data_pin),
+    .scan_en    (lone_scan_en_pin),
+    .scan_in    (lone_scan_in_pin),
     .scan_out   (lone_scan_out)
   );
 
