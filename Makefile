@@ -102,7 +102,7 @@ $(PB)/placed.odb: $(PB)/placed.sha256
 # ----------------------------------------------------------------------------
 # Clock tree, routing and finishing
 # ----------------------------------------------------------------------------
-.PHONY: partition-cts partition-groute partition-route partition-eco partition-eco2 partition-eco3 partition-eco4 partition-eco5 partition-eco6 partition-eco7 partition-eco8 partition-eco9 partition-eco10 partition-eco11 partition-eco12 partition-final
+.PHONY: partition-cts partition-groute partition-route partition-eco partition-eco2 partition-eco3 partition-eco4 partition-eco5 partition-eco6 partition-eco7 partition-eco8 partition-eco9 partition-eco10 partition-eco11 partition-eco12 partition-eco13 partition-eco14 partition-final
 partition-cts:   $(PB)/cts.odb
 partition-groute: $(PB)/global_route.odb
 partition-route: $(PB)/routed.odb
@@ -118,6 +118,8 @@ partition-eco9:  $(PB)/eco9.odb
 partition-eco10: $(PB)/eco10.odb
 partition-eco11: $(PB)/eco11.odb
 partition-eco12: $(PB)/eco12.odb
+partition-eco13: $(PB)/eco13.odb
+partition-eco14: $(PB)/eco14.odb
 partition-final: $(PB)/final.odb
 
 $(PB)/cts.sha256: $(PB)/placed.odb FORCE
@@ -247,11 +249,30 @@ $(PB)/eco12.odb $(PB)/eco12.spef &: $(PB)/eco12.sha256
 	touch $(PB)/eco12.spef
 	grep -A3 -E "^eco12:" $(PB)/eco12.log | tail -12
 
-$(PB)/final.sha256: $(PB)/eco12.odb FORCE
+# The thirteenth round puts the far loads of nets whose far pins break the
+# slew limit behind a buffer, and the fourteenth swaps thresholds again
+$(PB)/eco13.sha256: $(PB)/eco12.odb FORCE
+	$(call digest,$< $(PB)/eco12.spef flow/partition/eco_split.tcl flow/partition/eco_route.tcl flow/partition/eco_restart.tcl $(PARTITION_COMMON),$(PARTITION_VT) $(PARTITION_DONT_USE))
+
+$(PB)/eco13.odb $(PB)/eco13.spef &: $(PB)/eco13.sha256
+	ECO_FROM=eco12 ECO_TO=eco13 $(PARTITION_STAGE) $(OPENROAD) flow/partition/eco_split.tcl > $(PB)/eco13.log 2>&1
+	grep -A3 -E "^eco13:" $(PB)/eco13.log | tail -12
+
+$(PB)/eco14.sha256: $(PB)/eco13.odb FORCE
+	$(call digest,$< $(PB)/eco13.spef flow/partition/eco_swap.tcl $(PARTITION_COMMON),$(PARTITION_VT) $(PARTITION_DONT_USE))
+
+$(PB)/eco14.odb $(PB)/eco14.spef &: $(PB)/eco14.sha256
+	ECO_FROM=eco13 ECO_TO=eco14 $(PARTITION_STAGE) $(OPENROAD) flow/partition/eco_swap.tcl > $(PB)/eco14.log 2>&1
+	touch $(PB)/eco14.spef
+	grep -A3 -E "^eco14:" $(PB)/eco14.log | tail -12
+
+# The finish stage opens the last round's database, FINISH_FROM
+PARTITION_FINISH_FROM = eco14
+$(PB)/final.sha256: $(PB)/$(PARTITION_FINISH_FROM).odb FORCE
 	$(call digest,$< flow/partition/finish.tcl $(PARTITION_COMMON),$(PARTITION_VT))
 
 $(PB)/final.odb $(PB)/final.def $(PB)/final.gds $(PB)/final.v $(PB)/final.spef &: $(PB)/final.sha256
-	$(PARTITION_STAGE) $(OPENROAD) flow/partition/finish.tcl > $(PB)/finish.log 2>&1
+	FINISH_FROM=$(PARTITION_FINISH_FROM) $(PARTITION_STAGE) $(OPENROAD) flow/partition/finish.tcl > $(PB)/finish.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] .. common kit.tcl]
 
 set macros {fakeram_256x128 fakeram7_128x64}
 set ::clock_tree_built 1
-open_stage eco12 $macros $project_root/flow/partition/partition_func.sdc
+open_stage $::env(FINISH_FROM) $macros $project_root/flow/partition/partition_func.sdc
 
 # ----------------------------------------------------------------------------
 # Filler and supplies
