@@ -147,6 +147,13 @@ detailed route. Run 7 stopped after three detailed-routing passes.
 82   d3e77c3    partition  ECO round 8     n/a        n/a        +2.49      0          0         n/a         partition_route.rst
 82   d3e77c3    partition  ECO round 9     +8.15      0          +2.49      0          0         n/a         partition_route.rst
 82   d3e77c3    partition  sign-off        +8.15      0          +2.49      0          0         6,641       partition_route.rst
+82   fc48f14    partition  ECO round 10    +6.82      0          -20.99     0          0         n/a         partition_route.rst
+82   a3800c0    partition  ECO round 11    +6.70      0          +2.66      0          0         n/a         partition_route.rst
+82   a3800c0    partition  ECO round 12    +6.70      0          +2.66      n/a        n/a       n/a         partition_route.rst
+83   7c3e63d    partition  sign-off        +6.70      0          +2.66      0          0         6,642       partition_route.rst
+83   bcf845c    partition  ECO round 13    +6.63      0          +2.38      0          0         n/a         partition_route.rst
+83   bcf845c    partition  ECO round 14    +6.63      0          +2.38      n/a        n/a       n/a         partition_route.rst
+83   bcf845c    partition  sign-off        +6.63      0          +2.38      0          0         6,642       partition_route.rst
 76   4c75b25    engine     placed          -19.2      -19.2      -3.56      n/a        n/a       118,608     engine_route.rst
 76   4c75b25    engine     clock tree      -370.3     -26,447    -190.1     n/a        n/a       119,988     engine_route.rst
 76   4c75b25    engine     global route    -1,081.9   -1,175,927 -440.4     487,424    n/a       119,988     engine_route.rst
@@ -333,3 +340,17 @@ runs/excerpts/partition_signoff_run82a.txt; its sign-off row's area is
 the sign-off command's cell area. The sixth and eighth rounds' hold is at
 FF with the fast corner alone loaded, and the sixth round's setup is the
 seventh round's first report on the same database.
+The tenth to twelfth rounds of run 82 (``make THREADS=14 partition-final``
+at the commits in their rows) and its finish stage ran after that
+sign-off run; their hold is the worst of the three corners loaded (the
+tenth round's at SS).
+Run 83 is ``signoff run signoff/partition.toml -j 14 --out
+build/so_p83``, without ``--record``, on the final database of run 82's
+twelfth round, with the testbench of ``7c3e63d`` (SIGNOFF FAIL on
+electrical alone, runs/excerpts/partition_signoff_run83a.txt). The run then
+went on in the same folder at ``bcf845c`` with ``make THREADS=14
+partition-final`` (the thirteenth and fourteenth rounds and the finish
+stage) and ``make THREADS=14 SIGNOFF_ARGS=--record signoff-partition``,
+which gave SIGNOFF PASS (runs/excerpts/partition_signoff_run83b.txt).
+Its sign-off rows' area is the sign-off command's cell area, and the
+rounds' hold is the worst of the three corners loaded.

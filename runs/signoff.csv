@@ -22,15 +22,15 @@ partition,bench_decay_ratio_1024_ticks,0.51
 partition,bench_descriptors_per_cycle,3.673
 partition,bench_descriptors_per_cycle_random,3.3
 partition,bench_latency_worst_cycles,16
-partition,cell_area_um2,6640.78
+partition,cell_area_um2,6641.99
 partition,core_area_um2,25895.2
 partition,die_area_um2,26595.1
 partition,excepted_endpoints,0
 partition,exceptions,2
-partition,hold_slack_ns,0.002488
+partition,hold_slack_ns,0.002378
 partition,period_ns,1
-partition,power_mw,73.83
-partition,setup_slack_ns,0.008154
+partition,power_mw,73.8227
+partition,setup_slack_ns,0.006625
 partition,synth_cells,38836
 partition,timed_endpoints,23674
-partition,wire_length_um,436621
+partition,wire_length_um,436600

@@ -10,9 +10,9 @@ hit entry lazily against the chip's tick count, applies challenge-pass raises
 and violation penalties, picks one of eight policer classes and writes back
 through a forwarding buffer. The specification is in [doc/](doc/).
 
-![Routed partition](runs/partition_routed.png)
+![Routed partition](runs/partition_final_run83.png)
 
-The signed-off partition (run 65, 163.08 um square, routing and cell outlines): the
+The signed-off partition (run 83, 163.08 um square, routing and cell outlines): the
 four way groups of SRAMs, one west of the monitor keep-out (the hatched
 square) and three east of it, the logic between them and the pin block on
 the south edge.
@@ -27,108 +27,60 @@ and the channels between them. The route still has 490,882 violations.
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesised at full size
-with all 51 SRAMs, and the RTL is frozen at `ab484d1` (specification,
-section 1.3), with two later changes to assertions for the engine's
-gate-level runs (`acea630`, `c5a434e`) and three repairs in `4c75b25`: a
-miss transfer on `ins_` now starts at its first beat, so an unstarted miss
-no longer blocks its partition's victim (which hung the engine) or survives
-CLEAR; AGE ops no longer starve queued misses at short intervals; and no
-assertion fires in scan shift. Since `4617dda` the SDCs also put the 10%
-margin on the setup and hold checks of the SRAMs and register files, which
-had carried it on their arcs only.
+The partition is **signed off**; the engine, and so the design, is **not**.
 
-No layout of the repaired RTL and constraints has been signed off yet. Run
-76 lays out the partition from `4c75b25` in an empty build folder: it
-reached its global route with setup -2.32 ps and hold -3.83 ps and no
-overflow, and its detailed route ended with one short on M3 beside a
-row-end tap at a keep-out, with setup -44.0 ps and hold -3.34 ps on the
-route's own extraction (runs/partition_route.rst, section 18). Its first
-ECO round (runs 78 and 80) routed only the nets of the cells it had
-changed again, and the router kept about 500 violations through 30
-iterations and two reroutes of their nets (section 19). Since `318fa54`
-the round routes the whole partition again after its repair, and a
-threshold-voltage swap keeps its wires in every round. Run 81 took the
-first round so to no violation in 1 h 12 min on 14 threads, with setup
--31.9 ps and hold -4.0 ps on its extraction (section 20). Its second
-round's incremental route stopped on a pin without access point and then
-held 1,879 violations, the count of its first router run when the pin
-stopped it, so since `2b8ca22` that round routes in full as well. Run
-81's second round so routed to no violation, but the new route took back
-its sizing gain: setup -31.3 ps, hold -8.8 ps and 25 clock pins over
-60 ps at TT (section 20), so routing every round in full does not
-converge either. Run 82 carried that database through seven more rounds
-(section 21), whose incremental routes restart a router run stopped on a
-pin without access point from the state before it (`eco_restart.tcl`;
-none of them hit that stop): threshold swaps, a second driver and two
-splits of clock nets, hold repairs, and a clock driver moved to its
-registers. Every routed round ended with no violation, and the ninth
-reached setup +8.15 ps, hold +2.49 ps and a clock-pin slew of 53.1 ps.
-`signoff run --record` on that final database gave SIGNOFF FAIL: slack,
-clocks, drc, lvs, routing and ir pass, but 15 data pins are over the
-320 ps slew limit at SS, and the gate-level runs of the final netlist fail
-`miss_flood` and `reset_both` (runs/excerpts/partition_signoff_run82a.txt).
-A tenth round repairs those slews (10 nets, 12 buffers, routed, with setup +6.8 ps
-after it) and an eleventh the hold at SS that the slew buffers broke on one
-scan path (-21.0 ps, 3 buffers); it routed to no violation, and the
-twelfth round, the finish stage and the sign-off run on them were not
-reached. The gate-level failure was traced in a probe (not committed) to
-the zero-delay simulator's scheduling: an input of the lone partition that
-the testbench writes 0.75 ns after a clock edge reaches a scan flop's D
-only one cycle late, because the scan flop's model reads D twice; with the
-scan flop modelled as a mux, or with those inputs driven from registers on
-the falling clock edge, the failing runs pass. No testbench change has
-been made for it yet. The README's layout figures below are
-still those of run 70 and earlier. The engine of run 76 was taken to its
-global route on the partition's clock-tree views only (setup
--1,081.9 ps, 487,424 gcells of overflow), as an early look. The function
-checks on the repaired RTL pass: the sign-off command's bench at both
-levels (16 of 16 and 15 of 15 items) and coverage, the gate-level runs on
-both synthesised netlists (`signoff run --only gatesim`: 12 runs, each
-from three random starts and from all ones, where the final netlists do
-not exist yet), the mutants (run 79), the protocol models and `make
-formal` with its expected verdicts. The figures
-below from runs 70 and earlier are of the RTL and constraints before these
-changes, whose partition had no margin on the macros' checks.
+The RTL is frozen at `ab484d1` (specification, section 1.3), with two
+later changes to assertions for the engine's gate-level runs (`acea630`,
+`c5a434e`) and three repairs in `4c75b25`: a miss transfer on `ins_`
+starts at its first beat, so an unstarted miss no longer blocks its
+partition's victim or survives CLEAR; AGE ops no longer starve queued
+misses at short intervals; and no assertion fires in scan shift. Since
+`4617dda` the SDCs put the 10% margin on the setup and hold checks of the
+SRAMs and register files as well as on their arcs.
 
-The partition of the earlier RTL was signed off: `make THREADS=8 signoff` on a clean checkout
-(run 70) rebuilt it from the RTL to GDS, and `signoff run --record` gave
-SIGNOFF PASS on its final database, with setup +3.80 ps at SS, hold
-+2.76 ps at FF and 73.7 mW at TT, the figures of run 65 again. The run
-started on `0c802d6` and was stopped by the end of a session in its third
-ECO round. It was resumed in the same folder after the checkout moved to
-`bd835dc`, whose partition stage inputs are the same, so the finished
-stages were taken from their content digests. Its every stage gave run
-58's figures. The partition is placed, clock-tree built, routed with no
-violation, and repaired by six scripted ECO rounds on its routed database.
-The sixth round (`3503789`) reads the parasitics ahead of the SDC, as
-sign-off does, so that the port budgets take sign-off's reference
-register. The earlier rounds had timed two port hold paths 11 ps
-optimistic, and run 64 failed on one of them by 0.1 ps. Run 70 then went
-on to the engine on the signed-off partition's views, to its GDS, and to
-its sign-off run, which ended in SIGNOFF OPEN: 21 checks pass, and size,
+Partition: `signoff run --record` on the final database of run 83 gave
+**SIGNOFF PASS** (27 checks; runs/excerpts/partition_signoff_run83b.txt),
+with setup +6.63 ps at SS, hold +2.38 ps at FF, data-pin slew at most
+284 ps, clock-pin slew 53.0 ps at TT, port registers within 41.7 ps of
+the mean, static IR drop 0.42% and 73.82 mW at TT. The layout is the
+netlist of `4c75b25` placed, routed and repaired by fourteen scripted ECO
+rounds on the routed database (runs/partition_route.rst, sections 18 to
+22). It was built in one build folder over runs 76 and 81 to 83, while
+the checkout moved from `4c75b25` to `bcf845c`; `make` at `bcf845c`
+found every finished stage's content digest current and ran only the
+thirteenth and fourteenth rounds and the finish stage, so the committed
+files describe every stage. The partition of the repaired RTL has not
+been rebuilt from a clean checkout. Its stages ran at 8 threads to the
+global route, 10 for the detailed route and 14 for the ECO rounds, the
+counts at which a rebuild would have to run them to repeat this layout. The project's own checks on
+the same database pass: floorplan, scan flush (4 chains, 5,284 flops) and
+SLVT share (21.67%).
+
+Engine: the latest engine layout is still run 70's, on the RTL and
+constraints before `4c75b25` and on the views of that RTL's partition.
+Its sign-off run ended in SIGNOFF OPEN: 21 checks pass, and size,
 routing, ir, drc, lvs, slack, clocks and electrical fail, each under its
-row of `signoff/pending` (runs/engine_route.rst, section 22). The
-project's own checks then passed 7 of 9: the engine's floorplan check
-(signal wires in the keep-outs) and flat timing fail. So `make signoff`
-has now run from a clean checkout to its end, with exit status 1.
+row of `signoff/pending` (runs/engine_route.rst, section 22). The engine
+is not routable in its present architecture, because every east-west
+wire must pass the 12 um channels on M2, M4 and M6. Its global route
+overflows by 489,363 gcells, its detailed route ends with 490,882
+violations, and setup misses by 973.3 ps and hold by 436.3 ps at SS (run
+70). It has 55,112 cells by the sign-off count, against 48,000 allowed.
+The finish stage swaps SLVT cells with setup slack to spare to LVT (engine
+SLVT share 14.91%, run 70). The engine of run 76 was taken to its global
+route on the repaired partition's clock-tree views only (setup
+-1,081.9 ps, 487,424 gcells of overflow).
+Run 84 (`make THREADS=14 SIGNOFF_ARGS=--record signoff-engine`) builds
+the engine of the repaired RTL on run 83's final views; it had not
+finished when this text was written.
 
-The engine was cut from 65,016 to 55,112 cells by the sign-off count
-(48,000 allowed) with its cycle behaviour kept, apart from 24 reorder tags
-in place of 32 (`ab484d1`, run 48). It is not routable in its present
-architecture, because every east-west wire must pass the 12 um channels on
-M2, M4 and M6. Built on the signed-off partition's views and GDS in the
-clean build (run 70), its global route overflows by 489,363 gcells and its
-detailed route ends with 490,882 violations after the two passes that the
-stage runs (486,363 and 485,555 in run 66). The sign-off run on its final
-database (run 70, `--record`) passes structure, equivalence, the
-testbench, coverage, mutants, gate-level runs (24 of 24), grid, power,
-sdc, constrained and exceptions. Setup misses by 973.3 ps and hold by
-436.3 ps at SS, and size, electrical, clocks, routing, lvs, ir (1.22%
-against the engine's 1.0% share, fed at the bumps) and drc stay open in
-`signoff/pending`. The finish stage swaps SLVT cells with setup slack to
-spare to LVT, which takes the engine's own SLVT share from 30.03% to
-14.91% (run 70) with setup and hold WNS as they were.
+The function checks on the repaired RTL pass: the sign-off command's
+bench at both levels (engine 16 of 16 before `7c3e63d`, partition 15 of
+15 in run 83) and coverage, the
+gate-level runs on both of the partition's netlists (24 of 24, run 83),
+the mutants (partition 29 of 30 and 20 of 20 in run 83; engine 28 of 30
+and 19 of 20 in run 79, with the testbench before `7c3e63d`), the protocol models and `make formal` with its
+expected verdicts.
 
 The table gives each target of the specification against the figure measured
 so far, with the commit and the run that made it. Runs are listed in
@@ -136,11 +88,11 @@ so far, with the commit and the run that made it. Runs are listed in
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Core clock at SS, partition, routed | 1.0 GHz, WNS >= 0 | +3.80 ps, no failing endpoint (sign-off, SIGNOFF PASS, runs 70 and 65); +3.6 ps on run 35's database | `bd835dc`, runs/runs.rst run 70; `3503789`, run 65; `0fea6cb`, run 35 |
-| Hold at FF, partition, routed | >= 0 | +2.76 ps (sign-off, runs 70 and 65); -0.10 ps at one port path before the sixth ECO round (run 64) | `bd835dc`, run 70; `3503789`, run 65; `4cbb347`, run 64 |
-| Partition clocks | port registers within 50 ps of the mean at SS, clock slew 60 ps at TT | port registers 21.0 ps; clock-pin slew 51.7 ps at worst (sign-off) | `3503789`, run 65 |
-| Core clock at SS, partition, global route | 1.0 GHz | -2.32 ps, TNS -8.49 ps, hold -3.83 ps, no overflow, with the macros' check margin (run 76); -4.2 ps, hold +9.5 ps in run 11 | `4c75b25`, run 76; `94c3b9c`, run 11 |
-| Partition from a clean checkout | SIGNOFF PASS | SIGNOFF PASS from `make signoff` on a clean checkout (run 70, resumed once from its stage digests), setup +3.80 ps, hold +2.76 ps; before it SIGNOFF PASS (run 65) on run 58's clean build carried through six ECO rounds by `make` targets over two sessions; run 69 identical to run 58 through the third ECO round and lost with the machine | `0c802d6` and `bd835dc`, run 70; `3503789`, run 65; `d553915`, run 69 |
+| Core clock at SS, partition, routed | 1.0 GHz, WNS >= 0 | +6.63 ps, no failing endpoint (sign-off, SIGNOFF PASS, run 83) | `bcf845c`, run 83 |
+| Hold at FF, partition, routed | >= 0 | +2.38 ps (sign-off, run 83); +4.13 ps at SS | `bcf845c`, run 83 |
+| Partition clocks | port registers within 50 ps of the mean at SS, clock slew 60 ps at TT | port registers 41.7 ps; clock-pin slew 53.0 ps at worst (sign-off) | `bcf845c`, run 83 |
+| Core clock at SS, partition, global route | 1.0 GHz | -2.32 ps, TNS -8.49 ps, hold -3.83 ps, no overflow, with the macros' check margin | `4c75b25`, run 76 |
+| Partition from a clean checkout | SIGNOFF PASS | not run on the repaired RTL: run 83's SIGNOFF PASS is on one build folder carried from `4c75b25` to `bcf845c`, whose finished stages' content digests match `bcf845c`; the RTL before `4c75b25` passed from a clean checkout (run 70) | `bcf845c`, run 83; `0c802d6` and `bd835dc`, run 70 |
 | Core clock at SS, engine placed | 1.0 GHz, WNS >= -50 ps at placement | -17.7 ps, TNS -27.1 ps, hold +0.02 ps on the views of run 35, from `desc2_valid` to lane 2's `desc_ready` (-337.8 ps before the size set, run 37); -193.0 ps on the clock-tree views of the clean partition rebuild | `ab484d1`, run 48; `59fe5c4`, run 57 |
 | Engine clock tree | setup and hold met after the tree | clean build (run 70): setup -374.3 ps, hold -220.9 ps; run 66: setup -318.0 ps, hold -172.8 ps after repair stopped at its buffer limit; run 59: core_clk registers 507 to 746 ps at SS, setup -322.2 ps, hold -197.9 ps | `bd835dc`, run 70; `4cbb347`, run 66; `7685b21`, run 59 |
 | Engine global route | no overflow | 486,363 gcell overflow (M2 74.7%, M3 76.6% used), setup -834.1 ps (run 66); 488,764 in run 59; 505,462 in run 51, 575,209 before the size set (run 39); a trial on the placement without its clock nets 395,663, of which the local nets alone 206,908 (run 71); 489,363 in the clean build (run 70) | `4cbb347`, run 66; `7685b21`, run 59; `ab484d1`, run 51; `0c802d6`, run 71; `bd835dc`, run 70 |
@@ -150,25 +102,25 @@ so far, with the commit and the run that made it. Runs are listed in
 | Throughput, uniform random sources | >= 3.6 | 3.292 at the default seed; 3.265 to 3.364 over seeds 0 to 8 | `ab484d1`, `+test=random` |
 | Class latency, one-source flood | <= 16 cycles | 16 cycles worst over four floods with a tick change every 16 cycles | `ab484d1`, `+test=same_source` |
 | Decay of a score looked up every tick | 50% after one half-life | 51.0% after 1,024 ticks at half-life 1,024 | `ab484d1`, `+test=decay` |
-| Line and branch coverage | 90% each | engine 99.2% lines and 98.5% branches (runs 66 and 70); partition 98.3% and 96.3% (runs 65 and 70) | `7b69169` (engine, run 70), `bd835dc` (partition, run 70) |
-| Mutants caught | 85% of 30, 70% of 20 in control | default draw at `4c75b25` with the testbench of `716b34f` (run 79): partition 96.7% (29 of 30) and 100% (20 of 20), engine 93.3% (28 of 30) and 95% (19 of 20); with the testbench of `49ed361` (run 77): partition 93.3% (28 of 30) and 95% (19 of 20), engine 90% (27 of 30) and 95% (19 of 20); earlier default draw: partition 93.3% (28 of 30) and 95% (19 of 20), engine 93.3% (28 of 30) and 100% (20 of 20), in run 70 and again with the testbench of `941cd27` (run 75); second draw (`--seed 2`, run 75): engine 93.3% and 95%, its three survivors proved equivalent by `make formal`; partition 73.3% (22 of 30) and 85% (17 of 20), which fails the bar, and 90% (27 of 30) and 95% (19 of 20) with the five checks of `941cd27` | `716b34f`, run 79; `4c75b25`, run 77; `bd835dc` and `7b69169`, run 70; `7b69169` and `941cd27`, run 75 |
-| Partition size | 22,000 cells planned, 44,000 limit | 38,843 synthesised by the sign-off count (FB_DEPTH 24); 39,238 before the assertion change of `acea630` (run 35) | `3503789`, run 65; `0fea6cb`, run 35 |
+| Line and branch coverage | 90% each | partition 99.7% lines and 97.9% branches (run 83); engine 99.2% and 98.5% (runs 66 and 70) | `bcf845c` (partition, run 83), `7b69169` (engine, run 70) |
+| Mutants caught | 85% of 30, 70% of 20 in control | default draw: partition 96.7% (29 of 30) and 100% (20 of 20) with the testbench of `7c3e63d` (sign-off, run 83); engine 93.3% (28 of 30) and 95% (19 of 20) with the testbench of `716b34f` (run 79); second draw (`--seed 2`, run 75, on the RTL before `4c75b25`): engine 93.3% and 95%, partition 90% (27 of 30) and 95% (19 of 20) with the checks of `941cd27` | `bcf845c`, run 83; `716b34f`, run 79; `7b69169` and `941cd27`, run 75 |
+| Partition size | 22,000 cells planned, 44,000 limit | 38,836 synthesised (sign-off record; 35,548 by the size check's count, buffers and ties aside) | `bcf845c`, run 83 |
 | Engine size | 32,000 cells planned, 48,000 at synthesis | 54,753 by the sign-off count, buffers and ties aside (59,884 in the synthesis report; 59,562 in that of run 76); 65,016 before the size set | `7b69169`, run 70; `4c75b25`, run 76; `293a21f`, run 66 |
 | SRAMs | 51 | 51 (48 in the partitions, 3 in the engine) | `213a615` |
-| SLVT share | <= 28% of cells | final netlists: engine 14.91% of 71,649 cells after the finish stage's swap to LVT (30.03% before it), partition 22.25% of 48,210, whole 20.27% | `7b69169`, run 70; `scripts/slvt_share.py` |
-| Partition power, workload | (none) | 73.7 mW at TT, 62.8 mW of it in the SRAMs | `3503789`, run 65 |
-| Static IR drop, partition | 1.4% | 0.26% on the worse rail at the workload's power (sign-off) | `3503789`, run 65 |
+| SLVT share | <= 28% of cells | partition final netlist 21.67% of 48,674 cells (run 83); engine 14.91% of 71,649 cells after the finish stage's swap to LVT (30.03% before it), whole 20.27% with run 70's partition | `bcf845c`, run 83, and `7b69169`, run 70; `scripts/slvt_share.py` |
+| Partition power, workload | (none) | 73.82 mW at TT (sign-off) | `bcf845c`, run 83 |
+| Static IR drop, partition | 1.4% | 0.42% on VDD, 0.26% on VSS, at the workload's power (sign-off) | `bcf845c`, run 83 |
 | Static IR drop, whole | 3% (2% at clock cells) at 1.25 times the virus load | engine grid fed at the bumps: 1.220% on VDD and 1.173% on VSS at 368.9 mW (sign-off, against the engine's 1.0% share); both levels summed for every instance 1.476%, and 1.446% at clock cells (own IR sum, 2.4% and 1.6% allowed) | `7b69169`, run 70 |
-| Monitor keep-out | no cell, route or strap below M8 | no cell, strap or signal wire in the signed-off partition; in the engine's final database 13, 120, 14 and 1 signal wire shapes on M1 to M7 in the four keep-outs (29, 98, 16 and 1 in run 66) | `scripts/check_floorplan.tcl` on the final databases of run 70 |
+| Monitor keep-out | no cell, route or strap below M8 | no cell, strap or signal wire in the signed-off partition (run 83); in run 70's final engine 13, 120, 14 and 1 signal wire shapes on M1 to M7 in the four keep-outs | `scripts/check_floorplan.tcl` on the final databases of runs 83 and 70 |
 | Channels | at most 12 um | 11.880 to 11.976 um (own floorplan check on the placed engine) | `ad5e159`, run 48 |
 | Protocol models | no error | both pass (4.6 M and 3.1 M states), and all eight broken variants fail | `4c75b25`, `make model` |
 
 ## Open items
 
-- Repairs of `4c75b25`: the new layout (run 76) has not yet reached
-  sign-off at either level, so every layout figure of runs 70 and earlier
-  is of the RTL and constraints before them. The engine of run 76 was built
-  to its global route on the partition's clock-tree views only.
+- Repairs of `4c75b25`: the partition is signed off on them (run 83), the
+  engine is not laid out on them beyond run 76's global route on the
+  partition's clock-tree views. The engine figures of run 70 and earlier
+  are of the RTL and constraints before them.
 - An ECO round's incremental detailed route that stops on a pin without
   access point (DRT-1231) and starts again kept the violations that the
   stopped router run had left, through all 30 iterations (runs 78, 80 and
@@ -176,14 +128,24 @@ so far, with the commit and the run that made it. Runs are listed in
   again, at about 1 h each on 14 threads, and a full route after the
   second round's sizing lost its setup gain (+10.0 ps before, -31.3 ps
   after). The rounds from the fourth on restart such a run from the state
-  before it (`eco_restart.tcl`, since `7d12e38`); none of run 82's seven
-  routed rounds hit the stop, so that restart has not been exercised.
-- The late ECO rounds carry copies of one another's code (`eco3.tcl` and
-  `eco_swap.tcl`, `eco6.tcl` and `eco_hold.tcl`, `eco_slew.tcl` and
-  `eco_hold_corners.tcl`), since each stage's content digest covers its
-  scripts and an edit to an earlier one reruns every later round; `eco3.tcl`
-  still gives `find_timing_paths` its 3 ps margin in seconds, so its
-  passes took only negative slack.
+  before it (`eco_restart.tcl`, since `7d12e38`); none of the nine later
+  routed rounds of runs 82 and 83 hit the stop, so that restart has not
+  been exercised.
+- The fourteen ECO rounds are what one layout needed and carry copies of
+  one another's code (`eco3.tcl` and `eco_swap.tcl`, `eco6.tcl` and
+  `eco_hold.tcl`, `eco_slew.tcl`, `eco_hold_corners.tcl` and
+  `eco_split.tcl`), since each stage's content digest covers its scripts
+  and an edit to an earlier one reruns every later round. A new layout
+  would need another sequence. `eco3.tcl` still gives `find_timing_paths`
+  its 3 ps margin in seconds, so its passes took only negative slack.
+  `eco_slew.tcl`'s `repair_design` timed the nets it made with wire load
+  models (EST-0027) and left the far loads of one long net over the slew
+  limit, which `eco_split.tcl` then split (runs/partition_route.rst,
+  section 22).
+- The partition's hold margin at FF is 2.38 ps (run 83), less than the 4
+  to 6 ps by which the sign-off command's notes on this kit say hold
+  inside a block reads worse in flat timing than alone. It has not been
+  timed flat with an engine.
 - The router's own check (`drt::check_drc_cmd`) finds 557 violations in
   run 76's routed database, which the route stage reported with one; none
   is against the supplies and they were not looked into further
@@ -338,7 +300,8 @@ so far, with the commit and the run that made it. Runs are listed in
   spanned three sessions and resumed from the content digests of its
   finished stages, with the checkout moved twice between commits whose
   stage inputs are the same (`0c802d6`, `bd835dc`, `7b69169`).
-- The partition's hold margin at FF is 2.76 ps. Flat timing on run 70
+- On run 70 (the RTL before `4c75b25`) the partition's hold margin at FF
+  was 2.76 ps. Flat timing on run 70
   (both levels' netlists, and each level's SPEF from its sign-off run at
   SS and FF) reads paths from a copy's own registers to its own ends at
   -16.3 to -17.1 ps of hold at FF, against +2.76 ps for the partition
@@ -364,11 +327,7 @@ so far, with the commit and the run that made it. Runs are listed in
   pessimism, where the partition alone splits the two branches at an
   ideal port. A feed buffer next to each partition's clock pin, or one
   first buffer on the partition's clock port, would shorten the part that
-  is not shared. Neither has been built. The partition's 2.76 ps is also
-  less than the 4 to 6 ps by which the sign-off command's notes on this
-  kit (`signoff help closing`) say hold inside a block reads worse in flat
-  timing than alone. The margin was not raised, because the same
-  score-bank paths hold the partition's worst setup at SS (+3.8 ps).
+  is not shared. Neither has been built.
 - The partition's second draw of mutants had never been run until run 75
   (`signoff run signoff/partition.toml --only mutants --seed 2` at
   `7b69169`), and it failed the bar: 22 of 30 caught (73.3%, 85% required)
@@ -502,7 +461,7 @@ first start had left its tracebacks in that step's output folder.
 | `make partition-place` | synthesis, floorplan, grid, scan swap, placement and stitching, in `build/partition/` |
 | `make partition-views` | the partition's abstract and one timing view a corner (SS, TT, FF) from `PARTITION_VIEW_STAGE` (`placed` by default) |
 | `make partition-sdc` | the partition's SDC for `func` and `scan_shift` as the timer resolves it on the views' database, port budgets at SS |
-| `make partition-cts`, `partition-groute`, `partition-route`, `partition-eco` to `partition-eco9`, `partition-final` | clock tree, global route with repair, detailed route, the nine ECO rounds on the routed database (the first two route the whole partition again, the third and ninth swap thresholds only, the others route incrementally), and fill, DEF, GDS, netlist and SPEF |
+| `make partition-cts`, `partition-groute`, `partition-route`, `partition-eco` to `partition-eco14`, `partition-final` | clock tree, global route with repair, detailed route, the fourteen ECO rounds on the routed database (the first two route the whole partition again, the third, ninth, twelfth and fourteenth swap thresholds only, the others route incrementally), and fill, DEF, GDS, netlist and SPEF |
 | `make engine-place` | the engine's synthesis, floorplan, grid, scan swap, placement and stitching, in `build/engine/` |
 | `make engine-cts`, `engine-groute`, `engine-route`, `engine-final` | the engine's clock tree, routing and finishing on the partition's views; the tree stage needs views written from the partition's clock tree or later (`PARTITION_VIEW_STAGE=cts`, or `final` for the routed ones) |
 | `make engine-views`, `make engine-sdc` | the engine's abstract (M1 to M7 obstructed, VDD and VSS pins on the M8 and M9 straps), one timing view a corner (SS, TT, FF) on the partition's view of that corner, and its resolved SDC for both modes, all from `ENGINE_VIEW_STAGE` (`final` by default) |
