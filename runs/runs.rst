@@ -354,3 +354,8 @@ stage) and ``make THREADS=14 SIGNOFF_ARGS=--record signoff-partition``,
 which gave SIGNOFF PASS (runs/excerpts/partition_signoff_run83b.txt).
 Its sign-off rows' area is the sign-off command's cell area, and the
 rounds' hold is the worst of the three corners loaded.
+Run 84 is ``make THREADS=14 SIGNOFF_ARGS=--record signoff-engine`` at
+``9704a4f`` on run 83's final partition views, in the main build folder,
+and beside it ``signoff run signoff/engine.toml --only bench,coverage -j 1``
+(engine bench 16 of 16 with the testbench of ``7c3e63d``, lines 99.7% and
+branches 99.1%).
