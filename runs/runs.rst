@@ -157,6 +157,9 @@ detailed route. Run 7 stopped after three detailed-routing passes.
 76   4c75b25    engine     placed          -19.2      -19.2      -3.56      n/a        n/a       118,608     engine_route.rst
 76   4c75b25    engine     clock tree      -370.3     -26,447    -190.1     n/a        n/a       119,988     engine_route.rst
 76   4c75b25    engine     global route    -1,081.9   -1,175,927 -440.4     487,424    n/a       119,988     engine_route.rst
+84   9704a4f    engine     placed          -17.23     -17.23     -1.04      n/a        n/a       118,610     engine_route.rst
+84   9704a4f    engine     clock tree      -296.8     -20,871    -198.1     n/a        n/a       120,002     engine_route.rst
+84   9704a4f    engine     global route    -947.5     -1,327,855 -453.9     486,137    n/a       120,002     engine_route.rst
 ===  =========  =========  ==============  =========  =========  =========  =========  ========  ==========  ===========================
 
 Run 4 stopped in global placement (GPL-0301, 116% utilisation of the channel

@@ -74,8 +74,11 @@ SLVT share 14.91%, run 70). The engine of run 76 was taken to its global
 route on the repaired partition's clock-tree views only (setup
 -1,081.9 ps, 487,424 gcells of overflow).
 Run 84 (`make THREADS=14 SIGNOFF_ARGS=--record signoff-engine`) builds
-the engine of the repaired RTL on run 83's final views; it had not
-finished when this text was written.
+the engine of the repaired RTL on run 83's final views: placed at
+-17.2 ps, -296.8 ps after the tree and -947.5 ps at the global route,
+with 486,137 gcells of overflow (runs/engine_route.rst, section 23). Its
+detailed route had not ended when this text was written, so the engine
+of the repaired RTL has no final database and no sign-off run.
 
 The function checks on the repaired RTL pass: the sign-off command's
 bench at both levels (engine 16 of 16 in run 84, partition 15 of 15 in
