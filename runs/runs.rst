@@ -361,4 +361,6 @@ Run 84 is ``make THREADS=14 SIGNOFF_ARGS=--record signoff-engine`` at
 ``9704a4f`` on run 83's final partition views, in the main build folder,
 and beside it ``signoff run signoff/engine.toml --only bench,coverage -j 1``
 (engine bench 16 of 16 with the testbench of ``7c3e63d``, lines 99.7% and
-branches 99.1%).
+branches 99.1%), then ``signoff run signoff/engine.toml --only mutants -j
+1`` (default draw, 28 of 30 and 19 of 20, survivors 24, 25 and control
+96, 38 min).
