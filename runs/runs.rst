@@ -160,6 +160,8 @@ detailed route. Run 7 stopped after three detailed-routing passes.
 84   9704a4f    engine     placed          -17.23     -17.23     -1.04      n/a        n/a       118,610     engine_route.rst
 84   9704a4f    engine     clock tree      -296.8     -20,871    -198.1     n/a        n/a       120,002     engine_route.rst
 84   9704a4f    engine     global route    -947.5     -1,327,855 -453.9     486,137    n/a       120,002     engine_route.rst
+84   9704a4f    engine     detailed route  -975.4     -1291782   -392.9     486,137    478,818   120,002     engine_route.rst
+84   9704a4f    engine     sign-off        -975.4     n/a        -392.9     n/a        478,818   n/a         engine_route.rst
 ===  =========  =========  ==============  =========  =========  =========  =========  ========  ==========  ===========================
 
 Run 4 stopped in global placement (GPL-0301, 116% utilisation of the channel
@@ -363,4 +365,7 @@ and beside it ``signoff run signoff/engine.toml --only bench,coverage -j 1``
 (engine bench 16 of 16 with the testbench of ``7c3e63d``, lines 99.7% and
 branches 99.1%), then ``signoff run signoff/engine.toml --only mutants -j
 1`` (default draw, 28 of 30 and 19 of 20, survivors 24, 25 and control
-96, 38 min).
+96, 38 min). Run 84's detailed route ran the stage's two router passes
+in 60 min, its finish stage 6 min and its ``signoff run --record`` 41 min,
+which ended in SIGNOFF OPEN (runs/excerpts/engine_signoff_run84.txt); the
+hold of its last two rows is at SS, the worst that the run printed.

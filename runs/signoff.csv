@@ -1,22 +1,22 @@
 name,figure,value
-engine,bench_cycles,9136
+engine,bench_cycles,9126
 engine,bench_decay_ratio_1024_ticks,0.51
-engine,bench_descriptors_per_cycle,3.667
-engine,bench_descriptors_per_cycle_random,3.292
+engine,bench_descriptors_per_cycle,3.673
+engine,bench_descriptors_per_cycle_random,3.3
 engine,bench_latency_worst_cycles,16
-engine,cell_area_um2,12683.8
+engine,cell_area_um2,12555
 engine,core_area_um2,130997
 engine,die_area_um2,132565
 engine,excepted_endpoints,8
 engine,exceptions,6
-engine,hold_slack_ns,-0.436333
+engine,hold_slack_ns,-0.392917
 engine,max_delays_ns,0.5
 engine,period_ns,1
-engine,power_mw,368.874
-engine,setup_slack_ns,-0.973323
-engine,synth_cells,59884
-engine,timed_endpoints,67516
-engine,wire_length_um,1.36419e+06
+engine,power_mw,367.329
+engine,setup_slack_ns,-0.975396
+engine,synth_cells,59555
+engine,timed_endpoints,67398
+engine,wire_length_um,1.35882e+06
 partition,bench_cycles,9126
 partition,bench_decay_ratio_1024_ticks,0.51
 partition,bench_descriptors_per_cycle,3.673

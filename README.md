@@ -59,26 +59,22 @@ checkout in run 70 with six ECO rounds, whose scripts are those of
 `bd835dc`; the rounds of the same names now hold the scripts of this
 layout.
 
-Engine: the latest engine layout is still run 70's, on the RTL and
-constraints before `4c75b25` and on the views of that RTL's partition.
-Its sign-off run ended in SIGNOFF OPEN: 21 checks pass, and size,
-routing, ir, drc, lvs, slack, clocks and electrical fail, each under its
-row of `signoff/pending` (runs/engine_route.rst, section 22). The engine
-is not routable in its present architecture, because every east-west
-wire must pass the 12 um channels on M2, M4 and M6. Its global route
-overflows by 489,363 gcells, its detailed route ends with 490,882
-violations, and setup misses by 973.3 ps and hold by 436.3 ps at SS (run
-70). It has 55,112 cells by the sign-off count, against 48,000 allowed.
-The finish stage swaps SLVT cells with setup slack to spare to LVT (engine
-SLVT share 14.91%, run 70). The engine of run 76 was taken to its global
-route on the repaired partition's clock-tree views only (setup
--1,081.9 ps, 487,424 gcells of overflow).
-Run 84 (`make THREADS=14 SIGNOFF_ARGS=--record signoff-engine`) builds
-the engine of the repaired RTL on run 83's final views: placed at
--17.2 ps, -296.8 ps after the tree and -947.5 ps at the global route,
-with 486,137 gcells of overflow (runs/engine_route.rst, section 23). Its
-detailed route had not ended when this text was written, so the engine
-of the repaired RTL has no final database and no sign-off run.
+Engine: run 84 (`make THREADS=14 SIGNOFF_ARGS=--record signoff-engine`
+at `9704a4f`) built the engine of the repaired RTL on run 83's final
+partition views, from its floorplan to GDS, and `signoff run --record` on
+its final database ended in **SIGNOFF OPEN**
+(runs/excerpts/engine_signoff_run84.txt). It passed 21 checks, among
+them bench, coverage, gate-level runs (24 of 24), mutants, equivalence,
+grid, power (367.3 mW at TT) and sdc. Size, routing, ir, drc, lvs, slack,
+clocks and electrical fail, each under its row of `signoff/pending`
+(runs/engine_route.rst, section 23). The engine is not routable in its
+present architecture, because every east-west wire must pass the 12 um
+channels on M2, M4 and M6. Its global route overflows by 486,137 gcells,
+its detailed route ends with 478,818 violations, setup misses by
+975.4 ps and hold by 392.9 ps at SS, and it has 54,409 cells by the
+sign-off count against 48,000 allowed. Each figure lies within a few
+percent of run 70's on the earlier RTL. The finish stage swaps SLVT cells
+with setup slack to spare to LVT (engine SLVT share 13.52%, run 84).
 
 The function checks on the repaired RTL pass: the sign-off command's
 bench at both levels (engine 16 of 16 in run 84, partition 15 of 15 in
@@ -99,11 +95,11 @@ so far, with the commit and the run that made it. Runs are listed in
 | Partition clocks | port registers within 50 ps of the mean at SS, clock slew 60 ps at TT | port registers 41.7 ps; clock-pin slew 53.0 ps at worst (sign-off) | `bcf845c`, run 83 |
 | Core clock at SS, partition, global route | 1.0 GHz | -2.32 ps, TNS -8.49 ps, hold -3.83 ps, no overflow, with the macros' check margin | `4c75b25`, run 76 |
 | Partition from a clean checkout | SIGNOFF PASS | not run on the repaired RTL: run 83's SIGNOFF PASS is on one build folder carried from `4c75b25` to `bcf845c`, whose finished stages' content digests match `bcf845c`; the RTL before `4c75b25` passed from a clean checkout (run 70) | `bcf845c`, run 83; `0c802d6` and `bd835dc`, run 70 |
-| Core clock at SS, engine placed | 1.0 GHz, WNS >= -50 ps at placement | -17.7 ps, TNS -27.1 ps, hold +0.02 ps on the views of run 35, from `desc2_valid` to lane 2's `desc_ready` (-337.8 ps before the size set, run 37); -193.0 ps on the clock-tree views of the clean partition rebuild | `ab484d1`, run 48; `59fe5c4`, run 57 |
-| Engine clock tree | setup and hold met after the tree | clean build (run 70): setup -374.3 ps, hold -220.9 ps; run 66: setup -318.0 ps, hold -172.8 ps after repair stopped at its buffer limit; run 59: core_clk registers 507 to 746 ps at SS, setup -322.2 ps, hold -197.9 ps | `bd835dc`, run 70; `4cbb347`, run 66; `7685b21`, run 59 |
-| Engine global route | no overflow | 486,363 gcell overflow (M2 74.7%, M3 76.6% used), setup -834.1 ps (run 66); 488,764 in run 59; 505,462 in run 51, 575,209 before the size set (run 39); a trial on the placement without its clock nets 395,663, of which the local nets alone 206,908 (run 71); 489,363 in the clean build (run 70) | `4cbb347`, run 66; `7685b21`, run 59; `ab484d1`, run 51; `0c802d6`, run 71; `bd835dc`, run 70 |
-| Engine detailed route | no violation | 490,882 violations after two passes of the router, which cannot clear the overflow, and 178,604 markers of the sign-off command's routing check (clean build, run 70); 485,555 and 179,537 in run 66, 463,090 in run 59, 611,006 before the size set (runs 41 and 44) | `7b69169`, run 70; `4cbb347`, run 66; `7685b21`, run 59 |
-| Core clock at SS, engine routed | 1.0 GHz, WNS >= 0 | -973.3 ps (3,934 of 33,564 endpoints), hold -436.3 ps at SS and -371.7 ps at FF, 3,158 pins over the slew limit, on the final database of a route with 490,882 violations (sign-off, SIGNOFF OPEN, run 70); -1,008.8 ps with 3,709 endpoints failing and hold -380.0 ps after the Vt swap in run 68 | `7b69169`, run 70; `0574f4b`, run 68 |
+| Core clock at SS, engine placed | 1.0 GHz, WNS >= -50 ps at placement | -17.2 ps, hold -1.0 ps on run 83's final partition views | `9704a4f`, run 84 |
+| Engine clock tree | setup and hold met after the tree | setup -296.8 ps, hold -198.1 ps after repair stopped at its buffer limit; core_clk registers 554.7 to 795.1 ps at SS | `9704a4f`, run 84 |
+| Engine global route | no overflow | 486,137 gcell overflow (M2 75.5%, M3 76.1% used), setup -947.5 ps (run 84); 489,363 in run 70; a trial on a placement without its clock nets 395,663, of which the local nets alone 206,908 (run 71) | `9704a4f`, run 84; `bd835dc`, run 70; `0c802d6`, run 71 |
+| Engine detailed route | no violation | 478,818 violations after two passes of the router, which cannot clear the overflow, and 98,217 shorts in the sign-off command's routing check (run 84); 490,882 in run 70 | `9704a4f`, run 84; `7b69169`, run 70 |
+| Core clock at SS, engine routed | 1.0 GHz, WNS >= 0 | -975.4 ps (3,797 of 33,505 endpoints), hold -392.9 ps at SS and -322.9 ps at FF, 3,374 pins over the slew limit, on the final database of a route with 478,818 violations (sign-off, SIGNOFF OPEN, run 84); -973.3 ps in run 70 | `9704a4f`, run 84; `7b69169`, run 70 |
 | Throughput, power virus | >= 3.6 descriptors per cycle | with one tick every 1,000 cycles: 3.673 at the default seed, 3.580 to 3.677 over seeds 1 to 4 (seed 4 below the goal; 3.588 to 3.696 over seeds 0 to 8 at `ab484d1`); with one tick every 16 cycles, the fastest the interface allows: 3.231 to 3.247, a miss listed in `signoff/pending`; the goal holds on seeds 1 to 3 from one tick every 128 cycles (specification, section 8.6) | `4c75b25` with the testbench of `49ed361`, `+test=workload +tick_period=N`; `ab484d1` |
 | Throughput, uniform random sources | >= 3.6 | 3.292 at the default seed; 3.265 to 3.364 over seeds 0 to 8 | `ab484d1`, `+test=random` |
 | Class latency, one-source flood | <= 16 cycles | 16 cycles worst over four floods with a tick change every 16 cycles | `ab484d1`, `+test=same_source` |
@@ -111,9 +107,9 @@ so far, with the commit and the run that made it. Runs are listed in
 | Line and branch coverage | 90% each | partition 99.7% lines and 97.9% branches (run 83); engine 99.7% and 99.1% (run 84, `signoff run --only bench,coverage`) | `bcf845c` (partition, run 83), `9704a4f` (engine, run 84) |
 | Mutants caught | 85% of 30, 70% of 20 in control | default draw: partition 96.7% (29 of 30) and 100% (20 of 20) with the testbench of `7c3e63d` (sign-off, run 83); engine 93.3% (28 of 30) and 95% (19 of 20) with the testbench of `7c3e63d` (run 84, survivors 24, 25 and control 96, as in run 79); second draw (`--seed 2`, run 75, on the RTL before `4c75b25`): engine 93.3% and 95%, partition 90% (27 of 30) and 95% (19 of 20) with the checks of `941cd27` | `bcf845c`, run 83; `9704a4f`, run 84; `7b69169` and `941cd27`, run 75 |
 | Partition size | 22,000 cells planned, 44,000 limit | 38,836 synthesised (sign-off record; 35,548 by the size check's count, buffers and ties aside) | `bcf845c`, run 83 |
-| Engine size | 32,000 cells planned, 48,000 at synthesis | 54,753 by the sign-off count, buffers and ties aside (59,884 in the synthesis report; 59,562 in that of run 76); 65,016 before the size set | `7b69169`, run 70; `4c75b25`, run 76; `293a21f`, run 66 |
+| Engine size | 32,000 cells planned, 48,000 at synthesis | 54,409 by the sign-off count, buffers and ties aside (59,555 synthesised, sign-off record) | `9704a4f`, run 84 |
 | SRAMs | 51 | 51 (48 in the partitions, 3 in the engine) | `213a615` |
-| SLVT share | <= 28% of cells | partition final netlist 21.67% of 48,674 cells (run 83); engine 14.91% of 71,649 cells after the finish stage's swap to LVT (30.03% before it), whole 20.27% with run 70's partition | `bcf845c`, run 83, and `7b69169`, run 70; `scripts/slvt_share.py` |
+| SLVT share | <= 28% of cells | partition final netlist 21.67% of 48,674 cells (run 83); engine 13.52% of 70,681 cells after the finish stage's swap to LVT (30.33% before it, run 84) | `bcf845c`, run 83; `9704a4f`, run 84; `scripts/slvt_share.py` |
 | Partition power, workload | (none) | 73.82 mW at TT (sign-off) | `bcf845c`, run 83 |
 | Static IR drop, partition | 1.4% | 0.42% on VDD, 0.26% on VSS, at the workload's power (sign-off) | `bcf845c`, run 83 |
 | Static IR drop, whole | 3% (2% at clock cells) at 1.25 times the virus load | engine grid fed at the bumps: 1.220% on VDD and 1.173% on VSS at 368.9 mW (sign-off, against the engine's 1.0% share); both levels summed for every instance 1.476%, and 1.446% at clock cells (own IR sum, 2.4% and 1.6% allowed) | `7b69169`, run 70 |
@@ -123,10 +119,10 @@ so far, with the commit and the run that made it. Runs are listed in
 
 ## Open items
 
-- Repairs of `4c75b25`: the partition is signed off on them (run 83), the
-  engine is not laid out on them beyond run 76's global route on the
-  partition's clock-tree views. The engine figures of run 70 and earlier
-  are of the RTL and constraints before them.
+- Repairs of `4c75b25`: the partition is signed off on them (run 83);
+  the engine built on them (run 84) is SIGNOFF OPEN with the same
+  failures as before. Engine figures of run 70 and earlier in the items
+  below are of the RTL and constraints before them.
 - An ECO round's incremental detailed route that stops on a pin without
   access point (DRT-1231) and starts again kept the violations that the
   stopped router run had left, through all 30 iterations (runs 78, 80 and
@@ -216,7 +212,9 @@ so far, with the commit and the run that made it. Runs are listed in
   and E1 clock gates sit near the root, so their enables lose the tree's
   latency, and hold repair stops at its buffer limit (RSZ-0060). The
   core_clk registers spread over 533 to 773 ps at SS.
-- Engine sign-off: `signoff run --record` on the clean build's final
+- Engine sign-off: run 84 on the repaired RTL gives the same failures
+  within a few percent (runs/engine_route.rst, section 23.1). On the
+  earlier RTL, `signoff run --record` on the clean build's final
   engine (run 70, 44 min on 12 cores) ended in SIGNOFF OPEN with 21 checks
   passed, among them gatesim (24 of 24), grid, power, levels, sdc,
   constrained and exceptions. Size, slack, electrical, clocks, routing,
