@@ -451,10 +451,11 @@ the self-test of the project's own checks and the mutant check at both
 levels, and ends with a line
 `ci: N passed, N failed`.
 The flow's steps and the steps on the RTL run side by side, each group with
-`THREADS`. On a fresh clone of `e83b88c`, with an empty HOME, an
-environment of PATH alone and `THREADS=2`, beside a detailed route on 14
-threads, `.ci/run` ended with `ci: 13 passed, 0 failed` after 41 minutes
-(36 minutes on `b470353`, 22 minutes with `THREADS=4` on `28a9545`). The
+`THREADS`. On a fresh clone of `316ddcf`, with an empty HOME, an
+environment of PATH alone and `THREADS=1`, beside the engine's detailed
+route and sign-off run on 14 threads, `.ci/run` ended with `ci: 13
+passed, 0 failed` after 54 minutes (41 minutes with `THREADS=2` on
+`e83b88c`, 22 minutes with `THREADS=4` on `28a9545`). The
 same run on `ab4d1a0` failed five flow steps and the self-test, because
 FLOW_HOME was not exported then. The steps in sequence took 55 minutes on `6e81288`. An earlier
 attempt on `50614d0` failed `partition_function`, because a stopped
