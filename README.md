@@ -112,8 +112,8 @@ so far, with the commit and the run that made it. Runs are listed in
 | SLVT share | <= 28% of cells | partition final netlist 21.67% of 48,674 cells (run 83); engine 13.52% of 70,681 cells after the finish stage's swap to LVT (30.33% before it, run 84) | `bcf845c`, run 83; `9704a4f`, run 84; `scripts/slvt_share.py` |
 | Partition power, workload | (none) | 73.82 mW at TT (sign-off) | `bcf845c`, run 83 |
 | Static IR drop, partition | 1.4% | 0.42% on VDD, 0.26% on VSS, at the workload's power (sign-off) | `bcf845c`, run 83 |
-| Static IR drop, whole | 3% (2% at clock cells) at 1.25 times the virus load | engine grid fed at the bumps: 1.220% on VDD and 1.173% on VSS at 368.9 mW (sign-off, against the engine's 1.0% share); both levels summed for every instance 1.476%, and 1.446% at clock cells (own IR sum, 2.4% and 1.6% allowed) | `7b69169`, run 70 |
-| Monitor keep-out | no cell, route or strap below M8 | no cell, strap or signal wire in the signed-off partition (run 83); in run 70's final engine 13, 120, 14 and 1 signal wire shapes on M1 to M7 in the four keep-outs | `scripts/check_floorplan.tcl` on the final databases of runs 83 and 70 |
+| Static IR drop, whole | 3% (2% at clock cells) at 1.25 times the virus load | engine grid fed at the bumps: 1.218% on VDD and 1.173% on VSS at 367.3 mW (sign-off, against the engine's 1.0% share); both levels summed for every instance 1.630%, and 1.638% at 4 partition clock cells, over the own IR sum's 1.6% (2.4% and 1.6% allowed) | `9704a4f`, runs 83 and 84 |
+| Monitor keep-out | no cell, route or strap below M8 | no cell, strap or signal wire in the signed-off partition (run 83); in run 84's final engine 0, 89, 2 and 25 signal wire shapes on M1 to M7 in the four keep-outs | `scripts/check_floorplan.tcl` on the final databases of runs 83 and 84 |
 | Channels | at most 12 um | 11.880 to 11.976 um (own floorplan check on the placed engine) | `ad5e159`, run 48 |
 | Protocol models | no error | both pass (4.6 M and 3.1 M states), and all eight broken variants fail | `4c75b25`, `make model` |
 
@@ -261,19 +261,29 @@ so far, with the commit and the run that made it. Runs are listed in
   its clock tree give its clk pin 1,248 fF, and the engine's tree built on
   them was 7.8 ns deep (run 56). The tree stage now stops on such a view;
   `make engine-place` still uses the placed views.
-- Own checks (`scripts/signoff_checks.sh`, from `make signoff`) on the
-  final databases of run 70 and its sign-off runs' reports pass 7 of 9.
-  The partition's floorplan, scan flush (4 chains, 5,284 flops) and SLVT
-  share (22.25%) pass. On the engine the scan flush passes through all 20
-  chains (36,891 flops), the four-state check and the SLVT share (engine
-  14.91%, whole 20.27%) pass, and the IR sum passes at 1.476% for all
-  cells (2.4% allowed) and 1.446% at clock cells (1.6% allowed), at the
-  workload's power. The engine floorplan check fails on 13, 120, 14 and 1
-  signal wire shapes in the four keep-outs. Flat timing, on each level's
-  `parasitics/SS.spef` and `FF.spef` from the sign-off runs, fails with
-  setup -1,099.1 ps at SS and hold -436.3 ps at SS and -371.7 ps at FF in
-  functional mode, and the same hold in shift mode (runs/engine_route.rst,
-  section 22.2).
+- Own checks (`scripts/signoff_checks.sh`) on the final databases of runs
+  83 and 84 and their sign-off runs' reports pass 8 of 11. The partition's
+  floorplan, scan flush (4 chains, 5,284 flops) and SLVT share (21.67%)
+  pass, and so do the engine's scan flush (20 chains, 36,891 flops), SLVT
+  share (whole 19.50%), four-state check and both clock-cell lists. Three
+  fail:
+  - The engine floorplan check: 0, 89, 2 and 25 signal wire shapes in the
+    four keep-outs.
+  - The IR sum on VDD: 1.638% at 4 of the partitions' clock cells (1.6%
+    allowed), worst `u_partition0/clkbuf_5_26_0_clk_regs`, where the
+    partition's own worst drop (0.42%) adds to the engine grid's 1.218%
+    at the partition's node; all cells 1.630% (2.4% allowed). On run 70 it
+    passed at 1.446%, because that partition's worst point was not a
+    clock cell.
+  - Flat timing, on each level's `parasitics/SS.spef` and `FF.spef`:
+    setup -1,104.1 ps at SS, hold -392.9 ps at SS and -322.9 ps at FF.
+    Inside each partition copy, hold is -15.2 to -16.3 ps at FF and -9.0
+    to -10.2 ps at SS, and setup -0.7 to -1.9 ps at SS, against +2.38 ps
+    and +6.63 ps for the partition alone (runs/engine_route.rst, section
+    23.2). The mechanism is the one described for run 70 in the flat
+    timing item below: the clock wire from the engine's single feed
+    buffer to each copy's two first buffers lies after the last shared
+    pin.
 - `make handoff` has not yet run on a final engine. `make THREADS=4
   handoff-partition` ran on a copy of run 70's signed-off partition folder
   in 1.5 min: the views were current by their digests, only the two SDC
