@@ -57,7 +57,9 @@ the same database pass: floorplan, scan flush (4 chains, 5,284 flops) and
 SLVT share (21.67%). The earlier RTL's partition was signed off from a clean
 checkout in run 70 with six ECO rounds, whose scripts are those of
 `bd835dc`; the rounds of the same names now hold the scripts of this
-layout.
+layout. In flat timing with run 84's engine, the copies' internal
+paths miss hold by up to 16.3 ps at FF and setup by up to 1.9 ps at SS,
+so the signed-off partition does not yet close inside the engine.
 
 Engine: run 84 (`make THREADS=14 SIGNOFF_ARGS=--record signoff-engine`
 at `9704a4f`) built the engine of the repaired RTL on run 83's final
@@ -146,8 +148,10 @@ so far, with the commit and the run that made it. Runs are listed in
   section 22).
 - The partition's hold margin at FF is 2.38 ps (run 83), less than the 4
   to 6 ps by which the sign-off command's notes on this kit say hold
-  inside a block reads worse in flat timing than alone. It has not been
-  timed flat with an engine.
+  inside a block reads worse in flat timing than alone. Flat timing with
+  run 84's engine reads the copies' internal hold at -15.2 to -16.3 ps at
+  FF and setup at -0.7 to -1.9 ps at SS (own checks item below), so the
+  signed-off partition does not close inside this engine.
 - The router's own check (`drt::check_drc_cmd`) finds 557 violations in
   run 76's routed database, which the route stage reported with one; none
   is against the supplies and they were not looked into further
